@@ -1,0 +1,314 @@
+Beamspace detector slice: interface
+===================================
+
+This document gives what you see at the ports and registers of ``bsdet``,
+fully enough to drive and check the block from outside. The arithmetic
+behind the output values is in the specification (doc/specification.rst).
+``BLOCKS`` is 33 at the planned 8 lanes, and ``N`` below is the register
+``BLOCKS_IN_USE`` (reset value ``BLOCKS``).
+
+Ports
+-----
+
+Every port is registered at the block boundary. Inputs are timed from a
+BUFx2 driver and outputs into 10 fF.
+
+==================  =====  ====  ==========  =====  ===============================================
+port                dir    bits  clock       edge   use
+==================  =====  ====  ==========  =====  ===============================================
+clk_core            in     1                 south  core clock, 1.475 GHz
+clk_stream          in     1                 south  stream clock, 983.04 MHz
+clk_reg             in     1                 south  register clock, 200 MHz
+rst_core_n          in     1     async       south  core domain reset, active low
+rst_stream_n        in     1     async       south  stream domain reset, active low
+rst_reg_n           in     1     async       south  register domain reset, active low
+beam_tdata          in     96    clk_stream  west   four beams of a beat
+beam_tvalid         in     1     clk_stream  west   AXI4-Stream valid
+beam_tlast          in     1     clk_stream  west   last beat of a subcarrier
+beam_tuser          in     6     clk_stream  west   slot and symbol marks, slot number
+beam_tready         out    1     clk_stream  west   AXI4-Stream ready
+load_data           in     128   clk_core    north  load word
+load_first          in     1     clk_core    north  first word (header) of a load
+load_valid          in     1     clk_core    north  valid
+load_ready          out    1     clk_core    north  ready
+det_tdata           out    64    clk_core    east   output beat
+det_tvalid          out    1     clk_core    east   AXI4-Stream valid
+det_tlast           out    1     clk_core    east   last beat of a vector
+det_tuser           out    1     clk_core    east   beats of the first vector of a slot
+det_tready          in     1     clk_core    east   AXI4-Stream ready
+reg_req             in     1     clk_reg     south  access request, four-phase
+reg_write           in     1     clk_reg     south  1 for a write
+reg_addr            in     8     clk_reg     south  register index
+reg_wdata           in     32    clk_reg     south  write data
+reg_ack             out    1     clk_reg     south  access acknowledge
+reg_rdata           out    32    clk_reg     south  read data, valid with reg_ack
+scan_en             in     1     shift       south  scan shift enable
+scan_in             in     16    shift       south  scan chain inputs
+scan_out            out    16    shift       south  scan chain outputs
+==================  =====  ====  ==========  =====  ===============================================
+
+Port timing in the functional mode:
+
+==============  ===========  ============  =============
+interface       clock        input delay   output delay
+==============  ===========  ============  =============
+beam stream     clk_stream   400 ps        400 ps
+load port       clk_core     305 ps        305 ps
+output stream   clk_core     340 ps        340 ps
+register port   clk_reg      2.0 ns        2.0 ns
+scan            shift clock  2.0 ns        2.0 ns (shift mode)
+==============  ===========  ============  =============
+
+Port budgets count from the mean arrival of the clock at the block's
+registers, since the chip balances the core clock without tuning.
+
+Beam stream
+-----------
+
+A subcarrier is a packet of 16 beats, with beam_tlast on the last. Beat q
+carries beams 4q to 4q + 3, beam 4q + k in beam_tdata[24k +: 24] with I in
+the low 12 bits and Q in the high 12 bits. The block reads beam_tuser on
+the first beat of a packet only:
+
+========  ====================================================
+bits      meaning
+========  ====================================================
+[0]       first subcarrier of a slot
+[1]       first subcarrier of a symbol
+[5:2]     slot number, with bit 0
+========  ====================================================
+
+A slot is 14 symbols of 12 N subcarriers, in order of symbol, then block,
+then subcarrier. A transfer takes place on a rising edge of clk_stream
+with beam_tvalid and beam_tready high.
+
+The block keeps the 16 beams whose bits are set in the slot's selection
+mask, in increasing beam order. A packet that ends before beat 16 is
+padded with zeros, and one without beam_tlast on beat 16 is cut there,
+the beats up to its beam_tlast being dropped. Either is counted in
+``BAD_PACKETS``.
+
+beam_tready is low:
+
+- while either the stream or the core domain is in reset;
+- at the first beat of a slot, until a selection for some slot has been
+  received from the loader;
+- while the FIFO has no room for a packet.
+
+The FIFO holds 128 words of 128 bits, that is 42 subcarriers.
+
+Load port
+---------
+
+A load gives the channel, the MMSE filters and the beam selection of one
+slot. It is one header word, marked by load_first, then 48 words for each
+of the N blocks in use, in block order. A transfer takes place on a rising
+edge of clk_core with load_valid and load_ready high.
+
+Header word:
+
+==========  ===============================================
+bits        content
+==========  ===============================================
+[63:0]      selection mask, bit i for beam i
+[67:64]     slot number
+[127:68]    reserved, ignored
+==========  ===============================================
+
+Words of block b, each carrying one half of a 256-bit row (the first word
+bits [127:0], the second [255:128]):
+
+==========  ========================================================
+words       content
+==========  ========================================================
+0 to 31     channel rows r = 0 to 15 (beam r): layer l in row bits
+            [32l +: 16] (I) and [32l + 16 +: 16] (Q), 16-bit entries
+            scaled so that H / 256 multiplies a unit symbol amplitude
+32 to 47    filter rows j = 0 to 7 (column j of W): W[i][j] in row bits
+            [32i +: 16] (I) and [32i + 16 +: 16] (Q)
+==========  ========================================================
+
+The mask must have exactly 16 ones. Otherwise it is refused and counted
+in ``BAD_MASKS``, the load is still taken, and its slot is dropped with no
+output.
+
+The loader takes the header only when the previous load has been used by
+its slot and fully written, and takes a block's words only when the
+previous slot has finished that block. load_ready shows both, so an
+estimator that sends the next slot's load during the current slot is held
+block by block behind the lanes. A header must come within a slot of its
+slot's first beat, or the stream is held.
+
+After a core reset, and after a load is discarded, the loader drops words
+until one with load_first. A word without load_first where a header is due
+is dropped, counted in ``BAD_LOADS``, and the loader again waits for
+load_first. load_first on a data word is counted in ``BAD_LOADS`` and the
+word is taken as data.
+
+Slot matching
+-------------
+
+The core runs slot S only with a load and a selection for slot S. Slot
+numbers compare modulo 16: A is newer than B when (A - B) mod 16 is 1 to
+7, and older when it is 8 to 15. At the first subcarrier of slot S:
+
+============================================  ======================================
+case                                          outcome
+============================================  ======================================
+no header received                            the stream is held until one comes
+load older than S                             the load is discarded (``BAD_LOADS``),
+                                              the next header is awaited
+load, selection and slot all S                slot S runs (``SLOTS``)
+load S, selection refused or not for S        slot S is dropped, load S is used up
+                                              (``DROPPED``)
+load newer than S                             slot S is dropped, the load waits for
+                                              its slot (``DROPPED``)
+============================================  ======================================
+
+A dropped slot gives no output. A slot whose next slot starts before all
+its 14 x 12 N subcarriers have arrived ends early: the vectors already in
+the lanes are sent, and the rest are lost (``ABORTED``). Subcarriers
+beyond 14 x 12 N before the next slot start are dropped, and a symbol-start
+mark away from subcarrier 0 of a symbol, or its absence there, is counted
+in ``FRAMING``.
+
+Output stream
+-------------
+
+Each vector is four beats, sent in stream order, with det_tlast on the
+fourth. det_tuser is 1 on the four beats of subcarrier 0 of symbol 0 of a
+slot. A transfer takes place on a rising edge of clk_core with det_tvalid
+and det_tready high. The 256-bit vector word is sent low beat first
+(bits [63:0] first):
+
+==============  ==========================================================
+bits            content
+==============  ==========================================================
+[8:0]           subcarrier index in the symbol, 12 b + k
+[12:9]          symbol, 0 to 13
+[16:13]         slot number
+[20:17]         flips taken, 0 to 8
+[21]            1 if the search stopped at a local minimum
+[31:22]         zero
+[32 + 28l +:28] layer l = 0 to 7
+==============  ==========================================================
+
+Layer field of 28 bits:
+
+========  ================================================================
+bits      content
+========  ================================================================
+[3:0]     hard bits b3..b0: b0 sign of I, b1 sign of Q, b2 I at +-3, b3 Q at +-3
+[9:4]     reliability of b0
+[15:10]   reliability of b1
+[21:16]   reliability of b2
+[27:22]   reliability of b3
+========  ================================================================
+
+A reliability is a max-log cost difference in units of 256 cost steps,
+saturated at 63. The hard bits follow the 3GPP 16-QAM mapping, in which
+the level of an axis is (1 - 2 b_sign)(2 - (1 - 2 b_mag)).
+
+Register port
+-------------
+
+An access is a four-phase handshake on clk_reg. You set reg_addr,
+reg_write and reg_wdata, then raise reg_req and hold all four until
+reg_ack rises. reg_rdata is valid while reg_ack is high. You then lower
+reg_req, and the block lowers reg_ack. An access takes about 6 register
+cycles. A write to a read-only register, and a read or write of an index
+not listed, completes normally with no effect and reads 0.
+
+=====  ===============  =====  ==================  ==========================================
+index  name             type   reset               fields
+=====  ===============  =====  ==================  ==========================================
+0x00   ID               RO     0xB5DE0821          [31:16] 0xB5DE, [15:8] lanes, [7:0] blocks
+0x01   SEARCH           RW     0x00000028          [3:0] flip limit, 0 to 8 (larger writes
+                                                   store 8); [6:4] tabu tenure, 0 to 7
+0x02   TRACK            RW     0x0000010A          [3:0] step shift; [8] tracking enable
+0x03   BLOCKS_IN_USE    RW     BLOCKS              [5:0] blocks carrying traffic, 1 to BLOCKS
+                                                   (0 stores 1, larger writes store BLOCKS)
+0x04   STATUS           RO     0                   [0] a slot is running; [1] a load header is
+                                                   pending; [2] the stream side is in reset
+0x08   VECTORS          RO     0                   vectors sent
+0x09   SLOTS            RO     0                   slots run
+0x0A   DROPPED          RO     0                   slots dropped at their start
+0x0B   ABORTED          RO     0                   slots ended early
+0x0C   BAD_PACKETS      RO     0                   packets padded or cut
+0x0D   BAD_MASKS        RO     0                   refused selection masks
+0x0E   BAD_LOADS        RO     0                   stale loads, missing and misplaced load_first
+0x0F   FRAMING          RO     0                   surplus subcarriers and misplaced symbol marks
+0x10   LANE_STALLS      RO     0                   cycles the lanes waited with a subcarrier ready
+0x11   FIFO_PEAK        RO/W   0                   highest FIFO level in words; any write clears
+0x12   FLIPS            RO     0                   flips taken
+=====  ===============  =====  ==================  ==========================================
+
+Counters are 32 bits and wrap. The core reset clears them and returns the
+configuration to its reset values.
+
+When a write takes effect: the search settings are taken by each vector
+as it enters the engine, so vectors that enter after the write's
+acknowledge use the new value and vectors in flight keep the old. The
+tracker settings are taken at the start of each tracker job.
+``BLOCKS_IN_USE`` is taken by the loader at each header and by the
+sequencer at each slot start, so change it only while no slot runs and
+no load is pending. Register accesses never stall the data path.
+
+Resets
+------
+
+Each reset pin is captured asynchronously, so a pulse as short as 0.5 ns
+resets its domain. The domain then enters reset on its own clock, two or
+three edges after the pin falls, and leaves it two or three edges after
+the pin rises. A handshake output is inactive from one edge before its
+logic enters reset until after it leaves, so you never see a transfer
+accepted by logic in reset, and the outputs change only on their own clock
+edges. A transfer that completes between the pin's fall and the handshake
+drop is taken and then lost to the reset.
+
+=================  ==========================================================================
+reset alone        effect
+=================  ==========================================================================
+rst_core_n         The core domain returns to its reset state: configuration and counters,
+                   the loader (which then drops words until load_first), the lanes, the
+                   engine, the tracker and the output stage. det_tvalid and load_ready go
+                   low. The FIFO is cleared on both sides, the stream side drops beats until
+                   the next slot start, and its selections are kept. The first slot after
+                   the reset runs once its load arrives.
+rst_stream_n       The stream side returns to its reset state and both selections are
+                   cleared. The FIFO is cleared on both sides. The slot in progress ends
+                   early in the core (``ABORTED``), which frees its blocks for the next load.
+                   The loader offers its pending selection again, and the stream side drops
+                   beats until the next slot start.
+rst_reg_n          The register side returns to its reset state and reg_ack goes low. An
+                   access in progress is dropped on the register side. Configuration and
+                   counters, which live in the core domain, are kept.
+=================  ==========================================================================
+
+During a core reset a register access waits, and completes once the core
+is out of reset. A write performed just before the core reset may be
+performed again after it.
+
+When requests meet
+------------------
+
+===============================================  =============================================
+requests                                         outcome
+===============================================  =============================================
+tracker writes a channel row that the lanes      cannot happen: a tracker job of block b waits
+read                                             until the lanes have finished b in its symbol,
+                                                 and the next symbol of b waits for the job
+Gram refresh writes against engine reads of      the engine reads first, the refresh write waits
+the same Gram bank                               for a free cycle; the two buffers of a block
+                                                 lie in different banks, and a refresh never
+                                                 writes the buffer that vectors in flight read
+loader writes a block still in use               cannot happen: the load's words for block b
+                                                 wait (load_ready low) until the previous slot
+                                                 has finished b
+two memory requests on one channel bank          lanes, then Gram job, then tracker, then loader;
+                                                 the order changes timing only
+register write during traffic                    takes effect at one core cycle, as above
+selection hand-over at a slot boundary           the stream side uses the selection for its own
+                                                 slot number, whenever it arrived; a late one
+                                                 holds the stream at the slot's first beat
+===============================================  =============================================

@@ -1,0 +1,644 @@
+Beamspace detector slice: specification
+=======================================
+
+The block ``bsdet`` is one of eight detector slices in the uplink baseband
+of a mmWave base station. A slice detects 33 resource blocks (396
+subcarriers) of a 400 MHz carrier at 120 kHz spacing, with up to 8 layers
+of 16-QAM. It takes 64 beamspace samples per subcarrier from the front end,
+keeps the 16 beams that the channel estimator selected for the slot, forms
+the matched filter and an MMSE starting point, and runs a tabu-constrained
+local search. Hard decisions with per-bit reliabilities leave on a 64-bit
+stream to the decoder. A channel tracker refines each block's channel
+between the estimator's once-per-slot loads.
+
+The search follows "FPGA-based Tabu Search for Detection in Large-Scale
+MIMO Systems" (Section II, steps 1 to 4): the incremental cost of a move is
+taken from the residual vector f and the diagonal of the Gram matrix, f is
+updated from one Gram column per move, and the reverse of each accepted
+move stays in a tabu list for a number of flips. As in Section IV.B of the
+same paper, independent subcarriers are interleaved through the loop so
+that the pipeline stays full although each flip depends on the previous
+one.
+
+The block is one flat level in ASAP7 with 21 SRAM macros and a core clock
+of 1.475 GHz. Ports, registers, word formats and reset behaviour are
+given in the interface document (doc/interface.rst); this document gives
+the architecture, the arithmetic that the reference model reproduces bit
+for bit, and the derivation of the main sizes.
+
+Rates and sizes
+---------------
+
+A slot lasts 125 us and holds 14 symbols, so a slice must detect
+396 x 14 / 125 us = 44.35 M vectors/s. The lanes retire one vector every
+28 core cycles, which at 1.475 GHz is 52.68 M vectors/s, a margin of
+18.8%.
+
+=================================  ==========================================
+quantity                            value
+=================================  ==========================================
+core period                         0.6779 ns
+vector frame                        28 cycles (16 matched filter, 4 Gram, 8 MMSE)
+vectors per slot                    14 x 12 x 33 = 5,544
+core cycles per slot                184,375 at 1.475 GHz
+frames needed per slot              5,544 x 28 = 155,232 (84.2% of the slot)
+stream beats per subcarrier         16 (four beams of 24 bits in 96 bits)
+stream beats per second, real time  44.35 M x 16 = 709.6 M
+stream beats per second, full rate  52.68 M x 16 = 842.9 M, below 983.04 MHz
+=================================  ==========================================
+
+The sizing parameter ``LANES`` lives in the package ``bsdet_pkg``. It is 8
+and may be set from 3 to 8. The Gram and filter memories fixed by the
+requirements hold 36 blocks, and 9 lanes would need 33 x 9 / 8 = 37.1
+blocks, so elaboration stops above 8 (and below 3). The number of blocks
+of a slice is ``BLOCKS = floor(33 x LANES / 8)`` (33 at 8 lanes, 12 at 3).
+The frame is ``ceil(128 / LANES) + ceil(64 / LANES) + 4`` cycles (28 at 8
+lanes, 69 at 3), so the lane cycles per vector stay at or below the
+specification's 224.
+
+The register ``BLOCKS_IN_USE`` sets how many blocks of the slice carry
+traffic (1 to ``BLOCKS``), for carriers that give the slice fewer resource
+blocks. Every other rate above is for the full 33 blocks.
+
+Data flow
+---------
+
+The units, in the order that data passes them:
+
+==============  =========================  =========  ==================================================
+unit            module                     clock      job
+==============  =========================  =========  ==================================================
+beam ingest     ``ingest``                 stream,    Receives the beam stream, packs the 16 selected
+                                           core       beams of a subcarrier into three 128-bit words of
+                                                      the two-clock FIFO (u_ibuf0, u_ibuf1), and marks
+                                                      slot starts. Reads the FIFO on the core side.
+loader          ``loader``                 core       Takes the slot's load from the load port, writes
+                                                      channel and filter rows when the sequencer allows,
+                                                      and offers the beam selection to the stream side.
+sequencer       ``sched``                  core       Slot, symbol, block and subcarrier position;
+                                                      decides which slots run; orders lane, tracker,
+                                                      Gram and loader work per block.
+channel store   ``chan_store``             core       Three channel banks and five filter banks, with
+                                                      fixed-priority access.
+MAC array       ``mac_array``,             core       Matched filter, MMSE start point and Gram matrices
+                ``mac_lane``                          on ``LANES`` complex multiply-accumulate lanes.
+search engine   ``search``                 core       Seven-stage flip loop with seven vectors in
+                                                      flight and the nine Gram banks.
+output stage    ``detout``                 core       Eight-entry reorder buffer, hard bits and
+                                                      reliabilities, output stream.
+tracker         ``tracker``                core       Decision-directed LMS update of the channel rows.
+register port   ``regs``                   register,  Four-phase request and acknowledge into the core,
+                                           core       configuration and counters.
+wrappers        ``ram_*``, ``clock_gate``,            Every SRAM, clock gate and synchronizer is
+                ``sync_bit``,                         instantiated through one of these.
+                ``reset_sync``
+==============  =========================  =========  ==================================================
+
+The lanes take subcarriers in stream order. The search engine completes
+them out of order, and the output stage restores stream order. The
+tracker works one block behind the lanes. The Gram matrices are refreshed
+in the lanes' spare cycles.
+
+Arithmetic
+----------
+
+All values are two's-complement integers. A complex value has a real (I)
+and an imaginary (Q) part of the same width. ``>>>`` is an arithmetic
+shift right, which rounds toward minus infinity. ``satN`` clips to the
+N-bit signed range, and ``ssatN`` clips to the symmetric range
+[-(2^(N-1)-1), 2^(N-1)-1]. Where a width is given as wrapping, the value
+is kept modulo 2^N in the signed range. Every other intermediate value is
+exact.
+
+=========================  ======  =================================================
+quantity                   width   scale and source
+=========================  ======  =================================================
+y, beam sample             12      received sample, from the stream
+H, channel entry           16      H / 256 multiplies a unit symbol amplitude into y
+W, MMSE filter entry       16      from the estimator, applied to y_mf
+G, Gram entry              16      ssat16(sum conj(H) H >>> 18)
+y_mf, matched filter       22      sat22(sum conj(H) y >>> 10)
+x, symbol component        2-bit   one of -3, -1, +1, +3
+f, residual                24      wrapping; f = G x - y_mf
+candidate cost             25      +-f_m + G(m,m), exact
+two-step cost              27      -+2 f_m + 4 G(m,m), exact
+accumulated cost c         28      sum of accepted candidate costs, exact
+reliability                6       min(63, abs(cost) >>> 8)
+=========================  ======  =================================================
+
+G and y_mf share one scale (a quarter of the cost unit ||y - Hx||^2 in
+received-sample units), so f = G x - y_mf holds without further shifts.
+With the estimator's usual channel gain (H of about 8,700 rms) a diagonal
+Gram entry is about 9,200 and sits well inside 16 bits.
+
+**Matched filter.** For each layer l,
+``acc = sum over r = 0..15 of conj(H[r][l]) * y[r]`` and
+``y_mf[l] = sat22(acc >>> 10)``, for I and Q separately.
+
+**MMSE start.** For each layer i, ``acc = sum over j = 0..7 of W[i][j] *
+y_mf[j]``. Each component v of acc becomes the nearest 16-QAM level with
+the threshold T = 2^27: +3 if v >= T, +1 if 0 <= v < T, -1 if -T <= v < 0,
+and -3 if v < -T. The estimator scales W so that the MMSE estimate in
+symbol units is acc / 2^26.
+
+**Gram matrix.** For i <= j, ``acc = sum over r of conj(H[r][i]) *
+H[r][j]`` and ``G[i][j] = ssat16(acc >>> 18)``. The lower triangle is
+``G[j][i] = conj(G[i][j])``. The symmetric clip keeps the conjugate in
+range. The imaginary part of a diagonal entry is zero.
+
+**Symbol codes.** A component is coded as two bits, the 3GPP 16-QAM bits
+of that axis: the sign bit is 1 for a negative level, and the magnitude
+bit is 1 for a level of 3. A layer's four bits are b0 (sign of I), b1 (sign
+of Q), b2 (magnitude of I) and b3 (magnitude of Q), in that order from
+bit 0.
+
+Search engine
+-------------
+
+A vector enters with f = -y_mf and x0 from the MMSE start, and with the
+flip limit (0 to 8) and tabu tenure (0 to 7) in force at that moment.
+
+**Initialization turns.** Turns 0 to 15 add G x0 to f. Turn j takes
+component index j, that is layer m = j >> 1 and axis a = j & 1 (0 for I, 1
+for Q). Let c = G(:, m) for the I axis and c = j G(:, m), that is
+(-Im G, Re G), for the Q axis, and let v be the component's level. The
+turn adds v c to f, in 24-bit wrapping arithmetic. The I turn of layer m
+also takes d_m = Re G(m, m).
+
+**Evaluation.** After the last initialization turn and after every
+accepted flip, the engine evaluates the current vector x. The index t
+counts accepted flips so far. For component (m, a), let s = Re f_m for a =
+0 and s = Im f_m for a = 1. Then:
+
+- The up move (level + 2) costs s + d_m, and the down move (level - 2)
+  costs -s + d_m. The up move is invalid at +3, the down move at -3.
+- The preferred direction is down when s > 0 and up otherwise. A
+  component's candidate is its preferred move if that move is valid and not
+  tabu, else its other move if that is valid and not tabu, else none.
+- The vector is at a local minimum if no valid move of any component,
+  tabu or not, has a negative cost.
+- The new best test passes when t = 0 or when c < c_best. The vector, its
+  residual and the reliability costs below are then kept as the best.
+- The vector leaves at a local minimum when t = 0 or c >= c_best (with
+  c_best from before this evaluation). It also leaves when t equals the
+  flip limit, and when no component has a candidate. The first reason that
+  applies is reported.
+- Otherwise the candidate of lowest cost is accepted. Equal costs go to the
+  lowest component index 2m + a. The level moves by 2 in the candidate's
+  direction, c grows by the candidate's cost, every nonzero tabu counter
+  falls by one, and the counter of the reverse move is set to the tenure.
+  A move is tabu while its counter is nonzero.
+
+**Flip turns.** A flip turn reads the column of the moved component and
+adds 2 dir c to f (dir = +1 for up, -1 for down), then evaluates.
+
+A vector therefore takes 16 + L turns at a flip limit of L, at most 24. A
+tenure of 0 disables the tabu list. With a nonzero tenure the reverse of
+the last move is barred, so the search can climb out of a local minimum
+and find a lower one.
+
+**Reliabilities.** The output is the best vector. For each bit of its
+components, Δ is the cost, from the best vector's own evaluation, of the
+nearest point on that axis with the other value of the bit:
+
+==========  ====================  ====================
+level       sign bit              magnitude bit
+==========  ====================  ====================
++1          down move             up move
+-1          up move               down move
++3          two steps down:       down move
+            -2 s + 4 d_m
+-3          two steps up:         up move
+            2 s + 4 d_m
+==========  ====================  ====================
+
+A negative Δ means that the other bit value has a lower cost, which can
+happen after an exit at the flip limit. The output then inverts the hard
+bit and reports the magnitude. The reliability is min(63, abs(Δ) >>> 8).
+
+Flip loop pipeline
+~~~~~~~~~~~~~~~~~~
+
+A turn is one pass of a vector through seven pipeline stages, one stage a
+cycle, and each stage holds a different vector. The whole state of a
+vector (levels, residual, costs, best vector and its reliabilities, tabu
+counters, flip count, limits and tags) travels with it.
+
+=====  =====================================================================
+stage  work
+=====  =====================================================================
+0      Gram address register drives the bank address pins
+1      bank read (about 0.24 ns clock to output with the 10% derate on the
+       typical-only view), 9-to-1 column multiplexer, column register
+2      f + 2 s1 c + s0 c in one carry-save stage and one carry-propagate
+       adder; a flip uses s1 = dir, s0 = 0, and an initialization turn
+       codes its level as 2 s1 + s0 with s1, s0 in {-1, +1}
+3      32 candidate costs, the two-step costs of edge levels in the adders
+       of the invalid edge moves, preferred direction from the sign of s,
+       validity and tabu masks, 16 candidates, local-minimum test, new best
+       test
+4      four groups of four candidates, all pairs compared, one-hot select;
+       reliabilities of a new best
+5      the four group winners, all pairs compared, one-hot select
+6      move decode, level, cost and tabu update, flip count, exit test,
+       next Gram address
+=====  =====================================================================
+
+From the Gram address register through the read, the residual update, the
+minimum and the tabu check back to the address register, a flip takes
+exactly 7 cycles, and seven vectors are in flight. Each of stages 3 to 5
+holds one comparator level, because three levels of 25-bit compare and
+select do not fit one 0.678 ns cycle at the slow corner. Stage 2 is then
+the longest.
+
+A slot of the pipeline that holds no vector, or whose vector has just
+left, admits the next vector from the lanes at stage 0, provided that the
+output stage has a free reorder entry for it. At 24 turns a vector, seven
+slots retire one vector every 24 cycles, faster than the lanes' 28.
+
+Gram banks
+~~~~~~~~~~
+
+The nine banks u_gram0 to u_gram8 (64 words of 256 bits) hold two
+buffers of 8 columns for each of 36 blocks. Buffer q = 2 b + h of block b
+(h = 0 for symbols 0 to 6, 1 for symbols 7 to 13) lies in bank q mod 9 at
+rows 8 (q div 9) to 8 (q div 9) + 7, column m in row 8 (q div 9) + m. A
+column holds entry i of G(:, m) in bits 32 i to 32 i + 31 (I low, Q
+high). The two buffers of a block sit in different banks. The banks are
+single-port: a Gram write from the lanes waits for a cycle in which the
+engine does not read that bank.
+
+MAC array
+---------
+
+Each lane holds one complex multiplier (16-bit by 22-bit) and its
+accumulators. A vector frame at 8 lanes runs:
+
+=========  =======================================================================
+cycles     work
+=========  =======================================================================
+0 to 15    matched filter: cycle r reads channel row r of the block, and lane l
+           accumulates conj(H[r][l]) y[r]
+16 to 19   Gram cycles
+20 to 27   MMSE: cycle 20 + j reads filter row j (column j of W), and lane i
+           accumulates W[i][j] y_mf[j]
+=========  =======================================================================
+
+With fewer lanes the same products are taken in order of index, n = 8 r + l
+for the matched filter and n = 8 j + i for the MMSE, lane k taking
+n = c LANES + k in cycle c of the phase, so a cycle may use two rows.
+
+Between frames, and in the four Gram cycles of each frame, the lanes
+compute Gram matrices. A Gram job reads the 16 channel rows of one block,
+one row into a row register for every ceil(36 / LANES) Gram cycles (5 at
+8 lanes), and accumulates the 36 entries of the upper triangle, entry
+e = 8 c + k on lane k in Gram cycle c of the row. Entries are ordered
+row by row: (0,0), (0,1) ... (0,7), (1,1) ... (7,7). After the last row the
+8 columns are written to the block's buffer. A job takes 80 Gram cycles
+at 8 lanes.
+
+Channel store
+-------------
+
+==========  ==============  =====  ============================================
+banks       macro           count  content
+==========  ==============  =====  ============================================
+u_chan0-2   fakeram7_256x   3      block b in bank b mod 3, rows 16 (b div 3) +
+            256                    r; row r is beam r of H: layer l in bits
+                                   32 l (I) and 32 l + 16 (Q)
+u_filt0-4   fakeram7_64x    5      block b in bank b mod 5, rows 8 (b div 5) +
+            256                    j; row j is column j of W: entry W[i][j] in
+                                   bits 32 i (I) and 32 i + 16 (Q)
+==========  ==============  =====  ============================================
+
+Each channel bank serves, in fixed priority, the lanes' matched-filter
+reads, the Gram job's reads, the tracker and the loader. Each filter bank
+serves the MMSE reads and then the loader. The lanes' reads are never
+refused: in frame cycles 0 to 15 they use the bank of the current block,
+and the others use the remaining banks or the remaining cycles. Because
+consecutive blocks lie in different channel banks, the tracker and loader
+find the bank of the block they work on free for at least 12 cycles of
+every frame.
+
+Channel tracker
+---------------
+
+In symbol s of a slot (s = 0 to 12), subcarriers k1 = s mod 6 and k2 = k1
++ 6 of every block are tracked. When the lanes start a tracked subcarrier,
+its 16 selected beams go into the tracker's residual bank (u_trk_res, two
+words an entry), and when the engine finishes it, its best vector goes
+into the decision bank (u_trk_dec, one word an entry). The queue has 32
+entries, two for each block and symbol, allocated in stream order.
+
+A tracker job starts for block b and symbol s once the lanes have finished
+all 12 subcarriers of that block in that symbol, and runs once both
+decisions are in. For each channel row r of the block, the tracker reads
+the row, applies the update of k1 and then of k2, and writes it back:
+
+- p = sum over l of H[r][l] x_l, and e = y_r - (p >>> 8), for I and Q;
+- u_l = e conj(x_l) for each layer l;
+- H[r][l] = sat16(H[r][l] + ((u_l << 8) >>> step)), with step from the
+  register ``TRACK``, latched at the start of the job.
+
+That is the LMS update H = H + 2^-step e x^H in the units of H. The
+multiplications are by levels of +-1 and +-3, so the tracker uses shifts
+and adds only. With tracking disabled, jobs complete without writes.
+
+Order of updates
+----------------
+
+Every output of the slice is a function of the port traffic alone: stalls
+on the output stream, gaps in the FIFO and the phase of the asynchronous
+clocks change when it appears, never what it is. The sequencer gives each
+kind of update a fixed point of effect in stream order:
+
+================================  ===============================================
+vector or job                     uses or follows
+================================  ===============================================
+vector of block b, symbol 0       channel and filter as loaded; Gram buffer 0,
+                                  computed from the loaded channel
+vector of block b, symbol s > 0   channel after the tracker jobs of block b for
+                                  symbols 0 to s - 1
+vector of block b, symbol >= 7    Gram buffer 1, computed from the channel after
+                                  the tracker jobs of symbols 0 to 6
+tracker job (b, s)                all 12 vectors of (b, s) have read the channel
+Gram job, buffer 0 of block b     the loader has written block b of the load
+Gram job, buffer 1 of block b     tracker job (b, 6) is done
+load writes to block b            the previous slot's lanes have finished block b
+                                  in symbol 13, or that slot has ended
+================================  ===============================================
+
+The lanes wait at the first subcarrier of a block whenever a condition is
+not yet met. Tracker jobs, Gram jobs of each buffer and load writes each
+run in block order. The tracked symbols stop at 12, because an update from
+symbol 13 would only be overwritten by the next load.
+
+**Why the lanes do not wait at full rate.** Buffer 1 of block b can be
+computed once tracker job (b, 6) is done, a few frames after the lanes
+finish (b, 6), and is needed at (b, 7), 32 blocks or 384 frames later.
+Gram jobs arrive once every 12 frames and take 20 frames each at 4 Gram
+cycles a frame, so the last block's job is done about 670 frames after
+the first job becomes ready, against 792 frames until it is needed. At a
+slot boundary the same figures hold for buffer 0 of the next slot, whose
+jobs follow the loader's writes block by block. A refresh of 33 blocks
+takes 2,640 Gram cycles against 11,088 spare cycles in a half slot.
+
+Slots and loads
+---------------
+
+Each load and each slot carries a 4-bit slot number. Two numbers compare
+by d = (A - B) mod 16: A equals B at d = 0, is newer for d = 1 to 7 and
+older for d = 8 to 15.
+
+**Selection.** The loader offers the selection of its pending load (mask,
+slot number, and whether the mask has exactly 16 ones) to the stream side
+over a level request and acknowledge, and keeps offering it until the slot
+starts in the core or the load is discarded. The stream side holds a
+current and a next selection. It captures an offered selection into next
+when next is empty. At the first beat of a slot with number S:
+
+- with next empty, beam_tready stays low until a selection arrives;
+- with next for slot S, next becomes current, the slot is packed with that
+  mask, or dropped whole if the mask was refused;
+- with next for a newer slot, slot S is dropped and next is kept;
+- with next for an older slot, slot S is dropped and next is cleared.
+
+The stream side writes a marker word for every slot it sees (slot number,
+the selection's slot number, mask validity, dropped), followed by the
+slot's subcarriers unless it dropped them. A stream reset clears both
+selections, and the loader's offer, still standing, is captured again.
+
+**Slot start in the core.** The sequencer reads the marker of slot S. If
+the previous slot is still receiving subcarriers it ends there, early
+(counted as aborted): the sequencer lets the engine and the tracker drain,
+cancels the Gram and tracker work of that slot, and frees all its blocks.
+It then waits for a pending load header L. An older L is discarded and the
+next header awaited. If L, the selection and the marker all carry S and
+nothing was dropped, slot S runs and consumes load L. If L carries S but
+the slot was dropped on the stream side, load L is consumed and slot S is
+dropped. If L is newer, slot S is dropped and L stays pending.
+
+A slot runs for 14 symbols of 12 ``BLOCKS_IN_USE`` subcarriers. Surplus
+subcarriers before the next marker are dropped and counted as framing
+errors, and so is a symbol-start mark that does not fall on subcarrier 0
+of a symbol, or its absence there.
+
+**Loads.** A load is a header word with load_first, then 48 words for
+each block in use. The loader takes the header only when its previous load
+is retired (consumed or discarded, fully written, and its buffer-0 Gram
+jobs done). It writes a block when the previous slot has released it. A
+load whose mask is refused is still written, and its slot is dropped.
+
+Reorder and output
+------------------
+
+The output stage holds eight entries of one vector each. The engine admits
+a vector only when it can reserve the next entry, in admission order, and
+writes the vector's result there when it leaves. The output stage sends
+entries in that order, four beats a vector, so output order is stream
+order. With the output stalled, the engine stops admitting and its
+vectors finish into the reserved entries; the lanes and then the FIFO fill
+behind it.
+
+Clocks, resets and modes
+------------------------
+
+==============  ===========  ====================  =======================================
+clock           port         period                relation
+==============  ===========  ====================  =======================================
+core            clk_core     0.6779 ns (1.475 GHz) main clock
+stream          clk_stream   1.0172 ns (983.04 MHz) asynchronous to the core
+register        clk_reg      5.0 ns (200 MHz)      asynchronous to the core
+==============  ===========  ====================  =======================================
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock port
+carries the 200 MHz scan clock and ``scan_en`` is 1. Each scan chain stays
+in one clock domain, so no lockup latches are needed. The constraints are
+constraints/bsdet_func.sdc and constraints/bsdet_shift.sdc, in ps and fF.
+
+Each domain has its own active-low reset pin, captured by the wrapper
+``reset_sync``: two asynchronous-clear flip-flops (DFFASRHQNx1) catch a
+pulse of any width down to the stated minimum at once, and two more
+stages assert and release the domain's reset on its own clock edges. The
+port handshake outputs go inactive one edge before the logic behind them
+enters reset and return no earlier than the edge after it leaves, so they
+change only on their own clock and never accept a transfer while that
+logic is in reset. Every other flip-flop has a synchronous reset, because
+ASAP7 has no scan flip-flop with an asynchronous one. The reset
+synchronizer flip-flops stay off the scan chains.
+
+The ingest FIFO is one reset region. Each side's reset is synchronized
+into the other, and either reset clears both pointers and the packer, and
+holds both sides until both are out of reset. After any reset the stream
+side drops beats until the first beat of a slot.
+
+The crossings are: the FIFO pointers in Gray code through two-flop
+synchronizers; the register access and the selection offer, both held
+words qualified by a synchronized level request and acknowledge; and the
+resets. Every crossing and asynchronous input is bounded by one core
+period.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as high, sized at RTL freeze for
+58% starting utilization (cell and macro area of the synthesized netlist
+over the core). The macros take 33,838 um2 (16 x 1,556.1 for the 64x256
+banks, 3 x 2,793.0 for the 256x256 banks and 2 x 280.9 for the 128x64
+register files). With about 11,000 um2 of cells the core is near 393 um by
+197 um.
+
+The macros stand in columns with their pin edges toward the logic that
+uses them. All their pins lie on one vertical edge, on M4, so they are
+placed at R0 (pins west) or MY (pins east). They block M1 to M4 only, and
+buses cross them on M5 to M7. No stack is taller than 177.6 um (one
+256x256 bank and two 64x256 banks, or three 64x256 banks), so every column
+still fits when the strip revision takes 5% of the height.
+
+::
+
+              north: load_* above the lanes
+   +-----+-----+-----------+-----+-----+----------+-----+-----+--------+-----+-----+-----+
+   | ING | CH0 | LANES     | CH1 | CH2 | TRACKER  | TDQ | G0  | SEARCH | G3  | G6  | OUT |
+   | IB0 | F0  | operand   | F2  | F4  | SEQUENCER|     | G1  | ENGINE | G4  | G7  |     |
+   | IB1 | F1  | registers | F3  | TRS | LOADER   |     | G2  |        | G5  | G8  |     |
+   +-----+-----+-----------+-----+-----+----------+-----+-----+--------+-----+-----+-----+
+   west: beam_*          south: reg_*, clk_*, rst_*, scan_*                     east: det_*
+
+Data flows from west to east. Columns A (CH0, F0, F1, MY) and B (CH1, F2,
+F3, R0) face the lanes from both sides. Column C (CH2, F4, TRS, MY) faces
+the tracker band, and the lanes take CH2 and F4 data over column B on M6.
+TDQ (R0) closes the tracker band on the east. G0 to G2 (MY) and G3 to G5
+(R0) face the engine from both sides, and G6 to G8 (R0) stand behind G3 to
+G5 with a pin channel. West and east pins stay below 0.95 of the die
+height less the corner keep-out, so that they keep their places in the
+strip revision. Macro halos are 2 um.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, and M7 straps that are the block's supply pins, since the chip
+grid takes M8 and M9. The grid leaves M6 tracks free over macro columns B
+and C, which about 1,600 nets cross.
+
+Clock, scan and threshold voltages
+----------------------------------
+
+Each clock has one tree, entering at the middle of the south edge and
+driven as a trunk to the centre. The macros' clock pins hang on the
+register tree. Core insertion delay is at most 380 ps and skew at most 60
+ps, including the macros' clock pins.
+
+There are 16 scan chains: 14 in the core domain and one each in the stream
+and register domains, stitched by placement. No chain ends on a
+synchronizer's first stage. The scan ports are declared in the RTL, with
+the outputs tied low until stitching.
+
+Cells are LVT by default. SLVT is used only on critical paths, for at most
+28% of the cells, and RVT for hold buffers and leakage recovery.
+
+Revisions
+---------
+
+``bsdet_strip`` gives the north twentieth of the block to the channel
+estimator, as an ECO on the signed-off ``bsdet`` database: the die is
+19/20 of the base height, west, east and south pins keep their places,
+and north pins move south by the strip height in the same order and
+spacing. The netlist changes only by buffering, sizing and scan
+reordering, proved equivalent.
+
+Unit boundaries
+---------------
+
+The top level ``bsdet`` connects the units as listed here. Every signal is
+in the core domain unless said otherwise. A pulse lasts one cycle, and a
+valid and ready pair transfers on a cycle in which both are high, with the
+data held while valid is high.
+
+**Ingest to sequencer (records).** ``record_valid`` and ``record_ready``
+carry one record at a time. A marker record (``record_marker`` = 1) starts
+a slot and carries the stream's slot number ``record_slot``, the
+selection's slot number ``record_select_slot``, ``record_select_valid``
+(the mask had 16 ones) and ``record_dropped`` (the stream side dropped the
+slot's beats; no subcarrier records follow). A subcarrier record carries
+``record_beams`` (selected beam r in bits 24 r, I low), the symbol-start
+mark of its first beat and the bad-packet flag. The FIFO keeps a marker
+as one word and a subcarrier as three, with a 2-bit kind and the two flags
+per word in flip-flops beside the macros. The core side reads the next
+record into a staging register while the lanes work, so a slot boundary
+costs no frame. ``stream_in_reset`` (core domain) is high while the stream
+side is in reset, and ``fifo_level`` is the FIFO level in words as the
+core side sees it.
+
+**Loader and sequencer.** The loader raises ``header_valid`` with
+``header_slot`` and ``header_select_ok`` while a received header waits to
+be consumed or discarded. ``blocks_written`` counts the blocks of the
+active load written so far (it restarts at 0 with each header), and the
+loader writes block b only while b < ``write_limit``. It takes a new
+header only while ``header_accept`` is high and its selection offer has
+been withdrawn (``select_ack`` low). ``load_consume`` binds the pending
+load to the slot that starts, and the loader goes on writing its blocks.
+``load_discard`` drops the pending load: the loader stops writing it and
+drops words until load_first. ``write_limit`` and ``header_accept`` are
+the sequencer's, from the order of updates above.
+
+**Selection offer (loader to stream side).** ``select_req`` is a level that
+rises once ``select_mask``, ``select_slot`` and ``select_valid`` hold the
+pending load's selection, and stays high until that load is consumed or
+discarded. The ingest synchronizes it into the stream domain, captures the
+held words into next when next is empty and the acknowledge is low, then
+raises the acknowledge, and lowers it once the request has fallen. The
+ingest returns ``select_ack`` synchronized into the core domain. After a
+stream reset the acknowledge is low, so a standing request is captured
+again.
+
+**Sequencer to lanes.** ``vector_start`` starts a vector frame with
+``vector_beams`` and ``vector_tag`` when ``lanes_ready`` is high.
+``lanes_done`` pulses with ``lanes_done_tag`` once that vector has made
+its last channel and filter read. The tag (``vec_tag_t``) carries the
+slot generation, slot number, symbol, block, subcarrier in the block
+(0 to 11), Gram buffer (``half``), and for tracked subcarriers the
+tracker entry. ``lanes_ready`` is low during a frame and while the engine
+cannot take the vector of the previous frame.
+
+**Gram jobs.** ``gram_job_valid`` and ``gram_job_ready`` hand one job
+(block, buffer) to the lanes, which pulse ``gram_job_done`` once the last
+of its 8 columns is written. One job runs at a time. The lanes hold a
+column write on ``gram_write_req`` (Gram bank 0 to 8, row, data) until the
+engine pulses ``gram_write_grant`` in the cycle that it writes the bank.
+
+**Channel store.** A lane read (``mf_read`` or ``mmse_read`` with bank and
+row) in cycle t returns its data in cycle t + 1 and is never refused. The
+Gram job, the tracker and the loader raise a request with bank, row (and
+write data) and hold it until the grant, which the store gives in the
+cycle that it drives the bank; read data follows in the next cycle. A
+channel bank serves the lanes, then the Gram job, then the tracker, then
+the loader; a filter bank the lanes, then the loader.
+
+**Lanes to engine.** ``engine_valid`` and ``engine_ready`` carry a vector:
+``engine_mf`` (layer l: I in bits 44 l, Q in bits 44 l + 22, 22 bits
+each), ``engine_start`` (the start point as four code bits per layer, in
+the order b0 to b3) and the tag. ``engine_empty`` is high when no vector
+is in the engine or waiting at its input.
+
+**Engine and output stage.** ``alloc_ok`` is high while the output stage
+has a free entry. The engine pulses ``alloc`` when it admits a vector and
+keeps ``alloc_index`` with that vector. On leaving, the engine pulses
+``result_valid`` with ``result_index``, the tag, the best vector's code
+bits ``result_levels``, and for each bit j = 4 l + i its sign
+``result_negative[j]`` (the cost difference was negative) and its
+reliability in ``result_magnitude[6 j +: 6]``, and with the flips taken
+and the local-minimum flag. The output stage inverts the negative bits
+and packs the vector word.
+
+**Tracker.** ``capture`` (a tracked vector starts in the lanes) stores the
+vector's beams at its entry. ``decision_valid`` (a tracked vector leaves
+the engine) stores its best vector's code bits at its entry. The
+sequencer allocates entries in order, two to each block and symbol, the
+first of them even, and queues job (block, first entry) on
+``job_valid`` and ``job_ready``; the tracker holds up to 16 jobs and
+pulses ``job_done`` after the last row write of each. ``flush``, given
+only while the tracker is ``idle`` and the engine empty, clears its
+entries after a slot ends early. The tracker reaches the channel banks
+through the store's tracker request.
+
+**Register port.** ``regs`` holds the configuration and the counters in
+the core domain and counts one for each pulse on an ``event_*`` input.
