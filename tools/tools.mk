@@ -1,0 +1,73 @@
+# Tool layer
+
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+SIM_THREADS ?= 4
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 3600
+
+# slow corner, LVT first so that flops and buffers default to it
+# The first library sets the units (ps, fF), so the macros' ns views come last.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+
+# versions that go into the stage hashes
+SYNTH_VERSION = $(shell gatesyn --version)
+LAYOUT_VERSION = $(shell laypnr -version)
+SIM_VERSION = $(shell poppy --version)
+EQUIV_VERSION = $(shell eqcheck --version)
+
+# synthesis: $(call synthesize,FOLDER,SDC,TOP,FILES)
+define synthesize
+mkdir -p $(1)
+SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(1)/synth.log
+endef
+
+# layout stage: $(call layout_stage,SCRIPT,LOG)
+define layout_stage
+mkdir -p $(dir $(2))
+laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit $(1) 2>&1 | tee $(2)
+endef
+
+# bench run: $(call simulate,TOP,FILES,SEED,PLUSARGS,LOG)
+# The run passes only when it exits 0 and its last line is BENCH PASS.
+define simulate
+mkdir -p $(dir $(5))
+poppy sim --threads $(SIM_THREADS) --top $(1) --seed $(3) $(2) $(4) 2>&1 | tee $(5)
+tail -n 1 $(5) | grep -qx 'BENCH PASS'
+endef
+
+# equivalence of a netlist with the RTL: $(call prove,FOLDER,TOP,NETLIST,STAGES,FILES,CLOCKS)
+# The checker refuses inputs in its working folder, so they lie one folder below.
+define prove
+rm -rf $(1) && mkdir -p $(1)/in
+gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(1)/in/ref.v $(5)
+cp $(3) $(1)/in/net.v
+printf '%s\n' \
+  "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "clock: [$(subst $(space),$(comma)$(space),$(6))]" \
+  "hints: ['$(abspath $(4))']" \
+  "report_json: 'report.json'" \
+  "log_file: 'eqcheck.log'" \
+  "threads: $(EQUIV_THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL_S)" > $(1)/job.yaml
+cd $(1) && eqcheck --config job.yaml
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
