@@ -1,0 +1,164 @@
+# Detector slice build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# design files, in order, from design.json
+ifeq ($(wildcard design.json),)
+$(error design.json is missing: it names the top, the RTL and the bench)
+endif
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+TOP := $(call design,d["top"])
+RTL := $(call design," ".join(d["files"]))
+INCLUDES := $(call design," ".join("-I" + i for i in d.get("inc") or []))
+BENCH_TOP = $(call design,d["bench"]["top"])
+BENCH_FILES = $(call design," ".join(d["bench"]["files"]))
+BENCH_RUNS = $(call design," ".join(str(n) for n in range(len((d.get("bench") or {}).get("plusargs") or []))))
+PERIOD_NS = $(call design,d["clocks"][0]["period_ns"])
+MODELS := $(wildcard sim/*.v)
+FUNC_SDC := constraints/bsdet_func.sdc
+SHIFT_SDC := constraints/bsdet_shift.sdc
+SIGNOFF_CONFIG := signoff/bsdet.toml
+SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
+
+include tools/tools.mk
+
+.PHONY: synth lint sim bench early equiv floorplan place picture ci clean FORCE
+FORCE:
+
+# content stamps
+# A stamp is rewritten only when the content of its inputs or the listed
+# words change, so a fresh checkout or an old build folder redoes nothing
+# that is still current.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/bsdet.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,design.json $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_THREADS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(TOP),$(RTL))
+
+synth: $(NETLIST)
+
+# lint of the RTL
+LINT_DIR := $(BUILD)/lint
+
+$(LINT_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,design.json $(RTL) $(MODELS),$(shell verilator --version))
+
+$(LINT_DIR)/lint.pass: $(LINT_DIR)/inputs.sha256
+	verilator --lint-only -Wall $(INCLUDES) --top-module $(TOP) $(RTL) $(MODELS) 2>&1 | tee $(LINT_DIR)/lint.log
+	touch $@
+
+lint: $(LINT_DIR)/lint.pass
+
+# the bench in the simulator, one run for each entry of its plusargs
+SIM_DIR := $(BUILD)/sim
+SIM_SEED ?= 1
+
+$(SIM_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,design.json $(RTL) $(MODELS) $(BENCH_FILES),$(SIM_VERSION) $(SIM_SEED))
+
+$(SIM_DIR)/run%.pass: $(SIM_DIR)/inputs.sha256
+	@echo "bench run $*: $$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*])')"
+	$(call simulate,$(BENCH_TOP),$(INCLUDES) $(RTL) $(MODELS) $(BENCH_FILES),$(SIM_SEED),$$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*])') +period_ns=$(PERIOD_NS),$(SIM_DIR)/run$*.log)
+	touch $@
+
+sim: $(foreach run,$(BENCH_RUNS),$(SIM_DIR)/run$(run).pass)
+	@echo "sim: $(words $(BENCH_RUNS)) passed, 0 failed"
+
+# the sign-off's bench check
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# equivalence of the synthesized netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$@,design.json $(RTL) $(NETLIST) tools/tools.mk,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
+	$(call prove,$(EQUIV_DIR)/run,$(TOP),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL),clk_core clk_stream clk_reg)
+	touch $@
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+# layout stages
+# The scripts take their files from flow/settings.tcl, and each stage
+# starts from the database that the one before saved in the layout folder.
+LAYOUT_DIR := $(BUILD)/layout
+export PLACE_THREADS := $(LAYOUT_THREADS)
+FLOORPLAN_DB := $(LAYOUT_DIR)/1_floorplan.odb
+SCAN_DB := $(LAYOUT_DIR)/2_scan.odb
+PDN_DB := $(LAYOUT_DIR)/3_pdn.odb
+PLACED_DB := $(LAYOUT_DIR)/4_place.odb
+PLACED_DEF := $(LAYOUT_DIR)/4_place.def
+LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_THREADS)
+
+# floorplan: die, rows, macros and pins
+$(LAYOUT_DIR)/floorplan.sha256: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl,$(LAYOUT_WORDS))
+
+$(FLOORPLAN_DB): $(LAYOUT_DIR)/floorplan.sha256
+	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
+
+# scan flops in place of the plain ones
+$(LAYOUT_DIR)/scan.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$@,$(FLOORPLAN_DB) flow/settings.tcl flow/scan_swap.tcl,$(LAYOUT_WORDS))
+
+$(SCAN_DB): $(LAYOUT_DIR)/scan.sha256
+	$(call layout_stage,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_scan.log)
+
+# power grid
+$(LAYOUT_DIR)/pdn.sha256: $(SCAN_DB) FORCE
+	$(call stamp,$@,$(SCAN_DB) flow/settings.tcl flow/pdn.tcl,$(LAYOUT_WORDS))
+
+$(PDN_DB): $(LAYOUT_DIR)/pdn.sha256
+	$(call layout_stage,flow/pdn.tcl,$(LAYOUT_DIR)/3_pdn.log)
+
+floorplan: $(PDN_DB)
+
+# placement and scan stitching
+$(LAYOUT_DIR)/place.sha256: $(PDN_DB) FORCE
+	$(call stamp,$@,$(PDN_DB) $(SDC_FILES) flow/settings.tcl flow/place.tcl,$(LAYOUT_WORDS))
+
+$(PLACED_DB) $(PLACED_DEF) &: $(LAYOUT_DIR)/place.sha256
+	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/4_place.log)
+
+place: $(PLACED_DB)
+
+# picture of the placed block, by OpenROAD, which reads the DEF
+$(LAYOUT_DIR)/picture.sha256: $(PLACED_DEF) FORCE
+	$(call stamp,$@,$(PLACED_DEF) flow/settings.tcl flow/picture.tcl,)
+
+$(LAYOUT_DIR)/picture.done: $(LAYOUT_DIR)/picture.sha256
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+	touch $@
+
+picture: $(LAYOUT_DIR)/picture.done
+
+# the sign-off's early check of constraints and taps
+EARLY_INPUT ?= $(PLACED_DEF)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+
+# what every landing runs
+ci: bench early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early
