@@ -1,0 +1,618 @@
+// Search engine
+
+module search
+  import bsdet_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   flip_limit,
+  input  logic [2:0]   tenure,
+
+  input  logic         engine_valid,
+  output logic         engine_ready,
+  input  logic [351:0] engine_mf,
+  input  logic [31:0]  engine_start,
+  input  vec_tag_t     engine_tag,
+  output logic         engine_empty,
+
+  input  logic         gram_write_req,
+  input  logic [3:0]   gram_write_bank,
+  input  logic [5:0]   gram_write_row,
+  input  logic [255:0] gram_write_data,
+  output logic         gram_write_grant,
+
+  input  logic         alloc_ok,
+  output logic         alloc,
+  input  logic [2:0]   alloc_index,
+  output logic         result_valid,
+  output logic [2:0]   result_index,
+  output vec_tag_t     result_tag,
+  output logic [31:0]  result_levels,
+  output logic [31:0]  result_negative,
+  output logic [191:0] result_magnitude,
+  output logic [3:0]   result_flips,
+  output logic         result_local_min,
+
+  output logic         decision_valid,
+  output logic [4:0]   decision_entry,
+  output logic [31:0]  decision_levels,
+
+  output logic         event_flip
+);
+
+  // Levels are kept as their code bits, bit 4 l + i as on the output. Component
+  // k = 2 m + a has its sign bit at 4 m + a and its magnitude bit at 4 m + 2 + a.
+  // The tabu counter of move (k, down) sits at 3 (2 k + down).
+  typedef struct packed {
+    logic [31:0]  levels;
+    logic [383:0] f;
+    logic [27:0]  cost;
+    logic [27:0]  best_cost;
+    logic [31:0]  best_levels;
+    logic [31:0]  best_negative;
+    logic [191:0] best_magnitude;
+    logic [95:0]  tabu;
+    logic [127:0] diagonal;
+    logic [3:0]   turn;
+    logic [3:0]   flips;
+    logic [3:0]   flip_limit;
+    logic [2:0]   tenure;
+    vec_tag_t     tag;
+    logic [2:0]   index;
+    logic [8:0]   bank;
+    logic [2:0]   base;
+    logic [3:0]   component;
+    logic         step_negative;
+    logic         unit_negative;
+    logic         unit_zero;
+  } vector_t;
+
+  localparam int STAGES = 7;
+
+  vector_t    vector [STAGES];
+  logic [6:0] valid;
+
+  // stage 0 outcome of the cost comparisons
+  logic improved [1:4];
+  logic stalled [1:4];
+  logic at_limit [1:4];
+
+  // stage 1 column register
+  logic [255:0] column;
+
+  // stage 3 products
+  logic [399:0] candidate_cost;
+  logic [15:0]  candidate_exists;
+  logic [15:0]  candidate_down;
+  logic [15:0]  descent;
+  logic [319:0] delta;
+
+  // stage 4 products
+  logic [99:0] group_cost;
+  logic [3:0]  group_exists;
+  logic [3:0]  group_down;
+  logic [15:0] group_select;
+  logic        leave [5:6];
+  logic        local_min [5:6];
+
+  // stage 5 products
+  logic [15:0] winner;
+  logic [3:0]  winner_index;
+  logic        winner_down;
+  logic [24:0] winner_cost;
+
+  // ---------------------------------------------------------------------
+  // Stage 0: address register to the banks
+
+  logic [8:0]   bank_read;
+  logic [8:0]   bank_write;
+  logic [8:0]   bank_ce;
+  logic [5:0]   bank_addr [9];
+  logic [255:0] bank_rdata [9];
+  logic [5:0]   read_row;
+  logic         below_best;
+
+  assign read_row = {vector[0].base, vector[0].component[3:1]};
+  assign bank_read = valid[0] ? vector[0].bank : 9'd0;
+
+  // grant a Gram write only to a bank that stage 0 does not read
+  assign bank_write = gram_write_grant ? (9'd1 << gram_write_bank) : 9'd0;
+  assign gram_write_grant = gram_write_req & ~|(bank_read & (9'd1 << gram_write_bank));
+
+  for (genvar b = 0; b < 9; b++) begin : bank_pins
+    assign bank_ce[b] = bank_read[b] | bank_write[b];
+    assign bank_addr[b] = bank_write[b] ? gram_write_row : read_row;
+  end
+
+  ram_64x256 u_gram0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_write[0]),
+    .addr  (bank_addr[0]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[0])
+  );
+
+  ram_64x256 u_gram1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_write[1]),
+    .addr  (bank_addr[1]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[1])
+  );
+
+  ram_64x256 u_gram2 (
+    .clk   (clk),
+    .ce    (bank_ce[2]),
+    .we    (bank_write[2]),
+    .addr  (bank_addr[2]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[2])
+  );
+
+  ram_64x256 u_gram3 (
+    .clk   (clk),
+    .ce    (bank_ce[3]),
+    .we    (bank_write[3]),
+    .addr  (bank_addr[3]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[3])
+  );
+
+  ram_64x256 u_gram4 (
+    .clk   (clk),
+    .ce    (bank_ce[4]),
+    .we    (bank_write[4]),
+    .addr  (bank_addr[4]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[4])
+  );
+
+  ram_64x256 u_gram5 (
+    .clk   (clk),
+    .ce    (bank_ce[5]),
+    .we    (bank_write[5]),
+    .addr  (bank_addr[5]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[5])
+  );
+
+  ram_64x256 u_gram6 (
+    .clk   (clk),
+    .ce    (bank_ce[6]),
+    .we    (bank_write[6]),
+    .addr  (bank_addr[6]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[6])
+  );
+
+  ram_64x256 u_gram7 (
+    .clk   (clk),
+    .ce    (bank_ce[7]),
+    .we    (bank_write[7]),
+    .addr  (bank_addr[7]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[7])
+  );
+
+  ram_64x256 u_gram8 (
+    .clk   (clk),
+    .ce    (bank_ce[8]),
+    .we    (bank_write[8]),
+    .addr  (bank_addr[8]),
+    .wdata (gram_write_data),
+    .rdata (bank_rdata[8])
+  );
+
+  // compare the cost with the best early, it holds until the evaluation
+  assign below_best = $signed(vector[0].cost) < $signed(vector[0].best_cost);
+
+  always_ff @(posedge clk) begin
+    vector[1] <= vector[0];
+    improved[1] <= (vector[0].flips == 4'd0) | below_best;
+    stalled[1] <= (vector[0].flips == 4'd0) | ~below_best;
+    at_limit[1] <= vector[0].flips == vector[0].flip_limit;
+  end
+
+  // ---------------------------------------------------------------------
+  // Stage 1: bank read and column multiplexer
+
+  logic [255:0] column_select;
+
+  // AND-OR selection keeps the unread banks' undefined data out
+  always_comb begin
+    column_select = '0;
+    for (int b = 0; b < 9; b++) begin
+      column_select = column_select | (bank_rdata[b] & {256{vector[1].bank[b]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vector[2] <= vector[1];
+    column <= column_select;
+    improved[2] <= improved[1];
+    stalled[2] <= stalled[1];
+    at_limit[2] <= at_limit[1];
+  end
+
+  // ---------------------------------------------------------------------
+  // Stage 2: residual update and diagonal capture
+
+  logic [383:0] f_next;
+  logic [2:0]   layer2;
+  logic         capture;
+  vector_t      stage2;
+
+  search_residual u_residual (
+    .f             (vector[2].f),
+    .column        (column),
+    .axis          (vector[2].component[0]),
+    .step_negative (vector[2].step_negative),
+    .unit_negative (vector[2].unit_negative),
+    .unit_zero     (vector[2].unit_zero),
+    .f_next        (f_next)
+  );
+
+  // the I turn of layer m takes d_m = Re G(m, m)
+  assign layer2 = vector[2].component[3:1];
+  assign capture = ~vector[2].unit_zero & ~vector[2].component[0];
+
+  always_comb begin
+    stage2 = vector[2];
+    stage2.f = f_next;
+    if (capture) begin
+      stage2.diagonal[16*layer2 +: 16] = column[32*layer2 +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vector[3] <= stage2;
+    improved[3] <= improved[2];
+    stalled[3] <= stalled[2];
+    at_limit[3] <= at_limit[2];
+  end
+
+  // ---------------------------------------------------------------------
+  // Stage 3: move costs and candidates
+
+  logic [399:0] cost3;
+  logic [15:0]  exists3;
+  logic [15:0]  down3;
+  logic [15:0]  descent3;
+  logic [319:0] delta3;
+
+  for (genvar k = 0; k < 16; k++) begin : component
+    localparam int M = k / 2;
+    localparam int A = k % 2;
+
+    search_cost u_cost (
+      .residual   (vector[3].f[24*k +: 24]),
+      .diagonal   (vector[3].diagonal[16*M +: 16]),
+      .sign       (vector[3].levels[4*M + A]),
+      .magnitude  (vector[3].levels[4*M + 2 + A]),
+      .up_tabu    (|vector[3].tabu[6*k +: 3]),
+      .down_tabu  (|vector[3].tabu[6*k + 3 +: 3]),
+      .exists     (exists3[k]),
+      .down       (down3[k]),
+      .cost       (cost3[25*k +: 25]),
+      .descent    (descent3[k]),
+      .up_delta   (delta3[20*k +: 10]),
+      .down_delta (delta3[20*k + 10 +: 10])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    vector[4] <= vector[3];
+    candidate_cost <= cost3;
+    candidate_exists <= exists3;
+    candidate_down <= down3;
+    descent <= descent3;
+    delta <= delta3;
+    improved[4] <= improved[3];
+    stalled[4] <= stalled[3];
+    at_limit[4] <= at_limit[3];
+  end
+
+  // ---------------------------------------------------------------------
+  // Stage 4: group minima, exit test and a new best
+
+  logic [99:0] group_cost4;
+  logic [3:0]  group_exists4;
+  logic [3:0]  group_down4;
+  logic [15:0] group_select4;
+  logic        evaluate4;
+  logic        local_min4;
+  logic        stop_local4;
+  logic        leave4;
+  logic [31:0] negative4;
+  logic [191:0] magnitude4;
+  vector_t     stage4;
+
+  for (genvar g = 0; g < 4; g++) begin : group
+    search_group u_group (
+      .cost    (candidate_cost[100*g +: 100]),
+      .exists  (candidate_exists[4*g +: 4]),
+      .select  (group_select4[4*g +: 4]),
+      .any     (group_exists4[g]),
+      .minimum (group_cost4[25*g +: 25])
+    );
+
+    assign group_down4[g] = |(group_select4[4*g +: 4] & candidate_down[4*g +: 4]);
+  end
+
+  // map the two adders of each component onto its sign and magnitude bits
+  for (genvar k = 0; k < 16; k++) begin : bit_pair
+    localparam int M = k / 2;
+    localparam int A = k % 2;
+
+    logic       swap;
+    logic [9:0] sign_delta;
+    logic [9:0] magnitude_delta;
+
+    // the sign bit takes the up adder at -1 and +3, the magnitude bit the other
+    assign swap = vector[4].levels[4*M + A] ^ vector[4].levels[4*M + 2 + A];
+    assign sign_delta = swap ? delta[20*k +: 10] : delta[20*k + 10 +: 10];
+    assign magnitude_delta = swap ? delta[20*k + 10 +: 10] : delta[20*k +: 10];
+
+    search_reliability u_sign (
+      .delta     (sign_delta),
+      .negative  (negative4[4*M + A]),
+      .magnitude (magnitude4[6*(4*M + A) +: 6])
+    );
+
+    search_reliability u_magnitude (
+      .delta     (magnitude_delta),
+      .negative  (negative4[4*M + 2 + A]),
+      .magnitude (magnitude4[6*(4*M + 2 + A) +: 6])
+    );
+  end
+
+  // leave at a local minimum, at the flip limit or with no candidate
+  assign evaluate4 = vector[4].turn == 4'd15;
+  assign local_min4 = ~|descent;
+  assign stop_local4 = local_min4 & stalled[4];
+  assign leave4 = evaluate4 & (stop_local4 | at_limit[4] | ~|candidate_exists);
+
+  always_comb begin
+    stage4 = vector[4];
+    if (evaluate4 & improved[4]) begin
+      stage4.best_cost = vector[4].cost;
+      stage4.best_levels = vector[4].levels;
+      stage4.best_negative = negative4;
+      stage4.best_magnitude = magnitude4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vector[5] <= stage4;
+    group_cost <= group_cost4;
+    group_exists <= group_exists4;
+    group_down <= group_down4;
+    group_select <= group_select4;
+    leave[5] <= leave4;
+    local_min[5] <= stop_local4;
+  end
+
+  // ---------------------------------------------------------------------
+  // Stage 5: minimum of the group winners
+
+  logic [3:0]  final_select;
+  logic        final_any;
+  logic [24:0] final_cost;
+  logic [15:0] winner5;
+  logic [3:0]  winner_index5;
+
+  search_group u_final (
+    .cost    (group_cost),
+    .exists  (group_exists),
+    .select  (final_select),
+    .any     (final_any),
+    .minimum (final_cost)
+  );
+
+  for (genvar k = 0; k < 16; k++) begin : winner_bit
+    assign winner5[k] = final_select[k / 4] & group_select[k];
+  end
+
+  // encode the winning component
+  always_comb begin
+    winner_index5 = '0;
+    for (int k = 0; k < 16; k++) begin
+      winner_index5 = winner_index5 | ({4{winner5[k]}} & 4'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vector[6] <= vector[5];
+    winner <= winner5;
+    winner_index <= winner_index5;
+    winner_down <= |(final_select & group_down);
+    winner_cost <= final_cost;
+    leave[6] <= leave[5];
+    local_min[6] <= local_min[5];
+  end
+
+  // ---------------------------------------------------------------------
+  // Stage 6: move, tabu update, next address and admission
+
+  logic        evaluate6;
+  logic        flip;
+  logic        slot_free;
+  logic        admit;
+  logic [3:0]  next_turn;
+  logic [2:0]  next_layer;
+  logic        next_axis;
+  logic        next_sign;
+  logic        next_magnitude;
+  logic [31:0] reverse;
+  vector_t     stage6;
+  vector_t     entering;
+  logic [6:0]  buffer;
+  logic [3:0]  entering_bank;
+
+  assign evaluate6 = vector[6].turn == 4'd15;
+  assign flip = valid[6] & evaluate6 & ~leave[6];
+
+  // the level of the next initialization component
+  assign next_turn = vector[6].turn + 4'd1;
+  assign next_layer = next_turn[3:1];
+  assign next_axis = next_turn[0];
+  assign next_sign = vector[6].levels[4*next_layer + {2'd0, next_axis}];
+  assign next_magnitude = vector[6].levels[4*next_layer + 2 + {2'd0, next_axis}];
+
+  // the reverse of the winning move takes the tenure
+  for (genvar k = 0; k < 16; k++) begin : reverse_move
+    assign reverse[2*k] = winner[k] & winner_down;
+    assign reverse[2*k + 1] = winner[k] & ~winner_down;
+  end
+
+  always_comb begin
+    stage6 = vector[6];
+    if (evaluate6) begin
+      // move one level: outward sets the magnitude, inward clears it or crosses zero
+      for (int k = 0; k < 16; k++) begin
+        if (winner[k]) begin
+          if (vector[6].levels[4*(k/2) + k%2] == winner_down) begin
+            stage6.levels[4*(k/2) + 2 + k%2] = 1'b1;
+          end else if (vector[6].levels[4*(k/2) + 2 + k%2]) begin
+            stage6.levels[4*(k/2) + 2 + k%2] = 1'b0;
+          end else begin
+            stage6.levels[4*(k/2) + k%2] = ~vector[6].levels[4*(k/2) + k%2];
+          end
+        end
+      end
+
+      // count down every tabu counter, then bar the reverse move
+      for (int move = 0; move < 32; move++) begin
+        if (reverse[move]) begin
+          stage6.tabu[3*move +: 3] = vector[6].tenure;
+        end else if (vector[6].tabu[3*move +: 3] != 3'd0) begin
+          stage6.tabu[3*move +: 3] = vector[6].tabu[3*move +: 3] - 3'd1;
+        end
+      end
+
+      stage6.cost = vector[6].cost + {{3{winner_cost[24]}}, winner_cost};
+      stage6.flips = vector[6].flips + 4'd1;
+      stage6.component = winner_index;
+      stage6.step_negative = winner_down;
+      stage6.unit_negative = 1'b0;
+      stage6.unit_zero = 1'b1;
+    end else begin
+      stage6.turn = next_turn;
+      stage6.component = next_turn;
+      stage6.step_negative = next_sign;
+      stage6.unit_negative = ~(next_sign ^ next_magnitude);
+      stage6.unit_zero = 1'b0;
+    end
+  end
+
+  // buffer q = 2 b + h lies in bank q mod 9 at rows 8 (q div 9) to 8 (q div 9) + 7
+  assign buffer = {engine_tag.block, engine_tag.half};
+  assign entering_bank = 4'(buffer % 7'd9);
+
+  // a new vector starts with f = -y_mf and its first initialization turn
+  always_comb begin
+    entering = stage6;
+    for (int l = 0; l < 8; l++) begin
+      entering.f[48*l +: 24] = -{{2{engine_mf[44*l + 21]}}, engine_mf[44*l +: 22]};
+      entering.f[48*l + 24 +: 24] = -{{2{engine_mf[44*l + 43]}}, engine_mf[44*l + 22 +: 22]};
+    end
+    entering.levels = engine_start;
+    entering.cost = '0;
+    entering.tabu = '0;
+    entering.turn = '0;
+    entering.flips = '0;
+    entering.flip_limit = flip_limit;
+    entering.tenure = tenure;
+    entering.tag = engine_tag;
+    entering.index = alloc_index;
+    entering.bank = 9'd1 << entering_bank;
+    entering.base = 3'(buffer / 7'd9);
+    entering.component = '0;
+    entering.step_negative = engine_start[0];
+    entering.unit_negative = ~(engine_start[0] ^ engine_start[2]);
+    entering.unit_zero = 1'b0;
+  end
+
+  // admit into a slot that is empty or whose vector leaves now
+  assign slot_free = ~valid[6] | leave[6];
+  assign engine_ready = slot_free & alloc_ok & rst_n;
+  assign admit = engine_valid & engine_ready;
+  assign alloc = admit;
+
+  always_ff @(posedge clk) begin
+    vector[0] <= admit ? entering : stage6;
+  end
+
+  // ---------------------------------------------------------------------
+  // Occupancy
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid[0] <= admit | (valid[6] & ~leave[6]);
+      valid[6:1] <= valid[5:0];
+    end
+  end
+
+  assign engine_empty = ~|valid & ~engine_valid;
+
+  // ---------------------------------------------------------------------
+  // Results
+
+  assign result_valid = valid[6] & leave[6];
+  assign result_index = vector[6].index;
+  assign result_tag = vector[6].tag;
+  assign result_levels = vector[6].best_levels;
+  assign result_negative = vector[6].best_negative;
+  assign result_magnitude = vector[6].best_magnitude;
+  assign result_flips = vector[6].flips;
+  assign result_local_min = local_min[6];
+
+  assign decision_valid = result_valid & vector[6].tag.tracked;
+  assign decision_entry = vector[6].tag.entry;
+  assign decision_levels = vector[6].best_levels;
+
+  assign event_flip = flip;
+
+  // ---------------------------------------------------------------------
+  // Assertions
+
+  logic       address_load;
+  logic [2:0] address_index;
+
+  assign address_load = admit | (valid[6] & ~leave[6]);
+  assign address_index = admit ? alloc_index : vector[6].index;
+
+  // a loaded address register is reloaded 7 cycles later unless its vector leaves
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(address_load, 7) |-> (address_load && address_index == $past(address_index, 7))
+                               || (result_valid && result_index == $past(address_index, 7)));
+
+  // no vector's address register is loaded twice within 7 cycles
+  for (genvar d = 1; d < STAGES; d++) begin : reload_gap
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (address_load && $past(address_load, d)) |-> address_index != $past(address_index, d));
+  end
+
+  // at most 7 vectors in flight, each with its own reorder entry
+  always_comb begin
+    if (rst_n) begin
+      assert ($countones(valid) <= STAGES);
+      for (int i = 0; i < STAGES; i++) begin
+        for (int j = i + 1; j < STAGES; j++) begin
+          assert (!(valid[i] && valid[j] && vector[i].index == vector[j].index));
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    gram_write_req |-> gram_write_bank < 4'd9);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    admit |-> buffer < 7'd72);
+
+endmodule
