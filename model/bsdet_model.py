@@ -205,3 +205,191 @@ def search(G, y_mf, x0, flip_limit, tenure):
         "residual": best["residual"],
         "trace": trace,
     }
+
+
+# MAC array
+
+def matched_filter(H, y):
+    y_mf = []
+    for layer in range(LAYERS):
+        acc_re = 0
+        acc_im = 0
+        for r in range(BEAMS):
+            h_re, h_im = H[r][layer]
+            y_re, y_im = y[r]
+            acc_re += h_re * y_re + h_im * y_im
+            acc_im += h_re * y_im - h_im * y_re
+        y_mf.append((sat(acc_re >> 10, 22), sat(acc_im >> 10, 22)))
+    return y_mf
+
+
+def nearest_level(value):
+    threshold = 1 << 27
+    if value >= threshold:
+        return 3
+    if value >= 0:
+        return 1
+    if value >= -threshold:
+        return -1
+    return -3
+
+
+def mmse_start(W, y_mf):
+    x0 = []
+    for i in range(LAYERS):
+        acc_re = 0
+        acc_im = 0
+        for j in range(LAYERS):
+            w_re, w_im = W[i][j]
+            v_re, v_im = y_mf[j]
+            acc_re += w_re * v_re - w_im * v_im
+            acc_im += w_re * v_im + w_im * v_re
+        x0.append((nearest_level(acc_re), nearest_level(acc_im)))
+    return x0
+
+
+def gram(H):
+    G = [[None] * LAYERS for _ in range(LAYERS)]
+    for i in range(LAYERS):
+        for j in range(i, LAYERS):
+            acc_re = 0
+            acc_im = 0
+            for r in range(BEAMS):
+                a_re, a_im = H[r][i]
+                b_re, b_im = H[r][j]
+                acc_re += a_re * b_re + a_im * b_im
+                acc_im += a_re * b_im - a_im * b_re
+            G[i][j] = (ssat(acc_re >> 18, 16), ssat(acc_im >> 18, 16))
+            G[j][i] = (G[i][j][0], -G[i][j][1])
+    return G
+
+
+# Channel tracker
+
+def track_row(row, y, x, step_shift):
+    p_re = 0
+    p_im = 0
+    for (h_re, h_im), (x_re, x_im) in zip(row, x):
+        p_re += h_re * x_re - h_im * x_im
+        p_im += h_re * x_im + h_im * x_re
+    e_re = y[0] - (p_re >> 8)
+    e_im = y[1] - (p_im >> 8)
+    updated = []
+    for (h_re, h_im), (x_re, x_im) in zip(row, x):
+        u_re = e_re * x_re + e_im * x_im
+        u_im = e_im * x_re - e_re * x_im
+        updated.append((sat(h_re + ((u_re << 8) >> step_shift), 16),
+                        sat(h_im + ((u_im << 8) >> step_shift), 16)))
+    return updated
+
+
+def tracker_update(H_block, y1, x1, y2, x2, step_shift, enable):
+    if not enable:
+        return [list(row) for row in H_block]
+    updated = []
+    for r in range(BEAMS):
+        row = track_row(H_block[r], y1[r], x1, step_shift)
+        updated.append(track_row(row, y2[r], x2, step_shift))
+    return updated
+
+
+# Output stream
+
+def hard_bits(result):
+    word = code_bits(result["levels"])
+    for j in range(4 * LAYERS):
+        if result["negative"][j]:
+            word ^= 1 << j
+    return word
+
+
+def pack_vector(result, block, subc, symbol, slot):
+    flips = result["flips"]
+    if not 0 <= flips <= 8:
+        raise OverflowError(f"flips {flips} outside 0 to 8")
+    word = SUBCARRIERS * block + subc
+    word |= symbol << 9
+    word |= (slot & 0xF) << 13
+    word |= flips << 17
+    word |= int(result["local_min"]) << 21
+    hard = hard_bits(result)
+    for layer in range(LAYERS):
+        field = (hard >> (4 * layer)) & 0xF
+        for i in range(4):
+            magnitude = result["magnitude"][4 * layer + i]
+            if not 0 <= magnitude <= 63:
+                raise OverflowError(f"reliability {magnitude} outside 6 bits")
+            field |= magnitude << (4 + 6 * i)
+        word |= field << (32 + 28 * layer)
+    return word
+
+
+def unpack_vector(word):
+    fields = {
+        "index": word & 0x1FF,
+        "symbol": (word >> 9) & 0xF,
+        "slot": (word >> 13) & 0xF,
+        "flips": (word >> 17) & 0xF,
+        "local_min": bool((word >> 21) & 1),
+        "reserved": (word >> 22) & 0x3FF,
+        "hard": 0,
+        "magnitude": [],
+    }
+    for layer in range(LAYERS):
+        field = (word >> (32 + 28 * layer)) & ((1 << 28) - 1)
+        fields["hard"] |= (field & 0xF) << (4 * layer)
+        fields["magnitude"] += [(field >> (4 + 6 * i)) & 0x3F for i in range(4)]
+    return fields
+
+
+# Whole slot
+
+def detect_slot(load, beams, config):
+    """Search results of a slot that runs, as results[symbol][12 b + k].
+
+    load["channel"][b] is block b's 16x8 channel H[r][l] and load["filter"][b]
+    its 8x8 filter W[i][j], both as (re, im) pairs, and load["slot"] is the
+    slot number. beams[symbol][12 b + k] holds the 16 selected beams of a
+    subcarrier. config has blocks, flip_limit, tenure, step_shift and
+    track_enable.
+    """
+    blocks = config["blocks"]
+    results = [[None] * (SUBCARRIERS * blocks) for _ in range(SYMBOLS)]
+    for block in range(blocks):
+        H = [list(row) for row in load["channel"][block]]
+        W = load["filter"][block]
+        grams = [gram(H), None]
+        for symbol in range(SYMBOLS):
+            if symbol == 7:
+                grams[1] = gram(H)
+            G = grams[symbol // 7]
+            for subc in range(SUBCARRIERS):
+                n = SUBCARRIERS * block + subc
+                y = beams[symbol][n]
+                y_mf = matched_filter(H, y)
+                x0 = mmse_start(W, y_mf)
+                result = search(G, y_mf, x0, config["flip_limit"], config["tenure"])
+                result["y_mf"] = y_mf
+                result["start"] = x0
+                results[symbol][n] = result
+
+            # update the channel from the two tracked subcarriers
+            if symbol < TRACKED_SYMBOLS:
+                k1 = symbol % 6
+                k2 = k1 + 6
+                first = results[symbol][SUBCARRIERS * block + k1]
+                second = results[symbol][SUBCARRIERS * block + k2]
+                H = tracker_update(H, beams[symbol][SUBCARRIERS * block + k1], first["levels"],
+                                   beams[symbol][SUBCARRIERS * block + k2], second["levels"],
+                                   config["step_shift"], config["track_enable"])
+    return results
+
+
+def run_slot(load, beams, config):
+    """Output words of a slot that runs, in stream order."""
+    results = detect_slot(load, beams, config)
+    words = []
+    for symbol in range(SYMBOLS):
+        for n, result in enumerate(results[symbol]):
+            words.append(pack_vector(result, n // SUBCARRIERS, n % SUBCARRIERS, symbol, load["slot"]))
+    return words
