@@ -1,0 +1,179 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. Each
+worked concrete cases through the plan and reported only faults that it
+could show with a failing case. The plan was changed for each finding, and
+no requirement was eased. A second round on the plan added findings R2-1 to
+R2-5. A later change to the architecture gets the same review: a reviewer
+with only the requirements and the changed specification works concrete
+cases, and each finding adds a row here.
+
+The runs named below are the testbench runs of doc/verification.rst and the
+layout runs recorded under runs/. A row whose test does not pass yet says
+so in its last column.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - A component at +-3 has no one-step move that changes its sign bit,
+       so about 8 of 32 bits had no reliability, and after an exit at a
+       low flip limit a negative cost difference had no defined meaning.
+     - high
+     - Stage 3 also forms the two-step cost of an edge level in the adder
+       of its invalid move. A reliability is the magnitude of the cost
+       difference to the nearest point with the other bit value, and a
+       negative difference inverts the hard bit.
+     - Bench run search (cases search_l1, search_l2, search_t2 with exits
+       at +-3 and at flip limits 1, 2 and 8).
+   * - DR-2
+     - Computing a block's new Gram matrix in 128 extra lane cycles before
+       its first vector of a slot gave 28.5 to 28.8 cycles a vector and, in
+       real time, a backlog of about 76 subcarriers against the 42 the FIFO
+       holds.
+     - high
+     - Gram matrices in Hermitian form (80 lane cycles a block), always in
+       the 4 spare cycles of each frame or in idle cycles, for the next
+       slot as soon as the loader has written the block.
+     - Bench run workload: cycles per vector at most 28 over a window
+       across a slot boundary, LANE_STALLS zero, FIFO_PEAK reported.
+   * - DR-3
+     - With a stop at the first point where no non-tabu move lowers the
+       cost, every move is downhill and the tabu list has no effect.
+     - medium
+     - The best non-tabu candidate is taken even uphill, the lowest-cost
+       vector visited is kept, and the search stops at the flip limit or at
+       a local minimum no better than the best found.
+     - Bench run search: cases search_t0 and search_t2 hold subcarriers
+       where tenure 0 stops at a first local minimum and tenure 2 reports a
+       lower one; model test of the same property.
+   * - DR-4
+     - LANES of 9 or 10 need 37 or 41 blocks against the 36 that the
+       Gram and filter banks hold.
+     - medium
+     - LANES from 3 to 8 with an elaboration check that states the reason.
+     - Lint at LANES = 9 stops at the check; the workload at LANES = 3
+       prints lanes 3 and its cycles per vector (scripts/check_lanes.sh).
+   * - DR-5
+     - The stream runs ahead of the core by 0 to 42 subcarriers, so a
+       selection switched by the core was applied too early or too late,
+       and a core reset read as a switch.
+     - high
+     - The stream side holds current and next selections and switches at
+       the first beat of a slot. A late selection holds the stream there.
+       The selection crosses as held words under a level request and
+       acknowledge.
+     - Bench run selection: loads sent early, late and in the last
+       subcarrier; a core reset leaves the stream side's selection.
+   * - DR-6
+     - A reset of one side of the FIFO left the other side reading stale
+       words or the sequencer at a position that no longer matched the
+       stream.
+     - high
+     - The FIFO is one reset region. Either reset clears both pointers and
+       the packer and holds both sides until both are out of reset. The
+       stream side drops beats until the next slot start, and marker words
+       carry the slot number.
+     - Bench runs reset_core and reset_stream: reset at beat 7 of a
+       subcarrier in symbol 5 at full rate with det_tready toggling, a
+       transfer in the first cycle after the reset, and every later
+       vector against the model.
+   * - DR-7
+     - Synchronous reset synchronizers let a short pulse fall between two
+       edges of the 200 MHz clock, and let port handshakes complete after
+       the pin fell.
+     - high
+     - Asynchronous-clear capture stages catch any pulse down to 0.5 ns.
+       The handshake outputs are cleared one edge before the logic behind
+       them (changed by R2-4 from an asynchronous clear).
+     - Bench run reset_phase: each reset at 20 phases against each clock
+       with valid held high, and a 0.5 ns pulse.
+   * - DR-8
+     - A mask with 17 ones gives 408 bits a subcarrier, and a 15-beat
+       packet shifts the beat count, so the three-word framing slips for
+       good.
+     - medium
+     - A mask without 16 ones is refused and counted. Every packet is cut
+       or padded to three words and counted. Marker words let the core
+       resynchronize at the next slot.
+     - Bench run malformed: masks of 15 and 17 ones and packets of 15 and
+       17 beats; counters rise and the following slot matches.
+   * - DR-9
+     - An evenly spread pin placement puts about five west or east pins in
+       the top twentieth of the die, outside the strip revision's die.
+     - medium
+     - West and east pins stay below 0.95 of the die height less the
+       corner keep-out from the first floorplan.
+     - scripts/check_floorplan.py on every placed database in CI.
+   * - DR-10
+     - Three compare-and-select levels on 20-bit costs take 800 to 1,000
+       ps at the slow corner, against about 515 ps of logic per stage.
+     - high
+     - Stage 3 picks each component's preferred direction from the sign of
+       its residual, leaving 16 candidates, and stages 4 and 5 each hold one
+       all-pairs level with one-hot select.
+     - Trial synthesis and placement of the engine at SS (runs/); search
+       cases with equal costs, tabu-masked best candidates and edge levels.
+   * - DR-11
+     - With one adder per entry a +-3 component costs two turns, so a
+       vector could need 40 turns against the 28-turn budget.
+     - medium
+     - One carry-save stage in stage 2 adds f + 2 s1 c + s0 c, so each
+       component takes one turn and a vector at most 24.
+     - Workload with the flip limit at 8: cycles per vector at most 28;
+       stage 2 slack in the engine's trial synthesis.
+   * - R2-1
+     - A core reset during a load left the loader taking a mid-load word as
+       a header, and every later load displaced.
+     - high
+     - load_first marks the header, which carries the slot number, and the
+       stream's first beat of a slot carries it too. The loader hunts for
+       load_first after a reset, and the core runs a slot only when load,
+       selection and stream carry the same number.
+     - Bench runs load_framing and reset_core.
+   * - R2-2
+     - One refused mask either hung the slice (the next load waited behind
+       the slot that waited for its mask) or shifted every later selection
+       by a slot.
+     - high
+     - A refused mask is offered as an invalid selection for its own slot
+       number. The stream side drops that slot, the core drops it, and the
+       load is used up, so only that slot is lost.
+     - Bench run malformed.
+   * - R2-3
+     - A stream reset cleared a selection already handed over, so the next
+       slot start waited for a selection that was never sent again.
+     - high
+     - The loader keeps offering a selection until its slot starts in the
+       core, so a stream reset only leads to a new capture. The stream
+       reset also ends the running slot in the core at once, which frees
+       its blocks for the next load.
+     - Bench run reset_stream.
+   * - R2-4
+     - Handshake outputs cleared asynchronously by a reset could change
+       inside a running neighbour's setup window.
+     - medium
+     - Each reset is captured asynchronously but asserted and released on
+       the domain's own clock, and the handshakes drop one edge before the
+       logic behind them.
+     - Bench run reset_phase; the constraints time the handshake outputs
+       as ordinary clocked ports.
+   * - R2-5
+     - Tracker and Gram updates had no defined point of effect, so stalls
+       and clock phases changed which vectors saw an update.
+     - high
+     - Each update has a fixed point in stream order (specification,
+       section "Order of updates"), enforced by the sequencer.
+     - Bench run backpressure compares every vector with the model under
+       output stalls and stream gaps; the model applies the same order.
