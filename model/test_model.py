@@ -8,6 +8,11 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import bsdet_model as model
+import gen_cases
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+BUILD = os.path.join(ROOT, "build", "model")
 
 UP = model.UP
 DOWN = model.DOWN
@@ -342,6 +347,238 @@ def field_overflow_is_refused():
     expect_equal(model.wrap(1 << 23, 24), -(1 << 23), "24-bit wrap")
     expect_equal(model.ssat(-(1 << 20), 16), -32767, "symmetric clip")
     expect_equal(model.sat(-(1 << 20), 16), -32768, "clip")
+
+
+# Whole slots
+
+@test
+def detection_without_noise():
+    # Zero noise and a still channel leave only the rounding of y.
+    case = gen_cases.build_case("clean", 1, 2, gen_cases.DEFAULT_SETTINGS, 0, 11, 0.0, 0.0, layer_spread_db=3.0)
+    vectors = model.SYMBOLS * model.SUBCARRIERS * 2
+    errors = 0
+    for _, symbol, n, result in gen_cases.vectors_of(case):
+        sent = case["sent"][symbol * model.SUBCARRIERS * 2 + n]
+        errors += result["levels"] != sent
+    expect_equal(errors, 0, f"vectors of {vectors} detected wrongly")
+    shifted = sum(result["levels"] != case["sent"][(symbol * model.SUBCARRIERS * 2 + n + 1) % vectors]
+                  for _, symbol, n, result in gen_cases.vectors_of(case))
+    if shifted == 0:
+        raise AssertionError("the comparison does not see symbols of the wrong subcarrier")
+
+
+def small_case():
+    return gen_cases.build_case("small", 1, 2, gen_cases.DEFAULT_SETTINGS, 14, 2, gen_cases.NOISE_RMS,
+                                gen_cases.DRIFT_RATE, layer_spread_db=gen_cases.SPREAD_DB)
+
+
+def check_order_of_updates(case, block, buffer_1_after):
+    """Rebuild one block's channels from its decisions and check every vector."""
+    slot = case["slots"][0]
+    config = case["config"]
+    results = slot["results"]
+    W = slot["load"]["filter"][block]
+    channels = [slot["load"]["channel"][block]]
+    for symbol in range(13):
+        first = model.SUBCARRIERS * block + symbol % 6
+        second = first + 6
+        channels.append(model.tracker_update(
+            channels[-1], slot["beams"][symbol][first], results[symbol][first]["levels"],
+            slot["beams"][symbol][second], results[symbol][second]["levels"], config["step_shift"], True))
+    grams = (model.gram(channels[0]), model.gram(channels[buffer_1_after]))
+    for symbol in range(model.SYMBOLS):
+        for k in range(model.SUBCARRIERS):
+            n = model.SUBCARRIERS * block + k
+            y_mf = model.matched_filter(channels[symbol], slot["beams"][symbol][n])
+            reference = model.search(grams[symbol >= 7], y_mf, model.mmse_start(W, y_mf),
+                                     config["flip_limit"], config["tenure"])
+            for key in ("levels", "negative", "magnitude", "flips", "local_min"):
+                expect_equal(results[symbol][n][key], reference[key], f"{key} of symbol {symbol} subcarrier {n}")
+
+
+@test
+def order_of_updates():
+    case = small_case()
+    check_order_of_updates(case, 1, 7)
+    expect_failure(lambda: check_order_of_updates(case, 1, 8), "Gram buffer 1 taken one tracker job late")
+
+
+@test
+def tracking_changes_decisions():
+    case = small_case()
+    untracked = gen_cases.with_settings(case, "small_notrack", track_enable=0)
+    hard, words = gen_cases.differences(case, untracked)
+    print(f"  one slot of small: {hard} vectors with other hard bits, {words} with other results without tracking")
+    if hard == 0:
+        raise AssertionError("tracking changes no decision")
+
+
+# Case files
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != gen_cases.HEADER:
+        raise AssertionError(f"{path}: missing header line")
+    return lines[1:]
+
+
+def check_case(directory):
+    """Check the line counts, widths and every expected word of one case."""
+    meta = [int(value, 16) for value in read_hex(os.path.join(directory, "meta.hex"))]
+    expect_equal(len(meta), 8, "meta lines")
+    slots, blocks, flip_limit, tenure, step_shift, track_enable, first_slot, total = meta
+    vectors = model.SYMBOLS * model.SUBCARRIERS * blocks
+    expect_equal(total, slots * vectors, "total vectors")
+    slot_lines = read_hex(os.path.join(directory, "slots.hex"))
+    expect_equal(len(slot_lines), slots, "slot lines")
+    loads = read_hex(os.path.join(directory, "loads.hex"))
+    beams = read_hex(os.path.join(directory, "beams.hex"))
+    expected = read_hex(os.path.join(directory, "expect.hex"))
+    expect_equal(len(loads), slots * (1 + 48 * blocks), "load lines")
+    expect_equal(len(beams), slots * vectors, "beam lines")
+    expect_equal(len(expected), slots * vectors, "expect lines")
+    expect_equal({len(line) for line in loads}, {33}, "load line widths")
+    expect_equal({len(line) for line in beams}, {96}, "beam line widths")
+    expect_equal({len(line) for line in expected}, {64}, "expect line widths")
+
+    for index, line in enumerate(slot_lines):
+        dropped = int(line[0], 16)
+        number = int(line[1], 16)
+        expect_equal(number, (first_slot + index) % 16, f"slot number of slot {index}")
+        header = loads[index * (1 + 48 * blocks)]
+        mask = int(header[1:], 16) & ((1 << 64) - 1)
+        expect_equal(header[0], "1", "load_first of the header")
+        expect_equal((int(header[1:], 16) >> 64) & 0xF, number, "slot number of the load")
+        expect_equal(dropped, int(bin(mask).count("1") != 16), f"drop flag of slot {index}")
+        for position in range(vectors):
+            word = int(expected[index * vectors + position], 16)
+            if dropped:
+                expect_equal(word, 0, "word of a dropped slot")
+                continue
+            fields = model.unpack_vector(word)
+            symbol, n = divmod(position, model.SUBCARRIERS * blocks)
+            expect_equal((fields["symbol"], fields["index"], fields["slot"]), (symbol, n, number),
+                         f"position of slot {index} word {position}")
+            expect_equal(fields["reserved"], 0, "reserved bits")
+            if fields["flips"] > flip_limit:
+                raise AssertionError(f"flips {fields['flips']} above the limit {flip_limit}")
+    return meta
+
+
+@test
+def committed_cases_are_well_formed():
+    for name in gen_cases.CASE_NAMES:
+        meta = check_case(os.path.join(CASES, name))
+        print(f"  {name}: {meta[0]} slots, {meta[7]} vectors")
+
+
+def compare_cases(expected_root, actual_root, name):
+    """Lines of one case that differ between two trees, as (file, line)."""
+    differences = []
+    for file_name in sorted(os.listdir(os.path.join(expected_root, name))):
+        with open(os.path.join(expected_root, name, file_name)) as handle:
+            expected = handle.read().splitlines()
+        path = os.path.join(actual_root, name, file_name)
+        if not os.path.exists(path):
+            differences.append((file_name, "missing"))
+            continue
+        with open(path) as handle:
+            actual = handle.read().splitlines()
+        if len(actual) != len(expected):
+            differences.append((file_name, f"{len(actual)} lines, expected {len(expected)}"))
+        differences += [(file_name, number + 1) for number, (a, b) in enumerate(zip(expected, actual)) if a != b]
+    return differences
+
+
+def regenerate(folder, names):
+    import subprocess
+    out = os.path.join(BUILD, folder)
+    command = [sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", out] + list(names)
+    completed = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    if completed.returncode != 0:
+        raise AssertionError(f"generator failed: {completed.stderr.strip()}")
+    return out
+
+
+@test
+def cases_regenerate_from_the_model():
+    out = regenerate("regenerated", gen_cases.CASE_NAMES)
+    for name in gen_cases.CASE_NAMES:
+        differences = compare_cases(CASES, out, name)
+        if differences:
+            raise AssertionError(f"{name} differs from the model at {differences[:5]}")
+        print(f"  {name}: same as regenerated")
+
+
+@test
+def corrupted_expectation_is_detected():
+    import shutil
+    out = os.path.join(BUILD, "corrupted")
+    shutil.rmtree(out, ignore_errors=True)
+    shutil.copytree(os.path.join(CASES, "search_l1"), os.path.join(out, "search_l1"))
+    path = os.path.join(out, "search_l1", "expect.hex")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    line = lines[100]
+    lines[100] = line[:40] + format(int(line[40], 16) ^ 2, "x") + line[41:]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    expect_equal(compare_cases(CASES, out, "search_l1"), [("expect.hex", 101)], "differences found")
+
+    # a word of another symbol, and a missing line
+    directory = os.path.join(out, "search_l1")
+    lines[100] = format(int(lines[100], 16) ^ (1 << 9), "064x")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    expect_failure(lambda: check_case(directory), "a word of another symbol")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines[:-1]) + "\n")
+    expect_failure(lambda: check_case(directory), "a missing expect line")
+
+
+def search_notes():
+    with open(os.path.join(CASES, "search_t2", "notes.txt")) as handle:
+        text = handle.read()
+    seed = int(text.split("(seed ")[1].split(",")[0])
+    noise_rms = float(text.split("noise rms ")[1].split(",")[0])
+    sections = {}
+    label = None
+    for line in text.splitlines():
+        if line and not line.startswith(" ") and line.rstrip()[-1].isdigit() and ": " in line:
+            label = line.rsplit(": ", 1)[0]
+            sections[label] = []
+        elif label and line.startswith("  symbol "):
+            symbol, indices = line.strip()[len("symbol "):].split(": ")
+            sections[label] += [(int(symbol), int(n)) for n in indices.split()]
+    return seed, noise_rms, sections
+
+
+@test
+def tabu_list_finds_lower_minima():
+    seed, noise_rms, sections = search_notes()
+    chosen = sections["tenure 0 leaves at a local minimum, tenure 2 reports a lower cost"]
+    if len(chosen) < 3:
+        raise AssertionError(f"only {len(chosen)} vectors listed")
+    case = gen_cases.build_case("search_t2", 1, 2, gen_cases.SEARCH_SETTINGS, 0, seed, noise_rms,
+                                gen_cases.DRIFT_RATE, layer_spread_db=gen_cases.SEARCH_SPREAD_DB)
+    slot = case["slots"][0]
+    words = {}
+    for name in ("search_t0", "search_t2"):
+        words[name] = [int(line, 16) for line in read_hex(os.path.join(CASES, name, "expect.hex"))]
+    for symbol, n in chosen:
+        G = model.gram(slot["load"]["channel"][n // model.SUBCARRIERS])
+        result = slot["results"][symbol][n]
+        without = model.search(G, result["y_mf"], result["start"], 8, 0)
+        with_tabu = model.search(G, result["y_mf"], result["start"], 8, 2)
+        expect_equal(without["exit"], "local_min", f"tenure 0 exit at symbol {symbol} subcarrier {n}")
+        if not with_tabu["cost"] < without["cost"]:
+            raise AssertionError(f"tenure 2 finds no lower cost at symbol {symbol} subcarrier {n}")
+        position = symbol * 2 * model.SUBCARRIERS + n
+        expect_equal(model.unpack_vector(words["search_t0"][position])["local_min"], True, "local minimum flag")
+        if words["search_t0"][position] == words["search_t2"][position]:
+            raise AssertionError(f"same word at both tenures at symbol {symbol} subcarrier {n}")
+    print(f"  {len(chosen)} vectors where tenure 2 beats the first local minimum")
 
 
 def main():
