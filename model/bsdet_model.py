@@ -102,6 +102,14 @@ def bit_costs(level, s, d):
 
 
 def search(G, y_mf, x0, flip_limit, tenure):
+    """Search one vector from the start point x0.
+
+    Bit j = 4 l + i of negative and magnitude is b_i of layer l. Each trace
+    entry is one evaluation: t, levels, the accumulated cost, costs[2 k + d]
+    for component k = 2 m + a and direction d (0 up, 1 down, edge moves
+    included as plain single-step costs), the tabu counters in the same
+    order, and either taken = (k, d, cost) or exit.
+    """
     columns = [gram_column(G, k) for k in range(COMPONENTS)]
     diagonal = [G[m][m][0] for m in range(LAYERS)]
     levels = [x0[k >> 1][k & 1] for k in range(COMPONENTS)]
