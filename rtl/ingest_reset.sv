@@ -1,0 +1,62 @@
+// Ingest FIFO reset region
+
+module ingest_reset (
+  input  logic clk_stream,
+  input  logic clk_core,
+  input  logic stream_rst_n,
+  input  logic core_rst_n,
+
+  output logic stream_region_n,
+  output logic stream_ready,
+  output logic core_region_n,
+  output logic stream_in_reset
+);
+
+  logic core_hold;
+  logic core_hold_stream;
+  logic region_core;
+  logic stream_rst_core;
+
+  // The core side raises core_hold at its own reset and keeps it until it has
+  // seen the stream side in reset, so a reset of any length clears both
+  // pointers before either side runs again.
+  sync_bit u_hold_sync (
+    .clk (clk_stream),
+    .d   (core_hold),
+    .q   (core_hold_stream)
+  );
+
+  sync_bit u_region_sync (
+    .clk (clk_core),
+    .d   (stream_region_n),
+    .q   (region_core)
+  );
+
+  sync_bit u_stream_reset_sync (
+    .clk (clk_core),
+    .d   (stream_rst_n),
+    .q   (stream_rst_core)
+  );
+
+  // stream side of the region
+  always_ff @(posedge clk_stream) begin
+    stream_region_n <= stream_rst_n & !core_hold_stream;
+  end
+
+  // ready drops with the hold, one edge before the region enters reset,
+  // and returns one edge after the region leaves it
+  assign stream_ready = stream_region_n & !core_hold_stream;
+
+  // core side of the region
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      core_hold <= 1'b1;
+    end else if (!region_core) begin
+      core_hold <= 1'b0;
+    end
+  end
+
+  assign core_region_n = core_rst_n & !core_hold & region_core;
+  assign stream_in_reset = !stream_rst_core;
+
+endmodule

@@ -1,0 +1,916 @@
+// Beam ingest unit testbench
+
+`timescale 1ps/1ps
+
+module ingest_tb;
+
+  // clocks and reset pins
+  logic clk_core = 1'b0;
+  logic clk_stream = 1'b0;
+  logic rst_core_pin_n = 1'b0;
+  logic rst_stream_pin_n = 1'b0;
+
+  always #339 clk_core = !clk_core;
+  always begin
+    #508 clk_stream = !clk_stream;
+    #509 clk_stream = !clk_stream;
+  end
+
+  logic core_rst_n;
+  logic core_port_rst_n;
+  logic stream_rst_n;
+  logic stream_port_rst_n;
+
+  reset_sync u_core_reset (
+    .clk        (clk_core),
+    .rst_pin_n  (rst_core_pin_n),
+    .port_rst_n (core_port_rst_n),
+    .rst_n      (core_rst_n)
+  );
+
+  reset_sync u_stream_reset (
+    .clk        (clk_stream),
+    .rst_pin_n  (rst_stream_pin_n),
+    .port_rst_n (stream_port_rst_n),
+    .rst_n      (stream_rst_n)
+  );
+
+  // device under test
+  logic [95:0]  beam_tdata = '0;
+  logic         beam_tvalid = 1'b0;
+  logic         beam_tlast = 1'b0;
+  logic [5:0]   beam_tuser = '0;
+  logic         beam_tready;
+  logic         select_req = 1'b0;
+  logic [63:0]  select_mask = '0;
+  logic         select_valid = 1'b0;
+  logic [3:0]   select_slot = '0;
+  logic         select_ack;
+  logic         record_valid;
+  logic         record_ready = 1'b0;
+  logic         record_marker;
+  logic [383:0] record_beams;
+  logic         record_symbol_start;
+  logic         record_bad_packet;
+  logic [3:0]   record_slot;
+  logic [3:0]   record_select_slot;
+  logic         record_select_valid;
+  logic         record_dropped;
+  logic         stream_in_reset;
+  logic [7:0]   fifo_level;
+
+  ingest dut (
+    .clk_stream          (clk_stream),
+    .clk_core            (clk_core),
+    .stream_rst_n        (stream_rst_n),
+    .stream_port_rst_n   (stream_port_rst_n),
+    .core_rst_n          (core_rst_n),
+    .scan_en             (1'b0),
+    .beam_tdata          (beam_tdata),
+    .beam_tvalid         (beam_tvalid),
+    .beam_tlast          (beam_tlast),
+    .beam_tuser          (beam_tuser),
+    .beam_tready         (beam_tready),
+    .select_req          (select_req),
+    .select_mask         (select_mask),
+    .select_valid        (select_valid),
+    .select_slot         (select_slot),
+    .select_ack          (select_ack),
+    .record_valid        (record_valid),
+    .record_ready        (record_ready),
+    .record_marker       (record_marker),
+    .record_beams        (record_beams),
+    .record_symbol_start (record_symbol_start),
+    .record_bad_packet   (record_bad_packet),
+    .record_slot         (record_slot),
+    .record_select_slot  (record_select_slot),
+    .record_select_valid (record_select_valid),
+    .record_dropped      (record_dropped),
+    .stream_in_reset     (stream_in_reset),
+    .fifo_level          (fifo_level)
+  );
+
+  // Two events depend on the phase of the clocks, so the model takes them
+  // from inside: the cycle in which the stream side captures an offered
+  // selection, and the stream side of the FIFO reset region.
+  logic capture_seen;
+  logic region_seen_n;
+
+  assign capture_seen = dut.u_port.capture;
+  assign region_seen_n = dut.stream_region_n;
+
+  // judge nothing before the resets have acted
+  bit started = 1'b0;
+
+  int errors = 0;
+  int checks = 0;
+  int phases_passed = 0;
+  int phases_failed = 0;
+  int phase_errors = 0;
+  string phase_name = "";
+
+  function automatic void fail(string message);
+    $display("ERROR at %0t ps in %s: %s", $time, phase_name, message);
+    errors++;
+  endfunction
+
+  // Packets and expected records
+  typedef struct {
+    logic [95:0] beats [$];
+    int          last;
+    logic [5:0]  user;
+  } packet_t;
+
+  typedef struct {
+    logic         marker;
+    logic [3:0]   slot;
+    logic [3:0]   select_slot;
+    logic         select_ok;
+    logic         dropped;
+    logic [383:0] beams;
+    logic         symbol_start;
+    logic         bad;
+    logic         droppable;
+  } record_t;
+
+  packet_t send_queue [$];
+  record_t expected [$];
+
+  // Stream source
+  int  gap_percent = 0;
+  bit  source_busy = 1'b0;
+  int  beat_index = 0;
+  int  packets_accepted = 0;
+  packet_t current;
+
+  function automatic void present_beat();
+    beam_tvalid <= 1'b1;
+    beam_tdata <= current.beats[beat_index];
+    beam_tlast <= (beat_index == current.last);
+    beam_tuser <= (beat_index == 0) ? current.user : 6'($urandom);
+  endfunction
+
+  // The source shares the stream reset: it drops its packet and starts anew.
+  always @(posedge clk_stream) begin
+    if (!stream_port_rst_n) begin
+      source_busy = 1'b0;
+      beam_tvalid <= 1'b0;
+    end else begin
+      if (beam_tvalid && beam_tready) begin
+        if (beat_index == current.last) begin
+          packets_accepted++;
+          source_busy = 1'b0;
+        end else begin
+          beat_index++;
+        end
+      end
+      if (!beam_tvalid || beam_tready) begin
+        if (($urandom % 100) < gap_percent) begin
+          beam_tvalid <= 1'b0;
+        end else if (source_busy) begin
+          present_beat();
+        end else if (send_queue.size() != 0) begin
+          current = send_queue.pop_front();
+          beat_index = 0;
+          source_busy = 1'b1;
+          present_beat();
+        end else begin
+          beam_tvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Reference of the stream side, at packet level
+  int          model_count = 0;
+  bit          model_tail = 1'b0;
+  bit          model_packing = 1'b0;
+  logic [63:0] model_mask = '0;
+  bit          model_next_valid = 1'b0;
+  logic [63:0] model_next_mask = '0;
+  logic [3:0]  model_next_slot = '0;
+  bit          model_next_ok = 1'b0;
+  bit          model_active = 1'b0;
+  logic [383:0] model_beams = '0;
+  int          model_position = 0;
+  bit          model_symbol_start = 1'b0;
+  bit          model_hold = 1'b0;
+  logic [95:0] hold_data;
+  logic [5:0]  hold_user;
+  bit          hold_end;
+  bit          hold_bad;
+  int          holds_seen = 0;
+  int          markers_made = 0;
+
+  function automatic void mark_droppable();
+    foreach (expected[i]) begin
+      expected[i].droppable = 1'b1;
+    end
+  endfunction
+
+  function automatic void add_beams(logic [95:0] data, int index);
+    for (int k = 0; k < 4; k++) begin
+      if (model_mask[4 * index + k]) begin
+        model_beams[24 * model_position +: 24] = data[24 * k +: 24];
+        model_position++;
+      end
+    end
+  endfunction
+
+  function automatic void end_packet(bit bad);
+    record_t entry;
+    entry = '{default: '0};
+    entry.beams = model_beams;
+    entry.symbol_start = model_symbol_start;
+    entry.bad = bad;
+    expected.push_back(entry);
+    model_active = 1'b0;
+  endfunction
+
+  function automatic void start_slot(logic [95:0] data, logic [5:0] user, bit ends, bit bad);
+    record_t entry;
+    logic [3:0] distance;
+    bit runs;
+    distance = model_next_slot - user[5:2];
+    runs = (distance == 4'd0) && model_next_ok;
+    entry = '{default: '0};
+    entry.marker = 1'b1;
+    entry.slot = user[5:2];
+    entry.select_slot = model_next_slot;
+    entry.select_ok = model_next_ok;
+    entry.dropped = !runs;
+    expected.push_back(entry);
+    markers_made++;
+    if (distance == 4'd0) begin
+      model_mask = model_next_mask;
+    end
+    if (distance == 4'd0 || distance[3]) begin
+      model_next_valid = 1'b0;
+    end
+    model_packing = runs;
+    model_active = runs;
+    if (runs) begin
+      model_beams = '0;
+      model_position = 0;
+      model_symbol_start = user[1];
+      add_beams(data, 0);
+      if (ends) begin
+        end_packet(bad);
+      end
+    end
+  endfunction
+
+  always @(posedge clk_stream) begin
+    bit first;
+    bit ends;
+    bit bad;
+    int index;
+
+    if (!stream_rst_n) begin
+      model_count = 0;
+      model_tail = 1'b0;
+      model_next_valid = 1'b0;
+    end
+
+    if (!region_seen_n) begin
+      mark_droppable();
+      model_packing = 1'b0;
+      model_active = 1'b0;
+      model_hold = 1'b0;
+    end
+
+    if (capture_seen) begin
+      model_next_valid = 1'b1;
+      model_next_mask = select_mask;
+      model_next_slot = select_slot;
+      model_next_ok = select_valid;
+      if (model_hold) begin
+        model_hold = 1'b0;
+        start_slot(hold_data, hold_user, hold_end, hold_bad);
+      end
+    end
+
+    if (beam_tvalid && beam_tready) begin
+      if (model_hold) begin
+        fail("a beat was taken while a slot start waited for its selection");
+      end
+      if (model_tail) begin
+        model_tail = !beam_tlast;
+      end else begin
+        index = model_count;
+        first = (model_count == 0);
+        ends = beam_tlast || (model_count == 15);
+        bad = beam_tlast ^ (model_count == 15);
+        if (beam_tlast) begin
+          model_count = 0;
+        end else if (model_count == 15) begin
+          model_count = 0;
+          model_tail = 1'b1;
+        end else begin
+          model_count++;
+        end
+
+        if (first && beam_tuser[0]) begin
+          if (model_next_valid) begin
+            start_slot(beam_tdata, beam_tuser, ends, bad);
+          end else begin
+            model_hold = 1'b1;
+            holds_seen++;
+            hold_data = beam_tdata;
+            hold_user = beam_tuser;
+            hold_end = ends;
+            hold_bad = bad;
+          end
+        end else if (first) begin
+          model_active = model_packing;
+          if (model_active) begin
+            model_beams = '0;
+            model_position = 0;
+            model_symbol_start = beam_tuser[1];
+            add_beams(beam_tdata, index);
+            if (ends) begin
+              end_packet(bad);
+            end
+          end
+        end else if (model_active) begin
+          add_beams(beam_tdata, index);
+          if (ends) begin
+            end_packet(bad);
+          end
+        end
+      end
+    end
+  end
+
+  // Record consumer and checker
+  int  consumer_mode = 0;
+  int  ready_percent = 100;
+  int  frame_wait = 0;
+  int  late_frames = 0;
+  int  records_taken = 0;
+  int  markers_taken = 0;
+  logic [3:0] last_marker_slot = '0;
+  int  marker_seen [16];
+
+  localparam int MODE_RANDOM = 0;
+  localparam int MODE_STALL = 1;
+  localparam int MODE_FRAME = 2;
+
+  function automatic string describe(record_t entry);
+    if (entry.marker) begin
+      return $sformatf("marker slot %0d select %0d ok %0d dropped %0d",
+                       entry.slot, entry.select_slot, entry.select_ok, entry.dropped);
+    end
+    return $sformatf("subcarrier beams %h.. symbol %0d bad %0d",
+                     entry.beams[383:352], entry.symbol_start, entry.bad);
+  endfunction
+
+  function automatic bit same_record(record_t a, record_t b);
+    if (a.marker != b.marker) begin
+      return 1'b0;
+    end
+    if (a.marker) begin
+      return (a.slot == b.slot) && (a.select_slot == b.select_slot)
+          && (a.select_ok == b.select_ok) && (a.dropped == b.dropped);
+    end
+    return (a.beams == b.beams) && (a.symbol_start == b.symbol_start) && (a.bad == b.bad);
+  endfunction
+
+  function automatic void check_record();
+    record_t actual;
+    actual = '{default: '0};
+    actual.marker = record_marker;
+    if (record_marker) begin
+      actual.slot = record_slot;
+      actual.select_slot = record_select_slot;
+      actual.select_ok = record_select_valid;
+      actual.dropped = record_dropped;
+    end else begin
+      actual.beams = record_beams;
+      actual.symbol_start = record_symbol_start;
+      actual.bad = record_bad_packet;
+    end
+
+    // records lost to a reset are always the newest of their time
+    if (expected.size() != 0 && expected[0].droppable && !same_record(expected[0], actual)) begin
+      while (expected.size() != 0 && expected[0].droppable) begin
+        void'(expected.pop_front());
+      end
+    end
+    while (expected.size() != 0 && expected[0].droppable && !same_record(expected[0], actual)) begin
+      void'(expected.pop_front());
+    end
+
+    checks++;
+    if (expected.size() == 0) begin
+      fail($sformatf("unexpected record: %s", describe(actual)));
+    end else if (!same_record(expected[0], actual)) begin
+      fail($sformatf("record %0d is %s, expected %s", records_taken, describe(actual), describe(expected[0])));
+      void'(expected.pop_front());
+    end else begin
+      void'(expected.pop_front());
+    end
+    records_taken++;
+    if (record_marker) begin
+      markers_taken++;
+      last_marker_slot = record_slot;
+      marker_seen[record_slot]++;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (record_valid && record_ready) begin
+      check_record();
+    end
+
+    case (consumer_mode)
+      MODE_STALL: begin
+        record_ready <= 1'b0;
+      end
+      MODE_FRAME: begin
+        // one subcarrier a frame, markers at once
+        if (record_valid && record_ready && !record_marker) begin
+          frame_wait = 27;
+          record_ready <= 1'b0;
+        end else if (frame_wait > 0) begin
+          frame_wait--;
+          record_ready <= (frame_wait == 0);
+        end else begin
+          record_ready <= 1'b1;
+          if (!record_valid && fifo_level >= 8'd8) begin
+            late_frames++;
+          end
+        end
+      end
+      default: begin
+        record_ready <= (($urandom % 100) < ready_percent);
+      end
+    endcase
+  end
+
+  // Handshake rules at the ports
+  int held_beats = 0;
+  int stream_reset_seen = 0;
+
+  always @(posedge clk_stream) begin
+    if (started && (!stream_rst_n || !region_seen_n) && beam_tready) begin
+      fail("beam_tready high while the stream side is in reset");
+    end
+    if (beam_tvalid && !beam_tready) begin
+      held_beats++;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (started && !core_rst_n && record_valid) begin
+      fail("record_valid high during a core reset");
+    end
+    if (started && fifo_level > 8'd128) begin
+      fail("fifo_level above 128");
+    end
+  end
+
+  // Packet builders
+  function automatic logic [63:0] random_mask();
+    logic [63:0] mask;
+    int count;
+    mask = '0;
+    count = 0;
+    while (count < 16) begin
+      int bit_index;
+      bit_index = $urandom % 64;
+      if (!mask[bit_index]) begin
+        mask[bit_index] = 1'b1;
+        count++;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic packet_t make_packet(int beats, int last, logic [5:0] user);
+    packet_t packet;
+    for (int i = 0; i < beats; i++) begin
+      packet.beats.push_back({$urandom, $urandom, $urandom});
+    end
+    packet.last = last;
+    packet.user = user;
+    return packet;
+  endfunction
+
+  function automatic void queue_packet(int beats, int last, bit slot_start, bit symbol_start, logic [3:0] slot);
+    send_queue.push_back(make_packet(beats, last, {slot, symbol_start, slot_start}));
+  endfunction
+
+  // A slot of well-formed subcarriers, symbol marks every 12
+  function automatic void queue_slot(logic [3:0] slot, int subcarriers);
+    for (int k = 0; k < subcarriers; k++) begin
+      queue_packet(16, 15, (k == 0), (k % 12 == 0), slot);
+    end
+  endfunction
+
+  // Selection offer, as the loader gives it
+  task automatic offer(logic [3:0] slot, logic [63:0] mask, bit ok);
+    @(posedge clk_core);
+    select_mask <= mask;
+    select_slot <= slot;
+    select_valid <= ok;
+    @(posedge clk_core);
+    select_req <= 1'b1;
+  endtask
+
+  task automatic withdraw();
+    @(posedge clk_core);
+    select_req <= 1'b0;
+    wait (!select_ack);
+  endtask
+
+  task automatic wait_ack();
+    int cycles;
+    cycles = 0;
+    while (!select_ack && cycles < 200) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!select_ack) begin
+      fail("selection was not acknowledged");
+    end
+  endtask
+
+  task automatic wait_sent();
+    int cycles;
+    cycles = 0;
+    while ((send_queue.size() != 0 || source_busy) && cycles < 200000) begin
+      @(posedge clk_stream);
+      cycles++;
+    end
+    if (cycles >= 200000) begin
+      fail("the stream did not take the queued packets");
+    end
+  endtask
+
+  task automatic wait_drained();
+    int cycles;
+    bit settled;
+    cycles = 0;
+    settled = 1'b0;
+    while (!settled && cycles < 60000) begin
+      @(posedge clk_core);
+      cycles++;
+      settled = (send_queue.size() == 0) && !source_busy && !record_valid && (fifo_level == 8'd0);
+      foreach (expected[i]) begin
+        if (!expected[i].droppable) begin
+          settled = 1'b0;
+        end
+      end
+      if (settled) begin
+        repeat (40) @(posedge clk_core);
+        settled = !record_valid;
+      end
+    end
+    foreach (expected[i]) begin
+      if (!expected[i].droppable) begin
+        fail($sformatf("expected record never came: %s", describe(expected[i])));
+        break;
+      end
+    end
+    expected.delete();
+  endtask
+
+  task automatic begin_phase(string name);
+    phase_name = name;
+    phase_errors = errors;
+    $display("[%0t ps] phase: %s", $time, name);
+  endtask
+
+  task automatic end_phase();
+    wait_drained();
+    if (errors == phase_errors) begin
+      phases_passed++;
+      $display("[%0t ps]   passed, %0d records checked so far", $time, records_taken);
+    end else begin
+      phases_failed++;
+      $display("[%0t ps]   FAILED with %0d errors", $time, errors - phase_errors);
+    end
+  endtask
+
+  task automatic wait_marker(logic [3:0] slot, int count_before);
+    int cycles;
+    cycles = 0;
+    while (marker_seen[slot] == count_before && cycles < 100000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (marker_seen[slot] == count_before) begin
+      fail($sformatf("no marker of slot %0d", slot));
+    end
+  endtask
+
+  // Offer, wait for the capture, stream the slot, withdraw at its marker
+  task automatic run_slot(logic [3:0] slot, int subcarriers, logic [63:0] mask);
+    int count_before;
+    count_before = marker_seen[slot];
+    offer(slot, mask, 1'b1);
+    wait_ack();
+    queue_slot(slot, subcarriers);
+    wait_marker(slot, count_before);
+    withdraw();
+  endtask
+
+  // The loader shares the core reset, so its offer falls with it.
+  task automatic reset_core(int low_ps);
+    @(posedge clk_core);
+    #100;
+    rst_core_pin_n = 1'b0;
+    select_req <= 1'b0;
+    #(low_ps);
+    rst_core_pin_n = 1'b1;
+  endtask
+
+  // Beats keep coming until the port drops ready; the packets queued
+  // meanwhile start on a packet boundary after the reset.
+  task automatic reset_stream_start(int low_ps);
+    @(posedge clk_stream);
+    #100;
+    rst_stream_pin_n = 1'b0;
+    #(low_ps);
+    rst_stream_pin_n = 1'b1;
+    wait (!stream_port_rst_n);
+    send_queue.delete();
+  endtask
+
+  // Watchdog
+  initial begin
+    #400ms;
+    $display("ERROR: watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Scenario
+  logic [63:0] mask_a;
+  logic [63:0] mask_b;
+  int held_before;
+  int taken_before;
+  int marker_before;
+  int reset_seen_before;
+
+  initial begin
+    $assertoff;
+    mask_a = random_mask();
+    mask_b = random_mask();
+
+    repeat (8) @(posedge clk_stream);
+    $asserton;
+    started = 1'b1;
+    rst_core_pin_n = 1'b1;
+    rst_stream_pin_n = 1'b1;
+    repeat (20) @(posedge clk_core);
+
+    begin_phase("slots with random gaps and random ready");
+    gap_percent = 30;
+    ready_percent = 60;
+    run_slot(4'd1, 30, mask_a);
+    run_slot(4'd2, 30, mask_b);
+    end_phase();
+
+    begin_phase("edge masks at full rate");
+    gap_percent = 0;
+    ready_percent = 100;
+    run_slot(4'd3, 12, 64'h0000_0000_0000_FFFF);
+    run_slot(4'd4, 12, 64'hFFFF_0000_0000_0000);
+    run_slot(4'd5, 12, 64'h8888_8888_1111_1111);
+    end_phase();
+
+    begin_phase("full rate is never held while there is room");
+    held_before = held_beats;
+    run_slot(4'd6, 60, mask_a);
+    run_slot(4'd7, 60, mask_b);
+    wait_sent();
+    if (held_beats != held_before) begin
+      fail($sformatf("stream held for %0d beats with room", held_beats - held_before));
+    end
+    end_phase();
+
+    begin_phase("full rate into a consumer of one subcarrier a frame");
+    consumer_mode = MODE_FRAME;
+    late_frames = 0;
+    run_slot(4'd8, 24, mask_a);
+    run_slot(4'd9, 24, mask_b);
+    run_slot(4'd10, 24, mask_a);
+    wait_sent();
+    if (late_frames != 0) begin
+      fail($sformatf("%0d frames waited for a record with the FIFO filled", late_frames));
+    end
+    end_phase();
+
+    // The core side keeps a marker, a subcarrier and the next first word
+    // out of the macros, so 43 packets of a slot fit beside 128 words.
+    begin_phase("FIFO fills with the core stalled");
+    consumer_mode = MODE_STALL;
+    marker_before = marker_seen[11];
+    offer(4'd11, mask_a, 1'b1);
+    wait_ack();
+    taken_before = packets_accepted;
+    queue_slot(4'd11, 46);
+    repeat (3000) @(posedge clk_stream);
+    if (packets_accepted - taken_before != 43) begin
+      fail($sformatf("%0d packets taken with the core stalled, expected 43", packets_accepted - taken_before));
+    end
+    if (fifo_level != 8'd125) begin
+      fail($sformatf("fifo_level %0d with the core stalled, expected 125", fifo_level));
+    end
+    if (beam_tready) begin
+      fail("beam_tready high with the FIFO full");
+    end
+    consumer_mode = MODE_RANDOM;
+    ready_percent = 70;
+    wait_marker(4'd11, marker_before);
+    withdraw();
+    wait_sent();
+    end_phase();
+
+    begin_phase("malformed packets");
+    gap_percent = 20;
+    ready_percent = 80;
+    marker_before = marker_seen[12];
+    offer(4'd12, mask_b, 1'b1);
+    wait_ack();
+    queue_packet(16, 15, 1'b1, 1'b1, 4'd12);
+    queue_packet(5, 4, 1'b0, 1'b0, 4'd12);
+    queue_packet(16, 15, 1'b0, 1'b0, 4'd12);
+    queue_packet(20, 19, 1'b0, 1'b0, 4'd12);
+    queue_packet(17, 16, 1'b0, 1'b0, 4'd12);
+    queue_packet(1, 0, 1'b0, 1'b1, 4'd12);
+    queue_packet(15, 14, 1'b0, 1'b0, 4'd12);
+    queue_packet(16, 15, 1'b0, 1'b0, 4'd12);
+    wait_marker(4'd12, marker_before);
+    withdraw();
+    wait_sent();
+    end_phase();
+
+    begin_phase("short packets back to back at full rate");
+    gap_percent = 0;
+    ready_percent = 100;
+    marker_before = marker_seen[13];
+    offer(4'd13, mask_a, 1'b1);
+    wait_ack();
+    queue_packet(1, 0, 1'b1, 1'b1, 4'd13);
+    for (int k = 0; k < 40; k++) begin
+      int beats;
+      beats = 1 + ($urandom % 4);
+      queue_packet(beats, beats - 1, 1'b0, 1'b0, 4'd13);
+    end
+    for (int k = 0; k < 10; k++) begin
+      queue_packet(16, 15, 1'b0, 1'b0, 4'd13);
+      queue_packet(1, 0, 1'b0, 1'b0, 4'd13);
+    end
+    wait_marker(4'd13, marker_before);
+    withdraw();
+    wait_sent();
+    end_phase();
+
+    begin_phase("slot start without a selection holds the stream");
+    held_before = holds_seen;
+    marker_before = marker_seen[14];
+    queue_slot(4'd14, 12);
+    repeat (300) @(posedge clk_stream);
+    if (holds_seen != held_before + 1) begin
+      fail("the slot start was not held");
+    end
+    if (beam_tready) begin
+      fail("beam_tready high while the slot start waits");
+    end
+    offer(4'd14, mask_b, 1'b1);
+    wait_marker(4'd14, marker_before);
+    withdraw();
+    wait_sent();
+    end_phase();
+
+    begin_phase("refused mask drops the slot");
+    marker_before = marker_seen[15];
+    offer(4'd15, 64'h0000_0000_0000_00FF, 1'b0);
+    wait_ack();
+    queue_slot(4'd15, 12);
+    wait_marker(4'd15, marker_before);
+    withdraw();
+    wait_sent();
+    end_phase();
+
+    begin_phase("newer selection waits, older one is cleared");
+    marker_before = marker_seen[3];
+    offer(4'd3, mask_a, 1'b1);
+    wait_ack();
+    queue_slot(4'd1, 6);
+    queue_slot(4'd2, 6);
+    queue_slot(4'd3, 12);
+    wait_marker(4'd3, marker_before);
+    withdraw();
+    marker_before = marker_seen[4];
+    offer(4'd2, mask_b, 1'b1);
+    wait_ack();
+    queue_slot(4'd4, 6);
+    wait_marker(4'd4, marker_before);
+    withdraw();
+    run_slot(4'd5, 6, mask_b);
+    wait_sent();
+    end_phase();
+
+    begin_phase("core reset in mid-traffic keeps the next selection");
+    gap_percent = 0;
+    ready_percent = 90;
+    marker_before = marker_seen[6];
+    offer(4'd6, mask_a, 1'b1);
+    wait_ack();
+    queue_slot(4'd6, 40);
+    wait_marker(4'd6, marker_before);
+    withdraw();
+    offer(4'd7, mask_b, 1'b1);
+    wait_ack();
+    repeat (50 + ($urandom % 150)) @(posedge clk_stream);
+    reset_core(3000);
+    marker_before = marker_seen[7];
+    queue_slot(4'd7, 12);
+    wait_marker(4'd7, marker_before);
+    wait_sent();
+    end_phase();
+
+    begin_phase("short core reset while a slot start waits");
+    marker_before = marker_seen[8];
+    queue_slot(4'd8, 12);
+    repeat (200) @(posedge clk_stream);
+    reset_core(600);
+    repeat (200) @(posedge clk_stream);
+    offer(4'd8, mask_a, 1'b1);
+    wait_ack();
+    queue_slot(4'd8, 12);
+    wait_marker(4'd8, marker_before);
+    withdraw();
+    wait_sent();
+    end_phase();
+
+    begin_phase("stream reset in mid-traffic, offer captured again");
+    gap_percent = 10;
+    marker_before = marker_seen[9];
+    offer(4'd9, mask_b, 1'b1);
+    wait_ack();
+    queue_slot(4'd9, 30);
+    repeat (150 + ($urandom % 150)) @(posedge clk_stream);
+    reset_stream_start(4000);
+    queue_slot(4'd9, 12);
+    wait_marker(4'd9, marker_before + 1);
+    wait_sent();
+    withdraw();
+    end_phase();
+
+    begin_phase("short stream reset, plain packet first");
+    gap_percent = 0;
+    marker_before = marker_seen[10];
+    offer(4'd10, mask_a, 1'b1);
+    wait_ack();
+    queue_slot(4'd10, 30);
+    repeat (200) @(posedge clk_stream);
+    reset_stream_start(600);
+    queue_packet(16, 15, 1'b0, 1'b0, 4'd10);
+    queue_slot(4'd10, 6);
+    wait_marker(4'd10, marker_before + 1);
+    wait_sent();
+    withdraw();
+    end_phase();
+
+    begin_phase("stream_in_reset follows the stream reset");
+    reset_seen_before = stream_reset_seen;
+    reset_stream_start(20000);
+    repeat (50) @(posedge clk_core);
+    if (stream_reset_seen == reset_seen_before) begin
+      fail("stream_in_reset did not rise");
+    end
+    if (stream_in_reset) begin
+      fail("stream_in_reset still high after the reset");
+    end
+    end_phase();
+
+    begin_phase("traffic after the resets");
+    gap_percent = 25;
+    ready_percent = 50;
+    run_slot(4'd11, 24, mask_b);
+    run_slot(4'd12, 24, mask_a);
+    end_phase();
+
+    $display("records checked: %0d, markers: %0d, slot starts held: %0d", records_taken, markers_taken, holds_seen);
+    $display("ingest: %0d passed, %0d failed", phases_passed, phases_failed);
+    if (errors == 0 && phases_failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // stream_in_reset rises during a stream reset
+  always @(posedge clk_core) begin
+    if (stream_in_reset) begin
+      stream_reset_seen++;
+    end
+  end
+
+endmodule
