@@ -69,16 +69,35 @@ module search
 
   localparam int STAGES = 7;
 
+  vector_t    held [STAGES];
   vector_t    vector [STAGES];
   logic [6:0] valid;
+
+  // Odd stages hold the complement of the state. The library's flip-flops have
+  // an inverted output only, so state that passes a stage unchanged then needs
+  // no inverter.
+  for (genvar k = 0; k < STAGES; k++) begin : polarity
+    if (k % 2 == 1) begin : inverted
+      assign vector[k] = ~held[k];
+    end else begin : direct
+      assign vector[k] = held[k];
+    end
+  end
 
   // stage 0 outcome of the cost comparisons
   logic improved [1:4];
   logic stalled [1:4];
   logic at_limit [1:4];
 
-  // stage 1 column register
-  logic [255:0] column;
+  // stage 1 terms of the residual update, in the order of the components of f
+  logic [255:0] step_operand;
+  logic [255:0] unit_operand;
+  logic [1:0]   step_invert;
+  logic [1:0]   unit_invert;
+
+  // stage 2 edge levels
+  logic [15:0] at_top;
+  logic [15:0] at_bottom;
 
   // stage 3 products
   logic [399:0] candidate_cost;
@@ -86,6 +105,8 @@ module search
   logic [15:0]  candidate_down;
   logic [15:0]  descent;
   logic [319:0] delta;
+  logic [15:0]  swap;
+  logic         new_best;
 
   // stage 4 products
   logic [99:0] group_cost;
@@ -116,8 +137,11 @@ module search
   assign bank_read = valid[0] ? vector[0].bank : 9'd0;
 
   // grant a Gram write only to a bank that stage 0 does not read
-  assign bank_write = gram_write_grant ? (9'd1 << gram_write_bank) : 9'd0;
-  assign gram_write_grant = gram_write_req & ~|(bank_read & (9'd1 << gram_write_bank));
+  for (genvar b = 0; b < 9; b++) begin : bank_grant
+    assign bank_write[b] = gram_write_req & (gram_write_bank == 4'(b)) & ~bank_read[b];
+  end
+
+  assign gram_write_grant = |bank_write;
 
   for (genvar b = 0; b < 9; b++) begin : bank_pins
     assign bank_ce[b] = bank_read[b] | bank_write[b];
@@ -209,28 +233,55 @@ module search
   assign below_best = $signed(vector[0].cost) < $signed(vector[0].best_cost);
 
   always_ff @(posedge clk) begin
-    vector[1] <= vector[0];
+    held[1] <= ~vector[0];
     improved[1] <= (vector[0].flips == 4'd0) | below_best;
     stalled[1] <= (vector[0].flips == 4'd0) | ~below_best;
     at_limit[1] <= vector[0].flips == vector[0].flip_limit;
   end
 
   // ---------------------------------------------------------------------
-  // Stage 1: bank read and column multiplexer
+  // Stage 1: bank read, column multiplexer and the terms of the update
 
-  logic [255:0] column_select;
+  logic [255:0] column;
+  logic         axis1;
+  logic [1:0]   step_invert1;
+  logic [1:0]   unit_invert1;
+  logic [255:0] step_operand1;
+  logic [255:0] unit_operand1;
 
   // AND-OR selection keeps the unread banks' undefined data out
   always_comb begin
-    column_select = '0;
+    column = '0;
     for (int b = 0; b < 9; b++) begin
-      column_select = column_select | (bank_rdata[b] & {256{vector[1].bank[b]}});
+      column = column | (bank_rdata[b] & {256{vector[1].bank[b]}});
     end
   end
 
+  // a Q turn adds j G(:, m) = (-Im, Re), so its I parts are negated
+  assign axis1 = vector[1].component[0];
+  assign step_invert1[0] = vector[1].step_negative ^ axis1;
+  assign step_invert1[1] = vector[1].step_negative;
+  assign unit_invert1[0] = (vector[1].unit_negative ^ axis1) & ~vector[1].unit_zero;
+  assign unit_invert1[1] = vector[1].unit_negative & ~vector[1].unit_zero;
+
+  // swap the parts for a Q turn and invert them in ones' complement
+  for (genvar k = 0; k < 16; k++) begin : term
+    localparam int ENTRY = k / 2;
+    localparam int AXIS = k % 2;
+
+    logic [15:0] part;
+
+    assign part = (axis1 ^ AXIS[0]) ? column[32*ENTRY + 16 +: 16] : column[32*ENTRY +: 16];
+    assign step_operand1[16*k +: 16] = part ^ {16{step_invert1[AXIS]}};
+    assign unit_operand1[16*k +: 16] = (part ^ {16{unit_invert1[AXIS]}}) & {16{~vector[1].unit_zero}};
+  end
+
   always_ff @(posedge clk) begin
-    vector[2] <= vector[1];
-    column <= column_select;
+    held[2] <= vector[1];
+    step_operand <= step_operand1;
+    unit_operand <= unit_operand1;
+    step_invert <= step_invert1;
+    unit_invert <= unit_invert1;
     improved[2] <= improved[1];
     stalled[2] <= stalled[1];
     at_limit[2] <= at_limit[1];
@@ -242,32 +293,42 @@ module search
   logic [383:0] f_next;
   logic [2:0]   layer2;
   logic         capture;
+  logic [15:0]  at_top2;
+  logic [15:0]  at_bottom2;
   vector_t      stage2;
 
   search_residual u_residual (
-    .f             (vector[2].f),
-    .column        (column),
-    .axis          (vector[2].component[0]),
-    .step_negative (vector[2].step_negative),
-    .unit_negative (vector[2].unit_negative),
-    .unit_zero     (vector[2].unit_zero),
-    .f_next        (f_next)
+    .f            (vector[2].f),
+    .step_operand (step_operand),
+    .unit_operand (unit_operand),
+    .step_invert  (step_invert),
+    .unit_invert  (unit_invert),
+    .f_next       (f_next)
   );
 
   // the I turn of layer m takes d_m = Re G(m, m)
   assign layer2 = vector[2].component[3:1];
   assign capture = ~vector[2].unit_zero & ~vector[2].component[0];
 
+  // an initialization turn on the I axis holds the column uninverted
   always_comb begin
     stage2 = vector[2];
     stage2.f = f_next;
     if (capture) begin
-      stage2.diagonal[16*layer2 +: 16] = column[32*layer2 +: 16];
+      stage2.diagonal[16*layer2 +: 16] = unit_operand[32*layer2 +: 16] ^ {16{unit_invert[0]}};
     end
   end
 
+  // mark the edge levels for stage 3
+  for (genvar k = 0; k < 16; k++) begin : edge_level
+    assign at_top2[k] = ~vector[2].levels[4*(k/2) + k%2] & vector[2].levels[4*(k/2) + 2 + k%2];
+    assign at_bottom2[k] = vector[2].levels[4*(k/2) + k%2] & vector[2].levels[4*(k/2) + 2 + k%2];
+  end
+
   always_ff @(posedge clk) begin
-    vector[3] <= stage2;
+    held[3] <= ~stage2;
+    at_top <= at_top2;
+    at_bottom <= at_bottom2;
     improved[3] <= improved[2];
     stalled[3] <= stalled[2];
     at_limit[3] <= at_limit[2];
@@ -281,6 +342,7 @@ module search
   logic [15:0]  down3;
   logic [15:0]  descent3;
   logic [319:0] delta3;
+  logic [15:0]  swap3;
 
   for (genvar k = 0; k < 16; k++) begin : component
     localparam int M = k / 2;
@@ -289,8 +351,8 @@ module search
     search_cost u_cost (
       .residual   (vector[3].f[24*k +: 24]),
       .diagonal   (vector[3].diagonal[16*M +: 16]),
-      .sign       (vector[3].levels[4*M + A]),
-      .magnitude  (vector[3].levels[4*M + 2 + A]),
+      .at_top     (at_top[k]),
+      .at_bottom  (at_bottom[k]),
       .up_tabu    (|vector[3].tabu[6*k +: 3]),
       .down_tabu  (|vector[3].tabu[6*k + 3 +: 3]),
       .exists     (exists3[k]),
@@ -302,8 +364,15 @@ module search
     );
   end
 
+  // the sign bit takes the up adder at -1 and +3, the magnitude bit the other
+  for (genvar k = 0; k < 16; k++) begin : swap_bit
+    assign swap3[k] = vector[3].levels[4*(k/2) + k%2] ^ vector[3].levels[4*(k/2) + 2 + k%2];
+  end
+
   always_ff @(posedge clk) begin
-    vector[4] <= vector[3];
+    held[4] <= vector[3];
+    swap <= swap3;
+    new_best <= (vector[3].turn == 4'd15) & improved[3];
     candidate_cost <= cost3;
     candidate_exists <= exists3;
     candidate_down <= down3;
@@ -346,14 +415,11 @@ module search
     localparam int M = k / 2;
     localparam int A = k % 2;
 
-    logic       swap;
     logic [9:0] sign_delta;
     logic [9:0] magnitude_delta;
 
-    // the sign bit takes the up adder at -1 and +3, the magnitude bit the other
-    assign swap = vector[4].levels[4*M + A] ^ vector[4].levels[4*M + 2 + A];
-    assign sign_delta = swap ? delta[20*k +: 10] : delta[20*k + 10 +: 10];
-    assign magnitude_delta = swap ? delta[20*k + 10 +: 10] : delta[20*k +: 10];
+    assign sign_delta = swap[k] ? delta[20*k +: 10] : delta[20*k + 10 +: 10];
+    assign magnitude_delta = swap[k] ? delta[20*k + 10 +: 10] : delta[20*k +: 10];
 
     search_reliability u_sign (
       .delta     (sign_delta),
@@ -376,7 +442,7 @@ module search
 
   always_comb begin
     stage4 = vector[4];
-    if (evaluate4 & improved[4]) begin
+    if (new_best) begin
       stage4.best_cost = vector[4].cost;
       stage4.best_levels = vector[4].levels;
       stage4.best_negative = negative4;
@@ -385,7 +451,7 @@ module search
   end
 
   always_ff @(posedge clk) begin
-    vector[5] <= stage4;
+    held[5] <= ~stage4;
     group_cost <= group_cost4;
     group_exists <= group_exists4;
     group_down <= group_down4;
@@ -424,7 +490,7 @@ module search
   end
 
   always_ff @(posedge clk) begin
-    vector[6] <= vector[5];
+    held[6] <= vector[5];
     winner <= winner5;
     winner_index <= winner_index5;
     winner_down <= |(final_select & group_down);
@@ -507,42 +573,62 @@ module search
     end
   end
 
+  // take one vector into the input register, with the settings in force
+  logic         queue_valid;
+  logic [351:0] queue_mf;
+  logic [31:0]  queue_start;
+  vec_tag_t     queue_tag;
+  logic [3:0]   queue_flip_limit;
+  logic [2:0]   queue_tenure;
+
+  assign engine_ready = ~queue_valid & rst_n;
+
+  // load while empty, so that the enable comes from a register alone
+  always_ff @(posedge clk) begin
+    if (!queue_valid) begin
+      queue_mf <= engine_mf;
+      queue_start <= engine_start;
+      queue_tag <= engine_tag;
+      queue_flip_limit <= flip_limit;
+      queue_tenure <= tenure;
+    end
+  end
+
   // buffer q = 2 b + h lies in bank q mod 9 at rows 8 (q div 9) to 8 (q div 9) + 7
-  assign buffer = {engine_tag.block, engine_tag.half};
+  assign buffer = {queue_tag.block, queue_tag.half};
   assign entering_bank = 4'(buffer % 7'd9);
 
   // a new vector starts with f = -y_mf and its first initialization turn
   always_comb begin
     entering = stage6;
     for (int l = 0; l < 8; l++) begin
-      entering.f[48*l +: 24] = -{{2{engine_mf[44*l + 21]}}, engine_mf[44*l +: 22]};
-      entering.f[48*l + 24 +: 24] = -{{2{engine_mf[44*l + 43]}}, engine_mf[44*l + 22 +: 22]};
+      entering.f[48*l +: 24] = -{{2{queue_mf[44*l + 21]}}, queue_mf[44*l +: 22]};
+      entering.f[48*l + 24 +: 24] = -{{2{queue_mf[44*l + 43]}}, queue_mf[44*l + 22 +: 22]};
     end
-    entering.levels = engine_start;
+    entering.levels = queue_start;
     entering.cost = '0;
     entering.tabu = '0;
     entering.turn = '0;
     entering.flips = '0;
-    entering.flip_limit = flip_limit;
-    entering.tenure = tenure;
-    entering.tag = engine_tag;
+    entering.flip_limit = queue_flip_limit;
+    entering.tenure = queue_tenure;
+    entering.tag = queue_tag;
     entering.index = alloc_index;
     entering.bank = 9'd1 << entering_bank;
     entering.base = 3'(buffer / 7'd9);
     entering.component = '0;
-    entering.step_negative = engine_start[0];
-    entering.unit_negative = ~(engine_start[0] ^ engine_start[2]);
+    entering.step_negative = queue_start[0];
+    entering.unit_negative = ~(queue_start[0] ^ queue_start[2]);
     entering.unit_zero = 1'b0;
   end
 
   // admit into a slot that is empty or whose vector leaves now
   assign slot_free = ~valid[6] | leave[6];
-  assign engine_ready = slot_free & alloc_ok & rst_n;
-  assign admit = engine_valid & engine_ready;
+  assign admit = queue_valid & slot_free & alloc_ok;
   assign alloc = admit;
 
   always_ff @(posedge clk) begin
-    vector[0] <= admit ? entering : stage6;
+    held[0] <= admit ? entering : stage6;
   end
 
   // ---------------------------------------------------------------------
@@ -550,14 +636,16 @@ module search
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      queue_valid <= 1'b0;
       valid <= '0;
     end else begin
+      queue_valid <= (queue_valid & ~admit) | (engine_valid & engine_ready);
       valid[0] <= admit | (valid[6] & ~leave[6]);
       valid[6:1] <= valid[5:0];
     end
   end
 
-  assign engine_empty = ~|valid & ~engine_valid;
+  assign engine_empty = ~|valid & ~queue_valid & ~engine_valid;
 
   // ---------------------------------------------------------------------
   // Results

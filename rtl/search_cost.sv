@@ -3,8 +3,8 @@
 module search_cost (
   input  logic [23:0] residual,
   input  logic [15:0] diagonal,
-  input  logic        sign,
-  input  logic        magnitude,
+  input  logic        at_top,
+  input  logic        at_bottom,
   input  logic        up_tabu,
   input  logic        down_tabu,
   output logic        exists,
@@ -15,8 +15,6 @@ module search_cost (
   output logic [9:0]  down_delta
 );
 
-  logic        at_top;
-  logic        at_bottom;
   logic [25:0] single;
   logic [25:0] double;
   logic [25:0] diagonal_single;
@@ -30,9 +28,6 @@ module search_cost (
   logic        positive;
   logic        up_ok;
   logic        down_ok;
-
-  assign at_top = ~sign & magnitude;
-  assign at_bottom = sign & magnitude;
 
   // sign-extend s, 2 s, d and 4 d to 26 bits, which hold every two-step cost
   assign single = {{2{residual[23]}}, residual};
