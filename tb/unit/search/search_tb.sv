@@ -130,6 +130,11 @@ module search_tb;
   int  expected_flips;
   int  counted_flips;
   int  send_gap;
+  bit  vector_taken;
+  int  most_in_flight;
+  int  refused_writes;
+  int  allocation_waits;
+  bit  write_taken;
 
   function automatic int vector_epoch(input int number);
     return int'(vectors[number][430:429]);
@@ -143,22 +148,22 @@ module search_tb;
     slot = (write_word / 8) % REGION_BUFFERS;
     column = write_word % 8;
     buffer = slot + ((write_set % 2) == 1 ? REGION_BUFFERS : 0);
-    gram_write_req <= 1'b1;
-    gram_write_bank <= 4'(buffer % 9);
-    gram_write_row <= 6'(8 * (buffer / 9) + column);
-    gram_write_data <= gram[write_set * REGION_BUFFERS * 8 + write_word];
+    gram_write_req = 1'b1;
+    gram_write_bank = 4'(buffer % 9);
+    gram_write_row = 6'(8 * (buffer / 9) + column);
+    gram_write_data = gram[write_set * REGION_BUFFERS * 8 + write_word];
   endtask
 
   // present vector feed with its own settings
   task automatic drive_vector();
     logic [767:0] word;
     word = vectors[feed];
-    engine_valid <= 1'b1;
-    engine_mf <= word[351:0];
-    engine_start <= word[383:352];
-    engine_tag <= word[409:384];
-    flip_limit <= word[419:416];
-    tenure <= word[422:420];
+    engine_valid = 1'b1;
+    engine_mf = word[351:0];
+    engine_start = word[383:352];
+    engine_tag = word[409:384];
+    flip_limit = word[419:416];
+    tenure = word[422:420];
   endtask
 
   task automatic check_result();
@@ -243,7 +248,7 @@ module search_tb;
     rst_n <= 1'b1;
   end
 
-  // stimulus, output stage and checks, all on the rising edge
+  // stimulus, output stage and checks
   initial begin
     cycle = 0;
     errors = 0;
@@ -262,6 +267,11 @@ module search_tb;
     expected_flips = 0;
     counted_flips = 0;
     send_gap = 0;
+    vector_taken = 1'b0;
+    most_in_flight = 0;
+    refused_writes = 0;
+    allocation_waits = 0;
+    write_taken = 1'b0;
     for (int e = 0; e < EPOCHS; e++) begin
       epoch_done[e] = 0;
     end
@@ -282,49 +292,30 @@ module search_tb;
     alloc_ok = 1'b0;
     alloc_index = '0;
 
+    // drive after the falling edge, then sample what the next rising edge takes
     @(posedge rst_n);
     forever begin
-      @(posedge clk);
+      @(negedge clk);
       cycle++;
       random_state = next_random(random_state);
 
-      // engine handshakes
-      if (alloc !== (engine_valid && engine_ready)) begin
-        $display("ERROR cycle %0d: alloc %b with valid %b and ready %b", cycle, alloc, engine_valid, engine_ready);
-        errors++;
-      end
-      if (engine_ready && !alloc_ok) begin
-        $display("ERROR cycle %0d: engine ready without a free entry", cycle);
-        errors++;
-      end
-      if (engine_empty !== (admitted == checked && !engine_valid)) begin
-        $display("ERROR cycle %0d: engine_empty %b with %0d vectors in flight", cycle, engine_empty, admitted - checked);
-        errors++;
-      end
-      if (event_flip === 1'b1) begin
-        counted_flips++;
-      end
-
-      // results into the reorder entries
-      if (result_valid === 1'b1) begin
-        check_result();
-      end else if (decision_valid === 1'b1) begin
-        $display("ERROR cycle %0d: decision without a result", cycle);
-        errors++;
-      end
-
-      // admission takes the presented vector into the next entry
-      if (engine_valid && engine_ready) begin
-        entry_vector[tail] = feed;
-        entry_done[tail] = 1'b0;
-        tail = (tail + 1) % ENTRIES;
-        occupied++;
-        admitted++;
-        feed++;
-        engine_valid <= 1'b0;
+      // retire the transfers of the last rising edge
+      if (vector_taken) begin
+        engine_valid = 1'b0;
         feed_gap = (random_state[3:0] == 4'd0) ? int'(random_state[9:4]) : int'(random_state[5:4]);
-        flip_limit <= 4'(random_state[15:12] % 9);
-        tenure <= random_state[18:16];
+        flip_limit = 4'(random_state[15:12] % 9);
+        tenure = random_state[18:16];
+      end
+      if (write_taken) begin
+        gram_write_req = 1'b0;
+        write_word++;
+        write_gap = int'(random_state[2:0] % 3);
+        if (write_word == REGION_BUFFERS * 8) begin
+          $display("cycle %0d: Gram set %0d written", cycle, write_set);
+          written_sets++;
+          write_set++;
+          write_word = 0;
+        end
       end
 
       // send entries in order and free them, with stalls on the output
@@ -341,21 +332,11 @@ module search_tb;
       end else if (random_state[31:27] == 5'd0) begin
         stall = int'(random_state[26:24]) + 1;
       end
-      alloc_ok <= occupied < ENTRIES && stall == 0;
-      alloc_index <= 3'(tail);
+      alloc_ok = occupied < ENTRIES && stall == 0;
+      alloc_index = 3'(tail);
 
       // Gram writes: set 0 before any vector, set 1 beside epoch 0, set 2 once epoch 0 is done
-      if (gram_write_req && gram_write_grant) begin
-        gram_write_req <= 1'b0;
-        write_word++;
-        write_gap = int'(random_state[2:0] % 3);
-        if (write_word == REGION_BUFFERS * 8) begin
-          $display("cycle %0d: Gram set %0d written", cycle, write_set);
-          written_sets++;
-          write_set++;
-          write_word = 0;
-        end
-      end else if (!gram_write_req && write_set < EPOCHS) begin
+      if (!gram_write_req && write_set < EPOCHS) begin
         if (write_gap > 0) begin
           write_gap--;
         end else if (write_set < 2 || epoch_done[0] == EPOCH_VECTORS) begin
@@ -364,7 +345,7 @@ module search_tb;
       end
 
       // vectors of an epoch wait for their Gram set
-      if (!engine_valid || (engine_valid && engine_ready)) begin
+      if (!engine_valid) begin
         if (feed_gap > 0) begin
           feed_gap--;
         end else if (feed < VECTORS && written_sets > vector_epoch(feed)) begin
@@ -372,19 +353,76 @@ module search_tb;
         end
       end
 
+      // let the outputs settle on the new inputs
+      #(period_ns / 4.0);
+
+      // engine handshakes
+      if (alloc === 1'b1 && (!alloc_ok || admitted == feed)) begin
+        $display("ERROR cycle %0d: alloc without a free entry or a waiting vector", cycle);
+        errors++;
+      end
+      if (engine_empty !== (feed == checked && !engine_valid)) begin
+        $display("ERROR cycle %0d: engine_empty %b with %0d vectors in the engine", cycle, engine_empty, feed - checked);
+        errors++;
+      end
+      if (event_flip === 1'b1) begin
+        counted_flips++;
+      end
+
+      // results into the reorder entries
+      if (result_valid === 1'b1) begin
+        check_result();
+      end else if (decision_valid === 1'b1) begin
+        $display("ERROR cycle %0d: decision without a result", cycle);
+        errors++;
+      end
+
+      // admission takes the oldest waiting vector into the next entry
+      if (alloc === 1'b1) begin
+        entry_vector[tail] = admitted;
+        entry_done[tail] = 1'b0;
+        tail = (tail + 1) % ENTRIES;
+        occupied++;
+        admitted++;
+      end
+
+      // count what the run exercised
+      if (admitted - checked > most_in_flight) begin
+        most_in_flight = admitted - checked;
+      end
+      if (gram_write_req && !gram_write_grant) begin
+        refused_writes++;
+      end
+      if (!alloc_ok && feed > admitted) begin
+        allocation_waits++;
+      end
+
+      // transfers at the next rising edge
+      vector_taken = engine_valid && engine_ready;
+      if (vector_taken) begin
+        feed++;
+      end
+      write_taken = gram_write_req && gram_write_grant;
+
       if (checked > 0 && checked % 80 == 0 && result_valid === 1'b1) begin
         $display("cycle %0d: %0d of %0d vectors checked, %0d errors", cycle, checked, VECTORS, errors);
       end
 
       // finish
       if (checked == VECTORS) begin
-        repeat (2) @(posedge clk);
+        repeat (2) @(negedge clk);
         if (engine_empty !== 1'b1) begin
           $display("ERROR: engine not empty at the end");
           errors++;
         end
         if (counted_flips != expected_flips) begin
           $display("ERROR: %0d flip events, the model took %0d flips", counted_flips, expected_flips);
+          errors++;
+        end
+        $display("search_tb: %0d vectors in flight at most, %0d Gram writes refused, %0d cycles of allocation wait",
+                 most_in_flight, refused_writes, allocation_waits);
+        if (most_in_flight != 7 || refused_writes == 0 || allocation_waits == 0) begin
+          $display("ERROR: the run did not fill the engine, refuse a write and wait for allocation");
           errors++;
         end
         $display("search_tb: %0d vectors, %0d flips, %0d cycles, %0d errors", checked, counted_flips, cycle, errors);
