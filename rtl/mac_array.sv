@@ -268,15 +268,23 @@ module mac_array
     logic [31:0]        a;
     logic [2*MFW-1:0]   b;
 
-    assign product = 8'(operand_phase * LANES + k);
     assign row = product[6:3];
 
+    // below 8 lanes, find the lane's row and entry a cycle ahead
     if (LANES < 8) begin : g_pick
-      logic [2:0] entry;
+      logic [7:0] ahead;
+      logic       newest;
 
-      assign entry = product[2:0];
-      assign row_entry = row == window_row ? window_new[32*entry +: 32] : window_old[32*entry +: 32];
+      assign ahead = 8'(window_phase * LANES + k);
+
+      always_ff @(posedge clk) begin
+        product <= ahead;
+        newest <= ahead[6:3] == (window_load ? arrival_row : window_row);
+      end
+
+      assign row_entry = newest ? window_new[32*product[2:0] +: 32] : window_old[32*product[2:0] +: 32];
     end else begin : g_direct
+      assign product = 8'(operand_phase * LANES + k);
       assign row_entry = window_new[32*k +: 32];
     end
 
@@ -395,26 +403,44 @@ module mac_array
   // layer accumulators: layer l takes the lane whose product index n has n mod 8 = l
   logic signed [ACC_W-1:0] acc_re [LAYERS];
   logic signed [ACC_W-1:0] acc_im [LAYERS];
-  logic [7:0]              acc_first_product;
-  logic                    acc_active;
+  logic [7:0]              ahead_first_product;
 
-  assign acc_first_product = 8'(acc_phase * LANES);
-  assign acc_active = acc_kind != NONE;
+  assign ahead_first_product = 8'(m2_phase * LANES);
 
   for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+    logic [2:0]           ahead_lane;
+    logic [7:0]           ahead_product;
+    logic                 ahead_take;
     logic [2:0]           lane;
-    logic [7:0]           product;
     logic                 take;
+    logic                 first;
     logic [PRODUCT_W-1:0] add_re;
     logic [PRODUCT_W-1:0] add_im;
 
-    assign lane = 3'(l) - acc_first_product[2:0];
-    assign product = acc_first_product + 8'(lane);
+    // route the products a stage ahead of the adders
+    assign ahead_lane = 3'(l) - ahead_first_product[2:0];
+    assign ahead_product = ahead_first_product + 8'(ahead_lane);
+
+    if (LANES < 8) begin : g_take
+      assign ahead_take = m2_kind != NONE && 4'(ahead_lane) < 4'(LANES)
+                          && ahead_product < (m2_kind == MATCHED ? 8'(8 * MF_ROWS) : 8'(8 * MMSE_ROWS));
+    end else begin : g_take_all
+      assign ahead_take = m2_kind != NONE;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        take <= 1'b0;
+      else
+        take <= ahead_take;
+    end
+
+    always_ff @(posedge clk) begin
+      lane <= ahead_lane;
+      first <= ahead_product < 8'd8;
+    end
 
     if (LANES < 8) begin : g_route
-      assign take = acc_active && 4'(lane) < 4'(LANES)
-                    && product < (acc_kind == MATCHED ? 8'(8 * MF_ROWS) : 8'(8 * MMSE_ROWS));
-
       always_comb begin
         add_re = product_re[0];
         add_im = product_im[0];
@@ -426,14 +452,13 @@ module mac_array
         end
       end
     end else begin : g_fixed
-      assign take = acc_active;
       assign add_re = product_re[l];
       assign add_im = product_im[l];
     end
 
     always_ff @(posedge clk) begin
       if (take) begin
-        if (product < 8'd8) begin
+        if (first) begin
           acc_re[l] <= ACC_W'($signed(add_re));
           acc_im[l] <= ACC_W'($signed(add_im));
         end else begin

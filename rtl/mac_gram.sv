@@ -218,6 +218,7 @@ module mac_gram
   // columns: entry i of column m is G[i][m], from the upper triangle or its conjugate
   logic [2:0]   column;
   logic [2:0]   load_column;
+  logic [2:0]   upcoming;
   logic [255:0] column_data;
   logic         column_load;
 
@@ -241,8 +242,16 @@ module mac_gram
     end
   end
 
-  assign load_column = state == FIRST_COLUMN ? 3'd0 : column + 3'd1;
+  // keep the next column index in a register, so the selects start at a flip-flop
+  assign load_column = upcoming;
   assign column_load = state == FIRST_COLUMN || (state == WRITE && gram_write_grant && column != 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (state == SATURATE)
+      upcoming <= 3'd0;
+    else if (column_load)
+      upcoming <= upcoming + 3'd1;
+  end
 
   logic column_clock;
 

@@ -209,7 +209,7 @@ module lanes_tb;
         || vector_count > MAX_VECTORS || job_count > MAX_JOBS) begin
       $display("lanes_tb: cannot use the cases in %s", cases);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1, "lanes_tb: no cases");
     end
     $readmemh({cases, "/loads.hex"}, loads, 0, load_count - 1);
     $readmemh({cases, "/vectors.hex"}, vectors, 0, vector_count - 1);
@@ -236,7 +236,7 @@ module lanes_tb;
       $display("lanes_tb: watchdog after %0d cycles: %0d of %0d vectors, %0d of %0d Gram jobs",
                cycle, checked, vector_count, jobs_done, job_count);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1, "lanes_tb: watchdog");
     end
   end
 
@@ -498,6 +498,7 @@ module lanes_tb;
       else begin
         $display("lanes_tb: %0d errors", errors);
         $display("BENCH FAIL");
+        $fatal(1, "lanes_tb: %0d errors", errors);
       end
       $finish;
     end
