@@ -136,9 +136,9 @@ module search
   assign read_row = {vector[0].base, vector[0].component[3:1]};
   assign bank_read = valid[0] ? vector[0].bank : 9'd0;
 
-  // grant a Gram write only to a bank that stage 0 does not read
+  // grant a Gram write only to a bank that stage 0 does not read, and none in reset
   for (genvar b = 0; b < 9; b++) begin : bank_grant
-    assign bank_write[b] = gram_write_req & (gram_write_bank == 4'(b)) & ~bank_read[b];
+    assign bank_write[b] = gram_write_req & (gram_write_bank == 4'(b)) & ~bank_read[b] & rst_n;
   end
 
   assign gram_write_grant = |bank_write;
@@ -676,14 +676,21 @@ module search
 
   // a loaded address register is reloaded 7 cycles later unless its vector leaves
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(address_load, 7) |-> (address_load && address_index == $past(address_index, 7))
-                               || (result_valid && result_index == $past(address_index, 7)));
+    ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+     && $past(rst_n, 6) && $past(rst_n, 7) && $past(address_load, 7))
+    |-> (address_load && address_index == $past(address_index, 7))
+        || (result_valid && result_index == $past(address_index, 7)));
 
   // no vector's address register is loaded twice within 7 cycles
-  for (genvar d = 1; d < STAGES; d++) begin : reload_gap
-    assert property (@(posedge clk) disable iff (!rst_n)
-      (address_load && $past(address_load, d)) |-> address_index != $past(address_index, d));
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+     && $past(rst_n, 6) && address_load)
+    |-> !($past(address_load, 1) && address_index == $past(address_index, 1))
+        && !($past(address_load, 2) && address_index == $past(address_index, 2))
+        && !($past(address_load, 3) && address_index == $past(address_index, 3))
+        && !($past(address_load, 4) && address_index == $past(address_index, 4))
+        && !($past(address_load, 5) && address_index == $past(address_index, 5))
+        && !($past(address_load, 6) && address_index == $past(address_index, 6)));
 
   // at most 7 vectors in flight, each with its own reorder entry
   always_comb begin
