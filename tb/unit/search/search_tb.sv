@@ -113,6 +113,7 @@ module search_tb;
   int  errors;
   int  checked;
   int  corrupt;
+  int  corrupt_gram;
   int  write_set;
   int  write_word;
   int  write_gap;
@@ -126,10 +127,14 @@ module search_tb;
   int  occupied;
   int  entry_vector [ENTRIES];
   bit  entry_done [ENTRIES];
+  bit  vector_done [VECTORS];
   int  epoch_done [EPOCHS];
   int  expected_flips;
   int  counted_flips;
   int  send_gap;
+  int  reset_at;
+  int  lost;
+  bit  in_reset;
   bit  vector_taken;
   int  most_in_flight;
   int  refused_writes;
@@ -152,6 +157,9 @@ module search_tb;
     gram_write_bank = 4'(buffer % 9);
     gram_write_row = 6'(8 * (buffer / 9) + column);
     gram_write_data = gram[write_set * REGION_BUFFERS * 8 + write_word];
+    if (write_set * REGION_BUFFERS * 8 + write_word == corrupt_gram) begin
+      gram_write_data[140] = ~gram_write_data[140];
+    end
   endtask
 
   // present vector feed with its own settings
@@ -164,6 +172,27 @@ module search_tb;
     engine_tag = word[409:384];
     flip_limit = word[419:416];
     tenure = word[422:420];
+  endtask
+
+  // a reset loses every vector in the engine and empties the reorder entries
+  task automatic forget_engine();
+    for (int number = 0; number < feed; number++) begin
+      if (!vector_done[number]) begin
+        vector_done[number] = 1'b1;
+        epoch_done[vector_epoch(number)]++;
+        lost++;
+      end
+    end
+    admitted = feed;
+    head = 0;
+    tail = 0;
+    occupied = 0;
+    send_gap = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_done[i] = 1'b0;
+      entry_vector[i] = -1;
+    end
+    counted_flips = expected_flips;
   endtask
 
   task automatic check_result();
@@ -205,6 +234,7 @@ module search_tb;
     end
     expected_flips += int'(word[427:424]);
     entry_done[result_index] = 1'b1;
+    vector_done[number] = 1'b1;
     epoch_done[vector_epoch(number)]++;
     checked++;
   endtask
@@ -233,6 +263,12 @@ module search_tb;
     end
     if (!$value$plusargs("corrupt=%d", corrupt)) begin
       corrupt = -1;
+    end
+    if (!$value$plusargs("corrupt_gram=%d", corrupt_gram)) begin
+      corrupt_gram = -1;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = -1;
     end
     if (!$value$plusargs("seed=%d", random_state)) begin
       random_state = 32'd1;
@@ -267,6 +303,8 @@ module search_tb;
     expected_flips = 0;
     counted_flips = 0;
     send_gap = 0;
+    lost = 0;
+    in_reset = 1'b0;
     vector_taken = 1'b0;
     most_in_flight = 0;
     refused_writes = 0;
@@ -278,6 +316,9 @@ module search_tb;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_done[i] = 1'b0;
       entry_vector[i] = -1;
+    end
+    for (int i = 0; i < VECTORS; i++) begin
+      vector_done[i] = 1'b0;
     end
     engine_valid = 1'b0;
     engine_mf = '0;
@@ -298,6 +339,14 @@ module search_tb;
       @(negedge clk);
       cycle++;
       random_state = next_random(random_state);
+
+      // reset in mid-traffic for four cycles
+      if (cycle == reset_at) begin
+        rst_n = 1'b0;
+        $display("cycle %0d: reset with %0d vectors in the engine", cycle, feed - checked - lost);
+      end else if (cycle == reset_at + 4) begin
+        rst_n = 1'b1;
+      end
 
       // retire the transfers of the last rising edge
       if (vector_taken) begin
@@ -356,12 +405,41 @@ module search_tb;
       // let the outputs settle on the new inputs
       #(period_ns / 4.0);
 
+      // in reset nothing is taken, and from the second cycle on nothing is offered
+      if (!rst_n) begin
+        if (engine_ready !== 1'b0 || gram_write_grant !== 1'b0) begin
+          $display("ERROR cycle %0d: a transfer is taken in reset", cycle);
+          errors++;
+        end
+        if (in_reset && (alloc !== 1'b0 || result_valid !== 1'b0 || decision_valid !== 1'b0 || event_flip !== 1'b0)) begin
+          $display("ERROR cycle %0d: output pulse in reset", cycle);
+          errors++;
+        end
+        if (!in_reset) begin
+          forget_engine();
+        end
+        in_reset = 1'b1;
+        feed_gap = 0;
+        vector_taken = 1'b0;
+        write_taken = 1'b0;
+        continue;
+      end
+      if (in_reset) begin
+        in_reset = 1'b0;
+        if (engine_valid && engine_ready !== 1'b1) begin
+          $display("ERROR cycle %0d: no vector taken in the first cycle after reset", cycle);
+          errors++;
+        end else if (engine_valid) begin
+          $display("cycle %0d: vector %0d taken in the first cycle after reset", cycle, feed);
+        end
+      end
+
       // engine handshakes
       if (alloc === 1'b1 && (!alloc_ok || admitted == feed)) begin
         $display("ERROR cycle %0d: alloc without a free entry or a waiting vector", cycle);
         errors++;
       end
-      if (engine_empty !== (feed == checked && !engine_valid)) begin
+      if (engine_empty !== (feed == checked + lost && !engine_valid)) begin
         $display("ERROR cycle %0d: engine_empty %b with %0d vectors in the engine", cycle, engine_empty, feed - checked);
         errors++;
       end
@@ -387,8 +465,8 @@ module search_tb;
       end
 
       // count what the run exercised
-      if (admitted - checked > most_in_flight) begin
-        most_in_flight = admitted - checked;
+      if (admitted - checked - lost > most_in_flight) begin
+        most_in_flight = admitted - checked - lost;
       end
       if (gram_write_req && !gram_write_grant) begin
         refused_writes++;
@@ -409,7 +487,7 @@ module search_tb;
       end
 
       // finish
-      if (checked == VECTORS) begin
+      if (checked + lost == VECTORS) begin
         repeat (2) @(negedge clk);
         if (engine_empty !== 1'b1) begin
           $display("ERROR: engine not empty at the end");
@@ -425,7 +503,8 @@ module search_tb;
           $display("ERROR: the run did not fill the engine, refuse a write and wait for allocation");
           errors++;
         end
-        $display("search_tb: %0d vectors, %0d flips, %0d cycles, %0d errors", checked, counted_flips, cycle, errors);
+        $display("search_tb: %0d vectors checked, %0d lost to reset, %0d flips, %0d cycles, %0d errors",
+                 checked, lost, counted_flips, cycle, errors);
         if (errors == 0) begin
           $display("BENCH PASS");
         end else begin
