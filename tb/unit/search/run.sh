@@ -38,7 +38,7 @@ run() {
     got=pass
   fi
   if [ "$got" = "$want" ]; then
-    echo "$name: ok ($got as expected) $(grep -E '^search_tb: .*vectors checked' "$log")"
+    echo "$name: ok ($got as expected) $(grep -E '^search_tb: .*vectors checked|^FIGURE' "$log" | tr '\n' ' ')"
     passed=$((passed + 1))
   else
     echo "$name: FAIL (expected $want, got $got), see $log"
@@ -48,6 +48,7 @@ run() {
 
 run seed1 pass +seed=1
 run seed2 pass +seed=2
+run rate pass +seed=1 +rate
 run reset_late pass +seed=3 +reset_at=3000
 run reset_early pass +seed=4 +reset_at=900
 

@@ -114,6 +114,9 @@ module search_tb;
   int  checked;
   int  corrupt;
   int  corrupt_gram;
+  bit  full_rate;
+  int  first_alloc;
+  int  last_result;
   int  write_set;
   int  write_word;
   int  write_gap;
@@ -267,6 +270,7 @@ module search_tb;
     if (!$value$plusargs("corrupt_gram=%d", corrupt_gram)) begin
       corrupt_gram = -1;
     end
+    full_rate = $test$plusargs("rate");
     if (!$value$plusargs("reset_at=%d", reset_at)) begin
       reset_at = -1;
     end
@@ -304,6 +308,8 @@ module search_tb;
     counted_flips = 0;
     send_gap = 0;
     lost = 0;
+    first_alloc = 0;
+    last_result = 0;
     in_reset = 1'b0;
     vector_taken = 1'b0;
     most_in_flight = 0;
@@ -352,6 +358,9 @@ module search_tb;
       if (vector_taken) begin
         engine_valid = 1'b0;
         feed_gap = (random_state[3:0] == 4'd0) ? int'(random_state[9:4]) : int'(random_state[5:4]);
+        if (full_rate) begin
+          feed_gap = 0;
+        end
         flip_limit = 4'(random_state[15:12] % 9);
         tenure = random_state[18:16];
       end
@@ -375,10 +384,13 @@ module search_tb;
         head = (head + 1) % ENTRIES;
         occupied--;
         send_gap = (random_state[23:20] == 4'd0) ? int'(random_state[29:24]) : int'(random_state[21:20]);
+        if (full_rate) begin
+          send_gap = 0;
+        end
       end
       if (stall > 0) begin
         stall--;
-      end else if (random_state[31:27] == 5'd0) begin
+      end else if (random_state[31:27] == 5'd0 && !full_rate) begin
         stall = int'(random_state[26:24]) + 1;
       end
       alloc_ok = occupied < ENTRIES && stall == 0;
@@ -456,6 +468,12 @@ module search_tb;
       end
 
       // admission takes the oldest waiting vector into the next entry
+      if (alloc === 1'b1 && admitted == 0) begin
+        first_alloc = cycle;
+      end
+      if (result_valid === 1'b1) begin
+        last_result = cycle;
+      end
       if (alloc === 1'b1) begin
         entry_vector[tail] = admitted;
         entry_done[tail] = 1'b0;
@@ -499,7 +517,12 @@ module search_tb;
         end
         $display("search_tb: %0d vectors in flight at most, %0d Gram writes refused, %0d cycles of allocation wait",
                  most_in_flight, refused_writes, allocation_waits);
-        if (most_in_flight != 7 || refused_writes == 0 || allocation_waits == 0) begin
+        $display("search_tb: %0d cycles from the first admission to the last result, %0.1f cycles a vector",
+                 last_result - first_alloc, real'(last_result - first_alloc) / real'(checked));
+        if (full_rate) begin
+          $display("FIGURE cycles_per_vector %0.1f", real'(last_result - first_alloc) / real'(checked));
+        end
+        if (most_in_flight != 7 || refused_writes == 0 || (allocation_waits == 0 && !full_rate)) begin
           $display("ERROR: the run did not fill the engine, refuse a write and wait for allocation");
           errors++;
         end
