@@ -156,6 +156,7 @@ module lanes_tb;
   int    corrupt_column;
   int    corrupt_track;
   int    seed;
+  int    reset_at;
 
   // progress
   int    errors = 0;
@@ -196,6 +197,8 @@ module lanes_tb;
       corrupt_column = -1;
     if (!$value$plusargs("corrupt_track=%d", corrupt_track))
       corrupt_track = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = -1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -228,6 +231,25 @@ module lanes_tb;
 
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
+  end
+
+  // reset in mid-traffic: the lanes drop their work, and the vectors and jobs start over
+  int reset_end = -1;
+
+  always @(posedge clk) begin
+    if (cycle == reset_at) begin
+      $display("lanes_tb: reset at cycle %0d with %0d vectors started and %0d Gram jobs sent", cycle,
+               started, jobs_sent);
+      rst_n <= 1'b0;
+    end
+    if (reset_at >= 0 && cycle == reset_at + 5) begin
+      rst_n <= 1'b1;
+      reset_end = cycle + 1;
+    end
+    if (reset_at >= 0 && cycle > reset_at + 1 && cycle <= reset_at + 5
+        && (lanes_ready || engine_valid || lanes_done || mf_read || mmse_read || gram_read_req
+            || gram_write_req || gram_job_done))
+      fail("a control output is active in reset");
   end
 
   always @(posedge clk) begin
@@ -340,7 +362,13 @@ module lanes_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       want_start <= 1'b0;
+      vector_index <= 0;
+      started = 0;
+      last_start = -1;
+      hold = 0;
     end else begin
+      if (vector_start && started == 0 && reset_end >= 0)
+        $display("lanes_tb: first vector after the reset starts %0d cycles after it ends", cycle - reset_end);
       if (vector_start) begin
         if (last_start >= 0) begin
           if (cycle - last_start < shortest)
@@ -390,7 +418,9 @@ module lanes_tb;
 
   // lanes done in start order
   always @(posedge clk) begin
-    if (rst_n && lanes_done) begin
+    if (!rst_n)
+      done_count = 0;
+    else if (lanes_done) begin
       if (done_count >= started)
         fail("lanes_done without a vector in the lanes");
       else if (lanes_done_tag !== tag_of(done_count))
@@ -403,6 +433,7 @@ module lanes_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       engine_ready <= 1'b0;
+      checked = 0;
     end else begin
       engine_ready <= $urandom_range(99) >= engine_stall;
       if (engine_valid && engine_ready) begin
@@ -437,6 +468,8 @@ module lanes_tb;
       gram_job_valid <= 1'b0;
       grant_allow <= 1'b0;
       job_columns = 0;
+      jobs_sent = 0;
+      jobs_done = 0;
     end else begin
       grant_allow <= $urandom_range(99) >= grant_stall;
       if (gram_job_valid && gram_job_ready) begin

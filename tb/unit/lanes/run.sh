@@ -42,7 +42,7 @@ run() {
     got=pass
   fi
   if [ "$got" = "$want" ]; then
-    echo "$name: ok ($got as expected) $(grep -E '^FIGURE|starts' "$log" | tr '\n' ' ')"
+    echo "$name: ok ($got as expected) $(grep -E '^FIGURE|starts|after the reset' "$log" | tr '\n' ' ')"
     passed=$((passed + 1))
   else
     echo "$name: FAIL (expected $want, got $got), see $log"
@@ -54,8 +54,10 @@ run 8 rate8 pass +rate=1 +seed=1
 run 8 stall8 pass +engine_stall=60 +grant_stall=70 +gap=30 +seed=2
 run 8 choke8 pass +engine_stall=95 +grant_stall=95 +gap=10 +seed=3
 run 8 quiet8 pass +agents=0 +seed=4
+run 8 reset8 pass +reset_at=1517 +engine_stall=30 +grant_stall=50 +seed=7
 run 3 rate3 pass +rate=1 +seed=5
 run 3 stall3 pass +engine_stall=70 +grant_stall=70 +gap=30 +seed=6
+run 3 reset3 pass +reset_at=2100 +rate=1 +seed=8
 
 # each check must catch a wrong expectation or a slow frame
 run 8 bad_record fail +corrupt=17 +seed=1
