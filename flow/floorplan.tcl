@@ -1,0 +1,459 @@
+# Floorplan
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+file mkdir $layout_dir $report_dir
+
+# read the kit and the netlist
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_slow_corner
+read_verilog $floorplan_in
+link_design $top_module
+set block [ord::get_db_block]
+
+# sum cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Flat synthesis names only the registers after their unit, so give every other
+# cell the unit of the first register found behind it.
+set driver [dict create]
+set owner [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set driver [[$iterm getNet] getName] $inst
+    }
+  }
+  set name [string trimleft [$inst getName] "\\"]
+  if {[regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
+    dict set owner $name $unit
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    set unit [dict get $owner [string trimleft [$inst getName] "\\"]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net_name [[$iterm getNet] getName]
+      if {![dict exists $driver $net_name]} {
+        continue
+      }
+      set driver_inst [dict get $driver $net_name]
+      set driver_name [string trimleft [$driver_inst getName] "\\"]
+      if {![dict exists $owner $driver_name] && ![[$driver_inst getMaster] isBlock]} {
+        dict set owner $driver_name $unit
+        lappend next $driver_inst
+      }
+    }
+  }
+  set frontier $next
+}
+array set unit_area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [string trimleft [$inst getName] "\\"]
+  if {[$master isBlock] || ![dict exists $owner $name]} {
+    continue
+  }
+  set unit [dict get $owner $name]
+  if {![info exists unit_area($unit)]} {
+    set unit_area($unit) 0.0
+  }
+  set unit_area($unit) [expr {$unit_area($unit) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# size the die: width = aspect x height, core inset by the margin on every side
+foreach lib [[ord::get_db] getLibs] {
+  set row_site [$lib findSite $site]
+  if {$row_site ne "NULL"} {
+    break
+  }
+}
+set row_height [microns [$row_site getHeight]]
+set site_width [microns [$row_site getWidth]]
+set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set a $die_aspect
+set m $core_margin
+set b [expr {2.0 * $m * ($a + 1.0)}]
+set c [expr {4.0 * $m * $m - $core_needed}]
+set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set rows [expr {round(($die_height - 2.0 * $m) / $row_height)}]
+set die_height [expr {$rows * $row_height + 2.0 * $m}]
+set die_width [expr {$a * $die_height}]
+set core_x0 $m
+set core_y0 $m
+set core_x1 [expr {$die_width - $m}]
+set core_y1 [expr {$die_height - $m}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height [expr {100.0 * $utilization}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $track_script
+
+# size the macro columns, channels and rows
+set elements [layout_elements]
+set count [llength $elements]
+set fixed_width 0.0
+set flexible {}
+for {set i 0} {$i < $count} {incr i} {
+  set element [lindex $elements $i]
+  set kind [lindex $element 0]
+  set halo_sides [expr {2 - ($i == 0) - ($i == $count - 1)}]
+  switch $kind {
+    column {
+      set macro_width 0.0
+      foreach bank [lindex $element 4] {
+        set bank_width [microns [[[find_bank $bank] getMaster] getWidth]]
+        set macro_width [expr {max($macro_width, $bank_width)}]
+      }
+      set span($i) [expr {$macro_width + $halo_sides * $macro_halo}]
+      set fixed_width [expr {$fixed_width + $span($i)}]
+    }
+    channel {
+      set span($i) [lindex $element 2]
+      set fixed_width [expr {$fixed_width + $span($i)}]
+    }
+    band {
+      set weight($i) 0.0
+      foreach unit [lindex $element 2] {
+        if {[info exists unit_area($unit)]} {
+          set weight($i) [expr {$weight($i) + $unit_area($unit)}]
+        }
+      }
+      set least($i) $band_min_width
+      if {[llength $element] > 3} {
+        set least($i) [expr {max($least($i), [lindex $element 3])}]
+      }
+      lappend flexible $i
+    }
+    rows {
+      set weight($i) 0.0
+      foreach unit [lindex $element 4] {
+        if {[info exists unit_area($unit)]} {
+          set weight($i) [expr {$weight($i) + $unit_area($unit)}]
+        }
+      }
+      set least($i) 0.0
+      foreach row [lrange $element 2 3] {
+        set row_width [expr {$halo_sides * $macro_halo}]
+        set index 0
+        foreach bank $row {
+          set row_width [expr {$row_width + [microns [[[find_bank $bank] getMaster] getWidth]]}]
+          if {$index > 0} {
+            set row_width [expr {$row_width + ($index % 2 ? 2.0 * $macro_halo : $rows_channel_min_width)}]
+          }
+          incr index
+        }
+        set least($i) [expr {max($least($i), $row_width)}]
+      }
+      lappend flexible $i
+    }
+    default {
+      error "unknown floorplan element $kind"
+    }
+  }
+}
+
+# Share the width left by area, but give no band less than its least width.
+set free_width [expr {$core_width - $fixed_width}]
+set open $flexible
+while {[llength $open] > 0} {
+  set total 0.0
+  foreach i $open {
+    set total [expr {$total + $weight($i)}]
+  }
+  set short {}
+  foreach i $open {
+    set share [expr {$total > 0 ? $free_width * $weight($i) / $total : $free_width / [llength $open]}]
+    if {$share < $least($i)} {
+      lappend short $i
+    }
+    set span($i) $share
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach i $short {
+    set span($i) $least($i)
+    set free_width [expr {$free_width - $least($i)}]
+    set open [lsearch -all -inline -not -exact $open $i]
+  }
+}
+if {$free_width < 0} {
+  error "floorplan: the columns need [format %.1f [expr {-$free_width}]] um more than the core width"
+}
+
+# place one macro on the site grid, with its pins on the M4 tracks
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+proc place_bank {bank x y orient} {
+  set inst [find_bank $bank]
+  set grid_x [dbu $::site_width]
+  set grid_y $::m4_pitch
+  set x_dbu [expr {round([dbu $x] / double($grid_x)) * $grid_x}]
+  set y_dbu [expr {int(floor([dbu $y] / double($grid_y))) * $grid_y}]
+  $inst setOrient $orient
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+proc stack_height {banks} {
+  set height 0.0
+  foreach bank $banks {
+    set height [expr {$height + [microns [[[find_bank $bank] getMaster] getHeight]]}]
+  }
+  return $height
+}
+
+# place the elements from west to east
+set x $core_x0
+set channels {}
+set report {}
+for {set i 0} {$i < $count} {incr i} {
+  set element [lindex $elements $i]
+  set kind [lindex $element 0]
+  set name [lindex $element 1]
+  set left_halo [expr {$i == 0 ? 0.0 : $macro_halo}]
+  set x_end [expr {$x + $span($i)}]
+  set element_x0($name) $x
+  set element_x1($name) $x_end
+  lappend report [format "%-8s %-12s x %8.3f to %8.3f (%6.2f um)" $kind $name $x $x_end $span($i)]
+
+  if {$kind eq "column"} {
+    set orient [lindex $element 2]
+    set banks [lindex $element 4]
+    set height [stack_height $banks]
+    if {$height > $max_stack_height + 1e-6} {
+      error "column $name is $height um tall, over $max_stack_height um"
+    }
+    if {[lindex $element 3] eq "south"} {
+      set y $core_y0
+    } else {
+      set y [expr {round(($core_y0 + ($core_height - $height) / 2.0) / $macro_y_step) * $macro_y_step}]
+    }
+    set stack_y0($name) $y
+    foreach bank $banks {
+      set inst [place_bank $bank [expr {$x + $left_halo}] $y $orient]
+      set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+    }
+    set stack_y1($name) $y
+  }
+
+  if {$kind eq "channel"} {
+    lappend channels [list $x $x_end $i]
+  }
+
+  # Rows stand flush with the south and north core edges.
+  if {$kind eq "rows"} {
+    foreach row [lrange $element 2 3] side {south north} {
+      set macro_width 0.0
+      foreach bank $row {
+        set macro_width [expr {$macro_width + [microns [[[find_bank $bank] getMaster] getWidth]]}]
+      }
+      set pairs [expr {[llength $row] / 2}]
+      set gaps [expr {([llength $row] - 1) / 2}]
+      set right_halo [expr {$i == $count - 1 ? 0.0 : $macro_halo}]
+      set channel_width [expr {($span($i) - $left_halo - $right_halo - $macro_width - $pairs * 2.0 * $macro_halo) / max($gaps, 1)}]
+      set bank_x [expr {$x + $left_halo}]
+      set index 0
+      foreach bank $row {
+        set height [microns [[[find_bank $bank] getMaster] getHeight]]
+        set y [expr {$side eq "south" ? $core_y0 : $core_y1 - $height}]
+        set inst [place_bank $bank $bank_x $y [expr {$index % 2 ? "MY" : "R0"}]]
+        set bank_x [expr {$bank_x + [microns [[$inst getMaster] getWidth]]}]
+        if {$index % 2} {
+          lappend channels [list $bank_x [expr {$bank_x + $channel_width}] $side $y [expr {$y + $height}]]
+          set bank_x [expr {$bank_x + $channel_width}]
+        } else {
+          set bank_x [expr {$bank_x + 2.0 * $macro_halo}]
+        }
+        incr index
+      }
+      lappend report [format "         %-12s pin channels %.2f um" $side $channel_width]
+    }
+  }
+  set x $x_end
+}
+
+# Partial blockages over the pin channels keep room for the macro pins' wires.
+foreach channel $channels {
+  lassign $channel x0 x1 where y0 y1
+  if {$where ne "south" && $where ne "north"} {
+    set west [lindex [lindex $elements [expr {$where - 1}]] 1]
+    set east [lindex [lindex $elements [expr {$where + 1}]] 1]
+    set y0 [expr {min($stack_y0($west), $stack_y0($east))}]
+    set y1 [expr {max($stack_y1($west), $stack_y1($east))}]
+  }
+  set x0 [expr {$x0 + $macro_halo}]
+  set x1 [expr {$x1 - $macro_halo}]
+  if {$x1 - $x0 >= $row_min_width} {
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $channel_max_density
+  }
+}
+
+# Cut the rows around the macros and place the taps. Row pieces too short for
+# a tap of their own, as in narrow pin channels, are dropped.
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo \
+  -row_min_width $row_min_width
+
+# Rows without a tap would leave cells beyond the kit's distance, so remove them.
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+    lassign [$inst getLocation] tap_x tap_y
+    dict lappend taps_by_row $tap_y $tap_x
+  }
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set has_tap 0
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach tap_x [dict get $taps_by_row [$box yMin]] {
+      if {$tap_x >= [$box xMin] && $tap_x < [$box xMax]} {
+        set has_tap 1
+        break
+      }
+    }
+  }
+  if {!$has_tap} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: removed $removed rows without a tap"
+
+# place the pins in bus order
+proc edge_ports {patterns} {
+  set ports {}
+  foreach pattern $patterns {
+    set bus {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+        if {$base eq $pattern} {
+          lappend bus [list $index $name]
+        }
+      } elseif {$name eq $pattern} {
+        lappend bus [list 0 $name]
+      }
+    }
+    if {[llength $bus] == 0} {
+      error "no port matches $pattern"
+    }
+    foreach entry [lsort -integer -index 0 $bus] {
+      lappend ports [lindex $entry 1]
+    }
+  }
+  return $ports
+}
+
+proc snap_to_track {layer value vertical} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$vertical} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set target [dbu $value]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [microns $best]
+}
+
+# spread pins evenly over a span of an edge
+proc spread_pins {ports layer edge low high} {
+  set vertical [expr {$edge in {north south}}]
+  set pitch [expr {($high - $low) / double([llength $ports])}]
+  set index 0
+  foreach port $ports {
+    set along [snap_to_track $layer [expr {$low + ($index + 0.5) * $pitch}] $vertical]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list $::die_width $along] }
+      north { set location [list $along $::die_height] }
+      south { set location [list $along 0] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+set side_top [expr {(1.0 - $strip_fraction) * $die_height - $pin_corner_keepout}]
+spread_pins [edge_ports [dict get $pin_edges west]] $pin_layer_horizontal west $pin_corner_keepout $side_top
+spread_pins [edge_ports [dict get $pin_edges east]] $pin_layer_horizontal east $pin_corner_keepout $side_top
+spread_pins [edge_ports [dict get $pin_edges north]] $pin_layer_vertical north \
+  $element_x0($north_pin_band) $element_x1($north_pin_band)
+
+# The south pins keep a fixed pitch around the core clock at the middle.
+set south [edge_ports [dict get $pin_edges south]]
+set anchor [lsearch -exact $south $south_pin_anchor]
+set middle [expr {$die_width / 2.0}]
+set south_low [expr {$middle - ($anchor + 0.5) * $south_pin_pitch}]
+set south_high [expr {$south_low + [llength $south] * $south_pin_pitch}]
+if {$south_low < $pin_corner_keepout || $south_high > $die_width - $pin_corner_keepout} {
+  error "south pins do not fit at a pitch of $south_pin_pitch um"
+}
+spread_pins $south $pin_layer_vertical south $south_low $south_high
+
+# every port needs a place
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    puts "floorplan: port [$bterm getName] is on no edge"
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "floorplan: $unplaced ports have no place"
+}
+
+# report and save
+set file [open $report_dir/floorplan.rpt w]
+puts $file "layout $gram_layout"
+puts $file [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts $file [format "cells %.1f um2, macros %.1f um2, utilization %.2f%%" $cell_area $macro_area [expr {100.0 * $utilization}]]
+foreach line $report {
+  puts $file $line
+}
+foreach unit [lsort [array names unit_area]] {
+  puts $file [format "unit %-16s %9.1f um2" $unit $unit_area($unit)]
+}
+close $file
+puts [join $report \n]
+
+write_db $floorplan_out
+write_def $floorplan_def

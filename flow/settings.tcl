@@ -1,0 +1,168 @@
+# Layout settings
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
+
+# stage inputs and outputs
+set layout_dir    [file normalize [setting LAYOUT_DIR $project_root/build/layout]]
+set synth_netlist [setting SYNTH_NETLIST $project_root/build/synth/bsdet.v]
+set func_sdc      [setting FUNC_SDC $project_root/constraints/bsdet_func.sdc]
+set report_dir    $layout_dir/reports
+
+set floorplan_in  $synth_netlist
+set floorplan_out $layout_dir/1_floorplan.odb
+set floorplan_def $layout_dir/1_floorplan.def
+
+set scan_swap_in  $floorplan_out
+set scan_swap_out $layout_dir/2_scan.odb
+
+set pdn_in        $scan_swap_out
+set pdn_out       $layout_dir/3_pdn.odb
+
+set place_in      $pdn_out
+set place_sdc     $func_sdc
+set place_out     $layout_dir/4_place.odb
+set place_def     $layout_dir/4_place.def
+
+set picture_in    [file normalize [setting PICTURE_DEF $place_def]]
+set picture_out   [file normalize [setting PICTURE $project_root/runs/layout.png]]
+
+# design and kit
+set top_module bsdet
+set site asap7sc7p5t
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_64x256.lef \
+  $platform_dir/lef/fakeram7_256x256.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+set track_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script $platform_dir/setRC.tcl
+
+# slow corner, SS 0.63 V 100 C
+set slow_liberty {}
+foreach vt {L R SL} {
+  foreach group {AO_ INVBUF_ OA_ SIMPLE_} {
+    lappend slow_liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}${vt}VT_SS_nldm_*.lib*]
+  }
+  lappend slow_liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+}
+foreach macro {fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64} {
+  lappend slow_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# floorplan
+set target_utilization 0.58
+set utilization_tolerance 0.005
+set die_aspect 2.0
+# The margin is whole rows and whole sites, so the core keeps the die's grid.
+set core_margin 2.16
+set macro_halo 2.0
+# Rows of 0.27 um and M4 tracks of 0.048 um meet every 2.16 um.
+set macro_y_step 2.16
+set max_stack_height 177.6
+set band_min_width 15.0
+set rows_channel_min_width 8.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 14.0
+
+# Gram banks as columns (the plan) or in north and south rows
+set gram_layout [setting GRAM_LAYOUT columns]
+
+# West to east. A column lists its banks from south to north.
+set layout_columns {
+  {column ingest_fifo MY middle {u_ibuf0 u_ibuf1}}
+  {band   ingest {u_ingest}}
+  {column A MY south {u_chan0 u_filt0 u_filt1}}
+  {band   lanes {u_mac_array u_chan_store}}
+  {column B R0 south {u_chan1 u_filt2 u_filt3}}
+  {column C MY south {u_chan2 u_filt4 u_trk_res}}
+  {band   tracker {u_tracker u_sched u_loader u_regs}}
+  {column TDQ R0 middle {u_trk_dec}}
+  {column G0 MY middle {u_gram0 u_gram1 u_gram2}}
+  {band   search {u_search}}
+  {column G3 R0 middle {u_gram3 u_gram4 u_gram5}}
+  {channel gram_pins 16.0}
+  {column G6 R0 middle {u_gram6 u_gram7 u_gram8}}
+  {band   output {u_detout}}
+}
+
+# Rows alternate R0 and MY from the west, so that pairs face a pin channel.
+set layout_rows {
+  {column ingest_fifo MY middle {u_ibuf0 u_ibuf1}}
+  {band   ingest {u_ingest}}
+  {column A MY south {u_chan0 u_filt0 u_filt1}}
+  {band   lanes {u_mac_array u_chan_store}}
+  {column B R0 south {u_chan1 u_filt2 u_filt3}}
+  {column C MY south {u_chan2 u_filt4 u_trk_res}}
+  {band   tracker {u_tracker u_sched u_loader u_regs}}
+  {rows   search {u_gram0 u_gram1 u_gram2 u_gram3 u_gram4} {u_trk_dec u_gram5 u_gram6 u_gram7 u_gram8} {u_search u_detout}}
+}
+
+set gram_banks {u_gram0 u_gram1 u_gram2 u_gram3 u_gram4 u_gram5 u_gram6 u_gram7 u_gram8}
+
+# Pin channels keep room for the macro pins' wires.
+set channel_max_density 30
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 5.0
+set strip_fraction 0.05
+set pin_edges {
+  west  {beam_tdata beam_tuser beam_tvalid beam_tlast beam_tready}
+  north {load_data load_first load_valid load_ready}
+  east  {det_tdata det_tuser det_tvalid det_tlast det_tready}
+  south {scan_in scan_en reg_req reg_write reg_addr reg_wdata rst_reg_n clk_reg
+         rst_core_n clk_core clk_stream rst_stream_n reg_ack reg_rdata scan_out}
+}
+set north_pin_band lanes
+set south_pin_anchor clk_core
+set south_pin_pitch 0.96
+
+# scan swap
+set scan_swaps {
+  DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+  DFFLQNx1_ASAP7_75t_ SDFLx1_ASAP7_75t_
+  DFFLQNx2_ASAP7_75t_ SDFLx2_ASAP7_75t_
+  DFFLQNx3_ASAP7_75t_ SDFLx3_ASAP7_75t_
+}
+set scan_excluded {u_core_reset u_stream_reset u_reg_reset}
+set scan_clock_gates ICG*
+set scan_enable_port scan_en
+set scan_tie_master TIELOx1_ASAP7_75t_L
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m6_sparse_pitch 21.6
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+set m6_free_columns {B C}
+set cut_pitch_m6_m7 {0.078 0.078}
+set macro_grid_halo 0.0
+set supply_pin_layer M7
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set route_adjustment 0.25
+
+# placement
+set place_density 0.60
+set place_threads [setting PLACE_THREADS 8]
+set place_seed 1
