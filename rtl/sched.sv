@@ -1,0 +1,630 @@
+// Slot sequencer
+
+module sched
+  import bsdet_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [5:0]   blocks_in_use,
+
+  input  logic         record_valid,
+  output logic         record_ready,
+  input  logic         record_marker,
+  input  logic [383:0] record_beams,
+  input  logic         record_symbol_start,
+  input  logic         record_bad_packet,
+  input  logic [3:0]   record_slot,
+  input  logic [3:0]   record_select_slot,
+  input  logic         record_select_valid,
+  input  logic         record_dropped,
+
+  input  logic         header_valid,
+  input  logic [3:0]   header_slot,
+  input  logic         header_select_ok,
+  input  logic [5:0]   blocks_written,
+  output logic [5:0]   write_limit,
+  output logic         header_accept,
+  output logic         load_consume,
+  output logic         load_discard,
+
+  output logic         vector_start,
+  output logic [383:0] vector_beams,
+  output vec_tag_t     vector_tag,
+  input  logic         lanes_ready,
+  input  logic         lanes_done,
+  input  vec_tag_t     lanes_done_tag,
+
+  output logic         gram_job_valid,
+  output logic [5:0]   gram_job_block,
+  output logic         gram_job_half,
+  input  logic         gram_job_ready,
+  input  logic         gram_job_done,
+
+  output logic         track_job_valid,
+  output logic [5:0]   track_job_block,
+  output logic [4:0]   track_job_entry,
+  input  logic         track_job_ready,
+  input  logic         track_job_done,
+  output logic         track_flush,
+  input  logic         track_idle,
+  input  logic         engine_empty,
+
+  input  logic         stream_in_reset,
+  output logic         status_running,
+  output logic         status_load_pending,
+  output logic         event_slot,
+  output logic         event_dropped,
+  output logic         event_aborted,
+  output logic         event_bad_packet,
+  output logic         event_framing,
+  output logic         event_lane_stall
+);
+
+  localparam logic [3:0] LAST_SYMBOL = 4'(SYMBOLS - 1);
+  localparam logic [3:0] LAST_TRACKED = 4'(SYMBOLS - 2);
+  localparam logic [3:0] HALF_SYMBOL = 4'(SYMBOLS / 2);
+  localparam logic [3:0] LAST_SUBC = 4'(SUBCARRIERS - 1);
+  localparam logic [3:0] TRACK_PERIOD = 4'(SUBCARRIERS / 2);
+  localparam logic [5:0] NO_LIMIT = 6'h3f;
+  localparam logic [4:0] PAIRS = 5'd16;
+
+  typedef enum logic [1:0] {
+    PHASE_RECORD,
+    PHASE_DRAIN,
+    PHASE_MATCH
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    LOAD_NONE,
+    LOAD_PENDING,
+    LOAD_CONSUMED,
+    LOAD_DISCARDED
+  } load_state_t;
+
+  // record phase and slot state
+  phase_t      phase;
+  logic        slot_open;
+  logic        slot_complete;
+  logic [1:0]  drain_count;
+  logic        go;
+
+  // running slot (cur) and the slot before it (prev)
+  logic        cur_gen;
+  logic [3:0]  cur_slot;
+  logic [5:0]  cur_last_block;
+  logic        cur_live;
+  logic [5:0]  cur_released;
+  logic        cur_gram_enable;
+  logic        prev_live;
+  logic [5:0]  prev_last_block;
+  logic [5:0]  prev_released;
+
+  // position of the next subcarrier
+  logic [3:0]  pos_symbol;
+  logic [5:0]  pos_block;
+  logic [3:0]  pos_subc;
+  logic        pos_half;
+  logic [3:0]  track_subc;
+
+  // tracker entries and jobs
+  logic [5:0]  track_ahead;
+  logic [4:0]  pairs_in_use;
+  logic [3:0]  alloc_pair;
+  logic [3:0]  block_pair;
+  logic [3:0]  job_pair;
+  logic [1:0]  job_count;
+  logic [5:0]  job_block [2];
+  logic [3:0]  job_entry_pair [2];
+  logic [3:0]  done_symbol;
+  logic [5:0]  done_block;
+
+  // Gram jobs
+  logic        gram_busy;
+  logic        gram_cancel;
+  logic [5:0]  gram1_credit;
+  logic [5:0]  gram1_issued;
+  logic [5:0]  gram1_done;
+  logic [5:0]  gram0_issued;
+  logic [5:0]  gram0_done;
+
+  // active load
+  load_state_t load_state;
+  logic [5:0]  load_blocks;
+  logic        slot_load_current;
+  logic        header_seen;
+  logic [5:0]  blocks_in_use_q;
+
+  // record kinds
+  logic marker_here;
+  logic subcarrier_here;
+
+  assign marker_here = record_valid & record_marker;
+  assign subcarrier_here = record_valid & ~record_marker;
+
+  // compare the pending load with the marker
+  logic [3:0] slot_distance;
+  logic       header_older;
+  logic       header_same;
+  logic       match_now;
+  logic       marker_take;
+  logic       slot_run;
+  logic       slot_drop;
+
+  assign slot_distance = header_slot - record_slot;
+  assign header_older = slot_distance[3];
+  assign header_same = slot_distance == 4'd0;
+  assign match_now = (phase == PHASE_MATCH) & marker_here & header_valid & header_seen;
+  assign load_discard = match_now & header_older;
+  assign load_consume = match_now & header_same;
+  assign marker_take = match_now & ~header_older;
+  assign slot_run = load_consume & ~record_dropped & record_select_valid & (record_select_slot == record_slot) & header_select_ok;
+  assign slot_drop = marker_take & ~slot_run;
+
+  // drain before an early end
+  logic drain_quiet;
+  logic abort_done;
+
+  assign drain_quiet = lanes_ready & engine_empty & track_idle & (job_count == 2'd0);
+  assign abort_done = (phase == PHASE_DRAIN) & drain_quiet & (drain_count == 2'd3);
+
+  // subcarrier records
+  logic record_drop;
+  logic block_mark;
+
+  assign vector_start = go & lanes_ready & subcarrier_here;
+  assign record_drop = (phase == PHASE_RECORD) & subcarrier_here & ~slot_open;
+  assign record_ready = vector_start | record_drop | marker_take;
+  assign block_mark = (pos_block == 6'd0) & (pos_subc == 4'd0);
+
+  // tracked subcarriers of this symbol
+  logic tracked_symbol;
+  logic first_tracked;
+  logic second_tracked;
+  logic pair_alloc;
+
+  assign tracked_symbol = pos_symbol <= LAST_TRACKED;
+  assign first_tracked = tracked_symbol & (pos_subc == track_subc);
+  assign second_tracked = tracked_symbol & (pos_subc == track_subc + TRACK_PERIOD);
+  assign pair_alloc = vector_start & first_tracked;
+
+  // position steps
+  logic last_subc;
+  logic last_block;
+  logic block_advance;
+
+  logic slot_last_start;
+
+  assign last_subc = pos_subc == LAST_SUBC;
+  assign last_block = pos_block == cur_last_block;
+  assign block_advance = vector_start & last_subc;
+  assign slot_last_start = block_advance & last_block & (pos_symbol == LAST_SYMBOL);
+
+  // lane completions
+  logic job_push;
+  logic job_pop;
+  logic release_block;
+  logic release_cur;
+  logic release_prev;
+
+  assign job_push = lanes_done & (lanes_done_tag.gen == cur_gen) & (lanes_done_tag.subc == LAST_SUBC) & (lanes_done_tag.symbol <= LAST_TRACKED);
+  assign job_pop = track_job_valid & track_job_ready;
+  assign release_block = lanes_done & (lanes_done_tag.symbol == LAST_SYMBOL) & (lanes_done_tag.subc == LAST_SUBC);
+  assign release_cur = release_block & (lanes_done_tag.gen == cur_gen);
+  assign release_prev = release_block & (lanes_done_tag.gen != cur_gen);
+
+  logic       cur_live_next;
+  logic [5:0] cur_released_next;
+  logic       prev_live_next;
+  logic [5:0] prev_released_next;
+
+  assign cur_live_next = cur_live & ~(release_cur & (lanes_done_tag.block == cur_last_block));
+  assign cur_released_next = release_cur ? lanes_done_tag.block + 6'd1 : cur_released;
+  assign prev_live_next = prev_live & ~(release_prev & (lanes_done_tag.block == prev_last_block));
+  assign prev_released_next = release_prev ? lanes_done_tag.block + 6'd1 : prev_released;
+
+  // load retirement
+  logic header_rise;
+  logic gram0_active;
+  logic load_retired;
+
+  assign header_rise = header_valid & ~header_seen;
+  assign gram0_active = (gram_job_valid | gram_busy) & ~gram_job_half;
+  assign load_retired = (load_state == LOAD_NONE)
+                      | ((load_state == LOAD_CONSUMED) & (blocks_written == load_blocks) & (gram0_done == load_blocks))
+                      | ((load_state == LOAD_DISCARDED) & ~gram0_active);
+
+  // block writes wait for every slot that started before the active load was consumed
+  logic [5:0] cur_limit;
+  logic [5:0] prev_limit;
+  logic [5:0] limit_now;
+
+  assign cur_limit = cur_live ? cur_released : NO_LIMIT;
+  assign prev_limit = prev_live ? prev_released : NO_LIMIT;
+  assign limit_now = (slot_load_current & ~header_rise) ? prev_limit
+                   : (cur_limit < prev_limit) ? cur_limit
+                   : prev_limit;
+
+  // start conditions at the first subcarrier of a block
+  logic load_block_ready;
+  logic block_ready;
+  logic pair_ready;
+  logic start_ready;
+
+  assign load_block_ready = ~slot_load_current | load_retired | (gram0_done > pos_block);
+  assign block_ready = ((pos_symbol != 4'd0) | load_block_ready)
+                     & (track_ahead != 6'd0)
+                     & (~pos_half | (gram1_done > pos_block))
+                     & (job_count == 2'd0);
+  assign pair_ready = ~first_tracked | (pairs_in_use != PAIRS);
+  assign start_ready = ((pos_subc != 4'd0) | block_ready) & pair_ready;
+
+  // record phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_RECORD;
+      drain_count <= 2'd0;
+      go <= 1'b0;
+    end else begin
+      case (phase)
+        PHASE_RECORD: begin
+          if (slot_open & ~slot_last_start & (stream_in_reset | marker_here))
+            phase <= PHASE_DRAIN;
+          else if (marker_here)
+            phase <= PHASE_MATCH;
+        end
+        PHASE_DRAIN: begin
+          if (abort_done)
+            phase <= PHASE_RECORD;
+        end
+        PHASE_MATCH: begin
+          if (~marker_here | marker_take)
+            phase <= PHASE_RECORD;
+        end
+        default: begin
+          phase <= PHASE_RECORD;
+        end
+      endcase
+
+      // count quiet cycles, because the status inputs lag their units by a cycle or two
+      if ((phase == PHASE_DRAIN) & drain_quiet)
+        drain_count <= drain_count + {1'b0, drain_count != 2'd3};
+      else
+        drain_count <= 2'd0;
+
+      // skip the cycle after a start, whose conditions were taken before the position moved
+      go <= (phase == PHASE_RECORD) & slot_open & ~stream_in_reset & ~marker_here & ~vector_start & start_ready;
+    end
+  end
+
+  // slot roles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_open <= 1'b0;
+      slot_complete <= 1'b0;
+      cur_gen <= 1'b0;
+      cur_slot <= 4'd0;
+      cur_last_block <= 6'd0;
+      cur_live <= 1'b0;
+      cur_released <= 6'd0;
+      cur_gram_enable <= 1'b0;
+      prev_live <= 1'b0;
+      prev_last_block <= 6'd0;
+      prev_released <= 6'd0;
+    end else if (slot_run) begin
+      slot_open <= 1'b1;
+      slot_complete <= 1'b0;
+      cur_gen <= ~cur_gen;
+      cur_slot <= record_slot;
+      cur_last_block <= blocks_in_use - 6'd1;
+      cur_live <= 1'b1;
+      cur_released <= 6'd0;
+      cur_gram_enable <= 1'b1;
+      prev_live <= cur_live_next;
+      prev_last_block <= cur_last_block;
+      prev_released <= cur_released_next;
+    end else if (abort_done) begin
+      slot_open <= 1'b0;
+      slot_complete <= 1'b0;
+      cur_live <= 1'b0;
+      cur_gram_enable <= 1'b0;
+      prev_live <= 1'b0;
+    end else begin
+      if (slot_drop)
+        slot_complete <= 1'b0;
+      if (slot_last_start) begin
+        slot_open <= 1'b0;
+        slot_complete <= 1'b1;
+      end
+      cur_live <= cur_live_next;
+      cur_released <= cur_released_next;
+      prev_live <= prev_live_next;
+      prev_released <= prev_released_next;
+    end
+  end
+
+  // position
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pos_symbol <= 4'd0;
+      pos_block <= 6'd0;
+      pos_subc <= 4'd0;
+      pos_half <= 1'b0;
+      track_subc <= 4'd0;
+    end else if (slot_run) begin
+      pos_symbol <= 4'd0;
+      pos_block <= 6'd0;
+      pos_subc <= 4'd0;
+      pos_half <= 1'b0;
+      track_subc <= 4'd0;
+    end else if (vector_start) begin
+      if (!last_subc) begin
+        pos_subc <= pos_subc + 4'd1;
+      end else begin
+        pos_subc <= 4'd0;
+        if (!last_block) begin
+          pos_block <= pos_block + 6'd1;
+        end else begin
+          pos_block <= 6'd0;
+          pos_symbol <= pos_symbol + 4'd1;
+          pos_half <= pos_symbol >= HALF_SYMBOL - 4'd1;
+          if (track_subc == TRACK_PERIOD - 4'd1)
+            track_subc <= 4'd0;
+          else
+            track_subc <= track_subc + 4'd1;
+        end
+      end
+    end
+  end
+
+  // tracker entries, two per block and symbol
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_ahead <= 6'd0;
+      pairs_in_use <= 5'd0;
+      alloc_pair <= 4'd0;
+      block_pair <= 4'd0;
+      done_symbol <= 4'd0;
+      done_block <= 6'd0;
+    end else if (slot_run) begin
+      track_ahead <= blocks_in_use;
+      pairs_in_use <= 5'd0;
+      alloc_pair <= 4'd0;
+      block_pair <= 4'd0;
+      done_symbol <= 4'd0;
+      done_block <= 6'd0;
+    end else if (abort_done) begin
+      pairs_in_use <= 5'd0;
+      alloc_pair <= 4'd0;
+    end else begin
+      track_ahead <= track_ahead + {5'd0, track_job_done} - {5'd0, block_advance};
+      pairs_in_use <= pairs_in_use + {4'd0, pair_alloc} - {4'd0, track_job_done};
+      if (pair_alloc) begin
+        alloc_pair <= alloc_pair + 4'd1;
+        block_pair <= alloc_pair;
+      end
+      if (track_job_done) begin
+        if (done_block == cur_last_block) begin
+          done_block <= 6'd0;
+          done_symbol <= done_symbol + 4'd1;
+        end else begin
+          done_block <= done_block + 6'd1;
+        end
+      end
+    end
+  end
+
+  // tracker job queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_count <= 2'd0;
+      job_pair <= 4'd0;
+    end else begin
+      if (slot_run | abort_done)
+        job_pair <= 4'd0;
+      else if (job_push)
+        job_pair <= job_pair + 4'd1;
+      job_count <= job_count + {1'b0, job_push} - {1'b0, job_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      job_block[0] <= job_block[1];
+      job_entry_pair[0] <= job_entry_pair[1];
+    end
+    if (job_push & (job_count - {1'b0, job_pop} == 2'd0)) begin
+      job_block[0] <= lanes_done_tag.block;
+      job_entry_pair[0] <= job_pair;
+    end
+    if (job_push & (job_count - {1'b0, job_pop} == 2'd1)) begin
+      job_block[1] <= lanes_done_tag.block;
+      job_entry_pair[1] <= job_pair;
+    end
+  end
+
+  assign track_job_valid = job_count != 2'd0;
+  assign track_job_block = job_block[0];
+  assign track_job_entry = {job_entry_pair[0], 1'b0};
+
+  // Gram jobs, one at a time, buffer 1 first
+  logic gram_idle;
+  logic gram1_want;
+  logic gram0_want;
+
+  assign gram_idle = ~gram_job_valid & ~gram_busy;
+  assign gram1_want = cur_gram_enable & (gram1_credit != 6'd0);
+  assign gram0_want = ((load_state == LOAD_PENDING) | (load_state == LOAD_CONSUMED)) & (gram0_issued < blocks_written) & ~header_rise;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gram_job_valid <= 1'b0;
+      gram_job_block <= 6'd0;
+      gram_job_half <= 1'b0;
+      gram_busy <= 1'b0;
+      gram_cancel <= 1'b0;
+    end else begin
+      if (gram_idle & gram1_want) begin
+        gram_job_valid <= 1'b1;
+        gram_job_block <= gram1_issued;
+        gram_job_half <= 1'b1;
+      end else if (gram_idle & gram0_want) begin
+        gram_job_valid <= 1'b1;
+        gram_job_block <= gram0_issued;
+        gram_job_half <= 1'b0;
+      end else if (gram_job_valid & gram_job_ready) begin
+        gram_job_valid <= 1'b0;
+      end
+      if (gram_job_valid & gram_job_ready)
+        gram_busy <= 1'b1;
+      else if (gram_job_done)
+        gram_busy <= 1'b0;
+
+      // a buffer-1 job of an ended slot still runs, but no longer counts
+      if (abort_done & (gram_job_valid | gram_busy) & gram_job_half)
+        gram_cancel <= 1'b1;
+      else if (gram_job_done)
+        gram_cancel <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gram1_credit <= 6'd0;
+      gram1_issued <= 6'd0;
+      gram1_done <= 6'd0;
+    end else if (slot_run | abort_done) begin
+      gram1_credit <= 6'd0;
+      gram1_issued <= 6'd0;
+      gram1_done <= 6'd0;
+    end else begin
+      gram1_credit <= gram1_credit
+                    + {5'd0, track_job_done & (done_symbol == HALF_SYMBOL - 4'd1)}
+                    - {5'd0, gram_idle & gram1_want};
+      if (gram_idle & gram1_want)
+        gram1_issued <= gram1_issued + 6'd1;
+      if (gram_job_done & gram_job_half & ~gram_cancel)
+        gram1_done <= gram1_done + 6'd1;
+    end
+  end
+
+  // active load
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_state <= LOAD_NONE;
+      load_blocks <= 6'd0;
+      slot_load_current <= 1'b0;
+      header_seen <= 1'b0;
+      blocks_in_use_q <= 6'd0;
+      gram0_issued <= 6'd0;
+      gram0_done <= 6'd0;
+      header_accept <= 1'b0;
+      write_limit <= 6'd0;
+    end else begin
+      header_seen <= header_valid;
+      blocks_in_use_q <= blocks_in_use;
+      if (header_rise) begin
+        load_state <= LOAD_PENDING;
+        load_blocks <= blocks_in_use_q;
+        slot_load_current <= 1'b0;
+        gram0_issued <= 6'd0;
+        gram0_done <= 6'd0;
+      end else begin
+        if (load_consume)
+          load_state <= LOAD_CONSUMED;
+        else if (load_discard)
+          load_state <= LOAD_DISCARDED;
+        if (slot_run)
+          slot_load_current <= 1'b1;
+        if (gram_idle & ~gram1_want & gram0_want)
+          gram0_issued <= gram0_issued + 6'd1;
+        if (gram_job_done & ~gram_job_half)
+          gram0_done <= gram0_done + 6'd1;
+      end
+      header_accept <= load_retired & ~header_valid;
+      write_limit <= limit_now;
+    end
+  end
+
+  // vector tag
+  assign vector_beams = record_beams;
+  assign vector_tag.gen = cur_gen;
+  assign vector_tag.slot = cur_slot;
+  assign vector_tag.symbol = pos_symbol;
+  assign vector_tag.block = pos_block;
+  assign vector_tag.subc = pos_subc;
+  assign vector_tag.half = pos_half;
+  assign vector_tag.tracked = first_tracked | second_tracked;
+  assign vector_tag.entry = first_tracked ? {alloc_pair, 1'b0}
+                          : second_tracked ? {block_pair, 1'b1}
+                          : 5'd0;
+
+  // events and status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_slot <= 1'b0;
+      event_dropped <= 1'b0;
+      event_aborted <= 1'b0;
+      event_bad_packet <= 1'b0;
+      event_framing <= 1'b0;
+      event_lane_stall <= 1'b0;
+      track_flush <= 1'b0;
+    end else begin
+      event_slot <= slot_run;
+      event_dropped <= slot_drop;
+      event_aborted <= abort_done;
+      event_bad_packet <= (vector_start | record_drop) & record_bad_packet;
+      event_framing <= (vector_start & (record_symbol_start != block_mark)) | (record_drop & slot_complete);
+      event_lane_stall <= (phase == PHASE_RECORD) & slot_open & lanes_ready & subcarrier_here & ~vector_start;
+      track_flush <= abort_done;
+    end
+  end
+
+  assign status_running = slot_open;
+  assign status_load_pending = header_valid;
+
+  // ordering rules
+  a_track_before_symbol: assert property (@(posedge clk) disable iff (!rst_n)
+    vector_start & (pos_subc == 4'd0) & (pos_symbol != 4'd0)
+    |-> (done_symbol > pos_symbol - 4'd1) | ((done_symbol == pos_symbol - 4'd1) & (done_block > pos_block)));
+
+  a_gram1_before_half: assert property (@(posedge clk) disable iff (!rst_n)
+    vector_start & (pos_subc == 4'd0) & pos_half |-> gram1_done > pos_block);
+
+  a_gram0_before_load_use: assert property (@(posedge clk) disable iff (!rst_n)
+    vector_start & (pos_subc == 4'd0) & (pos_symbol == 4'd0) & slot_load_current & ~load_retired
+    |-> gram0_done > pos_block);
+
+  a_load_writes_behind_slots: assert property (@(posedge clk) disable iff (!rst_n)
+    blocks_written <= limit_now);
+
+  a_two_slots_at_most: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_run |-> ~prev_live_next);
+
+  a_slot_starts_clean: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_run |-> (pairs_in_use == 5'd0) & (job_count == 2'd0) & (gram1_credit == 6'd0));
+
+  a_flush_when_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    track_flush |-> track_idle & engine_empty);
+
+  a_job_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    job_push |-> (job_count != 2'd2) | job_pop);
+
+  a_pair_free: assert property (@(posedge clk) disable iff (!rst_n)
+    pair_alloc |-> pairs_in_use != PAIRS);
+
+  a_pair_in_use: assert property (@(posedge clk) disable iff (!rst_n)
+    track_job_done |-> pairs_in_use != 5'd0);
+
+  a_gram_done_when_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    gram_job_done |-> gram_busy);
+
+  a_running_slot_releases_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    release_cur & cur_live |-> lanes_done_tag.block == cur_released);
+
+  a_previous_slot_releases_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    release_prev & prev_live |-> lanes_done_tag.block == prev_released);
+
+  a_prev_tail_last_symbol: assert property (@(posedge clk) disable iff (!rst_n)
+    lanes_done & (lanes_done_tag.gen != cur_gen) |-> lanes_done_tag.symbol == LAST_SYMBOL);
+
+endmodule
