@@ -6,7 +6,8 @@ had no part in it and were given only the requirements and the plan. Each
 worked concrete cases through the plan and reported only faults that it
 could show with a failing case. The plan was changed for each finding, and
 no requirement was eased. A second round on the plan added findings R2-1 to
-R2-5. A later change to the architecture gets the same review: a reviewer
+R2-5, and a review of the changed specification, by a reviewer given only
+the requirements and that specification, added R3-1 to R3-8. A later change to the architecture gets the same review: a reviewer
 with only the requirements and the changed specification works concrete
 cases, and each finding adds a row here.
 
@@ -177,3 +178,75 @@ Findings
        section "Order of updates"), enforced by the sequencer.
      - Bench run backpressure compares every vector with the model under
        output stalls and stream gaps; the model applies the same order.
+   * - R3-1
+     - After a core reset the stream side captured a selection whose slot
+       had already started, then dropped the next slot as older than that
+       selection, and the same capture repeated at every later slot.
+     - high
+     - The stream side keeps the number of the last slot it started and
+       keeps only offers for a newer slot. Older offers are acknowledged
+       and ignored.
+     - Bench runs reset_core and selection.
+   * - R3-2
+     - A slot that ended early cancelled the buffer-0 Gram jobs that its
+       load needed to retire, and a discarded load was never fully
+       written, so the next header was never taken.
+     - high
+     - A load retires when discarded, or when written with its buffer-0
+       jobs done or cancelled by its slot's early end. An early end keeps
+       the next load's jobs.
+     - Bench runs reset_stream and load_framing.
+   * - R3-3
+     - A 0.5 ns core reset let the core leave reset before the stream side
+       had cleared its write pointer, so the core read stale words.
+     - high
+     - A side whose domain was reset holds its half of the FIFO until it
+       has seen the other side hold.
+     - Bench run reset_phase; the ingest unit test with short pulses.
+   * - R3-4
+     - After the strip the core is about 187 um high, against stacks of
+       177.6 um plus halos, about 1 um of margin.
+     - medium
+     - None in the RTL. The utilization figures follow the plan (58% by the
+       synthesized netlist, about 65% by the final cells after the strip).
+       The floorplan check holds the stack height against the strip's core.
+     - Open: the strip floorplan is not built yet.
+   * - R3-5
+     - A core reset after the port had acknowledged a write, but before the
+       core saw the request fall, performed the write again.
+     - medium
+     - The register side withdraws its request from the core as soon as it
+       acknowledges, so an acknowledged access is never repeated.
+     - Bench run registers.
+   * - R3-6
+     - The FIFO room test ignored the marker word, so a slot start with
+       three free words overwrote an unread word; the registered ready
+       cannot hold the stream at a slot's first beat.
+     - medium
+     - A packet starts only with four free words. The first beat of a slot
+       is taken, and the stream is held after it while no selection has
+       arrived.
+     - Bench runs workload (FIFO full at the slot boundary) and selection.
+   * - R3-7
+     - The interface gave two or three edges for reset entry and release,
+       against four to six edges in the synchronizer.
+     - low
+     - The interface gives the edge counts of the synchronizer.
+     - Bench run reset_phase.
+   * - R3-8
+     - At 7 lanes the frame is 33 cycles, 231 lane cycles against the
+       specification's 224, and below 8 lanes the lanes wait for Gram jobs.
+     - low
+     - The specification states that 7 lanes are not used and that the
+       no-wait argument holds at 8.
+     - scripts/check_lanes.sh at 3 lanes.
+
+The same review left outcomes open that the interface now states: the
+``BLOCKS_IN_USE`` value taken with a load's header, register writes during
+traffic, events that meet in one core cycle, how ``BAD_LOADS`` and
+``BAD_PACKETS`` count, a vector cut by a core reset, a register reset
+during an access, and a stream reset with a slot's tail still in the FIFO.
+It also pointed out that the stop rule keeps searching at a local minimum
+that improves on the best vector found, where the requirements say the
+search stops at a local minimum. That is the fix of DR-3, without which
+the tabu list has no effect, and it is kept.

@@ -90,10 +90,16 @@ the beats up to its beam_tlast being dropped. Either is counted in
 
 beam_tready is low:
 
-- while either the stream or the core domain is in reset;
-- at the first beat of a slot, until a selection for some slot has been
-  received from the loader;
-- while the FIFO has no room for a packet.
+- while the stream domain is in reset, and while the FIFO is held after a
+  reset of either domain (from a few stream cycles after a core reset
+  begins);
+- after the first beat of a slot, until a selection has been received
+  from the loader (the first beat itself is taken);
+- at a packet boundary, while the FIFO has fewer than four free words (a
+  marker and a subcarrier).
+
+Padded or cut packets of a dropped slot, and beats dropped after a reset,
+are not counted.
 
 The FIFO holds 128 words of 128 bits, that is 42 subcarriers.
 
@@ -141,8 +147,9 @@ slot's first beat, or the stream is held.
 
 After a core reset, and after a load is discarded, the loader drops words
 until one with load_first. A word without load_first where a header is due
-is dropped, counted in ``BAD_LOADS``, and the loader again waits for
-load_first. load_first on a data word is counted in ``BAD_LOADS`` and the
+is dropped, counted once in ``BAD_LOADS``, and the loader again waits
+for load_first. Words dropped while the loader waits for load_first are
+not counted. load_first on a data word is counted in ``BAD_LOADS`` and the
 word is taken as data.
 
 Slot matching
@@ -250,17 +257,27 @@ When a write takes effect: the search settings are taken by each vector
 as it enters the engine, so vectors that enter after the write's
 acknowledge use the new value and vectors in flight keep the old. The
 tracker settings are taken at the start of each tracker job.
-``BLOCKS_IN_USE`` is taken by the loader at each header and by the
-sequencer at each slot start, so change it only while no slot runs and
-no load is pending. Register accesses never stall the data path.
+``BLOCKS_IN_USE`` is taken with each load header, and the slot that uses
+the load runs with that value. Register accesses never stall the data
+path. A register write during traffic is the one case in which the
+output depends on timing: the new value applies from one vector on, in
+stream order, and which vector that is depends on when the write lands.
+
+When two events meet in one core cycle: a FIFO_PEAK clear wins over a new
+peak, which is taken in the next cycle; a counter read returns the value
+before a same-cycle increment; a vector admitted in the cycle of a SEARCH
+write takes the old value.
 
 Resets
 ------
 
 Each reset pin is captured asynchronously, so a pulse as short as 0.5 ns
-resets its domain. The domain then enters reset on its own clock, two or
-three edges after the pin falls, and leaves it two or three edges after
-the pin rises. A handshake output is inactive from one edge before its
+resets its domain. The domain's handshake outputs go inactive after the
+third rising edge of its clock that follows the pin's fall, and its logic
+enters reset at the fourth. Both leave reset after the fifth rising edge
+that follows the pin's rise, so the first transfer can take place on the
+sixth. Where the pin changes within a flip-flop's setup window of an
+edge, each figure can be one edge later. A handshake output is inactive from one edge before its
 logic enters reset until after it leaves, so you never see a transfer
 accepted by logic in reset, and the outputs change only on their own clock
 edges. A transfer that completes between the pin's fall and the handshake
@@ -286,8 +303,16 @@ rst_reg_n          The register side returns to its reset state and reg_ack goes
 =================  ==========================================================================
 
 During a core reset a register access waits, and completes once the core
-is out of reset. A write performed just before the core reset may be
-performed again after it.
+is out of reset. A write that the core performed but whose acknowledge
+had not yet reached reg_ack when the core reset began may be performed
+again after it. An access already acknowledged at the port is never
+repeated. After rst_reg_n alone during an access, the core may or may not
+have performed it.
+
+A core reset in the middle of a vector on the output stream cuts it: the
+beats already sent stand without det_tlast, and the vector is lost. A
+stream reset after a slot's last beat, while part of the slot is still in
+the FIFO, loses that part, and the slot counts as ended early.
 
 When requests meet
 ------------------

@@ -53,8 +53,9 @@ requirements hold 36 blocks, and 9 lanes would need 33 x 9 / 8 = 37.1
 blocks, so elaboration stops above 8 (and below 3). The number of blocks
 of a slice is ``BLOCKS = floor(33 x LANES / 8)`` (33 at 8 lanes, 12 at 3).
 The frame is ``ceil(128 / LANES) + ceil(64 / LANES) + 4`` cycles (28 at 8
-lanes, 69 at 3), so the lane cycles per vector stay at or below the
-specification's 224.
+lanes, 69 at 3). The lane cycles per vector then stay at or below the
+specification's 224 at 3, 4, 5, 6 and 8 lanes. At 7 lanes the frame is 33
+cycles, or 231 lane cycles, so 7 is not used.
 
 The register ``BLOCKS_IN_USE`` sets how many blocks of the slice carry
 traffic (1 to ``BLOCKS``), for carriers that give the slice fewer resource
@@ -382,6 +383,10 @@ the first job becomes ready, against 792 frames until it is needed. At a
 slot boundary the same figures hold for buffer 0 of the next slot, whose
 jobs follow the loader's writes block by block. A refresh of 33 blocks
 takes 2,640 Gram cycles against 11,088 spare cycles in a half slot.
+These figures are for 8 lanes. With fewer lanes a Gram job takes more
+frames than a block's vectors provide, and the lanes wait for some
+buffer-1 jobs, although the real-time rate of the smaller slice still
+holds.
 
 Slots and loads
 ---------------
@@ -394,10 +399,15 @@ older for d = 8 to 15.
 slot number, and whether the mask has exactly 16 ones) to the stream side
 over a level request and acknowledge, and keeps offering it until the slot
 starts in the core or the load is discarded. The stream side holds a
-current and a next selection. It captures an offered selection into next
-when next is empty. At the first beat of a slot with number S:
+current and a next selection, and the number of the last slot whose first
+beat it handled. It captures an offered selection into next when next is
+empty and the offer is for a newer slot than the last one handled (any
+offer is captured before the first slot after a stream reset). An offer
+that is not newer is acknowledged and not kept, so a selection can never
+be used twice or go stale in next. At the first beat of a slot with number S:
 
-- with next empty, beam_tready stays low until a selection arrives;
+- with next empty, the stream is held after that beat until a selection
+  arrives;
 - with next for slot S, next becomes current, the slot is packed with that
   mask, or dropped whole if the mask was refused;
 - with next for a newer slot, slot S is dropped and next is kept;
@@ -411,22 +421,28 @@ selections, and the loader's offer, still standing, is captured again.
 **Slot start in the core.** The sequencer reads the marker of slot S. If
 the previous slot is still receiving subcarriers it ends there, early
 (counted as aborted): the sequencer lets the engine and the tracker drain,
-cancels the Gram and tracker work of that slot, and frees all its blocks.
+and frees all its blocks. Queued tracker jobs complete, because every
+decision they wait for is still in the engine. A block and symbol whose 12
+subcarriers did not all arrive gets no job, and its tracker entries are
+cleared. The slot's own buffer-0 and buffer-1 Gram jobs that have not
+started are cancelled, while the buffer-0 jobs of the next load are kept.
 It then waits for a pending load header L. An older L is discarded and the
 next header awaited. If L, the selection and the marker all carry S and
 nothing was dropped, slot S runs and consumes load L. If L carries S but
 the slot was dropped on the stream side, load L is consumed and slot S is
 dropped. If L is newer, slot S is dropped and L stays pending.
 
-A slot runs for 14 symbols of 12 ``BLOCKS_IN_USE`` subcarriers. Surplus
+A slot runs for 14 symbols of 12 N subcarriers, where N is the
+``BLOCKS_IN_USE`` value taken with its load's header. The sequencer keeps
+counting subcarriers and does not realign within a slot. Surplus
 subcarriers before the next marker are dropped and counted as framing
 errors, and so is a symbol-start mark that does not fall on subcarrier 0
 of a symbol, or its absence there.
 
 **Loads.** A load is a header word with load_first, then 48 words for
 each block in use. The loader takes the header only when its previous load
-is retired (consumed or discarded, fully written, and its buffer-0 Gram
-jobs done). It writes a block when the previous slot has released it. A
+is retired: discarded, or consumed and fully written with its buffer-0
+Gram jobs done or cancelled by an early end of its slot. It writes a block when the previous slot has released it. A
 load whose mask is refused is still written, and its slot is dropped.
 
 Reorder and output
@@ -468,9 +484,11 @@ ASAP7 has no scan flip-flop with an asynchronous one. The reset
 synchronizer flip-flops stay off the scan chains.
 
 The ingest FIFO is one reset region. Each side's reset is synchronized
-into the other, and either reset clears both pointers and the packer, and
-holds both sides until both are out of reset. After any reset the stream
-side drops beats until the first beat of a slot.
+into the other, and either reset clears both pointers and the packer. A
+side whose own domain was reset holds its half of the FIFO until it has
+seen the other side hold in turn, so that both pointers are cleared
+before either side uses the FIFO again, however short the pulse. After
+any reset the stream side drops beats until the first beat of a slot.
 
 The crossings are: the FIFO pointers in Gray code through two-flop
 synchronizers; the register access and the selection offer, both held
