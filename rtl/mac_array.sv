@@ -100,8 +100,25 @@ module mac_array
   logic [1:0]   start_chan_bank;
   logic [3:0]   start_chan_base;
 
-  assign start_chan_bank = 2'(vector_tag.block % 6'd3);
-  assign start_chan_base = 4'(vector_tag.block / 6'd3);
+  // block b lies in channel bank b mod 3 at rows 16 (b div 3); a table keeps this shallow
+  function automatic logic [5:0] channel_place(input logic [5:0] block);
+    channel_place = '0;
+    for (int b = 0; b < 64; b++) begin
+      if (block == 6'(b))
+        channel_place = {4'(b / 3), 2'(b % 3)};
+    end
+  endfunction
+
+  // and its filter in bank b mod 5 at rows 8 (b div 5)
+  function automatic logic [5:0] filter_place(input logic [5:0] block);
+    filter_place = '0;
+    for (int b = 0; b < 64; b++) begin
+      if (block == 6'(b))
+        filter_place = {3'(b / 5), 3'(b % 5)};
+    end
+  endfunction
+
+  assign {start_chan_base, start_chan_bank} = channel_place(vector_tag.block);
 
   clock_gate u_start_gate (
     .clk       (clk),
@@ -119,8 +136,7 @@ module mac_array
 
   // filter rows are first read after the matched filter, so their bank follows the tag a cycle late
   always_ff @(posedge clk) begin
-    filt_bank <= 3'(frame_tag.block % 6'd5);
-    filt_base <= 3'(frame_tag.block / 6'd5);
+    {filt_base, filt_bank} <= filter_place(frame_tag.block);
   end
 
   // read schedule: product n = c * LANES + k in phase cycle c, row n / 8 read once, when first needed
@@ -404,43 +420,51 @@ module mac_array
   logic signed [ACC_W-1:0] acc_re [LAYERS];
   logic signed [ACC_W-1:0] acc_im [LAYERS];
   logic [7:0]              ahead_first_product;
+  logic                    all_take;
+  logic                    all_first;
 
   assign ahead_first_product = 8'(m2_phase * LANES);
 
+  // at 8 lanes every layer takes its own lane, so one flag pair serves all
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      all_take <= 1'b0;
+    else
+      all_take <= m2_kind != NONE;
+  end
+
+  always_ff @(posedge clk) begin
+    all_first <= ahead_first_product < 8'd8;
+  end
+
   for (genvar l = 0; l < LAYERS; l++) begin : g_layer
-    logic [2:0]           ahead_lane;
-    logic [7:0]           ahead_product;
-    logic                 ahead_take;
-    logic [2:0]           lane;
     logic                 take;
     logic                 first;
     logic [PRODUCT_W-1:0] add_re;
     logic [PRODUCT_W-1:0] add_im;
 
-    // route the products a stage ahead of the adders
-    assign ahead_lane = 3'(l) - ahead_first_product[2:0];
-    assign ahead_product = ahead_first_product + 8'(ahead_lane);
-
-    if (LANES < 8) begin : g_take
-      assign ahead_take = m2_kind != NONE && 4'(ahead_lane) < 4'(LANES)
-                          && ahead_product < (m2_kind == MATCHED ? 8'(8 * MF_ROWS) : 8'(8 * MMSE_ROWS));
-    end else begin : g_take_all
-      assign ahead_take = m2_kind != NONE;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        take <= 1'b0;
-      else
-        take <= ahead_take;
-    end
-
-    always_ff @(posedge clk) begin
-      lane <= ahead_lane;
-      first <= ahead_product < 8'd8;
-    end
-
+    // below 8 lanes, route the products a stage ahead of the adders
     if (LANES < 8) begin : g_route
+      logic [2:0] ahead_lane;
+      logic [7:0] ahead_product;
+      logic [2:0] lane;
+
+      assign ahead_lane = 3'(l) - ahead_first_product[2:0];
+      assign ahead_product = ahead_first_product + 8'(ahead_lane);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          take <= 1'b0;
+        else
+          take <= m2_kind != NONE && 4'(ahead_lane) < 4'(LANES)
+                  && ahead_product < (m2_kind == MATCHED ? 8'(8 * MF_ROWS) : 8'(8 * MMSE_ROWS));
+      end
+
+      always_ff @(posedge clk) begin
+        lane <= ahead_lane;
+        first <= ahead_product < 8'd8;
+      end
+
       always_comb begin
         add_re = product_re[0];
         add_im = product_im[0];
@@ -452,6 +476,8 @@ module mac_array
         end
       end
     end else begin : g_fixed
+      assign take = all_take;
+      assign first = all_first;
       assign add_re = product_re[l];
       assign add_im = product_im[l];
     end
@@ -573,6 +599,8 @@ module mac_array
 
   start_only_when_ready : assert property (@(posedge clk) disable iff (!rst_n)
     vector_start |-> lanes_ready);
+  block_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    vector_start |-> vector_tag.block < 6'd36);
   no_record_lost : assert property (@(posedge clk) disable iff (!rst_n)
     levels_ready |-> !pending || move);
   matched_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n)

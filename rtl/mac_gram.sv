@@ -67,12 +67,27 @@ module mac_gram
       buffer <= {gram_job_block, gram_job_half};
     end
     if (state == SETUP) begin
-      chan_bank <= 2'(block % 6'd3);
-      chan_base <= 4'(block / 6'd3);
-      gram_bank <= 4'(buffer % 7'd9);
-      gram_base <= 3'(buffer / 7'd9);
+      {chan_base, chan_bank} <= thirds(block);
+      {gram_base, gram_bank} <= ninths(buffer);
     end
   end
+
+  // quotient and remainder from small tables, to keep the logic shallow
+  function automatic logic [5:0] thirds(input logic [5:0] number);
+    thirds = '0;
+    for (int n = 0; n < 64; n++) begin
+      if (number == 6'(n))
+        thirds = {4'(n / 3), 2'(n % 3)};
+    end
+  endfunction
+
+  function automatic logic [6:0] ninths(input logic [6:0] number);
+    ninths = '0;
+    for (int n = 0; n < 128; n++) begin
+      if (number == 7'(n))
+        ninths = {3'(n / 9), 4'(n % 9)};
+    end
+  endfunction
 
   assign gram_job_ready = state == IDLE;
 

@@ -48,6 +48,11 @@ def make_block(rng, kind):
         H = [[(extreme(rng, 16), extreme(rng, 16)) for _ in range(LAYERS)] for _ in range(BEAMS)]
         W = [[(extreme(rng, 16), extreme(rng, 16)) for _ in range(LAYERS)] for _ in range(LAYERS)]
         return H, W
+    if kind == "peak":
+        # the only products that reach 2^31 in the matched filter, which clips y_mf to 2^21 - 1
+        H = [[(-32768, -32768)] * LAYERS for _ in range(BEAMS)]
+        W = [[(extreme(rng, 16), extreme(rng, 16)) for _ in range(LAYERS)] for _ in range(LAYERS)]
+        return H, W
     if kind == "threshold":
         # y[0] = 1024 makes y_mf[0] = 8192 and y_mf[1] = 1, so W hits the level thresholds exactly
         H = [[(0, 0)] * LAYERS for _ in range(BEAMS)]
@@ -68,6 +73,8 @@ def make_block(rng, kind):
 
 
 def make_beams(rng, kind):
+    if kind == "peak":
+        return [(-2048, -2048)] * BEAMS
     if kind == "full":
         return [(extreme(rng, 12), extreme(rng, 12)) for _ in range(BEAMS)]
     if kind == "threshold":
@@ -95,6 +102,7 @@ def main():
     kinds[17] = "full"
     kinds[5] = "threshold"
     kinds[30] = "threshold"
+    kinds[9] = "peak"
     blocks = [make_block(rng, kind) for kind in kinds]
 
     # load words: filter flag, bank, row, then the 256-bit row
@@ -120,7 +128,7 @@ def main():
         expected.append((pack(y_mf, 22, 44) << 32) | start)
 
     # Gram jobs: every special block, then random ones
-    jobs = [(3, 0), (5, 1), (17, 1), (30, 0), (35, 1), (0, 0)]
+    jobs = [(3, 0), (5, 1), (9, 0), (17, 1), (30, 0), (35, 1), (0, 0)]
     while len(jobs) < GRAM_JOBS:
         jobs.append((rng.randrange(BLOCKS), rng.randrange(2)))
     columns = []
