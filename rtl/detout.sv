@@ -51,14 +51,15 @@ module detout
     assign result_word[36 + 28 * l +: 24] = result_magnitude[24 * l +: 24];
   end
 
-  // entries, each written on its own gated clock
+  // entries, each written on its own gated clock; the zero bits are not stored
   logic [255:0] entry_word [ENTRIES];
   logic         entry_first [ENTRIES];
   logic [ENTRIES-1:0] entry_filled;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : entries
     logic         entry_clk;
-    logic [255:0] word;
+    logic [223:0] layers;
+    logic [21:0]  header;
     logic         first;
 
     clock_gate u_gate (
@@ -69,11 +70,12 @@ module detout
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= result_word;
+      layers <= result_word[255:32];
+      header <= result_word[21:0];
       first <= result_first;
     end
 
-    assign entry_word[i] = word;
+    assign entry_word[i] = {layers, 10'd0, header};
     assign entry_first[i] = first;
   end
 
@@ -82,12 +84,13 @@ module detout
   logic [2:0] head;
   logic [1:0] beat;
   logic [3:0] used;
+  logic       out_valid;
   logic       load_beat;
   logic       beat_ready;
   logic       entry_sent;
 
   assign alloc_index = tail;
-  assign load_beat = ~det_tvalid | det_tready;
+  assign load_beat = ~out_valid | det_tready;
   assign beat_ready = entry_filled[head];
   assign entry_sent = load_beat & beat_ready & (beat == 2'd3);
 
@@ -118,19 +121,23 @@ module detout
     end
   end
 
-  // output register, loaded whenever it is empty or being taken
+  // output register, loaded whenever it is empty or being taken; out_valid
+  // copies det_tvalid so that the port flop drives the port alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       det_tvalid <= 1'b0;
+      out_valid <= 1'b0;
       det_tlast <= 1'b0;
       det_tuser <= 1'b0;
     end else begin
       if (load_beat) begin
         det_tvalid <= port_rst_n & beat_ready;
+        out_valid <= port_rst_n & beat_ready;
         det_tlast <= beat == 2'd3;
-        det_tuser <= entry_first[head];
+        det_tuser <= beat_ready & entry_first[head];
       end else if (!port_rst_n) begin
         det_tvalid <= 1'b0;
+        out_valid <= 1'b0;
       end
     end
   end
@@ -144,14 +151,14 @@ module detout
     if (!rst_n)
       event_vector <= 1'b0;
     else
-      event_vector <= det_tvalid & det_tready & det_tlast;
+      event_vector <= out_valid & det_tready & det_tlast;
   end
 
   // reorder entries
-  a_alloc_with_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     alloc |-> alloc_ok);
 
-  a_result_into_reserved_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_into_reserved_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     result_valid |-> ~entry_filled[result_index] & (3'(result_index - head) < used[2:0] | used == 4'(ENTRIES)));
 
 endmodule

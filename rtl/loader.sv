@@ -57,17 +57,15 @@ module loader
   logic         spare_first;
   logic [127:0] spare_data;
 
-  // load sequence
+  // header check and load state
   mode_t        mode;
-  logic         stopping;
   logic [1:0]   check_stage;
   logic [4:0]   mask_count [4];
   logic [5:0]   load_blocks;
   logic         header_valid_q;
   logic         limit_valid;
-  logic         block_allowed;
 
-  // row position
+  // next row to assemble
   logic         second_half;
   logic [127:0] first_half;
   logic [4:0]   row_index;
@@ -77,6 +75,13 @@ module loader
   logic [2:0]   filter_bank;
   logic [5:0]   filter_base;
 
+  // row waiting for the channel store
+  logic         row_pending;
+  logic         discarded;
+  logic [5:0]   row_block;
+  logic         row_block_end;
+  logic         block_allowed;
+
   logic [1:0]   bad_load_pending;
 
   // head word actions
@@ -85,24 +90,27 @@ module loader
   logic hunt_drop;
   logic header_missing;
   logic first_half_take;
-  logic row_written;
+  logic second_half_take;
   logic pop;
   logic misplaced_first;
-  logic block_done;
-  logic load_done;
+  logic row_end;
+  logic load_end_row;
+  logic row_written;
 
   assign take = load_valid & load_ready;
-  assign header_take = head_valid & head_first & (mode != MODE_DATA) & ~stopping & header_accept & ~select_ack & ~header_valid & (check_stage == 2'd0);
+  assign header_take = head_valid & head_first & (mode != MODE_DATA) & ~row_pending & header_accept & ~select_ack & ~header_valid & (check_stage == 2'd0);
   assign hunt_drop = head_valid & ~head_first & (mode == MODE_HUNT);
-  assign header_missing = head_valid & ~head_first & (mode == MODE_HEADER) & ~stopping;
-  assign first_half_take = head_valid & (mode == MODE_DATA) & ~second_half & ~stopping;
-  assign write_req = head_valid & (mode == MODE_DATA) & second_half & limit_valid & block_allowed;
+  assign header_missing = head_valid & ~head_first & (mode == MODE_HEADER);
+  assign first_half_take = head_valid & (mode == MODE_DATA) & ~second_half;
+  assign second_half_take = head_valid & (mode == MODE_DATA) & second_half & ~row_pending;
+  assign pop = header_take | hunt_drop | header_missing | first_half_take | second_half_take;
+  assign misplaced_first = head_first & (first_half_take | second_half_take);
+  assign row_end = row_index == LAST_ROW;
+  assign load_end_row = second_half_take & row_end & (block == load_blocks - 6'd1);
+
+  // only flops drive the request, so that the grant clears a flag and moves no data
+  assign write_req = row_pending & limit_valid & block_allowed;
   assign row_written = write_req & write_grant;
-  assign pop = header_take | hunt_drop | header_missing | first_half_take | row_written;
-  assign misplaced_first = head_first & (mode == MODE_DATA) & (first_half_take | row_written);
-  assign block_done = row_written & (row_index == LAST_ROW);
-  assign load_done = block_done & (block == load_blocks - 6'd1);
-  assign write_data = {head_data, first_half};
 
   // input register, with one skid entry so that load_ready can be a flop
   logic head_free;
@@ -123,15 +131,13 @@ module loader
     end
   end
 
+  // load empty entries from the port whether or not a word arrives
   always_ff @(posedge clk) begin
-    if (head_free & spare_valid) begin
-      head_data <= spare_data;
-      head_first <= spare_first;
-    end else if (head_free & take) begin
-      head_data <= load_data;
-      head_first <= load_first;
+    if (head_free) begin
+      head_data <= spare_valid ? spare_data : load_data;
+      head_first <= spare_valid ? spare_first : load_first;
     end
-    if (take & ~(head_free & ~spare_valid)) begin
+    if (~spare_valid | head_free) begin
       spare_data <= load_data;
       spare_first <= load_first;
     end
@@ -215,99 +221,115 @@ module loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_HUNT;
-      stopping <= 1'b0;
       second_half <= 1'b0;
-      row_index <= 5'd0;
-      block <= 6'd0;
-      blocks_written <= 6'd0;
-      channel_bank <= 2'd0;
-      channel_base <= 8'd0;
-      filter_bank <= 3'd0;
-      filter_base <= 6'd0;
-      write_filter <= 1'b0;
-      write_bank <= 3'd0;
-      write_row <= 8'd0;
     end else if (header_take) begin
       mode <= MODE_DATA;
       second_half <= 1'b0;
-      row_index <= 5'd0;
-      block <= 6'd0;
-      blocks_written <= 6'd0;
-      channel_bank <= 2'd0;
-      channel_base <= 8'd0;
-      filter_bank <= 3'd0;
-      filter_base <= 6'd0;
-      write_filter <= 1'b0;
-      write_bank <= 3'd0;
-      write_row <= 8'd0;
+    end else if (load_discard) begin
+      mode <= MODE_HUNT;
     end else begin
-      // a discarded load finishes the row write it has asked for, then hunts
-      if (load_discard)
-        stopping <= 1'b1;
-      else if (stopping & ~write_req) begin
-        stopping <= 1'b0;
-        mode <= MODE_HUNT;
-      end
-
       if (header_missing)
         mode <= MODE_HUNT;
-
       if (first_half_take)
         second_half <= 1'b1;
-
-      if (row_written) begin
+      if (second_half_take)
         second_half <= 1'b0;
-        if (row_index == LAST_ROW) begin
-          row_index <= 5'd0;
-          block <= block + 6'd1;
-          blocks_written <= blocks_written + 6'd1;
-          write_filter <= 1'b0;
-          if (channel_bank == 2'd2) begin
-            channel_bank <= 2'd0;
-            channel_base <= channel_base + 8'd16;
-            write_bank <= 3'd0;
-            write_row <= channel_base + 8'd16;
-          end else begin
-            channel_bank <= channel_bank + 2'd1;
-            write_bank <= {1'b0, channel_bank + 2'd1};
-            write_row <= channel_base;
-          end
-          if (filter_bank == 3'd4) begin
-            filter_bank <= 3'd0;
-            filter_base <= filter_base + 6'd8;
-          end else begin
-            filter_bank <= filter_bank + 3'd1;
-          end
-          if (load_done & ~stopping & ~load_discard)
-            mode <= MODE_HEADER;
-        end else if (row_index == LAST_CHANNEL_ROW) begin
-          row_index <= row_index + 5'd1;
-          write_filter <= 1'b1;
-          write_bank <= filter_bank;
-          write_row <= {2'd0, filter_base};
-        end else begin
-          row_index <= row_index + 5'd1;
-          write_row <= write_row + 8'd1;
-        end
-      end
+      if (load_end_row)
+        mode <= MODE_HEADER;
     end
-  end
-
-  // rows go out only below the sequencer's limit
-  logic [5:0] block_next;
-
-  assign block_next = block_done ? block + 6'd1 : block;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      block_allowed <= 1'b0;
-    else
-      block_allowed <= block_next < write_limit;
   end
 
   always_ff @(posedge clk) begin
     if (first_half_take)
       first_half <= head_data;
+  end
+
+  // position of the next row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_index <= 5'd0;
+      block <= 6'd0;
+      channel_bank <= 2'd0;
+      channel_base <= 8'd0;
+      filter_bank <= 3'd0;
+      filter_base <= 6'd0;
+    end else if (header_take) begin
+      row_index <= 5'd0;
+      block <= 6'd0;
+      channel_bank <= 2'd0;
+      channel_base <= 8'd0;
+      filter_bank <= 3'd0;
+      filter_base <= 6'd0;
+    end else if (second_half_take) begin
+      if (row_end) begin
+        row_index <= 5'd0;
+        block <= block + 6'd1;
+        if (channel_bank == 2'd2) begin
+          channel_bank <= 2'd0;
+          channel_base <= channel_base + 8'd16;
+        end else begin
+          channel_bank <= channel_bank + 2'd1;
+        end
+        if (filter_bank == 3'd4) begin
+          filter_bank <= 3'd0;
+          filter_base <= filter_base + 6'd8;
+        end else begin
+          filter_bank <= filter_bank + 3'd1;
+        end
+      end else begin
+        row_index <= row_index + 5'd1;
+      end
+    end
+  end
+
+  // assembled row, held until the store grants it
+  logic [5:0] row_block_next;
+
+  assign row_block_next = second_half_take ? block : row_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_pending <= 1'b0;
+      discarded <= 1'b0;
+      row_block <= 6'd0;
+      row_block_end <= 1'b0;
+      block_allowed <= 1'b0;
+      blocks_written <= 6'd0;
+    end else begin
+      // a discarded load drops a row that has not asked for the store yet
+      if (header_take)
+        discarded <= 1'b0;
+      else if (load_discard)
+        discarded <= 1'b1;
+      if (second_half_take)
+        row_pending <= 1'b1;
+      else if (row_written | (discarded & ~write_req))
+        row_pending <= 1'b0;
+      if (second_half_take) begin
+        row_block <= block;
+        row_block_end <= row_end;
+      end
+      block_allowed <= row_block_next < write_limit;
+      if (header_take)
+        blocks_written <= 6'd0;
+      else if (row_written & row_block_end)
+        blocks_written <= blocks_written + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_half_take) begin
+      write_data <= {head_data, first_half};
+      if (row_index > LAST_CHANNEL_ROW) begin
+        write_filter <= 1'b1;
+        write_bank <= filter_bank;
+        write_row <= {2'd0, filter_base + {3'd0, row_index[2:0]}};
+      end else begin
+        write_filter <= 1'b0;
+        write_bank <= {1'b0, channel_bank};
+        write_row <= channel_base + {4'd0, row_index[3:0]};
+      end
+    end
   end
 
   // bad load events, at most two in a cycle
@@ -327,19 +349,19 @@ module loader
   end
 
   // selection words stay put while the offer stands
-  a_offer_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_offer_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     select_req & $past(select_req) |-> $stable(select_mask) & $stable(select_slot) & $stable(select_valid));
 
-  a_offer_raised_with_ack_low: assert property (@(posedge clk) disable iff (!rst_n)
+  a_offer_raised_with_ack_low: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     select_req & ~$past(select_req) |-> ~$past(select_ack));
 
-  a_write_below_limit: assert property (@(posedge clk) disable iff (!rst_n)
-    write_req |-> block < write_limit);
+  a_write_below_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write_req |-> row_block < write_limit);
 
-  a_write_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(write_req & ~write_grant) |-> write_req & $stable(write_row) & $stable(write_bank) & $stable(write_data));
 
-  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_skid_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> ~spare_valid);
 
 endmodule

@@ -134,6 +134,28 @@ module sched
   logic        header_seen;
   logic [5:0]  blocks_in_use_q;
 
+  // completions from the lanes, the Gram job and the tracker, one cycle late
+  logic     lane_finished;
+  vec_tag_t lane_finished_tag;
+  logic     gram_finished;
+  logic     track_finished;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_finished <= 1'b0;
+      gram_finished <= 1'b0;
+      track_finished <= 1'b0;
+    end else begin
+      lane_finished <= lanes_done;
+      gram_finished <= gram_job_done;
+      track_finished <= track_job_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_finished_tag <= lanes_done_tag;
+  end
+
   // record kinds
   logic marker_here;
   logic subcarrier_here;
@@ -206,21 +228,21 @@ module sched
   logic release_cur;
   logic release_prev;
 
-  assign job_push = lanes_done & (lanes_done_tag.gen == cur_gen) & (lanes_done_tag.subc == LAST_SUBC) & (lanes_done_tag.symbol <= LAST_TRACKED);
+  assign job_push = lane_finished & (lane_finished_tag.gen == cur_gen) & (lane_finished_tag.subc == LAST_SUBC) & (lane_finished_tag.symbol <= LAST_TRACKED);
   assign job_pop = track_job_valid & track_job_ready;
-  assign release_block = lanes_done & (lanes_done_tag.symbol == LAST_SYMBOL) & (lanes_done_tag.subc == LAST_SUBC);
-  assign release_cur = release_block & (lanes_done_tag.gen == cur_gen);
-  assign release_prev = release_block & (lanes_done_tag.gen != cur_gen);
+  assign release_block = lane_finished & (lane_finished_tag.symbol == LAST_SYMBOL) & (lane_finished_tag.subc == LAST_SUBC);
+  assign release_cur = release_block & (lane_finished_tag.gen == cur_gen);
+  assign release_prev = release_block & (lane_finished_tag.gen != cur_gen);
 
   logic       cur_live_next;
   logic [5:0] cur_released_next;
   logic       prev_live_next;
   logic [5:0] prev_released_next;
 
-  assign cur_live_next = cur_live & ~(release_cur & (lanes_done_tag.block == cur_last_block));
-  assign cur_released_next = release_cur ? lanes_done_tag.block + 6'd1 : cur_released;
-  assign prev_live_next = prev_live & ~(release_prev & (lanes_done_tag.block == prev_last_block));
-  assign prev_released_next = release_prev ? lanes_done_tag.block + 6'd1 : prev_released;
+  assign cur_live_next = cur_live & ~(release_cur & (lane_finished_tag.block == cur_last_block));
+  assign cur_released_next = release_cur ? lane_finished_tag.block + 6'd1 : cur_released;
+  assign prev_live_next = prev_live & ~(release_prev & (lane_finished_tag.block == prev_last_block));
+  assign prev_released_next = release_prev ? lane_finished_tag.block + 6'd1 : prev_released;
 
   // load retirement
   logic header_rise;
@@ -396,13 +418,21 @@ module sched
       pairs_in_use <= 5'd0;
       alloc_pair <= 4'd0;
     end else begin
-      track_ahead <= track_ahead + {5'd0, track_job_done} - {5'd0, block_advance};
-      pairs_in_use <= pairs_in_use + {4'd0, pair_alloc} - {4'd0, track_job_done};
+      case ({track_finished, block_advance})
+        2'b10: track_ahead <= track_ahead + 6'd1;
+        2'b01: track_ahead <= track_ahead - 6'd1;
+        default: track_ahead <= track_ahead;
+      endcase
+      case ({pair_alloc, track_finished})
+        2'b10: pairs_in_use <= pairs_in_use + 5'd1;
+        2'b01: pairs_in_use <= pairs_in_use - 5'd1;
+        default: pairs_in_use <= pairs_in_use;
+      endcase
       if (pair_alloc) begin
         alloc_pair <= alloc_pair + 4'd1;
         block_pair <= alloc_pair;
       end
-      if (track_job_done) begin
+      if (track_finished) begin
         if (done_block == cur_last_block) begin
           done_block <= 6'd0;
           done_symbol <= done_symbol + 4'd1;
@@ -423,7 +453,11 @@ module sched
         job_pair <= 4'd0;
       else if (job_push)
         job_pair <= job_pair + 4'd1;
-      job_count <= job_count + {1'b0, job_push} - {1'b0, job_pop};
+      case ({job_push, job_pop})
+        2'b10: job_count <= job_count + 2'd1;
+        2'b01: job_count <= job_count - 2'd1;
+        default: job_count <= job_count;
+      endcase
     end
   end
 
@@ -433,11 +467,11 @@ module sched
       job_entry_pair[0] <= job_entry_pair[1];
     end
     if (job_push & (job_count - {1'b0, job_pop} == 2'd0)) begin
-      job_block[0] <= lanes_done_tag.block;
+      job_block[0] <= lane_finished_tag.block;
       job_entry_pair[0] <= job_pair;
     end
     if (job_push & (job_count - {1'b0, job_pop} == 2'd1)) begin
-      job_block[1] <= lanes_done_tag.block;
+      job_block[1] <= lane_finished_tag.block;
       job_entry_pair[1] <= job_pair;
     end
   end
@@ -476,13 +510,13 @@ module sched
       end
       if (gram_job_valid & gram_job_ready)
         gram_busy <= 1'b1;
-      else if (gram_job_done)
+      else if (gram_finished)
         gram_busy <= 1'b0;
 
       // a buffer-1 job of an ended slot still runs, but no longer counts
       if (abort_done & (gram_job_valid | gram_busy) & gram_job_half)
         gram_cancel <= 1'b1;
-      else if (gram_job_done)
+      else if (gram_finished)
         gram_cancel <= 1'b0;
     end
   end
@@ -498,11 +532,11 @@ module sched
       gram1_done <= 6'd0;
     end else begin
       gram1_credit <= gram1_credit
-                    + {5'd0, track_job_done & (done_symbol == HALF_SYMBOL - 4'd1)}
+                    + {5'd0, track_finished & (done_symbol == HALF_SYMBOL - 4'd1)}
                     - {5'd0, gram_idle & gram1_want};
       if (gram_idle & gram1_want)
         gram1_issued <= gram1_issued + 6'd1;
-      if (gram_job_done & gram_job_half & ~gram_cancel)
+      if (gram_finished & gram_job_half & ~gram_cancel)
         gram1_done <= gram1_done + 6'd1;
     end
   end
@@ -537,7 +571,7 @@ module sched
           slot_load_current <= 1'b1;
         if (gram_idle & ~gram1_want & gram0_want)
           gram0_issued <= gram0_issued + 6'd1;
-        if (gram_job_done & ~gram_job_half)
+        if (gram_finished & ~gram_job_half)
           gram0_done <= gram0_done + 6'd1;
       end
       header_accept <= load_retired & ~header_valid;
@@ -583,48 +617,48 @@ module sched
   assign status_load_pending = header_valid;
 
   // ordering rules
-  a_track_before_symbol: assert property (@(posedge clk) disable iff (!rst_n)
+  a_track_before_symbol: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     vector_start & (pos_subc == 4'd0) & (pos_symbol != 4'd0)
     |-> (done_symbol > pos_symbol - 4'd1) | ((done_symbol == pos_symbol - 4'd1) & (done_block > pos_block)));
 
-  a_gram1_before_half: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gram1_before_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     vector_start & (pos_subc == 4'd0) & pos_half |-> gram1_done > pos_block);
 
-  a_gram0_before_load_use: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gram0_before_load_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     vector_start & (pos_subc == 4'd0) & (pos_symbol == 4'd0) & slot_load_current & ~load_retired
     |-> gram0_done > pos_block);
 
-  a_load_writes_behind_slots: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_writes_behind_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     blocks_written <= limit_now);
 
-  a_two_slots_at_most: assert property (@(posedge clk) disable iff (!rst_n)
+  a_two_slots_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_run |-> ~prev_live_next);
 
-  a_slot_starts_clean: assert property (@(posedge clk) disable iff (!rst_n)
+  a_slot_starts_clean: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_run |-> (pairs_in_use == 5'd0) & (job_count == 2'd0) & (gram1_credit == 6'd0));
 
-  a_flush_when_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+  a_flush_when_quiet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     track_flush |-> track_idle & engine_empty);
 
-  a_job_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_job_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     job_push |-> (job_count != 2'd2) | job_pop);
 
-  a_pair_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pair_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pair_alloc |-> pairs_in_use != PAIRS);
 
-  a_pair_in_use: assert property (@(posedge clk) disable iff (!rst_n)
-    track_job_done |-> pairs_in_use != 5'd0);
+  a_pair_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    track_finished |-> pairs_in_use != 5'd0);
 
-  a_gram_done_when_busy: assert property (@(posedge clk) disable iff (!rst_n)
-    gram_job_done |-> gram_busy);
+  a_gram_done_when_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    gram_finished |-> gram_busy);
 
-  a_running_slot_releases_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    release_cur & cur_live |-> lanes_done_tag.block == cur_released);
+  a_running_slot_releases_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    release_cur & cur_live |-> lane_finished_tag.block == cur_released);
 
-  a_previous_slot_releases_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    release_prev & prev_live |-> lanes_done_tag.block == prev_released);
+  a_previous_slot_releases_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    release_prev & prev_live |-> lane_finished_tag.block == prev_released);
 
-  a_prev_tail_last_symbol: assert property (@(posedge clk) disable iff (!rst_n)
-    lanes_done & (lanes_done_tag.gen != cur_gen) |-> lanes_done_tag.symbol == LAST_SYMBOL);
+  a_prev_tail_last_symbol: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    lane_finished & (lane_finished_tag.gen != cur_gen) |-> lane_finished_tag.symbol == LAST_SYMBOL);
 
 endmodule

@@ -59,6 +59,7 @@ module control_tb;
     $display("control_tb: FAIL at cycle %0d: %s", cycle, message);
     if (failures >= 20) begin
       $display("BENCH FAIL");
+      $error("control_tb: stopped after %0d failed checks", failures);
       $finish;
     end
   endtask
@@ -883,6 +884,16 @@ module control_tb;
       fail("handshake active while the core is in reset");
   end
 
+  // no control output is unknown out of reset, which only a four-state simulator sees
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && $isunknown({record_ready, vector_start, load_consume, load_discard, header_accept, write_limit,
+                                      gram_job_valid, track_job_valid, track_flush, status_running, status_load_pending,
+                                      event_slot, event_dropped, event_aborted, event_bad_packet, event_framing, event_lane_stall,
+                                      load_ready, header_valid, select_req, write_req, blocks_written, event_bad_mask, event_bad_load,
+                                      alloc_ok, alloc_index, det_tvalid, det_tlast, det_tuser, event_vector}))
+      fail("control output unknown out of reset");
+  end
+
   // scenario helpers
 
   function automatic logic [63:0] make_mask(input int ones, input int salt);
@@ -1301,6 +1312,7 @@ module control_tb;
   initial begin
     rst_pin_n = 1'b0;
     stream_in_reset = 1'b0;
+    select_ack = 1'b0;
     blocks_in_use = 6'(BLOCKS);
     record_gap_max = 1;
     load_gap_pct = 10;
@@ -1351,6 +1363,7 @@ module control_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $error("control_tb: %0d checks failed", failures);
     end
     $finish;
   end
@@ -1362,6 +1375,7 @@ module control_tb;
     wait (cycle > watchdog_cycles);
     fail("watchdog expired");
     $display("BENCH FAIL");
+    $error("control_tb: watchdog expired");
     $finish;
   end
 
