@@ -32,6 +32,12 @@ set_reset_inputs {rst_core_n rst_stream_n rst_reg_n}
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# time ports from an ideal edge
+# The port budgets count from the mean clock arrival at the registers, which
+# an ideal clock stands for; without this the estimate of the tree would be
+# taken off every output's budget.
+set_clock_latency 0 [all_clocks]
+
 # hold the instantiated clock gates
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synthesis: [llength $gates] clock gates held"
