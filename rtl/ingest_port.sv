@@ -115,9 +115,18 @@ module ingest_port (
   assign slot_older = slot_distance[3];
   assign slot_runs = slot_same & next_mask_ok;
 
+  // Every offer is acknowledged, but only one for a slot newer than the
+  // last slot started is kept, so a selection is never used twice.
+  logic [3:0] last_slot;
+  logic       last_known;
+  logic [3:0] offer_distance;
+  logic       keep;
+
+  assign offer_distance = select_slot - last_slot;
   assign capture = select_req & !select_ack & !next_valid;
+  assign keep = capture & (!last_known | (!offer_distance[3] & (offer_distance != 4'd0)));
   assign consume = a_go & a_slot_start & (slot_same | slot_older);
-  assign next_valid_d = (next_valid & !consume) | capture;
+  assign next_valid_d = (next_valid & !consume) | keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,15 +136,23 @@ module ingest_port (
       next_mask_ok <= 1'b0;
       current_mask <= '0;
       select_ack <= 1'b0;
+      last_slot <= '0;
+      last_known <= 1'b0;
     end else begin
       next_valid <= next_valid_d;
-      if (capture) begin
+      if (keep) begin
         next_mask <= select_mask;
         next_slot <= select_slot;
         next_mask_ok <= select_valid;
+      end
+      if (capture) begin
         select_ack <= 1'b1;
       end else if (!select_req) begin
         select_ack <= 1'b0;
+      end
+      if (a_go && a_slot_start) begin
+        last_slot <= a_user[5:2];
+        last_known <= 1'b1;
       end
       if (a_go && a_slot_start && slot_same) begin
         current_mask <= next_mask;

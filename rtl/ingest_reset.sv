@@ -14,16 +14,26 @@ module ingest_reset (
 
   logic core_hold;
   logic core_hold_stream;
+  logic core_region;
+  logic core_region_q;
+  logic core_region_stream;
+  logic stream_hold;
   logic region_core;
   logic stream_rst_core;
 
-  // The core side raises core_hold at its own reset and keeps it until it has
-  // seen the stream side in reset, so a reset of any length clears both
-  // pointers before either side runs again.
+  // A side whose own domain was reset raises its hold and keeps it until it
+  // has seen the other side's half of the FIFO in reset, so a pulse of any
+  // length clears both pointers before either side runs again.
   sync_bit u_hold_sync (
     .clk (clk_stream),
     .d   (core_hold),
     .q   (core_hold_stream)
+  );
+
+  sync_bit u_core_region_sync (
+    .clk (clk_stream),
+    .d   (core_region_q),
+    .q   (core_region_stream)
   );
 
   sync_bit u_region_sync (
@@ -40,11 +50,19 @@ module ingest_reset (
 
   // stream side of the region
   always_ff @(posedge clk_stream) begin
-    stream_region_n <= stream_rst_n & !core_hold_stream;
+    if (!stream_rst_n) begin
+      stream_hold <= 1'b1;
+    end else if (!core_region_stream) begin
+      stream_hold <= 1'b0;
+    end
   end
 
-  // ready drops with the hold, one edge before the region enters reset,
-  // and returns one edge after the region leaves it
+  always_ff @(posedge clk_stream) begin
+    stream_region_n <= stream_rst_n & !stream_hold & !core_hold_stream;
+  end
+
+  // ready drops with the core's hold, one edge before the region enters
+  // reset, and returns one edge after the region leaves it
   assign stream_ready = stream_region_n & !core_hold_stream;
 
   // core side of the region
@@ -56,7 +74,13 @@ module ingest_reset (
     end
   end
 
-  assign core_region_n = core_rst_n & !core_hold & region_core;
+  assign core_region = core_rst_n & !core_hold & region_core;
+
+  always_ff @(posedge clk_core) begin
+    core_region_q <= core_region;
+  end
+
+  assign core_region_n = core_region;
   assign stream_in_reset = !stream_rst_core;
 
 endmodule

@@ -190,6 +190,9 @@ module ingest_tb;
   logic [63:0] model_next_mask = '0;
   logic [3:0]  model_next_slot = '0;
   bit          model_next_ok = 1'b0;
+  logic [3:0]  model_last = '0;
+  bit          model_last_known = 1'b0;
+  int          offers_dropped = 0;
   bit          model_active = 1'b0;
   logic [383:0] model_beams = '0;
   int          model_position = 0;
@@ -233,6 +236,8 @@ module ingest_tb;
     bit runs;
     distance = model_next_slot - user[5:2];
     runs = (distance == 4'd0) && model_next_ok;
+    model_last = user[5:2];
+    model_last_known = 1'b1;
     entry = '{default: '0};
     entry.marker = 1'b1;
     entry.slot = user[5:2];
@@ -270,6 +275,7 @@ module ingest_tb;
       model_count = 0;
       model_tail = 1'b0;
       model_next_valid = 1'b0;
+      model_last_known = 1'b0;
     end
 
     if (!region_seen_n) begin
@@ -279,14 +285,21 @@ module ingest_tb;
       model_hold = 1'b0;
     end
 
+    // an offer is kept only for a slot newer than the last one started
     if (capture_seen) begin
-      model_next_valid = 1'b1;
-      model_next_mask = select_mask;
-      model_next_slot = select_slot;
-      model_next_ok = select_valid;
-      if (model_hold) begin
-        model_hold = 1'b0;
-        start_slot(hold_data, hold_user, hold_end, hold_bad);
+      logic [3:0] ahead;
+      ahead = select_slot - model_last;
+      if (!model_last_known || (ahead != 4'd0 && !ahead[3])) begin
+        model_next_valid = 1'b1;
+        model_next_mask = select_mask;
+        model_next_slot = select_slot;
+        model_next_ok = select_valid;
+        if (model_hold) begin
+          model_hold = 1'b0;
+          start_slot(hold_data, hold_user, hold_end, hold_bad);
+        end
+      end else begin
+        offers_dropped++;
       end
     end
 
@@ -654,7 +667,19 @@ module ingest_tb;
   int marker_before;
   int reset_seen_before;
 
+  // slot numbers run on modulo 16, each offer newer than the last slot
+  logic [3:0] slot = 4'd0;
+
+  function automatic logic [3:0] next_slot();
+    slot = slot + 4'd1;
+    return slot;
+  endfunction
+
   initial begin
+    logic [3:0] s0;
+    logic [3:0] s1;
+    int dropped_before;
+
     $assertoff;
     mask_a = random_mask();
     mask_b = random_mask();
@@ -669,22 +694,22 @@ module ingest_tb;
     begin_phase("slots with random gaps and random ready");
     gap_percent = 30;
     ready_percent = 60;
-    run_slot(4'd1, 30, mask_a);
-    run_slot(4'd2, 30, mask_b);
+    run_slot(next_slot(), 30, mask_a);
+    run_slot(next_slot(), 30, mask_b);
     end_phase();
 
     begin_phase("edge masks at full rate");
     gap_percent = 0;
     ready_percent = 100;
-    run_slot(4'd3, 12, 64'h0000_0000_0000_FFFF);
-    run_slot(4'd4, 12, 64'hFFFF_0000_0000_0000);
-    run_slot(4'd5, 12, 64'h8888_8888_1111_1111);
+    run_slot(next_slot(), 12, 64'h0000_0000_0000_FFFF);
+    run_slot(next_slot(), 12, 64'hFFFF_0000_0000_0000);
+    run_slot(next_slot(), 12, 64'h8888_8888_1111_1111);
     end_phase();
 
     begin_phase("full rate is never held while there is room");
     held_before = held_beats;
-    run_slot(4'd6, 60, mask_a);
-    run_slot(4'd7, 60, mask_b);
+    run_slot(next_slot(), 60, mask_a);
+    run_slot(next_slot(), 60, mask_b);
     wait_sent();
     if (held_beats != held_before) begin
       fail($sformatf("stream held for %0d beats with room", held_beats - held_before));
@@ -694,9 +719,9 @@ module ingest_tb;
     begin_phase("full rate into a consumer of one subcarrier a frame");
     consumer_mode = MODE_FRAME;
     late_frames = 0;
-    run_slot(4'd8, 24, mask_a);
-    run_slot(4'd9, 24, mask_b);
-    run_slot(4'd10, 24, mask_a);
+    run_slot(next_slot(), 24, mask_a);
+    run_slot(next_slot(), 24, mask_b);
+    run_slot(next_slot(), 24, mask_a);
     wait_sent();
     if (late_frames != 0) begin
       fail($sformatf("%0d frames waited for a record with the FIFO filled", late_frames));
@@ -707,11 +732,12 @@ module ingest_tb;
     // out of the macros, so 43 packets of a slot fit beside 128 words.
     begin_phase("FIFO fills with the core stalled");
     consumer_mode = MODE_STALL;
-    marker_before = marker_seen[11];
-    offer(4'd11, mask_a, 1'b1);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    offer(s0, mask_a, 1'b1);
     wait_ack();
     taken_before = packets_accepted;
-    queue_slot(4'd11, 46);
+    queue_slot(s0, 46);
     repeat (3000) @(posedge clk_stream);
     if (packets_accepted - taken_before != 43) begin
       fail($sformatf("%0d packets taken with the core stalled, expected 43", packets_accepted - taken_before));
@@ -724,7 +750,7 @@ module ingest_tb;
     end
     consumer_mode = MODE_RANDOM;
     ready_percent = 70;
-    wait_marker(4'd11, marker_before);
+    wait_marker(s0, marker_before);
     withdraw();
     wait_sent();
     end_phase();
@@ -732,18 +758,19 @@ module ingest_tb;
     begin_phase("malformed packets");
     gap_percent = 20;
     ready_percent = 80;
-    marker_before = marker_seen[12];
-    offer(4'd12, mask_b, 1'b1);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    offer(s0, mask_b, 1'b1);
     wait_ack();
-    queue_packet(16, 15, 1'b1, 1'b1, 4'd12);
-    queue_packet(5, 4, 1'b0, 1'b0, 4'd12);
-    queue_packet(16, 15, 1'b0, 1'b0, 4'd12);
-    queue_packet(20, 19, 1'b0, 1'b0, 4'd12);
-    queue_packet(17, 16, 1'b0, 1'b0, 4'd12);
-    queue_packet(1, 0, 1'b0, 1'b1, 4'd12);
-    queue_packet(15, 14, 1'b0, 1'b0, 4'd12);
-    queue_packet(16, 15, 1'b0, 1'b0, 4'd12);
-    wait_marker(4'd12, marker_before);
+    queue_packet(16, 15, 1'b1, 1'b1, s0);
+    queue_packet(5, 4, 1'b0, 1'b0, s0);
+    queue_packet(16, 15, 1'b0, 1'b0, s0);
+    queue_packet(20, 19, 1'b0, 1'b0, s0);
+    queue_packet(17, 16, 1'b0, 1'b0, s0);
+    queue_packet(1, 0, 1'b0, 1'b1, s0);
+    queue_packet(15, 14, 1'b0, 1'b0, s0);
+    queue_packet(16, 15, 1'b0, 1'b0, s0);
+    wait_marker(s0, marker_before);
     withdraw();
     wait_sent();
     end_phase();
@@ -751,28 +778,30 @@ module ingest_tb;
     begin_phase("short packets back to back at full rate");
     gap_percent = 0;
     ready_percent = 100;
-    marker_before = marker_seen[13];
-    offer(4'd13, mask_a, 1'b1);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    offer(s0, mask_a, 1'b1);
     wait_ack();
-    queue_packet(1, 0, 1'b1, 1'b1, 4'd13);
+    queue_packet(1, 0, 1'b1, 1'b1, s0);
     for (int k = 0; k < 40; k++) begin
       int beats;
       beats = 1 + ($urandom % 4);
-      queue_packet(beats, beats - 1, 1'b0, 1'b0, 4'd13);
+      queue_packet(beats, beats - 1, 1'b0, 1'b0, s0);
     end
     for (int k = 0; k < 10; k++) begin
-      queue_packet(16, 15, 1'b0, 1'b0, 4'd13);
-      queue_packet(1, 0, 1'b0, 1'b0, 4'd13);
+      queue_packet(16, 15, 1'b0, 1'b0, s0);
+      queue_packet(1, 0, 1'b0, 1'b0, s0);
     end
-    wait_marker(4'd13, marker_before);
+    wait_marker(s0, marker_before);
     withdraw();
     wait_sent();
     end_phase();
 
     begin_phase("slot start without a selection holds the stream");
     held_before = holds_seen;
-    marker_before = marker_seen[14];
-    queue_slot(4'd14, 12);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    queue_slot(s0, 12);
     repeat (300) @(posedge clk_stream);
     if (holds_seen != held_before + 1) begin
       fail("the slot start was not held");
@@ -780,101 +809,140 @@ module ingest_tb;
     if (beam_tready) begin
       fail("beam_tready high while the slot start waits");
     end
-    offer(4'd14, mask_b, 1'b1);
-    wait_marker(4'd14, marker_before);
+    offer(s0, mask_b, 1'b1);
+    wait_marker(s0, marker_before);
     withdraw();
     wait_sent();
     end_phase();
 
     begin_phase("refused mask drops the slot");
-    marker_before = marker_seen[15];
-    offer(4'd15, 64'h0000_0000_0000_00FF, 1'b0);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    offer(s0, 64'h0000_0000_0000_00FF, 1'b0);
     wait_ack();
-    queue_slot(4'd15, 12);
-    wait_marker(4'd15, marker_before);
+    queue_slot(s0, 12);
+    wait_marker(s0, marker_before);
     withdraw();
     wait_sent();
     end_phase();
 
     begin_phase("newer selection waits, older one is cleared");
-    marker_before = marker_seen[3];
-    offer(4'd3, mask_a, 1'b1);
+    s0 = slot + 4'd3;
+    marker_before = marker_seen[s0];
+    offer(s0, mask_a, 1'b1);
     wait_ack();
-    queue_slot(4'd1, 6);
-    queue_slot(4'd2, 6);
-    queue_slot(4'd3, 12);
-    wait_marker(4'd3, marker_before);
+    queue_slot(next_slot(), 6);
+    queue_slot(next_slot(), 6);
+    queue_slot(next_slot(), 12);
+    wait_marker(s0, marker_before);
     withdraw();
-    marker_before = marker_seen[4];
-    offer(4'd2, mask_b, 1'b1);
+    s0 = next_slot();
+    offer(s0, mask_b, 1'b1);
     wait_ack();
-    queue_slot(4'd4, 6);
-    wait_marker(4'd4, marker_before);
+    slot = slot + 4'd1;
+    s1 = next_slot();
+    marker_before = marker_seen[s1];
+    queue_slot(s1, 6);
+    wait_marker(s1, marker_before);
     withdraw();
-    run_slot(4'd5, 6, mask_b);
+    run_slot(next_slot(), 6, mask_b);
+    wait_sent();
+    end_phase();
+
+    begin_phase("an offer for a slot already started is dropped");
+    dropped_before = offers_dropped;
+    held_before = holds_seen;
+    offer(slot, mask_a, 1'b1);
+    wait_ack();
+    withdraw();
+    offer(slot - 4'd4, mask_a, 1'b1);
+    wait_ack();
+    withdraw();
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    queue_slot(s0, 6);
+    repeat (300) @(posedge clk_stream);
+    if (offers_dropped != dropped_before + 2 || holds_seen != held_before + 1) begin
+      fail("a stale offer was kept");
+    end
+    offer(s0, mask_b, 1'b1);
+    wait_marker(s0, marker_before);
+    withdraw();
     wait_sent();
     end_phase();
 
     begin_phase("core reset in mid-traffic keeps the next selection");
     gap_percent = 0;
     ready_percent = 90;
-    marker_before = marker_seen[6];
-    offer(4'd6, mask_a, 1'b1);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    offer(s0, mask_a, 1'b1);
     wait_ack();
-    queue_slot(4'd6, 40);
-    wait_marker(4'd6, marker_before);
+    queue_slot(s0, 40);
+    wait_marker(s0, marker_before);
     withdraw();
-    offer(4'd7, mask_b, 1'b1);
+    s1 = next_slot();
+    offer(s1, mask_b, 1'b1);
     wait_ack();
     repeat (50 + ($urandom % 150)) @(posedge clk_stream);
     reset_core(3000);
-    marker_before = marker_seen[7];
-    queue_slot(4'd7, 12);
-    wait_marker(4'd7, marker_before);
+    marker_before = marker_seen[s1];
+    queue_slot(s1, 12);
+    wait_marker(s1, marker_before);
     wait_sent();
     end_phase();
 
     begin_phase("short core reset while a slot start waits");
-    marker_before = marker_seen[8];
-    queue_slot(4'd8, 12);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    queue_slot(s0, 12);
     repeat (200) @(posedge clk_stream);
     reset_core(600);
     repeat (200) @(posedge clk_stream);
-    offer(4'd8, mask_a, 1'b1);
+    offer(s0, mask_a, 1'b1);
     wait_ack();
-    queue_slot(4'd8, 12);
-    wait_marker(4'd8, marker_before);
+    queue_slot(s0, 12);
+    wait_marker(s0, marker_before);
     withdraw();
     wait_sent();
     end_phase();
 
     begin_phase("stream reset in mid-traffic, offer captured again");
     gap_percent = 10;
-    marker_before = marker_seen[9];
-    offer(4'd9, mask_b, 1'b1);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    offer(s0, mask_b, 1'b1);
     wait_ack();
-    queue_slot(4'd9, 30);
+    queue_slot(s0, 30);
     repeat (150 + ($urandom % 150)) @(posedge clk_stream);
     reset_stream_start(4000);
-    queue_slot(4'd9, 12);
-    wait_marker(4'd9, marker_before + 1);
+    queue_slot(s0, 12);
+    wait_marker(s0, marker_before + 1);
     wait_sent();
     withdraw();
     end_phase();
 
     begin_phase("short stream reset, plain packet first");
     gap_percent = 0;
-    marker_before = marker_seen[10];
-    offer(4'd10, mask_a, 1'b1);
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    offer(s0, mask_a, 1'b1);
     wait_ack();
-    queue_slot(4'd10, 30);
+    queue_slot(s0, 30);
     repeat (200) @(posedge clk_stream);
     reset_stream_start(600);
-    queue_packet(16, 15, 1'b0, 1'b0, 4'd10);
-    queue_slot(4'd10, 6);
-    wait_marker(4'd10, marker_before + 1);
+    queue_packet(16, 15, 1'b0, 1'b0, s0);
+    queue_slot(s0, 6);
+    wait_marker(s0, marker_before + 1);
     wait_sent();
     withdraw();
+    end_phase();
+
+    begin_phase("after a stream reset any offer is kept");
+    reset_stream_start(3000);
+    repeat (100) @(posedge clk_stream);
+    slot = slot - 4'd5;
+    run_slot(next_slot(), 12, mask_b);
     end_phase();
 
     begin_phase("stream_in_reset follows the stream reset");
@@ -892,11 +960,12 @@ module ingest_tb;
     begin_phase("traffic after the resets");
     gap_percent = 25;
     ready_percent = 50;
-    run_slot(4'd11, 24, mask_b);
-    run_slot(4'd12, 24, mask_a);
+    run_slot(next_slot(), 24, mask_b);
+    run_slot(next_slot(), 24, mask_a);
     end_phase();
 
-    $display("records checked: %0d, markers: %0d, slot starts held: %0d", records_taken, markers_taken, holds_seen);
+    $display("records checked: %0d, markers: %0d, slot starts held: %0d, stale offers dropped: %0d",
+             records_taken, markers_taken, holds_seen, offers_dropped);
     $display("ingest: %0d passed, %0d failed", phases_passed, phases_failed);
     if (errors == 0 && phases_failed == 0) begin
       $display("BENCH PASS");
