@@ -213,7 +213,6 @@ module sched
   logic last_subc;
   logic last_block;
   logic block_advance;
-
   logic slot_last_start;
 
   assign last_subc = pos_subc == LAST_SUBC;
@@ -298,6 +297,8 @@ module sched
           if (abort_done)
             phase <= PHASE_RECORD;
         end
+        // a marker waits here for a header; the load before it retires on its
+        // own, because the slots that hold its blocks have no more records
         PHASE_MATCH: begin
           if (~marker_here | marker_take)
             phase <= PHASE_RECORD;
@@ -443,7 +444,9 @@ module sched
     end
   end
 
-  // tracker job queue
+  // Two queue entries cannot overflow: a block pushes one job, and a block
+  // starts only with the queue empty. Entries bound the jobs in the tracker
+  // and the queue at 16, which the tracker holds, so the queue always drains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_count <= 2'd0;
@@ -631,6 +634,8 @@ module sched
   a_load_writes_behind_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     blocks_written <= limit_now);
 
+  // a slot starts after the one before it has started its last vector or
+  // drained, so a third slot never holds blocks
   a_two_slots_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_run |-> ~prev_live_next);
 

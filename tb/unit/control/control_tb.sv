@@ -1159,6 +1159,19 @@ module control_tb;
     push_slot(4, blocks, slot_vectors);
     wait_drained("slot 4");
 
+    $display("control_tb: stream reset while the marker of slot 7 waits for its load");
+    push_marker(7, 7, 1'b1, 1'b0);
+    wait_cycles(500);
+    if (!record_valid || !record_marker || status_running)
+      fail("marker of slot 7 did not wait for its load");
+    stream_in_reset = 1'b1;
+    record_queue.delete();
+    wait_cycles(30);
+    stream_in_reset = 1'b0;
+    push_load(7, 16, blocks, id);
+    push_slot(7, blocks, slot_vectors);
+    wait_drained("slot 7");
+
     $display("control_tb: slot 5 ends early at one block");
     blocks_in_use = 6'd1;
     push_load(5, 16, 1, id);
@@ -1173,10 +1186,11 @@ module control_tb;
     expect_starts(4, slot_vectors);
     expect_starts(5, 30);
     expect_starts(6, SYMBOLS * SUBCARRIERS);
-    expect_count("SLOTS", count_slots, 6);
+    expect_starts(7, slot_vectors);
+    expect_count("SLOTS", count_slots, 7);
     expect_count("ABORTED", count_aborted, 3);
     expect_count("DROPPED", count_dropped, 0);
-    expect_count("VECTORS", count_vectors, 100 + 2 * slot_vectors + started + 30 + SYMBOLS * SUBCARRIERS);
+    expect_count("VECTORS", count_vectors, 100 + 3 * slot_vectors + started + 30 + SYMBOLS * SUBCARRIERS);
   endtask
 
   // surplus subcarriers, misplaced symbol marks and bad packets at one block
