@@ -894,7 +894,7 @@ module control_tb;
       fail("control output unknown out of reset");
   end
 
-  // scenario helpers
+  // scenario tasks
 
   function automatic logic [63:0] make_mask(input int ones, input int salt);
     logic [63:0] mask;
