@@ -193,8 +193,8 @@ Findings
        written, so the next header was never taken.
      - high
      - A load retires when discarded, or when written with its buffer-0
-       jobs done or cancelled by its slot's early end. An early end keeps
-       the next load's jobs.
+       jobs done. An early end cancels only buffer-1 jobs and tracker jobs
+       not yet queued, so the load is written to the end and retires.
      - Bench runs reset_stream and load_framing.
    * - R3-3
      - A 0.5 ns core reset let the core leave reset before the stream side

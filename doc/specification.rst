@@ -424,8 +424,9 @@ the previous slot is still receiving subcarriers it ends there, early
 and frees all its blocks. Queued tracker jobs complete, because every
 decision they wait for is still in the engine. A block and symbol whose 12
 subcarriers did not all arrive gets no job, and its tracker entries are
-cleared. The slot's own buffer-0 and buffer-1 Gram jobs that have not
-started are cancelled, while the buffer-0 jobs of the next load are kept.
+cleared. The slot's buffer-1 Gram jobs that have not started are
+cancelled. Its load is still written to the end and its buffer-0 jobs
+still run, so that the load retires, and the next load's jobs are kept.
 It then waits for a pending load header L. An older L is discarded and the
 next header awaited. If L, the selection and the marker all carry S and
 nothing was dropped, slot S runs and consumes load L. If L carries S but
@@ -441,8 +442,8 @@ of a symbol, or its absence there.
 
 **Loads.** A load is a header word with load_first, then 48 words for
 each block in use. The loader takes the header only when its previous load
-is retired: discarded, or consumed and fully written with its buffer-0
-Gram jobs done or cancelled by an early end of its slot. It writes a block when the previous slot has released it. A
+is retired: discarded (once its Gram job in flight is done), or consumed
+and fully written with its buffer-0 Gram jobs done. It writes a block when the previous slot has released it. A
 load whose mask is refused is still written, and its slot is dropped.
 
 Reorder and output
