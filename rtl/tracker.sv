@@ -47,29 +47,25 @@ module tracker (
   job_state_t state;
 
   // Captures and decisions are written as they come, ahead of the job's
-  // own reads, so none is lost while a job reads its entries.
+  // own reads, so none is lost while a job reads its entries. A capture
+  // writes its first word at once and keeps only the second for the next
+  // cycle.
   logic         capture_busy;
-  logic         capture_second;
   logic [4:0]   capture_slot;
-  logic [383:0] capture_data;
+  logic [127:0] capture_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_busy <= 1'b0;
-      capture_second <= 1'b0;
-    end else if (capture) begin
-      capture_busy <= 1'b1;
-      capture_second <= 1'b0;
-    end else if (capture_busy) begin
-      capture_busy <= !capture_second;
-      capture_second <= 1'b1;
+    end else begin
+      capture_busy <= capture;
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
       capture_slot <= capture_entry;
-      capture_data <= capture_beams;
+      capture_high <= capture_beams[383:256];
     end
   end
 
@@ -109,7 +105,7 @@ module tracker (
   end
 
   // job queue
-  logic [QUEUE-1:0][10:0] queue;
+  logic [QUEUE-1:0][9:0] queue;
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
   logic [4:0]  queue_count;
@@ -138,31 +134,32 @@ module tracker (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[queue_tail] <= {job_block, job_entry};
+      queue[queue_tail] <= {job_block, job_entry[4:1]};
     end
   end
 
   // job taken from the queue, settings latched with it
+  logic [5:0] block;
   logic [3:0] pair;
   logic [3:0] step;
   logic [5:0] block_third;
-
-  assign block_third = queue[queue_head][10:5] / 6'd3;
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      pair <= queue[queue_head][4:1];
-      step <= step_shift;
-      mem_bank <= 2'(queue[queue_head][10:5] - 6'd3 * block_third);
-    end
-  end
-
   logic [7:0] row_base;
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      row_base <= {block_third[3:0], 4'd0};
+      block <= queue[queue_head][9:4];
+      pair <= queue[queue_head][3:0];
+      step <= step_shift;
     end
+  end
+
+  // The bank and row base follow the block a cycle later, long before the
+  // job's first row access.
+  assign block_third = block / 6'd3;
+
+  always_ff @(posedge clk) begin
+    mem_bank <= 2'(block - 6'd3 * block_third);
+    row_base <= {block_third[3:0], 4'd0};
   end
 
   // entry reads: four beam words, then two decisions, in parallel
@@ -175,7 +172,7 @@ module tracker (
   logic [1:0] res_land_index;
   logic       dec_land_index;
 
-  assign res_read = (state == JOB_LOAD) & !res_index[2] & !capture_busy;
+  assign res_read = (state == JOB_LOAD) & !res_index[2] & !capture & !capture_busy;
   assign dec_read = (state == JOB_LOAD) & !dec_index[1] & !decision_busy;
 
   always_ff @(posedge clk) begin
@@ -212,10 +209,18 @@ module tracker (
   logic [255:0] dec_wdata;
   logic [255:0] dec_rdata;
 
-  assign res_ce = capture_busy | res_read;
-  assign res_we = capture_busy;
-  assign res_addr = capture_busy ? {capture_slot, capture_second} : {pair, res_index[1:0]};
-  assign res_wdata = capture_second ? {128'd0, capture_data[383:256]} : capture_data[255:0];
+  assign res_ce = capture | capture_busy | res_read;
+  assign res_we = capture | capture_busy;
+  always_comb begin
+    if (capture) begin
+      res_addr = {capture_entry, 1'b0};
+    end else if (capture_busy) begin
+      res_addr = {capture_slot, 1'b1};
+    end else begin
+      res_addr = {pair, res_index[1:0]};
+    end
+  end
+  assign res_wdata = capture ? capture_beams[255:0] : {128'd0, capture_high};
 
   assign dec_ce = decision_busy | dec_read;
   assign dec_we = decision_busy;
@@ -240,6 +245,10 @@ module tracker (
     .rdata (dec_rdata)
   );
 
+  logic entries_loaded;
+
+  assign entries_loaded = res_index[2] & dec_index[1] & !res_landing & !dec_landing;
+
   // beams of the two subcarriers, shifted a beam a row, and their decisions
   logic [383:0] beams_first;
   logic [383:0] beams_second;
@@ -249,10 +258,14 @@ module tracker (
   // row loop
   logic         inject_first;
   logic         inject_second;
-  logic         use_result;
+  logic         update_finishing;
   logic         update_done;
-  logic [255:0] update_row;
   logic [255:0] updated;
+  logic         pass_second;
+  logic [31:0]  pass_code;
+  logic [23:0]  pass_beam;
+  logic [5:0]   pass_ones_re;
+  logic [5:0]   pass_ones_im;
 
   always_ff @(posedge clk) begin
     if (res_landing) begin
@@ -263,10 +276,10 @@ module tracker (
         default: beams_second[383:256] <= res_rdata[127:0];
       endcase
     end
-    if (inject_first) begin
+    if (take_first) begin
       beams_first <= beams_first >> 24;
     end
-    if (inject_second) begin
+    if (take_second) begin
       beams_second <= beams_second >> 24;
     end
     if (dec_landing) begin
@@ -278,68 +291,111 @@ module tracker (
     end
   end
 
-  // The row read for the next pass lands in the prefetch register while the
-  // current row's second pass runs, and each result waits in the write
-  // buffer while the next row's first pass runs.
+  // The second pass of a row starts as the first one ends, so the pass and
+  // its code and beam are set a cycle ahead and reach the datapath from
+  // registers. Each beam register shifts as its beam is taken.
+  logic take_first;
+  logic take_second;
+
+  assign take_first = ((state == JOB_LOAD) & entries_loaded) | (update_finishing & pass_second);
+  assign take_second = update_finishing & !pass_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != JOB_ROWS) begin
+      pass_second <= 1'b0;
+    end else if (update_finishing) begin
+      pass_second <= !pass_second;
+    end
+  end
+
+  // The inversions of the datapath's operands leave out a one each, so the
+  // ones are counted here from the levels, which hold for the whole job.
+  function automatic logic [1:0] missing(logic negative, logic outer);
+    return negative ? (outer ? 2'd2 : 2'd1) : 2'd0;
+  endfunction
+
+  function automatic logic [11:0] count_ones(logic [31:0] code);
+    logic [5:0] ones_re;
+    logic [5:0] ones_im;
+    ones_re = '0;
+    ones_im = '0;
+    for (int l = 0; l < 8; l++) begin
+      ones_re = ones_re + 6'(missing(!code[4 * l], code[4 * l + 2])) + 6'(missing(code[4 * l + 1], code[4 * l + 3]));
+      ones_im = ones_im + 6'(missing(!code[4 * l + 1], code[4 * l + 3])) + 6'(missing(!code[4 * l], code[4 * l + 2]));
+    end
+    return {ones_im, ones_re};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (take_first) begin
+      pass_code <= code_first;
+      pass_beam <= beams_first[23:0];
+      {pass_ones_im, pass_ones_re} <= count_ones(code_first);
+    end else if (take_second) begin
+      pass_code <= code_second;
+      pass_beam <= beams_second[23:0];
+      {pass_ones_im, pass_ones_re} <= count_ones(code_second);
+    end
+  end
+
+  // The datapath reads its row from the prefetch register only. The first
+  // pass writes its result back there, the second into the write register.
+  // The next row's read is requested as the second pass reaches stage 3, so
+  // that it lands just after that pass's last use of the row, and the row
+  // after starts once the write is granted.
   logic         prefetch_valid;
   logic [255:0] prefetch;
   logic         read_landing;
+  logic         fetch_allowed;
   logic [4:0]   rows_fetched;
   logic [4:0]   rows_written;
   logic         pass_active;
-  logic         pass_second;
   logic [3:0]   pass_row;
   logic [3:0]   rows_started;
-  logic         result_pending;
-  logic         result_move;
-  logic         write_valid;
-  logic [3:0]   write_row;
+  logic         write_pending;
+  logic         write_granted;
   logic         want_write;
   logic         want_read;
+  logic         update_midway;
 
-  assign inject_second = update_done & !pass_second;
-  assign result_move = (result_pending | (update_done & pass_second)) & !write_valid;
-  assign inject_first = (state == JOB_ROWS) & prefetch_valid
-                      & (!pass_active | (update_done & pass_second))
-                      & (!(result_pending | (update_done & pass_second)) | result_move);
-  assign use_result = inject_second | (pass_second & !inject_first);
-  assign update_row = use_result ? updated : prefetch;
+  assign inject_second = update_done & pass_second;
+  assign write_granted = mem_req & mem_write & mem_grant;
+  assign inject_first = (state == JOB_ROWS) & prefetch_valid & !pass_active
+                      & (!write_pending | write_granted);
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != JOB_ROWS) begin
       pass_active <= 1'b0;
-      pass_second <= 1'b0;
       pass_row <= '0;
       rows_started <= '0;
-      result_pending <= 1'b0;
       prefetch_valid <= 1'b0;
-      write_valid <= 1'b0;
+      fetch_allowed <= 1'b1;
+      write_pending <= 1'b0;
     end else begin
       if (inject_first) begin
         pass_active <= 1'b1;
-        pass_second <= 1'b0;
-      end else if (inject_second) begin
-        pass_second <= 1'b1;
-      end else if (update_done) begin
-        pass_active <= 1'b0;
-      end
-      if (inject_first) begin
         pass_row <= rows_started;
         rows_started <= rows_started + 4'd1;
+      end else if (update_finishing && pass_second) begin
+        pass_active <= 1'b0;
       end
-
-      result_pending <= (result_pending | (update_done & pass_second)) & !result_move;
 
       if (read_landing) begin
         prefetch_valid <= 1'b1;
-      end else if (inject_second) begin
+      end else if (inject_first) begin
         prefetch_valid <= 1'b0;
       end
 
-      if (result_move) begin
-        write_valid <= 1'b1;
-      end else if (mem_req && mem_write && mem_grant) begin
-        write_valid <= 1'b0;
+      if (update_midway && pass_second) begin
+        fetch_allowed <= 1'b1;
+      end else if (want_read && !want_write && (!mem_req || mem_grant)) begin
+        fetch_allowed <= 1'b0;
+      end
+
+      if (update_finishing && pass_second) begin
+        write_pending <= 1'b1;
+      end else if (write_granted) begin
+        write_pending <= 1'b0;
       end
     end
   end
@@ -347,16 +403,17 @@ module tracker (
   always_ff @(posedge clk) begin
     if (read_landing) begin
       prefetch <= mem_rdata;
+    end else if (update_finishing && !pass_second) begin
+      prefetch <= updated;
     end
-    if (result_move) begin
+    if (update_finishing && pass_second) begin
       mem_wdata <= updated;
-      write_row <= pass_row;
     end
   end
 
   // one request at a time, the write ahead of the next read
-  assign want_write = write_valid & !(mem_req & mem_write);
-  assign want_read = (state == JOB_ROWS) & !rows_fetched[4] & !prefetch_valid & !read_landing
+  assign want_write = (write_pending | (update_finishing & pass_second)) & !(mem_req & mem_write);
+  assign want_read = (state == JOB_ROWS) & !rows_fetched[4] & fetch_allowed & !read_landing
                    & !(mem_req & !mem_write);
 
   always_ff @(posedge clk) begin
@@ -384,26 +441,27 @@ module tracker (
 
   always_ff @(posedge clk) begin
     if (!mem_req || mem_grant) begin
-      mem_row <= row_base + {4'd0, want_write ? write_row : rows_fetched[3:0]};
+      mem_row <= row_base + {4'd0, want_write ? pass_row : rows_fetched[3:0]};
     end
   end
 
   tracker_update u_update (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (inject_first | inject_second),
-    .row    (update_row),
-    .beam   (use_result ? beams_second[23:0] : beams_first[23:0]),
-    .code   (use_result ? code_second : code_first),
-    .step   (step),
-    .done   (update_done),
-    .result (updated)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (inject_first | inject_second),
+    .row       (prefetch),
+    .beam      (pass_beam),
+    .code      (pass_code),
+    .ones_re   (pass_ones_re),
+    .ones_im   (pass_ones_im),
+    .step      (step),
+    .midway    (update_midway),
+    .finishing (update_finishing),
+    .done      (update_done),
+    .result    (updated)
   );
 
   // job sequence
-  logic entries_loaded;
-
-  assign entries_loaded = res_index[2] & dec_index[1] & !res_landing & !dec_landing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -443,7 +501,7 @@ module tracker (
   // captures come frames apart, and flush only while idle
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(capture && capture_busy && !capture_second));
+      assert (!(capture && capture_busy));
       assert (!(flush && !idle));
     end
   end

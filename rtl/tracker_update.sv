@@ -8,19 +8,24 @@ module tracker_update (
   input  logic [255:0] row,
   input  logic [23:0]  beam,
   input  logic [31:0]  code,
+  input  logic [5:0]   ones_re,
+  input  logic [5:0]   ones_im,
   input  logic [3:0]   step,
 
+  output logic         midway,
+  output logic         finishing,
   output logic         done,
   output logic [255:0] result
 );
 
   localparam int LAYERS = 8;
   localparam int W = 24;
-  localparam int TERMS = 34;
-  localparam int PARTIALS = 8;
+  localparam int TERMS = 33;
+  localparam int PARTIALS = 7;
 
-  // Each stage takes one cycle and done rises with the result. The caller
-  // holds row, code and step from start until then, so none of them
+  // Each stage takes one cycle. The last one is combinational: result is
+  // valid while finishing is high, for the caller to register. The caller
+  // holds row, code, ones and step from start until then, so none of them
   // travels down the pipeline.
   logic [5:0] stage_valid;
 
@@ -32,6 +37,8 @@ module tracker_update (
     end
   end
 
+  assign midway = stage_valid[2];
+  assign finishing = stage_valid[4];
   assign done = stage_valid[5];
 
   // layer fields
@@ -55,8 +62,9 @@ module tracker_update (
 
   // The error e = y - (p >>> 8) equals (256 y + 255 - p) >>> 8, so -p, the
   // beam and the rounding constant go into one carry-save sum. A level of
-  // +-1 or +-3 gives one or two operands, negated by inversion, with the
-  // missing ones collected in a count.
+  // +-1 or +-3 gives one or two operands, negated by inversion. The ones
+  // that the inversions leave out depend on the levels alone, so the caller
+  // counts them once a pass and stage 2 adds them.
   logic [TERMS-1:0][W-1:0] terms_re;
   logic [TERMS-1:0][W-1:0] terms_im;
 
@@ -70,34 +78,24 @@ module tracker_update (
   endfunction
 
   always_comb begin
-    logic [5:0] ones_re;
-    logic [5:0] ones_im;
-    ones_re = '0;
-    ones_im = '0;
     for (int l = 0; l < LAYERS; l++) begin
       // -p re: -x_re h_re + x_im h_im
       terms_re[4 * l] = scaled(h_re[l], !sign_re[l], 1'b0);
       terms_re[4 * l + 1] = outer_re[l] ? scaled(h_re[l], !sign_re[l], 1'b1) : '0;
       terms_re[4 * l + 2] = scaled(h_im[l], sign_im[l], 1'b0);
       terms_re[4 * l + 3] = outer_im[l] ? scaled(h_im[l], sign_im[l], 1'b1) : '0;
-      ones_re = ones_re + 6'(!sign_re[l]) + 6'(!sign_re[l] & outer_re[l])
-              + 6'(sign_im[l]) + 6'(sign_im[l] & outer_im[l]);
 
       // -p im: -x_im h_re - x_re h_im
       terms_im[4 * l] = scaled(h_re[l], !sign_im[l], 1'b0);
       terms_im[4 * l + 1] = outer_im[l] ? scaled(h_re[l], !sign_im[l], 1'b1) : '0;
       terms_im[4 * l + 2] = scaled(h_im[l], !sign_re[l], 1'b0);
       terms_im[4 * l + 3] = outer_re[l] ? scaled(h_im[l], !sign_re[l], 1'b1) : '0;
-      ones_im = ones_im + 6'(!sign_im[l]) + 6'(!sign_im[l] & outer_im[l])
-              + 6'(!sign_re[l]) + 6'(!sign_re[l] & outer_re[l]);
     end
     terms_re[32] = {{(W - 20){beam[11]}}, beam[11:0], 8'hFF};
     terms_im[32] = {{(W - 20){beam[23]}}, beam[23:12], 8'hFF};
-    terms_re[33] = W'(ones_re);
-    terms_im[33] = W'(ones_im);
   end
 
-  // stage 1: 34 operands to 8
+  // stage 1: 33 operands to 7
   logic [PARTIALS-1:0][W-1:0] partial_re;
   logic [PARTIALS-1:0][W-1:0] partial_im;
   logic [PARTIALS-1:0][W-1:0] partial_re_q;
@@ -118,57 +116,86 @@ module tracker_update (
     partial_im_q <= partial_im;
   end
 
-  // stage 2: 8 operands to 2
+  // stage 2: 8 operands to 2, then the carry-propagate add gives the error
   logic [1:0][W-1:0] pair_re;
   logic [1:0][W-1:0] pair_im;
-  logic [1:0][W-1:0] pair_re_q;
-  logic [1:0][W-1:0] pair_im_q;
-
-  tracker_csa #(.WIDTH(W), .INPUTS(PARTIALS), .OUTPUTS(2)) u_finish_re (
-    .operands (partial_re_q),
-    .reduced  (pair_re)
-  );
-
-  tracker_csa #(.WIDTH(W), .INPUTS(PARTIALS), .OUTPUTS(2)) u_finish_im (
-    .operands (partial_im_q),
-    .reduced  (pair_im)
-  );
-
-  always_ff @(posedge clk) begin
-    pair_re_q <= pair_re;
-    pair_im_q <= pair_im;
-  end
-
-  // stage 3: carry-propagate add gives the error
-  logic [W-1:0] sum_re;
-  logic [W-1:0] sum_im;
+  logic [W-1:0]      sum_re;
+  logic [W-1:0]      sum_im;
   logic signed [15:0] error_re;
   logic signed [15:0] error_im;
 
-  assign sum_re = pair_re_q[0] + pair_re_q[1];
-  assign sum_im = pair_im_q[0] + pair_im_q[1];
+  tracker_csa #(.WIDTH(W), .INPUTS(PARTIALS + 1), .OUTPUTS(2)) u_finish_re (
+    .operands ({W'(ones_re), partial_re_q}),
+    .reduced  (pair_re)
+  );
+
+  tracker_csa #(.WIDTH(W), .INPUTS(PARTIALS + 1), .OUTPUTS(2)) u_finish_im (
+    .operands ({W'(ones_im), partial_im_q}),
+    .reduced  (pair_im)
+  );
+
+  assign sum_re = pair_re[0] + pair_re[1];
+  assign sum_im = pair_im[0] + pair_im[1];
 
   always_ff @(posedge clk) begin
     error_re <= sum_re[23:8];
     error_im <= sum_im[23:8];
   end
 
-  // stage 4: u = e conj(x)
+  // stage 3: +-e and +-3e of both components
+  typedef struct packed {
+    logic signed [17:0] plus_one;
+    logic signed [17:0] minus_one;
+    logic signed [17:0] plus_three;
+    logic signed [17:0] minus_three;
+  } multiples_t;
+
+  multiples_t multiples_re;
+  multiples_t multiples_im;
+
+  function automatic multiples_t multiples(logic signed [15:0] value);
+    multiples_t scaled_values;
+    logic [17:0] once;
+    logic [17:0] twice;
+    once = 18'(value);
+    twice = once << 1;
+    scaled_values.plus_one = once;
+    scaled_values.minus_one = ~once + 18'd1;
+    scaled_values.plus_three = once + twice;
+    scaled_values.minus_three = ~once + ~twice + 18'd2;
+    return scaled_values;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    multiples_re <= multiples(error_re);
+    multiples_im <= multiples(error_im);
+  end
+
+  // stage 4: u = e conj(x), one multiple of each component a layer, with its
+  // own copy of the levels, which hold for the whole pass
   logic signed [17:0] update_re [LAYERS];
   logic signed [17:0] update_im [LAYERS];
+  logic [31:0]        code_late;
 
-  function automatic logic signed [17:0] times_level(logic signed [15:0] value, logic negative, logic outer);
-    logic signed [17:0] magnitude;
-    magnitude = outer ? (18'(value) + (18'(value) <<< 1)) : 18'(value);
-    return negative ? -magnitude : magnitude;
+  always_ff @(posedge clk) begin
+    code_late <= code;
+  end
+
+  function automatic logic signed [17:0] pick(multiples_t value, logic negative, logic outer);
+    case ({negative, outer})
+      2'b00: return value.plus_one;
+      2'b01: return value.plus_three;
+      2'b10: return value.minus_one;
+      default: return value.minus_three;
+    endcase
   endfunction
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LAYERS; l++) begin
-      update_re[l] <= times_level(error_re, sign_re[l], outer_re[l])
-                    + times_level(error_im, sign_im[l], outer_im[l]);
-      update_im[l] <= times_level(error_im, sign_re[l], outer_re[l])
-                    + times_level(error_re, !sign_im[l], outer_im[l]);
+      update_re[l] <= pick(multiples_re, code_late[4 * l], code_late[4 * l + 2])
+                    + pick(multiples_im, code_late[4 * l + 1], code_late[4 * l + 3]);
+      update_im[l] <= pick(multiples_im, code_late[4 * l], code_late[4 * l + 2])
+                    + pick(multiples_re, !code_late[4 * l + 1], code_late[4 * l + 3]);
     end
   end
 
@@ -196,7 +223,7 @@ module tracker_update (
     end
   end
 
-  // stage 6: sat16(H + delta)
+  // stage 6: sat16(H + delta), registered by the caller
   function automatic logic [15:0] add_saturate(logic signed [15:0] value, logic signed [17:0] delta);
     logic signed [18:0] total;
     total = 19'(value) + 19'(delta);
@@ -208,12 +235,10 @@ module tracker_update (
     return total[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      for (int l = 0; l < LAYERS; l++) begin
-        result[32 * l +: 16] <= add_saturate(h_re[l], delta_re[l]);
-        result[32 * l + 16 +: 16] <= add_saturate(h_im[l], delta_im[l]);
-      end
+  always_comb begin
+    for (int l = 0; l < LAYERS; l++) begin
+      result[32 * l +: 16] = add_saturate(h_re[l], delta_re[l]);
+      result[32 * l + 16 +: 16] = add_saturate(h_im[l], delta_im[l]);
     end
   end
 

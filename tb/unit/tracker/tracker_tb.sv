@@ -106,6 +106,8 @@ module tracker_tb;
   // Channel store: grants at random, with runs of busy cycles like the lanes'
   logic [255:0] chan [3][256];
   logic         grant_allow = 1'b0;
+  int           grant_percent = 75;
+  int           busy_percent = 3;
   int           busy_left = 0;
   int           writes = 0;
 
@@ -126,11 +128,11 @@ module tracker_tb;
     if (busy_left > 0) begin
       busy_left--;
       grant_allow <= 1'b0;
-    end else if (($urandom % 100) < 3) begin
+    end else if (($urandom % 100) < busy_percent) begin
       busy_left = 16;
       grant_allow <= 1'b0;
     end else begin
-      grant_allow <= (($urandom % 100) < 75);
+      grant_allow <= (($urandom % 100) < grant_percent);
     end
   end
 
@@ -323,6 +325,9 @@ module tracker_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("grant_percent=%d", grant_percent));
+    void'($value$plusargs("busy_percent=%d", busy_percent));
+    $display("store grants %0d%% of cycles, busy runs start in %0d%%", grant_percent, busy_percent);
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "build/io/tracker/cases";
     end
@@ -447,7 +452,7 @@ module tracker_tb;
     end_phase("banks after all jobs");
 
     $display("jobs: %0d, row writes: %0d", done_count, writes);
-    $display("cycles a job from its decisions to its last write: mean %0d, max %0d (grants at random)",
+    $display("cycles a job from its decisions to its last write: mean %0d, max %0d",
              job_cycles_total / jobs_timed, job_cycles_max);
     $display("tracker: %0d passed, %0d failed", passed, failed);
     if (errors == 0 && failed == 0) begin
