@@ -30,10 +30,11 @@ module ingest_core (
   localparam logic [1:0] KIND_FIRST = 2'd2;
 
   // pointers
-  logic [7:0] write_binary;
   logic [7:0] read_binary;
   logic [7:0] available;
   logic [7:0] write_decoded;
+  logic [7:0] level_kept;
+  logic [7:0] level_taken;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -41,15 +42,18 @@ module ingest_core (
     end
   end
 
+  // The level is kept a cycle ahead, for both outcomes of this cycle's
+  // read decision, so the decision starts from a register.
+  assign level_kept = write_decoded - read_binary;
+  assign level_taken = write_decoded + ~read_binary;
+
   always_ff @(posedge clk) begin
     if (!region_n) begin
-      write_binary <= '0;
+      available <= '0;
     end else begin
-      write_binary <= write_decoded;
+      available <= read_word ? level_taken : level_kept;
     end
   end
-
-  assign available = write_binary - read_binary;
 
   // A word whose kind is not yet known lands in the head register. Only the
   // two words that follow a subcarrier's first word go straight to staging.

@@ -72,16 +72,20 @@ module ingest_port (
   logic        a_valid;
   logic [95:0] a_data;
   logic [5:0]  a_user;
-  logic [3:0]  a_index;
+  logic [3:0]  a_nibble;
   logic        a_first;
   logic        a_end;
   logic        a_bad;
+  logic [63:0] current_mask_d;
 
+  // The beat's four mask bits are taken with it from the mask that holds in
+  // the next cycle. The first beat of a slot uses bits 3:0 of the next
+  // selection instead, which may still arrive while the beat waits.
   always_ff @(posedge clk) begin
     if (transfer && !packet_tail) begin
       a_data <= beam_tdata;
       a_user <= beam_tuser;
-      a_index <= packet_beat;
+      a_nibble <= current_mask_d[4 * packet_beat +: 4];
       a_first <= port_first;
       a_end <= beam_tlast | (packet_beat == 4'd15);
       a_bad <= beam_tlast ^ (packet_beat == 4'd15);
@@ -154,20 +158,18 @@ module ingest_port (
         last_slot <= a_user[5:2];
         last_known <= 1'b1;
       end
-      if (a_go && a_slot_start && slot_same) begin
-        current_mask <= next_mask;
-      end
+      current_mask <= current_mask_d;
     end
   end
 
+  assign current_mask_d = (a_go & a_slot_start & slot_same) ? next_mask : current_mask;
+
   // compact the selected beams of the beat
-  logic [63:0]      beat_mask_source;
   logic [3:0]       nibble;
   logic [2:0]       selected;
   logic [3:0][23:0] compact;
 
-  assign beat_mask_source = a_slot_start ? next_mask : current_mask;
-  assign nibble = beat_mask_source[4 * a_index +: 4];
+  assign nibble = a_slot_start ? next_mask[3:0] : a_nibble;
 
   always_comb begin
     selected = 3'd0;
