@@ -85,7 +85,7 @@ module search
   end
 
   // stage 0 outcome of the cost comparisons
-  logic improved [1:4];
+  logic improved [1:3];
   logic stalled [1:4];
   logic at_limit [1:4];
 
@@ -125,13 +125,15 @@ module search
   // ---------------------------------------------------------------------
   // Stage 0: address register to the banks
 
-  logic [8:0]   bank_read;
-  logic [8:0]   bank_write;
-  logic [8:0]   bank_ce;
-  logic [5:0]   bank_addr [9];
-  logic [255:0] bank_rdata [9];
-  logic [5:0]   read_row;
-  logic         below_best;
+  logic [8:0]         bank_read;
+  logic [8:0]         bank_write;
+  logic [8:0]         bank_ce;
+  logic [5:0]         bank_addr [9];
+  logic [255:0]       bank_rdata [9];
+  logic [5:0]         read_row;
+  logic signed [27:0] cost0;
+  logic signed [27:0] best_cost0;
+  logic               below_best;
 
   assign read_row = {vector[0].base, vector[0].component[3:1]};
   assign bank_read = valid[0] ? vector[0].bank : 9'd0;
@@ -230,7 +232,9 @@ module search
   );
 
   // compare the cost with the best early, it holds until the evaluation
-  assign below_best = $signed(vector[0].cost) < $signed(vector[0].best_cost);
+  assign cost0 = vector[0].cost;
+  assign best_cost0 = vector[0].best_cost;
+  assign below_best = cost0 < best_cost0;
 
   always_ff @(posedge clk) begin
     held[1] <= ~vector[0];
@@ -378,7 +382,6 @@ module search
     candidate_down <= down3;
     descent <= descent3;
     delta <= delta3;
-    improved[4] <= improved[3];
     stalled[4] <= stalled[3];
     at_limit[4] <= at_limit[3];
   end
@@ -464,7 +467,6 @@ module search
   // Stage 5: minimum of the group winners
 
   logic [3:0]  final_select;
-  logic        final_any;
   logic [24:0] final_cost;
   logic [15:0] winner5;
   logic [3:0]  winner_index5;
@@ -473,7 +475,7 @@ module search
     .cost    (group_cost),
     .exists  (group_exists),
     .select  (final_select),
-    .any     (final_any),
+    .any     (),
     .minimum (final_cost)
   );
 

@@ -18,7 +18,7 @@ module search_residual (
     logic [23:0] step_term;
     logic [23:0] unit_term;
     logic [23:0] sum;
-    logic [23:0] majority;
+    logic [22:0] majority;
     logic [23:0] carry;
 
     // 2 s1 c and s0 c arrive in ones' complement, the low bit of 2 s1 c is the inversion
@@ -30,8 +30,9 @@ module search_residual (
     // reduce three terms to two, the free carry bit takes the step's +1
     assign old_value = f[24*k +: 24];
     assign sum = old_value ^ step_term ^ unit_term;
-    assign majority = (old_value & step_term) | (old_value & unit_term) | (step_term & unit_term);
-    assign carry = {majority[22:0], step_invert[AXIS]};
+    assign majority = (old_value[22:0] & step_term[22:0]) | (old_value[22:0] & unit_term[22:0])
+                    | (step_term[22:0] & unit_term[22:0]);
+    assign carry = {majority, step_invert[AXIS]};
 
     // add the unit's +1 as carry in, wrapping at 24 bits
     assign f_next[24*k +: 24] = sum + carry + {23'd0, unit_invert[AXIS]};
