@@ -9,16 +9,24 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $picture_in
 
-# show cells, macros and blockages, without the power grid and wires
+# show macros and blockages over the cell density, without the grid and wires
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement rebuild
+
+# mark the crowded global-route cells, when a congestion report is given
+if {$picture_markers ne ""} {
+  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $picture_markers]
+  gui::select_marker_category $markers
+}
 
 # Without an explicit area the first image of a session comes out empty.
 set die [[ord::get_db_block] getDieArea]
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($scale)}] [expr {[$die yMax] / double($scale)}]]
 file mkdir [file dirname $picture_out]
-save_image -area $area -width 1200 $picture_out
+save_image -area $area -width $picture_width $picture_out
 exit

@@ -32,7 +32,7 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   > $report_dir/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/place_electrical.rpt
@@ -46,17 +46,28 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
-# Gram read stage, from the bank clocks through the read data to the column register
+# Gram read stage: every path into the column registers that the banks' read data reach
 set read_pins {}
 foreach bank $gram_banks {
   set name [[find_bank $bank] getName]
   lappend read_pins {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
 }
-report_checks -through $read_pins -path_delay max -group_path_count 5 -format full_clock_expanded \
+set column_registers {}
+foreach path_end [find_timing_paths -through $read_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend column_registers [$path_end pin]
+}
+report_checks -to $column_registers -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $report_dir/gram_read.rpt
+set negative 0.0
+set ends [find_timing_paths -to $column_registers -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+foreach path_end $ends {
+  set negative [expr {$negative + min(0.0, [$path_end slack])}]
+}
+puts [format "gram read: %d column register bits, worst slack %.1f ps, total negative slack %.1f ps" \
+  [llength $column_registers] [expr {[[lindex $ends 0] slack] * 1e12}] [expr {$negative * 1e12}]]
 foreach bank $gram_banks {
   set name [[find_bank $bank] getName]
   set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set ends [find_timing_paths -through $pins -path_delay max -group_path_count 1]
-  puts [format "gram read %-8s slack %8.1f ps" $bank [expr {[[lindex $ends 0] slack] * 1e12}]]
+  set path_end [lindex [find_timing_paths -through $pins -path_delay max -group_path_count 1] 0]
+  puts [format "gram read: through %-8s %8.1f ps" $bank [expr {[$path_end slack] * 1e12}]]
 }

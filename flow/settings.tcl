@@ -33,6 +33,7 @@ set place_def     $layout_dir/4_place.def
 
 set picture_in    [file normalize [setting PICTURE_DEF $place_def]]
 set picture_out   [file normalize [setting PICTURE $project_root/runs/layout.png]]
+set picture_markers [setting PICTURE_MARKERS ""]
 
 # design and kit
 set top_module bsdet
@@ -162,7 +163,10 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set route_adjustment 0.25
 
+# picture
+set picture_width 900
+
 # placement
 set place_density 0.60
 set place_threads [setting PLACE_THREADS 8]
-set place_seed 1
+set place_seed [setting PLACE_SEED 1]
