@@ -36,11 +36,13 @@ laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit $(1) 2>&1 | tee $(2)
 endef
 
 # bench run: $(call simulate,TOP,FILES,SEED,PLUSARGS,LOG)
-# The run passes only when it exits 0 and its last line is BENCH PASS.
+# The run passes only when it exits 0 and the bench's last line is BENCH PASS.
+# The simulator's own messages, which start with its name, can follow it.
 define simulate
 mkdir -p $(dir $(5))
 poppy sim --threads $(SIM_THREADS) --top $(1) --seed $(3) $(2) $(4) 2>&1 | tee $(5)
-tail -n 1 $(5) | grep -qx 'BENCH PASS'
+! grep -q 'BENCH FAIL' $(5)
+grep -v '^poppy: ' $(5) | tail -n 1 | grep -qx 'BENCH PASS'
 endef
 
 # equivalence of a netlist with the RTL: $(call prove,FOLDER,TOP,NETLIST,STAGES,FILES,CLOCKS)
