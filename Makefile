@@ -60,8 +60,10 @@ LINT_DIR := $(BUILD)/lint
 $(LINT_DIR)/inputs.sha256: FORCE
 	$(call stamp,$@,design.json $(RTL) $(MODELS),$(shell verilator --version))
 
+# The cell and macro models only stand in for the kit, so their warnings are waived.
 $(LINT_DIR)/lint.pass: $(LINT_DIR)/inputs.sha256
-	verilator --lint-only -Wall $(INCLUDES) --top-module $(TOP) $(RTL) $(MODELS) 2>&1 | tee $(LINT_DIR)/lint.log
+	printf '`verilator_config\nlint_off -file "sim/*"\n' > $(LINT_DIR)/models.vlt
+	verilator --lint-only -Wall $(INCLUDES) --top-module $(TOP) $(LINT_DIR)/models.vlt $(RTL) $(MODELS) 2>&1 | tee $(LINT_DIR)/lint.log
 	touch $@
 
 lint: $(LINT_DIR)/lint.pass
@@ -71,7 +73,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_SEED ?= 1
 
 $(SIM_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,design.json $(RTL) $(MODELS) $(BENCH_FILES),$(SIM_VERSION) $(SIM_SEED))
+	$(call stamp,$@,design.json $(RTL) $(MODELS) $(BENCH_FILES) tools/tools.mk,$(SIM_VERSION) $(SIM_SEED))
 
 $(SIM_DIR)/run%.pass: $(SIM_DIR)/inputs.sha256
 	@echo "bench run $*: $$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*])')"
