@@ -406,10 +406,10 @@ module search
       .cost    (candidate_cost[100*g +: 100]),
       .exists  (candidate_exists[4*g +: 4]),
       .select  (group_select4[4*g +: 4]),
-      .any     (group_exists4[g]),
       .minimum (group_cost4[25*g +: 25])
     );
 
+    assign group_exists4[g] = |candidate_exists[4*g +: 4];
     assign group_down4[g] = |(group_select4[4*g +: 4] & candidate_down[4*g +: 4]);
   end
 
@@ -475,7 +475,6 @@ module search
     .cost    (group_cost),
     .exists  (group_exists),
     .select  (final_select),
-    .any     (),
     .minimum (final_cost)
   );
 

@@ -4,7 +4,6 @@ module search_group (
   input  logic [99:0] cost,
   input  logic [3:0]  exists,
   output logic [3:0]  select,
-  output logic        any,
   output logic [24:0] minimum
 );
 
@@ -33,7 +32,6 @@ module search_group (
     assign select[i] = &wins[i];
   end
 
-  assign any = |exists;
   assign minimum = ({25{select[0]}} & value[0]) | ({25{select[1]}} & value[1]) | ({25{select[2]}} & value[2]) | ({25{select[3]}} & value[3]);
 
 endmodule
