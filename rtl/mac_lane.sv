@@ -29,7 +29,7 @@ module mac_lane
   output logic [GRAM_ROW_CYCLES*32-1:0] entry_values
 );
 
-  localparam int PART_W = 8 + MFW;
+  localparam int SUB_W = 20;
   localparam int ENTRY_W = 37;
   localparam int ENTRIES = (36 - LANE + LANES - 1) / LANES;
 
@@ -50,47 +50,44 @@ module mac_lane
     end
   end
 
-  // first stage: the four real products, each as two halves of the 16-bit operand
-  logic signed [PART_W-1:0] rr_high;
-  logic signed [PART_W-1:0] rr_low;
-  logic signed [PART_W-1:0] ii_high;
-  logic signed [PART_W-1:0] ii_low;
-  logic signed [PART_W-1:0] ri_high;
-  logic signed [PART_W-1:0] ri_low;
-  logic signed [PART_W-1:0] ir_high;
-  logic signed [PART_W-1:0] ir_low;
-  logic                     conj_m1;
+  // first stage: each real product as four small ones, 8-bit halves of a times 11-bit halves of b,
+  // because a whole 16 x 22 product does not fit one cycle at the slow corner
+  typedef logic signed [SUB_W-1:0] quarters_t [4];
+
+  function automatic quarters_t quarters(input logic signed [HW-1:0] x, input logic signed [MFW-1:0] y);
+    quarters[0] = SUB_W'($signed({1'b0, x[7:0]}) * $signed({1'b0, y[10:0]}));
+    quarters[1] = SUB_W'($signed({1'b0, x[7:0]}) * $signed(y[21:11]));
+    quarters[2] = SUB_W'($signed(x[15:8]) * $signed({1'b0, y[10:0]}));
+    quarters[3] = SUB_W'($signed(x[15:8]) * $signed(y[21:11]));
+  endfunction
+
+  quarters_t rr;
+  quarters_t ii;
+  quarters_t ri;
+  quarters_t ir;
+  logic      conj_m1;
 
   always_ff @(posedge clk) begin
-    rr_high <= PART_W'($signed(a_re[15:8]) * b_re);
-    rr_low  <= PART_W'($signed({1'b0, a_re[7:0]}) * b_re);
-    ii_high <= PART_W'($signed(a_im[15:8]) * b_im);
-    ii_low  <= PART_W'($signed({1'b0, a_im[7:0]}) * b_im);
-    ri_high <= PART_W'($signed(a_re[15:8]) * b_im);
-    ri_low  <= PART_W'($signed({1'b0, a_re[7:0]}) * b_im);
-    ir_high <= PART_W'($signed(a_im[15:8]) * b_re);
-    ir_low  <= PART_W'($signed({1'b0, a_im[7:0]}) * b_re);
+    rr <= quarters(a_re, b_re);
+    ii <= quarters(a_im, b_im);
+    ri <= quarters(a_re, b_im);
+    ir <= quarters(a_im, b_re);
     conj_m1 <= conj;
   end
 
-  // second stage: join the halves and form the complex product
-  logic signed [PRODUCT_W-1:0] rr;
-  logic signed [PRODUCT_W-1:0] ii;
-  logic signed [PRODUCT_W-1:0] ri;
-  logic signed [PRODUCT_W-1:0] ir;
-
-  assign rr = (PRODUCT_W'(rr_high) <<< 8) + PRODUCT_W'(rr_low);
-  assign ii = (PRODUCT_W'(ii_high) <<< 8) + PRODUCT_W'(ii_low);
-  assign ri = (PRODUCT_W'(ri_high) <<< 8) + PRODUCT_W'(ri_low);
-  assign ir = (PRODUCT_W'(ir_high) <<< 8) + PRODUCT_W'(ir_low);
+  // second stage: join the quarters and form the complex product
+  function automatic logic signed [PRODUCT_W-1:0] whole(input quarters_t part);
+    whole = PRODUCT_W'(part[0]) + (PRODUCT_W'(part[1]) <<< 11) + (PRODUCT_W'(part[2]) <<< 8)
+            + (PRODUCT_W'(part[3]) <<< 19);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (conj_m1) begin
-      product_re <= rr + ii;
-      product_im <= ri - ir;
+      product_re <= whole(rr) + whole(ii);
+      product_im <= whole(ri) - whole(ir);
     end else begin
-      product_re <= rr - ii;
-      product_im <= ri + ir;
+      product_re <= whole(rr) - whole(ii);
+      product_im <= whole(ri) + whole(ir);
     end
   end
 
