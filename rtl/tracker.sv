@@ -266,6 +266,8 @@ module tracker (
   logic [23:0]  pass_beam;
   logic [5:0]   pass_ones_re;
   logic [5:0]   pass_ones_im;
+  logic         take_first;
+  logic         take_second;
 
   always_ff @(posedge clk) begin
     if (res_landing) begin
@@ -294,9 +296,6 @@ module tracker (
   // The second pass of a row starts as the first one ends, so the pass and
   // its code and beam are set a cycle ahead and reach the datapath from
   // registers. Each beam register shifts as its beam is taken.
-  logic take_first;
-  logic take_second;
-
   assign take_first = ((state == JOB_LOAD) & entries_loaded) | (update_finishing & pass_second);
   assign take_second = update_finishing & !pass_second;
 

@@ -220,10 +220,18 @@ module ingest_tb;
     end
   endfunction
 
+  // +corrupt=N spoils the expectation of subcarrier N, which must fail
+  int corrupt = -1;
+  int subcarriers_made = 0;
+
   function automatic void end_packet(bit bad);
     record_t entry;
     entry = '{default: '0};
     entry.beams = model_beams;
+    if (subcarriers_made == corrupt) begin
+      entry.beams[0] = !entry.beams[0];
+    end
+    subcarriers_made++;
     entry.symbol_start = model_symbol_start;
     entry.bad = bad;
     expected.push_back(entry);
@@ -681,6 +689,7 @@ module ingest_tb;
     int dropped_before;
 
     $assertoff;
+    void'($value$plusargs("corrupt=%d", corrupt));
     mask_a = random_mask();
     mask_b = random_mask();
 

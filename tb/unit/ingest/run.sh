@@ -1,20 +1,46 @@
 #!/bin/sh
 # Ingest unit test in Verilator
-# usage: tb/unit/ingest/run.sh [seed]
-set -e
+set -u
 cd "$(dirname "$0")/../../.."
-seed=${1:-1}
 out=build/io/ingest
+passed=0
+failed=0
 mkdir -p "$out"
 
 # build the testbench
-echo "building ingest_tb in $out"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-  --top-module ingest_tb -Mdir "$out/obj" -j 4 -f tb/unit/ingest/files.f > "$out/build.log" 2>&1 \
-  || { tail -30 "$out/build.log"; exit 1; }
+echo "build: verilator"
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ingest_tb -Mdir "$out/obj" -j 4 -f tb/unit/ingest/files.f > "$out/build.log" 2>&1; then
+  echo "build: FAIL, see $out/build.log"
+  failed=$((failed + 1))
+fi
 
-# run it and judge its closing lines
-echo "running with seed $seed"
-"$out/obj/Vingest_tb" +verilator+seed+"$seed" | tee "$out/run_$seed.log"
-grep -q "^BENCH PASS$" "$out/run_$seed.log"
-! grep -q "BENCH FAIL\|%Error" "$out/run_$seed.log"
+# run one case; the second word says whether it must pass or fail
+run() {
+  name=$1
+  want=$2
+  shift 2
+  log="$out/$name.log"
+  got=fail
+  if [ -x "$out/obj/Vingest_tb" ] && timeout 300 "$out/obj/Vingest_tb" "$@" > "$log" 2>&1 \
+      && grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+    got=pass
+  fi
+  if [ "$got" = "$want" ]; then
+    echo "$name: ok ($got as expected) $(grep -E '^ingest: ' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "$name: FAIL (expected $want, got $got), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+run seed1 pass +verilator+seed+1
+run seed2 pass +verilator+seed+2
+run seed3 pass +verilator+seed+3
+
+# the checker must catch one wrong subcarrier
+run bad_record fail +verilator+seed+1 +corrupt=200
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

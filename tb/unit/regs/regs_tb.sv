@@ -83,7 +83,8 @@ module regs_tb;
     .event_flip          (events[9])
   );
 
-  localparam logic [31:0] ID_VALUE = 32'hB5DE_0821;
+  // +corrupt spoils the expected ID, which must fail
+  logic [31:0] ID_VALUE = 32'hB5DE_0821;
   localparam int BLOCKS = 33;
 
   // counter index by event, in map order
@@ -234,6 +235,9 @@ module regs_tb;
   bit acked_in_reset;
 
   initial begin
+    if ($test$plusargs("corrupt")) begin
+      ID_VALUE[0] = !ID_VALUE[0];
+    end
     repeat (4) @(posedge clk_reg);
     started = 1'b1;
     rst_core_pin_n = 1'b1;

@@ -97,6 +97,7 @@ module tracker_tb;
   endfunction
 
   int errors = 0;
+  longint cycle = 0;
 
   function automatic void fail(string message);
     $display("ERROR at %0t ps: %s", $time, message);
@@ -108,6 +109,7 @@ module tracker_tb;
   logic         grant_allow = 1'b0;
   int           grant_percent = 75;
   int           busy_percent = 3;
+  int           frame_busy = 0;
   int           busy_left = 0;
   int           writes = 0;
 
@@ -125,7 +127,9 @@ module tracker_tb;
       mem_rdata <= {8{$urandom}};
     end
 
-    if (busy_left > 0) begin
+    if (frame_busy > 0) begin
+      grant_allow <= ((cycle % 28) >= frame_busy);
+    end else if (busy_left > 0) begin
       busy_left--;
       grant_allow <= 1'b0;
     end else if (($urandom % 100) < busy_percent) begin
@@ -151,7 +155,6 @@ module tracker_tb;
   } decision_t;
 
   decision_t decision_queue [$];
-  longint    cycle = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -307,6 +310,7 @@ module tracker_tb;
 
   // Scenario
   string cases;
+  int corrupt;
   int passed = 0;
   int failed = 0;
   int phase_errors;
@@ -327,9 +331,10 @@ module tracker_tb;
   initial begin
     void'($value$plusargs("grant_percent=%d", grant_percent));
     void'($value$plusargs("busy_percent=%d", busy_percent));
+    void'($value$plusargs("frame_busy=%d", frame_busy));
     $display("store grants %0d%% of cycles, busy runs start in %0d%%", grant_percent, busy_percent);
     if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "build/io/tracker/cases";
+      cases = "tests/cases/unit_tracker";
     end
     for (int i = 0; i < MAX_JOBS; i++) begin
       headers[i] = '1;
@@ -340,6 +345,11 @@ module tracker_tb;
     $readmemh({cases, "/beams.hex"}, beams);
     $readmemh({cases, "/codes.hex"}, codes);
     $readmemh({cases, "/expected.hex"}, expected);
+
+    // +corrupt=N spoils expected row N, which must fail
+    if ($value$plusargs("corrupt=%d", corrupt)) begin
+      expected[corrupt][0] = !expected[corrupt][0];
+    end
     jobs = 0;
     // the list ends with all ones
     while (jobs < MAX_JOBS && headers[jobs] != '1) begin
