@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Without the GUI the display settings are ignored and the grid covers the picture.
+if {![gui::enabled]} {
+  error "picture: run openroad with -gui (and QT_QPA_PLATFORM=offscreen without a display)"
+}
+
 # read the kit and the placed design
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
