@@ -1,0 +1,196 @@
+Verification
+============
+
+The testbench ``bsdet_tb`` (tb/bsdet_tb.sv) drives ``bsdet`` at its ports
+only, as the front end, the channel estimator, the decoder and the register
+master would. It is written from the specification and the interface
+document. Every vector word that leaves the block is compared with the
+reference model's word for its header, and the run fails on the first
+vector that is out of order, missing, repeated or different.
+
+The bench reads its cases from tests/cases/NAME/, which
+model/gen_cases.py writes. Each case gives the slots' loads, the selected
+beams of every subcarrier and the expected vector words. The bench plays
+the loads on the load port and the beams on the stream, fills the
+unselected beams with pseudo-random values, and sets the flip limit,
+tenure, step shift, tracking enable and ``BLOCKS_IN_USE`` of the case
+through the register port before the first header.
+
+How the bench drives the block
+------------------------------
+
+The core clock runs at the period given by ``+period_ns`` (0.6779 ns from
+the sign-off), the stream clock at 1.0172 ns and the register clock at
+5.0 ns, started at unrelated phases. All three reset pins are low at the
+start and are released at different times.
+
+=============  ===============================================================
+interface      behaviour of the bench
+=============  ===============================================================
+beam stream    16 beats a subcarrier with beam_tvalid held high (the full
+               stream rate). beam_tuser carries the slot and symbol marks and
+               the slot number on the first beat and zeros on the others,
+               except in run malformed, where the others are random.
+load port      Each slot's header and block words with load_valid held high,
+               so that the next load goes as early as load_ready allows.
+               A header waits until the register settings are written.
+output stream  det_tready high, toggling at random, or held low for 3,000
+               core cycles in every 7,000, depending on the run.
+register port  Four-phase accesses, with the address and data set one cycle
+               before reg_req rises.
+=============  ===============================================================
+
+What every run checks
+---------------------
+
+Vectors must leave in stream order with no gaps. A slot that runs must
+give all its 14 x 12 N vectors, a dropped slot none, and a slot cut by a
+reset the first vectors of its stream order and no later one. The bench
+checks det_tlast on the fourth beat only, det_tuser on the four beats of
+subcarrier 0 of symbol 0, and that the beat and its data hold while
+det_tready is low.
+
+For each reset pin, load_ready, det_tvalid, beam_tready and reg_ack of its
+domain must be low from the fourth rising edge of the domain's clock after
+the pin falls through the fifth edge after it rises. The bench never
+changes a pin close to an edge, so these counts are exact. After reset, an
+unknown value on a handshake output or on the data of a transfer fails the
+run.
+
+At the end of a run, once every expected vector has arrived and the output
+has been quiet for 5,000 core cycles, the bench reads the counters. VECTORS
+must equal the vectors received since the last core reset and FLIPS the sum
+of their flip counts. SLOTS, DROPPED, ABORTED, BAD_PACKETS, BAD_MASKS,
+BAD_LOADS and FRAMING must equal the values that the interface document
+gives for the run's traffic.
+
+A run fails when no load word, beat or vector moves for 60,000 core cycles
+while vectors are still expected, and at its watchdog (100 to 400 us of
+simulated time). Its last line is ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+===============  ==============  =================================================  ==========
+run              case            drives and checks                                  findings
+===============  ==============  =================================================  ==========
+workload         workload        33 blocks, stream at full rate, det_tready high,   DR-2, DR-11
+                                 slot 3 whole and slot 4 to the end of symbol 2.
+                                 Cycles per vector at most 28 over the window,
+                                 LANE_STALLS unchanged over it, FIFO_PEAK and the
+                                 lanes from ID printed.
+reset_core       small           rst_core_n for 40 ns at beat 7 of subcarrier 13   DR-6, R2-1
+                                 of symbol 5 of slot 15, det_tready toggling.
+                                 Register writes issued during the reset finish
+                                 only after it. Slot 0, whose load was lost in the
+                                 reset, is dropped, and slots 1 and 2 run whole.
+reset_stream     small           rst_stream_n for 100 ns at the same point.        DR-6, R2-3
+                                 STATUS shows the stream side in reset, slot 15
+                                 ends early (ABORTED 1), its pending selection is
+                                 captured again and slots 0 to 2 run whole.
+reset_reg        small           rst_reg_n under a register read in progress at    DR-6
+                                 the same point, a new access in the first cycle
+                                 after the pin rises, settings and counters kept.
+                                 Registers are read throughout the run.
+reset_phase      none            Each pin at 20 phases against its own clock with  DR-7, R2-4
+                                 load_valid, beam_tvalid and reg_req held, each
+                                 port taking transfers again afterwards, then
+                                 0.5 ns pulses: a core pulse resets SEARCH and
+                                 holds the stream, a stream pulse drops
+                                 beam_tready, a register pulse drops reg_ack and
+                                 keeps SEARCH.
+backpressure     small           Output stalls of 3,000 core cycles that fill the  R2-5
+                                 FIFO. Every vector of four slots, FIFO_PEAK from
+                                 125 to 128.
+selection        small           The next slot's load early in the slot, after the DR-5
+                                 slot began (the stream must hold after the first
+                                 beat), and in the last subcarrier of the slot
+                                 before. A core reset in symbol 12 of slot 1 with
+                                 the selection of slot 2 on the stream side: slot
+                                 2 enters with no new load, then runs whole once
+                                 its load is sent again.
+malformed        malformed       Masks of 15 and 17 ones (slots 10 and 11), a      DR-8, R2-2
+                                 15-beat and a 17-beat packet in slot 9. Counters
+                                 rise by exactly these, and slot 12 runs whole.
+registers        small_notrack   Reset value of every register, writes to read-    DR-7
+                                 only and unlisted indices, clamping of the flip
+                                 limit and BLOCKS_IN_USE, STATUS before and during
+                                 traffic, then three slots with the register port
+                                 busy throughout.
+load_framing     small           A core reset between words 39 and 40 of the first R2-1
+                                 load, a stray word where a header is due, and
+                                 load_first on a data word. Words dropped in the
+                                 hunt are not counted, BAD_LOADS ends at 2.
+search           search_t0,      The four cases one after another, each with its   DR-1, DR-3,
+                 search_t2,      flip limit and tenure written while the block is  DR-10
+                 search_l1,      idle. Every hard bit and reliability against the
+                 search_l2       model.
+===============  ==============  =================================================  ==========
+
+The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
+in the table are those that the stream and the loads carry. The search
+cases all carry slot 0, and the stream side takes a selection only for a
+slot newer than the last, so the bench plays them as slots 0 to 3: it
+rewrites the slot number in the header word, in the stream's marks and in
+the expected words.
+
+**Workload window.** The window starts at the first vector of symbol 4 of
+slot 3 that took the full flip limit and ends at the last such vector of
+symbol 2 of slot 4. Such vectors have the longest path through the engine,
+so both ends see the same latency. The figure is the core cycles between
+the two ends divided by the vectors after the first.
+
+**Malformed packets.** A 17-beat packet is cut at beat 16, so its vector
+still equals the model's. A 15-beat packet is padded with zeros in beams
+60 to 63. Its vector is checked against the model when none of these
+beams is selected and is otherwise checked for its place in the order
+only.
+
+Running the bench
+-----------------
+
+The sign-off builds the bench with Verilator and runs every entry of
+``plusargs`` in design.json, adding ``+period_ns``:
+
+.. code-block:: sh
+
+   signoff run signoff/bsdet.toml --only design,bench
+
+To run one case by hand, build from the file list of design.json and the
+SRAM and clock gate models in sim/, then pass the run's name:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module bsdet_tb \
+     -Mdir build/bench/obj -j 4 -o bsdet_tb FILES sim/*.v tb/bsdet_tb.sv
+   build/bench/obj/bsdet_tb +test=reset_core +period_ns=0.6779
+
+The eleven runs take about 20 s together. The bench also runs in the
+team's four-state simulator, whose command is in tools/.
+
+Figures
+-------
+
+The workload prints these lines, which the sign-off reads:
+
+==============================  =============================================
+line                            meaning
+==============================  =============================================
+``FIGURE lanes``                lanes, from the ID register
+``FIGURE cycles_per_vector``    core cycles per vector over the window
+``FIGURE window_start_ns``      simulated time of the window's first vector,
+                                for the power window
+``FIGURE window_end_ns``        simulated time of its last vector
+``FIGURE fifo_peak``            FIFO_PEAK at the end of the run
+``FIGURE lane_stalls``          LANE_STALLS over the window
+==============================  =============================================
+
+What the bench leaves out
+-------------------------
+
+The bench does not check LANE_STALLS outside the workload window, or
+FIFO_PEAK beyond its range. Register writes during traffic only write the values in
+force, because the interface leaves the vector at which a changed setting
+applies to timing. The stale-load case of the slot matching table (a load
+older than its slot) and surplus subcarriers are not driven. The scan ports
+are held at zero.

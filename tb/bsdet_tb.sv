@@ -1,0 +1,1961 @@
+// Detector slice testbench
+
+`timescale 1ns/1ps
+
+module bsdet_tb;
+
+  import bsdet_pkg::*;
+
+  // case storage
+  localparam int MAX_CASES = 4;
+  localparam int MAX_SLOTS = 8;
+  localparam int MAX_VECTORS = 11088;
+  localparam int MAX_LOAD_WORDS = 3200;
+  localparam int MAX_SKIPS = 4;
+
+  // register indices
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_SEARCH = 8'h01;
+  localparam logic [7:0] REG_TRACK = 8'h02;
+  localparam logic [7:0] REG_BLOCKS = 8'h03;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_VECTORS = 8'h08;
+  localparam logic [7:0] REG_SLOTS = 8'h09;
+  localparam logic [7:0] REG_DROPPED = 8'h0A;
+  localparam logic [7:0] REG_ABORTED = 8'h0B;
+  localparam logic [7:0] REG_BAD_PACKETS = 8'h0C;
+  localparam logic [7:0] REG_BAD_MASKS = 8'h0D;
+  localparam logic [7:0] REG_BAD_LOADS = 8'h0E;
+  localparam logic [7:0] REG_FRAMING = 8'h0F;
+  localparam logic [7:0] REG_LANE_STALLS = 8'h10;
+  localparam logic [7:0] REG_FIFO_PEAK = 8'h11;
+  localparam logic [7:0] REG_FLIPS = 8'h12;
+
+  localparam logic [31:0] ID_VALUE = {16'hB5DE, 8'(LANES), 8'(BLOCKS)};
+
+  // what the checker accepts from a slot
+  localparam int OUT_RUN = 0;
+  localparam int OUT_NONE = 1;
+  localparam int OUT_PREFIX = 2;
+  localparam int OUT_EITHER = 3;
+
+  // det_tready patterns
+  localparam int READY_HIGH = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_STALLS = 2;
+
+  localparam real STREAM_PERIOD = 1.0172;
+  localparam real REG_PERIOD = 5.0;
+  localparam int REG_TIMEOUT = 400;
+  localparam int QUIET_CYCLES = 5000;
+  localparam int STALL_CYCLES = 60000;
+
+  // ports
+  logic         clk_core = 1'b0;
+  logic         clk_stream = 1'b0;
+  logic         clk_reg = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_stream_n = 1'b0;
+  logic         rst_reg_n = 1'b0;
+  logic [95:0]  beam_tdata = '0;
+  logic         beam_tvalid = 1'b0;
+  logic         beam_tlast = 1'b0;
+  logic [5:0]   beam_tuser = '0;
+  logic         beam_tready;
+  logic [127:0] load_data = '0;
+  logic         load_first = 1'b0;
+  logic         load_valid = 1'b0;
+  logic         load_ready;
+  logic [63:0]  det_tdata;
+  logic         det_tvalid;
+  logic         det_tlast;
+  logic         det_tuser;
+  logic         det_tready = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  bsdet dut (
+    .clk_core     (clk_core),
+    .clk_stream   (clk_stream),
+    .clk_reg      (clk_reg),
+    .rst_core_n   (rst_core_n),
+    .rst_stream_n (rst_stream_n),
+    .rst_reg_n    (rst_reg_n),
+    .beam_tdata   (beam_tdata),
+    .beam_tvalid  (beam_tvalid),
+    .beam_tlast   (beam_tlast),
+    .beam_tuser   (beam_tuser),
+    .beam_tready  (beam_tready),
+    .load_data    (load_data),
+    .load_first   (load_first),
+    .load_valid   (load_valid),
+    .load_ready   (load_ready),
+    .det_tdata    (det_tdata),
+    .det_tvalid   (det_tvalid),
+    .det_tlast    (det_tlast),
+    .det_tuser    (det_tuser),
+    .det_tready   (det_tready),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // clocks
+  real core_period = 0.6779;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      $display("bench: no +period_ns given, core clock at %0.4f ns", core_period);
+    #0.211;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.437;
+    forever #(STREAM_PERIOD / 2.0) clk_stream = ~clk_stream;
+  end
+
+  initial begin
+    #1.913;
+    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // failures and the closing line
+  int errors = 0;
+  bit finished = 1'b0;
+
+  function automatic string stamp();
+    return $sformatf("[%9.3f us]", $realtime / 1000.0);
+  endfunction
+
+  function automatic void finish_bench();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("%s bench: all checks passed", stamp());
+      $display("BENCH PASS");
+    end else begin
+      $display("%s bench: %0d failures", stamp(), errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 25)
+      $display("%s FAIL %s", stamp(), message);
+    if (errors >= 50)
+      finish_bench();
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%s bench: %s", stamp(), message);
+  endfunction
+
+  // cases
+  string        case_name [MAX_CASES];
+  int           case_count = 0;
+  int           case_slots [MAX_CASES];
+  int           case_blocks [MAX_CASES];
+  int           case_flip_limit [MAX_CASES];
+  int           case_tenure [MAX_CASES];
+  int           case_step [MAX_CASES];
+  int           case_track [MAX_CASES];
+  int           case_first_slot [MAX_CASES];
+
+  int           slot_total = 0;
+  int           slot_case [MAX_SLOTS];
+  int           slot_number [MAX_SLOTS];
+  bit           slot_refused [MAX_SLOTS];
+  int           slot_blocks [MAX_SLOTS];
+  int           slot_vectors [MAX_SLOTS];
+  int           slot_vector_base [MAX_SLOTS];
+  int           slot_load_base [MAX_SLOTS];
+  int           slot_load_words [MAX_SLOTS];
+
+  logic [31:0]  meta_file [0:7];
+  logic [7:0]   slot_file [0:MAX_SLOTS-1];
+  logic [131:0] load_mem [0:MAX_LOAD_WORDS-1];
+  logic [387:0] beam_mem [0:MAX_VECTORS-1];
+  logic [259:0] expect_mem [0:MAX_VECTORS-1];
+
+  int           vector_fill = 0;
+  int           load_fill = 0;
+
+  // Read one case after those already held. Every array is filled with a
+  // value that no line can give, so a short or missing file shows.
+  task automatic read_case(input string name);
+    string directory;
+    int    blocks;
+    int    slots;
+    int    vectors;
+    int    words;
+    int    c;
+
+    directory = {"tests/cases/", name, "/"};
+    c = case_count;
+    if (c >= MAX_CASES) begin
+      fail("too many cases for one run");
+      return;
+    end
+
+    // read the header values
+    for (int i = 0; i < 8; i++)
+      meta_file[i] = 32'hFFFF_FFFF;
+    $readmemh({directory, "meta.hex"}, meta_file);
+    for (int i = 0; i < 8; i++) begin
+      if (meta_file[i] === 32'hFFFF_FFFF || $isunknown(meta_file[i])) begin
+        fail($sformatf("%smeta.hex is missing or short", directory));
+        return;
+      end
+    end
+    slots = meta_file[0];
+    blocks = meta_file[1];
+    vectors = slots * 168 * blocks;
+    words = slots * (1 + 48 * blocks);
+    if (slots < 1 || slot_total + slots > MAX_SLOTS || blocks < 1 || blocks > BLOCKS) begin
+      fail($sformatf("%s: %0d slots of %0d blocks do not fit the bench", name, slots, blocks));
+      return;
+    end
+    if (meta_file[7] != vectors) begin
+      fail($sformatf("%s: meta gives %0d vectors, %0d slots of %0d blocks hold %0d",
+                     name, meta_file[7], slots, blocks, vectors));
+      return;
+    end
+    if (vector_fill + vectors > MAX_VECTORS || load_fill + words > MAX_LOAD_WORDS) begin
+      fail($sformatf("%s: case too large for the bench", name));
+      return;
+    end
+    case_name[c] = name;
+    case_slots[c] = slots;
+    case_blocks[c] = blocks;
+    case_flip_limit[c] = meta_file[2];
+    case_tenure[c] = meta_file[3];
+    case_step[c] = meta_file[4];
+    case_track[c] = meta_file[5];
+    case_first_slot[c] = meta_file[6];
+
+    // read the slot list
+    for (int i = 0; i < MAX_SLOTS; i++)
+      slot_file[i] = 8'hFF;
+    $readmemh({directory, "slots.hex"}, slot_file);
+    for (int i = 0; i < slots; i++) begin
+      if (slot_file[i][7:5] != 3'd0 || $isunknown(slot_file[i])) begin
+        fail($sformatf("%sslots.hex is missing, short or malformed", directory));
+        return;
+      end
+    end
+    if (slot_file[0][3:0] != case_first_slot[c])
+      fail($sformatf("%s: first slot %0d differs from meta %0d", name, slot_file[0][3:0], case_first_slot[c]));
+
+    // read loads, beams and expected vectors behind the earlier cases
+    for (int i = load_fill; i < MAX_LOAD_WORDS; i++)
+      load_mem[i] = {4'hF, 128'd0};
+    for (int i = vector_fill; i < MAX_VECTORS; i++) begin
+      beam_mem[i] = {4'hF, 384'd0};
+      expect_mem[i] = {4'hF, 256'd0};
+    end
+    $readmemh({directory, "loads.hex"}, load_mem, load_fill);
+    $readmemh({directory, "beams.hex"}, beam_mem, vector_fill);
+    $readmemh({directory, "expect.hex"}, expect_mem, vector_fill);
+    for (int i = load_fill; i < load_fill + words; i++) begin
+      if (load_mem[i][131:129] != 3'd0 || $isunknown(load_mem[i])) begin
+        fail($sformatf("%sloads.hex is missing, short or malformed at line %0d", directory, i - load_fill));
+        return;
+      end
+    end
+    for (int i = vector_fill; i < vector_fill + vectors; i++) begin
+      if (beam_mem[i][387:384] != 4'd0 || $isunknown(beam_mem[i])) begin
+        fail($sformatf("%sbeams.hex is missing or short at line %0d", directory, i - vector_fill));
+        return;
+      end
+      if (expect_mem[i][259:256] != 4'd0 || $isunknown(expect_mem[i])) begin
+        fail($sformatf("%sexpect.hex is missing or short at line %0d", directory, i - vector_fill));
+        return;
+      end
+    end
+    if (load_fill + words < MAX_LOAD_WORDS && load_mem[load_fill + words][131:128] != 4'hF)
+      fail($sformatf("%sloads.hex is longer than meta says", directory));
+    if (vector_fill + vectors < MAX_VECTORS && expect_mem[vector_fill + vectors][259:256] != 4'hF)
+      fail($sformatf("%sexpect.hex is longer than meta says", directory));
+
+    // lay out the slots
+    for (int i = 0; i < slots; i++) begin
+      int s;
+      s = slot_total + i;
+      slot_case[s] = c;
+      slot_number[s] = slot_file[i][3:0];
+      slot_refused[s] = slot_file[i][4];
+      slot_blocks[s] = blocks;
+      slot_vectors[s] = 168 * blocks;
+      slot_vector_base[s] = vector_fill + i * 168 * blocks;
+      slot_load_base[s] = load_fill + i * (1 + 48 * blocks);
+      slot_load_words[s] = 1 + 48 * blocks;
+      if (load_mem[slot_load_base[s]][128] !== 1'b1)
+        fail($sformatf("%s: load of slot %0d does not start with a header", name, i));
+      if (load_mem[slot_load_base[s]][67:64] !== 4'(slot_number[s]))
+        fail($sformatf("%s: load header of slot %0d carries slot number %0d", name, i,
+                       load_mem[slot_load_base[s]][67:64]));
+    end
+    slot_total += slots;
+    vector_fill += vectors;
+    load_fill += words;
+    case_count++;
+    note($sformatf("case %s: %0d slots of %0d blocks, flip limit %0d, tenure %0d, step %0d, tracking %0d",
+                   name, slots, blocks, case_flip_limit[c], case_tenure[c], case_step[c], case_track[c]));
+  endtask
+
+  // Give a slot another number in its header and expected words.
+  function automatic void renumber(input int s, input int number);
+    slot_number[s] = number;
+    load_mem[slot_load_base[s]][67:64] = 4'(number);
+    for (int v = 0; v < slot_vectors[s]; v++)
+      expect_mem[slot_vector_base[s] + v][16:13] = 4'(number);
+  endfunction
+
+  // Count the ones of a selection mask.
+  function automatic int ones(input logic [63:0] mask);
+    int count = 0;
+    for (int i = 0; i < 64; i++)
+      count += int'(mask[i]);
+    return count;
+  endfunction
+
+  // run settings, set by each run before traffic starts
+  int  play_slots = 0;
+  int  ready_mode = READY_HIGH;
+  bit  traffic_on = 1'b0;
+  bit  tuser_noise = 1'b0;
+  int  slot_outcome [MAX_SLOTS];
+  int  slot_required [MAX_SLOTS];
+  int  slot_received [MAX_SLOTS];
+  int  skip_slot [MAX_SKIPS];
+  int  skip_vector [MAX_SKIPS];
+  int  skip_count = 0;
+  int  short_slot [MAX_SKIPS];
+  int  short_vector [MAX_SKIPS];
+  int  short_length [MAX_SKIPS];
+  int  short_count = 0;
+
+  // core cycle count
+  longint core_cycle = 0;
+
+  always @(posedge clk_core)
+    core_cycle++;
+
+  // beam stream
+  bit  stream_open [MAX_SLOTS];
+  int  stream_slot = -1;
+  int  stream_symbol = 0;
+  int  stream_subcarrier = 0;
+  int  stream_vector = 0;
+  int  stream_beat = 0;
+  bit  stream_done = 1'b0;
+  int  stream_stop_slot = -1;
+  int  stream_stop_vector = 0;
+  bit  first_beat_taken [MAX_SLOTS];
+  real first_beat_time [MAX_SLOTS];
+  bit  second_beat_taken [MAX_SLOTS];
+  real second_beat_time [MAX_SLOTS];
+  int  beam_rank [64];
+
+  // Hold one beat until the block takes it.
+  task automatic send_beat(input logic [95:0] data, input logic last, input logic [5:0] user);
+    beam_tdata <= data;
+    beam_tlast <= last;
+    beam_tuser <= user;
+    beam_tvalid <= 1'b1;
+    do
+      @(posedge clk_stream);
+    while (beam_tready !== 1'b1);
+  endtask
+
+  function automatic int packet_length(input int s, input int v);
+    for (int i = 0; i < short_count; i++)
+      if (short_slot[i] == s && short_vector[i] == v)
+        return short_length[i];
+    return 16;
+  endfunction
+
+  initial begin : stream_driver
+    logic [63:0]  mask;
+    logic [383:0] beams;
+    logic [95:0]  data;
+    logic [5:0]   user;
+    int           per_symbol;
+    int           length;
+    int           rank;
+    bit           stopped;
+
+    while (!traffic_on)
+      @(posedge clk_stream);
+    stopped = 1'b0;
+    for (int s = 0; s < play_slots && !stopped; s++) begin
+      while (!stream_open[s]) begin
+        beam_tvalid <= 1'b0;
+        @(posedge clk_stream);
+      end
+
+      // rank the selected beams of this slot
+      mask = load_mem[slot_load_base[s]][63:0];
+      rank = 0;
+      for (int i = 0; i < 64; i++) begin
+        beam_rank[i] = mask[i] ? rank : -1;
+        rank += int'(mask[i]);
+      end
+      per_symbol = 12 * slot_blocks[s];
+      note($sformatf("stream: slot %0d (number %0d, %0d selected beams) begins",
+                     s, slot_number[s], ones(mask)));
+
+      for (int v = 0; v < slot_vectors[s]; v++) begin
+        if (s == stream_stop_slot && v == stream_stop_vector) begin
+          note($sformatf("stream: stopped at slot %0d symbol %0d", s, v / per_symbol));
+          stopped = 1'b1;
+          break;
+        end
+        beams = beam_mem[slot_vector_base[s] + v][383:0];
+        length = packet_length(s, v);
+        stream_slot = s;
+        stream_vector = v;
+        stream_symbol = v / per_symbol;
+        stream_subcarrier = v % per_symbol;
+        for (int q = 0; q < length; q++) begin
+          stream_beat = q;
+
+          // place the selected beams, fill the others
+          for (int k = 0; k < 4; k++) begin
+            int beam;
+            beam = 4 * q + k;
+            if (q < 16 && beam_rank[beam] >= 0 && beam_rank[beam] < 16)
+              data[24 * k +: 24] = beams[24 * beam_rank[beam] +: 24];
+            else
+              data[24 * k +: 24] = 24'($urandom);
+          end
+
+          // marks on the first beat only
+          if (q == 0)
+            user = {4'(slot_number[s]), stream_subcarrier == 0, v == 0};
+          else
+            user = tuser_noise ? 6'($urandom) : 6'd0;
+          send_beat(data, q == length - 1, user);
+          if (q == 0 && v == 0) begin
+            first_beat_taken[s] = 1'b1;
+            first_beat_time[s] = $realtime;
+          end
+          if (q == 1 && v == 0) begin
+            second_beat_taken[s] = 1'b1;
+            second_beat_time[s] = $realtime;
+
+            // the first selection crosses two stream flip-flops at least
+            if (s == 0 && !(header_taken[0] && $realtime > header_time[0] + 2.0 * STREAM_PERIOD))
+              fail("stream not held after the first beat of the first slot with no selection received");
+          end
+        end
+        if (stream_subcarrier == per_symbol - 1 && stream_symbol == 13)
+          note($sformatf("stream: slot %0d sent", s));
+      end
+    end
+    beam_tvalid <= 1'b0;
+    stream_done = 1'b1;
+  end
+
+  // load port
+  bit  load_open [MAX_SLOTS];
+  bit  config_ready = 1'b0;
+  bit  load_restart = 1'b0;
+  int  load_slot = -1;
+  int  load_word = 0;
+  bit  loads_done = 1'b0;
+  bit  header_taken [MAX_SLOTS];
+  real header_time [MAX_SLOTS];
+  bit  load_taken [MAX_SLOTS];
+  int  stray_slot = -1;
+  int  misplaced_slot = -1;
+  int  misplaced_word = 0;
+  int  pause_slot = -1;
+  int  pause_word = 0;
+  bit  pause_release = 1'b0;
+  bit  load_paused = 1'b0;
+
+  // Hold one load word until the block takes it, or until a restart.
+  task automatic send_load(input logic [127:0] data, input logic first, output bit taken);
+    load_data <= data;
+    load_first <= first;
+    load_valid <= 1'b1;
+    taken = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (load_ready === 1'b1) begin
+        taken = 1'b1;
+        break;
+      end
+      if (load_restart) begin
+        load_valid <= 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  initial begin : load_driver
+    logic [131:0] word;
+    logic         first;
+    bit           taken;
+    bit           complete;
+
+    while (!traffic_on)
+      @(posedge clk_core);
+    for (int s = 0; s < play_slots; s++) begin
+      complete = 1'b0;
+      while (!complete) begin
+
+        // wait for the run to release this load and for the configuration
+        load_valid <= 1'b0;
+        while (!(load_open[s] && config_ready))
+          @(posedge clk_core);
+        load_restart = 1'b0;
+        load_slot = s;
+        if (s == stray_slot) begin
+          note($sformatf("load: word without load_first ahead of slot %0d", s));
+          send_load({4{32'($urandom)}}, 1'b0, taken);
+        end
+
+        // send the header and the block words
+        taken = 1'b1;
+        for (int w = 0; w < slot_load_words[s] && taken; w++) begin
+          if (s == pause_slot && w == pause_word) begin
+            load_valid <= 1'b0;
+            load_paused = 1'b1;
+            while (!pause_release)
+              @(posedge clk_core);
+            load_paused = 1'b0;
+          end
+          if (load_restart) begin
+            taken = 1'b0;
+            break;
+          end
+          word = load_mem[slot_load_base[s] + w];
+          first = word[128];
+          if (s == misplaced_slot && w == misplaced_word) begin
+            note($sformatf("load: load_first on word %0d of slot %0d", w, s));
+            first = 1'b1;
+          end
+          load_word = w;
+          send_load(word[127:0], first, taken);
+          if (taken && w == 0) begin
+            header_taken[s] = 1'b1;
+            header_time[s] = $realtime;
+            note($sformatf("load: header of slot %0d (number %0d) taken", s, slot_number[s]));
+          end
+        end
+        complete = taken;
+        if (!complete)
+          note($sformatf("load: slot %0d restarts from its header", s));
+      end
+      load_taken[s] = 1'b1;
+    end
+    load_valid <= 1'b0;
+    loads_done = 1'b1;
+  end
+
+  // output stream
+  logic [255:0] vector_word = '0;
+  logic [3:0]   vector_user = '0;
+  int           beat_index = 0;
+  int           next_slot = 0;
+  int           next_vector = 0;
+  int           vectors_counted = 0;
+  longint       flips_counted = 0;
+  longint       last_vector_cycle = 0;
+  int           received_total = 0;
+  bit           output_on = 1'b0;
+  bit           hold_pending = 1'b0;
+  logic [63:0]  hold_data;
+  logic         hold_last;
+  logic         hold_user;
+  int           stall_phase = 0;
+
+  // workload window
+  int           window_start_slot = -1;
+  int           window_start_vector = 0;
+  int           window_end_slot = -1;
+  int           window_end_vector = 0;
+  longint       window_start_cycle = -1;
+  longint       window_end_cycle = -1;
+  real          window_start_ns = 0.0;
+  real          window_end_ns = 0.0;
+
+  function automatic bit skipped_data(input int s, input int v);
+    for (int i = 0; i < skip_count; i++)
+      if (skip_slot[i] == s && skip_vector[i] == v)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Say whether the vectors from (from_slot, from_vector) up to, not
+  // including, (to_slot, to_vector) may be missing.
+  function automatic bit may_skip(input int from_slot, input int from_vector,
+                                  input int to_slot, input int to_vector);
+    for (int t = from_slot; t <= to_slot && t < play_slots; t++) begin
+      int low;
+      int high;
+      low = (t == from_slot) ? from_vector : 0;
+      high = (t == to_slot) ? to_vector : slot_vectors[t];
+      if (low < high) begin
+        case (slot_outcome[t])
+          OUT_NONE: ;
+          OUT_PREFIX:
+            if (t == to_slot)
+              return 1'b0;
+          OUT_EITHER:
+            if (!(low == 0 && high == slot_vectors[t] && slot_received[t] == 0))
+              return 1'b0;
+          default:
+            if (low < slot_required[t])
+              return 1'b0;
+        endcase
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit vectors_pending();
+    return !may_skip(next_slot, next_vector, play_slots, 0);
+  endfunction
+
+  function automatic string describe(input logic [255:0] word);
+    return $sformatf("slot %0d symbol %0d subcarrier %0d", word[16:13], word[12:9], word[8:0]);
+  endfunction
+
+  function automatic string expected_place();
+    if (next_slot >= play_slots)
+      return "no more vectors";
+    return $sformatf("slot %0d symbol %0d subcarrier %0d next", slot_number[next_slot],
+                     next_vector / (12 * slot_blocks[next_slot]), next_vector % (12 * slot_blocks[next_slot]));
+  endfunction
+
+  // Check one vector against its place in the stream and the model's word.
+  function automatic void check_vector(input logic [255:0] word, input logic [3:0] user);
+    int           s;
+    int           v;
+    int           per_symbol;
+    logic [255:0] expected;
+
+    s = -1;
+    for (int t = next_slot; t < play_slots; t++) begin
+      if (slot_number[t] == int'(word[16:13])) begin
+        s = t;
+        break;
+      end
+    end
+    if (s < 0) begin
+      fail($sformatf("vector of %s is not expected here (%s)", describe(word), expected_place()));
+      return;
+    end
+    per_symbol = 12 * slot_blocks[s];
+    if (word[12:9] > 4'd13 || int'(word[8:0]) >= per_symbol) begin
+      fail($sformatf("vector header out of range: %s", describe(word)));
+      return;
+    end
+    v = int'(word[12:9]) * per_symbol + int'(word[8:0]);
+    if (slot_outcome[s] == OUT_NONE) begin
+      fail($sformatf("vector of dropped slot: %s", describe(word)));
+      return;
+    end
+    if (s == next_slot && v < next_vector) begin
+      fail($sformatf("vector repeated or out of order: %s (%s)", describe(word), expected_place()));
+      return;
+    end
+    if (s == stream_stop_slot && v >= stream_stop_vector) begin
+      fail($sformatf("vector of %s, a subcarrier that was never sent", describe(word)));
+      return;
+    end
+    if (!may_skip(next_slot, next_vector, s, v))
+      fail($sformatf("vectors missing ahead of %s (%s)", describe(word), expected_place()));
+    if (slot_outcome[s] == OUT_EITHER)
+      slot_outcome[s] = OUT_RUN;
+
+    // compare with the model
+    expected = expect_mem[slot_vector_base[s] + v][255:0];
+    if (!skipped_data(s, v) && word !== expected) begin
+      string detail;
+      detail = "";
+      if (word[31:0] !== expected[31:0])
+        detail = {detail, $sformatf(" header %h expected %h;", word[31:0], expected[31:0])};
+      for (int l = 0; l < 8; l++)
+        if (word[32 + 28 * l +: 28] !== expected[32 + 28 * l +: 28])
+          detail = {detail, $sformatf(" layer %0d %h expected %h;", l, word[32 + 28 * l +: 28],
+                                      expected[32 + 28 * l +: 28])};
+      fail($sformatf("vector %s differs from the model:%s", describe(word), detail));
+    end
+
+    // first vector of the slot carries det_tuser
+    if (user !== {4{v == 0}})
+      fail($sformatf("det_tuser %b on the beats of %s", user, describe(word)));
+
+    slot_received[s]++;
+    received_total++;
+    vectors_counted++;
+    flips_counted += word[20:17];
+    last_vector_cycle = core_cycle;
+    if (s == window_start_slot && v == window_start_vector) begin
+      window_start_cycle = core_cycle;
+      window_start_ns = $realtime;
+    end
+    if (s == window_end_slot && v == window_end_vector) begin
+      window_end_cycle = core_cycle;
+      window_end_ns = $realtime;
+    end
+    if (v + 1 == slot_vectors[s]) begin
+      next_slot = s + 1;
+      next_vector = 0;
+      note($sformatf("output: slot %0d (number %0d) complete, %0d vectors", s, slot_number[s], slot_received[s]));
+    end else begin
+      next_slot = s;
+      next_vector = v + 1;
+    end
+    if (slot_blocks[s] > 2 && v % per_symbol == per_symbol - 1)
+      note($sformatf("output: slot %0d symbol %0d done", s, v / per_symbol));
+  endfunction
+
+  // After a core reset, nothing of the slot on the stream may follow.
+  function automatic void cut_at_core_reset(input int s);
+    for (int t = 0; t <= s && t < play_slots; t++)
+      if (slot_outcome[t] == OUT_RUN || slot_outcome[t] == OUT_EITHER)
+        slot_outcome[t] = OUT_PREFIX;
+    if (next_slot <= s) begin
+      next_slot = s + 1;
+      next_vector = 0;
+    end
+    beat_index = 0;
+    vectors_counted = 0;
+    flips_counted = 0;
+    hold_pending = 1'b0;
+  endfunction
+
+  always @(posedge clk_core) begin
+
+    // receive a beat
+    if (output_on && det_tvalid === 1'b1 && det_tready === 1'b1) begin
+      if ($isunknown(det_tdata) || $isunknown(det_tlast) || $isunknown(det_tuser))
+        fail("unknown bits on a det_tdata beat");
+      if (det_tlast !== (beat_index == 3))
+        fail($sformatf("det_tlast %b on beat %0d of a vector", det_tlast, beat_index));
+      vector_word[64 * beat_index +: 64] = det_tdata;
+      vector_user[beat_index] = det_tuser;
+      if (beat_index == 3) begin
+        beat_index = 0;
+        check_vector(vector_word, vector_user);
+      end else begin
+        beat_index++;
+      end
+    end
+
+    // hold the beat while det_tready is low
+    if (output_on && hold_pending && rst_core_n === 1'b1) begin
+      if (det_tvalid !== 1'b1)
+        fail("det_tvalid fell without a transfer");
+      else if (det_tdata !== hold_data || det_tlast !== hold_last || det_tuser !== hold_user)
+        fail("det_tdata changed while det_tready was low");
+    end
+    hold_pending = det_tvalid === 1'b1 && det_tready !== 1'b1 && rst_core_n === 1'b1;
+    hold_data = det_tdata;
+    hold_last = det_tlast;
+    hold_user = det_tuser;
+
+    // drive det_tready
+    case (ready_mode)
+      READY_TOGGLE:
+        det_tready <= 1'($urandom);
+      READY_STALLS: begin
+        stall_phase = (stall_phase + 1) % 7000;
+        det_tready <= stall_phase >= 3000 && $urandom_range(3, 0) == 0;
+      end
+      default:
+        det_tready <= 1'b1;
+    endcase
+  end
+
+  // A domain's handshake outputs are inactive from the fourth own edge after
+  // its pin falls through the fifth edge after the pin rises, for a pulse of
+  // any width. The pins never change near an edge, so the counts are exact.
+  bit checks_on = 1'b0;
+  bit core_fallen = 1'b0;
+  int core_fall_edges = 0;
+  int core_rise_edges = 0;
+  bit stream_fallen = 1'b0;
+  int stream_fall_edges = 0;
+  int stream_rise_edges = 0;
+  bit reg_fallen = 1'b0;
+  int reg_fall_edges = 0;
+  int reg_rise_edges = 0;
+  int load_transfers = 0;
+  int beam_transfers = 0;
+  int stream_ready_low = 0;
+  int reg_ack_low = 0;
+
+  always @(negedge rst_core_n) begin
+    core_fallen = 1'b1;
+    core_fall_edges = 0;
+    core_rise_edges = 0;
+  end
+
+  always @(negedge rst_stream_n) begin
+    stream_fallen = 1'b1;
+    stream_fall_edges = 0;
+    stream_rise_edges = 0;
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_fallen = 1'b1;
+    reg_fall_edges = 0;
+    reg_rise_edges = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_fallen) begin
+      core_fall_edges++;
+      if (rst_core_n === 1'b1)
+        core_rise_edges++;
+      if (checks_on && core_fall_edges >= 4 && core_rise_edges <= 5) begin
+        if (load_ready !== 1'b0)
+          fail($sformatf("load_ready %b on edge %0d after rst_core_n fell", load_ready, core_fall_edges));
+        if (det_tvalid !== 1'b0)
+          fail($sformatf("det_tvalid %b on edge %0d after rst_core_n fell", det_tvalid, core_fall_edges));
+      end
+      if (core_rise_edges > 5)
+        core_fallen = 1'b0;
+    end
+    if (checks_on && !core_fallen && rst_core_n === 1'b1 && ($isunknown(load_ready) || $isunknown(det_tvalid)))
+      fail("unknown load_ready or det_tvalid");
+    if (load_valid === 1'b1 && load_ready === 1'b1)
+      load_transfers++;
+  end
+
+  always @(posedge clk_stream) begin
+    if (stream_fallen) begin
+      stream_fall_edges++;
+      if (rst_stream_n === 1'b1)
+        stream_rise_edges++;
+      if (checks_on && stream_fall_edges >= 4 && stream_rise_edges <= 5 && beam_tready !== 1'b0)
+        fail($sformatf("beam_tready %b on edge %0d after rst_stream_n fell", beam_tready, stream_fall_edges));
+      if (stream_rise_edges > 5)
+        stream_fallen = 1'b0;
+    end
+    if (checks_on && !stream_fallen && rst_stream_n === 1'b1 && $isunknown(beam_tready))
+      fail("unknown beam_tready");
+    if (beam_tvalid === 1'b1 && beam_tready === 1'b1)
+      beam_transfers++;
+    if (beam_tready !== 1'b1)
+      stream_ready_low++;
+  end
+
+  always @(posedge clk_reg) begin
+    if (reg_fallen) begin
+      reg_fall_edges++;
+      if (rst_reg_n === 1'b1)
+        reg_rise_edges++;
+      if (checks_on && reg_fall_edges >= 4 && reg_rise_edges <= 5 && reg_ack !== 1'b0)
+        fail($sformatf("reg_ack %b on edge %0d after rst_reg_n fell", reg_ack, reg_fall_edges));
+      if (reg_rise_edges > 5)
+        reg_fallen = 1'b0;
+    end
+    if (checks_on && !reg_fallen && rst_reg_n === 1'b1 && $isunknown(reg_ack))
+      fail("unknown reg_ack");
+    if (reg_ack !== 1'b1)
+      reg_ack_low++;
+  end
+
+  // register port
+  bit          reg_busy = 1'b0;
+  bit          reg_abort = 1'b0;
+  int          reg_completed = 0;
+  int          reg_acks = 0;
+  bit          request_valid = 1'b0;
+  bit          request_write = 1'b0;
+  logic [7:0]  request_address = '0;
+  logic [31:0] request_wdata = '0;
+  logic [31:0] response_data = '0;
+  bit          response_done = 1'b0;
+
+  // Serve one four-phase access at a time. An access gives up, without a
+  // failure, when the bench resets the register side under it.
+  initial begin : register_master
+    int waited;
+
+    forever begin
+      while (!request_valid)
+        @(posedge clk_reg);
+      response_done = 1'b0;
+      response_data = '0;
+
+      // set the access, then raise the request
+      reg_addr <= request_address;
+      reg_write <= request_write;
+      reg_wdata <= request_wdata;
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+
+      // wait for the acknowledge
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b1 && !reg_abort && waited < REG_TIMEOUT);
+      if (!reg_abort && waited >= REG_TIMEOUT)
+        fail($sformatf("no reg_ack for %s register %h", request_write ? "a write of" : "a read of",
+                       request_address));
+      if (!reg_abort && waited < REG_TIMEOUT) begin
+        response_data = reg_rdata;
+        reg_acks++;
+        if (!request_write && $isunknown(response_data))
+          fail($sformatf("unknown reg_rdata from register %h", request_address));
+        reg_req <= 1'b0;
+
+        // wait for the acknowledge to fall
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+        end while (reg_ack !== 1'b0 && !reg_abort && waited < REG_TIMEOUT);
+        if (waited >= REG_TIMEOUT)
+          fail($sformatf("reg_ack stays high after an access of register %h", request_address));
+        response_done = !reg_abort && waited < REG_TIMEOUT;
+        if (response_done)
+          reg_completed++;
+      end
+      reg_req <= 1'b0;
+      request_valid = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy = 1'b1;
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_valid = 1'b1;
+    while (request_valid)
+      @(posedge clk_reg);
+    rdata = response_data;
+    done = response_done;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    bit done;
+    reg_access(1'b0, address, '0, value, done);
+  endtask
+
+  task automatic reg_write_value(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    bit          done;
+    reg_access(1'b1, address, value, ignored, done);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data & mask, value & mask));
+  endtask
+
+  function automatic logic [31:0] search_value(input int c);
+    return 32'((case_tenure[c] & 7) << 4 | (case_flip_limit[c] & 15));
+  endfunction
+
+  function automatic logic [31:0] track_value(input int c);
+    return 32'((case_track[c] & 1) << 8 | (case_step[c] & 15));
+  endfunction
+
+  // Set the block up for a case and let its loads go.
+  task automatic configure(input int c);
+    config_ready = 1'b0;
+    reg_write_value(REG_BLOCKS, 32'(case_blocks[c]));
+    reg_write_value(REG_SEARCH, search_value(c));
+    reg_write_value(REG_TRACK, track_value(c));
+    reg_expect(REG_BLOCKS, 32'h3F, 32'(case_blocks[c]), "BLOCKS_IN_USE after configuration");
+    reg_expect(REG_SEARCH, 32'h7F, search_value(c), "SEARCH after configuration");
+    reg_expect(REG_TRACK, 32'h10F, track_value(c), "TRACK after configuration");
+    config_ready = 1'b1;
+  endtask
+
+  // Read every counter and compare those given (-1 leaves one unchecked).
+  // VECTORS and FLIPS follow the vectors received since the last core reset.
+  task automatic check_counters(input int slots, input int dropped, input int aborted, input int bad_packets,
+                                input int bad_masks, input int bad_loads, input int framing);
+    logic [31:0] value;
+    int          expected [7];
+    logic [7:0]  address [7];
+    string       name [7];
+
+    expected = '{slots, dropped, aborted, bad_packets, bad_masks, bad_loads, framing};
+    address = '{REG_SLOTS, REG_DROPPED, REG_ABORTED, REG_BAD_PACKETS, REG_BAD_MASKS, REG_BAD_LOADS, REG_FRAMING};
+    name = '{"SLOTS", "DROPPED", "ABORTED", "BAD_PACKETS", "BAD_MASKS", "BAD_LOADS", "FRAMING"};
+    for (int i = 0; i < 7; i++) begin
+      reg_read(address[i], value);
+      if (expected[i] >= 0 && value !== 32'(expected[i]))
+        fail($sformatf("%s reads %0d, expected %0d", name[i], value, expected[i]));
+      else
+        note($sformatf("%s %0d%s", name[i], value, expected[i] >= 0 ? "" : " (not checked in this run)"));
+    end
+    reg_read(REG_VECTORS, value);
+    if (value !== 32'(vectors_counted))
+      fail($sformatf("VECTORS reads %0d, %0d vectors were received", value, vectors_counted));
+    else
+      note($sformatf("VECTORS %0d", value));
+    reg_read(REG_FLIPS, value);
+    if (value !== 32'(flips_counted))
+      fail($sformatf("FLIPS reads %0d, the received vectors took %0d", value, flips_counted));
+    else
+      note($sformatf("FLIPS %0d", value));
+  endtask
+
+  // Stop a run that has stopped moving, and say where it stands.
+  longint last_progress_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if ((load_valid === 1'b1 && load_ready === 1'b1) || (det_tvalid === 1'b1 && det_tready === 1'b1))
+      last_progress_cycle = core_cycle;
+    if (traffic_on && !finished && core_cycle - last_progress_cycle > STALL_CYCLES && vectors_pending()) begin
+      fail($sformatf("nothing moves for %0d core cycles: stream at slot %0d symbol %0d subcarrier %0d beat %0d, %s",
+                     STALL_CYCLES, stream_slot < 0 ? -1 : slot_number[stream_slot], stream_symbol,
+                     stream_subcarrier, stream_beat, expected_place()));
+      finish_bench();
+    end
+  end
+
+  always @(posedge clk_stream)
+    if (beam_tvalid === 1'b1 && beam_tready === 1'b1)
+      last_progress_cycle = core_cycle;
+
+  // Wait until every vector that must come has come, the stream is done and
+  // the output has been quiet for a while.
+  task automatic wait_for_drain();
+    longint waited_from;
+
+    waited_from = core_cycle;
+    forever begin
+      @(posedge clk_core);
+      if (stream_done && !vectors_pending() && core_cycle - last_vector_cycle > QUIET_CYCLES
+          && core_cycle - waited_from > QUIET_CYCLES)
+        break;
+      if (core_cycle - last_vector_cycle > STALL_CYCLES && core_cycle - waited_from > STALL_CYCLES) begin
+        fail($sformatf("no vector for %0d core cycles; %s", STALL_CYCLES, expected_place()));
+        break;
+      end
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic wait_stream_at(input int s, input int v, input int beat);
+    while (!(stream_slot > s || (stream_slot == s && (stream_vector > v || (stream_vector == v && stream_beat >= beat)))))
+      @(posedge clk_stream);
+  endtask
+
+  task automatic watchdog(input real limit_us);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
+        finish_bench();
+      end
+    join_none
+  endtask
+
+  // Start every run with all three pins low, released at unrelated times.
+  task automatic initial_reset();
+    #61.0;
+    rst_reg_n = 1'b1;
+    #6.1;
+    rst_stream_n = 1'b1;
+    #6.3;
+    rst_core_n = 1'b1;
+    repeat (12) @(posedge clk_reg);
+    checks_on = 1'b1;
+  endtask
+
+  // Take the cases and play their slots in order.
+  task automatic prepare(input int slots);
+    if (slot_total < slots) begin
+      fail($sformatf("cases hold %0d slots, the run needs %0d", slot_total, slots));
+      finish_bench();
+    end
+    play_slots = slots;
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      slot_outcome[s] = (s < slots && !slot_refused[s]) ? OUT_RUN : OUT_NONE;
+      slot_required[s] = s < slots ? slot_vectors[s] : 0;
+      slot_received[s] = 0;
+      stream_open[s] = 1'b0;
+      load_open[s] = 1'b0;
+      header_taken[s] = 1'b0;
+      load_taken[s] = 1'b0;
+      first_beat_taken[s] = 1'b0;
+      second_beat_taken[s] = 1'b0;
+    end
+    output_on = 1'b1;
+  endtask
+
+  function automatic void open_all();
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      stream_open[s] = 1'b1;
+      load_open[s] = 1'b1;
+    end
+  endfunction
+
+  // Pull a reset pin low between two edges of its own clock.
+  task automatic core_reset_low();
+    @(posedge clk_core);
+    #(0.41 * core_period);
+    config_ready = 1'b0;
+    rst_core_n = 1'b0;
+  endtask
+
+  task automatic core_reset_high();
+    @(posedge clk_core);
+    #(0.37 * core_period);
+    rst_core_n = 1'b1;
+    cut_at_core_reset(stream_slot);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    logic [31:0] id;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    logic [31:0] peak;
+    bit          stalls_read;
+    int          per_symbol;
+    int          limit;
+    real         cycles_per_vector;
+
+    watchdog(400.0);
+    stalls_read = 1'b0;
+    read_case("workload");
+    if (errors != 0)
+      return;
+    prepare(2);
+    per_symbol = 12 * slot_blocks[0];
+    limit = case_flip_limit[0];
+
+    // The window spans the slot boundary. Its ends are vectors that took the
+    // full flip limit, whose latency through the engine is the longest, so
+    // that the latency is the same at both ends.
+    window_start_slot = 0;
+    window_start_vector = 4 * per_symbol;
+    for (int v = 4 * per_symbol; v < 5 * per_symbol; v++) begin
+      if (int'(expect_mem[slot_vector_base[0] + v][20:17]) == limit) begin
+        window_start_vector = v;
+        break;
+      end
+    end
+    window_end_slot = 1;
+    window_end_vector = 3 * per_symbol - 1;
+    for (int v = 3 * per_symbol - 1; v >= 2 * per_symbol; v--) begin
+      if (int'(expect_mem[slot_vector_base[1] + v][20:17]) == limit) begin
+        window_end_vector = v;
+        break;
+      end
+    end
+    stream_stop_slot = 1;
+    stream_stop_vector = 3 * per_symbol;
+    slot_required[1] = 3 * per_symbol;
+    note($sformatf("window from slot 0 vector %0d to slot 1 vector %0d", window_start_vector, window_end_vector));
+
+    reg_read(REG_ID, id);
+    if (id !== ID_VALUE)
+      fail($sformatf("ID reads %h, expected %h", id, ID_VALUE));
+    $display("FIGURE lanes %0d", id[15:8]);
+    configure(0);
+    ready_mode = READY_HIGH;
+    open_all();
+    traffic_on = 1'b1;
+
+    // sample the stall counter at both ends of the window
+    fork
+      begin
+        while (window_start_cycle < 0)
+          @(posedge clk_core);
+        reg_read(REG_LANE_STALLS, stalls_before);
+        while (window_end_cycle < 0)
+          @(posedge clk_core);
+        reg_read(REG_LANE_STALLS, stalls_after);
+        stalls_read = 1'b1;
+      end
+    join_none
+    wait_for_drain();
+    if (!stalls_read) begin
+      fail("the window's end vectors never came, so there is no figure");
+      return;
+    end
+    reg_read(REG_FIFO_PEAK, peak);
+
+    cycles_per_vector = real'(window_end_cycle - window_start_cycle)
+                        / real'(slot_vectors[0] - window_start_vector + window_end_vector);
+    $display("FIGURE cycles_per_vector %0.3f", cycles_per_vector);
+    $display("FIGURE window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_ns);
+    $display("FIGURE fifo_peak %0d", peak);
+    $display("FIGURE lane_stalls %0d", stalls_after - stalls_before);
+    if (cycles_per_vector > 28.0)
+      fail($sformatf("%0.3f core cycles per vector over the window, the limit is 28", cycles_per_vector));
+    if (stalls_after != stalls_before)
+      fail($sformatf("LANE_STALLS rose by %0d over the window", stalls_after - stalls_before));
+    if (peak > 128 || peak == 0)
+      fail($sformatf("FIFO_PEAK reads %0d", peak));
+    check_counters(2, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Reset each domain alone at beat 7 of a subcarrier in symbol 5 of slot 1.
+  task automatic run_reset_core();
+    bit          lost;
+    int          acks;
+
+    watchdog(150.0);
+    read_case("small");
+    if (errors != 0)
+      return;
+    prepare(5);
+    configure(0);
+    ready_mode = READY_TOGGLE;
+    open_all();
+    traffic_on = 1'b1;
+
+    wait_stream_at(1, 5 * 24 + 13, 7);
+    note("core reset");
+    core_reset_low();
+    acks = reg_acks;
+
+    // Rewrite the configuration while the core is in reset. The accesses
+    // wait for the core and finish after the pin rises.
+    fork
+      begin
+        #5.0;
+        configure(0);
+      end
+      begin
+        repeat (5) @(posedge clk_core);
+        lost = header_taken[2];
+        #35.0;
+        if (reg_acks != acks)
+          fail("a register access finished while the core was in reset");
+        core_reset_high();
+      end
+    join
+
+    // the load of slot 2 was in the loader and is lost with it
+    if (lost) begin
+      slot_outcome[2] = OUT_NONE;
+      note("slot 2 had its header taken before the reset and must be dropped");
+    end
+    wait_for_drain();
+    check_counters(lost ? 2 : 3, lost ? 1 : 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic run_reset_stream();
+    logic [31:0] status;
+    real         fall;
+
+    watchdog(150.0);
+    read_case("small");
+    if (errors != 0)
+      return;
+    prepare(5);
+    configure(0);
+    ready_mode = READY_TOGGLE;
+    open_all();
+    traffic_on = 1'b1;
+
+    wait_stream_at(1, 5 * 24 + 13, 7);
+    note("stream reset");
+    @(posedge clk_stream);
+    #(0.43 * STREAM_PERIOD);
+    rst_stream_n = 1'b0;
+    fall = $realtime;
+    slot_outcome[1] = OUT_PREFIX;
+
+    // the core sees the stream side in reset
+    #10.0;
+    reg_read(REG_STATUS, status);
+    if (status[2] !== 1'b1)
+      fail($sformatf("STATUS reads %h during a stream reset, bit 2 clear", status));
+    while ($realtime - fall < 100.0)
+      @(posedge clk_stream);
+    #(0.29 * STREAM_PERIOD);
+    rst_stream_n = 1'b1;
+    wait_for_drain();
+    check_counters(5, 0, 1, 0, 0, 0, 0);
+  endtask
+
+  bit poll_on = 1'b0;
+  int polls = 0;
+
+  // Read registers during traffic and check what can be known of them. Each
+  // access waits for poll_on, so a run can take the port between two.
+  initial begin : register_poller
+    logic [31:0] value;
+    logic [31:0] last_vectors;
+    logic [31:0] last_slots;
+    logic [31:0] last_flips;
+    int          earlier;
+    int          step;
+    bit          done;
+
+    last_vectors = 0;
+    last_slots = 0;
+    last_flips = 0;
+    step = 0;
+    forever begin
+      while (!poll_on)
+        @(posedge clk_reg);
+      earlier = vectors_counted;
+      case (step)
+        0: begin
+          reg_access(1'b0, REG_VECTORS, '0, value, done);
+          if (done && (int'(value) + 1 < earlier || int'(value) > vectors_counted + 1))
+            fail($sformatf("VECTORS reads %0d during traffic, %0d to %0d vectors were received",
+                           value, earlier, vectors_counted));
+          if (done && value < last_vectors)
+            fail("VECTORS fell during traffic");
+          if (done)
+            last_vectors = value;
+        end
+        1: begin
+          reg_access(1'b0, REG_SLOTS, '0, value, done);
+          if (done && value < last_slots)
+            fail("SLOTS fell during traffic");
+          if (done)
+            last_slots = value;
+        end
+        2: begin
+          reg_access(1'b0, REG_FLIPS, '0, value, done);
+          if (done && value < last_flips)
+            fail("FLIPS fell during traffic");
+          if (done)
+            last_flips = value;
+        end
+        3: begin
+          reg_access(1'b0, REG_ID, '0, value, done);
+          if (done && value !== ID_VALUE)
+            fail($sformatf("ID reads %h during traffic", value));
+        end
+        4: begin
+          reg_access(1'b0, REG_STATUS, '0, value, done);
+          if (done && value[2] !== 1'b0)
+            fail("STATUS shows the stream side in reset during traffic");
+        end
+
+        // writes that must leave the data path alone
+        5: reg_access(1'b1, REG_SEARCH, search_value(slot_case[0]), value, done);
+        6: reg_access(1'b1, REG_VECTORS, 32'hFFFF_FFFF, value, done);
+        7: reg_access(1'b1, 8'h40, 32'h1234_5678, value, done);
+        8: begin
+          reg_access(1'b0, 8'h40, '0, value, done);
+          if (done && value !== 32'd0)
+            fail($sformatf("unlisted register 40 reads %h", value));
+        end
+        9: begin
+          reg_access(1'b0, REG_FIFO_PEAK, '0, value, done);
+          if (done && value > 128)
+            fail($sformatf("FIFO_PEAK reads %0d during traffic", value));
+        end
+        default: begin
+          reg_access(1'b1, REG_FIFO_PEAK, '0, value, done);
+          polls++;
+        end
+      endcase
+      step = (step + 1) % 11;
+    end
+  end
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    int          waited;
+
+    watchdog(150.0);
+    read_case("small");
+    if (errors != 0)
+      return;
+    prepare(5);
+    configure(0);
+    ready_mode = READY_TOGGLE;
+    open_all();
+    traffic_on = 1'b1;
+    poll_on = 1'b1;
+
+    // reset the register side under an access in progress
+    wait_stream_at(1, 5 * 24 + 13, 7);
+    while (reg_req !== 1'b1)
+      @(posedge clk_reg);
+    poll_on = 1'b0;
+    #(0.37 * REG_PERIOD);
+    note("register reset with an access in progress");
+    reg_abort = 1'b1;
+    rst_reg_n = 1'b0;
+    repeat (5) @(posedge clk_reg);
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_abort = 1'b0;
+    reg_busy = 1'b1;
+    reg_addr <= REG_SEARCH;
+    reg_write <= 1'b0;
+    #(0.44 * REG_PERIOD);
+    rst_reg_n = 1'b1;
+
+    // request in the first cycle after the reset
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+    if (waited >= REG_TIMEOUT)
+      fail("no reg_ack for the access after the register reset");
+    else if ((reg_rdata & 32'h7F) !== search_value(0))
+      fail($sformatf("SEARCH reads %h after a register reset, expected %h", reg_rdata, search_value(0)));
+    else
+      note($sformatf("first access after the register reset done in %0d cycles", waited));
+    reg_req <= 1'b0;
+    do
+      @(posedge clk_reg);
+    while (reg_ack !== 1'b0);
+    reg_busy = 1'b0;
+    poll_on = 1'b1;
+
+    wait_for_drain();
+    poll_on = 1'b0;
+    note($sformatf("%0d register polls during traffic", polls));
+    check_counters(5, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] peak;
+
+    watchdog(150.0);
+    read_case("small");
+    if (errors != 0)
+      return;
+    prepare(4);
+    configure(0);
+    ready_mode = READY_STALLS;
+    open_all();
+    traffic_on = 1'b1;
+    wait_for_drain();
+    reg_read(REG_FIFO_PEAK, peak);
+    note($sformatf("FIFO_PEAK %0d", peak));
+    if (peak < 125 || peak > 128)
+      fail($sformatf("FIFO_PEAK reads %0d after the output stalled, expected a full FIFO", peak));
+    check_counters(4, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Next slot's load early, late and in the last subcarrier, then a core
+  // reset that must leave the stream side's next selection in place.
+  task automatic run_selection();
+    int  last_vector;
+    real held_from;
+
+    watchdog(200.0);
+    read_case("small");
+    if (errors != 0)
+      return;
+    prepare(6);
+    configure(0);
+    ready_mode = READY_HIGH;
+    for (int s = 0; s < 6; s++)
+      stream_open[s] = 1'b1;
+    load_open[0] = 1'b1;
+    traffic_on = 1'b1;
+    last_vector = slot_vectors[0] - 1;
+
+    // slot 1: early in slot 0
+    wait_stream_at(0, 24, 0);
+    note("load of slot 1 sent early in slot 0");
+    load_open[1] = 1'b1;
+
+    // slot 2: after its first beat was taken and the stream held
+    wait_stream_at(2, 0, 1);
+    #500.0;
+    if (second_beat_taken[2])
+      fail("stream not held after the first beat of slot 2 with no selection sent for it");
+    note("load of slot 2 sent after the slot began");
+    load_open[2] = 1'b1;
+
+    // slot 3: in the last subcarrier of slot 2
+    wait_stream_at(2, last_vector, 0);
+    note("load of slot 3 sent in the last subcarrier of slot 2");
+    load_open[3] = 1'b1;
+    load_open[4] = 1'b1;
+    if (second_beat_taken[2] && second_beat_time[2] < header_time[2])
+      fail("second beat of slot 2 taken before its header");
+
+    // core reset once the next selection is on the stream side
+    wait_stream_at(3, 12 * 24, 7);
+    if (!header_taken[4])
+      fail("header of slot 4 not taken by symbol 12 of slot 3");
+    note("core reset with the selection of slot 4 waiting on the stream side");
+    load_restart = 1'b1;
+    load_open[4] = 1'b0;
+    core_reset_low();
+    #20.0;
+    core_reset_high();
+
+    // the kept selection lets slot 4 in without a new load
+    held_from = $realtime;
+    while (!second_beat_taken[4] && $realtime - held_from < 20000.0)
+      @(posedge clk_stream);
+    if (!second_beat_taken[4])
+      fail("slot 4 held after its first beat: the stream side lost its selection in the core reset");
+    else
+      note("slot 4 enters on the selection kept through the core reset");
+    configure(0);
+    load_open[4] = 1'b1;
+    load_open[5] = 1'b1;
+
+    wait_for_drain();
+    check_counters(2, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic run_malformed();
+    logic [63:0] mask;
+
+    watchdog(150.0);
+    read_case("malformed");
+    if (errors != 0)
+      return;
+    prepare(4);
+
+    // a short packet and a long one in slot 0
+    short_slot[0] = 0;
+    short_vector[0] = 2 * 24 + 5;
+    short_length[0] = 15;
+    short_slot[1] = 0;
+    short_vector[1] = 4 * 24 + 9;
+    short_length[1] = 17;
+    short_count = 2;
+
+    // padding replaces beams 60 to 63, so the model's word holds only if
+    // none of them is selected
+    mask = load_mem[slot_load_base[0]][63:0];
+    if (mask[63:60] != 4'd0) begin
+      skip_slot[0] = 0;
+      skip_vector[0] = short_vector[0];
+      skip_count = 1;
+      note("padded subcarrier carries selected beams: its word is checked by header only");
+    end
+    for (int s = 0; s < 4; s++)
+      note($sformatf("slot %0d: mask of %0d ones%s", s, ones(load_mem[slot_load_base[s]][63:0]),
+                     slot_refused[s] ? ", refused" : ""));
+    tuser_noise = 1'b1;
+    configure(0);
+    ready_mode = READY_TOGGLE;
+    open_all();
+    traffic_on = 1'b1;
+    wait_for_drain();
+    check_counters(2, 2, 0, 2, 2, 0, 0);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [7:0]  counter [11];
+
+    watchdog(150.0);
+
+    // reset values
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID reset value");
+    reg_expect(REG_SEARCH, 32'hFFFF_FFFF, 32'h28, "SEARCH reset value");
+    reg_expect(REG_TRACK, 32'hFFFF_FFFF, 32'h10A, "TRACK reset value");
+    reg_expect(REG_BLOCKS, 32'hFFFF_FFFF, 32'(BLOCKS), "BLOCKS_IN_USE reset value");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset value");
+    counter = '{REG_VECTORS, REG_SLOTS, REG_DROPPED, REG_ABORTED, REG_BAD_PACKETS, REG_BAD_MASKS,
+                REG_BAD_LOADS, REG_FRAMING, REG_LANE_STALLS, REG_FIFO_PEAK, REG_FLIPS};
+    foreach (counter[i])
+      reg_expect(counter[i], 32'hFFFF_FFFF, 32'h0, "counter reset value");
+    for (int address = 5; address < 8; address++)
+      reg_expect(8'(address), 32'hFFFF_FFFF, 32'h0, "unlisted register");
+    reg_expect(8'h13, 32'hFFFF_FFFF, 32'h0, "unlisted register");
+    reg_expect(8'hFF, 32'hFFFF_FFFF, 32'h0, "unlisted register");
+    note("reset values read");
+
+    // read-only and unlisted registers ignore writes
+    reg_write_value(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_write_value(REG_STATUS, 32'h7);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    reg_write_value(REG_SLOTS, 32'h55);
+    reg_expect(REG_SLOTS, 32'hFFFF_FFFF, 32'h0, "SLOTS after a write");
+    reg_write_value(8'h20, 32'hFFFF_FFFF);
+    reg_expect(8'h20, 32'hFFFF_FFFF, 32'h0, "unlisted register after a write");
+
+    // flip limit and tenure
+    reg_write_value(REG_SEARCH, 32'h75);
+    reg_expect(REG_SEARCH, 32'h7F, 32'h75, "SEARCH written 75");
+    reg_write_value(REG_SEARCH, 32'h09);
+    reg_expect(REG_SEARCH, 32'h7F, 32'h08, "flip limit written 9");
+    reg_write_value(REG_SEARCH, 32'h3F);
+    reg_expect(REG_SEARCH, 32'h7F, 32'h38, "flip limit written 15");
+    reg_write_value(REG_SEARCH, 32'h00);
+    reg_expect(REG_SEARCH, 32'h7F, 32'h00, "SEARCH written 0");
+    reg_write_value(REG_SEARCH, 32'hFFFF_FFFF);
+    reg_expect(REG_SEARCH, 32'h7F, 32'h78, "SEARCH written all ones");
+
+    // step shift and tracking enable
+    reg_write_value(REG_TRACK, 32'h005);
+    reg_expect(REG_TRACK, 32'h10F, 32'h005, "TRACK written 005");
+    reg_write_value(REG_TRACK, 32'h1FF);
+    reg_expect(REG_TRACK, 32'h10F, 32'h10F, "TRACK written 1FF");
+
+    // blocks in use
+    reg_write_value(REG_BLOCKS, 32'd0);
+    reg_expect(REG_BLOCKS, 32'h3F, 32'd1, "BLOCKS_IN_USE written 0");
+    reg_write_value(REG_BLOCKS, 32'(BLOCKS + 1));
+    reg_expect(REG_BLOCKS, 32'h3F, 32'(BLOCKS), "BLOCKS_IN_USE written BLOCKS + 1");
+    reg_write_value(REG_BLOCKS, 32'd63);
+    reg_expect(REG_BLOCKS, 32'h3F, 32'(BLOCKS), "BLOCKS_IN_USE written 63");
+    reg_write_value(REG_BLOCKS, 32'd5);
+    reg_expect(REG_BLOCKS, 32'h3F, 32'd5, "BLOCKS_IN_USE written 5");
+    note("clamping checked");
+
+    // traffic with the register port busy throughout
+    read_case("small_notrack");
+    if (errors != 0)
+      return;
+    prepare(3);
+    configure(0);
+    load_open[0] = 1'b1;
+    traffic_on = 1'b1;
+    while (!header_taken[0])
+      @(posedge clk_core);
+    #50.0;
+    reg_expect(REG_STATUS, 32'h7, 32'h2, "STATUS with a header pending and no stream");
+    open_all();
+    ready_mode = READY_TOGGLE;
+    while (received_total == 0)
+      @(posedge clk_core);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS while slot 0 runs");
+    poll_on = 1'b1;
+    wait_for_drain();
+    poll_on = 1'b0;
+    while (reg_busy)
+      @(posedge clk_reg);
+    note($sformatf("%0d register polls during traffic", polls));
+    reg_expect(REG_STATUS, 32'h7, 32'h0, "STATUS after the last slot");
+    reg_write_value(REG_FIFO_PEAK, 32'h0);
+    reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, 32'h0, "FIFO_PEAK after a write with the FIFO empty");
+    check_counters(3, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // A core reset in the middle of a load, then a stray word where a header
+  // is due and load_first on a data word.
+  task automatic run_load_framing();
+
+    watchdog(150.0);
+    read_case("small");
+    if (errors != 0)
+      return;
+    prepare(4);
+    configure(0);
+    pause_slot = 0;
+    pause_word = 40;
+    stray_slot = 2;
+    misplaced_slot = 3;
+    misplaced_word = 10;
+    ready_mode = READY_HIGH;
+    open_all();
+    traffic_on = 1'b1;
+
+    // reset between words 39 and 40 of the first load
+    while (!(load_paused && first_beat_taken[0]))
+      @(posedge clk_core);
+    note("core reset in the middle of the load of slot 0");
+    slot_outcome[0] = OUT_NONE;
+    core_reset_low();
+    #15.0;
+    core_reset_high();
+    pause_release = 1'b1;
+    configure(0);
+
+    // words dropped in the hunt are not counted
+    while (!load_taken[1])
+      @(posedge clk_core);
+    reg_expect(REG_BAD_LOADS, 32'hFFFF_FFFF, 32'd0, "BAD_LOADS after the hunt for load_first");
+    wait_for_drain();
+    check_counters(3, 0, 0, 0, 0, 2, 0);
+  endtask
+
+  task automatic run_search();
+    string names [4];
+
+    watchdog(150.0);
+    names = '{"search_t0", "search_t2", "search_l1", "search_l2"};
+    foreach (names[i])
+      read_case(names[i]);
+    if (errors != 0)
+      return;
+
+    // The cases all carry slot 0, and the stream side takes a selection
+    // only for a newer slot than the last, so they run as slots 0 to 3.
+    for (int c = 0; c < 4; c++)
+      renumber(c, c);
+    prepare(4);
+    ready_mode = READY_HIGH;
+    traffic_on = 1'b1;
+
+    // one case at a time, with its settings written while the block is idle
+    for (int c = 0; c < 4; c++) begin
+      configure(c);
+      note($sformatf("case %s: SEARCH %h", case_name[c], search_value(c)));
+      load_open[c] = 1'b1;
+      stream_open[c] = 1'b1;
+      while (next_slot <= c)
+        @(posedge clk_core);
+    end
+    wait_for_drain();
+    check_counters(4, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Reset pins at 20 phases against their own clocks, with every master's
+  // valid held high, and minimum-width pulses.
+  bit junk_on = 1'b0;
+  bit junk_reads = 1'b0;
+
+  initial begin : junk_load
+    while (!junk_on)
+      @(posedge clk_core);
+    load_first <= 1'b0;
+    load_valid <= 1'b1;
+    forever begin
+      load_data <= {4{32'($urandom)}};
+      @(posedge clk_core);
+    end
+  end
+
+  initial begin : junk_beams
+    int beat;
+    while (!junk_on)
+      @(posedge clk_stream);
+    beat = 0;
+    beam_tvalid <= 1'b1;
+    forever begin
+      beam_tdata <= {3{32'($urandom)}};
+      beam_tuser <= '0;
+      beam_tlast <= beat == 15;
+      @(posedge clk_stream);
+      if (beam_tready === 1'b1)
+        beat = (beat + 1) % 16;
+    end
+  end
+
+  initial begin : junk_registers
+    logic [31:0] value;
+    bit          done;
+    while (!junk_on)
+      @(posedge clk_reg);
+    forever begin
+      while (!junk_reads)
+        @(posedge clk_reg);
+      reg_access(1'b0, REG_ID, '0, value, done);
+      if (done && value !== ID_VALUE)
+        fail($sformatf("ID reads %h around resets", value));
+    end
+  end
+
+  task automatic reset_at_phase(input int pin, input real fall_phase, input real rise_phase);
+    int  earlier;
+    int  waited;
+    real period;
+
+    period = pin == 0 ? core_period : pin == 1 ? STREAM_PERIOD : REG_PERIOD;
+
+    // fall
+    case (pin)
+      0: @(posedge clk_core);
+      1: @(posedge clk_stream);
+      default: @(posedge clk_reg);
+    endcase
+    #(fall_phase * period);
+    case (pin)
+      0: rst_core_n = 1'b0;
+      1: rst_stream_n = 1'b0;
+      default: begin
+        reg_abort = 1'b1;
+        rst_reg_n = 1'b0;
+      end
+    endcase
+
+    // rise after six edges
+    case (pin)
+      0: repeat (6) @(posedge clk_core);
+      1: repeat (6) @(posedge clk_stream);
+      default: repeat (6) @(posedge clk_reg);
+    endcase
+    #(rise_phase * period);
+    case (pin)
+      0: rst_core_n = 1'b1;
+      1: rst_stream_n = 1'b1;
+      default: begin
+        rst_reg_n = 1'b1;
+        reg_abort = 1'b0;
+      end
+    endcase
+
+    // the port must take transfers again
+    case (pin)
+      0: earlier = load_transfers;
+      1: earlier = beam_transfers;
+      default: earlier = reg_completed;
+    endcase
+    waited = 0;
+    while (waited < 200 && (pin == 0 ? load_transfers : pin == 1 ? beam_transfers : reg_completed) == earlier) begin
+      case (pin)
+        0: @(posedge clk_core);
+        1: @(posedge clk_stream);
+        default: @(posedge clk_reg);
+      endcase
+      waited++;
+    end
+    if (waited >= 200)
+      fail($sformatf("no transfer on the %s port within 200 cycles after its reset",
+                     pin == 0 ? "load" : pin == 1 ? "beam" : "register"));
+  endtask
+
+  task automatic run_reset_phase();
+    logic [31:0] value;
+    int          low_before;
+    string       names [3];
+
+    watchdog(100.0);
+    names = '{"core", "stream", "register"};
+    junk_on = 1'b1;
+    junk_reads = 1'b1;
+    repeat (40) @(posedge clk_reg);
+    if (load_transfers == 0 || beam_transfers == 0 || reg_completed == 0)
+      fail($sformatf("ports idle before the resets: %0d load words, %0d beats, %0d accesses",
+                     load_transfers, beam_transfers, reg_completed));
+
+    // 20 phases on each pin
+    for (int pin = 0; pin < 3; pin++) begin
+      for (int i = 0; i < 20; i++)
+        reset_at_phase(pin, (real'(i) + 0.5) / 20.0, (real'((7 * i + 3) % 20) + 0.5) / 20.0);
+      note($sformatf("%s reset at 20 phases: %0d load words, %0d beats, %0d accesses so far",
+                     names[pin], load_transfers, beam_transfers, reg_completed));
+    end
+
+    // core pulses of the minimum width reset the core and the stream side of the FIFO
+    junk_reads = 1'b0;
+    while (reg_busy)
+      @(posedge clk_reg);
+    for (int i = 0; i < 4; i++) begin
+      reg_write_value(REG_SEARCH, 32'h17);
+      reg_expect(REG_SEARCH, 32'h7F, 32'h17, "SEARCH before a core pulse");
+      low_before = stream_ready_low;
+      @(posedge clk_core);
+      #((real'(i) * 0.23 + 0.05) * core_period);
+      rst_core_n = 1'b0;
+      #0.5;
+      rst_core_n = 1'b1;
+      repeat (40) @(posedge clk_stream);
+      if (stream_ready_low == low_before)
+        fail("beam_tready stayed high through a 0.5 ns core reset pulse");
+      reg_expect(REG_SEARCH, 32'h7F, 32'h28, "SEARCH after a 0.5 ns core reset pulse");
+    end
+    note("0.5 ns core pulses reset the core and the stream side");
+
+    // stream pulses
+    for (int i = 0; i < 4; i++) begin
+      low_before = stream_ready_low;
+      @(posedge clk_stream);
+      #((real'(i) * 0.21 + 0.07) * STREAM_PERIOD);
+      rst_stream_n = 1'b0;
+      #0.5;
+      rst_stream_n = 1'b1;
+      repeat (10) @(posedge clk_stream);
+      if (stream_ready_low == low_before)
+        fail("beam_tready stayed high through a 0.5 ns stream reset pulse");
+      repeat (30) @(posedge clk_stream);
+    end
+    note("0.5 ns stream pulses reset the stream side");
+
+    // register pulses under a held acknowledge
+    reg_write_value(REG_SEARCH, 32'h36);
+    for (int i = 0; i < 4; i++) begin
+      int waited;
+      reg_busy = 1'b1;
+      reg_addr <= REG_ID;
+      reg_write <= 1'b0;
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      waited = 0;
+      while (reg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      low_before = reg_ack_low;
+      #((real'(i) * 0.24 + 0.03) * REG_PERIOD);
+      rst_reg_n = 1'b0;
+      #0.5;
+      rst_reg_n = 1'b1;
+      repeat (6) @(posedge clk_reg);
+      if (reg_ack_low == low_before)
+        fail("reg_ack stayed high through a 0.5 ns register reset pulse");
+      reg_req <= 1'b0;
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      repeat (3) @(posedge clk_reg);
+      reg_busy = 1'b0;
+      reg_expect(REG_SEARCH, 32'h7F, 32'h36, "SEARCH kept through a register reset pulse");
+    end
+    note("0.5 ns register pulses reset the register side");
+    junk_on = 1'b0;
+  endtask
+
+  // run selection
+  initial begin : run_control
+    string test;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    note($sformatf("run %s", test));
+    initial_reset();
+    case (test)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_stream": run_reset_stream();
+      "reset_reg": run_reset_reg();
+      "reset_phase": run_reset_phase();
+      "backpressure": run_backpressure();
+      "selection": run_selection();
+      "malformed": run_malformed();
+      "registers": run_registers();
+      "load_framing": run_load_framing();
+      "search": run_search();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    if (output_on && errors == 0)
+      note($sformatf("%0d vectors received and checked", received_total));
+    finish_bench();
+  end
+
+endmodule
