@@ -39,8 +39,8 @@ set_false_path -hold -from $from -to $to
 
 # FIFO word kinds, stream to core
 set from [get_cells u_ingest.u_pack.kinds*]
-set to [get_cells u_ingest.u_core.issue_kind*]
-# Bound the kind flops beside the macros into the core's read register; a word is read only after its pointer has crossed.
+set to [get_cells u_ingest.u_core.*]
+# Bound the kind flops beside the macros into the core side, which reads a word only after its pointer has crossed.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
 # Leave hold unchecked, since the kind is held until the read pointer passes it.
@@ -49,6 +49,14 @@ set_false_path -hold -from $from -to $to
 set from [get_cells u_ingest.u_region.core_hold*]
 set to [get_cells u_ingest.u_region.u_hold_sync.stage1*]
 # Bound the core's hold level into its stream-side synchronizer.
+set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
+set_false_path -hold -from $from -to $to
+# Leave hold unchecked, since the two clocks keep no phase.
+
+# FIFO reset region, core region to stream
+set from [get_cells u_ingest.u_region.core_region_q*]
+set to [get_cells u_ingest.u_region.u_core_region_sync.stage1*]
+# Bound the core side's region level into its stream-side synchronizer.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
 # Leave hold unchecked, since the two clocks keep no phase.
@@ -79,8 +87,8 @@ set_false_path -hold -from $from -to $to
 
 # selection offer, held words to stream
 set from [get_cells {u_loader.select_mask* u_loader.select_slot* u_loader.select_valid*}]
-set to [get_cells {u_ingest.u_port.next_mask* u_ingest.u_port.next_slot*}]
-# Bound the held selection into the stream side's next selection, which takes it only under the synchronized request.
+set to [get_cells u_ingest.u_port.*]
+# Bound the held selection into the stream port's registers, which read it only under the synchronized request.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
 # Leave hold unchecked, since the words stay still while the request is high.
@@ -119,8 +127,8 @@ set_false_path -hold -from $from -to $to
 
 # register access, read word to register side
 set from [get_cells u_regs.u_core.access_rdata*]
-set to [get_cells u_regs.u_port.reg_rdata*]
-# Bound the held read word into the port's read register, which takes it only under the synchronized done level.
+set to [get_cells u_regs.u_port.*]
+# Bound the held read word into the port's registers, which take it only under the synchronized done level.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
 # Leave hold unchecked, since the word stays still while done is high.
