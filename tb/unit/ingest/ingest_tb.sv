@@ -824,6 +824,36 @@ module ingest_tb;
     wait_sent();
     end_phase();
 
+    begin_phase("a held slot start meets an offer for another slot");
+    held_before = holds_seen;
+    s0 = next_slot();
+    s1 = s0 + 4'd2;
+    marker_before = marker_seen[s0];
+    queue_slot(s0, 6);
+    repeat (200) @(posedge clk_stream);
+    offer(s1, mask_a, 1'b1);
+    wait_marker(s0, marker_before);
+    withdraw();
+    slot = s1 - 4'd1;
+    marker_before = marker_seen[s1];
+    queue_slot(next_slot(), 6);
+    queue_slot(next_slot(), 6);
+    wait_marker(s1, marker_before);
+    slot = slot + 4'd1;
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    queue_slot(s0, 6);
+    repeat (200) @(posedge clk_stream);
+    offer(s0 - 4'd1, mask_b, 1'b1);
+    wait_marker(s0, marker_before);
+    if (holds_seen != held_before + 2) begin
+      fail($sformatf("%0d slot starts held, expected 2", holds_seen - held_before));
+    end
+    withdraw();
+    run_slot(next_slot(), 6, mask_b);
+    wait_sent();
+    end_phase();
+
     begin_phase("refused mask drops the slot");
     s0 = next_slot();
     marker_before = marker_seen[s0];
