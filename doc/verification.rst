@@ -22,7 +22,10 @@ How the bench drives the block
 The core clock runs at the period given by ``+period_ns`` (0.6779 ns from
 the sign-off), the stream clock at 1.0172 ns and the register clock at
 5.0 ns, started at unrelated phases. All three reset pins are low at the
-start and are released at different times.
+start and are released at different times. Every input changes a fixed
+time after the edge that launches it (0.2 ns on the stream, 0.15 ns on the
+load and output ports, 1.0 ns on the register port), inside the input
+delays of the interface, so that no input moves on a clock edge.
 
 =============  ===============================================================
 interface      behaviour of the bench
@@ -50,6 +53,11 @@ checks det_tlast on the fourth beat only, det_tuser on the four beats of
 subcarrier 0 of symbol 0, and that the beat and its data hold while
 det_tready is low.
 
+The header of a load must not be taken before the slot of the previous
+load has begun on the stream, because the loader takes a header only once
+the previous load has been used by its slot. A core reset clears this
+condition, since the loader forgets its load.
+
 For each reset pin, load_ready, det_tvalid, beam_tready and reg_ack of its
 domain must be low from the fourth rising edge of the domain's clock after
 the pin falls through the fifth edge after it rises. The bench never
@@ -71,61 +79,90 @@ simulated time). Its last line is ``BENCH PASS`` or ``BENCH FAIL``.
 Runs
 ----
 
-===============  ==============  =================================================  ==========
-run              case            drives and checks                                  findings
-===============  ==============  =================================================  ==========
-workload         workload        33 blocks, stream at full rate, det_tready high,   DR-2, DR-11
-                                 slot 3 whole and slot 4 to the end of symbol 2.
-                                 Cycles per vector at most 28 over the window,
-                                 LANE_STALLS unchanged over it, FIFO_PEAK and the
-                                 lanes from ID printed.
-reset_core       small           rst_core_n for 40 ns at beat 7 of subcarrier 13   DR-6, R2-1
-                                 of symbol 5 of slot 15, det_tready toggling.
-                                 Register writes issued during the reset finish
-                                 only after it. Slot 0, whose load was lost in the
-                                 reset, is dropped, and slots 1 and 2 run whole.
-reset_stream     small           rst_stream_n for 100 ns at the same point.        DR-6, R2-3
-                                 STATUS shows the stream side in reset, slot 15
-                                 ends early (ABORTED 1), its pending selection is
-                                 captured again and slots 0 to 2 run whole.
-reset_reg        small           rst_reg_n under a register read in progress at    DR-6
-                                 the same point, a new access in the first cycle
-                                 after the pin rises, settings and counters kept.
-                                 Registers are read throughout the run.
-reset_phase      none            Each pin at 20 phases against its own clock with  DR-7, R2-4
-                                 load_valid, beam_tvalid and reg_req held, each
-                                 port taking transfers again afterwards, then
-                                 0.5 ns pulses: a core pulse resets SEARCH and
-                                 holds the stream, a stream pulse drops
-                                 beam_tready, a register pulse drops reg_ack and
-                                 keeps SEARCH.
-backpressure     small           Output stalls of 3,000 core cycles that fill the  R2-5
-                                 FIFO. Every vector of four slots, FIFO_PEAK from
-                                 125 to 128.
-selection        small           The next slot's load early in the slot, after the DR-5
-                                 slot began (the stream must hold after the first
-                                 beat), and in the last subcarrier of the slot
-                                 before. A core reset in symbol 12 of slot 1 with
-                                 the selection of slot 2 on the stream side: slot
-                                 2 enters with no new load, then runs whole once
-                                 its load is sent again.
-malformed        malformed       Masks of 15 and 17 ones (slots 10 and 11), a      DR-8, R2-2
-                                 15-beat and a 17-beat packet in slot 9. Counters
-                                 rise by exactly these, and slot 12 runs whole.
-registers        small_notrack   Reset value of every register, writes to read-    DR-7
-                                 only and unlisted indices, clamping of the flip
-                                 limit and BLOCKS_IN_USE, STATUS before and during
-                                 traffic, then three slots with the register port
-                                 busy throughout.
-load_framing     small           A core reset between words 39 and 40 of the first R2-1
-                                 load, a stray word where a header is due, and
-                                 load_first on a data word. Words dropped in the
-                                 hunt are not counted, BAD_LOADS ends at 2.
-search           search_t0,      The four cases one after another, each with its   DR-1, DR-3,
-                 search_t2,      flip limit and tenure written while the block is  DR-10
-                 search_l1,      idle. Every hard bit and reliability against the
-                 search_l2       model.
-===============  ==============  =================================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 58 14
+
+   * - run
+     - case
+     - drives and checks
+     - findings
+   * - workload
+     - workload
+     - 33 blocks, stream at full rate, det_tready high, slot 3 whole
+       and slot 4 to the end of symbol 2. Cycles per vector at most 28
+       over the window and LANE_STALLS unchanged over it. FIFO_PEAK and
+       the lanes from ID are printed.
+     - DR-2, DR-11
+   * - reset_core
+     - small
+     - rst_core_n low for 40 ns at beat 7 of subcarrier 13 of symbol 5
+       of slot 15, det_tready toggling. Register writes issued during
+       the reset finish only after it. Slot 0, whose load was lost in
+       the reset, is dropped, and slots 1 and 2 run whole.
+     - DR-6, R2-1
+   * - reset_stream
+     - small
+     - rst_stream_n low for 100 ns at the same point. STATUS shows the
+       stream side in reset, slot 15 ends early, its pending selection
+       is captured again and slot 0 runs whole. A 0.5 ns pulse at the
+       same point of slot 1 ends that slot too (ABORTED 2), and slot 2
+       runs whole.
+     - DR-6, DR-7, R2-3
+   * - reset_reg
+     - small
+     - rst_reg_n under a register read in progress at the same point,
+       and a new access in the first cycle after the pin rises.
+       Settings and counters are kept. Registers are read throughout
+       the run.
+     - DR-6
+   * - reset_phase
+     - none
+     - Each pin at 20 phases against its own clock with load_valid,
+       beam_tvalid and reg_req held, each port taking transfers again
+       afterwards. Then 0.5 ns pulses: a core pulse resets SEARCH and
+       holds the stream, a stream pulse drops beam_tready, and a
+       register pulse drops reg_ack and keeps SEARCH.
+     - DR-7, R2-4
+   * - backpressure
+     - small
+     - Output stalls of 3,000 core cycles that fill the FIFO. Every
+       vector of four slots, and FIFO_PEAK from 125 to 128.
+     - R2-5
+   * - selection
+     - small
+     - The load of slot 15 early in slot 14, the load of slot 0 after
+       slot 0 began (the stream must hold after its first beat), and
+       the load of slot 1 in the last subcarrier of slot 0. A core
+       reset in symbol 12 of slot 1 with the selection of slot 2 on the
+       stream side: slot 2 enters with no new load, runs whole once its
+       load is sent again, and slot 3 follows.
+     - DR-5
+   * - malformed
+     - malformed
+     - Masks of 15 and 17 ones (slots 10 and 11), and a 15-beat and a
+       17-beat packet in slot 9. The counters rise by exactly these,
+       and slot 12 runs whole.
+     - DR-8, R2-2
+   * - registers
+     - small_notrack
+     - Reset value of every register, writes to read-only and unlisted
+       indices, clamping of the flip limit and BLOCKS_IN_USE, STATUS
+       before and during traffic, then three slots with the register
+       port busy throughout.
+     - DR-7
+   * - load_framing
+     - small
+     - A core reset between words 39 and 40 of the first load, a stray
+       word where a header is due, and load_first on a data word. Words
+       dropped in the hunt are not counted, and BAD_LOADS ends at 2.
+     - R2-1
+   * - search
+     - search_t0, search_t2, search_l1, search_l2
+     - The four cases one after another, each with its flip limit and
+       tenure written while the block is idle. Every hard bit and
+       reliability against the model.
+     - DR-1, DR-3, DR-10
 
 The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
 in the table are those that the stream and the loads carry. The search

@@ -46,6 +46,12 @@ module bsdet_tb;
 
   localparam real STREAM_PERIOD = 1.0172;
   localparam real REG_PERIOD = 5.0;
+
+  // Inputs change this long after the edge that launches them, within the
+  // interface's input delays, so that no input moves on a clock edge.
+  localparam real STREAM_SKEW = 0.2;
+  localparam real CORE_SKEW = 0.15;
+  localparam real REG_SKEW = 1.0;
   localparam int REG_TIMEOUT = 400;
   localparam int QUIET_CYCLES = 5000;
   localparam int STALL_CYCLES = 60000;
@@ -358,6 +364,25 @@ module bsdet_tb;
   always @(posedge clk_core)
     core_cycle++;
 
+  // load port
+  bit  load_open [MAX_SLOTS];
+  bit  config_ready = 1'b0;
+  bit  load_restart = 1'b0;
+  int  load_slot = -1;
+  int  load_word = 0;
+  bit  loads_done = 1'b0;
+  bit  header_taken [MAX_SLOTS];
+  real header_time [MAX_SLOTS];
+  bit  load_taken [MAX_SLOTS];
+  int  stray_slot = -1;
+  int  misplaced_slot = -1;
+  int  misplaced_word = 0;
+  int  pause_slot = -1;
+  int  pause_word = 0;
+  bit  pause_release = 1'b0;
+  bit  load_paused = 1'b0;
+  int  previous_header = -1;
+
   // beam stream
   bit  stream_open [MAX_SLOTS];
   int  stream_slot = -1;
@@ -376,10 +401,10 @@ module bsdet_tb;
 
   // Hold one beat until the block takes it.
   task automatic send_beat(input logic [95:0] data, input logic last, input logic [5:0] user);
-    beam_tdata <= data;
-    beam_tlast <= last;
-    beam_tuser <= user;
-    beam_tvalid <= 1'b1;
+    beam_tdata <= #STREAM_SKEW data;
+    beam_tlast <= #STREAM_SKEW last;
+    beam_tuser <= #STREAM_SKEW user;
+    beam_tvalid <= #STREAM_SKEW 1'b1;
     do
       @(posedge clk_stream);
     while (beam_tready !== 1'b1);
@@ -407,7 +432,7 @@ module bsdet_tb;
     stopped = 1'b0;
     for (int s = 0; s < play_slots && !stopped; s++) begin
       while (!stream_open[s]) begin
-        beam_tvalid <= 1'b0;
+        beam_tvalid <= #STREAM_SKEW 1'b0;
         @(posedge clk_stream);
       end
 
@@ -419,12 +444,11 @@ module bsdet_tb;
         rank += int'(mask[i]);
       end
       per_symbol = 12 * slot_blocks[s];
-      note($sformatf("stream: slot %0d (number %0d, %0d selected beams) begins",
-                     s, slot_number[s], ones(mask)));
+      note($sformatf("stream: slot %0d begins, %0d beams selected", slot_number[s], ones(mask)));
 
       for (int v = 0; v < slot_vectors[s]; v++) begin
         if (s == stream_stop_slot && v == stream_stop_vector) begin
-          note($sformatf("stream: stopped at slot %0d symbol %0d", s, v / per_symbol));
+          note($sformatf("stream: stopped at slot %0d symbol %0d", slot_number[s], v / per_symbol));
           stopped = 1'b1;
           break;
         end
@@ -467,36 +491,20 @@ module bsdet_tb;
           end
         end
         if (stream_subcarrier == per_symbol - 1 && stream_symbol == 13)
-          note($sformatf("stream: slot %0d sent", s));
+          note($sformatf("stream: slot %0d sent", slot_number[s]));
       end
     end
-    beam_tvalid <= 1'b0;
+    beam_tvalid <= #STREAM_SKEW 1'b0;
     stream_done = 1'b1;
   end
 
   // load port
-  bit  load_open [MAX_SLOTS];
-  bit  config_ready = 1'b0;
-  bit  load_restart = 1'b0;
-  int  load_slot = -1;
-  int  load_word = 0;
-  bit  loads_done = 1'b0;
-  bit  header_taken [MAX_SLOTS];
-  real header_time [MAX_SLOTS];
-  bit  load_taken [MAX_SLOTS];
-  int  stray_slot = -1;
-  int  misplaced_slot = -1;
-  int  misplaced_word = 0;
-  int  pause_slot = -1;
-  int  pause_word = 0;
-  bit  pause_release = 1'b0;
-  bit  load_paused = 1'b0;
 
   // Hold one load word until the block takes it, or until a restart.
   task automatic send_load(input logic [127:0] data, input logic first, output bit taken);
-    load_data <= data;
-    load_first <= first;
-    load_valid <= 1'b1;
+    load_data <= #CORE_SKEW data;
+    load_first <= #CORE_SKEW first;
+    load_valid <= #CORE_SKEW 1'b1;
     taken = 1'b0;
     forever begin
       @(posedge clk_core);
@@ -505,7 +513,7 @@ module bsdet_tb;
         break;
       end
       if (load_restart) begin
-        load_valid <= 1'b0;
+        load_valid <= #CORE_SKEW 1'b0;
         break;
       end
     end
@@ -524,13 +532,13 @@ module bsdet_tb;
       while (!complete) begin
 
         // wait for the run to release this load and for the configuration
-        load_valid <= 1'b0;
+        load_valid <= #CORE_SKEW 1'b0;
         while (!(load_open[s] && config_ready))
           @(posedge clk_core);
         load_restart = 1'b0;
         load_slot = s;
         if (s == stray_slot) begin
-          note($sformatf("load: word without load_first ahead of slot %0d", s));
+          note($sformatf("load: word without load_first ahead of slot %0d", slot_number[s]));
           send_load({4{32'($urandom)}}, 1'b0, taken);
         end
 
@@ -538,7 +546,7 @@ module bsdet_tb;
         taken = 1'b1;
         for (int w = 0; w < slot_load_words[s] && taken; w++) begin
           if (s == pause_slot && w == pause_word) begin
-            load_valid <= 1'b0;
+            load_valid <= #CORE_SKEW 1'b0;
             load_paused = 1'b1;
             while (!pause_release)
               @(posedge clk_core);
@@ -551,7 +559,7 @@ module bsdet_tb;
           word = load_mem[slot_load_base[s] + w];
           first = word[128];
           if (s == misplaced_slot && w == misplaced_word) begin
-            note($sformatf("load: load_first on word %0d of slot %0d", w, s));
+            note($sformatf("load: load_first on word %0d of slot %0d", w, slot_number[s]));
             first = 1'b1;
           end
           load_word = w;
@@ -559,16 +567,22 @@ module bsdet_tb;
           if (taken && w == 0) begin
             header_taken[s] = 1'b1;
             header_time[s] = $realtime;
-            note($sformatf("load: header of slot %0d (number %0d) taken", s, slot_number[s]));
+
+            // the previous load must have reached its slot first
+            if (previous_header >= 0 && !first_beat_taken[previous_header])
+              fail($sformatf("header of slot %0d taken before slot %0d, whose load is pending, began",
+                             slot_number[s], slot_number[previous_header]));
+            previous_header = s;
+            note($sformatf("load: header of slot %0d taken", slot_number[s]));
           end
         end
         complete = taken;
         if (!complete)
-          note($sformatf("load: slot %0d restarts from its header", s));
+          note($sformatf("load: slot %0d restarts from its header", slot_number[s]));
       end
       load_taken[s] = 1'b1;
     end
-    load_valid <= 1'b0;
+    load_valid <= #CORE_SKEW 1'b0;
     loads_done = 1'b1;
   end
 
@@ -723,13 +737,13 @@ module bsdet_tb;
     if (v + 1 == slot_vectors[s]) begin
       next_slot = s + 1;
       next_vector = 0;
-      note($sformatf("output: slot %0d (number %0d) complete, %0d vectors", s, slot_number[s], slot_received[s]));
+      note($sformatf("output: slot %0d complete, %0d vectors", slot_number[s], slot_received[s]));
     end else begin
       next_slot = s;
       next_vector = v + 1;
     end
     if (slot_blocks[s] > 2 && v % per_symbol == per_symbol - 1)
-      note($sformatf("output: slot %0d symbol %0d done", s, v / per_symbol));
+      note($sformatf("output: slot %0d symbol %0d done", slot_number[s], v / per_symbol));
   endfunction
 
   // After a core reset, nothing of the slot on the stream may follow.
@@ -780,13 +794,13 @@ module bsdet_tb;
     // drive det_tready
     case (ready_mode)
       READY_TOGGLE:
-        det_tready <= 1'($urandom);
+        det_tready <= #CORE_SKEW 1'($urandom);
       READY_STALLS: begin
         stall_phase = (stall_phase + 1) % 7000;
-        det_tready <= stall_phase >= 3000 && $urandom_range(3, 0) == 0;
+        det_tready <= #CORE_SKEW stall_phase >= 3000 && $urandom_range(3, 0) == 0;
       end
       default:
-        det_tready <= 1'b1;
+        det_tready <= #CORE_SKEW 1'b1;
     endcase
   end
 
@@ -904,11 +918,11 @@ module bsdet_tb;
       response_data = '0;
 
       // set the access, then raise the request
-      reg_addr <= request_address;
-      reg_write <= request_write;
-      reg_wdata <= request_wdata;
+      reg_addr <= #REG_SKEW request_address;
+      reg_write <= #REG_SKEW request_write;
+      reg_wdata <= #REG_SKEW request_wdata;
       @(posedge clk_reg);
-      reg_req <= 1'b1;
+      reg_req <= #REG_SKEW 1'b1;
 
       // wait for the acknowledge
       waited = 0;
@@ -924,7 +938,7 @@ module bsdet_tb;
         reg_acks++;
         if (!request_write && $isunknown(response_data))
           fail($sformatf("unknown reg_rdata from register %h", request_address));
-        reg_req <= 1'b0;
+        reg_req <= #REG_SKEW 1'b0;
 
         // wait for the acknowledge to fall
         waited = 0;
@@ -938,7 +952,7 @@ module bsdet_tb;
         if (response_done)
           reg_completed++;
       end
-      reg_req <= 1'b0;
+      reg_req <= #REG_SKEW 1'b0;
       request_valid = 1'b0;
     end
   end
@@ -1133,6 +1147,7 @@ module bsdet_tb;
     @(posedge clk_core);
     #(0.37 * core_period);
     rst_core_n = 1'b1;
+    previous_header = -1;
     cut_at_core_reset(stream_slot);
   endtask
 
@@ -1179,7 +1194,8 @@ module bsdet_tb;
     stream_stop_slot = 1;
     stream_stop_vector = 3 * per_symbol;
     slot_required[1] = 3 * per_symbol;
-    note($sformatf("window from slot 0 vector %0d to slot 1 vector %0d", window_start_vector, window_end_vector));
+    note($sformatf("window from vector %0d of slot %0d to vector %0d of slot %0d", window_start_vector,
+                   slot_number[0], window_end_vector, slot_number[1]));
 
     reg_read(REG_ID, id);
     if (id !== ID_VALUE)
@@ -1302,8 +1318,18 @@ module bsdet_tb;
       @(posedge clk_stream);
     #(0.29 * STREAM_PERIOD);
     rst_stream_n = 1'b1;
+
+    // a pulse of the minimum width must end slot 1 in the core as well
+    wait_stream_at(3, 5 * 24 + 13, 7);
+    note("0.5 ns stream reset pulse");
+    @(posedge clk_stream);
+    #(0.31 * STREAM_PERIOD);
+    rst_stream_n = 1'b0;
+    slot_outcome[3] = OUT_PREFIX;
+    #0.5;
+    rst_stream_n = 1'b1;
     wait_for_drain();
-    check_counters(5, 0, 1, 0, 0, 0, 0);
+    check_counters(5, 0, 2, 0, 0, 0, 0);
   endtask
 
   bit poll_on = 1'b0;
@@ -1416,14 +1442,14 @@ module bsdet_tb;
       @(posedge clk_reg);
     reg_abort = 1'b0;
     reg_busy = 1'b1;
-    reg_addr <= REG_SEARCH;
-    reg_write <= 1'b0;
+    reg_addr <= #REG_SKEW REG_SEARCH;
+    reg_write <= #REG_SKEW 1'b0;
     #(0.44 * REG_PERIOD);
     rst_reg_n = 1'b1;
 
     // request in the first cycle after the reset
     @(posedge clk_reg);
-    reg_req <= 1'b1;
+    reg_req <= #REG_SKEW 1'b1;
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -1435,7 +1461,7 @@ module bsdet_tb;
       fail($sformatf("SEARCH reads %h after a register reset, expected %h", reg_rdata, search_value(0)));
     else
       note($sformatf("first access after the register reset done in %0d cycles", waited));
-    reg_req <= 1'b0;
+    reg_req <= #REG_SKEW 1'b0;
     do
       @(posedge clk_reg);
     while (reg_ack !== 1'b0);
@@ -1563,7 +1589,7 @@ module bsdet_tb;
       note("padded subcarrier carries selected beams: its word is checked by header only");
     end
     for (int s = 0; s < 4; s++)
-      note($sformatf("slot %0d: mask of %0d ones%s", s, ones(load_mem[slot_load_base[s]][63:0]),
+      note($sformatf("slot %0d: mask of %0d ones%s", slot_number[s], ones(load_mem[slot_load_base[s]][63:0]),
                      slot_refused[s] ? ", refused" : ""));
     tuser_noise = 1'b1;
     configure(0);
@@ -1680,7 +1706,10 @@ module bsdet_tb;
     misplaced_slot = 3;
     misplaced_word = 10;
     ready_mode = READY_HIGH;
-    open_all();
+    for (int s = 0; s < 4; s++)
+      stream_open[s] = 1'b1;
+    load_open[0] = 1'b1;
+    load_open[1] = 1'b1;
     traffic_on = 1'b1;
 
     // reset between words 39 and 40 of the first load
@@ -1698,6 +1727,8 @@ module bsdet_tb;
     while (!load_taken[1])
       @(posedge clk_core);
     reg_expect(REG_BAD_LOADS, 32'hFFFF_FFFF, 32'd0, "BAD_LOADS after the hunt for load_first");
+    load_open[2] = 1'b1;
+    load_open[3] = 1'b1;
     wait_for_drain();
     check_counters(3, 0, 0, 0, 0, 2, 0);
   endtask
@@ -1741,10 +1772,10 @@ module bsdet_tb;
   initial begin : junk_load
     while (!junk_on)
       @(posedge clk_core);
-    load_first <= 1'b0;
-    load_valid <= 1'b1;
+    load_first <= #CORE_SKEW 1'b0;
+    load_valid <= #CORE_SKEW 1'b1;
     forever begin
-      load_data <= {4{32'($urandom)}};
+      load_data <= #CORE_SKEW {4{32'($urandom)}};
       @(posedge clk_core);
     end
   end
@@ -1754,11 +1785,11 @@ module bsdet_tb;
     while (!junk_on)
       @(posedge clk_stream);
     beat = 0;
-    beam_tvalid <= 1'b1;
+    beam_tvalid <= #STREAM_SKEW 1'b1;
     forever begin
-      beam_tdata <= {3{32'($urandom)}};
-      beam_tuser <= '0;
-      beam_tlast <= beat == 15;
+      beam_tdata <= #STREAM_SKEW {3{32'($urandom)}};
+      beam_tuser <= #STREAM_SKEW '0;
+      beam_tlast <= #STREAM_SKEW beat == 15;
       @(posedge clk_stream);
       if (beam_tready === 1'b1)
         beat = (beat + 1) % 16;
@@ -1900,10 +1931,10 @@ module bsdet_tb;
     for (int i = 0; i < 4; i++) begin
       int waited;
       reg_busy = 1'b1;
-      reg_addr <= REG_ID;
-      reg_write <= 1'b0;
+      reg_addr <= #REG_SKEW REG_ID;
+      reg_write <= #REG_SKEW 1'b0;
       @(posedge clk_reg);
-      reg_req <= 1'b1;
+      reg_req <= #REG_SKEW 1'b1;
       waited = 0;
       while (reg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
         @(posedge clk_reg);
@@ -1917,7 +1948,7 @@ module bsdet_tb;
       repeat (6) @(posedge clk_reg);
       if (reg_ack_low == low_before)
         fail("reg_ack stayed high through a 0.5 ns register reset pulse");
-      reg_req <= 1'b0;
+      reg_req <= #REG_SKEW 1'b0;
       waited = 0;
       while (reg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
         @(posedge clk_reg);
