@@ -12,7 +12,8 @@
     "rtl/loader*.sv",
     "rtl/sched*.sv",
     "rtl/chan_store.sv",
-    "rtl/mac_*.sv",
+    "rtl/mac_lane*.sv",
+    "rtl/mac_gram*.sv",
     "rtl/mac_array.sv",
     "rtl/search*.sv",
     "rtl/tracker*.sv",
