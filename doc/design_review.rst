@@ -44,9 +44,11 @@ Findings
        real time, a backlog of about 76 subcarriers against the 42 the FIFO
        holds.
      - high
-     - Gram matrices in Hermitian form (80 lane cycles a block), always in
-       the 4 spare cycles of each frame or in idle cycles, for the next
-       slot as soon as the loader has written the block.
+     - Gram matrices in Hermitian form (80 lane cycles a block at 8
+       lanes), always in the Gram cycles of each frame or in idle cycles,
+       for the next slot as soon as the loader has written the block. The
+       slice has 4 lanes, whose frame gives 8 Gram cycles (specification,
+       section "Choice of lanes").
      - Bench run workload: cycles per vector at most 28 over a window
        across a slot boundary, LANE_STALLS zero, FIFO_PEAK reported.
    * - DR-3
@@ -64,6 +66,7 @@ Findings
        Gram and filter banks hold.
      - medium
      - LANES from 3 to 8 with an elaboration check that states the reason.
+       Trial synthesis then set 4 lanes and 16 blocks.
      - Lint at LANES = 9 stops at the check; the workload at LANES = 3
        prints lanes 3 and its cycles per vector (scripts/check_lanes.sh).
    * - DR-5

@@ -4,7 +4,7 @@ Beamspace detector slice: interface
 This document gives what you see at the ports and registers of ``bsdet``,
 fully enough to drive and check the block from outside. The arithmetic
 behind the output values is in the specification (doc/specification.rst).
-``BLOCKS`` is 33 at the planned 8 lanes, and ``N`` below is the register
+``BLOCKS`` is 16 at the slice's 4 lanes, and ``N`` below is the register
 ``BLOCKS_IN_USE`` (reset value ``BLOCKS``).
 
 Ports
@@ -229,7 +229,7 @@ not listed, completes normally with no effect and reads 0.
 =====  ===============  =====  ==================  ==========================================
 index  name             type   reset               fields
 =====  ===============  =====  ==================  ==========================================
-0x00   ID               RO     0xB5DE0821          [31:16] 0xB5DE, [15:8] lanes, [7:0] blocks
+0x00   ID               RO     0xB5DE0410          [31:16] 0xB5DE, [15:8] lanes, [7:0] blocks
 0x01   SEARCH           RW     0x00000028          [3:0] flip limit, 0 to 8 (larger writes
                                                    store 8); [6:4] tabu tenure, 0 to 7
 0x02   TRACK            RW     0x0000010A          [3:0] step shift; [8] tracking enable

@@ -1,10 +1,9 @@
 Beamspace detector slice: specification
 =======================================
 
-The block ``bsdet`` is one of eight detector slices in the uplink baseband
-of a mmWave base station. A slice detects 33 resource blocks (396
-subcarriers) of a 400 MHz carrier at 120 kHz spacing, with up to 8 layers
-of 16-QAM. It takes 64 beamspace samples per subcarrier from the front end,
+The block ``bsdet`` is a detector slice in the uplink baseband of a mmWave
+base station. A slice detects 16 resource blocks (192 subcarriers) of a
+400 MHz carrier at 120 kHz spacing, with up to 8 layers of 16-QAM. It takes 64 beamspace samples per subcarrier from the front end,
 keeps the 16 beams that the channel estimator selected for the slot, forms
 the matched filter and an MMSE starting point, and runs a tabu-constrained
 local search. Hard decisions with per-bit reliabilities leave on a 64-bit
@@ -29,37 +28,64 @@ for bit, and the derivation of the main sizes.
 Rates and sizes
 ---------------
 
-A slot lasts 125 us and holds 14 symbols, so a slice must detect
-396 x 14 / 125 us = 44.35 M vectors/s. The lanes retire one vector every
-28 core cycles, which at 1.475 GHz is 52.68 M vectors/s, a margin of
-18.8%.
+The slice has 4 lanes and detects 16 resource blocks (192 subcarriers). A
+slot lasts 125 us and holds 14 symbols, so a slice must detect
+192 x 14 / 125 us = 21.50 M vectors/s. The lanes retire one vector every
+56 core cycles, which at 1.475 GHz is 26.34 M vectors/s, a margin of
+22.5%. The carrier's 264 resource blocks take 17 such slices.
 
 =================================  ==========================================
 quantity                            value
 =================================  ==========================================
 core period                         0.6779 ns
-vector frame                        28 cycles (16 matched filter, 4 Gram, 8 MMSE)
-vectors per slot                    14 x 12 x 33 = 5,544
+vector frame                        56 cycles (32 matched filter, 8 Gram, 16 MMSE)
+vectors per slot                    14 x 12 x 16 = 2,688
 core cycles per slot                184,375 at 1.475 GHz
-frames needed per slot              5,544 x 28 = 155,232 (84.2% of the slot)
+frames needed per slot              2,688 x 56 = 150,528 (81.6% of the slot)
 stream beats per subcarrier         16 (four beams of 24 bits in 96 bits)
-stream beats per second, real time  44.35 M x 16 = 709.6 M
-stream beats per second, full rate  52.68 M x 16 = 842.9 M, below 983.04 MHz
+stream beats per second, real time  21.50 M x 16 = 344.1 M
+stream beats per second, full rate  26.34 M x 16 = 421.4 M, below 983.04 MHz
 =================================  ==========================================
 
-The sizing parameter ``LANES`` lives in the package ``bsdet_pkg``. It is 8
-and may be set from 3 to 8. The Gram and filter memories fixed by the
-requirements hold 36 blocks, and 9 lanes would need 33 x 9 / 8 = 37.1
-blocks, so elaboration stops above 8 (and below 3). The number of blocks
-of a slice is ``BLOCKS = floor(33 x LANES / 8)`` (33 at 8 lanes, 12 at 3).
-The frame is ``ceil(128 / LANES) + ceil(64 / LANES) + 4`` cycles (28 at 8
-lanes, 69 at 3). The lane cycles per vector then stay at or below the
-specification's 224 at 3, 4, 5, 6 and 8 lanes. At 7 lanes the frame is 33
-cycles, or 231 lane cycles, so 7 is not used.
+Choice of lanes
+~~~~~~~~~~~~~~~
+
+The sizing parameter ``LANES`` lives in the package ``bsdet_pkg``. The
+number of blocks of a slice is ``BLOCKS = floor(33 x LANES / 8)``, and the
+frame is ``ceil(128 / LANES) + G + ceil(64 / LANES)`` cycles with
+``G = 32 / LANES`` Gram cycles. The Gram and filter memories fixed by the
+requirements hold 36 blocks, and 9 lanes would need 37.1, so elaboration
+stops above 8 and below 3.
+
+Two conditions decide which lane counts work. The lane cycles per vector
+(frame times lanes) must stay at or below the specification's 224, and a
+block's buffer-1 Gram job must finish before the lanes reach that block in
+symbol 7 (section "Order of updates"). A Gram job takes
+16 ceil(36 / LANES) Gram cycles plus about 20 of setup, drain, clipping
+and column writes. Jobs become ready once every 12 frames, and the last of a half
+slot must be done within about 24 BLOCKS - 22 frames of the first:
+
+=====  ======  =====  ==============  ==============  ==================
+lanes  blocks  frame  lane cycles     Gram job        last job done
+                      per vector      (frames)        (frames, limit)
+=====  ======  =====  ==============  ==============  ==================
+8      33      28     224             24.5            808, limit 770
+4      16      56     224             20.8            332, limit 362
+3      12      75     225             21.7            260, limit 266
+=====  ======  =====  ==============  ==============  ==================
+
+At 5, 6 and 7 lanes a G that keeps the Gram jobs ahead makes the frame
+exceed 224 lane cycles. At 8 lanes the job overhead eats the last of the
+margin (the plan's figure of 20 frames a job counted no overhead). The
+first trial synthesis at 8 lanes gave 128,800 cells, of which the lanes
+took 67,100, against the planned 80,000 and the roughly 110,000 that a
+sign-off run on this machine can hold. At 4 lanes the lanes take about
+46,000 cells (the same synthesis at 3 lanes gave 40,900), so the slice has
+4 lanes.
 
 The register ``BLOCKS_IN_USE`` sets how many blocks of the slice carry
 traffic (1 to ``BLOCKS``), for carriers that give the slice fewer resource
-blocks. Every other rate above is for the full 33 blocks.
+blocks. Every other rate above is for the full 16 blocks.
 
 Data flow
 ---------
@@ -273,30 +299,32 @@ MAC array
 ---------
 
 Each lane holds one complex multiplier (16-bit by 22-bit) and its
-accumulators. A vector frame at 8 lanes runs:
+accumulators. The products of a vector are taken in order of index, n = 8 r
++ l for the matched filter and n = 8 j + i for the MMSE, lane k taking
+n = c LANES + k in cycle c of the phase. With 4 lanes a vector frame runs:
 
 =========  =======================================================================
 cycles     work
 =========  =======================================================================
-0 to 15    matched filter: cycle r reads channel row r of the block, and lane l
-           accumulates conj(H[r][l]) y[r]
-16 to 19   Gram cycles
-20 to 27   MMSE: cycle 20 + j reads filter row j (column j of W), and lane i
-           accumulates W[i][j] y_mf[j]
+0 to 31    matched filter: channel row r of the block is read for cycles 2 r and
+           2 r + 1, and lane k accumulates conj(H[r][l]) y[r] for layer l = k,
+           then l = k + 4
+32 to 39   Gram cycles
+40 to 55   MMSE: filter row j (column j of W) is read for cycles 40 + 2 j and
+           41 + 2 j, and lane k accumulates W[i][j] y_mf[j] for i = k, then
+           i = k + 4
 =========  =======================================================================
 
-With fewer lanes the same products are taken in order of index, n = 8 r + l
-for the matched filter and n = 8 j + i for the MMSE, lane k taking
-n = c LANES + k in cycle c of the phase, so a cycle may use two rows.
+With 8 lanes the same frame takes 16, 4 and 8 cycles.
 
-Between frames, and in the four Gram cycles of each frame, the lanes
-compute Gram matrices. A Gram job reads the 16 channel rows of one block,
-one row into a row register for every ceil(36 / LANES) Gram cycles (5 at
-8 lanes), and accumulates the 36 entries of the upper triangle, entry
-e = 8 c + k on lane k in Gram cycle c of the row. Entries are ordered
+Between frames, and in the Gram cycles of each frame, the lanes compute
+Gram matrices. A Gram job reads the 16 channel rows of one block, one row
+into a row register for every ceil(36 / LANES) Gram cycles (9 at 4 lanes),
+and accumulates the 36 entries of the upper triangle, entry e = c LANES +
+k on lane k in Gram cycle c of the row. Entries are ordered
 row by row: (0,0), (0,1) ... (0,7), (1,1) ... (7,7). After the last row the
-8 columns are written to the block's buffer. A job takes 80 Gram cycles
-at 8 lanes.
+8 columns are written to the block's buffer. A job takes 144 Gram cycles
+of products at 4 lanes.
 
 Channel store
 -------------
@@ -376,17 +404,13 @@ symbol 13 would only be overwritten by the next load.
 
 **Why the lanes do not wait at full rate.** Buffer 1 of block b can be
 computed once tracker job (b, 6) is done, a few frames after the lanes
-finish (b, 6), and is needed at (b, 7), 32 blocks or 384 frames later.
-Gram jobs arrive once every 12 frames and take 20 frames each at 4 Gram
-cycles a frame, so the last block's job is done about 670 frames after
-the first job becomes ready, against 792 frames until it is needed. At a
+finish (b, 6), and is needed at (b, 7), 16 blocks or 192 frames later.
+Gram jobs become ready once every 12 frames and take about 20 frames each
+at 8 Gram cycles a frame, so the last block's job is done about 332 frames
+after the first becomes ready, against 362 frames until it is needed. At a
 slot boundary the same figures hold for buffer 0 of the next slot, whose
-jobs follow the loader's writes block by block. A refresh of 33 blocks
-takes 2,640 Gram cycles against 11,088 spare cycles in a half slot.
-These figures are for 8 lanes. With fewer lanes a Gram job takes more
-frames than a block's vectors provide, and the lanes wait for some
-buffer-1 jobs, although the real-time rate of the smaller slice still
-holds.
+jobs follow the loader's writes block by block. A refresh of 16 blocks
+takes about 2,660 Gram cycles against 10,752 spare cycles in a half slot.
 
 Slots and loads
 ---------------

@@ -365,7 +365,7 @@ def search_notes(cases, found, seed, noise_rms):
 
 def main_cases(only):
     if "workload" in only:
-        yield build_case("workload", 2, 33, DEFAULT_SETTINGS, 3, 1, NOISE_RMS, DRIFT_RATE, layer_spread_db=SPREAD_DB)
+        yield build_case("workload", 2, 16, DEFAULT_SETTINGS, 3, 1, NOISE_RMS, DRIFT_RATE, layer_spread_db=SPREAD_DB)
     if "small" in only or "small_notrack" in only:
         small = build_case("small", 6, 2, DEFAULT_SETTINGS, 14, 2, NOISE_RMS, DRIFT_RATE, layer_spread_db=SPREAD_DB)
         if "small" in only:

@@ -6,7 +6,7 @@ package bsdet_pkg;
 `ifdef BSDET_LANES
   localparam int LANES = `BSDET_LANES;
 `else
-  localparam int LANES = 8;
+  localparam int LANES = 4;
 `endif
 
   localparam int BLOCKS = (33 * LANES) / 8;
@@ -18,7 +18,8 @@ package bsdet_pkg;
   // lane schedule
   localparam int MF_CYCLES = (128 + LANES - 1) / LANES;
   localparam int MMSE_CYCLES = (64 + LANES - 1) / LANES;
-  localparam int GRAM_SHARE = 4;
+  // Gram cycles per frame, so that a refresh keeps ahead of the lanes
+  localparam int GRAM_SHARE = 32 / LANES;
   localparam int FRAME_CYCLES = MF_CYCLES + GRAM_SHARE + MMSE_CYCLES;
   localparam int GRAM_ROW_CYCLES = (36 + LANES - 1) / LANES;
 
