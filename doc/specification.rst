@@ -628,8 +628,13 @@ rises once ``select_mask``, ``select_slot`` and ``select_valid`` hold the
 pending load's selection, and stays high until that load is consumed or
 discarded. The ingest synchronizes it into the stream domain, captures the
 held words into next when next is empty and the acknowledge is low, then
-raises the acknowledge, and lowers it once the request has fallen. The
-ingest returns ``select_ack`` synchronized into the core domain. After a
+raises the acknowledge, and lowers it once the request has fallen. An
+offer that is not newer than the last slot started is acknowledged without
+being kept. The ingest returns ``select_ack`` synchronized into the core
+domain, with ``select_kept`` (held while the acknowledge is high) telling
+whether the offer was kept. The sequencer discards a pending load whose
+offer was not kept, so that a stale load cannot hold the stream at the
+next slot start. After a
 stream reset the acknowledge is low, so a standing request is captured
 again.
 

@@ -103,6 +103,7 @@ module bsdet
   logic        select_valid;
   logic [3:0]  select_slot;
   logic        select_ack;
+  logic        select_kept;
 
   // FIFO records, ingest to sequencer
   logic         record_valid;
@@ -224,6 +225,7 @@ module bsdet
     .select_valid        (select_valid),
     .select_slot         (select_slot),
     .select_ack          (select_ack),
+    .select_kept         (select_kept),
     .record_valid        (record_valid),
     .record_ready        (record_ready),
     .record_marker       (record_marker),
@@ -292,6 +294,8 @@ module bsdet
     .header_accept       (header_accept),
     .load_consume        (load_consume),
     .load_discard        (load_discard),
+    .select_ack          (select_ack),
+    .select_kept         (select_kept),
     .vector_start        (vector_start),
     .vector_beams        (vector_beams),
     .vector_tag          (vector_tag),
