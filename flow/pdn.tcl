@@ -35,7 +35,7 @@ foreach column $m6_free_columns {
 if {[llength $free_banks] > 0} {
   define_pdn_grid -name sparse_m6 -voltage_domains CORE -macro \
     -instances $free_banks -halo $macro_halo
-  add_pdn_stripe -grid sparse_m6 -layer M5 {*}[dict_options $strap_m5]
+  add_pdn_stripe -grid sparse_m6 -layer M5 {*}[dict_options $strap_m5_macro]
   add_pdn_stripe -grid sparse_m6 -layer M6 {*}[dict_options [dict replace $strap_m6 pitch $strap_m6_sparse_pitch]]
   add_pdn_connect -grid sparse_m6 -layers {M4 M5}
   add_pdn_connect -grid sparse_m6 -layers {M5 M6}
@@ -44,7 +44,7 @@ if {[llength $free_banks] > 0} {
 
 # straps over every other macro, down to its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_grid_halo
-add_pdn_stripe -grid macros -layer M5 {*}[dict_options $strap_m5]
+add_pdn_stripe -grid macros -layer M5 {*}[dict_options $strap_m5_macro]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

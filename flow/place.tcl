@@ -23,9 +23,10 @@ buffer_ports
 repair_tie_fanout [get_lib_pins */$scan_tie_master/*]
 repair_design
 
-# legalize
+# legalize and join the new cells to the supplies
 detailed_placement
 check_placement -verbose
+global_connect
 
 # report timing and area
 estimate_parasitics -placement
