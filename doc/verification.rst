@@ -126,8 +126,8 @@ Runs
      - DR-7, R2-4
    * - backpressure
      - small
-     - Output stalls of 3,000 core cycles that fill the FIFO. Every
-       vector of four slots, and FIFO_PEAK from 125 to 128.
+     - Output stalls of 3,000 core cycles that fill the FIFO. Every vector
+       of four slots, FIFO_PEAK from 125 to 128 and LANE_STALLS above 0.
      - R2-5
    * - selection
      - small

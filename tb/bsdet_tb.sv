@@ -52,6 +52,8 @@ module bsdet_tb;
   localparam real STREAM_SKEW = 0.2;
   localparam real CORE_SKEW = 0.15;
   localparam real REG_SKEW = 1.0;
+
+  // limits in cycles
   localparam int REG_TIMEOUT = 400;
   localparam int QUIET_CYCLES = 5000;
   localparam int STALL_CYCLES = 60000;
@@ -1476,6 +1478,7 @@ module bsdet_tb;
 
   task automatic run_backpressure();
     logic [31:0] peak;
+    logic [31:0] stalls;
 
     watchdog(150.0);
     read_case("small");
@@ -1491,6 +1494,12 @@ module bsdet_tb;
     note($sformatf("FIFO_PEAK %0d", peak));
     if (peak < 125 || peak > 128)
       fail($sformatf("FIFO_PEAK reads %0d after the output stalled, expected a full FIFO", peak));
+
+    // the lanes wait behind the stalled output with subcarriers ready
+    reg_read(REG_LANE_STALLS, stalls);
+    note($sformatf("LANE_STALLS %0d", stalls));
+    if (stalls == 0)
+      fail("LANE_STALLS reads 0 after output stalls that filled the FIFO");
     check_counters(4, 0, 0, 0, 0, 0, 0);
   endtask
 
