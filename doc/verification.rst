@@ -89,10 +89,11 @@ Runs
      - findings
    * - workload
      - workload
-     - 33 blocks, stream at full rate, det_tready high, slot 3 whole
-       and slot 4 to the end of symbol 2. Cycles per vector at most 28
-       over the window and LANE_STALLS unchanged over it. FIFO_PEAK and
-       the lanes from ID are printed.
+     - Every block of the slice (16 at 4 lanes), stream at full rate,
+       det_tready high, slot 3 whole and slot 4 to the end of symbol 2.
+       Cycles per vector at most the frame of the package (56 at 4 lanes,
+       28 at 8) over the window, and LANE_STALLS unchanged over it.
+       FIFO_PEAK and the lanes from ID are printed.
      - DR-2, DR-11
    * - reset_core
      - small
@@ -175,7 +176,9 @@ the expected words.
 slot 3 that took the full flip limit and ends at the last such vector of
 symbol 2 of slot 4. Such vectors have the longest path through the engine,
 so both ends see the same latency. The figure is the core cycles between
-the two ends divided by the vectors after the first.
+the two ends divided by the vectors after the first. The check allows the
+ends 7 cycles, because a vector can wait up to one turn of the seven-stage
+loop for its place in the engine.
 
 **Malformed packets.** A 17-beat packet is cut at beat 16, so its vector
 still equals the model's. A 15-beat packet is padded with zeros in beams
@@ -193,16 +196,19 @@ The sign-off builds the bench with Verilator and runs every entry of
 
    signoff run signoff/bsdet.toml --only design,bench
 
-To run one case by hand, build from the file list of design.json and the
-SRAM and clock gate models in sim/, then pass the run's name:
+To run one case by hand, write the file list from design.json with the
+SRAM and clock gate models of sim/, build it, and pass the run's name:
 
 .. code-block:: sh
 
+   python3 -c 'import glob, json; d = json.load(open("design.json")); print("\n".join(
+     [f for p in d["files"] for f in sorted(glob.glob(p))] + sorted(glob.glob("sim/*.v"))
+     + d["bench"]["files"]))' > build/bench/bench.f
    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module bsdet_tb \
-     -Mdir build/bench/obj -j 4 -o bsdet_tb FILES sim/*.v tb/bsdet_tb.sv
+     -f build/bench/bench.f -Mdir build/bench/obj -j 4 -o bsdet_tb
    build/bench/obj/bsdet_tb +test=reset_core +period_ns=0.6779
 
-The eleven runs take about 20 s together. The bench also runs in the
+The eleven runs take about 15 s together. The bench also runs in the
 team's four-state simulator, whose command is in tools/.
 
 Figures

@@ -1162,6 +1162,7 @@ module bsdet_tb;
     logic [31:0] peak;
     bit          stalls_read;
     int          per_symbol;
+    int          window_vectors;
     int          limit;
     real         cycles_per_vector;
 
@@ -1227,15 +1228,18 @@ module bsdet_tb;
     end
     reg_read(REG_FIFO_PEAK, peak);
 
-    cycles_per_vector = real'(window_end_cycle - window_start_cycle)
-                        / real'(slot_vectors[0] - window_start_vector + window_end_vector);
+    window_vectors = slot_vectors[0] - window_start_vector + window_end_vector;
+    cycles_per_vector = real'(window_end_cycle - window_start_cycle) / real'(window_vectors);
     $display("FIGURE cycles_per_vector %0.3f", cycles_per_vector);
     $display("FIGURE window_start_ns %0.1f", window_start_ns);
     $display("FIGURE window_end_ns %0.1f", window_end_ns);
     $display("FIGURE fifo_peak %0d", peak);
     $display("FIGURE lane_stalls %0d", stalls_after - stalls_before);
-    if (cycles_per_vector > 28.0)
-      fail($sformatf("%0.3f core cycles per vector over the window, the limit is 28", cycles_per_vector));
+    // A vector can wait up to one turn of the seven-stage loop for its place
+    // in the engine, so the ends of the window may shift by 7 cycles.
+    if (window_end_cycle - window_start_cycle > longint'(FRAME_CYCLES) * window_vectors + 7)
+      fail($sformatf("%0.3f core cycles per vector over the window, the frame is %0d", cycles_per_vector,
+                     FRAME_CYCLES));
     if (stalls_after != stalls_before)
       fail($sformatf("LANE_STALLS rose by %0d over the window", stalls_after - stalls_before));
     if (peak > 128 || peak == 0)
