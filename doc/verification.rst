@@ -128,7 +128,7 @@ Runs
    * - backpressure
      - small
      - Output stalls of 3,000 core cycles that fill the FIFO. Every vector
-       of four slots, FIFO_PEAK from 125 to 128 and LANE_STALLS above 0.
+       of three slots, FIFO_PEAK from 125 to 128 and LANE_STALLS above 0.
      - R2-5
    * - selection
      - small

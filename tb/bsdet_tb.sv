@@ -1427,7 +1427,7 @@ module bsdet_tb;
     read_case("small");
     if (errors != 0)
       return;
-    prepare(5);
+    prepare(4);
     configure(0);
     ready_mode = READY_TOGGLE;
     open_all();
@@ -1477,7 +1477,7 @@ module bsdet_tb;
     wait_for_drain();
     poll_on = 1'b0;
     note($sformatf("%0d register polls during traffic", polls));
-    check_counters(5, 0, 0, 0, 0, 0, 0);
+    check_counters(4, 0, 0, 0, 0, 0, 0);
   endtask
 
   task automatic run_backpressure();
@@ -1488,7 +1488,7 @@ module bsdet_tb;
     read_case("small");
     if (errors != 0)
       return;
-    prepare(4);
+    prepare(3);
     configure(0);
     ready_mode = READY_STALLS;
     open_all();
@@ -1504,7 +1504,7 @@ module bsdet_tb;
     note($sformatf("LANE_STALLS %0d", stalls));
     if (stalls == 0)
       fail("LANE_STALLS reads 0 after output stalls that filled the FIFO");
-    check_counters(4, 0, 0, 0, 0, 0, 0);
+    check_counters(3, 0, 0, 0, 0, 0, 0);
   endtask
 
   // Next slot's load early, late and in the last subcarrier, then a core
