@@ -2,9 +2,19 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Without the GUI the display settings are ignored and the grid covers the picture.
+# Without the GUI the display settings are ignored and the grid covers the
+# picture, so a plain session starts a GUI session on this script and waits.
 if {![gui::enabled]} {
-  error "picture: run openroad with -gui (and QT_QPA_PLATFORM=offscreen without a display)"
+  if {![info exists ::env(DISPLAY)] && ![info exists ::env(QT_QPA_PLATFORM)]} {
+    set ::env(QT_QPA_PLATFORM) offscreen
+  }
+  set script [file normalize [info script]]
+  puts "picture: starting openroad -gui on $script"
+  if {[catch {exec [info nameofexecutable] -gui -no_init -no_splash -exit $script >@ stdout 2>@ stderr} message]} {
+    puts "picture: $message"
+    exit 1
+  }
+  exit 0
 }
 
 # read the kit and the placed design
