@@ -7,6 +7,7 @@ file mkdir $report_dir
 # read the design at the slow corner
 read_slow_corner
 read_db $place_in
+set block [ord::get_db_block]
 read_sdc $place_sdc
 source $rc_script
 set_dont_use $dont_use_cells
@@ -16,6 +17,9 @@ set_thread_count $place_threads
 
 # timing-driven global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # port buffers, tie cells, slew and load repair
 estimate_parasitics -placement
@@ -33,6 +37,46 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+
+# count the cells and the SLVT share
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "place: %d cells without taps, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+# The scan enable reaches every flop, so it must leave repair as a tree.
+set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set tree_buffers 0
+set widest 0
+while {[llength $tree_nets] > 0} {
+  set next {}
+  foreach net $tree_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        incr tree_buffers
+        lappend next [[output_iterm $inst] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set tree_nets $next
+}
+puts "place: $scan_enable_port tree of $tree_buffers buffers and inverters, at most $widest loads on one net"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   > $report_dir/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
@@ -40,6 +84,51 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 
 write_db $place_out
 write_def $place_def
+write_verilog $place_netlist
+
+# Count the nets that cross both columns B and C, which have only M6 over
+# the stacks, against the M6 tracks there. The pins of B face west and
+# those of C east, so a pin within a micron of the outer edges counts.
+set west_edge 1e9
+set east_edge -1e9
+set stack_low 1e9
+set stack_high -1e9
+foreach bank [concat [column_banks B] [column_banks C]] {
+  set box [[find_bank $bank] getBBox]
+  set west_edge [expr {min($west_edge, [$box xMin])}]
+  set east_edge [expr {max($east_edge, [$box xMax])}]
+  set stack_low [expr {min($stack_low, [$box yMin])}]
+  set stack_high [expr {max($stack_high, [$box yMax])}]
+}
+set west_edge [expr {$west_edge + [dbu 1.0]}]
+set east_edge [expr {$east_edge - [dbu 1.0]}]
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set west 0
+  set east 0
+  foreach iterm [$net getITerms] {
+    set x [lindex [$iterm getAvgXY] 1]
+    if {$x < $west_edge} {
+      set west 1
+    } elseif {$x > $east_edge} {
+      set east 1
+    }
+  }
+  if {$west && $east} {
+    incr crossing
+  }
+}
+set m6_tracks 0
+foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
+  if {$track >= $stack_low && $track <= $stack_high} {
+    incr m6_tracks
+  }
+}
+puts [format "place: %d nets cross columns B and C, %d M6 tracks over the %.1f um stacks" \
+  $crossing $m6_tracks [microns [expr {$stack_high - $stack_low}]]]
 
 # estimate congestion and wires from global routes, without keeping them
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
@@ -71,4 +160,45 @@ foreach bank $gram_banks {
   set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set path_end [lindex [find_timing_paths -through $pins -path_delay max -group_path_count 1] 0]
   puts [format "gram read: through %-8s %8.1f ps" $bank [expr {[$path_end slack] * 1e12}]]
+}
+
+# worst paths by unit, after global route
+proc path_unit {name} {
+  if {[regexp {^(u_[A-Za-z0-9_]+)} $name -> unit]} {
+    return $unit
+  }
+  return port
+}
+set worst {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_full_name [$path_end startpoint]]
+  set end [get_full_name [$path_end pin]]
+  lappend worst [list [path_unit $end] [$path_end slack] $start $end]
+}
+set worst [lrange [lsort -real -index 1 $worst] 0 19]
+foreach path [lsort -index 0 $worst] {
+  lassign $path unit slack start end
+  puts [format "worst path: %-14s %8.1f ps  %s -> %s" $unit [expr {$slack * 1e12}] $start $end]
+}
+
+# the worst failing path of each unit, in full
+array set unit_worst {}
+array set unit_count {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set end [get_full_name [$path_end pin]]
+  set unit [path_unit $end]
+  if {![info exists unit_worst($unit)] || [$path_end slack] < [lindex $unit_worst($unit) 0]} {
+    set unit_worst($unit) [list [$path_end slack] [$path_end startpoint] [$path_end pin]]
+  }
+  if {![info exists unit_count($unit)]} {
+    set unit_count($unit) 0
+  }
+  incr unit_count($unit)
+}
+file delete -force $report_dir/place_units.rpt
+foreach unit [lsort [array names unit_worst]] {
+  lassign $unit_worst($unit) slack start end
+  puts [format "failing unit: %-14s %6d endpoints, worst %8.1f ps" $unit $unit_count($unit) [expr {$slack * 1e12}]]
+  report_checks -from $start -to $end -path_delay max -format full_clock_expanded \
+    -fields {fanout cap slew} >> $report_dir/place_units.rpt
 }

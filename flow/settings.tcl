@@ -30,6 +30,8 @@ set place_in      $pdn_out
 set place_sdc     $func_sdc
 set place_out     $layout_dir/4_place.odb
 set place_def     $layout_dir/4_place.def
+set place_netlist $layout_dir/4_place.v
+set scan_chain_list $layout_dir/scan_chains.txt
 
 set picture_in    [file normalize [setting PICTURE_DEF $place_def]]
 set picture_out   [file normalize [setting PICTURE $project_root/runs/layout.png]]
@@ -146,6 +148,15 @@ set scan_excluded {u_core_reset u_stream_reset u_reg_reset}
 set scan_clock_gates ICG*
 set scan_enable_port scan_en
 set scan_tie_master TIELOx1_ASAP7_75t_L
+
+# scan stitching, chains numbered in this order: 0 to 13, 14 and 15
+set scan_domains {clk_core 14 clk_stream 1 clk_reg 1}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_sync_first_stage {*.stage1$*}
+# Strips of about 4 um balance the east-west and north-south steps between
+# neighbouring flops at the core domain's flop density.
+set scan_strip_width 4.32
 
 # power grid
 set rail_width 0.018
