@@ -933,8 +933,7 @@ module bsdet_tb;
         waited++;
       end while (reg_ack !== 1'b1 && !reg_abort && waited < REG_TIMEOUT);
       if (!reg_abort && waited >= REG_TIMEOUT)
-        fail($sformatf("no reg_ack for %s register %h", request_write ? "a write of" : "a read of",
-                       request_address));
+        fail($sformatf("no reg_ack for an access (write %b) of register %h", request_write, request_address));
       if (!reg_abort && waited < REG_TIMEOUT) begin
         response_data = reg_rdata;
         reg_acks++;
@@ -1030,8 +1029,10 @@ module bsdet_tb;
       reg_read(address[i], value);
       if (expected[i] >= 0 && value !== 32'(expected[i]))
         fail($sformatf("%s reads %0d, expected %0d", name[i], value, expected[i]));
+      else if (expected[i] >= 0)
+        note($sformatf("%s %0d", name[i], value));
       else
-        note($sformatf("%s %0d%s", name[i], value, expected[i] >= 0 ? "" : " (not checked in this run)"));
+        note($sformatf("%s %0d, not checked in this run", name[i], value));
     end
     reg_read(REG_VECTORS, value);
     if (value !== 32'(vectors_counted))
@@ -1601,9 +1602,12 @@ module bsdet_tb;
       skip_count = 1;
       note("padded subcarrier carries selected beams: its word is checked by header only");
     end
-    for (int s = 0; s < 4; s++)
-      note($sformatf("slot %0d: mask of %0d ones%s", slot_number[s], ones(load_mem[slot_load_base[s]][63:0]),
-                     slot_refused[s] ? ", refused" : ""));
+    for (int s = 0; s < 4; s++) begin
+      if (slot_refused[s])
+        note($sformatf("slot %0d: mask of %0d ones, refused", slot_number[s], ones(load_mem[slot_load_base[s]][63:0])));
+      else
+        note($sformatf("slot %0d: mask of %0d ones", slot_number[s], ones(load_mem[slot_load_base[s]][63:0])));
+    end
     tuser_noise = 1'b1;
     configure(0);
     ready_mode = READY_TOGGLE;
@@ -1827,8 +1831,15 @@ module bsdet_tb;
     int  earlier;
     int  waited;
     real period;
+    string port;
 
     period = pin == 0 ? core_period : pin == 1 ? STREAM_PERIOD : REG_PERIOD;
+    if (pin == 0)
+      port = "load";
+    else if (pin == 1)
+      port = "beam";
+    else
+      port = "register";
 
     // fall
     case (pin)
@@ -1878,8 +1889,7 @@ module bsdet_tb;
       waited++;
     end
     if (waited >= 200)
-      fail($sformatf("no transfer on the %s port within 200 cycles after its reset",
-                     pin == 0 ? "load" : pin == 1 ? "beam" : "register"));
+      fail($sformatf("no transfer on the %s port within 200 cycles after its reset", port));
   endtask
 
   task automatic run_reset_phase();
