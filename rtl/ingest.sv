@@ -21,6 +21,7 @@ module ingest
   input  logic          select_valid,
   input  logic [3:0]    select_slot,
   output logic          select_ack,
+  output logic          select_kept,
 
   output logic          record_valid,
   input  logic          record_ready,
@@ -55,6 +56,8 @@ module ingest
   // selection offer
   logic select_req_stream;
   logic select_ack_stream;
+  logic select_kept_stream;
+  logic select_ack_core;
 
   sync_bit u_select_req_sync (
     .clk (clk_stream),
@@ -65,8 +68,23 @@ module ingest
   sync_bit u_select_ack_sync (
     .clk (clk_core),
     .d   (select_ack_stream),
-    .q   (select_ack)
+    .q   (select_ack_core)
   );
+
+  sync_bit u_select_kept_sync (
+    .clk (clk_core),
+    .d   (select_kept_stream),
+    .q   (select_kept)
+  );
+
+  // Delay the acknowledge by a cycle, because the kept bit changes with it on
+  // the stream side and can resolve one core edge later.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n)
+      select_ack <= 1'b0;
+    else
+      select_ack <= select_ack_core;
+  end
 
   // Gray pointers
   logic [7:0] write_pointer;
@@ -119,6 +137,7 @@ module ingest
     .select_valid      (select_valid),
     .select_slot       (select_slot),
     .select_ack        (select_ack_stream),
+    .select_kept       (select_kept_stream),
     .read_pointer      (read_pointer_stream),
     .beat_valid        (beat_valid),
     .beat_first        (beat_first),

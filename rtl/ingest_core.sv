@@ -106,12 +106,17 @@ module ingest_core (
   logic [2:0][127:0] stage_words;
   logic [1:0]  stage_count;
   logic        stage_busy;
-  logic        stage_full;
   logic        stage_symbol_start;
   logic        stage_bad;
   logic        marker_valid;
   logic [9:0]  marker_word;
   logic        stage_older;
+
+  logic       marker_valid_next;
+  logic [1:0] stage_count_next;
+  logic       stage_older_next;
+  logic       marker_next;
+  logic       stage_next;
 
   logic head_to_marker;
   logic head_to_stage;
@@ -121,13 +126,12 @@ module ingest_core (
   logic take;
 
   assign stage_busy = (stage_count != 2'd0);
-  assign stage_full = (stage_count == 2'd3);
   assign head_to_marker = head_valid & (head_kind[1:0] == KIND_MARKER) & !marker_valid;
   assign head_to_stage = head_valid & (head_kind[1:0] == KIND_FIRST) & !stage_busy;
   assign head_drop = head_valid & (head_kind[1:0] != KIND_MARKER) & (head_kind[1:0] != KIND_FIRST);
 
-  assign present_marker = marker_valid & !(stage_busy & stage_older);
-  assign present_stage = stage_full & !(marker_valid & !stage_older);
+  assign present_marker = record_valid & record_marker;
+  assign present_stage = record_valid & !record_marker;
   assign take = record_valid & record_ready;
 
   always_ff @(posedge clk) begin
@@ -150,21 +154,9 @@ module ingest_core (
         follow_left <= follow_left - 2'd1;
       end
 
-      if (head_to_stage) begin
-        stage_count <= 2'd1;
-        stage_older <= !marker_valid;
-      end else if (land_valid && !land_head) begin
-        stage_count <= stage_count + 2'd1;
-      end else if (take && present_stage) begin
-        stage_count <= 2'd0;
-      end
-
-      if (head_to_marker) begin
-        marker_valid <= 1'b1;
-        stage_older <= stage_busy;
-      end else if (take && present_marker) begin
-        marker_valid <= 1'b0;
-      end
+      stage_count <= stage_count_next;
+      stage_older <= stage_older_next;
+      marker_valid <= marker_valid_next;
     end
   end
 
@@ -187,9 +179,42 @@ module ingest_core (
   end
 
   // records to the sequencer
-  // drop at once with the reset, a cycle ahead of the staging flags
-  assign record_valid = region_n & (present_marker | present_stage);
-  assign record_marker = present_marker;
+  // The record flags are registered from the next staging state, so the
+  // sequencer's decisions start from flops. The older of a staged marker and
+  // subcarrier goes first.
+  always_comb begin
+    marker_valid_next = marker_valid;
+    stage_count_next = stage_count;
+    stage_older_next = stage_older;
+    if (head_to_stage) begin
+      stage_count_next = 2'd1;
+      stage_older_next = !marker_valid;
+    end else if (land_valid && !land_head) begin
+      stage_count_next = stage_count + 2'd1;
+    end else if (take && present_stage) begin
+      stage_count_next = 2'd0;
+    end
+    if (head_to_marker) begin
+      marker_valid_next = 1'b1;
+      stage_older_next = stage_busy;
+    end else if (take && present_marker) begin
+      marker_valid_next = 1'b0;
+    end
+  end
+
+  assign marker_next = marker_valid_next & !((stage_count_next != 2'd0) & stage_older_next);
+  assign stage_next = (stage_count_next == 2'd3) & !(marker_valid_next & !stage_older_next);
+
+  always_ff @(posedge clk) begin
+    if (!region_n) begin
+      record_valid <= 1'b0;
+      record_marker <= 1'b0;
+    end else begin
+      record_valid <= marker_next | stage_next;
+      record_marker <= marker_next;
+    end
+  end
+
   assign record_beams = stage_words;
   assign record_symbol_start = stage_symbol_start;
   assign record_bad_packet = stage_bad;

@@ -18,6 +18,7 @@ module ingest_port (
   input  logic         select_valid,
   input  logic [3:0]   select_slot,
   output logic         select_ack,
+  output logic         select_kept,
 
   input  logic [7:0]   read_pointer,
 
@@ -123,12 +124,20 @@ module ingest_port (
   // last slot started is kept, so a selection is never used twice.
   logic [3:0] last_slot;
   logic       last_known;
+  logic       last_marked;
   logic [3:0] offer_distance;
   logic       keep;
+  logic       marker_ahead;
 
   assign offer_distance = select_slot - last_slot;
   assign capture = select_req & !select_ack & !next_valid;
   assign keep = capture & (!last_known | (!offer_distance[3] & (offer_distance != 4'd0)));
+
+  // An offer for the last slot started whose marker is still in the FIFO is
+  // reported as kept although next stays empty. The sequencer consumes that
+  // load at the marker, and would otherwise discard it whenever the
+  // acknowledge overtook the marker.
+  assign marker_ahead = capture & last_known & last_marked & (offer_distance == 4'd0);
   assign consume = a_go & a_slot_start & (slot_same | slot_older);
   assign next_valid_d = (next_valid & !consume) | keep;
 
@@ -140,6 +149,9 @@ module ingest_port (
       next_mask_ok <= 1'b0;
       current_mask <= '0;
       select_ack <= 1'b0;
+      // reset to kept, so that an acknowledge dropped by a stream reset never
+      // shows the core a refused offer
+      select_kept <= 1'b1;
       last_slot <= '0;
       last_known <= 1'b0;
     end else begin
@@ -151,6 +163,7 @@ module ingest_port (
       end
       if (capture) begin
         select_ack <= 1'b1;
+        select_kept <= keep | marker_ahead;
       end else if (!select_req) begin
         select_ack <= 1'b0;
       end
@@ -192,6 +205,15 @@ module ingest_port (
   assign position = a_first ? 4'd0 : packed_beams;
   assign beat_has_sub = a_slot_start ? slot_runs : packing;
   assign keep_beat = a_go & (a_slot_start | packing);
+
+  // a marker written since the FIFO was last cleared still reaches the core
+  always_ff @(posedge clk) begin
+    if (!region_n) begin
+      last_marked <= 1'b0;
+    end else if (a_go && a_slot_start) begin
+      last_marked <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!region_n) begin

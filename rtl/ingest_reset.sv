@@ -76,11 +76,13 @@ module ingest_reset (
 
   assign core_region = core_rst_n & !core_hold & region_core;
 
+  // The core half follows the registered level that the stream side sees,
+  // so the hold reaches the reader and the sequencer straight from a flop.
   always_ff @(posedge clk_core) begin
     core_region_q <= core_region;
   end
 
-  assign core_region_n = core_region;
+  assign core_region_n = core_region_q;
   assign stream_in_reset = !stream_rst_core;
 
 endmodule

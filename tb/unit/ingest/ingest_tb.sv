@@ -46,6 +46,7 @@ module ingest_tb;
   logic         select_valid = 1'b0;
   logic [3:0]   select_slot = '0;
   logic         select_ack;
+  logic         select_kept;
   logic         record_valid;
   logic         record_ready = 1'b0;
   logic         record_marker;
@@ -76,6 +77,7 @@ module ingest_tb;
     .select_valid        (select_valid),
     .select_slot         (select_slot),
     .select_ack          (select_ack),
+    .select_kept         (select_kept),
     .record_valid        (record_valid),
     .record_ready        (record_ready),
     .record_marker       (record_marker),
@@ -192,6 +194,9 @@ module ingest_tb;
   bit          model_next_ok = 1'b0;
   logic [3:0]  model_last = '0;
   bit          model_last_known = 1'b0;
+  bit          model_last_marked = 1'b0;
+  bit          model_kept = 1'b1;
+  int          offers_refused = 0;
   int          offers_dropped = 0;
   bit          model_active = 1'b0;
   logic [383:0] model_beams = '0;
@@ -246,6 +251,7 @@ module ingest_tb;
     runs = (distance == 4'd0) && model_next_ok;
     model_last = user[5:2];
     model_last_known = 1'b1;
+    model_last_marked = 1'b1;
     entry = '{default: '0};
     entry.marker = 1'b1;
     entry.slot = user[5:2];
@@ -287,16 +293,22 @@ module ingest_tb;
     end
 
     if (!region_seen_n) begin
+      model_last_marked = 1'b0;
       mark_droppable();
       model_packing = 1'b0;
       model_active = 1'b0;
       model_hold = 1'b0;
     end
 
-    // an offer is kept only for a slot newer than the last one started
+    // An offer is kept only for a slot newer than the last one started. One
+    // for that slot is still reported as kept while its marker is in the FIFO.
     if (capture_seen) begin
       logic [3:0] ahead;
       ahead = select_slot - model_last;
+      model_kept = !model_last_known || (ahead != 4'd0 && !ahead[3]) || (ahead == 4'd0 && model_last_marked);
+      if (!model_kept) begin
+        offers_refused++;
+      end
       if (!model_last_known || (ahead != 4'd0 && !ahead[3])) begin
         model_next_valid = 1'b1;
         model_next_mask = select_mask;
@@ -469,6 +481,23 @@ module ingest_tb;
     endcase
   end
 
+  // the kept bit holds with the acknowledge as the stream side decided it
+  logic select_ack_seen = 1'b0;
+  int   kept_checks = 0;
+
+  always @(posedge clk_core) begin
+    select_ack_seen <= select_ack;
+    if (started && select_ack && !select_ack_seen) begin
+      kept_checks++;
+      if (select_kept !== model_kept) begin
+        fail($sformatf("select_kept %b for the offer of slot %0d, expected %b", select_kept, select_slot, model_kept));
+      end
+    end
+    if (started && select_ack && select_ack_seen && $changed(select_kept)) begin
+      fail("select_kept changed while select_ack was high");
+    end
+  end
+
   // Handshake rules at the ports
   int held_beats = 0;
   int stream_reset_seen = 0;
@@ -482,8 +511,13 @@ module ingest_tb;
     end
   end
 
+  // The record flags are registered behind the region level, so they may
+  // stand for the first two cycles of a core reset.
+  int core_reset_cycles = 0;
+
   always @(posedge clk_core) begin
-    if (started && !core_rst_n && record_valid) begin
+    core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;
+    if (started && core_reset_cycles >= 2 && record_valid) begin
       fail("record_valid high during a core reset");
     end
     if (started && fifo_level > 8'd128) begin
@@ -674,6 +708,7 @@ module ingest_tb;
   int taken_before;
   int marker_before;
   int reset_seen_before;
+  int refused_before;
 
   // slot numbers run on modulo 16, each offer newer than the last slot
   logic [3:0] slot = 4'd0;
@@ -890,13 +925,23 @@ module ingest_tb;
 
     begin_phase("an offer for a slot already started is dropped");
     dropped_before = offers_dropped;
+    refused_before = offers_refused;
     held_before = holds_seen;
     offer(slot, mask_a, 1'b1);
     wait_ack();
+    if (!select_kept) begin
+      fail("an offer for the last slot started, whose marker is in the FIFO, reported as refused");
+    end
     withdraw();
     offer(slot - 4'd4, mask_a, 1'b1);
     wait_ack();
+    if (select_kept) begin
+      fail("an offer for an older slot reported as kept");
+    end
     withdraw();
+    if (offers_refused != refused_before + 1) begin
+      fail($sformatf("%0d offers refused, expected 1", offers_refused - refused_before));
+    end
     s0 = next_slot();
     marker_before = marker_seen[s0];
     queue_slot(s0, 6);
@@ -928,6 +973,26 @@ module ingest_tb;
     marker_before = marker_seen[s1];
     queue_slot(s1, 12);
     wait_marker(s1, marker_before);
+    wait_sent();
+    end_phase();
+
+    begin_phase("an offer for a slot whose marker a core reset cleared is refused");
+    s0 = next_slot();
+    run_slot(s0, 12, mask_b);
+    wait_sent();
+    reset_core(3000);
+    repeat (100) @(posedge clk_core);
+    refused_before = offers_refused;
+    offer(s0, mask_b, 1'b1);
+    wait_ack();
+    if (select_kept) begin
+      fail("an offer for a slot whose marker is gone reported as kept");
+    end
+    withdraw();
+    if (offers_refused != refused_before + 1) begin
+      fail("the offer was not refused");
+    end
+    run_slot(next_slot(), 6, mask_a);
     wait_sent();
     end_phase();
 
@@ -1003,8 +1068,8 @@ module ingest_tb;
     run_slot(next_slot(), 24, mask_a);
     end_phase();
 
-    $display("records checked: %0d, markers: %0d, slot starts held: %0d, stale offers dropped: %0d",
-             records_taken, markers_taken, holds_seen, offers_dropped);
+    $display("records checked: %0d, markers: %0d, slot starts held: %0d, stale offers dropped: %0d, refused: %0d, kept bits checked: %0d",
+             records_taken, markers_taken, holds_seen, offers_dropped, offers_refused, kept_checks);
     $display("ingest: %0d passed, %0d failed", phases_passed, phases_failed);
     if (errors == 0 && phases_failed == 0) begin
       $display("BENCH PASS");

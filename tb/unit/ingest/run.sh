@@ -2,7 +2,7 @@
 # Ingest unit test in Verilator
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/io/ingest
+out=${UNIT_BUILD:-build/io}/ingest
 passed=0
 failed=0
 mkdir -p "$out"
