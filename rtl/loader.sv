@@ -119,6 +119,52 @@ module loader
   assign head_free = ~head_valid | pop;
   assign spare_valid_next = head_free ? spare_valid & take : spare_valid | take;
 
+  // Track where the next port word falls. A word where a header is due is
+  // taken only once the loader can take a header, and alone, so that the
+  // previous load is retired before the next header passes the port. A
+  // data word is taken only while its block lies below the write limit.
+  logic       port_data;
+  logic [5:0] port_word;
+  logic [5:0] port_block;
+  logic       port_block_end;
+  logic       port_load_end;
+  logic       port_data_next;
+  logic       below_limit;
+  logic       below_limit_after;
+  logic       header_ok;
+  logic       ready_data;
+  logic       ready_header;
+
+  assign port_block_end = port_word == 6'd47;
+  assign port_load_end = port_block_end & (port_block == load_blocks - 6'd1);
+  assign port_data_next = header_take | (port_data & ~load_discard & ~(take & port_load_end));
+  assign below_limit = limit_valid & (port_block < write_limit);
+  assign below_limit_after = limit_valid & (port_block + 6'd1 < write_limit);
+  assign header_ok = header_accept & ~select_ack & ~header_valid & (check_stage == 2'd0) & (mode != MODE_DATA) & ~row_pending;
+  assign ready_data = ~spare_valid_next & ~header_take & ((take & port_block_end) ? below_limit_after : below_limit);
+  assign ready_header = header_ok & head_free & ~spare_valid & ~take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_data <= 1'b0;
+      port_word <= 6'd0;
+      port_block <= 6'd0;
+    end else begin
+      port_data <= port_data_next;
+      if (header_take) begin
+        port_word <= 6'd0;
+        port_block <= 6'd0;
+      end else if (take & port_data) begin
+        if (port_block_end) begin
+          port_word <= 6'd0;
+          port_block <= port_block + 6'd1;
+        end else begin
+          port_word <= port_word + 6'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -127,7 +173,7 @@ module loader
     end else begin
       head_valid <= head_free ? spare_valid | take : 1'b1;
       spare_valid <= spare_valid_next;
-      load_ready <= port_rst_n & ~spare_valid_next;
+      load_ready <= port_rst_n & (port_data_next ? ready_data : ready_header);
     end
   end
 

@@ -26,6 +26,8 @@ module sched
   output logic         header_accept,
   output logic         load_consume,
   output logic         load_discard,
+  input  logic         select_ack,
+  input  logic         select_kept,
 
   output logic         vector_start,
   output logic [383:0] vector_beams,
@@ -164,10 +166,16 @@ module sched
   assign subcarrier_here = record_valid & ~record_marker;
 
   // compare the pending load with the marker
+  // The outcome is decided in one cycle and acted on in the next from
+  // flip-flops, because slot_run and abort_done load most of the registers
+  // here and the marker and header come from other units.
   logic [3:0] slot_distance;
   logic       header_older;
   logic       header_same;
+  logic       acting;
   logic       match_now;
+  logic       run_now;
+  logic       stale_now;
   logic       marker_take;
   logic       slot_run;
   logic       slot_drop;
@@ -175,19 +183,60 @@ module sched
   assign slot_distance = header_slot - record_slot;
   assign header_older = slot_distance[3];
   assign header_same = slot_distance == 4'd0;
-  assign match_now = (phase == PHASE_MATCH) & marker_here & header_valid & header_seen;
-  assign load_discard = match_now & header_older;
-  assign load_consume = match_now & header_same;
-  assign marker_take = match_now & ~header_older;
-  assign slot_run = load_consume & ~record_dropped & record_select_valid & (record_select_slot == record_slot) & header_select_ok;
-  assign slot_drop = marker_take & ~slot_run;
+  assign acting = marker_take | load_consume | load_discard;
+  assign match_now = (phase == PHASE_MATCH) & marker_here & header_valid & header_seen & ~acting;
+  assign run_now = header_same & ~record_dropped & record_select_valid & (record_select_slot == record_slot) & header_select_ok;
+
+  // A load can never meet its marker when the stream side refused its offer
+  // as stale, or when it is not newer than the last marker taken here (the
+  // same slot sent twice).
+  logic       passed_known;
+  logic [3:0] passed_slot;
+  logic [3:0] passed_distance;
+  logic       passed_load;
+
+  assign passed_distance = header_slot - passed_slot;
+  assign passed_load = passed_known & ((passed_distance == 4'd0) | passed_distance[3]);
+  assign stale_now = header_valid & header_seen & ((select_ack & ~select_kept) | passed_load) & ~acting & ~match_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_known <= 1'b0;
+      passed_slot <= 4'd0;
+    end else if (marker_take) begin
+      passed_known <= 1'b1;
+      passed_slot <= record_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_take <= 1'b0;
+      load_consume <= 1'b0;
+      load_discard <= 1'b0;
+      slot_run <= 1'b0;
+      slot_drop <= 1'b0;
+    end else begin
+      marker_take <= match_now & ~header_older;
+      load_consume <= match_now & header_same;
+      load_discard <= (match_now & header_older) | stale_now;
+      slot_run <= match_now & run_now;
+      slot_drop <= match_now & ~header_older & ~run_now;
+    end
+  end
 
   // drain before an early end
   logic drain_quiet;
   logic abort_done;
 
   assign drain_quiet = lanes_ready & engine_empty & track_idle & (job_count == 2'd0);
-  assign abort_done = (phase == PHASE_DRAIN) & drain_quiet & (drain_count == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      abort_done <= 1'b0;
+    else
+      abort_done <= (phase == PHASE_DRAIN) & drain_quiet & (drain_count == 2'd3) & ~abort_done;
+  end
 
   // subcarrier records
   logic record_drop;
@@ -300,7 +349,7 @@ module sched
         // a marker waits here for a header; the load before it retires on its
         // own, because the slots that hold its blocks have no more records
         PHASE_MATCH: begin
-          if (~marker_here | marker_take)
+          if ((~marker_here & ~acting) | marker_take)
             phase <= PHASE_RECORD;
         end
         default: begin
@@ -338,7 +387,7 @@ module sched
       slot_complete <= 1'b0;
       cur_gen <= ~cur_gen;
       cur_slot <= record_slot;
-      cur_last_block <= blocks_in_use - 6'd1;
+      cur_last_block <= load_blocks - 6'd1;
       cur_live <= 1'b1;
       cur_released <= 6'd0;
       cur_gram_enable <= 1'b1;
@@ -409,7 +458,7 @@ module sched
       done_symbol <= 4'd0;
       done_block <= 6'd0;
     end else if (slot_run) begin
-      track_ahead <= blocks_in_use;
+      track_ahead <= load_blocks;
       pairs_in_use <= 5'd0;
       alloc_pair <= 4'd0;
       block_pair <= 4'd0;

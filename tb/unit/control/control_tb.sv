@@ -110,6 +110,7 @@ module control_tb;
   logic         select_valid;
   logic [3:0]   select_slot;
   logic         select_ack;
+  logic         select_kept;
   logic         write_req;
   logic         write_filter;
   logic [2:0]   write_bank;
@@ -191,6 +192,8 @@ module control_tb;
     .header_accept       (header_accept),
     .load_consume        (load_consume),
     .load_discard        (load_discard),
+    .select_ack          (select_ack),
+    .select_kept         (select_kept),
     .vector_start        (vector_start),
     .vector_beams        (vector_beams),
     .vector_tag          (vector_tag),
@@ -290,9 +293,14 @@ module control_tb;
     logic [383:0] beams;
   } record_t;
 
+  localparam int WORD_HEADER = 0;
+  localparam int WORD_DATA = 1;
+  localparam int WORD_STRAY = 2;
+
   typedef struct {
     logic [127:0] data;
     logic         first;
+    int           kind;
   } word_t;
 
   typedef struct packed {
@@ -361,6 +369,8 @@ module control_tb;
 
   // estimator stand-in on the load port
 
+  int load_kind;
+
   always @(posedge clk) begin
     if (!load_valid || load_ready) begin
       if (load_queue.size() > 0 && load_gate && (chance(2, cycle) % 100 >= 32'(load_gap_pct))) begin
@@ -369,19 +379,55 @@ module control_tb;
         load_valid <= 1'b1;
         load_data <= word.data;
         load_first <= word.first;
+        load_kind <= word.kind;
       end else begin
         load_valid <= 1'b0;
       end
     end
   end
 
+  // A header passes the port only once every earlier load has been consumed
+  // or discarded, and a data word only while its block is below the limit.
+  int  headers_taken;
+  int  loads_ended;
+  bit  load_open;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      headers_taken <= 0;
+      loads_ended <= 0;
+      load_open <= 1'b0;
+    end else begin
+      if (load_consume || load_discard)
+        loads_ended <= loads_ended + 1;
+      if (load_discard)
+        load_open <= 1'b0;
+      if (load_valid && load_ready && load_kind == WORD_HEADER) begin
+        if (headers_taken != loads_ended + int'(load_consume || load_discard))
+          fail($sformatf("header of slot %0d taken at the port while an earlier load is pending", load_data[67:64]));
+        headers_taken <= headers_taken + 1;
+        load_open <= 1'b1;
+      end
+      if (load_valid && load_ready && load_kind == WORD_DATA && load_open && !load_discard && load_data[13:8] >= write_limit)
+        fail($sformatf("word of block %0d taken at the port at limit %0d", load_data[13:8], write_limit));
+    end
+  end
+
   // stream side of the selection offer
+
+  // The stream side refuses an offer for refused_slot as stale.
+  int refused_slot;
+  int offers_refused;
 
   always @(posedge clk) begin
     if (stream_in_reset) begin
       select_ack <= 1'b0;
+      select_kept <= 1'b1;
     end else if (select_req && !select_ack && chance(3, cycle) % 4 == 0) begin
       select_ack <= 1'b1;
+      select_kept <= int'(select_slot) != refused_slot;
+      if (int'(select_slot) == refused_slot)
+        offers_refused++;
     end else if (!select_req && select_ack && chance(3, cycle) % 4 == 0) begin
       select_ack <= 1'b0;
     end
@@ -919,11 +965,13 @@ module control_tb;
     next_load_id = (next_load_id + 1) % 256;
     load_slot[id] = slot;
     word.first = 1'b1;
+    word.kind = WORD_HEADER;
     word.data = {mix(32'(id)), mix(32'(id + 1)), 28'(mix(32'(id + 2))), 4'(slot), make_mask(ones, id)};
     load_queue.push_back(word);
     for (int b = 0; b < blocks; b++) begin
       for (int w = 0; w < 48; w++) begin
         word.first = 1'b0;
+        word.kind = WORD_DATA;
         word.data = {mix(32'(id * 4096 + b * 64 + w)), mix(32'(w)), mix(32'(b)), 12'(w), 6'(w), 6'(b), 8'(id)};
         load_queue.push_back(word);
       end
@@ -1000,6 +1048,19 @@ module control_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("%s: load not written within %0d cycles (%0d blocks)", what, limit, blocks_written));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_header(input int slot, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(header_valid && header_slot == 4'(slot))) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: header not pending within %0d cycles", what, limit));
         return;
       end
     end
@@ -1108,6 +1169,32 @@ module control_tb;
     push_slot(11, blocks, slot_vectors);
     wait_drained("slot 11");
 
+    $display("control_tb: load for slot 12 refused by the stream side as stale");
+    refused_slot = 12;
+    push_load(12, 16, blocks, id);
+    push_load(13, 16, blocks, id);
+    wait_header(13, 4000, "load 13 behind the refused load of slot 12");
+    push_slot(13, blocks, slot_vectors);
+    wait_drained("slot 13");
+    refused_slot = -1;
+
+    $display("control_tb: load for slot 13 sent again after its slot");
+    push_load(13, 16, blocks, id);
+    push_load(14, 16, blocks, id);
+    wait_header(14, 4000, "load 14 behind the second load of slot 13");
+    push_slot(14, blocks, slot_vectors);
+    wait_drained("slot 14");
+
+    $display("control_tb: load for slot 0 waits at the port behind the pending load of slot 15");
+    push_load(15, 16, blocks, id);
+    push_load(0, 16, blocks, id);
+    wait_cycles(3000);
+    if (!header_valid || header_slot != 4'd15)
+      fail("load of slot 15 no longer pending before its slot");
+    push_slot(15, blocks, slot_vectors);
+    push_slot(0, blocks, slot_vectors);
+    wait_drained("slot 0");
+
     expect_starts(3, slot_vectors);
     expect_starts(4, slot_vectors);
     expect_starts(5, slot_vectors);
@@ -1117,13 +1204,19 @@ module control_tb;
     expect_starts(9, slot_vectors);
     expect_starts(10, 0);
     expect_starts(11, slot_vectors);
-    expect_count("SLOTS", count_slots, 6);
+    expect_starts(12, 0);
+    expect_starts(13, slot_vectors);
+    expect_starts(14, slot_vectors);
+    expect_starts(15, slot_vectors);
+    expect_starts(0, slot_vectors);
+    expect_count("refused offers", offers_refused, 1);
+    expect_count("SLOTS", count_slots, 10);
     expect_count("DROPPED", count_dropped, 3);
-    expect_count("BAD_LOADS", count_bad_loads, 1);
+    expect_count("BAD_LOADS", count_bad_loads, 3);
     expect_count("BAD_MASKS", count_bad_masks, 1);
     expect_count("FRAMING", count_framing, 0);
     expect_count("ABORTED", count_aborted, 0);
-    expect_count("VECTORS", count_vectors, 6 * slot_vectors);
+    expect_count("VECTORS", count_vectors, 10 * slot_vectors);
   endtask
 
   // early end at a marker and at a stream reset
@@ -1286,6 +1379,7 @@ module control_tb;
 
     $display("control_tb: a data word where a header is due, then load_first inside a load");
     word.first = 1'b0;
+    word.kind = WORD_STRAY;
     word.data = '1;
     load_queue.push_back(word);
     load_queue.push_back(word);
@@ -1327,6 +1421,9 @@ module control_tb;
     rst_pin_n = 1'b0;
     stream_in_reset = 1'b0;
     select_ack = 1'b0;
+    select_kept = 1'b1;
+    refused_slot = -1;
+    offers_refused = 0;
     blocks_in_use = 6'(BLOCKS);
     record_gap_max = 1;
     load_gap_pct = 10;

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/control/verilator
+build=${UNIT_BUILD:-build/control}/verilator
 
 # run the named tests, or all of them
 tests=("$@")
