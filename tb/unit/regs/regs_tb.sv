@@ -4,6 +4,8 @@
 
 module regs_tb;
 
+  import bsdet_pkg::*;
+
   // clocks and reset pins
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -84,8 +86,7 @@ module regs_tb;
   );
 
   // +corrupt spoils the expected ID, which must fail
-  logic [31:0] ID_VALUE = 32'hB5DE_0821;
-  localparam int BLOCKS = 33;
+  logic [31:0] ID_VALUE = {16'hB5DE, 8'(LANES), 8'(BLOCKS)};
 
   // counter index by event, in map order
   function automatic logic [7:0] counter_addr(int index);

@@ -2,7 +2,7 @@
 # Register port unit test in Verilator
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/io/regs
+out=${UNIT_BUILD:-build/io}/regs
 passed=0
 failed=0
 mkdir -p "$out"

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-out=build/search/unit
+out=${UNIT_BUILD:-build/search}/unit
 passed=0
 failed=0
 mkdir -p "$out"
