@@ -151,7 +151,7 @@ Runs
        indices, clamping of the flip limit and BLOCKS_IN_USE, STATUS
        before and during traffic, then three slots with the register
        port busy throughout.
-     - DR-7
+     - review note on clamped writes
    * - load_framing
      - small
      - A core reset between words 39 and 40 of the first load, a stray
@@ -208,7 +208,7 @@ SRAM and clock gate models of sim/, build it, and pass the run's name:
      -f build/bench/bench.f -Mdir build/bench/obj -j 4 -o bsdet_tb
    build/bench/obj/bsdet_tb +test=reset_core +period_ns=0.6779
 
-The eleven runs take about 15 s together. The bench also runs in the
+The eleven runs take about 16 s together. The bench also runs in the
 team's four-state simulator, whose command is in tools/.
 
 Figures
@@ -231,9 +231,9 @@ line                            meaning
 What the bench leaves out
 -------------------------
 
-The bench does not check LANE_STALLS outside the workload window, or
-FIFO_PEAK beyond its range. Register writes during traffic only write the values in
-force, because the interface leaves the vector at which a changed setting
-applies to timing. The stale-load case of the slot matching table (a load
+LANE_STALLS is checked only over the workload window and after the
+backpressure run, and FIFO_PEAK only against its range. Register writes
+during traffic only write the values in force, because the interface
+leaves the vector at which a changed setting applies to timing. The stale-load case of the slot matching table (a load
 older than its slot) and surplus subcarriers are not driven. The scan ports
 are held at zero.
