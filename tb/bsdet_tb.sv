@@ -370,9 +370,6 @@ module bsdet_tb;
   bit  load_open [MAX_SLOTS];
   bit  config_ready = 1'b0;
   bit  load_restart = 1'b0;
-  int  load_slot = -1;
-  int  load_word = 0;
-  bit  loads_done = 1'b0;
   bit  header_taken [MAX_SLOTS];
   real header_time [MAX_SLOTS];
   bit  load_taken [MAX_SLOTS];
@@ -396,7 +393,6 @@ module bsdet_tb;
   int  stream_stop_slot = -1;
   int  stream_stop_vector = 0;
   bit  first_beat_taken [MAX_SLOTS];
-  real first_beat_time [MAX_SLOTS];
   bit  second_beat_taken [MAX_SLOTS];
   real second_beat_time [MAX_SLOTS];
   int  beam_rank [64];
@@ -479,10 +475,8 @@ module bsdet_tb;
           else
             user = tuser_noise ? 6'($urandom) : 6'd0;
           send_beat(data, q == length - 1, user);
-          if (q == 0 && v == 0) begin
+          if (q == 0 && v == 0)
             first_beat_taken[s] = 1'b1;
-            first_beat_time[s] = $realtime;
-          end
           if (q == 1 && v == 0) begin
             second_beat_taken[s] = 1'b1;
             second_beat_time[s] = $realtime;
@@ -538,7 +532,6 @@ module bsdet_tb;
         while (!(load_open[s] && config_ready))
           @(posedge clk_core);
         load_restart = 1'b0;
-        load_slot = s;
         if (s == stray_slot) begin
           note($sformatf("load: word without load_first ahead of slot %0d", slot_number[s]));
           send_load({4{32'($urandom)}}, 1'b0, taken);
@@ -564,7 +557,6 @@ module bsdet_tb;
             note($sformatf("load: load_first on word %0d of slot %0d", w, slot_number[s]));
             first = 1'b1;
           end
-          load_word = w;
           send_load(word[127:0], first, taken);
           if (taken && w == 0) begin
             header_taken[s] = 1'b1;
@@ -585,7 +577,6 @@ module bsdet_tb;
       load_taken[s] = 1'b1;
     end
     load_valid <= #CORE_SKEW 1'b0;
-    loads_done = 1'b1;
   end
 
   // output stream
