@@ -101,6 +101,14 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
 # Leave hold unchecked, since the two clocks keep no phase.
 
+# selection offer, kept flag to core
+set from [get_cells u_ingest.u_port.select_kept*]
+set to [get_cells u_ingest.u_select_kept_sync.stage1*]
+# Bound the stream side's kept flag into its core-side synchronizer; it changes with the acknowledge, which the core reads a cycle later.
+set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
+set_false_path -hold -from $from -to $to
+# Leave hold unchecked, since the two clocks keep no phase.
+
 # register access, request to core
 set from [get_cells u_regs.u_port.access_req*]
 set to [get_cells u_regs.u_req_sync.stage1*]
