@@ -513,16 +513,23 @@ module sched
     end
   end
 
+  // the pop comes late from the tracker, so it only steers the last gate
+  logic push_first;
+  logic push_second;
+
+  assign push_first = job_push & ((job_count == 2'd0) | ((job_count == 2'd1) & job_pop));
+  assign push_second = job_push & (((job_count == 2'd1) & ~job_pop) | ((job_count == 2'd2) & job_pop));
+
   always_ff @(posedge clk) begin
     if (job_pop) begin
       job_block[0] <= job_block[1];
       job_entry_pair[0] <= job_entry_pair[1];
     end
-    if (job_push & (job_count - {1'b0, job_pop} == 2'd0)) begin
+    if (push_first) begin
       job_block[0] <= lane_finished_tag.block;
       job_entry_pair[0] <= job_pair;
     end
-    if (job_push & (job_count - {1'b0, job_pop} == 2'd1)) begin
+    if (push_second) begin
       job_block[1] <= lane_finished_tag.block;
       job_entry_pair[1] <= job_pair;
     end
@@ -583,9 +590,11 @@ module sched
       gram1_issued <= 6'd0;
       gram1_done <= 6'd0;
     end else begin
-      gram1_credit <= gram1_credit
-                    + {5'd0, track_finished & (done_symbol == HALF_SYMBOL - 4'd1)}
-                    - {5'd0, gram_idle & gram1_want};
+      case ({track_finished & (done_symbol == HALF_SYMBOL - 4'd1), gram_idle & gram1_want})
+        2'b10: gram1_credit <= gram1_credit + 6'd1;
+        2'b01: gram1_credit <= gram1_credit - 6'd1;
+        default: gram1_credit <= gram1_credit;
+      endcase
       if (gram_idle & gram1_want)
         gram1_issued <= gram1_issued + 6'd1;
       if (gram_finished & gram_job_half & ~gram_cancel)
