@@ -26,8 +26,14 @@ estimate_parasitics -placement
 buffer_ports
 repair_tie_fanout [get_lib_pins */$scan_tie_master/*]
 repair_design
+detailed_placement
 
-# legalize and join the new cells to the supplies
+# Repair setup on the legal placement, with ideal clocks. Most late paths
+# cross a column or a band on weak drivers that only sizing and buffering
+# mend, and cells moved by a later legalization would undo part of it.
+repair_timing -setup
+
+# legalize the new cells and join them to the supplies
 detailed_placement
 check_placement -verbose
 global_connect
@@ -67,7 +73,7 @@ while {[llength $tree_nets] > 0} {
       }
       incr loads
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         incr tree_buffers
         lappend next [[output_iterm $inst] getNet]
       }

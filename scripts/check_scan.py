@@ -229,7 +229,7 @@ class Netlist:
             return "scan"
         if re.match(r"(BUF|HB)", master):
             return "buffer"
-        if master.startswith("INV"):
+        if re.match(r"(INV|CKINV)", master):
             return "inverter"
         if master.startswith("TIEHI"):
             return "one"
@@ -474,13 +474,22 @@ def main():
                      if k <= len(out) and out[k - 1] != stream[k - length] ^ parity]
             if wrong:
                 problems.append(f"{len(wrong)} of {cycles - length + 1} bits out wrong, first after {wrong[0]} shifts")
-            traced_total = sum(step for _, step in links)
-            recorded_total = entries[-1]["inversions"] if entries else 0
-            if traced_total != recorded_total:
-                problems.append(f"{traced_total} inversions in the netlist, {recorded_total} listed")
+            # Repairs may add inverter pairs, so the list's inversions are held to the
+            # netlist by parity, at the output of every flop.
+            running = 0
+            polarity = []
+            for step in [step for _, step in links]:
+                running += step
+                polarity.append(running)
+            traced_total = polarity[-1] if polarity else 0
+            flipped = [k for k, entry in enumerate(entries[:len(polarity) - 1])
+                       if (entry["inversions"] - polarity[k + 1]) % 2]
+            if flipped:
+                problems.append(f"{len(flipped)} flops with the other polarity than listed, first at flop {flipped[0]}")
             report.item(f"chain {chain}", length > 0 and not problems,
                         f"{clock}, {length} flops, pattern out after {length} shifts, "
-                        f"{traced_total} inversions ({'inverted' if parity else 'true'})" if not problems
+                        f"{traced_total} inversions ({'inverted' if parity else 'true'}), "
+                        f"every flop's polarity as listed" if not problems
                         else "; ".join(problems))
     except (OSError, RuntimeError, KeyError, ValueError, IndexError, subprocess.SubprocessError) as error:
         report.item("check ran", False, f"{type(error).__name__}: {error}")
