@@ -76,7 +76,9 @@ module chan_store (
         chan_addr[b] = load_row;
     end
 
-    assign chan_wdata[b] = chan_track[b] ? track_wdata : load_wdata;
+    // Choose the write data from the tracker's request alone: a tracker write that loses the
+    // bank also keeps the loader off it, so the choice never needs the lanes' or the Gram job's.
+    assign chan_wdata[b] = track_req && track_write && track_bank == 2'(b) ? track_wdata : load_wdata;
   end
 
   // channel banks

@@ -46,14 +46,17 @@ module mac_array
   output vec_tag_t     engine_tag
 );
 
-  localparam int PRODUCT_W = HW + MFW + 1;
   localparam int ACC_W = 41;
+  localparam int SUM_W = ACC_W;
+  localparam int FIRST_COPIES = 4;
   localparam int MF_ROWS = 16;
   localparam int MMSE_ROWS = 8;
   localparam int MMSE_FIRST = MF_CYCLES + GRAM_SHARE;
   localparam int CYCLE_W = $clog2(FRAME_CYCLES);
   localparam int PHASE_W = $clog2(MF_CYCLES);
-  localparam int GRAM_CYCLE_W = $clog2(GRAM_ROW_CYCLES);
+  localparam int CLIP_W = $clog2(GRAM_ROW_CYCLES);
+  // lane counts that divide a row of 8 never take two rows in one cycle
+  localparam bit WHOLE_ROWS = 8 % LANES == 0;
 
   typedef enum logic [1:0] {
     NONE,
@@ -93,12 +96,18 @@ module mac_array
   logic         start_clock;
   logic [383:0] beams;
   vec_tag_t     frame_tag;
-  logic [1:0]   chan_bank;
-  logic [3:0]   chan_base;
-  logic [2:0]   filt_bank;
-  logic [2:0]   filt_base;
-  logic [1:0]   start_chan_bank;
-  logic [3:0]   start_chan_base;
+
+  clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (vector_start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    beams <= vector_beams;
+    frame_tag <= vector_tag;
+  end
 
   // block b lies in channel bank b mod 3 at rows 16 (b div 3); a table keeps this shallow
   function automatic logic [5:0] channel_place(input logic [5:0] block);
@@ -118,52 +127,41 @@ module mac_array
     end
   endfunction
 
-  assign {start_chan_base, start_chan_bank} = channel_place(vector_tag.block);
+  logic [1:0] chan_bank;
+  logic [3:0] chan_base;
+  logic [2:0] filt_bank;
+  logic [2:0] filt_base;
 
-  clock_gate u_start_gate (
-    .clk       (clk),
-    .enable    (vector_start),
-    .scan_en   (scan_en),
-    .gated_clk (start_clock)
-  );
-
-  always_ff @(posedge start_clock) begin
-    beams <= vector_beams;
-    frame_tag <= vector_tag;
-    chan_bank <= start_chan_bank;
-    chan_base <= start_chan_base;
-  end
-
-  // filter rows are first read after the matched filter, so their bank follows the tag a cycle late
-  always_ff @(posedge clk) begin
-    {filt_base, filt_bank} <= filter_place(frame_tag.block);
-  end
+  assign {chan_base, chan_bank} = channel_place(frame_tag.block);
+  assign {filt_base, filt_bank} = filter_place(frame_tag.block);
 
   // read schedule: product n = c * LANES + k in phase cycle c, row n / 8 read once, when first needed
-  kind_t              next_kind;
-  logic [PHASE_W-1:0] next_phase;
-  logic [7:0]         next_first;
-  logic [7:0]         next_newest;
-  logic               next_due;
+  // The reads run a cycle behind the frame counter, so that every address comes from the
+  // registered tag and none from the incoming one.
+  kind_t              schedule_kind;
+  logic [PHASE_W-1:0] schedule_phase;
+  logic [2:0]         schedule_offset;
+  logic [4:0]         schedule_row;
+  logic               schedule_due;
 
   always_comb begin
-    next_kind = NONE;
-    next_phase = '0;
-    if (next_running && next_cycle < CYCLE_W'(MF_CYCLES)) begin
-      next_kind = MATCHED;
-      next_phase = PHASE_W'(next_cycle);
-    end else if (next_running && next_cycle >= CYCLE_W'(MMSE_FIRST)) begin
-      next_kind = MMSE;
-      next_phase = PHASE_W'(next_cycle - CYCLE_W'(MMSE_FIRST));
+    schedule_kind = NONE;
+    schedule_phase = '0;
+    if (running && frame_cycle < CYCLE_W'(MF_CYCLES)) begin
+      schedule_kind = MATCHED;
+      schedule_phase = PHASE_W'(frame_cycle);
+    end else if (running && frame_cycle >= CYCLE_W'(MMSE_FIRST)) begin
+      schedule_kind = MMSE;
+      schedule_phase = PHASE_W'(frame_cycle - CYCLE_W'(MMSE_FIRST));
     end
-    next_first = 8'(next_phase * LANES);
-    next_newest = 8'(next_phase * LANES + LANES - 1);
-    next_due = next_first[2:0] == 3'd0 || next_first[2:0] > 3'(8 - LANES);
+    schedule_offset = 3'(schedule_phase * LANES);
+    schedule_row = 5'((schedule_phase * LANES + LANES - 1) >> 3);
+    schedule_due = schedule_offset == 3'd0 || schedule_offset > 3'(8 - LANES);
   end
 
   kind_t              read_kind;
   logic [PHASE_W-1:0] read_phase;
-  logic [3:0]         read_row;
+  logic               done_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,30 +170,36 @@ module mac_array
       mmse_read <= 1'b0;
       lanes_done <= 1'b0;
     end else begin
-      read_kind <= next_kind;
-      mf_read <= next_kind == MATCHED && next_due && next_newest[7:3] < 5'(MF_ROWS);
-      mmse_read <= next_kind == MMSE && next_due && next_newest[7:3] < 5'(MMSE_ROWS);
-      lanes_done <= next_running && next_cycle == CYCLE_W'(FRAME_CYCLES - 1);
+      read_kind <= schedule_kind;
+      mf_read <= schedule_kind == MATCHED && schedule_due && schedule_row < 5'(MF_ROWS);
+      mmse_read <= schedule_kind == MMSE && schedule_due && schedule_row < 5'(MMSE_ROWS);
+      lanes_done <= read_kind == MMSE && read_phase == PHASE_W'(MMSE_CYCLES - 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    read_phase <= next_phase;
-    read_row <= next_newest[6:3];
-    mf_bank <= vector_start ? start_chan_bank : chan_bank;
-    mf_row <= {vector_start ? start_chan_base : chan_base, next_newest[6:3]};
+    read_phase <= schedule_phase;
+    mf_bank <= chan_bank;
+    mf_row <= {chan_base, schedule_row[3:0]};
     mmse_bank <= filt_bank;
-    mmse_row <= {filt_base, next_newest[5:3]};
+    mmse_row <= {filt_base, schedule_row[2:0]};
   end
 
-  assign lanes_done_tag = frame_tag;
+  // keep the tag for lanes_done, which follows the last read after the next frame has begun
+  clock_gate u_done_gate (
+    .clk       (clk),
+    .enable    (last_cycle),
+    .scan_en   (scan_en),
+    .gated_clk (done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
+    lanes_done_tag <= frame_tag;
+  end
 
   // row window: the newest row read, and the one before it where a cycle spans two rows
   logic               window_load;
   logic [255:0]       window_new;
-  logic [255:0]       window_old;
-  logic [3:0]         window_row;
-  logic [3:0]         arrival_row;
   kind_t              window_kind;
   logic [PHASE_W-1:0] window_phase;
 
@@ -211,30 +215,27 @@ module mac_array
 
   always_ff @(posedge clk) begin
     window_phase <= read_phase;
-    arrival_row <= read_row;
     if (window_load)
       window_new <= window_kind == MATCHED ? mf_data : mmse_data;
   end
 
-  if (LANES < 8) begin : g_window_old
+  if (!WHOLE_ROWS) begin : g_window_old
+    logic [255:0] window_old;
+
     always_ff @(posedge clk) begin
-      if (window_load) begin
+      if (window_load)
         window_old <= window_new;
-        window_row <= arrival_row;
-      end
     end
-  end else begin : g_window_single
-    assign window_old = '0;
-    assign window_row = '0;
   end
 
   // operand stage: frame products first, Gram products in the free slots
-  kind_t              operand_kind;
-  logic [PHASE_W-1:0] operand_phase;
-  logic               gram_issue;
-  logic [GRAM_CYCLE_W-1:0] gram_cycle;
-  logic [255:0]       gram_row;
-  logic [351:0]       matched;
+  kind_t                      operand_kind;
+  logic [PHASE_W-1:0]         operand_phase;
+  logic                       gram_issue;
+  logic [GRAM_ROW_CYCLES-1:0] gram_cycle;
+  logic [255:0]               gram_row;
+  logic [351:0]               matched;
+  logic [3:0]                 newest_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -243,8 +244,66 @@ module mac_array
       operand_kind <= window_kind;
   end
 
+  // the rows of the next operand cycle: the newest row read, and the row before it
+  logic [3:0] window_first_row;
+  logic [4:0] window_last_row;
+  logic [3:0] window_newest_row;
+
+  assign window_first_row = 4'((window_phase * LANES) >> 3);
+  assign window_last_row = 5'((window_phase * LANES + LANES - 1) >> 3);
+  assign window_newest_row = window_last_row < (window_kind == MATCHED ? 5'(MF_ROWS) : 5'(MMSE_ROWS))
+                             ? window_last_row[3:0] : window_first_row;
+
   always_ff @(posedge clk) begin
     operand_phase <= window_phase;
+    newest_row <= window_newest_row;
+  end
+
+  // sat22(acc >>> 10)
+  function automatic logic [MFW-1:0] scale_matched(input logic signed [ACC_W-11:0] shifted);
+    if (shifted > 2097151)
+      scale_matched = 22'h1fffff;
+    else if (shifted < -2097152)
+      scale_matched = 22'h200000;
+    else
+      scale_matched = shifted[MFW-1:0];
+  endfunction
+
+  // the b operands of the cycle's rows, shared by all lanes
+  function automatic logic [2*MFW-1:0] row_operand(input kind_t kind, input logic [3:0] row);
+    row_operand = {matched[44*row[2:0]+22 +: 22], matched[44*row[2:0] +: 22]};
+    if (kind == MATCHED)
+      row_operand = {MFW'($signed(beams[24*row+12 +: 12])), MFW'($signed(beams[24*row +: 12]))};
+  endfunction
+
+  logic [2*MFW-1:0] newest_b;
+  logic [2*MFW-1:0] oldest_b;
+
+  // Choose them a cycle ahead where there are five Gram cycles or more. The matched filter is
+  // complete five cycles after its last products enter the lanes, and with fewer Gram cycles
+  // the first filter row needs it one cycle later, at the operand stage.
+  if (GRAM_SHARE >= 5) begin : g_b_ahead
+    always_ff @(posedge clk) begin
+      newest_b <= row_operand(window_kind, window_newest_row);
+    end
+  end else begin : g_b_direct
+    assign newest_b = row_operand(operand_kind, newest_row);
+  end
+
+  if (WHOLE_ROWS) begin : g_oldest_none
+    assign oldest_b = newest_b;
+  end else if (GRAM_SHARE >= 5) begin : g_oldest_ahead
+    always_ff @(posedge clk) begin
+      oldest_b <= row_operand(window_kind, window_first_row);
+    end
+  end else begin : g_oldest_direct
+    logic [3:0] first_row;
+
+    always_ff @(posedge clk) begin
+      first_row <= window_first_row;
+    end
+
+    assign oldest_b = row_operand(operand_kind, first_row);
   end
 
   // upper-triangle entry e = 8 i - i (i - 1) / 2 + (j - i)
@@ -261,53 +320,50 @@ module mac_array
     end
   endfunction
 
-  logic [PRODUCT_W-1:0] product_re [LANES];
-  logic [PRODUCT_W-1:0] product_im [LANES];
-  logic [GRAM_ROW_CYCLES*32-1:0] lane_entries [LANES];
-  logic                 stage_load;
-  logic [GRAM_CYCLE_W-1:0] stage_index;
-  logic                 entry_write;
-  logic [GRAM_CYCLE_W-1:0] entry_index;
-  logic                 entry_first;
-  logic                 entry_saturate;
+  logic [SUM_W-1:0]              product_re [LANES];
+  logic [SUM_W-1:0]              product_im [LANES];
+  logic [GRAM_ROW_CYCLES*48-1:0] lane_entries [LANES];
+  logic [LANES-1:0]              clip_step;
+  logic [LANES-1:0]              clip_clear;
+  logic [CLIP_W-1:0]             clip_index;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [7:0]         product;
-    logic [3:0]         row;
-    logic [31:0]        row_entry;
-    logic [5:0]         gram_entry;
-    logic [5:0]         gram_pair;
-    logic [31:0]        gram_a;
-    logic [31:0]        gram_b;
-    logic               load;
-    logic               conj;
-    logic [31:0]        a;
-    logic [2*MFW-1:0]   b;
+    logic [7:0]       product;
+    logic             newest;
+    logic [31:0]      row_entry;
+    logic [31:0]      gram_a;
+    logic [31:0]      gram_b;
+    logic             gram_valid;
+    logic             load;
+    logic             conj;
+    logic [31:0]      a;
+    logic [2*MFW-1:0] b;
 
-    assign row = product[6:3];
+    assign product = 8'(operand_phase * LANES + k);
+    assign newest = WHOLE_ROWS || product[6:3] == newest_row;
 
-    // below 8 lanes, find the lane's row and entry a cycle ahead
-    if (LANES < 8) begin : g_pick
-      logic [7:0] ahead;
-      logic       newest;
-
-      assign ahead = 8'(window_phase * LANES + k);
-
-      always_ff @(posedge clk) begin
-        product <= ahead;
-        newest <= ahead[6:3] == (window_load ? arrival_row : window_row);
-      end
-
-      assign row_entry = newest ? window_new[32*product[2:0] +: 32] : window_old[32*product[2:0] +: 32];
-    end else begin : g_direct
-      assign product = 8'(operand_phase * LANES + k);
-      assign row_entry = window_new[32*k +: 32];
+    if (WHOLE_ROWS) begin : g_new
+      assign row_entry = window_new[32*product[2:0] +: 32];
+    end else begin : g_either
+      assign row_entry = newest ? window_new[32*product[2:0] +: 32]
+                                : g_window_old.window_old[32*product[2:0] +: 32];
     end
 
-    assign gram_entry = 6'(gram_cycle * LANES + k);
-    assign gram_pair = pair_of(int'(gram_entry));
-    assign gram_a = gram_row[32*gram_pair[5:3] +: 32];
-    assign gram_b = gram_row[32*gram_pair[2:0] +: 32];
+    // Gram operands of the lane's entry in each Gram cycle of the row
+    always_comb begin
+      gram_a = '0;
+      gram_b = '0;
+      gram_valid = 1'b0;
+      for (int c = 0; c < GRAM_ROW_CYCLES; c++) begin
+        if (c * LANES + k < 36) begin
+          if (gram_cycle[c]) begin
+            gram_a = gram_a | gram_row[32*pair_of(c * LANES + k)[5:3] +: 32];
+            gram_b = gram_b | gram_row[32*pair_of(c * LANES + k)[2:0] +: 32];
+          end
+          gram_valid = gram_valid | gram_cycle[c];
+        end
+      end
+    end
 
     always_comb begin
       load = 1'b0;
@@ -317,45 +373,43 @@ module mac_array
       if (operand_kind == MATCHED) begin
         load = product < 8'(8 * MF_ROWS);
         a = row_entry;
-        b = {MFW'($signed(beams[24*row+12 +: 12])), MFW'($signed(beams[24*row +: 12]))};
+        b = newest ? newest_b : oldest_b;
       end else if (operand_kind == MMSE) begin
         load = product < 8'(8 * MMSE_ROWS);
         conj = 1'b0;
         a = row_entry;
-        b = {matched[44*row[2:0]+22 +: 22], matched[44*row[2:0] +: 22]};
+        b = newest ? newest_b : oldest_b;
       end else if (gram_issue) begin
-        load = gram_entry < 6'd36;
+        load = gram_valid;
       end
     end
 
     mac_lane #(
       .LANE (k)
     ) u_lane (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .operand_load   (load),
-      .operand_conj   (conj),
-      .operand_a_re   (a[15:0]),
-      .operand_a_im   (a[31:16]),
-      .operand_b_re   (b[MFW-1:0]),
-      .operand_b_im   (b[2*MFW-1:MFW]),
-      .product_re     (product_re[k]),
-      .product_im     (product_im[k]),
-      .stage_load     (stage_load),
-      .stage_index    (stage_index),
-      .entry_write    (entry_write),
-      .entry_index    (entry_index),
-      .entry_first    (entry_first),
-      .entry_saturate (entry_saturate),
-      .entry_values   (lane_entries[k])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .operand_load  (load),
+      .operand_conj  (conj),
+      .operand_gram  (operand_kind == NONE),
+      .operand_a_re  (a[15:0]),
+      .operand_a_im  (a[31:16]),
+      .operand_b_re  (b[MFW-1:0]),
+      .operand_b_im  (b[2*MFW-1:MFW]),
+      .product_re    (product_re[k]),
+      .product_im    (product_im[k]),
+      .clip_step     (clip_step[k]),
+      .clip_clear    (clip_clear[k]),
+      .clip_index    (clip_index),
+      .entry_values  (lane_entries[k])
     );
   end
 
   // Gram entries in upper-triangle order
-  logic [36*32-1:0] entries;
+  logic [36*48-1:0] entries;
 
   for (genvar e = 0; e < 36; e++) begin : g_entries
-    assign entries[32*e +: 32] = lane_entries[e % LANES][32*(e / LANES) +: 32];
+    assign entries[48*e +: 48] = lane_entries[e % LANES][48*(e / LANES) +: 48];
   end
 
   mac_gram u_gram (
@@ -376,12 +430,9 @@ module mac_array
     .issue            (gram_issue),
     .issue_cycle      (gram_cycle),
     .issue_row        (gram_row),
-    .stage_load       (stage_load),
-    .stage_index      (stage_index),
-    .entry_write      (entry_write),
-    .entry_index      (entry_index),
-    .entry_first      (entry_first),
-    .entry_saturate   (entry_saturate),
+    .clip_step        (clip_step),
+    .clip_clear       (clip_clear),
+    .clip_index       (clip_index),
     .entries          (entries),
     .gram_write_req   (gram_write_req),
     .gram_write_bank  (gram_write_bank),
@@ -390,7 +441,7 @@ module mac_array
     .gram_write_grant (gram_write_grant)
   );
 
-  // follow frame products to the accumulators
+  // follow frame products through the two product stages to the accumulators
   kind_t              m1_kind;
   kind_t              m2_kind;
   kind_t              acc_kind;
@@ -420,49 +471,57 @@ module mac_array
   logic signed [ACC_W-1:0] acc_re [LAYERS];
   logic signed [ACC_W-1:0] acc_im [LAYERS];
   logic [7:0]              ahead_first_product;
-  logic                    all_take;
-  logic                    all_first;
 
   assign ahead_first_product = 8'(m2_phase * LANES);
 
-  // at 8 lanes every layer takes its own lane, so one flag pair serves all
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      all_take <= 1'b0;
-    else
-      all_take <= m2_kind != NONE;
-  end
-
-  always_ff @(posedge clk) begin
-    all_first <= ahead_first_product < 8'd8;
-  end
-
   for (genvar l = 0; l < LAYERS; l++) begin : g_layer
-    logic                 take;
-    logic                 first;
-    logic [PRODUCT_W-1:0] add_re;
-    logic [PRODUCT_W-1:0] add_im;
+    logic                   take;
+    logic [FIRST_COPIES-1:0] first;
+    logic                   acc_clock;
+    logic [ACC_W-1:0]       value_re;
+    logic [ACC_W-1:0]       value_im;
+    logic [ACC_W-1:0]       add_re;
+    logic [ACC_W-1:0]       add_im;
+    logic [ACC_W-1:0]       base_re;
+    logic [ACC_W-1:0]       base_im;
+    logic [2:0]             ahead_lane;
+    logic [7:0]             ahead_product;
 
-    // below 8 lanes, route the products a stage ahead of the adders
-    if (LANES < 8) begin : g_route
-      logic [2:0] ahead_lane;
-      logic [7:0] ahead_product;
+    assign ahead_lane = 3'(l) - ahead_first_product[2:0];
+    assign ahead_product = ahead_first_product + 8'(ahead_lane);
+
+    // decide a stage ahead whether the layer takes a product, and from which lane
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        take <= 1'b0;
+      else
+        take <= m2_kind != NONE && 4'(ahead_lane) < 4'(LANES)
+                && ahead_product < (m2_kind == MATCHED ? 8'(8 * MF_ROWS) : 8'(8 * MMSE_ROWS));
+    end
+
+    // The first flag clears the sum for a new vector; its copies each reach one group of
+    // accumulator bits, so that it comes off a register with a small load.
+    always_ff @(posedge clk) begin
+      first <= {FIRST_COPIES{ahead_product < 8'd8}};
+    end
+
+    for (genvar g = 0; g < FIRST_COPIES; g++) begin : g_clear
+      localparam int LOW = g * ACC_W / FIRST_COPIES;
+      localparam int HIGH = (g + 1) * ACC_W / FIRST_COPIES;
+
+      assign base_re[HIGH-1:LOW] = first[g] ? '0 : value_re[HIGH-1:LOW];
+      assign base_im[HIGH-1:LOW] = first[g] ? '0 : value_im[HIGH-1:LOW];
+    end
+
+    // a lane count that divides 8 always feeds layer l from lane l mod LANES
+    if (WHOLE_ROWS) begin : g_fixed
+      assign add_re = product_re[l % LANES];
+      assign add_im = product_im[l % LANES];
+    end else begin : g_route
       logic [2:0] lane;
-
-      assign ahead_lane = 3'(l) - ahead_first_product[2:0];
-      assign ahead_product = ahead_first_product + 8'(ahead_lane);
-
-      always_ff @(posedge clk) begin
-        if (!rst_n)
-          take <= 1'b0;
-        else
-          take <= m2_kind != NONE && 4'(ahead_lane) < 4'(LANES)
-                  && ahead_product < (m2_kind == MATCHED ? 8'(8 * MF_ROWS) : 8'(8 * MMSE_ROWS));
-      end
 
       always_ff @(posedge clk) begin
         lane <= ahead_lane;
-        first <= ahead_product < 8'd8;
       end
 
       always_comb begin
@@ -475,24 +534,22 @@ module mac_array
           end
         end
       end
-    end else begin : g_fixed
-      assign take = all_take;
-      assign first = all_first;
-      assign add_re = product_re[l];
-      assign add_im = product_im[l];
     end
 
-    always_ff @(posedge clk) begin
-      if (take) begin
-        if (first) begin
-          acc_re[l] <= ACC_W'($signed(add_re));
-          acc_im[l] <= ACC_W'($signed(add_im));
-        end else begin
-          acc_re[l] <= acc_re[l] + ACC_W'($signed(add_re));
-          acc_im[l] <= acc_im[l] + ACC_W'($signed(add_im));
-        end
-      end
+    clock_gate u_acc_gate (
+      .clk       (clk),
+      .enable    (take),
+      .scan_en   (scan_en),
+      .gated_clk (acc_clock)
+    );
+
+    always_ff @(posedge acc_clock) begin
+      value_re <= base_re + add_re;
+      value_im <= base_im + add_im;
     end
+
+    assign acc_re[l] = value_re;
+    assign acc_im[l] = value_im;
   end
 
   // matched filter result, taken the cycle after its last product
@@ -518,22 +575,10 @@ module mac_array
     .gated_clk (matched_clock)
   );
 
-  // sat22(acc >>> 10)
-  function automatic logic [MFW-1:0] scale_matched(input logic signed [ACC_W-1:0] value);
-    logic signed [ACC_W-11:0] shifted;
-    shifted = value[ACC_W-1:10];
-    if (shifted > 2097151)
-      scale_matched = 22'h1fffff;
-    else if (shifted < -2097152)
-      scale_matched = 22'h200000;
-    else
-      scale_matched = shifted[MFW-1:0];
-  endfunction
-
   always_ff @(posedge matched_clock) begin
     for (int l = 0; l < LAYERS; l++) begin
-      matched[44*l +: 22] <= scale_matched(acc_re[l]);
-      matched[44*l+22 +: 22] <= scale_matched(acc_im[l]);
+      matched[44*l +: 22] <= scale_matched(acc_re[l][ACC_W-1:10]);
+      matched[44*l+22 +: 22] <= scale_matched(acc_im[l][ACC_W-1:10]);
     end
     work_tag <= frame_tag;
   end

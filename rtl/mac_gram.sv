@@ -5,45 +5,42 @@ module mac_gram
 #(
   localparam int CYCLE_BITS = $clog2(GRAM_ROW_CYCLES)
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
 
-  input  logic                  gram_job_valid,
-  input  logic [5:0]            gram_job_block,
-  input  logic                  gram_job_half,
-  output logic                  gram_job_ready,
-  output logic                  gram_job_done,
+  input  logic                       gram_job_valid,
+  input  logic [5:0]                 gram_job_block,
+  input  logic                       gram_job_half,
+  output logic                       gram_job_ready,
+  output logic                       gram_job_done,
 
-  output logic                  gram_read_req,
-  output logic [1:0]            gram_read_bank,
-  output logic [7:0]            gram_read_row,
-  input  logic                  gram_read_grant,
-  input  logic [255:0]          gram_read_data,
+  output logic                       gram_read_req,
+  output logic [1:0]                 gram_read_bank,
+  output logic [7:0]                 gram_read_row,
+  input  logic                       gram_read_grant,
+  input  logic [255:0]               gram_read_data,
 
-  input  logic                  slot_free,
-  output logic                  issue,
-  output logic [CYCLE_BITS-1:0] issue_cycle,
-  output logic [255:0]          issue_row,
+  input  logic                       slot_free,
+  output logic                       issue,
+  output logic [GRAM_ROW_CYCLES-1:0] issue_cycle,
+  output logic [255:0]               issue_row,
 
-  output logic                  stage_load,
-  output logic [CYCLE_BITS-1:0] stage_index,
-  output logic                  entry_write,
-  output logic [CYCLE_BITS-1:0] entry_index,
-  output logic                  entry_first,
-  output logic                  entry_saturate,
-  input  logic [36*32-1:0]      entries,
+  output logic [LANES-1:0]           clip_step,
+  output logic [LANES-1:0]           clip_clear,
+  output logic [CYCLE_BITS-1:0]      clip_index,
+  input  logic [36*48-1:0]           entries,
 
-  output logic                  gram_write_req,
-  output logic [3:0]            gram_write_bank,
-  output logic [5:0]            gram_write_row,
-  output logic [255:0]          gram_write_data,
-  input  logic                  gram_write_grant
+  output logic                       gram_write_req,
+  output logic [3:0]                 gram_write_bank,
+  output logic [5:0]                 gram_write_row,
+  output logic [255:0]               gram_write_data,
+  input  logic                       gram_write_grant
 );
 
   typedef enum logic [2:0] {
     IDLE,
-    SETUP,
+    CLEAR,
     RUN,
     DRAIN,
     SATURATE,
@@ -66,7 +63,7 @@ module mac_gram
       block <= gram_job_block;
       buffer <= {gram_job_block, gram_job_half};
     end
-    if (state == SETUP) begin
+    if (state == CLEAR) begin
       {chan_base, chan_bank} <= thirds(block);
       {gram_base, gram_bank} <= ninths(buffer);
     end
@@ -98,7 +95,6 @@ module mac_gram
   logic [3:0] next_row;
   logic       current_full;
   logic [3:0] current_row;
-  logic [CYCLE_BITS-1:0] cycle;
   logic       row_end;
   logic       move;
 
@@ -144,17 +140,20 @@ module mac_gram
     next_row <= 4'(read_row - 5'd1);
   end
 
-  // issue Gram cycles of the current row in free lane slots
+  // issue Gram cycles of the current row in free lane slots, the cycle kept one-hot for the
+  // operand selects
+  logic [GRAM_ROW_CYCLES-1:0] cycle_hot;
+
   assign issue = state == RUN && current_full && slot_free;
-  assign issue_cycle = cycle;
-  assign row_end = issue && cycle == CYCLE_BITS'(GRAM_ROW_CYCLES - 1);
+  assign issue_cycle = cycle_hot;
+  assign row_end = issue && cycle_hot[GRAM_ROW_CYCLES-1];
   assign move = next_full && (!current_full || row_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_full <= 1'b0;
       current_full <= 1'b0;
-      cycle <= '0;
+      cycle_hot <= GRAM_ROW_CYCLES'(1);
     end else begin
       if (move)
         next_full <= 1'b0;
@@ -167,9 +166,9 @@ module mac_gram
         current_full <= 1'b0;
 
       if (move || row_end)
-        cycle <= '0;
+        cycle_hot <= GRAM_ROW_CYCLES'(1);
       else if (issue)
-        cycle <= cycle + 1'b1;
+        cycle_hot <= cycle_hot << 1;
     end
   end
 
@@ -187,85 +186,48 @@ module mac_gram
     current_row <= next_row;
   end
 
-  // follow issued cycles to the entry update
-  logic                  issue_m1;
-  logic                  issue_m2;
-  logic                  issue_acc;
-  logic [CYCLE_BITS-1:0] cycle_m1;
-  logic [CYCLE_BITS-1:0] cycle_m2;
-  logic [CYCLE_BITS-1:0] cycle_acc;
-  logic                  first_m1;
-  logic                  first_m2;
-  logic                  first_acc;
+  // clear every entry before the job, and clip it in place once the last products are in
+  logic [CYCLE_BITS-1:0] step;
+  logic [1:0]            drain;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_m1 <= 1'b0;
-      issue_m2 <= 1'b0;
-      issue_acc <= 1'b0;
-    end else begin
-      issue_m1 <= issue;
-      issue_m2 <= issue_m1;
-      issue_acc <= issue_m2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cycle_m1 <= cycle;
-    cycle_m2 <= cycle_m1;
-    cycle_acc <= cycle_m2;
-    first_m1 <= current_row == 4'd0;
-    first_m2 <= first_m1;
-    first_acc <= first_m2;
-  end
-
-  // clip every entry in place once the last row is in
-  logic [CYCLE_BITS:0] step;
-  logic [1:0]          drain;
-
-  assign stage_load = issue_m2 || (state == SATURATE && step < (CYCLE_BITS+1)'(GRAM_ROW_CYCLES));
-  assign stage_index = state == SATURATE ? CYCLE_BITS'(step) : cycle_m2;
-  assign entry_write = issue_acc || (state == SATURATE && step != '0);
-  assign entry_index = state == SATURATE ? CYCLE_BITS'(step - 1'b1) : cycle_acc;
-  assign entry_first = first_acc;
-  assign entry_saturate = state == SATURATE;
+  assign clip_index = step;
 
   // columns: entry i of column m is G[i][m], from the upper triangle or its conjugate
   logic [2:0]   column;
-  logic [2:0]   load_column;
-  logic [2:0]   upcoming;
+  logic [7:0]   upcoming;
   logic [255:0] column_data;
   logic         column_load;
+  logic         written;
 
   function automatic int entry_of(input int row, input int col);
     entry_of = 8 * row - (row * (row - 1)) / 2 + (col - row);
   endfunction
 
+  // each entry holds the real part, the imaginary part and its negation, 16 bits each
   always_comb begin
     column_data = '0;
     for (int i = 0; i < LAYERS; i++) begin
       for (int m = 0; m < LAYERS; m++) begin
-        if (load_column == 3'(m)) begin
-          if (i <= m) begin
-            column_data[32*i +: 32] = entries[32*entry_of(i, m) +: 32];
-          end else begin
-            column_data[32*i +: 16] = entries[32*entry_of(m, i) +: 16];
-            column_data[32*i+16 +: 16] = -entries[32*entry_of(m, i)+16 +: 16];
-          end
+        if (upcoming[m]) begin
+          if (i <= m)
+            column_data[32*i +: 32] = column_data[32*i +: 32] | entries[48*entry_of(i, m) +: 32];
+          else
+            column_data[32*i +: 32] = column_data[32*i +: 32] | {entries[48*entry_of(m, i)+32 +: 16],
+                                                                 entries[48*entry_of(m, i) +: 16]};
         end
       end
     end
   end
 
-  // keep the next column index in a register, so the selects start at a flip-flop
-  assign load_column = upcoming;
-  assign column_load = state == FIRST_COLUMN || (state == WRITE && gram_write_grant && column != 3'd7);
+  // Take the engine's grant into a flag and load the next column a cycle later, so that the
+  // grant, which comes back from the far side of the block, drives a single flip-flop.
+  assign column_load = state == FIRST_COLUMN || (state == WRITE && written && column != 3'd7);
 
   always_ff @(posedge clk) begin
     if (state == SATURATE)
-      upcoming <= 3'd0;
+      upcoming <= 8'd1;
     else if (column_load)
-      upcoming <= upcoming + 3'd1;
+      upcoming <= upcoming << 1;
   end
 
   logic column_clock;
@@ -279,59 +241,77 @@ module mac_gram
 
   always_ff @(posedge column_clock) begin
     gram_write_data <= column_data;
-    column <= load_column;
+    column <= state == FIRST_COLUMN ? 3'd0 : column + 3'd1;
   end
 
-  assign gram_write_req = state == WRITE;
   assign gram_write_bank = gram_bank;
   assign gram_write_row = {gram_base, column};
 
   // job steps
+  state_t next_state;
+
+  always_comb begin
+    next_state = state;
+    case (state)
+      IDLE: begin
+        if (gram_job_valid)
+          next_state = CLEAR;
+      end
+      CLEAR: begin
+        if (step == CYCLE_BITS'(GRAM_ROW_CYCLES - 1))
+          next_state = RUN;
+      end
+      RUN: begin
+        if (row_end && current_row == 4'd15)
+          next_state = DRAIN;
+      end
+      DRAIN: begin
+        if (drain == 2'd2)
+          next_state = SATURATE;
+      end
+      SATURATE: begin
+        if (step == CYCLE_BITS'(GRAM_ROW_CYCLES - 1))
+          next_state = FIRST_COLUMN;
+      end
+      FIRST_COLUMN: begin
+        next_state = WRITE;
+      end
+      WRITE: begin
+        if (written && column == 3'd7)
+          next_state = IDLE;
+      end
+      default: begin
+        next_state = IDLE;
+      end
+    endcase
+  end
+
+  // each lane gets its own copy of the clip flags, as they select every entry bit of its ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
       drain <= '0;
+      clip_step <= '0;
+      clip_clear <= '0;
       gram_job_done <= 1'b0;
+      gram_write_req <= 1'b0;
+      written <= 1'b0;
     end else begin
-      gram_job_done <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (gram_job_valid)
-            state <= SETUP;
-        end
-        SETUP: begin
-          state <= RUN;
-        end
-        RUN: begin
-          drain <= '0;
-          if (row_end && current_row == 4'd15)
-            state <= DRAIN;
-        end
-        DRAIN: begin
-          step <= '0;
-          drain <= drain + 2'd1;
-          if (drain == 2'd2)
-            state <= SATURATE;
-        end
-        SATURATE: begin
-          step <= step + 1'b1;
-          if (step == (CYCLE_BITS+1)'(GRAM_ROW_CYCLES))
-            state <= FIRST_COLUMN;
-        end
-        FIRST_COLUMN: begin
-          state <= WRITE;
-        end
-        WRITE: begin
-          if (gram_write_grant && column == 3'd7) begin
-            state <= IDLE;
-            gram_job_done <= 1'b1;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= next_state;
+      if (state == CLEAR || state == SATURATE)
+        step <= step + 1'b1;
+      else
+        step <= '0;
+      drain <= state == DRAIN ? drain + 2'd1 : 2'd0;
+      clip_step <= {LANES{next_state == CLEAR || next_state == SATURATE}};
+      clip_clear <= {LANES{next_state == CLEAR}};
+      gram_job_done <= state == WRITE && next_state == IDLE;
+      written <= gram_write_req && gram_write_grant;
+      if (gram_write_req && gram_write_grant)
+        gram_write_req <= 1'b0;
+      else if (column_load)
+        gram_write_req <= 1'b1;
     end
   end
 
@@ -341,5 +321,7 @@ module mac_gram
     gram_job_valid && gram_job_ready |-> gram_job_block < 6'd36);
   grant_only_on_request : assert property (@(posedge clk) disable iff (!rst_n)
     gram_read_grant |-> gram_read_req);
+  column_grant_only_on_request : assert property (@(posedge clk) disable iff (!rst_n)
+    gram_write_grant |-> gram_write_req);
 
 endmodule

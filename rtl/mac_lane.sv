@@ -4,157 +4,211 @@ module mac_lane
   import bsdet_pkg::*;
 #(
   parameter int LANE = 0,
-  localparam int PRODUCT_W = HW + MFW + 1,
+  parameter int PARTS = 3,
+  localparam int SUM_W = 41,
   localparam int ENTRY_BITS = $clog2(GRAM_ROW_CYCLES)
 ) (
-  input  logic                         clk,
-  input  logic                         scan_en,
+  input  logic                          clk,
+  input  logic                          scan_en,
 
-  input  logic                         operand_load,
-  input  logic                         operand_conj,
-  input  logic signed [HW-1:0]         operand_a_re,
-  input  logic signed [HW-1:0]         operand_a_im,
-  input  logic signed [MFW-1:0]        operand_b_re,
-  input  logic signed [MFW-1:0]        operand_b_im,
+  input  logic                          operand_load,
+  input  logic                          operand_conj,
+  input  logic                          operand_gram,
+  input  logic signed [HW-1:0]          operand_a_re,
+  input  logic signed [HW-1:0]          operand_a_im,
+  input  logic signed [MFW-1:0]         operand_b_re,
+  input  logic signed [MFW-1:0]         operand_b_im,
 
-  output logic signed [PRODUCT_W-1:0]  product_re,
-  output logic signed [PRODUCT_W-1:0]  product_im,
+  output logic [SUM_W-1:0]              product_re,
+  output logic [SUM_W-1:0]              product_im,
 
-  input  logic                         stage_load,
-  input  logic [ENTRY_BITS-1:0]        stage_index,
-  input  logic                         entry_write,
-  input  logic [ENTRY_BITS-1:0]        entry_index,
-  input  logic                         entry_first,
-  input  logic                         entry_saturate,
-  output logic [GRAM_ROW_CYCLES*32-1:0] entry_values
+  input  logic                          clip_step,
+  input  logic                          clip_clear,
+  input  logic [ENTRY_BITS-1:0]         clip_index,
+  output logic [GRAM_ROW_CYCLES*48-1:0] entry_values
 );
 
-  localparam int SUB_W = 20;
+  localparam int DIGITS = HW / 2;
+  localparam int ROW_W = MFW + 1;
+  localparam int SPLIT = (ROW_W + 1) / 2;
+  localparam int WORDS = 2 * DIGITS + 3;
   localparam int ENTRY_W = 37;
   localparam int ENTRIES = (36 - LANE + LANES - 1) / LANES;
 
-  // operands
-  logic signed [HW-1:0]  a_re;
-  logic signed [HW-1:0]  a_im;
-  logic signed [MFW-1:0] b_re;
-  logic signed [MFW-1:0] b_im;
-  logic                  conj;
+  // radix-4 digits of a, one magnitude and one sign bit each
+  typedef struct packed {
+    logic [DIGITS-1:0] one;
+    logic [DIGITS-1:0] two;
+    logic [DIGITS-1:0] neg;
+  } digits_t;
 
-  always_ff @(posedge clk) begin
-    if (operand_load) begin
-      a_re <= operand_a_re;
-      a_im <= operand_a_im;
-      b_re <= operand_b_re;
-      b_im <= operand_b_im;
-      conj <= operand_conj;
+  function automatic digits_t digits_of(input logic [HW-1:0] x, input logic negate);
+    logic [HW:0] bits;
+    bits = {x, 1'b0};
+    for (int k = 0; k < DIGITS; k++) begin
+      digits_of.one[k] = bits[2*k+1] ^ bits[2*k];
+      digits_of.two[k] = (bits[2*k+2] && !bits[2*k+1] && !bits[2*k])
+                         || (!bits[2*k+2] && bits[2*k+1] && bits[2*k]);
+      digits_of.neg[k] = bits[2*k+2] ^ negate;
     end
-  end
-
-  // first stage: each real product as four small ones, 8-bit halves of a times 11-bit halves of b,
-  // because a whole 16 x 22 product does not fit one cycle at the slow corner
-  typedef logic signed [SUB_W-1:0] quarters_t [4];
-
-  function automatic quarters_t quarters(input logic signed [HW-1:0] x, input logic signed [MFW-1:0] y);
-    quarters[0] = SUB_W'($signed({1'b0, x[7:0]}) * $signed({1'b0, y[10:0]}));
-    quarters[1] = SUB_W'($signed({1'b0, x[7:0]}) * $signed(y[21:11]));
-    quarters[2] = SUB_W'($signed(x[15:8]) * $signed({1'b0, y[10:0]}));
-    quarters[3] = SUB_W'($signed(x[15:8]) * $signed(y[21:11]));
   endfunction
 
-  quarters_t rr;
-  quarters_t ii;
-  quarters_t ri;
-  quarters_t ir;
-  logic      conj_m1;
+  // one copy of the digits for the low bits of the rows and one for the high bits
+  typedef digits_t copies_t [2];
 
-  always_ff @(posedge clk) begin
-    rr <= quarters(a_re, b_re);
-    ii <= quarters(a_im, b_im);
-    ri <= quarters(a_re, b_im);
-    ir <= quarters(a_im, b_re);
-    conj_m1 <= conj;
+  // operands, on their own gated clock, with the digits of a encoded on the way in
+  // Each real product gets its own copies of the digits and of b, so that no operand bit
+  // drives more than half a row of selects.
+  // conj(a) b differs from a b only in the sign of the a_im products, which go into the
+  // digits' sign bits here instead of a choice after the products.
+  logic                  operand_clock;
+  copies_t               digits_rr;
+  copies_t               digits_ri;
+  copies_t               digits_ii;
+  copies_t               digits_ir;
+  logic signed [MFW-1:0] b_rr;
+  logic signed [MFW-1:0] b_ri;
+  logic signed [MFW-1:0] b_ii;
+  logic signed [MFW-1:0] b_ir;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (operand_load),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    for (int h = 0; h < 2; h++) begin
+      digits_rr[h] <= digits_of(operand_a_re, 1'b0);
+      digits_ri[h] <= digits_of(operand_a_re, 1'b0);
+      digits_ii[h] <= digits_of(operand_a_im, !operand_conj);
+      digits_ir[h] <= digits_of(operand_a_im, operand_conj);
+    end
+    b_rr <= operand_b_re;
+    b_ri <= operand_b_im;
+    b_ii <= operand_b_im;
+    b_ir <= operand_b_re;
   end
 
-  // second stage: join the quarters and form the complex product
-  function automatic logic signed [PRODUCT_W-1:0] whole(input quarters_t part);
-    whole = PRODUCT_W'(part[0]) + (PRODUCT_W'(part[1]) <<< 11) + (PRODUCT_W'(part[2]) <<< 8)
-            + (PRODUCT_W'(part[3]) <<< 19);
+  // Gram flags follow the product
+  logic gram_m0;
+  logic gram_m1;
+  logic gram_m2;
+
+  always_ff @(posedge clk) begin
+    gram_m0 <= operand_load && operand_gram;
+    gram_m1 <= gram_m0;
+    gram_m2 <= gram_m1;
+  end
+
+  typedef logic [SUM_W-1:0] words_t [WORDS];
+
+  function automatic logic [SUM_W-1:0] correction();
+    correction = '0;
+    for (int k = 0; k < DIGITS; k++)
+      correction = correction - (SUM_W'(2) << (ROW_W - 1 + 2 * k));
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (conj_m1) begin
-      product_re <= whole(rr) + whole(ii);
-      product_im <= whole(ri) - whole(ir);
-    end else begin
-      product_re <= whole(rr) - whole(ii);
-      product_im <= whole(ri) + whole(ir);
-    end
-  end
-
-  // Gram entries of this lane: e = c * LANES + LANE in Gram cycle c of a row
-  logic signed [ENTRY_W-1:0] entry_re [ENTRIES];
-  logic signed [ENTRY_W-1:0] entry_im [ENTRIES];
-  logic signed [ENTRY_W-1:0] staged_re;
-  logic signed [ENTRY_W-1:0] staged_im;
-
-  // stage the entry a cycle ahead of its update, so the adder sees no select; cycles past the
-  // last entry of the lane leave everything as it is
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < ENTRIES; c++) begin
-      if (stage_load && stage_index == ENTRY_BITS'(c)) begin
-        staged_re <= entry_re[c];
-        staged_im <= entry_im[c];
+  // sum of the rows of two products in PARTS words, by full adders on whole words
+  // Each row has its sign bit inverted, and one constant word stands for all sign extensions.
+  function automatic logic [PARTS*SUM_W-1:0] complex_part(input copies_t d0, input logic signed [MFW-1:0] y0,
+                                                          input copies_t d1, input logic signed [MFW-1:0] y1);
+    words_t                  words;
+    int                      count;
+    copies_t                 d;
+    logic signed [ROW_W-1:0] single;
+    logic signed [ROW_W-1:0] double;
+    logic [ROW_W-1:0]        row;
+    logic [SUM_W-1:0] x;
+    logic [SUM_W-1:0] y;
+    logic [SUM_W-1:0] z;
+    for (int w = 0; w < WORDS; w++)
+      words[w] = '0;
+    for (int p = 0; p < 2; p++) begin
+      d = p == 0 ? d0 : d1;
+      single = ROW_W'(p == 0 ? y0 : y1);
+      double = single <<< 1;
+      for (int k = 0; k < DIGITS; k++) begin
+        for (int j = 0; j < ROW_W; j++) begin
+          row[j] = (d[j / SPLIT].one[k] && single[j]) || (d[j / SPLIT].two[k] && double[j]);
+          row[j] = row[j] ^ d[j / SPLIT].neg[k];
+        end
+        row[ROW_W-1] = !row[ROW_W-1];
+        words[DIGITS*p+k] = SUM_W'(row) << (2 * k);
+        words[2*DIGITS+p][2*k] = d[0].neg[k];
       end
     end
+    words[WORDS-1] = correction();
+    count = WORDS;
+    for (int level = 0; level < 8; level++) begin
+      if (count > PARTS) begin
+        for (int g = 0; g < (WORDS + 2) / 3; g++) begin
+          if (3 * g + 2 < count) begin
+            x = words[3*g];
+            y = words[3*g+1];
+            z = words[3*g+2];
+            words[2*g] = x ^ y ^ z;
+            words[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+          end else if (3 * g < count) begin
+            words[2*g] = words[3*g];
+            if (3 * g + 1 < count)
+              words[2*g+1] = words[3*g+1];
+          end
+        end
+        count = count - count / 3;
+      end
+    end
+    for (int w = 0; w < PARTS; w++)
+      complex_part[SUM_W*w +: SUM_W] = words[w];
+  endfunction
+
+  // stage 1: the rows of each complex part down to PARTS words
+  logic [PARTS*SUM_W-1:0] part_re;
+  logic [PARTS*SUM_W-1:0] part_im;
+
+  always_ff @(posedge clk) begin
+    part_re <= complex_part(digits_rr, b_rr, digits_ii, b_ii);
+    part_im <= complex_part(digits_ri, b_ri, digits_ir, b_ir);
   end
 
-  // accumulate, or clip in place after the last row
+  // stage 2: add the words; no sign extension is needed, since every sum fits in SUM_W bits
+  function automatic logic [SUM_W-1:0] total(input logic [PARTS*SUM_W-1:0] parts);
+    total = '0;
+    for (int w = 0; w < PARTS; w++)
+      total = total + parts[SUM_W*w +: SUM_W];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    product_re <= total(part_re);
+    product_im <= total(part_im);
+  end
+
+  // Gram entries of this lane, e = c * LANES + LANE in Gram cycle c of a row
+  // The entries form a ring that turns once per update, so the adder always reads the head and
+  // writes the tail, and a whole row of updates brings every entry back to its place.
+  logic                      ring_clock;
+  logic                      ring_turn;
+  logic                      clip_now;
+  logic signed [ENTRY_W-1:0] ring_re [ENTRIES];
+  logic signed [ENTRY_W-1:0] ring_im [ENTRIES];
   logic signed [ENTRY_W-1:0] next_re;
   logic signed [ENTRY_W-1:0] next_im;
+  logic signed [15:0]        clipped_re;
+  logic signed [15:0]        clipped_im;
 
-  always_comb begin
-    if (entry_saturate) begin
-      next_re = ENTRY_W'(clip(staged_re));
-      next_im = ENTRY_W'(clip(staged_im));
-    end else if (entry_first) begin
-      next_re = ENTRY_W'(product_re);
-      next_im = ENTRY_W'(product_im);
-    end else begin
-      next_re = staged_re + ENTRY_W'(product_re);
-      next_im = staged_im + ENTRY_W'(product_im);
-    end
-  end
+  assign clip_now = clip_step && 32'(clip_index) < ENTRIES;
+  assign ring_turn = gram_m2 || clip_now;
 
-  for (genvar c = 0; c < ENTRIES; c++) begin : g_entry
-    logic                      entry_clock;
-    logic signed [ENTRY_W-1:0] value_re;
-    logic signed [ENTRY_W-1:0] value_im;
-
-    clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (entry_write && entry_index == ENTRY_BITS'(c)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      value_re <= next_re;
-      value_im <= next_im;
-    end
-
-    assign entry_re[c] = value_re;
-    assign entry_im[c] = value_im;
-    assign entry_values[32*c +: 32] = {value_im[15:0], value_re[15:0]};
-  end
-
-  if (ENTRIES < GRAM_ROW_CYCLES) begin : g_unused
-    assign entry_values[GRAM_ROW_CYCLES*32-1:ENTRIES*32] = '0;
-  end
+  clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (ring_turn),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clock)
+  );
 
   // ssat16(value >>> 18)
-  function automatic logic signed [15:0] clip(input logic signed [ENTRY_W-1:0] value);
-    logic signed [ENTRY_W-19:0] shifted;
-    shifted = value[ENTRY_W-1:18];
+  function automatic logic signed [15:0] clip(input logic signed [ENTRY_W-19:0] shifted);
     if (shifted > 32767)
       clip = 16'sd32767;
     else if (shifted < -32767)
@@ -162,5 +216,40 @@ module mac_lane
     else
       clip = shifted[15:0];
   endfunction
+
+  assign clipped_re = clip(ring_re[0][ENTRY_W-1:18]);
+  assign clipped_im = clip(ring_im[0][ENTRY_W-1:18]);
+
+  // a clear pass before a job empties the ring, and a clip pass after it keeps the negated
+  // imaginary part beside it for the conjugate columns
+  always_comb begin
+    next_re = ring_re[0] + ENTRY_W'(product_re);
+    next_im = ring_im[0] + ENTRY_W'(product_im);
+    if (clip_step) begin
+      next_re = ENTRY_W'(clipped_re);
+      next_im = {5'd0, -clipped_im, clipped_im};
+      if (clip_clear) begin
+        next_re = '0;
+        next_im = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clock) begin
+    for (int c = 0; c < ENTRIES - 1; c++) begin
+      ring_re[c] <= ring_re[c+1];
+      ring_im[c] <= ring_im[c+1];
+    end
+    ring_re[ENTRIES-1] <= next_re;
+    ring_im[ENTRIES-1] <= next_im;
+  end
+
+  for (genvar c = 0; c < ENTRIES; c++) begin : g_entry
+    assign entry_values[48*c +: 48] = {ring_im[c][31:0], ring_re[c][15:0]};
+  end
+
+  if (ENTRIES < GRAM_ROW_CYCLES) begin : g_unused
+    assign entry_values[GRAM_ROW_CYCLES*48-1:ENTRIES*48] = '0;
+  end
 
 endmodule
