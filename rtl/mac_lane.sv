@@ -163,13 +163,118 @@ module mac_lane
       complex_part[SUM_W*w +: SUM_W] = words[w];
   endfunction
 
+  // Bits of the PARTS words that no operand can change, found by running the same adders on
+  // constants: a bit is fixed where all the bits that reach it are fixed, or where a carry
+  // has two equal fixed inputs. They are left out of the registers below.
+  typedef struct packed {
+    logic [PARTS*SUM_W-1:0] varies;
+    logic [PARTS*SUM_W-1:0] value;
+  } fixed_t;
+
+  function automatic fixed_t fixed_bits();
+    words_t           varies;
+    words_t           value;
+    logic [SUM_W-1:0] sum_varies;
+    logic [SUM_W-1:0] sum_value;
+    logic [SUM_W-1:0] carry_varies;
+    logic [SUM_W-1:0] carry_value;
+    int               count;
+    int               ones;
+    int               free;
+    for (int w = 0; w < WORDS; w++) begin
+      varies[w] = '0;
+      value[w] = '0;
+    end
+    for (int k = 0; k < DIGITS; k++) begin
+      varies[k] = SUM_W'({ROW_W{1'b1}}) << (2 * k);
+      varies[DIGITS+k] = varies[k];
+    end
+    for (int k = 0; k < DIGITS; k++) begin
+      varies[2*DIGITS] = varies[2*DIGITS] | (SUM_W'(1) << (2 * k));
+      varies[2*DIGITS+1] = varies[2*DIGITS];
+    end
+    value[WORDS-1] = correction();
+    count = WORDS;
+    for (int level = 0; level < 8; level++) begin
+      if (count > PARTS) begin
+        for (int g = 0; g < (WORDS + 2) / 3; g++) begin
+          if (3 * g + 2 < count) begin
+            sum_varies = '0;
+            sum_value = '0;
+            carry_varies = '0;
+            carry_value = '0;
+            for (int i = 0; i < SUM_W; i++) begin
+              free = int'(varies[3*g][i]) + int'(varies[3*g+1][i]) + int'(varies[3*g+2][i]);
+              ones = int'(value[3*g][i] && !varies[3*g][i]) + int'(value[3*g+1][i] && !varies[3*g+1][i])
+                     + int'(value[3*g+2][i] && !varies[3*g+2][i]);
+              sum_varies[i] = free != 0;
+              sum_value[i] = ones % 2 == 1;
+              carry_varies[i] = free > 1 || (free == 1 && ones == 1);
+              carry_value[i] = ones >= 2;
+            end
+            varies[2*g] = sum_varies;
+            value[2*g] = sum_value;
+            varies[2*g+1] = carry_varies << 1;
+            value[2*g+1] = carry_value << 1;
+          end else if (3 * g < count) begin
+            varies[2*g] = varies[3*g];
+            value[2*g] = value[3*g];
+            if (3 * g + 1 < count) begin
+              varies[2*g+1] = varies[3*g+1];
+              value[2*g+1] = value[3*g+1];
+            end
+          end
+        end
+        count = count - count / 3;
+      end
+    end
+    for (int w = 0; w < PARTS; w++) begin
+      fixed_bits.varies[SUM_W*w +: SUM_W] = varies[w];
+      fixed_bits.value[SUM_W*w +: SUM_W] = value[w] & ~varies[w];
+    end
+  endfunction
+
+  localparam fixed_t FIXED = fixed_bits();
+
+  function automatic int varying_count();
+    varying_count = 0;
+    for (int i = 0; i < PARTS * SUM_W; i++)
+      varying_count = varying_count + int'(FIXED.varies[i]);
+  endfunction
+
+  localparam int KEPT = varying_count();
+
+  function automatic logic [KEPT-1:0] gather(input logic [PARTS*SUM_W-1:0] words);
+    int j;
+    j = 0;
+    gather = '0;
+    for (int i = 0; i < PARTS * SUM_W; i++) begin
+      if (FIXED.varies[i]) begin
+        gather[j] = words[i];
+        j = j + 1;
+      end
+    end
+  endfunction
+
+  function automatic logic [PARTS*SUM_W-1:0] scatter(input logic [KEPT-1:0] kept);
+    int j;
+    j = 0;
+    scatter = FIXED.value;
+    for (int i = 0; i < PARTS * SUM_W; i++) begin
+      if (FIXED.varies[i]) begin
+        scatter[i] = kept[j];
+        j = j + 1;
+      end
+    end
+  endfunction
+
   // stage 1: the rows of each complex part down to PARTS words
-  logic [PARTS*SUM_W-1:0] part_re;
-  logic [PARTS*SUM_W-1:0] part_im;
+  logic [KEPT-1:0] part_re;
+  logic [KEPT-1:0] part_im;
 
   always_ff @(posedge clk) begin
-    part_re <= complex_part(digits_rr, b_rr, digits_ii, b_ii);
-    part_im <= complex_part(digits_ri, b_ri, digits_ir, b_ir);
+    part_re <= gather(complex_part(digits_rr, b_rr, digits_ii, b_ii));
+    part_im <= gather(complex_part(digits_ri, b_ri, digits_ir, b_ir));
   end
 
   // stage 2: add the words; no sign extension is needed, since every sum fits in SUM_W bits
@@ -180,8 +285,8 @@ module mac_lane
   endfunction
 
   always_ff @(posedge clk) begin
-    product_re <= total(part_re);
-    product_im <= total(part_im);
+    product_re <= total(scatter(part_re));
+    product_im <= total(scatter(part_im));
   end
 
   // Gram entries of this lane, e = c * LANES + LANE in Gram cycle c of a row
