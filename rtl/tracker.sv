@@ -33,88 +33,145 @@ module tracker (
   input  logic [255:0] mem_rdata
 );
 
-  localparam int ROWS = 16;
   localparam int QUEUE = 16;
+
+  // Rows go through in pairs, one pair every 32 cycles. The accumulator
+  // takes the first sums of rows 2q and 2q+1 in cycles 0 to 15 and their
+  // second sums in cycles 16 to 31, eight layers a sum, and the update unit
+  // follows each sum ten cycles later, four cycles deep. The decision macro
+  // holds row 2q on its output for cycles 31 to 6 and row 2q+1 for cycles 7
+  // to 14.
+  localparam logic [4:0] READ_FIRST = 5'd30;
+  localparam logic [4:0] WRITE_FIRST = 5'd4;
+  localparam logic [4:0] READ_SECOND = 5'd6;
+  localparam logic [4:0] WRITE_SECOND = 5'd12;
+  localparam logic [4:0] UPDATE_LAG = 5'd10;
+  localparam int ENTRY_LAG = 13;
+  localparam int UPDATED_LAG = 2;
 
   typedef enum logic [2:0] {
     JOB_IDLE,
+    JOB_POP,
     JOB_WAIT,
-    JOB_LOAD,
+    JOB_CODES,
     JOB_ROWS,
+    JOB_DRAIN,
     JOB_FINISH
   } job_state_t;
 
   job_state_t state;
+  logic       tracking;
+  logic       prefetching;
 
-  // Captures and decisions are written as they come, ahead of the job's
-  // own reads, so none is lost while a job reads its entries. A capture
-  // writes its first word at once and keeps only the second for the next
-  // cycle.
+  assign tracking = (state == JOB_WAIT) | (state == JOB_CODES) | (state == JOB_ROWS) | (state == JOB_DRAIN);
+  assign prefetching = (state == JOB_WAIT) | (state == JOB_CODES);
+
+  // Macro words
+  // u_trk_res: entry e holds beams 0 to 9 in word 2e and beams 10 to 15 in
+  // the low 144 bits of word 2e + 1.
+  // u_trk_dec: decisions in words 0 to 31, the job's rows in 32 to 47 (read
+  // from the bank, then replaced by their updates), and the job queue in
+  // 48 to 63.
+
+  // captures
+  // A capture writes its first word at once and the rest a cycle later from
+  // a register that follows the beams every cycle.
+  // capture_select is a copy of capture_busy that only steers the write
+  // data, to split the load of the 144-bit select.
   logic         capture_busy;
+  logic         capture_select;
   logic [4:0]   capture_slot;
-  logic [127:0] capture_high;
+  logic [143:0] capture_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_busy <= 1'b0;
+      capture_select <= 1'b0;
     end else begin
       capture_busy <= capture;
+      capture_select <= capture;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      capture_slot <= capture_entry;
-      capture_high <= capture_beams[383:256];
-    end
+    capture_slot <= capture_entry;
+    capture_high <= capture_beams[383:240];
   end
 
-  logic        decision_busy;
+  // decisions, held until the decision macro is free
+  logic        decision_pending;
   logic [4:0]  decision_slot;
-  logic [31:0] decision_data;
+  logic [31:0] decision_code;
+  logic        decision_write;
+  logic [31:0] decision_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decision_busy <= 1'b0;
-    end else begin
-      decision_busy <= decision_valid;
+    if (!rst_n || flush) begin
+      decision_pending <= 1'b0;
+    end else if (decision_valid) begin
+      decision_pending <= 1'b1;
+    end else if (decision_write) begin
+      decision_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (decision_valid) begin
       decision_slot <= decision_entry;
-      decision_data <= decision_levels;
+      decision_code <= decision_levels;
     end
   end
-
-  // decisions present, one flag an entry
-  logic [31:0] decision_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       decision_ready <= '0;
     end else begin
-      if (decision_busy) begin
+      if (decision_write) begin
         decision_ready[decision_slot] <= 1'b1;
       end
-      if (capture) begin
-        decision_ready[capture_entry] <= 1'b0;
+      if (capture_busy) begin
+        decision_ready[capture_slot] <= 1'b0;
       end
     end
   end
 
-  // job queue
-  logic [QUEUE-1:0][9:0] queue;
-  logic [3:0]  queue_head;
-  logic [3:0]  queue_tail;
-  logic [4:0]  queue_count;
-  logic        push;
-  logic        pop;
+  // cycle within the pair period
+  logic [4:0] pair_cycle;
+  logic [4:0] next_cycle;
 
-  assign job_ready = (queue_count != 5'(QUEUE));
-  assign push = job_valid & job_ready;
+  assign next_cycle = (state == JOB_ROWS) ? pair_cycle + 5'd1 : READ_FIRST;
+
+  always_ff @(posedge clk) begin
+    pair_cycle <= next_cycle;
+  end
+
+  // job queue, kept in the decision macro
+  logic [3:0] queue_head;
+  logic [3:0] queue_tail;
+  logic [4:0] queue_count;
+  logic       push;
+  logic       pop;
+  logic       read_landing;
+  logic       dec_open;
+
+  // Writes that can wait go where no landing or held row needs the decision
+  // macro, a decision ahead of a job. During write-back a pending decision
+  // stops the next row read, so that the macro is free once the row in
+  // flight has its grant.
+  always_comb begin
+    case (state)
+      JOB_IDLE: dec_open = (queue_count == 5'd0);
+      JOB_POP, JOB_FINISH: dec_open = 1'b1;
+      JOB_WAIT, JOB_CODES: dec_open = !read_landing;
+      JOB_ROWS: dec_open = (pair_cycle >= 5'd15) & (pair_cycle < READ_FIRST);
+      default: dec_open = 1'b0;
+    endcase
+  end
+
   assign pop = (state == JOB_IDLE) & (queue_count != 5'd0);
+  assign decision_write = decision_pending & (dec_open | ((state == JOB_DRAIN) & !mem_req));
+  assign job_ready = (queue_count != 5'(QUEUE)) & dec_open & !decision_pending;
+  assign push = job_valid & job_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -132,100 +189,107 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= {job_block, job_entry[4:1]};
-    end
-  end
-
   // job taken from the queue, settings latched with it
-  logic [5:0] block;
-  logic [3:0] pair;
-  logic [3:0] step;
-  logic [5:0] block_third;
-  logic [7:0] row_base;
+  logic [3:0]   pair;
+  logic [3:0]   step;
+  logic         enabled;
+  logic [5:0]   popped_block;
+  logic [5:0]   popped_third;
+  logic [3:0]   block_third;
+  logic [255:0] dec_rdata;
+
+  assign popped_block = dec_rdata[9:4];
+  assign popped_third = popped_block / 6'd3;
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      block <= queue[queue_head][9:4];
-      pair <= queue[queue_head][3:0];
       step <= step_shift;
+      enabled <= track_enable;
+    end
+    if (state == JOB_POP) begin
+      pair <= dec_rdata[3:0];
+      mem_bank <= 2'(popped_block - 6'd3 * popped_third);
+      block_third <= popped_third[3:0];
     end
   end
 
-  // The bank and row base follow the block a cycle later, long before the
-  // job's first row access.
-  assign block_third = block / 6'd3;
+  // beams, fetched in the order that the sums start them
+  // Sum k of the job starts from beam r of entry e, with r = 2 (k >> 2) +
+  // (k & 1) and e = (k >> 1) & 1. Two registers keep the next two.
+  logic [5:0]       fetch_count;
+  logic             fetch_read;
+  logic             fetch_landing;
+  logic [3:0]       fetch_offset;
+  logic [3:0]       fetch_row;
+  logic             fetch_high;
+  logic [1:0][23:0] beam_buffer;
+  logic [1:0]       beam_count;
+  logic             beam_head;
+  logic             beam_tail;
+  logic             beam_take;
+  logic [23:0]      beam_word;
+  logic [255:0]     res_rdata;
+
+  assign fetch_row = {fetch_count[4:2], fetch_count[0]};
+  assign fetch_high = fetch_row[3] & (fetch_row[2] | fetch_row[1]);
+  assign fetch_read = tracking & !fetch_count[5] & (2'(beam_count) + 2'(fetch_landing) < 2'd2)
+                    & !capture & !capture_busy;
 
   always_ff @(posedge clk) begin
-    mem_bank <= 2'(block - 6'd3 * block_third);
-    row_base <= {block_third[3:0], 4'd0};
+    if (fetch_read) begin
+      fetch_offset <= fetch_high ? fetch_row - 4'd10 : fetch_row;
+    end
   end
 
-  // entry reads: four beam words, then two decisions, in parallel
-  logic [2:0] res_index;
-  logic [1:0] dec_index;
-  logic       res_read;
-  logic       dec_read;
-  logic       res_landing;
-  logic       dec_landing;
-  logic [1:0] res_land_index;
-  logic       dec_land_index;
-
-  assign res_read = (state == JOB_LOAD) & !res_index[2] & !capture & !capture_busy;
-  assign dec_read = (state == JOB_LOAD) & !dec_index[1] & !decision_busy;
+  always_comb begin
+    beam_word = res_rdata[23:0];
+    for (int i = 1; i < 10; i++) begin
+      if (fetch_offset == 4'(i)) begin
+        beam_word = res_rdata[24 * i +: 24];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != JOB_LOAD) begin
-      res_index <= '0;
-      dec_index <= '0;
+    if (!rst_n || !tracking) begin
+      fetch_count <= '0;
+      fetch_landing <= 1'b0;
+      beam_count <= '0;
+      beam_head <= 1'b0;
+      beam_tail <= 1'b0;
     end else begin
-      res_index <= res_index + 3'(res_read);
-      dec_index <= dec_index + 2'(dec_read);
+      fetch_count <= fetch_count + 6'(fetch_read);
+      fetch_landing <= fetch_read;
+      beam_count <= beam_count + 2'(fetch_landing) - 2'(beam_take);
+      beam_head <= beam_head ^ beam_take;
+      beam_tail <= beam_tail ^ fetch_landing;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_landing <= 1'b0;
-      dec_landing <= 1'b0;
-    end else begin
-      res_landing <= res_read;
-      dec_landing <= dec_read;
+    if (fetch_landing) begin
+      beam_buffer[beam_tail] <= beam_word;
     end
-    res_land_index <= res_index[1:0];
-    dec_land_index <= dec_index[0];
   end
 
-  // residual and decision macros
+  // residual macro: captures first, then beam reads
   logic         res_ce;
   logic         res_we;
   logic [5:0]   res_addr;
   logic [255:0] res_wdata;
-  logic [255:0] res_rdata;
-  logic         dec_ce;
-  logic         dec_we;
-  logic [5:0]   dec_addr;
-  logic [255:0] dec_wdata;
-  logic [255:0] dec_rdata;
 
-  assign res_ce = capture | capture_busy | res_read;
+  assign res_ce = capture | capture_busy | fetch_read;
   assign res_we = capture | capture_busy;
   always_comb begin
-    if (capture) begin
-      res_addr = {capture_entry, 1'b0};
-    end else if (capture_busy) begin
+    if (capture_busy) begin
       res_addr = {capture_slot, 1'b1};
+    end else if (capture) begin
+      res_addr = {capture_entry, 1'b0};
     end else begin
-      res_addr = {pair, res_index[1:0]};
+      res_addr = {pair, fetch_count[1], fetch_high};
     end
   end
-  assign res_wdata = capture ? capture_beams[255:0] : {128'd0, capture_high};
-
-  assign dec_ce = decision_busy | dec_read;
-  assign dec_we = decision_busy;
-  assign dec_addr = decision_busy ? {1'b0, decision_slot} : {1'b0, pair, dec_index[0]};
-  assign dec_wdata = {224'd0, decision_data};
+  assign res_wdata = {capture_beams[255:144], capture_select ? capture_high : capture_beams[143:0]};
 
   ram_64x256 u_trk_res (
     .clk   (clk),
@@ -236,6 +300,108 @@ module tracker (
     .rdata (res_rdata)
   );
 
+  // pairs of rows
+  // A pair starts at cycle 30 once both of its first beams are in; else the
+  // period passes empty and the pair tries again at the next cycle 30.
+  logic       pair_start;
+  logic       pair_live;
+  logic       pair_previous;
+  logic [2:0] pair_index;
+  logic [2:0] previous_index;
+  logic [3:0] pairs_started;
+
+  assign pair_start = (state == JOB_ROWS) & (pair_cycle == READ_FIRST) & !pairs_started[3]
+                    & (2'(beam_count) + 2'(fetch_landing) == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != JOB_ROWS) begin
+      pair_live <= 1'b0;
+      pair_previous <= 1'b0;
+      pairs_started <= '0;
+    end else if (pair_cycle == READ_FIRST) begin
+      pair_live <= pair_start;
+      pair_previous <= pair_live;
+      pairs_started <= pairs_started + 4'(pair_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_cycle == READ_FIRST) begin
+      pair_index <= pairs_started[2:0];
+      previous_index <= pair_index;
+    end
+  end
+
+  assign beam_take = pair_live & (pair_cycle[2:0] == 3'd1);
+
+  // decision macro
+  logic         dec_ce;
+  logic         dec_we;
+  logic [5:0]   dec_addr;
+  logic [255:0] dec_wdata;
+  logic         code_read;
+  logic         row_read;
+  logic         row_write;
+  logic         drain_read;
+  logic [1:0]   code_reads;
+  logic         code_landing;
+  logic         code_land_second;
+  logic [4:0]   rows_read;
+  logic [4:0]   rows_landed;
+  logic [4:0]   rows_done;
+  logic [4:0]   rows_drained;
+  logic [4:0]   rows_written;
+  logic [3:0]   pair_row;
+  logic [223:0] finished;
+  logic [31:0]  result;
+
+  // A row write in cycle 4 or 12 may disturb the held row on the macro's
+  // output, so the row is read again in the next cycle and layer 6, the one
+  // needed in between, comes from a side register.
+  assign row_read = pair_start
+                  | (pair_live & ((pair_cycle == WRITE_FIRST + 5'd1) | (pair_cycle == READ_SECOND)
+                                  | (pair_cycle == WRITE_SECOND + 5'd1)));
+  assign row_write = pair_previous & ((pair_cycle == WRITE_FIRST) | (pair_cycle == WRITE_SECOND));
+  assign pair_row = pair_start ? {pairs_started[2:0], 1'b0} : {pair_index, pair_cycle >= READ_SECOND};
+  assign code_read = (state == JOB_CODES) & !code_reads[1] & !read_landing & !decision_write & !push;
+
+  assign dec_ce = read_landing | row_write | row_read | drain_read | pop | code_read | decision_write | push;
+  assign dec_we = read_landing | row_write | decision_write | push;
+  always_comb begin
+    if (read_landing) begin
+      dec_addr = {2'b10, rows_landed[3:0]};
+    end else if (row_write) begin
+      dec_addr = {2'b10, previous_index, pair_cycle == WRITE_SECOND};
+    end else if (row_read) begin
+      dec_addr = {2'b10, pair_row};
+    end else if (state == JOB_DRAIN && !decision_pending) begin
+      dec_addr = {2'b10, rows_drained[3:0]};
+    end else if (pop) begin
+      dec_addr = {2'b11, queue_head};
+    end else if (decision_write) begin
+      dec_addr = {1'b0, decision_slot};
+    end else if (push) begin
+      dec_addr = {2'b11, queue_tail};
+    end else begin
+      dec_addr = {1'b0, pair, code_reads[0]};
+    end
+  end
+
+  // The finished layers alternate in polarity along their shift register.
+  always_comb begin
+    if (read_landing) begin
+      dec_wdata = mem_rdata;
+    end else begin
+      dec_wdata[255:224] = result;
+      for (int l = 0; l < 7; l++) begin
+        dec_wdata[32 * l +: 32] = l[0] ? finished[32 * l +: 32] : ~finished[32 * l +: 32];
+      end
+      if (!row_write) begin
+        dec_wdata[31:0] = decision_write ? decision_code : {22'd0, job_block, job_entry[4:1]};
+      end
+    end
+  end
+
   ram_64x256 u_trk_dec (
     .clk   (clk),
     .ce    (dec_ce),
@@ -245,47 +411,25 @@ module tracker (
     .rdata (dec_rdata)
   );
 
-  logic entries_loaded;
-
-  assign entries_loaded = res_index[2] & dec_index[1] & !res_landing & !dec_landing;
-
-  // beams of the two subcarriers, shifted a beam a row, and their decisions
-  logic [383:0] beams_first;
-  logic [383:0] beams_second;
-  logic [31:0]  code_first;
-  logic [31:0]  code_second;
-
-  // row loop
-  logic         inject_first;
-  logic         inject_second;
-  logic         update_finishing;
-  logic         update_done;
-  logic [255:0] updated;
-  logic         pass_second;
-  logic [31:0]  pass_code;
-  logic [23:0]  pass_beam;
-  logic [5:0]   pass_ones_re;
-  logic [5:0]   pass_ones_im;
-  logic         take_first;
-  logic         take_second;
+  // levels of the two decisions
+  logic [31:0] code_first;
+  logic [31:0] code_second;
+  logic        codes_loaded;
 
   always_ff @(posedge clk) begin
-    if (res_landing) begin
-      case (res_land_index)
-        2'd0: beams_first[255:0] <= res_rdata;
-        2'd1: beams_first[383:256] <= res_rdata[127:0];
-        2'd2: beams_second[255:0] <= res_rdata;
-        default: beams_second[383:256] <= res_rdata[127:0];
-      endcase
+    if (!rst_n || state != JOB_CODES) begin
+      code_reads <= '0;
+      code_landing <= 1'b0;
+    end else begin
+      code_reads <= code_reads + 2'(code_read);
+      code_landing <= code_read;
     end
-    if (take_first) begin
-      beams_first <= beams_first >> 24;
-    end
-    if (take_second) begin
-      beams_second <= beams_second >> 24;
-    end
-    if (dec_landing) begin
-      if (dec_land_index) begin
+    code_land_second <= code_reads[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (code_landing) begin
+      if (code_land_second) begin
         code_second <= dec_rdata[31:0];
       end else begin
         code_first <= dec_rdata[31:0];
@@ -293,175 +437,156 @@ module tracker (
     end
   end
 
-  // The second pass of a row starts as the first one ends, so the pass and
-  // its code and beam are set a cycle ahead and reach the datapath from
-  // registers. Each beam register shifts as its beam is taken.
-  assign take_first = ((state == JOB_LOAD) & entries_loaded) | (update_finishing & pass_second);
-  assign take_second = update_finishing & !pass_second;
+  assign codes_loaded = code_reads[1] & !code_landing;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || state != JOB_ROWS) begin
-      pass_second <= 1'b0;
-    end else if (update_finishing) begin
-      pass_second <= !pass_second;
-    end
-  end
+  // level of the layer that each unit takes in the next cycle
+  // The units ignore their levels before a pair's first layer, so the cycle
+  // count runs on from the current one even on entry to the rows.
+  logic [4:0]  sum_cycle;
+  logic [4:0]  update_cycle;
+  logic [31:0] sum_codes;
+  logic [31:0] update_codes;
+  logic [3:0]  sum_code;
+  logic [3:0]  update_code;
 
-  // The inversions of the datapath's operands leave out a one each, so the
-  // ones are counted here from the levels, which hold for the whole job.
-  function automatic logic [1:0] missing(logic negative, logic outer);
-    return negative ? (outer ? 2'd2 : 2'd1) : 2'd0;
-  endfunction
+  assign sum_cycle = pair_cycle + 5'd1;
+  assign update_cycle = pair_cycle + 5'd1 - UPDATE_LAG;
+  assign sum_codes = (sum_cycle >= 5'd16) ? code_second : code_first;
+  assign update_codes = (update_cycle >= 5'd16) ? code_second : code_first;
+  assign sum_code = sum_codes[4 * sum_cycle[2:0] +: 4];
+  assign update_code = update_codes[4 * update_cycle[2:0] +: 4];
 
-  function automatic logic [11:0] count_ones(logic [31:0] code);
-    logic [5:0] ones_re;
-    logic [5:0] ones_im;
-    ones_re = '0;
-    ones_im = '0;
-    for (int l = 0; l < 8; l++) begin
-      ones_re = ones_re + 6'(missing(!code[4 * l], code[4 * l + 2])) + 6'(missing(code[4 * l + 1], code[4 * l + 3]));
-      ones_im = ones_im + 6'(missing(!code[4 * l + 1], code[4 * l + 3])) + 6'(missing(!code[4 * l], code[4 * l + 2]));
-    end
-    return {ones_im, ones_re};
-  endfunction
+  // entry stream
+  // The layer register takes the held row in cycles 31 to 14 and the first
+  // updates of the pair in cycles 15 to 30. The same delay line then brings
+  // entries to the first update and updated entries to the second.
+  // Delay stages alternate in polarity, so that each flop takes the inverted
+  // output of the one before; the kit's flops have no true output.
+  logic [ENTRY_LAG:0][31:0]   entry_line;
+  logic [UPDATED_LAG:1][31:0] updated_line;
+  logic [31:0]                side_layer;
+  logic [31:0]                stream_word;
+  logic [2:0]                 held_layer;
 
-  always_ff @(posedge clk) begin
-    if (take_first) begin
-      pass_code <= code_first;
-      pass_beam <= beams_first[23:0];
-      {pass_ones_im, pass_ones_re} <= count_ones(code_first);
-    end else if (take_second) begin
-      pass_code <= code_second;
-      pass_beam <= beams_second[23:0];
-      {pass_ones_im, pass_ones_re} <= count_ones(code_second);
-    end
-  end
+  assign held_layer = 3'(pair_cycle + 5'd1);
 
-  // The datapath reads its row from the prefetch register only. The first
-  // pass writes its result back there, the second into the write register.
-  // The next row's read is requested as the second pass reaches stage 3, so
-  // that it lands just after that pass's last use of the row, and the row
-  // after starts once the write is granted.
-  logic         prefetch_valid;
-  logic [255:0] prefetch;
-  logic         read_landing;
-  logic         fetch_allowed;
-  logic [4:0]   rows_fetched;
-  logic [4:0]   rows_written;
-  logic         pass_active;
-  logic [3:0]   pass_row;
-  logic [3:0]   rows_started;
-  logic         write_pending;
-  logic         write_granted;
-  logic         want_write;
-  logic         want_read;
-  logic         update_midway;
-
-  assign inject_second = update_done & pass_second;
-  assign write_granted = mem_req & mem_write & mem_grant;
-  assign inject_first = (state == JOB_ROWS) & prefetch_valid & !pass_active
-                      & (!write_pending | write_granted);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state != JOB_ROWS) begin
-      pass_active <= 1'b0;
-      pass_row <= '0;
-      rows_started <= '0;
-      prefetch_valid <= 1'b0;
-      fetch_allowed <= 1'b1;
-      write_pending <= 1'b0;
+  always_comb begin
+    if (pair_cycle >= 5'd15 && pair_cycle < 5'd31) begin
+      stream_word = updated_line[UPDATED_LAG];
+    end else if (pair_cycle == WRITE_FIRST + 5'd1 || pair_cycle == WRITE_SECOND + 5'd1) begin
+      stream_word = side_layer;
     end else begin
-      if (inject_first) begin
-        pass_active <= 1'b1;
-        pass_row <= rows_started;
-        rows_started <= rows_started + 4'd1;
-      end else if (update_finishing && pass_second) begin
-        pass_active <= 1'b0;
-      end
-
-      if (read_landing) begin
-        prefetch_valid <= 1'b1;
-      end else if (inject_first) begin
-        prefetch_valid <= 1'b0;
-      end
-
-      if (update_midway && pass_second) begin
-        fetch_allowed <= 1'b1;
-      end else if (want_read && !want_write && (!mem_req || mem_grant)) begin
-        fetch_allowed <= 1'b0;
-      end
-
-      if (update_finishing && pass_second) begin
-        write_pending <= 1'b1;
-      end else if (write_granted) begin
-        write_pending <= 1'b0;
-      end
+      stream_word = dec_rdata[32 * held_layer +: 32];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_landing) begin
-      prefetch <= mem_rdata;
-    end else if (update_finishing && !pass_second) begin
-      prefetch <= updated;
+    side_layer <= dec_rdata[223:192];
+    entry_line[0] <= ~stream_word;
+    for (int k = 1; k <= ENTRY_LAG; k++) begin
+      entry_line[k] <= ~entry_line[k - 1];
     end
-    if (update_finishing && pass_second) begin
-      mem_wdata <= updated;
+    updated_line[1] <= ~result;
+    for (int k = 2; k <= UPDATED_LAG; k++) begin
+      updated_line[k] <= ~updated_line[k - 1];
     end
-  end
-
-  // one request at a time, the write ahead of the next read
-  assign want_write = (write_pending | (update_finishing & pass_second)) & !(mem_req & mem_write);
-  assign want_read = (state == JOB_ROWS) & !rows_fetched[4] & fetch_allowed & !read_landing
-                   & !(mem_req & !mem_write);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state != JOB_ROWS) begin
-      mem_req <= 1'b0;
-      mem_write <= 1'b0;
-      read_landing <= 1'b0;
-      rows_fetched <= '0;
-      rows_written <= '0;
-    end else begin
-      read_landing <= mem_req & !mem_write & mem_grant;
-      if (mem_req && mem_grant) begin
-        if (mem_write) begin
-          rows_written <= rows_written + 5'd1;
-        end else begin
-          rows_fetched <= rows_fetched + 5'd1;
-        end
-      end
-      if (!mem_req || mem_grant) begin
-        mem_req <= want_write | want_read;
-        mem_write <= want_write;
-      end
+    finished[223:192] <= ~result;
+    for (int l = 0; l < 6; l++) begin
+      finished[32 * l +: 32] <= ~finished[32 * (l + 1) +: 32];
     end
   end
 
+  // sums and updates
+  logic               sum_start;
+  logic signed [13:0] sum_re;
+  logic signed [13:0] sum_im;
+  logic signed [13:0] error_re;
+  logic signed [13:0] error_im;
+
+  assign sum_start = (next_cycle[2:0] == 3'd0);
+
+  tracker_accumulate u_sum (
+    .clk       (clk),
+    .start     (sum_start),
+    .next_code (sum_code),
+    .beam      (beam_buffer[beam_head]),
+    .entry     (~entry_line[0]),
+    .error_re  (sum_re),
+    .error_im  (sum_im)
+  );
+
   always_ff @(posedge clk) begin
-    if (!mem_req || mem_grant) begin
-      mem_row <= row_base + {4'd0, want_write ? pass_row : rows_fetched[3:0]};
+    if (pair_cycle[2:0] == 3'd1) begin
+      error_re <= sum_re;
+      error_im <= sum_im;
     end
   end
 
   tracker_update u_update (
     .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (inject_first | inject_second),
-    .row       (prefetch),
-    .beam      (pass_beam),
-    .code      (pass_code),
-    .ones_re   (pass_ones_re),
-    .ones_im   (pass_ones_im),
+    .error_re  (error_re),
+    .error_im  (error_im),
+    .next_code (update_code),
     .step      (step),
-    .midway    (update_midway),
-    .finishing (update_finishing),
-    .done      (update_done),
-    .result    (updated)
+    .entry     (entry_line[ENTRY_LAG]),
+    .result    (result)
   );
 
-  // job sequence
+  // row counts
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tracking) begin
+      rows_landed <= '0;
+      rows_done <= '0;
+    end else begin
+      rows_landed <= rows_landed + 5'(read_landing);
+      rows_done <= rows_done + 5'(row_write);
+    end
+  end
 
+  // channel bank requests
+  // The rows are read while the job waits for its decisions, and written
+  // back once the last row is finished. The macro holds the word being
+  // written on its output until the grant, so the next row's read waits
+  // for the grant.
+  logic want_read;
+  logic issue;
+  logic read_granted;
+  logic write_granted;
+
+  assign issue = !mem_req | mem_grant;
+  assign read_granted = mem_req & !mem_write & mem_grant;
+  assign write_granted = mem_req & mem_write & mem_grant;
+  assign want_read = prefetching & !rows_read[4];
+  assign drain_read = (state == JOB_DRAIN) & !rows_drained[4] & issue & !decision_pending;
+  assign mem_wdata = dec_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tracking) begin
+      mem_req <= 1'b0;
+      mem_write <= 1'b0;
+      read_landing <= 1'b0;
+      rows_read <= '0;
+      rows_drained <= '0;
+      rows_written <= '0;
+    end else begin
+      read_landing <= read_granted;
+      rows_written <= rows_written + 5'(write_granted);
+      if (issue) begin
+        mem_req <= want_read | drain_read;
+        mem_write <= drain_read;
+        rows_read <= rows_read + 5'(want_read);
+        rows_drained <= rows_drained + 5'(drain_read);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      mem_row <= {block_third, (state == JOB_DRAIN) ? rows_drained[3:0] : rows_read[3:0]};
+    end
+  end
+
+  // job sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= JOB_IDLE;
@@ -469,21 +594,29 @@ module tracker (
       case (state)
         JOB_IDLE: begin
           if (pop) begin
-            state <= track_enable ? JOB_WAIT : JOB_FINISH;
+            state <= JOB_POP;
           end
+        end
+        JOB_POP: begin
+          state <= enabled ? JOB_WAIT : JOB_FINISH;
         end
         JOB_WAIT: begin
           if (decision_ready[{pair, 1'b0}] && decision_ready[{pair, 1'b1}]) begin
-            state <= JOB_LOAD;
+            state <= JOB_CODES;
           end
         end
-        JOB_LOAD: begin
-          if (entries_loaded) begin
+        JOB_CODES: begin
+          if (codes_loaded && rows_landed[4]) begin
             state <= JOB_ROWS;
           end
         end
         JOB_ROWS: begin
-          if (rows_written == 5'(ROWS)) begin
+          if (rows_done[4]) begin
+            state <= JOB_DRAIN;
+          end
+        end
+        JOB_DRAIN: begin
+          if (rows_written[4]) begin
             state <= JOB_FINISH;
           end
         end
@@ -497,11 +630,17 @@ module tracker (
   assign job_done = (state == JOB_FINISH);
   assign idle = (state == JOB_IDLE) & (queue_count == 5'd0);
 
-  // captures come frames apart, and flush only while idle
+  // Captures and decisions of tracked subcarriers come frames apart, flush
+  // only while idle, and a job names its even entry. The second beams of a
+  // pair have fifteen cycles each to arrive.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(capture && capture_busy));
+      assert (!(decision_valid && decision_pending && !decision_write));
       assert (!(flush && !idle));
+      assert (!(push && job_entry[0]));
+      assert (!(beam_take && beam_count == 2'd0));
+      assert (!(read_landing && state != JOB_WAIT && state != JOB_CODES));
     end
   end
 

@@ -1,245 +1,119 @@
-// LMS update of one channel row
+// LMS update of one channel entry
 
 module tracker_update (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic               clk,
 
-  input  logic         start,
-  input  logic [255:0] row,
-  input  logic [23:0]  beam,
-  input  logic [31:0]  code,
-  input  logic [5:0]   ones_re,
-  input  logic [5:0]   ones_im,
-  input  logic [3:0]   step,
+  input  logic signed [13:0] error_re,
+  input  logic signed [13:0] error_im,
+  input  logic [3:0]         next_code,
+  input  logic [3:0]         step,
+  input  logic [31:0]        entry,
 
-  output logic         midway,
-  output logic         finishing,
-  output logic         done,
-  output logic [255:0] result
+  output logic [31:0]        result
 );
 
-  localparam int LAYERS = 8;
-  localparam int W = 24;
-  localparam int TERMS = 33;
-  localparam int PARTIALS = 7;
+  localparam int W = 17;
 
-  // Each stage takes one cycle. The last one is combinational: result is
-  // valid while finishing is high, for the caller to register. The caller
-  // holds row, code, ones and step from start until then, so none of them
-  // travels down the pipeline.
-  logic [5:0] stage_valid;
+  // The error enters in the first stage and the entry in the fourth, each
+  // for the same layer; the caller registers the result. The operand controls
+  // are registered from the next layer's level (b0 sign I, b1 sign Q, b2
+  // outer I, b3 outer Q), and each component has its own copy of the shift,
+  // which holds for the whole job. A level of 3 is taken as 4 - 1, as in the
+  // accumulator: {missing one, plain inverted, shifted inverted, outer}.
+  typedef logic [3:0] control_t;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[4:0], start};
-    end
-  end
-
-  assign midway = stage_valid[2];
-  assign finishing = stage_valid[4];
-  assign done = stage_valid[5];
-
-  // layer fields
-  logic signed [15:0] h_re [LAYERS];
-  logic signed [15:0] h_im [LAYERS];
-  logic sign_re [LAYERS];
-  logic sign_im [LAYERS];
-  logic outer_re [LAYERS];
-  logic outer_im [LAYERS];
-
-  always_comb begin
-    for (int l = 0; l < LAYERS; l++) begin
-      h_re[l] = row[32 * l +: 16];
-      h_im[l] = row[32 * l + 16 +: 16];
-      sign_re[l] = code[4 * l];
-      sign_im[l] = code[4 * l + 1];
-      outer_re[l] = code[4 * l + 2];
-      outer_im[l] = code[4 * l + 3];
-    end
-  end
-
-  // The error e = y - (p >>> 8) equals (256 y + 255 - p) >>> 8, so -p, the
-  // beam and the rounding constant go into one carry-save sum. A level of
-  // +-1 or +-3 gives one or two operands, negated by inversion. The ones
-  // that the inversions leave out depend on the levels alone, so the caller
-  // counts them once a pass and stage 2 adds them.
-  logic [TERMS-1:0][W-1:0] terms_re;
-  logic [TERMS-1:0][W-1:0] terms_im;
-
-  function automatic logic [W-1:0] scaled(logic signed [15:0] value, logic negative, logic twice);
-    logic [W-1:0] extended;
-    extended = W'(value);
-    if (twice) begin
-      extended = extended << 1;
-    end
-    return negative ? ~extended : extended;
+  function automatic control_t control(logic negative, logic outer);
+    return {outer | negative, negative ^ outer, negative, outer};
   endfunction
 
-  always_comb begin
-    for (int l = 0; l < LAYERS; l++) begin
-      // -p re: -x_re h_re + x_im h_im
-      terms_re[4 * l] = scaled(h_re[l], !sign_re[l], 1'b0);
-      terms_re[4 * l + 1] = outer_re[l] ? scaled(h_re[l], !sign_re[l], 1'b1) : '0;
-      terms_re[4 * l + 2] = scaled(h_im[l], sign_im[l], 1'b0);
-      terms_re[4 * l + 3] = outer_im[l] ? scaled(h_im[l], sign_im[l], 1'b1) : '0;
+  control_t   re_from_re;
+  control_t   re_from_im;
+  control_t   im_from_im;
+  control_t   im_from_re;
+  logic [3:0] step_re;
+  logic [3:0] step_im;
 
-      // -p im: -x_im h_re - x_re h_im
-      terms_im[4 * l] = scaled(h_re[l], !sign_im[l], 1'b0);
-      terms_im[4 * l + 1] = outer_im[l] ? scaled(h_re[l], !sign_im[l], 1'b1) : '0;
-      terms_im[4 * l + 2] = scaled(h_im[l], !sign_re[l], 1'b0);
-      terms_im[4 * l + 3] = outer_re[l] ? scaled(h_im[l], !sign_re[l], 1'b1) : '0;
-    end
-    terms_re[32] = {{(W - 20){beam[11]}}, beam[11:0], 8'hFF};
-    terms_im[32] = {{(W - 20){beam[23]}}, beam[23:12], 8'hFF};
-  end
-
-  // stage 1: 33 operands to 7
-  logic [PARTIALS-1:0][W-1:0] partial_re;
-  logic [PARTIALS-1:0][W-1:0] partial_im;
-  logic [PARTIALS-1:0][W-1:0] partial_re_q;
-  logic [PARTIALS-1:0][W-1:0] partial_im_q;
-
-  tracker_csa #(.WIDTH(W), .INPUTS(TERMS), .OUTPUTS(PARTIALS)) u_reduce_re (
-    .operands (terms_re),
-    .reduced  (partial_re)
-  );
-
-  tracker_csa #(.WIDTH(W), .INPUTS(TERMS), .OUTPUTS(PARTIALS)) u_reduce_im (
-    .operands (terms_im),
-    .reduced  (partial_im)
-  );
-
+  // u re: x_re e_re + x_im e_im, u im: x_re e_im - x_im e_re
   always_ff @(posedge clk) begin
-    partial_re_q <= partial_re;
-    partial_im_q <= partial_im;
+    re_from_re <= control(next_code[0], next_code[2]);
+    re_from_im <= control(next_code[1], next_code[3]);
+    im_from_im <= control(next_code[0], next_code[2]);
+    im_from_re <= control(!next_code[1], next_code[3]);
+    step_re <= step;
+    step_im <= step;
   end
 
-  // stage 2: 8 operands to 2, then the carry-propagate add gives the error
-  logic [1:0][W-1:0] pair_re;
-  logic [1:0][W-1:0] pair_im;
-  logic [W-1:0]      sum_re;
-  logic [W-1:0]      sum_im;
-  logic signed [15:0] error_re;
-  logic signed [15:0] error_im;
-
-  tracker_csa #(.WIDTH(W), .INPUTS(PARTIALS + 1), .OUTPUTS(2)) u_finish_re (
-    .operands ({W'(ones_re), partial_re_q}),
-    .reduced  (pair_re)
-  );
-
-  tracker_csa #(.WIDTH(W), .INPUTS(PARTIALS + 1), .OUTPUTS(2)) u_finish_im (
-    .operands ({W'(ones_im), partial_im_q}),
-    .reduced  (pair_im)
-  );
-
-  assign sum_re = pair_re[0] + pair_re[1];
-  assign sum_im = pair_im[0] + pair_im[1];
-
-  always_ff @(posedge clk) begin
-    error_re <= sum_re[23:8];
-    error_im <= sum_im[23:8];
-  end
-
-  // stage 3: +-e and +-3e of both components
-  typedef struct packed {
-    logic signed [17:0] plus_one;
-    logic signed [17:0] minus_one;
-    logic signed [17:0] plus_three;
-    logic signed [17:0] minus_three;
-  } multiples_t;
-
-  multiples_t multiples_re;
-  multiples_t multiples_im;
-
-  function automatic multiples_t multiples(logic signed [15:0] value);
-    multiples_t scaled_values;
-    logic [17:0] once;
-    logic [17:0] twice;
-    once = 18'(value);
-    twice = once << 1;
-    scaled_values.plus_one = once;
-    scaled_values.minus_one = ~once + 18'd1;
-    scaled_values.plus_three = once + twice;
-    scaled_values.minus_three = ~once + ~twice + 18'd2;
-    return scaled_values;
+  function automatic logic [2*W:0] product(logic signed [13:0] value, control_t select);
+    logic [W-1:0] four;
+    logic [W-1:0] one;
+    four = (W'(value) << 2) ^ {W{select[1]}};
+    one = W'(value) ^ {W{select[2]}};
+    return {select[3], four & {W{select[0]}}, one};
   endfunction
 
-  always_ff @(posedge clk) begin
-    multiples_re <= multiples(error_re);
-    multiples_im <= multiples(error_im);
-  end
-
-  // stage 4: u = e conj(x), one multiple of each component a layer, with its
-  // own copy of the levels, which hold for the whole pass
-  logic signed [17:0] update_re [LAYERS];
-  logic signed [17:0] update_im [LAYERS];
-  logic [31:0]        code_late;
-
-  always_ff @(posedge clk) begin
-    code_late <= code;
-  end
-
-  function automatic logic signed [17:0] pick(multiples_t value, logic negative, logic outer);
-    case ({negative, outer})
-      2'b00: return value.plus_one;
-      2'b01: return value.plus_three;
-      2'b10: return value.minus_one;
-      default: return value.minus_three;
-    endcase
+  function automatic logic [2*W-1:0] compress(logic [W-1:0] a, logic [W-1:0] b, logic [W-1:0] c, logic low);
+    logic [W-1:0] sum_bits;
+    logic [W-2:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]);
+    return {carry_bits, low, sum_bits};
   endfunction
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LAYERS; l++) begin
-      update_re[l] <= pick(multiples_re, code_late[4 * l], code_late[4 * l + 2])
-                    + pick(multiples_im, code_late[4 * l + 1], code_late[4 * l + 3]);
-      update_im[l] <= pick(multiples_im, code_late[4 * l], code_late[4 * l + 2])
-                    + pick(multiples_re, !code_late[4 * l + 1], code_late[4 * l + 3]);
-    end
-  end
-
-  // stage 5: (u << 8) >>> step, clipped to 18 bits, which keeps the
-  // saturated sum of the next stage unchanged
-  logic signed [17:0] delta_re [LAYERS];
-  logic signed [17:0] delta_im [LAYERS];
-
-  function automatic logic signed [17:0] shift_clip(logic signed [17:0] value, logic [3:0] amount);
-    logic signed [25:0] shifted;
-    shifted = {value, 8'd0};
-    shifted = shifted >>> amount;
-    if (shifted > 26'sd131071) begin
-      return 18'sd131071;
-    end else if (shifted < -26'sd131072) begin
-      return -18'sd131072;
-    end
-    return shifted[17:0];
+  function automatic logic [2*W-1:0] reduce(logic [2*W:0] first_term, logic [2*W:0] second_term);
+    logic [2*W-1:0] level;
+    level = compress(first_term[2*W-1:W], first_term[W-1:0], second_term[2*W-1:W], first_term[2*W]);
+    return compress(level[W-1:0], level[2*W-1:W], second_term[W-1:0], second_term[2*W]);
   endfunction
 
+  // stage 1: u = e conj(x) as a sum and a carry word; u fits 17 bits since
+  // |e| < 8192
+  logic [W-1:0] partial_re;
+  logic [W-1:0] carry_re;
+  logic [W-1:0] partial_im;
+  logic [W-1:0] carry_im;
+
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LAYERS; l++) begin
-      delta_re[l] <= shift_clip(update_re[l], step);
-      delta_im[l] <= shift_clip(update_im[l], step);
-    end
+    {carry_re, partial_re} <= reduce(product(error_re, re_from_re), product(error_im, re_from_im));
+    {carry_im, partial_im} <= reduce(product(error_im, im_from_im), product(error_re, im_from_re));
   end
 
-  // stage 6: sat16(H + delta), registered by the caller
-  function automatic logic [15:0] add_saturate(logic signed [15:0] value, logic signed [17:0] delta);
-    logic signed [18:0] total;
-    total = 19'(value) + 19'(delta);
-    if (total > 19'sd32767) begin
+  // stage 2: u
+  logic signed [W-1:0] product_re;
+  logic signed [W-1:0] product_im;
+
+  always_ff @(posedge clk) begin
+    product_re <= partial_re + carry_re;
+    product_im <= partial_im + carry_im;
+  end
+
+  // stage 3: (u << 8) >>> step
+  logic signed [W+7:0] shifted_re;
+  logic signed [W+7:0] shifted_im;
+
+  always_ff @(posedge clk) begin
+    shifted_re <= signed'({product_re, 8'd0}) >>> step_re;
+    shifted_im <= signed'({product_im, 8'd0}) >>> step_im;
+  end
+
+  // stage 4: sat16(H + delta), with delta clipped to 17 bits
+  // A delta beyond 17 bits saturates the 16-bit sum by its own sign whatever
+  // H is, so the sum of H and the low 17 bits runs beside the range test.
+  function automatic logic [15:0] add_saturate(logic signed [15:0] value, logic signed [W+7:0] shifted);
+    logic signed [W:0] total;
+    logic              wide;
+    wide = (shifted[W+7:W-1] != '0) && (shifted[W+7:W-1] != '1);
+    total = (W+1)'(value) + (W+1)'(signed'(shifted[W-1:0]));
+    if (wide) begin
+      return shifted[W+7] ? 16'h8000 : 16'h7FFF;
+    end else if (total > (W+1)'(32767)) begin
       return 16'h7FFF;
-    end else if (total < -19'sd32768) begin
+    end else if (total < -(W+1)'(32768)) begin
       return 16'h8000;
     end
     return total[15:0];
   endfunction
 
-  always_comb begin
-    for (int l = 0; l < LAYERS; l++) begin
-      result[32 * l +: 16] = add_saturate(h_re[l], delta_re[l]);
-      result[32 * l + 16 +: 16] = add_saturate(h_im[l], delta_im[l]);
-    end
-  end
+  assign result[15:0] = add_saturate(entry[15:0], shifted_re);
+  assign result[31:16] = add_saturate(entry[31:16], shifted_im);
 
 endmodule

@@ -2,7 +2,7 @@
 # Tracker unit test in Verilator
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/io/tracker
+out=build/tracker/unit
 cases=tests/cases/unit_tracker
 passed=0
 failed=0
@@ -39,7 +39,8 @@ run() {
     got=pass
   fi
   if [ "$got" = "$want" ]; then
-    echo "$name: ok ($got as expected) $(grep -E '^cycles a job' "$log")"
+    echo "$name: ok ($got as expected)"
+    grep -E '^cycles a job' "$log" | sed 's/^/  /'
     passed=$((passed + 1))
   else
     echo "$name: FAIL (expected $want, got $got), see $log"
@@ -50,6 +51,8 @@ run() {
 run free_store pass +verilator+seed+1 +grant_percent=100 +busy_percent=0
 run busy_store pass +verilator+seed+2
 run busier_store pass +verilator+seed+3 +grant_percent=50 +busy_percent=5
+# the lanes' reads take the bank 32 cycles of every 56-cycle frame
+run framed_store pass +verilator+seed+4 +grant_percent=100 +busy_percent=0 +frame_busy=32
 
 # the checker must catch one wrong row
 run bad_row fail +verilator+seed+1 +corrupt=100

@@ -110,6 +110,7 @@ module tracker_tb;
   int           grant_percent = 75;
   int           busy_percent = 3;
   int           frame_busy = 0;
+  int           frame_cycles = 56;
   int           busy_left = 0;
   int           writes = 0;
 
@@ -128,7 +129,7 @@ module tracker_tb;
     end
 
     if (frame_busy > 0) begin
-      grant_allow <= ((cycle % 28) >= frame_busy);
+      grant_allow <= ((cycle % frame_cycles) >= frame_busy);
     end else if (busy_left > 0) begin
       busy_left--;
       grant_allow <= 1'b0;
@@ -160,10 +161,16 @@ module tracker_tb;
     cycle++;
   end
 
+  // Tracked subcarriers start six frames apart, so their decisions leave
+  // the engine at least 168 cycles apart.
+  localparam int DECISION_GAP = 168;
+  longint last_decision = -DECISION_GAP;
+
   always @(posedge clk) begin
     decision_valid <= 1'b0;
     foreach (decision_queue[i]) begin
-      if (decision_queue[i].due <= cycle) begin
+      if (decision_queue[i].due <= cycle && cycle - last_decision >= DECISION_GAP) begin
+        last_decision = cycle;
         decision_valid <= 1'b1;
         decision_entry <= decision_queue[i].entry;
         decision_levels <= decision_queue[i].code;
@@ -237,14 +244,20 @@ module tracker_tb;
     end
   end
 
-  // cycles from the job's start to its last write, with the decisions in
+  // cycles from the decisions to the last write, and from the job's start
+  // until its rows are read
   int job_cycles = 0;
   int job_cycles_max = 0;
   longint job_cycles_total = 0;
   int jobs_timed = 0;
+  int read_cycles = 0;
+  int read_cycles_max = 0;
+  longint read_cycles_total = 0;
+  int reads_timed = 0;
+  bit reading = 1'b0;
 
   always @(posedge clk) begin
-    if (dut.state == dut.JOB_LOAD || dut.state == dut.JOB_ROWS) begin
+    if (dut.state == dut.JOB_CODES || dut.state == dut.JOB_ROWS || dut.state == dut.JOB_DRAIN) begin
       job_cycles++;
     end
     if (job_done && job_cycles != 0) begin
@@ -252,6 +265,20 @@ module tracker_tb;
       job_cycles_total += job_cycles;
       jobs_timed++;
       job_cycles = 0;
+    end
+    if (dut.pop) begin
+      reading = 1'b1;
+      read_cycles = 0;
+    end else if (reading) begin
+      read_cycles++;
+      if (dut.rows_landed == 5'd16) begin
+        read_cycles_max = (read_cycles > read_cycles_max) ? read_cycles : read_cycles_max;
+        read_cycles_total += read_cycles;
+        reads_timed++;
+        reading = 1'b0;
+      end else if (dut.state == dut.JOB_FINISH) begin
+        reading = 1'b0;
+      end
     end
   end
 
@@ -291,10 +318,21 @@ module tracker_tb;
     end
   endtask
 
+  function automatic bit decision_outstanding(int pair);
+    foreach (decision_queue[i]) begin
+      if (decision_queue[i].entry[4:1] == 4'(pair)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // An entry pair is taken again only once its job is done and its
+  // decisions are in, as the sequencer reuses a pair sixteen blocks later.
   task automatic wait_pair(int pair);
     int cycles;
     cycles = 0;
-    while (pair_owner[pair] >= done_count && cycles < 100000) begin
+    while ((pair_owner[pair] >= done_count || decision_outstanding(pair)) && cycles < 100000) begin
       @(posedge clk);
       cycles++;
     end
@@ -332,6 +370,7 @@ module tracker_tb;
     void'($value$plusargs("grant_percent=%d", grant_percent));
     void'($value$plusargs("busy_percent=%d", busy_percent));
     void'($value$plusargs("frame_busy=%d", frame_busy));
+    void'($value$plusargs("frame_cycles=%d", frame_cycles));
     $display("store grants %0d%% of cycles, busy runs start in %0d%%", grant_percent, busy_percent);
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/unit_tracker";
@@ -464,6 +503,8 @@ module tracker_tb;
     $display("jobs: %0d, row writes: %0d", done_count, writes);
     $display("cycles a job from its decisions to its last write: mean %0d, max %0d",
              job_cycles_total / jobs_timed, job_cycles_max);
+    $display("cycles a job from its start to its rows read: mean %0d, max %0d",
+             read_cycles_total / reads_timed, read_cycles_max);
     $display("tracker: %0d passed, %0d failed", passed, failed);
     if (errors == 0 && failed == 0) begin
       $display("BENCH PASS");
