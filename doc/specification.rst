@@ -632,9 +632,13 @@ raises the acknowledge, and lowers it once the request has fallen. An
 offer that is not newer than the last slot started is acknowledged without
 being kept. The ingest returns ``select_ack`` synchronized into the core
 domain, with ``select_kept`` (held while the acknowledge is high) telling
-whether the offer was kept. The sequencer discards a pending load whose
-offer was not kept, so that a stale load cannot hold the stream at the
-next slot start. After a
+whether the offer was kept. An offer for the last slot started also reads
+as kept, without entering next, while that slot's marker is still in the
+FIFO, because a load sent again after a core reset must still run its
+slot. The sequencer discards a pending load whose offer was not kept, and
+a pending load that is not newer than the last marker it took (the same
+slot sent twice), so that a stale load cannot hold the stream at the next
+slot start. Each such discard counts in ``BAD_LOADS``. After a
 stream reset the acknowledge is low, so a standing request is captured
 again.
 
