@@ -357,7 +357,13 @@ In symbol s of a slot (s = 0 to 12), subcarriers k1 = s mod 6 and k2 = k1
 its 16 selected beams go into the tracker's residual bank (u_trk_res, two
 words an entry), and when the engine finishes it, its best vector goes
 into the decision bank (u_trk_dec, one word an entry). The queue has 32
-entries, two for each block and symbol, allocated in stream order.
+entries, two for each block and symbol, allocated in stream order. Words
+32 to 47 of the decision bank hold the 16 channel rows of the job in
+progress, read ahead while it waits for its decisions, and words 48 to 63
+hold the job queue. The tracker works on one layer a cycle, so a job takes
+about 300 cycles with the channel bank idle and up to about 375 with the
+lanes reading it, against the 672 cycles that the 12 vectors of a block
+take in the lanes.
 
 A tracker job starts for block b and symbol s once the lanes have finished
 all 12 subcarriers of that block in that symbol, and runs once both
