@@ -61,26 +61,31 @@ Two conditions decide which lane counts work. The lane cycles per vector
 (frame times lanes) must stay at or below the specification's 224, and a
 block's buffer-1 Gram job must finish before the lanes reach that block in
 symbol 7 (section "Order of updates"). A Gram job takes
-16 ceil(36 / LANES) Gram cycles plus about 20 of setup, drain, clipping
-and column writes. Jobs become ready once every 12 frames, and the last of a half
-slot must be done within about 24 BLOCKS - 22 frames of the first:
+16 ceil(36 / LANES) Gram cycles of products, and its clearing, clipping
+and column writes add a few frames that need no multiplier cycle. A job
+becomes ready about 10 frames after the lanes finish its block in symbol
+6 (the decisions leave the engine and the tracker job runs), jobs become
+ready once every 12 frames, and the last job of a half slot must be done
+within 24 BLOCKS - 34 frames of the first becoming ready:
 
 =====  ======  =====  ==============  ==============  ==================
 lanes  blocks  frame  lane cycles     Gram job        last job done
                       per vector      (frames)        (frames, limit)
 =====  ======  =====  ==============  ==============  ==================
-8      33      28     224             24.5            808, limit 770
-4      16      56     224             20.8            332, limit 362
-3      12      75     225             21.7            260, limit 266
+8      33      28     224             about 21        about 700, limit 758
+4      16      56     224             about 19        about 304, limit 350
+3      12      75     225             about 20        about 240, limit 254
 =====  ======  =====  ==============  ==============  ==================
 
 At 5, 6 and 7 lanes a G that keeps the Gram jobs ahead makes the frame
-exceed 224 lane cycles. At 8 lanes the job overhead eats the last of the
-margin (the plan's figure of 20 frames a job counted no overhead). The
-first trial synthesis at 8 lanes gave 128,800 cells, of which the lanes
-took 67,100, against the planned 80,000 and the roughly 110,000 that a
-sign-off run on this machine can hold. At 4 lanes the lanes take about
-46,000 cells (the same synthesis at 3 lanes gave 40,900), so the slice has
+exceed 224 lane cycles, and at 3 lanes the frame itself does. The workload
+run measures no lane stall at 4 lanes.
+
+The cell count decides between 4 and 8. The first trial synthesis at 8
+lanes gave 128,800 cells, of which the lanes took 67,100, against the
+planned 80,000 and the roughly 110,000 that a sign-off run on this machine
+can hold. At 4 lanes, after the lanes and the tracker were restructured,
+the lanes take about 38,000 cells and the tracker 4,900, so the slice has
 4 lanes.
 
 The register ``BLOCKS_IN_USE`` sets how many blocks of the slice carry
@@ -411,12 +416,13 @@ symbol 13 would only be overwritten by the next load.
 **Why the lanes do not wait at full rate.** Buffer 1 of block b can be
 computed once tracker job (b, 6) is done, a few frames after the lanes
 finish (b, 6), and is needed at (b, 7), 16 blocks or 192 frames later.
-Gram jobs become ready once every 12 frames and take about 20 frames each
-at 8 Gram cycles a frame, so the last block's job is done about 332 frames
-after the first becomes ready, against 362 frames until it is needed. At a
+Gram jobs become ready once every 12 frames and take about 19 frames each
+at 8 Gram cycles a frame, so the last block's job is done about 304 frames
+after the first becomes ready, against 350 frames until it is needed. At a
 slot boundary the same figures hold for buffer 0 of the next slot, whose
 jobs follow the loader's writes block by block. A refresh of 16 blocks
-takes about 2,660 Gram cycles against 10,752 spare cycles in a half slot.
+takes about 2,300 Gram cycles of products against 10,752 spare cycles in
+a half slot.
 
 Slots and loads
 ---------------
