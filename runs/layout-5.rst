@@ -144,11 +144,40 @@ u_loader      -33.7 ps    17      ``mask_count[0][1]`` to ``event_bad_mask``, fu
 u_regs        -21.0 ps    15      ``u_core.event_seen[4]`` to ``u_core.counts[137]``, AND chain
 ============  ==========  ======  ==================================================================
 
+The same flow on commit 3730cef
+-------------------------------
+
+The lane products in carry-save form and the sequencer's shorter paths
+took synthesis to 101,966 cells, 181 ps short on its own estimate (the
+loader's ``spare_data``). The die shrank to 420.66 by 210.33 um and the
+lanes band to 42.3 um. The chains hold 26,225 flops and pass the shift
+check, and the floorplan check passes all 17 items.
+
+========================  ==========  ==========
+figure                    seed 1      seed 2
+========================  ==========  ==========
+placed cells (no taps)    112,729     112,410
+SLVT share                8.9%        9.8%
+WNS, placement            +12.2 ps    +12.2 ps
+WNS, global route         -143.5 ps   -107.8 ps
+TNS, global route         -5.61 ns    -4.73 ns
+overflow (tracks)         1,055       957
+nets crossing B and C     1,629       1,562
+========================  ==========  ==========
+
+A trial repair on global routes took seed 1 to +8.1 ps, with the lanes
+(``g_lane[1].u_lane.digits_rr[1][2]`` to ``part_re[21]``), the engine
+(``held[2][652]`` to ``held[3][657]``) and the tracker
+(``u_update.partial_im_q[133]`` to ``error_im[11]``) thinnest at 8.1 to
+8.7 ps. The crowding has moved to the west edge of G3 (314.6, 90.1 um),
+where the read data of G6 to G8 cross G3 on M6 to the engine, and the
+Gram read stage misses by 123.2 ps on global routes in seed 1.
+
 Checks
 ------
 
-The floorplan check passed all 17 items on the seed 1 placement, with
-58.06% at the floorplan and 131 north pins over the lanes band. The early
+The floorplan check passed all 17 items on the seed 1 placement of commit
+68036ff, with 58.06% at the floorplan and 131 north pins over the lanes band. The early
 sign-off run on its DEF gave SIGNOFF PARTIAL with lock, placement (taps),
 exceptions, constrained and sdc passed, in about 7 minutes::
 
@@ -162,9 +191,9 @@ Decision
 --------
 
 Placement repairs setup on the legal placement, which meets the aim of
--34 ps at placement in all three draws, and stays at seed 1. The misses
-on global routes are wire, and the routing stage must repair on global
-routes before detailed routing. The tracker, lane and search paths above
+-34 ps at placement in all five draws on both commits, and stays at seed
+1. The misses on global routes are wire, and the routing stage must repair
+on global routes before detailed routing. The tracker, lane and search paths above
 keep under 12 ps after that trial, so they are the first that a clock tree
 will break.
 
@@ -174,6 +203,7 @@ What was not checked
 No clock tree was built and nothing was routed in detail, so hold, skew,
 the shift mode and the router's treatment of the M6 overflow are open.
 The SRAM timing rests on typical-only views with the 10% derate, so the
-slacks through the banks are estimates. Only commit 68036ff was placed,
-while the tracker's RTL is being rewritten. The repair rebuilt 708 cones
-of logic, which makes the equivalence check of the placed netlist slower.
+slacks through the banks are estimates. The early sign-off ran on
+the placement of commit 68036ff only, and the tracker's RTL is still being
+rewritten. The repair rebuilt 708 cones of logic, which makes the
+equivalence check of the placed netlist slower.
