@@ -2,3 +2,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2
 synth-1,3e9d6ce,synthesis,-0.132,-40.931,-0.021,,,52370.6
 synth-2,3e9d6ce,synthesis,-0.132,-40.931,-0.021,,,52370.6
 synth-3,6c0af5c,synthesis,-0.180,-2.551,-0.021,,,50234.1
+synth-4,48e7af9,synthesis,0.021,0.000,-0.021,,,47251.0
