@@ -7,7 +7,9 @@ worked concrete cases through the plan and reported only faults that it
 could show with a failing case. The plan was changed for each finding, and
 no requirement was eased. A second round on the plan added findings R2-1 to
 R2-5, and a review of the changed specification, by a reviewer given only
-the requirements and that specification, added R3-1 to R3-8. A later change to the architecture gets the same review: a reviewer
+the requirements and that specification, added R3-1 to R3-8. After the
+slice moved to 4 lanes, a review of that specification added R4-1 to R4-7.
+A later change to the architecture gets the same review: a reviewer
 with only the requirements and the changed specification works concrete
 cases, and each finding adds a row here.
 
@@ -243,6 +245,66 @@ Findings
      - The specification states that 7 lanes are not used and that the
        no-wait argument holds at 8.
      - scripts/check_lanes.sh at 3 lanes.
+   * - R3-9
+     - An offer acknowledged as not kept left its load pending, so the
+       stream held at the next slot start waiting for a selection that
+       the loader would only send after that load was discarded.
+     - high
+     - The acknowledge returns whether the offer was kept, and the
+       sequencer discards a load whose offer was not kept.
+     - Unit test tb/unit/control; bench run reset_core.
+   * - R4-1
+     - After a core reset the estimator re-sent the load of the slot that
+       had just started; when its header came after the sequencer took the
+       marker, the offer read as not kept and the slot was lost, and the
+       outcome depended on clock phase.
+     - high
+     - An offer for the last slot started, or for next, reads as kept with
+       no FIFO condition, and a load is held against the last resolved
+       marker, not against the marker being waited at.
+     - Unit tests tb/unit/ingest and tb/unit/control; bench run reset_core.
+   * - R4-2
+     - An acknowledge given before a 0.5 ns core reset was read as the
+       answer to the first request after it.
+     - medium
+     - The stream side drops its acknowledge and ignores the request while
+       the FIFO region is held, and the core side shows it low meanwhile.
+     - Unit test tb/unit/ingest.
+   * - R4-3
+     - A header that came while the stream was held at its slot's first
+       beat read as not newer than that slot, so the slot was lost.
+     - medium
+     - A slot starts only when its first beat is resolved, so an offer for
+       a held slot is newer.
+     - Unit test tb/unit/ingest; bench run selection.
+   * - R4-4
+     - The discard rules and the slot matching table gave different
+       counters when the stream skipped a slot.
+     - medium
+     - One ordered decision list at a marker (specification, section
+       "Slots and loads").
+     - Unit test tb/unit/control.
+   * - R4-5
+     - The lane handshake as written allowed frames of 58 cycles, 232 lane
+       cycles a vector.
+     - medium
+     - A frame starts in the cycle after the previous one whenever its
+       subcarrier is ready, since the lanes hold one finished vector.
+     - Bench run workload: 56.000 cycles a vector over the window.
+   * - R4-6
+     - The strip revision's fit of the 177.6 um stacks was asserted, with
+       about 1 um of margin at the planned core height.
+     - medium
+     - The core is 210 um high at the measured cell area, so the strip's
+       core of about 199.5 um leaves about 14 um over the stacks.
+     - Open: the strip floorplan is not built yet.
+   * - R4-7
+     - The lane-count table did not follow its own formula, and G was not
+       defined for 3, 5, 6 and 7 lanes.
+     - low
+     - The table gives every lane count with G = floor(32 / LANES) and the
+       Gram deadline from the tracker job's end.
+     - scripts/check_lanes.sh elaborates 3, 4 and 8 lanes.
 
 The same review left outcomes open that the interface now states: the
 ``BLOCKS_IN_USE`` value taken with a load's header, register writes during
@@ -253,3 +315,10 @@ It also pointed out that the stop rule keeps searching at a local minimum
 that improves on the best vector found, where the requirements say the
 search stops at a local minimum. That is the fix of DR-3, without which
 the tabu list has no effect, and it is kept.
+
+The review of the 4-lane specification also noted that a slice of 16
+blocks means 17 slices for the 264 blocks of the carrier, where the
+requirements speak of eight, and that the strip's utilization follows the
+plan's reading (58% by the synthesized netlist, about 65% by the final
+cells and macros over the reduced core, which the placed 62% gives). Both
+are stated in the README as consequences of the lane count.

@@ -265,8 +265,9 @@ stream order, and which vector that is depends on when the write lands.
 
 When two events meet in one core cycle: a FIFO_PEAK clear wins over a new
 peak, which is taken in the next cycle; a counter read returns the value
-before a same-cycle increment; a vector admitted in the cycle of a SEARCH
-write takes the old value.
+before a same-cycle increment; a header, a tracker job or a vector that
+is taken in the cycle of a write to its setting takes the old value. Two
+events of one counter in the same cycle may count once or twice.
 
 Resets
 ------

@@ -53,33 +53,36 @@ Choice of lanes
 The sizing parameter ``LANES`` lives in the package ``bsdet_pkg``. The
 number of blocks of a slice is ``BLOCKS = floor(33 x LANES / 8)``, and the
 frame is ``ceil(128 / LANES) + G + ceil(64 / LANES)`` cycles with
-``G = 32 / LANES`` Gram cycles. The Gram and filter memories fixed by the
+``G = floor(32 / LANES)`` Gram cycles. The Gram and filter memories fixed by the
 requirements hold 36 blocks, and 9 lanes would need 37.1, so elaboration
 stops above 8 and below 3.
 
 Two conditions decide which lane counts work. The lane cycles per vector
 (frame times lanes) must stay at or below the specification's 224, and a
 block's buffer-1 Gram job must finish before the lanes reach that block in
-symbol 7 (section "Order of updates"). A Gram job takes
-16 ceil(36 / LANES) Gram cycles of products, and its clearing, clipping
-and column writes add a few frames that need no multiplier cycle. A job
-becomes ready about 10 frames after the lanes finish its block in symbol
-6 (the decisions leave the engine and the tracker job runs), jobs become
-ready once every 12 frames, and the last job of a half slot must be done
-within 24 BLOCKS - 34 frames of the first becoming ready:
+symbol 7 (section "Order of updates"). A job becomes ready about 18 frames
+after the lanes start its block in symbol 6 (the block's 12 frames, the
+decisions leaving the engine and a tracker job of 300 to 375 cycles), and
+the last block is needed in symbol 7 at 24 BLOCKS - 12 frames after the
+first block started symbol 6. Jobs take 16 ceil(36 / LANES) / G frames of
+products and about 2 frames of clearing, clipping and column writes, and
+run one after another. With G = floor(32 / LANES):
 
-=====  ======  =====  ==============  ==============  ==================
-lanes  blocks  frame  lane cycles     Gram job        last job done
-                      per vector      (frames)        (frames, limit)
-=====  ======  =====  ==============  ==============  ==================
-8      33      28     224             about 21        about 700, limit 758
-4      16      56     224             about 19        about 304, limit 350
-3      12      75     225             about 20        about 240, limit 254
-=====  ======  =====  ==============  ==============  ==================
+=====  ======  ===  =====  ===========  ==========  ===================
+lanes  blocks  G    frame  lane cycles  Gram job    last job done, and
+                           per vector   (frames)    the limit (frames)
+=====  ======  ===  =====  ===========  ==========  ===================
+3      12      10   75     225          21.2        272, limit 276
+4      16      8    56     224          20.0        338, limit 372
+5      20      6    45     225          23.3        484, limit 468
+6      24      5    38     228          21.2        527, limit 564
+7      28      4    33     231          26.0        746, limit 660
+8      33      4    28     224          22.0        744, limit 780
+=====  ======  ===  =====  ===========  ==========  ===================
 
-At 5, 6 and 7 lanes a G that keeps the Gram jobs ahead makes the frame
-exceed 224 lane cycles, and at 3 lanes the frame itself does. The workload
-run measures no lane stall at 4 lanes.
+The last two columns count from the first block's start in symbol 6. Only
+4 and 8 lanes meet both conditions. The workload run measures no lane
+stall at 4 lanes.
 
 The cell count decides between 4 and 8. The first trial synthesis at 8
 lanes gave 128,800 cells, of which the lanes took 67,100, against the
@@ -286,7 +289,7 @@ the longest.
 A slot of the pipeline that holds no vector, or whose vector has just
 left, admits the next vector from the lanes at stage 0, provided that the
 output stage has a free reorder entry for it. At 24 turns a vector, seven
-slots retire one vector every 24 cycles, faster than the lanes' 28.
+slots retire one vector every 24 cycles, faster than the lanes' 56.
 
 Gram banks
 ~~~~~~~~~~
@@ -348,11 +351,11 @@ u_filt0-4   fakeram7_64x    5      block b in bank b mod 5, rows 8 (b div 5) +
 Each channel bank serves, in fixed priority, the lanes' matched-filter
 reads, the Gram job's reads, the tracker and the loader. Each filter bank
 serves the MMSE reads and then the loader. The lanes' reads are never
-refused: in frame cycles 0 to 15 they use the bank of the current block,
-and the others use the remaining banks or the remaining cycles. Because
-consecutive blocks lie in different channel banks, the tracker and loader
-find the bank of the block they work on free for at least 12 cycles of
-every frame.
+refused: in the matched-filter cycles of a frame (32 at 4 lanes) they use
+the bank of the current block, and the others use the remaining banks or
+the remaining cycles. Because consecutive blocks lie in different channel
+banks, the tracker and loader find the bank of the block they work on
+free for at least 24 cycles of every frame.
 
 Channel tracker
 ---------------
@@ -416,9 +419,10 @@ symbol 13 would only be overwritten by the next load.
 **Why the lanes do not wait at full rate.** Buffer 1 of block b can be
 computed once tracker job (b, 6) is done, a few frames after the lanes
 finish (b, 6), and is needed at (b, 7), 16 blocks or 192 frames later.
-Gram jobs become ready once every 12 frames and take about 19 frames each
-at 8 Gram cycles a frame, so the last block's job is done about 304 frames
-after the first becomes ready, against 350 frames until it is needed. At a
+Gram jobs become ready once every 12 frames and take about 20 frames each
+at 8 Gram cycles a frame, so the last block's job is done about 338
+frames after the first block starts symbol 6, against 372 frames until it
+is needed. At a
 slot boundary the same figures hold for buffer 0 of the next slot, whose
 jobs follow the loader's writes block by block. A refresh of 16 blocks
 takes about 2,300 Gram cycles of products against 10,752 spare cycles in
@@ -435,12 +439,19 @@ older for d = 8 to 15.
 slot number, and whether the mask has exactly 16 ones) to the stream side
 over a level request and acknowledge, and keeps offering it until the slot
 starts in the core or the load is discarded. The stream side holds a
-current and a next selection, and the number of the last slot whose first
-beat it handled. It captures an offered selection into next when next is
-empty and the offer is for a newer slot than the last one handled (any
-offer is captured before the first slot after a stream reset). An offer
-that is not newer is acknowledged and not kept, so a selection can never
-be used twice or go stale in next. At the first beat of a slot with number S:
+current and a next selection, and the number of the last slot started.
+A slot starts when its first beat is resolved, that is, when the stream
+side decides to pack or drop it; a first beat held for lack of a
+selection has not started its slot. An offer is kept, and captured into
+next when next is empty, if it is for a slot newer than the last slot
+started (any offer before the first slot after a stream reset). It reads
+as kept without entering next if it is for the last slot started or for
+the slot of next, and as not kept otherwise, so a selection can never be
+used twice or go stale in next. While the FIFO region is held after a
+reset of either domain, the stream side's acknowledge is low and the
+request is ignored, so that no answer given before a core reset is read
+as the answer to a request raised after it. At the first beat of a slot
+with number S:
 
 - with next empty, the stream is held after that beat until a selection
   arrives;
@@ -454,27 +465,46 @@ the selection's slot number, mask validity, dropped), followed by the
 slot's subcarriers unless it dropped them. A stream reset clears both
 selections, and the loader's offer, still standing, is captured again.
 
-**Slot start in the core.** The sequencer reads the marker of slot S. If
-the previous slot is still receiving subcarriers it ends there, early
-(counted as aborted): the sequencer lets the engine and the tracker drain,
-and frees all its blocks. Queued tracker jobs complete, because every
-decision they wait for is still in the engine. A block and symbol whose 12
-subcarriers did not all arrive gets no job, and its tracker entries are
-cleared. The slot's buffer-1 Gram jobs that have not started are
-cancelled. Its load is still written to the end and its buffer-0 jobs
-still run, so that the load retires, and the next load's jobs are kept.
-It then waits for a pending load header L. An older L is discarded and the
-next header awaited. If L, the selection and the marker all carry S and
-nothing was dropped, slot S runs and consumes load L. If L carries S but
-the slot was dropped on the stream side, load L is consumed and slot S is
-dropped. If L is newer, slot S is dropped and L stays pending.
+**Slot start in the core.** The sequencer reads the marker of slot S and
+decides in this order:
+
+1. If the previous slot is still receiving subcarriers, it ends there,
+   early (counted as aborted).
+2. The sequencer waits for a pending load header L.
+3. If L is older than S, L is discarded (``BAD_LOADS``), and the sequencer
+   goes back to step 2.
+4. If L equals S, L is consumed. Slot S runs if the marker carries the
+   selection for S, valid and not dropped, and is dropped otherwise
+   (``DROPPED``).
+5. If L is newer than S, slot S is dropped (``DROPPED``) and L stays
+   pending.
+6. S becomes the last resolved marker. After a core reset there is none.
+
+Outside a marker wait, a pending load is discarded (``BAD_LOADS``) when
+its offer is answered not kept, or when it is not newer than the last
+resolved marker (a slot sent twice). While the sequencer waits at a
+marker, only steps 3 to 5 decide. A marker already taken stays taken
+through a stream reset, and the slot it starts then ends early at the next
+marker.
+
+At an early end the sequencer lets the engine and the tracker drain and
+then frees all the slot's blocks, so no load write reaches a block while a
+tracker job for it is still queued. Queued tracker jobs complete, because
+every decision they wait for is still in the engine. A block and symbol
+whose 12 subcarriers did not all arrive gets no job, and its tracker
+entries are cleared. The slot's buffer-1 Gram jobs that have not started
+are cancelled. Its load is still written to the end and its buffer-0 jobs
+still run, so that the load retires, and the next load's jobs are kept. A
+stream reset ends a slot early only if the slot is still receiving
+subcarriers.
 
 A slot runs for 14 symbols of 12 N subcarriers, where N is the
 ``BLOCKS_IN_USE`` value taken with its load's header. The sequencer keeps
 counting subcarriers and does not realign within a slot. Surplus
 subcarriers before the next marker are dropped and counted as framing
 errors, and so is a symbol-start mark that does not fall on subcarrier 0
-of a symbol, or its absence there.
+of a symbol, or its absence there. Subcarriers of a slot that the
+sequencer drops are not counted.
 
 **Loads.** A load is a header word with load_first, then 48 words for
 each block in use. The loader takes the header only when its previous load
@@ -657,11 +687,14 @@ again.
 **Sequencer to lanes.** ``vector_start`` starts a vector frame with
 ``vector_beams`` and ``vector_tag`` when ``lanes_ready`` is high.
 ``lanes_done`` pulses with ``lanes_done_tag`` once that vector has made
-its last channel and filter read. The tag (``vec_tag_t``) carries the
+its last channel and filter read. A frame starts in the cycle after the
+previous frame's last cycle whenever a subcarrier is ready and its
+conditions hold, because the lanes keep one finished vector in an output
+register. The tag (``vec_tag_t``) carries the
 slot generation, slot number, symbol, block, subcarrier in the block
 (0 to 11), Gram buffer (``half``), and for tracked subcarriers the
-tracker entry. ``lanes_ready`` is low during a frame and while the engine
-cannot take the vector of the previous frame.
+tracker entry. ``lanes_ready`` is low during a frame, and at a frame's end only
+while the output register still holds the vector of the frame before.
 
 **Gram jobs.** ``gram_job_valid`` and ``gram_job_ready`` hand one job
 (block, buffer) to the lanes, which pulse ``gram_job_done`` once the last
