@@ -44,6 +44,15 @@ proc column_banks {name} {
   return {}
 }
 
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc read_slow_corner {} {
   foreach lib $::slow_liberty {
     read_liberty $lib
@@ -57,4 +66,111 @@ proc dict_options {values} {
     lappend options -$key $value
   }
   return $options
+}
+
+# SS for setup and FF for hold, in one session
+proc read_both_corners {} {
+  define_corners ss ff
+  foreach lib $::slow_liberty {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::fast_liberty {
+    read_liberty -corner ff $lib
+  }
+}
+
+# The nets of one clock's tree, from the root net through its buffers and
+# inverters, and through its clock gates if asked. Macros never hang behind a gate.
+proc clock_tree_nets {root {through_gates 0}} {
+  set passed {^(BUF|INV|CKINV)}
+  if {$through_gates} {
+    set passed {^(BUF|INV|CKINV|ICG)}
+  }
+  set nets {}
+  set frontier [list $root]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp $passed [[$inst getMaster] getName]]} {
+          set out [output_iterm $inst]
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+
+# a net whose loads include a register or gate, not only tree buffers
+proc is_leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# worst slack and failing endpoints of one corner, in ps
+proc corner_slack {corner delay} {
+  set ends [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  set worst 1e9
+  set total 0.0
+  foreach path_end $ends {
+    set slack [$path_end slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  if {[llength $ends] == 0} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+    set worst [$path_end slack]
+  }
+  return [list [expr {$worst * 1e12}] [expr {$total * 1e12}] [llength $ends]]
+}
+
+proc report_corners {stage} {
+  foreach corner {ss ff} {
+    lassign [corner_slack $corner max] setup_worst setup_total setup_count
+    lassign [corner_slack $corner min] hold_worst hold_total hold_count
+    puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps (%d ends), hold WNS %.1f ps TNS %.1f ps (%d ends)" \
+      $stage $corner $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
+  }
+}
+
+proc cell_count {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
+      incr cells
+    }
+  }
+  return $cells
+}
+
+# a net that clocks registers directly, not clock gates or tree buffers
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
 }

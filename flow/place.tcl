@@ -13,6 +13,7 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+set_global_routing_layer_adjustment M6 $route_adjustment_m6
 set_thread_count $place_threads
 
 # timing-driven global placement

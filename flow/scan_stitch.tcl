@@ -7,15 +7,6 @@ proc plain_name {object} {
   return [string map {"\\\[" "\[" "\\\]" "\]"} [string trimleft [$object getName] "\\"]]
 }
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc signal_inputs {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {

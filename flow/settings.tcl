@@ -33,6 +33,24 @@ set place_def     $layout_dir/4_place.def
 set place_netlist $layout_dir/4_place.v
 set scan_chain_list $layout_dir/scan_chains.txt
 
+set cts_in        $place_out
+set cts_out       $layout_dir/5_cts.odb
+set cts_def       $layout_dir/5_cts.def
+
+set clock_db      [file normalize [setting CLOCK_DB $cts_out]]
+set clock_arrivals [file normalize [setting CLOCK_ARRIVALS $report_dir/clock_arrivals.tsv]]
+
+set route_in      $cts_out
+set route_global  $layout_dir/6_global_route.odb
+set route_out     $layout_dir/7_route.odb
+set route_def     $layout_dir/7_route.def
+
+set finish_in     $route_out
+set final_odb     $layout_dir/final.odb
+set final_def     $layout_dir/final.def
+set final_netlist $layout_dir/final.v
+set final_gds     $layout_dir/bsdet.gds
+
 set picture_in    [file normalize [setting PICTURE_DEF $place_def]]
 set picture_out   [file normalize [setting PICTURE $project_root/runs/layout.png]]
 set picture_markers [setting PICTURE_MARKERS ""]
@@ -62,6 +80,18 @@ foreach vt {L R SL} {
 }
 foreach macro {fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64} {
   lappend slow_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+
+# fast corner, FF 0.77 V 0 C, with the same typical macro views
+set fast_liberty {}
+foreach vt {L R SL} {
+  foreach group {AO_ INVBUF_ OA_ SIMPLE_} {
+    lappend fast_liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}${vt}VT_FF_nldm_2\[12\]*.lib*]
+  }
+  lappend fast_liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_*.lib]
+}
+foreach macro {fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64} {
+  lappend fast_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
@@ -174,8 +204,34 @@ set supply_pin_layer M7
 
 # routing
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M5 M7}
 set route_adjustment 0.25
+# Over macro columns B and C only M6 runs east to west, and it carries no
+# pin access there, so it keeps less in reserve for detailed routing. At
+# 0.25 the crossing nets overflowed it by about 50 tracks.
+set route_adjustment_m6 0.10
+set route_threads [setting ROUTE_THREADS 8]
+set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# clock trees
+set clock_rc_layer M5
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 40
+set cts_max_slew 60
+set macro_clock_pins {clk wclk rclk}
+# M6 and M7 allow only the widths of their width table (0.032, then 0.16
+# um and up), so the clock rule doubles the width on M5 alone.
+set clock_ndr_width {M5 0.048}
+set clock_ndr_spacing {M5 0.048 M6 0.064 M7 0.064}
+set hold_margin [setting HOLD_MARGIN 10]
+set core_insertion_limit 380
+set core_skew_limit 60
+
+# GDS
+set gds_layer_map $platform_dir/KLayout/asap7.lyt
+set gds_cells [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+set gds_allow_empty {fake.*}
 
 # picture
 set picture_width 900
