@@ -45,14 +45,17 @@ poppy sim --threads $(SIM_THREADS) --top $(1) --seed $(3) $(2) $(4) 2>&1 | tee $
 grep -v '^poppy: ' $(5) | tail -n 1 | grep -qx 'BENCH PASS'
 endef
 
-# equivalence of a netlist with the RTL: $(call prove,FOLDER,TOP,NETLIST,STAGES,FILES,CLOCKS)
-# The checker refuses inputs in its working folder, so they lie one folder below.
+# equivalence of a netlist with the RTL: $(call prove,FOLDER,TOP,NETLIST,STAGES,FILES,CLOCKS,RESETS)
+# The checker refuses inputs in its working folder, so they lie one folder
+# below, and a path through a symbolic link, so the hints go by their real path.
 define prove
 rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(1)/in/ref.v $(5)
 cp $(3) $(1)/in/net.v
 printf '%s\n' \
-  "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]" \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: '$(2)'" \
   "verilog_design2_top: '$(2)'" \
   "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
@@ -61,8 +64,10 @@ printf '%s\n' \
   "coarse_cells: true" \
   "control_rule: off" \
   "constants: {scan_en: 0}" \
+  "reset: {$(subst $(space),$(comma)$(space),$(foreach pin,$(7),$(pin): 0))}" \
+  "reset_cycles: 8" \
   "clock: [$(subst $(space),$(comma)$(space),$(6))]" \
-  "hints: ['$(abspath $(4))']" \
+  "hints: ['$(realpath $(4))']" \
   "report_json: 'report.json'" \
   "log_file: 'eqcheck.log'" \
   "threads: $(EQUIV_THREADS)" \
