@@ -21,6 +21,8 @@ BENCH_TOP = $(call design,d["bench"]["top"])
 BENCH_FILES = $(call design,expand(d["bench"]["files"]))
 BENCH_RUNS = $(call design," ".join(str(n) for n in range(len((d.get("bench") or {}).get("plusargs") or []))))
 PERIOD_NS = $(call design,d["clocks"][0]["period_ns"])
+CLOCKS = $(call design," ".join(c["port"] for c in d["clocks"]))
+RESETS = $(call design," ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])))
 MODELS := $(wildcard sim/*.v)
 FUNC_SDC := constraints/bsdet_func.sdc
 SHIFT_SDC := constraints/bsdet_shift.sdc
@@ -94,7 +96,7 @@ $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call stamp,$@,design.json $(RTL) $(NETLIST) tools/tools.mk,$(EQUIV_VERSION))
 
 $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
-	$(call prove,$(EQUIV_DIR)/run,$(TOP),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL),clk_core clk_stream clk_reg)
+	$(call prove,$(EQUIV_DIR)/run,$(TOP),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL),$(CLOCKS),$(RESETS))
 	touch $@
 
 equiv: $(EQUIV_DIR)/equiv.pass
@@ -103,6 +105,9 @@ equiv: $(EQUIV_DIR)/equiv.pass
 # The scripts take their files from flow/settings.tcl, and each stage
 # starts from the database that the one before saved in the layout folder.
 LAYOUT_DIR := $(BUILD)/layout
+export LAYOUT_DIR
+export SYNTH_NETLIST := $(NETLIST)
+export FUNC_SDC
 export PLACE_THREADS := $(LAYOUT_THREADS)
 FLOORPLAN_DB := $(LAYOUT_DIR)/1_floorplan.odb
 SCAN_DB := $(LAYOUT_DIR)/2_scan.odb
@@ -110,24 +115,25 @@ PDN_DB := $(LAYOUT_DIR)/3_pdn.odb
 PLACED_DB := $(LAYOUT_DIR)/4_place.odb
 PLACED_DEF := $(LAYOUT_DIR)/4_place.def
 LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_THREADS)
+LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/common.tcl)
 
 # floorplan: die, rows, macros and pins
 $(LAYOUT_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,$@,$(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl,$(LAYOUT_WORDS))
+	$(call stamp,$@,$(NETLIST) $(SDC_FILES) $(LAYOUT_COMMON) flow/floorplan.tcl,$(LAYOUT_WORDS))
 
 $(FLOORPLAN_DB): $(LAYOUT_DIR)/floorplan.sha256
 	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
 # scan flops in place of the plain ones
 $(LAYOUT_DIR)/scan.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DB) flow/settings.tcl flow/scan_swap.tcl,$(LAYOUT_WORDS))
+	$(call stamp,$@,$(FLOORPLAN_DB) $(LAYOUT_COMMON) flow/scan_swap.tcl,$(LAYOUT_WORDS))
 
 $(SCAN_DB): $(LAYOUT_DIR)/scan.sha256
 	$(call layout_stage,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_scan.log)
 
 # power grid
 $(LAYOUT_DIR)/pdn.sha256: $(SCAN_DB) FORCE
-	$(call stamp,$@,$(SCAN_DB) flow/settings.tcl flow/pdn.tcl,$(LAYOUT_WORDS))
+	$(call stamp,$@,$(SCAN_DB) $(LAYOUT_COMMON) flow/pdn.tcl,$(LAYOUT_WORDS))
 
 $(PDN_DB): $(LAYOUT_DIR)/pdn.sha256
 	$(call layout_stage,flow/pdn.tcl,$(LAYOUT_DIR)/3_pdn.log)
@@ -136,7 +142,7 @@ floorplan: $(PDN_DB)
 
 # placement and scan stitching
 $(LAYOUT_DIR)/place.sha256: $(PDN_DB) FORCE
-	$(call stamp,$@,$(PDN_DB) $(SDC_FILES) flow/settings.tcl flow/place.tcl,$(LAYOUT_WORDS))
+	$(call stamp,$@,$(PDN_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/place.tcl,$(LAYOUT_WORDS))
 
 $(PLACED_DB) $(PLACED_DEF) &: $(LAYOUT_DIR)/place.sha256
 	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/4_place.log)
