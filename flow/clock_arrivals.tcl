@@ -12,9 +12,15 @@ source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_propagated_clock [all_clocks]
 
-# Placed trees are timed on estimates; a routed database on its global routes.
+# Placed trees are timed on estimates, a routed database on its global
+# routes or on extracted wires. This session writes no database, so the
+# extraction leaves the routed one as it was.
 set estimate [setting CLOCK_ESTIMATE placement]
-estimate_parasitics -$estimate
+if {$estimate eq "extraction"} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -$estimate
+}
 
 # One line a sink and corner: the early and late arrival of the rising
 # clock edge, as the timer sees it, derates included.

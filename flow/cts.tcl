@@ -43,7 +43,8 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off their clocks"
 estimate_parasitics -placement
 report_worst_slack -max
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none \
+  -distance_between_buffers $cts_buffer_distance
 
 # Hang each macro on its clock's register tree as one more leaf: a buffer
 # beside its clock pin, driven by the net that feeds the nearest leaf

@@ -251,6 +251,7 @@ for {set i 0} {$i < $count} {incr i} {
     if {$height > $max_stack_height + 1e-6} {
       error "column $name is $height um tall, over $max_stack_height um"
     }
+    set height [expr {$height + ([llength $banks] - 1) * $macro_stack_gap}]
     if {[lindex $element 3] eq "south"} {
       set y $core_y0
     } else {
@@ -259,9 +260,9 @@ for {set i 0} {$i < $count} {incr i} {
     set stack_y0($name) $y
     foreach bank $banks {
       set inst [place_bank $bank [expr {$x + $left_halo}] $y $orient]
-      set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+      set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_stack_gap}]
     }
-    set stack_y1($name) $y
+    set stack_y1($name) [expr {$y - $macro_stack_gap}]
   }
 
   if {$kind eq "channel"} {

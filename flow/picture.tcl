@@ -29,8 +29,17 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement rebuild
+if {$picture_wires} {
+  # show the signal and clock wires instead, without the supply nets
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement rebuild
+}
 
 # mark the crowded global-route cells, when a congestion report is given
 if {$picture_markers ne ""} {

@@ -54,6 +54,7 @@ set final_gds     $layout_dir/bsdet.gds
 set picture_in    [file normalize [setting PICTURE_DEF $place_def]]
 set picture_out   [file normalize [setting PICTURE $project_root/runs/layout.png]]
 set picture_markers [setting PICTURE_MARKERS ""]
+set picture_wires [setting PICTURE_WIRES 0]
 
 # design and kit
 set top_module bsdet
@@ -104,6 +105,10 @@ set core_margin 2.16
 set macro_halo 2.0
 # Rows of 0.27 um and M4 tracks of 0.048 um meet every 2.16 um.
 set macro_y_step 2.16
+# The lowest pin of a bank lies 0.048 um above its edge, too near the
+# supply pins of a bank abutting below, so the banks of a stack stand
+# ten M4 tracks apart.
+set macro_stack_gap 0.48
 set max_stack_height 177.6
 set band_min_width 15.0
 set rows_channel_min_width 8.0
@@ -211,7 +216,13 @@ set route_adjustment 0.25
 # 0.25 the crossing nets overflowed it by about 50 tracks.
 set route_adjustment_m6 0.10
 set route_threads [setting ROUTE_THREADS 8]
-set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold voltage's rows take fillers of their own implant.
+set filler_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # clock trees
 set clock_rc_layer M5
@@ -219,6 +230,10 @@ set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 40
 set cts_max_slew 60
+# A top-level net of 280 um on one buffer came out 491 um long once routed
+# round the full M6 over columns B and C, and 220 ps slow. Repeaters at
+# this distance bound what such a detour costs.
+set cts_buffer_distance 100
 set macro_clock_pins {clk wclk rclk}
 # M6 and M7 allow only the widths of their width table (0.032, then 0.16
 # um and up), so the clock rule doubles the width on M5 alone.

@@ -1,0 +1,57 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+file mkdir $report_dir
+
+# read the global routes at both corners
+read_both_corners
+read_db $route_global
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $rc_script
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_thread_count $route_threads
+
+# route on the tracks, with the time bounded so that a run that does not
+# close still leaves a database to look at
+set route_limit [setting ROUTE_TIME_LIMIT 5400]
+set start [clock seconds]
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
+  -droute_time_limit $route_limit
+puts "route: detailed routing took [expr {([clock seconds] - $start) / 60}] minutes"
+
+# count the violations left
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set file [open $report_dir/route_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+}
+puts "route: $violations violations left by the router"
+
+# fill the rows and join every cell to the supplies
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+write_db $route_out
+write_def $route_def
+
+# time on the router's own estimate of the drawn wires
+estimate_parasitics -global_routing
+report_corners route
+report_design_area
+report_wire_length -summary -detailed_route
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  > $report_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/route_electrical.rpt
