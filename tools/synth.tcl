@@ -38,8 +38,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # taken off every output's budget.
 set_clock_latency 0 [all_clocks]
 
-# hold the instantiated clock gates
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# hold the instantiated clock gates, the cell u_cell of each clock_gate wrapper
+set gates [get_cells *.u_cell]
 puts "synthesis: [llength $gates] clock gates held"
 if {[llength $gates]} { set_dont_touch $gates }
 

@@ -64,7 +64,7 @@ printf '%s\n' \
   "coarse_cells: true" \
   "control_rule: off" \
   "constants: {scan_en: 0}" \
-  "reset: {$(subst $(space),$(comma)$(space),$(foreach pin,$(7),$(pin): 0))}" \
+  "reset: {$(subst @, ,$(subst $(space),$(comma)$(space),$(foreach pin,$(7),$(pin):@0)))}" \
   "reset_cycles: 8" \
   "clock: [$(subst $(space),$(comma)$(space),$(6))]" \
   "hints: ['$(realpath $(4))']" \
