@@ -135,7 +135,7 @@ proc corner_slack {corner delay} {
     set total [expr {$total + $slack}]
   }
   if {[llength $ends] == 0} {
-    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
     set worst [$path_end slack]
   }
   return [list [expr {$worst * 1e12}] [expr {$total * 1e12}] [llength $ends]]

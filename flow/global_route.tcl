@@ -24,12 +24,14 @@ estimate_parasitics -global_routing
 report_corners global
 
 # The placement estimate misses the long nets, which the repair buffers
-# here. The trees are evened out first on their own global routes, which
-# run longer than the tree builder priced them where M6 is full.
+# here. The trees run longer on their global routes than the tree builder
+# priced them where M6 is full, so a tool hook may even them out first.
 global_route -start_incremental
-repair_clock_tree -max_skew $cts_max_skew -max_slew $cts_max_slew
-estimate_parasitics -global_routing
-report_clock_latency
+if {$global_route_hook ne ""} {
+  source $global_route_hook
+  estimate_parasitics -global_routing
+  report_clock_latency
+}
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -15,13 +15,10 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $route_threads
 
-# route on the tracks, with the time bounded so that a run that does not
-# close still leaves a database to look at
-set route_limit [setting ROUTE_TIME_LIMIT 5400]
+# route on the tracks
 set start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
-  -droute_time_limit $route_limit
-puts "route: detailed routing took [expr {([clock seconds] - $start) / 60}] minutes"
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+puts "route: detailed routing took [expr {[clock seconds] - $start}] s"
 
 # count the violations left
 set violations 0

@@ -45,7 +45,11 @@ set route_global  $layout_dir/6_global_route.odb
 set route_out     $layout_dir/7_route.odb
 set route_def     $layout_dir/7_route.def
 
-set finish_in     $route_out
+set route_repair_in  $route_out
+set route_repair_out $layout_dir/8_route_repair.odb
+set route_repair_hook [setting ROUTE_REPAIR_HOOK ""]
+
+set finish_in     $route_repair_out
 set final_odb     $layout_dir/final.odb
 set final_def     $layout_dir/final.def
 set final_netlist $layout_dir/final.v
@@ -216,6 +220,7 @@ set route_adjustment 0.25
 # 0.25 the crossing nets overflowed it by about 50 tracks.
 set route_adjustment_m6 0.10
 set route_threads [setting ROUTE_THREADS 8]
+set global_route_hook [setting GLOBAL_ROUTE_HOOK ""]
 # Each threshold voltage's rows take fillers of their own implant.
 set filler_masters {}
 foreach vt {L R SL} {
