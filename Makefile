@@ -31,7 +31,7 @@ SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 
 include tools/tools.mk
 
-.PHONY: synth lint sim bench early equiv floorplan place picture ci clean FORCE
+.PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE
 FORCE:
 
 # content stamps
@@ -114,6 +114,11 @@ SCAN_DB := $(LAYOUT_DIR)/2_scan.odb
 PDN_DB := $(LAYOUT_DIR)/3_pdn.odb
 PLACED_DB := $(LAYOUT_DIR)/4_place.odb
 PLACED_DEF := $(LAYOUT_DIR)/4_place.def
+CTS_DB := $(LAYOUT_DIR)/5_cts.odb
+GLOBAL_ROUTE_DB := $(LAYOUT_DIR)/6_global_route.odb
+ROUTED_DB := $(LAYOUT_DIR)/7_route.odb
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/bsdet.gds
 LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/common.tcl)
 
@@ -148,6 +153,48 @@ $(PLACED_DB) $(PLACED_DEF) &: $(LAYOUT_DIR)/place.sha256
 	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/4_place.log)
 
 place: $(PLACED_DB)
+
+# clock trees
+$(LAYOUT_DIR)/cts.sha256: $(PLACED_DB) FORCE
+	$(call stamp,$@,$(PLACED_DB) $(SDC_FILES) $(LAYOUT_COMMON) $(wildcard flow/clock_arrivals.tcl) flow/cts.tcl,$(LAYOUT_WORDS))
+
+$(CTS_DB): $(LAYOUT_DIR)/cts.sha256
+	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/5_cts.log)
+
+cts: $(CTS_DB)
+
+# global and detailed routing
+$(LAYOUT_DIR)/global_route.sha256: $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/global_route.tcl,$(LAYOUT_WORDS))
+
+$(GLOBAL_ROUTE_DB): $(LAYOUT_DIR)/global_route.sha256
+	$(call layout_stage,flow/global_route.tcl,$(LAYOUT_DIR)/6_global_route.log)
+
+$(LAYOUT_DIR)/route.sha256: $(GLOBAL_ROUTE_DB) FORCE
+	$(call stamp,$@,$(GLOBAL_ROUTE_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/route.tcl,$(LAYOUT_WORDS))
+
+$(ROUTED_DB): $(LAYOUT_DIR)/route.sha256
+	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/7_route.log)
+
+route: $(ROUTED_DB)
+
+# fill, final database, DEF and netlist
+$(LAYOUT_DIR)/finish.sha256: $(ROUTED_DB) FORCE
+	$(call stamp,$@,$(ROUTED_DB) $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_WORDS))
+
+$(FINAL_DEF): $(LAYOUT_DIR)/finish.sha256
+	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.log)
+
+# GDS merge by KLayout, with the kit's files as flow/settings.tcl names them
+GDS_ARGS = $(shell tclsh <<< 'source flow/settings.tcl; puts [join [list --tech $$gds_layer_map {*}[concat {*}[lmap lef [concat [list $$tech_lef] $$cell_lefs $$macro_lefs] {list --lef $$lef}]] {*}[concat {*}[lmap gds $$gds_cells {list --cells $$gds}]] --top $$top_module --allow-empty [format {"%s"} [join $$gds_allow_empty |]]]]')
+
+$(LAYOUT_DIR)/gds.sha256: $(FINAL_DEF) FORCE
+	$(call stamp,$@,$(FINAL_DEF) flow/settings.tcl flow/gds.py,)
+
+$(FINAL_GDS): $(LAYOUT_DIR)/gds.sha256
+	python3 flow/gds.py $(FINAL_DEF) $@ $(GDS_ARGS) 2>&1 | tee $(LAYOUT_DIR)/9_gds.log
+
+gds: $(FINAL_GDS)
 
 # picture of the placed block, by OpenROAD, which reads the DEF
 $(LAYOUT_DIR)/picture.sha256: $(PLACED_DEF) FORCE
