@@ -58,5 +58,18 @@ The cell area is 13,413 um2, so at 58% utilization the outline comes to
 about 404 um by 202 um, against 393 um by 197 um in the specification.
 ``make early`` on this netlist passed sdc, constrained and exceptions in
 both modes (59,956 timed endpoints, 38 exceptions over 788 endpoints).
-No path between two clocks is left without a bound. No layout,
-equivalence check or bench ran on this netlist.
+No path between two clocks is left without a bound.
+
+The netlist was then taken through the floorplan, scan swap, power grid
+and placement with scan stitching, with the layout scripts of 8c5ba01, in
+a build folder of its own. ``make early`` on that placed DEF passed sdc,
+constrained, exceptions and the tap rule in both modes, with 109,280
+timed endpoints once the scan paths are in. The placement script's own
+report, before the clock tree, gave these misses::
+
+   failing unit: u_ingest            4 endpoints, worst    -35.1 ps
+   failing unit: u_mac_array        33 endpoints, worst    -88.6 ps
+   failing unit: u_search            5 endpoints, worst    -23.9 ps
+   failing unit: u_tracker          23 endpoints, worst    -50.9 ps
+
+No bench or equivalence check has passed on this netlist yet.
