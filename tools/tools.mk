@@ -29,6 +29,10 @@ mkdir -p $(1)
 SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(1)/synth.log
 endef
 
+# hooks with the layout tool's own repair commands, which the flow scripts source
+export GLOBAL_ROUTE_HOOK := tools/hooks/global_route.tcl
+export ROUTE_REPAIR_HOOK := tools/hooks/route_repair.tcl
+
 # layout stage: $(call layout_stage,SCRIPT,LOG)
 define layout_stage
 mkdir -p $(dir $(2))
