@@ -49,7 +49,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/bsdet.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,design.json $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_THREADS))
+	$(call stamp,$@,design.json $(RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_THREADS) $(SLOW_LIBS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(TOP),$(RTL))
@@ -75,7 +75,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_SEED ?= 1
 
 $(SIM_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,design.json $(RTL) $(MODELS) $(BENCH_FILES) tools/tools.mk,$(SIM_VERSION) $(SIM_SEED))
+	$(call stamp,$@,design.json $(RTL) $(MODELS) $(BENCH_FILES),$(SIM_VERSION) $(SIM_SEED))
 
 $(SIM_DIR)/run%.pass: $(SIM_DIR)/inputs.sha256
 	@echo "bench run $*: $$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*])')"
@@ -117,6 +117,7 @@ PLACED_DEF := $(LAYOUT_DIR)/4_place.def
 CTS_DB := $(LAYOUT_DIR)/5_cts.odb
 GLOBAL_ROUTE_DB := $(LAYOUT_DIR)/6_global_route.odb
 ROUTED_DB := $(LAYOUT_DIR)/7_route.odb
+REPAIRED_DB := $(LAYOUT_DIR)/8_route_repair.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/bsdet.gds
 LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_THREADS)
@@ -165,7 +166,7 @@ cts: $(CTS_DB)
 
 # global and detailed routing
 $(LAYOUT_DIR)/global_route.sha256: $(CTS_DB) FORCE
-	$(call stamp,$@,$(CTS_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/global_route.tcl,$(LAYOUT_WORDS))
+	$(call stamp,$@,$(CTS_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/global_route.tcl $(GLOBAL_ROUTE_HOOK),$(LAYOUT_WORDS))
 
 $(GLOBAL_ROUTE_DB): $(LAYOUT_DIR)/global_route.sha256
 	$(call layout_stage,flow/global_route.tcl,$(LAYOUT_DIR)/6_global_route.log)
@@ -176,11 +177,18 @@ $(LAYOUT_DIR)/route.sha256: $(GLOBAL_ROUTE_DB) FORCE
 $(ROUTED_DB): $(LAYOUT_DIR)/route.sha256
 	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/7_route.log)
 
-route: $(ROUTED_DB)
+# timing repair on extracted wires
+$(LAYOUT_DIR)/route_repair.sha256: $(ROUTED_DB) FORCE
+	$(call stamp,$@,$(ROUTED_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/route_repair.tcl $(ROUTE_REPAIR_HOOK),$(LAYOUT_WORDS))
+
+$(REPAIRED_DB): $(LAYOUT_DIR)/route_repair.sha256
+	$(call layout_stage,flow/route_repair.tcl,$(LAYOUT_DIR)/8_route_repair.log)
+
+route: $(REPAIRED_DB)
 
 # fill, final database, DEF and netlist
-$(LAYOUT_DIR)/finish.sha256: $(ROUTED_DB) FORCE
-	$(call stamp,$@,$(ROUTED_DB) $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_WORDS))
+$(LAYOUT_DIR)/finish.sha256: $(REPAIRED_DB) FORCE
+	$(call stamp,$@,$(REPAIRED_DB) $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_WORDS))
 
 $(FINAL_DEF): $(LAYOUT_DIR)/finish.sha256
 	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.log)
