@@ -78,9 +78,11 @@ module ingest
   );
 
   // Delay the acknowledge by a cycle, because the kept bit changes with it on
-  // the stream side and can resolve one core edge later.
+  // the stream side and can resolve one core edge later. Keep it low while
+  // the core half of the FIFO region is held, so that an acknowledge from
+  // before a core reset never answers a request raised after it.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n)
+    if (!core_rst_n || !core_region_n)
       select_ack <= 1'b0;
     else
       select_ack <= select_ack_core;

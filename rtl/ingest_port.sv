@@ -99,7 +99,6 @@ module ingest_port (
   logic [3:0]  next_slot;
   logic        next_mask_ok;
   logic [63:0] current_mask;
-  logic        capture;
   logic        consume;
   logic        next_valid_d;
 
@@ -120,24 +119,27 @@ module ingest_port (
   assign slot_older = slot_distance[3];
   assign slot_runs = slot_same & next_mask_ok;
 
-  // Every offer is acknowledged, but only one for a slot newer than the
-  // last slot started is kept, so a selection is never used twice.
+  // Every offer is answered, but only one for a slot newer than the last
+  // slot started enters next, so a selection is never used twice. An offer
+  // for the last slot started or for the slot of next reads as kept, because
+  // the load behind it will still meet its marker.
   logic [3:0] last_slot;
   logic       last_known;
-  logic       last_marked;
   logic [3:0] offer_distance;
+  logic       offer_newer;
+  logic       offer_known;
+  logic       answer;
   logic       keep;
-  logic       marker_ahead;
 
   assign offer_distance = select_slot - last_slot;
-  assign capture = select_req & !select_ack & !next_valid;
-  assign keep = capture & (!last_known | (!offer_distance[3] & (offer_distance != 4'd0)));
+  assign offer_newer = !last_known | (!offer_distance[3] & (offer_distance != 4'd0));
+  assign offer_known = (last_known & (offer_distance == 4'd0)) | (next_valid & (select_slot == next_slot));
 
-  // An offer for the last slot started whose marker is still in the FIFO is
-  // reported as kept although next stays empty. The sequencer consumes that
-  // load at the marker, and would otherwise discard it whenever the
-  // acknowledge overtook the marker.
-  assign marker_ahead = capture & last_known & last_marked & (offer_distance == 4'd0);
+  // A newer offer waits for next to empty. The region hold keeps the
+  // acknowledge low, so no answer from before a reset of either domain is
+  // read as the answer to a later request.
+  assign answer = region_n & select_req & !select_ack & (!next_valid | !offer_newer | offer_known);
+  assign keep = answer & offer_newer & !next_valid;
   assign consume = a_go & a_slot_start & (slot_same | slot_older);
   assign next_valid_d = (next_valid & !consume) | keep;
 
@@ -161,9 +163,11 @@ module ingest_port (
         next_slot <= select_slot;
         next_mask_ok <= select_valid;
       end
-      if (capture) begin
+      if (!region_n) begin
+        select_ack <= 1'b0;
+      end else if (answer) begin
         select_ack <= 1'b1;
-        select_kept <= keep | marker_ahead;
+        select_kept <= offer_newer | offer_known;
       end else if (!select_req) begin
         select_ack <= 1'b0;
       end
@@ -205,15 +209,6 @@ module ingest_port (
   assign position = a_first ? 4'd0 : packed_beams;
   assign beat_has_sub = a_slot_start ? slot_runs : packing;
   assign keep_beat = a_go & (a_slot_start | packing);
-
-  // a marker written since the FIFO was last cleared still reaches the core
-  always_ff @(posedge clk) begin
-    if (!region_n) begin
-      last_marked <= 1'b0;
-    end else if (a_go && a_slot_start) begin
-      last_marked <= 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!region_n) begin

@@ -93,13 +93,15 @@ module ingest_tb;
   );
 
   // Two events depend on the phase of the clocks, so the model takes them
-  // from inside: the cycle in which the stream side captures an offered
-  // selection, and the stream side of the FIFO reset region.
-  logic capture_seen;
+  // from inside: the cycle in which the stream side answers an offered
+  // selection, and each side of the FIFO reset region.
+  logic answer_seen;
   logic region_seen_n;
+  logic core_region_seen_n;
 
-  assign capture_seen = dut.u_port.capture;
+  assign answer_seen = dut.u_port.answer;
   assign region_seen_n = dut.stream_region_n;
+  assign core_region_seen_n = dut.core_region_n;
 
   // judge nothing before the resets have acted
   bit started = 1'b0;
@@ -194,7 +196,6 @@ module ingest_tb;
   bit          model_next_ok = 1'b0;
   logic [3:0]  model_last = '0;
   bit          model_last_known = 1'b0;
-  bit          model_last_marked = 1'b0;
   bit          model_kept = 1'b1;
   int          offers_refused = 0;
   int          offers_dropped = 0;
@@ -251,7 +252,6 @@ module ingest_tb;
     runs = (distance == 4'd0) && model_next_ok;
     model_last = user[5:2];
     model_last_known = 1'b1;
-    model_last_marked = 1'b1;
     entry = '{default: '0};
     entry.marker = 1'b1;
     entry.slot = user[5:2];
@@ -293,23 +293,25 @@ module ingest_tb;
     end
 
     if (!region_seen_n) begin
-      model_last_marked = 1'b0;
       mark_droppable();
       model_packing = 1'b0;
       model_active = 1'b0;
       model_hold = 1'b0;
     end
 
-    // An offer is kept only for a slot newer than the last one started. One
-    // for that slot is still reported as kept while its marker is in the FIFO.
-    if (capture_seen) begin
+    // An offer newer than the last slot started is kept, and enters next
+    // once next is empty. One for the last slot started or for the slot of
+    // next reads as kept without entering next.
+    if (answer_seen) begin
       logic [3:0] ahead;
+      bit newer;
       ahead = select_slot - model_last;
-      model_kept = !model_last_known || (ahead != 4'd0 && !ahead[3]) || (ahead == 4'd0 && model_last_marked);
+      newer = !model_last_known || (ahead != 4'd0 && !ahead[3]);
+      model_kept = newer || (model_last_known && ahead == 4'd0) || (model_next_valid && select_slot == model_next_slot);
       if (!model_kept) begin
         offers_refused++;
       end
-      if (!model_last_known || (ahead != 4'd0 && !ahead[3])) begin
+      if (newer && !model_next_valid) begin
         model_next_valid = 1'b1;
         model_next_mask = select_mask;
         model_next_slot = select_slot;
@@ -496,6 +498,24 @@ module ingest_tb;
     if (started && select_ack && select_ack_seen && $changed(select_kept)) begin
       fail("select_kept changed while select_ack was high");
     end
+  end
+
+  // no acknowledge while either half of the FIFO region is held
+  logic stream_held_before = 1'b0;
+  logic core_held_before = 1'b0;
+
+  always @(posedge clk_stream) begin
+    if (started && stream_held_before && dut.select_ack_stream) begin
+      fail("stream side acknowledge high while its half of the FIFO region is held");
+    end
+    stream_held_before <= !region_seen_n;
+  end
+
+  always @(posedge clk_core) begin
+    if (started && core_held_before && select_ack) begin
+      fail("select_ack high while the core half of the FIFO region is held");
+    end
+    core_held_before <= !core_region_seen_n;
   end
 
   // Handshake rules at the ports
@@ -841,12 +861,12 @@ module ingest_tb;
     wait_sent();
     end_phase();
 
-    begin_phase("slot start without a selection holds the stream");
+    begin_phase("slot start without a selection holds the stream for 2 us");
     held_before = holds_seen;
     s0 = next_slot();
     marker_before = marker_seen[s0];
     queue_slot(s0, 12);
-    repeat (300) @(posedge clk_stream);
+    repeat (2000) @(posedge clk_stream);
     if (holds_seen != held_before + 1) begin
       fail("the slot start was not held");
     end
@@ -976,21 +996,92 @@ module ingest_tb;
     wait_sent();
     end_phase();
 
-    begin_phase("an offer for a slot whose marker a core reset cleared is refused");
+    begin_phase("after a core reset an offer for the last slot started reads as kept");
     s0 = next_slot();
     run_slot(s0, 12, mask_b);
     wait_sent();
     reset_core(3000);
     repeat (100) @(posedge clk_core);
-    refused_before = offers_refused;
+    dropped_before = offers_dropped;
     offer(s0, mask_b, 1'b1);
     wait_ack();
+    if (!select_kept) begin
+      fail("an offer for the last slot started reported as refused after a core reset");
+    end
+    withdraw();
+    if (offers_dropped != dropped_before + 1) begin
+      fail("the offer for the last slot started entered next");
+    end
+    run_slot(next_slot(), 6, mask_a);
+    wait_sent();
+    end_phase();
+
+    // The loader raises its next offer as soon as it leaves reset and sees
+    // the acknowledge low, so a stale answer would be read at once.
+    begin_phase("0.5 ns core reset between a refused answer and the next offer");
+    s0 = slot;
+    refused_before = offers_refused;
+    offer(s0 - 4'd3, mask_a, 1'b1);
+    wait_ack();
     if (select_kept) begin
-      fail("an offer for a slot whose marker is gone reported as kept");
+      fail("an offer for an older slot reported as kept");
+    end
+    reset_core(500);
+    wait (!core_rst_n);
+    wait (core_rst_n);
+    wait (!select_ack);
+    offer(s0, mask_a, 1'b1);
+    wait_ack();
+    if (!select_kept) begin
+      fail("the offer after the core reset read as refused");
     end
     withdraw();
     if (offers_refused != refused_before + 1) begin
-      fail("the offer was not refused");
+      fail($sformatf("%0d offers refused, expected 1", offers_refused - refused_before));
+    end
+    run_slot(next_slot(), 6, mask_b);
+    wait_sent();
+    end_phase();
+
+    begin_phase("an offer for the slot of next reads as kept");
+    s0 = next_slot();
+    marker_before = marker_seen[s0];
+    dropped_before = offers_dropped;
+    offer(s0, mask_a, 1'b1);
+    wait_ack();
+    withdraw();
+    offer(s0, mask_b, 1'b1);
+    wait_ack();
+    if (!select_kept) begin
+      fail("an offer for the slot of next reported as refused");
+    end
+    withdraw();
+    if (offers_dropped != dropped_before + 1) begin
+      fail("the second offer for the slot of next entered next");
+    end
+    queue_slot(s0, 6);
+    wait_marker(s0, marker_before);
+    wait_sent();
+    end_phase();
+
+    begin_phase("the stream passes the slot of next");
+    s0 = next_slot();
+    s1 = next_slot();
+    offer(s0, mask_a, 1'b1);
+    wait_ack();
+    marker_before = marker_seen[s1];
+    queue_slot(s1, 6);
+    wait_marker(s1, marker_before);
+    withdraw();
+    dropped_before = offers_dropped;
+    offer(s1, mask_b, 1'b1);
+    wait_ack();
+    if (!select_kept) begin
+      fail("an offer for the dropped slot just started reported as refused");
+    end
+    withdraw();
+    if (offers_dropped != dropped_before + 1) begin
+      fail("an offer for the slot just started entered next");
     end
     run_slot(next_slot(), 6, mask_a);
     wait_sent();
