@@ -189,7 +189,9 @@ module sched
 
   // A load can never meet its marker when the stream side refused its offer
   // as stale, or when it is not newer than the last marker taken here (the
-  // same slot sent twice).
+  // same slot sent twice). Neither test applies while a marker waits. The slot
+  // numbers decide there, because the answer from the stream side and the
+  // marker arrive in either order.
   logic       passed_known;
   logic [3:0] passed_slot;
   logic [3:0] passed_distance;
@@ -197,7 +199,7 @@ module sched
 
   assign passed_distance = header_slot - passed_slot;
   assign passed_load = passed_known & ((passed_distance == 4'd0) | passed_distance[3]);
-  assign stale_now = header_valid & header_seen & ((select_ack & ~select_kept) | passed_load) & ~acting & ~match_now;
+  assign stale_now = header_valid & header_seen & ((select_ack & ~select_kept) | passed_load) & ~marker_here & ~acting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1413,6 +1413,89 @@ module control_tb;
     expect_count("VECTORS after the second reset", count_vectors, slot_vectors);
   endtask
 
+  // decisions at a marker, and the last marker after a core reset
+  task automatic test_markers();
+    int id;
+    int blocks;
+    int slot_vectors;
+    int refused_before;
+    blocks = 2;
+    slot_vectors = SYMBOLS * SUBCARRIERS * blocks;
+    blocks_in_use = 6'(blocks);
+    ready_pct = 80;
+
+    $display("control_tb: core reset, then the load of slot 2 comes to its waiting marker and is refused");
+    core_reset();
+    while (!rst_n)
+      @(negedge clk);
+    push_slot(2, blocks, slot_vectors);
+    wait_cycles(500);
+    if (status_running || !record_valid || !record_marker)
+      fail("marker of slot 2 did not wait for its load");
+    refused_slot = 2;
+    push_load(2, 16, blocks, id);
+    wait_drained("slot 2");
+
+    // Hold load 4 back until its marker is presented, so that its offer is
+    // refused while slot 3 drains at that marker.
+    $display("control_tb: slot 3 ends early at the marker of slot 4, whose load is refused during the drain");
+    refused_slot = 4;
+    push_load(3, 16, blocks, id);
+    push_slot(3, blocks, 60);
+    while (load_queue.size() != 0)
+      @(negedge clk);
+    load_gate = 1'b0;
+    push_load(4, 16, blocks, id);
+    push_slot(4, blocks, slot_vectors);
+    while (!(record_valid && record_marker && record_slot == 4'd4))
+      @(negedge clk);
+    refused_before = offers_refused;
+    load_gate = 1'b1;
+    wait_drained("slot 4");
+    refused_slot = -1;
+    expect_count("offers refused during the drain", offers_refused - refused_before, 1);
+
+    $display("control_tb: load 5 pending when the stream passes to slot 6, then load 6 at marker 6");
+    push_load(5, 16, blocks, id);
+    wait_header(5, 4000, "load 5");
+    push_load(6, 16, blocks, id);
+    push_marker(6, 5, 1'b1, 1'b1);
+    push_load(7, 16, blocks, id);
+    push_slot(7, blocks, slot_vectors);
+    wait_drained("slot 7");
+
+    expect_starts(2, slot_vectors);
+    expect_starts(3, 60);
+    expect_starts(4, slot_vectors);
+    expect_starts(6, 0);
+    expect_starts(7, slot_vectors);
+    expect_count("SLOTS", count_slots, 4);
+    expect_count("ABORTED", count_aborted, 1);
+    expect_count("DROPPED", count_dropped, 1);
+    expect_count("BAD_LOADS", count_bad_loads, 1);
+    expect_count("VECTORS", count_vectors, 3 * slot_vectors + 60);
+
+    $display("control_tb: slot 10 runs, then after a core reset a first load for slot 9");
+    push_load(10, 16, blocks, id);
+    push_slot(10, blocks, slot_vectors);
+    wait_drained("slot 10");
+    expect_starts(10, slot_vectors);
+    core_reset();
+    record_queue.delete();
+    load_queue.delete();
+    while (!rst_n)
+      @(negedge clk);
+    push_load(9, 16, blocks, id);
+    wait_cycles(2000);
+    if (!header_valid || header_slot != 4'd9)
+      fail("load of slot 9 not pending after the core reset");
+    push_slot(9, blocks, slot_vectors);
+    wait_drained("slot 9");
+    expect_starts(9, slot_vectors);
+    expect_count("SLOTS after the reset", count_slots, 1);
+    expect_count("BAD_LOADS after the reset", count_bad_loads, 0);
+  endtask
+
   // main sequence
 
   longint watchdog_cycles;
@@ -1466,6 +1549,7 @@ module control_tb;
       "framing": test_framing();
       "small": test_small();
       "reset": test_reset();
+      "markers": test_markers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

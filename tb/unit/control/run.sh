@@ -9,7 +9,7 @@ build=${UNIT_BUILD:-build/control}/verilator
 # run the named tests, or all of them
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(fullrate loads abort framing small reset)
+  tests=(fullrate loads abort framing small reset markers)
 fi
 
 # build the bench
