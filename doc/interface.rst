@@ -162,7 +162,9 @@ numbers compare modulo 16: A is newer than B when (A - B) mod 16 is 1 to
 ============================================  ======================================
 case                                          outcome
 ============================================  ======================================
-no header received                            the stream is held until one comes
+no header received                            the core waits at the slot's first
+                                              subcarrier, and the FIFO and then
+                                              the stream are held behind it
 load older than S                             the load is discarded (``BAD_LOADS``),
                                               the next header is awaited
 load, selection and slot all S                slot S runs (``SLOTS``)

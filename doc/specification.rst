@@ -668,21 +668,16 @@ the sequencer's, from the order of updates above.
 **Selection offer (loader to stream side).** ``select_req`` is a level that
 rises once ``select_mask``, ``select_slot`` and ``select_valid`` hold the
 pending load's selection, and stays high until that load is consumed or
-discarded. The ingest synchronizes it into the stream domain, captures the
-held words into next when next is empty and the acknowledge is low, then
-raises the acknowledge, and lowers it once the request has fallen. An
-offer that is not newer than the last slot started is acknowledged without
-being kept. The ingest returns ``select_ack`` synchronized into the core
-domain, with ``select_kept`` (held while the acknowledge is high) telling
-whether the offer was kept. An offer for the last slot started also reads
-as kept, without entering next, while that slot's marker is still in the
-FIFO, because a load sent again after a core reset must still run its
-slot. The sequencer discards a pending load whose offer was not kept, and
-a pending load that is not newer than the last marker it took (the same
-slot sent twice), so that a stale load cannot hold the stream at the next
-slot start. Each such discard counts in ``BAD_LOADS``. After a
-stream reset the acknowledge is low, so a standing request is captured
-again.
+discarded. The ingest synchronizes it into the stream domain, answers it
+by the kept rule of section "Slots and loads" (a newer offer waits for
+next to be empty and then enters it), raises the acknowledge, and lowers
+it once the request has fallen. The ingest returns ``select_ack``
+synchronized into the core domain, with ``select_kept`` (held while the
+acknowledge is high) telling whether the offer was kept, and shows
+``select_ack`` low while its core half of the FIFO is held. The sequencer
+discards a pending load whose offer was not kept, and a pending load that
+is not newer than the last resolved marker, outside a marker wait. Each
+such discard counts in ``BAD_LOADS``.
 
 **Sequencer to lanes.** ``vector_start`` starts a vector frame with
 ``vector_beams`` and ``vector_tag`` when ``lanes_ready`` is high.
