@@ -72,4 +72,18 @@ report, before the clock tree, gave these misses::
    failing unit: u_search            5 endpoints, worst    -23.9 ps
    failing unit: u_tracker          23 endpoints, worst    -50.9 ps
 
-No bench or equivalence check has passed on this netlist yet.
+The same folder was then taken on through the clock tree, global and
+detailed routing, the repair on extracted wires and the GDS merge, by
+``make gds`` with the layout scripts of b4b0cc5 and the hooks of bd70d06,
+on 4 threads in about 25 minutes. The layout tool's own figures at the
+end (its extraction, not the sign-off's)::
+
+   extracted: ss setup WNS 0.9 ps TNS 0.0 ps (0 ends), hold WNS 17.9 ps TNS 0.0 ps (0 ends)
+   extracted: ff setup WNS 81.9 ps TNS 0.0 ps (0 ends), hold WNS 10.2 ps TNS 0.0 ps (0 ends)
+   route repair: 0 violations left by the router
+   Design area 51844 um^2 63% utilization.
+
+Global routing left 44 tracks of overflow on 43 gcell edges, all with
+free tracks, and detailed routing closed them. The sign-off was not run
+on this layout, and no bench or equivalence check has passed on this
+netlist yet.
