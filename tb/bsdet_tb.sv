@@ -392,10 +392,21 @@ module bsdet_tb;
   bit  stream_done = 1'b0;
   int  stream_stop_slot = -1;
   int  stream_stop_vector = 0;
+  int  stream_cut_slot = -1;
+  int  stream_cut_vector = 0;
   bit  first_beat_taken [MAX_SLOTS];
   bit  second_beat_taken [MAX_SLOTS];
   real second_beat_time [MAX_SLOTS];
+  real subcarrier_time [MAX_VECTORS];
   int  beam_rank [64];
+
+  // framing faults on the stream
+  bit  stream_skip [MAX_SLOTS];
+  int  mark_slot [MAX_SKIPS];
+  int  mark_vector [MAX_SKIPS];
+  int  mark_count = 0;
+  int  surplus_slot = -1;
+  int  surplus_count = 0;
 
   // Hold one beat until the block takes it.
   task automatic send_beat(input logic [95:0] data, input logic last, input logic [5:0] user);
@@ -407,6 +418,13 @@ module bsdet_tb;
       @(posedge clk_stream);
     while (beam_tready !== 1'b1);
   endtask
+
+  function automatic bit mark_moved(input int s, input int v);
+    for (int i = 0; i < mark_count; i++)
+      if (mark_slot[i] == s && mark_vector[i] == v)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic int packet_length(input int s, input int v);
     for (int i = 0; i < short_count; i++)
@@ -429,6 +447,10 @@ module bsdet_tb;
       @(posedge clk_stream);
     stopped = 1'b0;
     for (int s = 0; s < play_slots && !stopped; s++) begin
+      if (stream_skip[s]) begin
+        note($sformatf("stream: slot %0d left out", slot_number[s]));
+        continue;
+      end
       while (!stream_open[s]) begin
         beam_tvalid <= #STREAM_SKEW 1'b0;
         @(posedge clk_stream);
@@ -448,6 +470,11 @@ module bsdet_tb;
         if (s == stream_stop_slot && v == stream_stop_vector) begin
           note($sformatf("stream: stopped at slot %0d symbol %0d", slot_number[s], v / per_symbol));
           stopped = 1'b1;
+          break;
+        end
+        if (s == stream_cut_slot && v == stream_cut_vector) begin
+          note($sformatf("stream: slot %0d cut at symbol %0d subcarrier %0d", slot_number[s], v / per_symbol,
+                         v % per_symbol));
           break;
         end
         beams = beam_mem[slot_vector_base[s] + v][383:0];
@@ -471,10 +498,12 @@ module bsdet_tb;
 
           // marks on the first beat only
           if (q == 0)
-            user = {4'(slot_number[s]), stream_subcarrier == 0, v == 0};
+            user = {4'(slot_number[s]), (stream_subcarrier == 0) ^ mark_moved(s, v), v == 0};
           else
             user = tuser_noise ? 6'($urandom) : 6'd0;
           send_beat(data, q == length - 1, user);
+          if (q == 0)
+            subcarrier_time[slot_vector_base[s] + v] = $realtime;
           if (q == 0 && v == 0)
             first_beat_taken[s] = 1'b1;
           if (q == 1 && v == 0) begin
@@ -488,6 +517,14 @@ module bsdet_tb;
         end
         if (stream_subcarrier == per_symbol - 1 && stream_symbol == 13)
           note($sformatf("stream: slot %0d sent", slot_number[s]));
+      end
+
+      // subcarriers past the end of the slot
+      if (s == surplus_slot && !stopped) begin
+        note($sformatf("stream: %0d surplus subcarriers after slot %0d", surplus_count, slot_number[s]));
+        for (int i = 0; i < surplus_count; i++)
+          for (int q = 0; q < 16; q++)
+            send_beat({3{32'($urandom)}}, q == 15, q == 0 ? {4'(slot_number[s]), 2'b00} : 6'd0);
       end
     end
     beam_tvalid <= #STREAM_SKEW 1'b0;
@@ -566,7 +603,7 @@ module bsdet_tb;
             if (previous_header >= 0 && !first_beat_taken[previous_header])
               fail($sformatf("header of slot %0d taken before slot %0d, whose load is pending, began",
                              slot_number[s], slot_number[previous_header]));
-            previous_header = s;
+            previous_header = stream_skip[s] ? -1 : s;
             note($sformatf("load: header of slot %0d taken", slot_number[s]));
           end
         end
@@ -605,6 +642,45 @@ module bsdet_tb;
   longint       window_end_cycle = -1;
   real          window_start_ns = 0.0;
   real          window_end_ns = 0.0;
+
+  // A SEARCH write in the middle of slot switch_slot. Its vectors match the
+  // words of that slot up to one vector and the words of slot switch_source
+  // from then on, which the cases allow because they carry the same traffic.
+  int           switch_slot = -1;
+  int           switch_source = -1;
+  real          switch_request_ns = -1.0;
+  real          switch_ack_ns = -1.0;
+  int           switch_last_old = -1;
+  int           switch_first_new = -1;
+
+  function automatic void check_switch(input int s, input int v, input logic [255:0] word);
+    logic [255:0] old_word;
+    logic [255:0] new_word;
+    bit           is_old;
+    bit           is_new;
+
+    old_word = expect_mem[slot_vector_base[s] + v][255:0];
+    new_word = expect_mem[slot_vector_base[switch_source] + v][255:0];
+    new_word[16:13] = old_word[16:13];
+    is_old = word === old_word;
+    is_new = word === new_word;
+    if (!is_old && !is_new) begin
+      fail($sformatf("vector %s matches neither SEARCH setting", describe(word)));
+    end else if (is_old && !is_new) begin
+      if (switch_first_new >= 0)
+        fail($sformatf("vector %s takes the old SEARCH setting after vector %0d took the new", describe(word),
+                       switch_first_new));
+      if (switch_ack_ns >= 0.0 && subcarrier_time[slot_vector_base[s] + v] > switch_ack_ns)
+        fail($sformatf("vector %s, sent after the SEARCH write was acknowledged, takes the old setting",
+                       describe(word)));
+      switch_last_old = v;
+    end else if (is_new && !is_old) begin
+      if (switch_request_ns < 0.0)
+        fail($sformatf("vector %s takes the new SEARCH setting before the write", describe(word)));
+      if (switch_first_new < 0)
+        switch_first_new = v;
+    end
+  endfunction
 
   function automatic bit skipped_data(input int s, input int v);
     for (int i = 0; i < skip_count; i++)
@@ -687,7 +763,7 @@ module bsdet_tb;
       fail($sformatf("vector repeated or out of order: %s (%s)", describe(word), expected_place()));
       return;
     end
-    if (s == stream_stop_slot && v >= stream_stop_vector) begin
+    if ((s == stream_stop_slot && v >= stream_stop_vector) || (s == stream_cut_slot && v >= stream_cut_vector)) begin
       fail($sformatf("vector of %s, a subcarrier that was never sent", describe(word)));
       return;
     end
@@ -698,7 +774,9 @@ module bsdet_tb;
 
     // compare with the model
     expected = expect_mem[slot_vector_base[s] + v][255:0];
-    if (!skipped_data(s, v) && word !== expected) begin
+    if (s == switch_slot)
+      check_switch(s, v, word);
+    else if (!skipped_data(s, v) && word !== expected) begin
       string detail;
       detail = "";
       if (word[31:0] !== expected[31:0])
@@ -892,6 +970,7 @@ module bsdet_tb;
   bit          reg_abort = 1'b0;
   int          reg_completed = 0;
   int          reg_acks = 0;
+  int          reg_latency_min = REG_TIMEOUT;
   bit          request_valid = 1'b0;
   bit          request_write = 1'b0;
   logic [7:0]  request_address = '0;
@@ -928,6 +1007,8 @@ module bsdet_tb;
       if (!reg_abort && waited < REG_TIMEOUT) begin
         response_data = reg_rdata;
         reg_acks++;
+        if (waited < reg_latency_min)
+          reg_latency_min = waited;
         if (!request_write && $isunknown(response_data))
           fail($sformatf("unknown reg_rdata from register %h", request_address));
         reg_req <= #REG_SKEW 1'b0;
@@ -1118,6 +1199,7 @@ module bsdet_tb;
       load_taken[s] = 1'b0;
       first_beat_taken[s] = 1'b0;
       second_beat_taken[s] = 1'b0;
+      stream_skip[s] = 1'b0;
     end
     output_on = 1'b1;
   endtask
@@ -1453,12 +1535,19 @@ module bsdet_tb;
       @(posedge clk_reg);
       waited++;
     end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+    // The request rose after the first edge, so the register side takes it
+    // at the sixth instead of the second, and the access then takes at least
+    // as long as the quickest one before the reset.
     if (waited >= REG_TIMEOUT)
       fail("no reg_ack for the access after the register reset");
+    else if (waited < reg_latency_min + 4)
+      fail($sformatf("access after the register reset done in %0d cycles, taken before the sixth edge (%0d at least)",
+                     waited, reg_latency_min + 4));
     else if ((reg_rdata & 32'h7F) !== search_value(0))
       fail($sformatf("SEARCH reads %h after a register reset, expected %h", reg_rdata, search_value(0)));
     else
-      note($sformatf("first access after the register reset done in %0d cycles", waited));
+      note($sformatf("first access after the register reset done in %0d cycles, others in %0d at least", waited,
+                     reg_latency_min));
     reg_req <= #REG_SKEW 1'b0;
     do
       @(posedge clk_reg);
@@ -1518,10 +1607,22 @@ module bsdet_tb;
     traffic_on = 1'b1;
     last_vector = slot_vectors[0] - 1;
 
+    // Slot 0 is cut in symbol 3, so slot 1 starts early and slot 0 ends
+    // with the vectors that were sent.
+    stream_cut_slot = 0;
+    stream_cut_vector = 3 * 24 + 5;
+    slot_required[0] = stream_cut_vector;
+
     // slot 1: early in slot 0
     wait_stream_at(0, 24, 0);
     note("load of slot 1 sent early in slot 0");
     load_open[1] = 1'b1;
+    while (slot_received[1] == 0)
+      @(posedge clk_core);
+    if (slot_received[0] != stream_cut_vector)
+      fail($sformatf("slot %0d gave %0d vectors before slot %0d, %0d were sent", slot_number[0], slot_received[0],
+                     slot_number[1], stream_cut_vector));
+    reg_expect(REG_ABORTED, 32'hFFFF_FFFF, 32'd1, "ABORTED once the cut slot gave way");
 
     // slot 2: after its first beat was taken and the stream held
     wait_stream_at(2, 0, 1);
@@ -1584,6 +1685,16 @@ module bsdet_tb;
     short_length[1] = 17;
     short_count = 2;
 
+    // surplus subcarriers after slot 0, and in slot 3 a symbol mark moved
+    // into symbol 3 and one left out at the start of symbol 6
+    surplus_slot = 0;
+    surplus_count = 3;
+    mark_slot[0] = 3;
+    mark_vector[0] = 3 * 24 + 5;
+    mark_slot[1] = 3;
+    mark_vector[1] = 6 * 24;
+    mark_count = 2;
+
     // padding replaces beams 60 to 63, so the model's word holds only if
     // none of them is selected
     mask = load_mem[slot_load_base[0]][63:0];
@@ -1604,8 +1715,13 @@ module bsdet_tb;
     ready_mode = READY_TOGGLE;
     open_all();
     traffic_on = 1'b1;
+
+    // the surplus is counted before slot 3 reaches its moved marks
+    while (slot_received[3] == 0)
+      @(posedge clk_core);
+    reg_expect(REG_FRAMING, 32'hFFFF_FFFF, 32'd3, "FRAMING after the surplus subcarriers");
     wait_for_drain();
-    check_counters(2, 2, 0, 2, 2, 0, 0);
+    check_counters(2, 2, 0, 2, 2, 0, 5);
   endtask
 
   task automatic run_registers();
@@ -1698,23 +1814,26 @@ module bsdet_tb;
     check_counters(3, 0, 0, 0, 0, 0, 0);
   endtask
 
-  // A core reset in the middle of a load, then a stray word where a header
-  // is due and load_first on a data word.
+  // A core reset in the middle of a load, a stray word where a header is
+  // due, load_first on a data word, and a load older than its slot.
   task automatic run_load_framing();
 
     watchdog(150.0);
     read_case("small");
     if (errors != 0)
       return;
-    prepare(4);
+    prepare(6);
     configure(0);
     pause_slot = 0;
     pause_word = 40;
     stray_slot = 2;
     misplaced_slot = 3;
     misplaced_word = 10;
+    stream_skip[4] = 1'b1;
+    slot_outcome[4] = OUT_NONE;
+    slot_outcome[5] = OUT_NONE;
     ready_mode = READY_HIGH;
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 6; s++)
       stream_open[s] = 1'b1;
     load_open[0] = 1'b1;
     load_open[1] = 1'b1;
@@ -1735,10 +1854,17 @@ module bsdet_tb;
     while (!load_taken[1])
       @(posedge clk_core);
     reg_expect(REG_BAD_LOADS, 32'hFFFF_FFFF, 32'd0, "BAD_LOADS after the hunt for load_first");
-    load_open[2] = 1'b1;
-    load_open[3] = 1'b1;
+    for (int s = 2; s < 6; s++)
+      load_open[s] = 1'b1;
+
+    // The stream leaves slot 4 out, so its load is older than slot 5 at the
+    // marker and is discarded. The stream side drops slot 5, whose first beat
+    // found the selection of slot 4, and its load is used up.
+    while (!header_taken[5])
+      @(posedge clk_core);
+    reg_expect(REG_BAD_LOADS, 32'hFFFF_FFFF, 32'd3, "BAD_LOADS once the stale load gave way");
     wait_for_drain();
-    check_counters(3, 0, 0, 0, 0, 2, 0);
+    check_counters(3, 1, 0, 0, 0, 3, 0);
   endtask
 
   task automatic run_search();
@@ -1759,17 +1885,42 @@ module bsdet_tb;
     ready_mode = READY_HIGH;
     traffic_on = 1'b1;
 
-    // one case at a time, with its settings written while the block is idle
+    // One case at a time, with its settings written while the block is
+    // idle, and in symbol 7 of the first those of the third.
+    switch_slot = 0;
+    switch_source = 2;
     for (int c = 0; c < 4; c++) begin
       configure(c);
       note($sformatf("case %s: SEARCH %h", case_name[c], search_value(c)));
       load_open[c] = 1'b1;
       stream_open[c] = 1'b1;
+      if (c == switch_slot)
+        switch_search(c);
       while (next_slot <= c)
         @(posedge clk_core);
     end
     wait_for_drain();
+    note($sformatf("SEARCH write: old setting up to vector %0d, new from vector %0d", switch_last_old,
+                   switch_first_new));
+    if (switch_last_old < 0 || switch_first_new < 0)
+      fail("the SEARCH write during slot 0 shows no switch between the two settings");
     check_counters(4, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Write the settings of slot switch_source in symbol 7 of slot c, and
+  // note when the request rises and when the acknowledge comes.
+  task automatic switch_search(input int c);
+    wait_stream_at(c, 7 * 12 * slot_blocks[c], 0);
+    note($sformatf("SEARCH %h written during slot %0d", search_value(slot_case[switch_source]), slot_number[c]));
+    fork
+      reg_write_value(REG_SEARCH, search_value(slot_case[switch_source]));
+      begin
+        @(posedge reg_req);
+        switch_request_ns = $realtime;
+        @(posedge reg_ack);
+        switch_ack_ns = $realtime;
+      end
+    join
   endtask
 
   // Reset pins at 20 phases against their own clocks, with every master's
