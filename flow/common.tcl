@@ -174,3 +174,11 @@ proc drives_registers {net} {
   }
   return 0
 }
+
+# The functional constraints hold the scan enable at 0, and under that
+# constant the repair leaves the slew of its tree unchecked, which sign-off
+# still judges at SS. Free it, without timing its paths at the core period.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_false_path -from [get_ports $::scan_enable_port]
+}

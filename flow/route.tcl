@@ -10,6 +10,7 @@ read_db $route_global
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
+free_scan_enable
 source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

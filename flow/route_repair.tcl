@@ -10,6 +10,7 @@ read_db $route_repair_in
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
+free_scan_enable
 source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
