@@ -88,19 +88,22 @@ wires.
 figure                 macros on    own leaf     own leaf     final tree   final tree
                        leaf nets    buffers      routed       placed       routed
 =====================  ===========  ===========  ===========  ===========  ===========
-insertion SS           353.1 ps     339.5 ps     442.5 ps     344.3 ps     349.5 ps
-skew SS                142.4 ps     31.2 ps      161.5 ps     24.0 ps      46.2 ps
+insertion SS           353.1 ps     339.5 ps     442.5 ps     344.3 ps     350.2 ps
+skew SS                142.4 ps     31.2 ps      161.5 ps     24.0 ps      46.9 ps
 insertion FF           221.4 ps     215.4 ps     300.8 ps     217.6 ps     212.9 ps
-skew FF                87.3 ps      31.9 ps      133.9 ps     29.1 ps      29.2 ps
+skew FF                87.3 ps      31.9 ps      133.9 ps     29.1 ps      28.8 ps
 check                  2 failed     8 passed     3 failed     8 passed     8 passed
 =====================  ===========  ===========  ===========  ===========  ===========
 
 The stream tree arrives at 285 ps at SS with 13 ps of skew, and the
 register tree at 72 ps with 2 ps, routed and extracted. On the router's
-own estimate instead of extraction, the routed core tree reads 385.8 ps
-of insertion at SS, over the 380 ps limit, and 48.0 ps of skew. Sign-off
+own estimate instead of extraction, the routed core tree reads 385.2 ps
+of insertion at SS, over the 380 ps limit, and 46.7 ps of skew. Sign-off
 extracts the wires, so the extracted figure is the one that counts, but
-the margin is thin.
+the margin is thin. Sign-off's clock group passed all 22 items on the
+routed database of the run before the final one, which has the same
+trees: it puts the core clock's mean arrival at 306 ps at SS, the skew at
+43.2 ps and the clock slew at TT at 43.3 ps, against 60 ps.
 
 The check failed as it should on the routed tree with limits tightened on
 the command line, and on a missing and an empty table::
@@ -116,8 +119,8 @@ Timing and hold repair
 
 The tree cost setup on paths that launch behind a clock gate, which the
 builder balances coarsely (CTS-0927: ``clk_core`` reaches a clock gate
-177.8 ps before its last register). The figures below are taken again on
-the saved database after the stage.
+177.8 ps before its last register). The rows after repair are taken
+again on the saved database, in a session of their own.
 
 ========================  ===========  ===========
 figure                    SS           FF
@@ -139,7 +142,7 @@ What was not checked
 --------------------
 
 The skew figure leaves out OCV and CRPR, which the timer's own reports
-put on top. Clock slew at the registers was aimed at 60 ps at SS and not
-measured at TT, where sign-off judges it. The useful-skew options of the
-tree builder were not tried. Hold at the fast corner uses the macros'
-typical views.
+put on top. Sign-off's clock group has not yet run on the final
+database, whose trees were evened out again on new global routes. The
+useful-skew options of the tree builder were not tried. Hold at the fast
+corner uses the macros' typical views.

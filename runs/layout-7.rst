@@ -71,50 +71,70 @@ start                                           end                             
 These are from the second and third runs. The repair on the routed
 design (``flow/route_repair.tcl``, with a tool hook) extracts the wires,
 resizes and buffers the late paths and routes them again. In two rounds
-it took the worst setup from -52.0 ps to +1.0 ps on extracted wires::
+it took the fourth run's worst setup from -52.0 ps to +1.0 ps on
+extracted wires::
 
    [INFO RCX-0910] Routed: setup slack -50.921, total -1525.272, hold slack 6.318, pins at or over limits 0.
    [INFO RCX-0911] Round 1 kept: setup slack -3.061, total -3.061, hold slack 10.157, pins at or over limits 0.
    [INFO RCX-0911] Round 2 kept: setup slack 1.029, total 0.000, hold slack 10.157, pins at or over limits 0.
 
+The scan enable's tree
+----------------------
+
+Sign-off's timing of the fifth run passed setup and hold in both modes,
+but its reports held 169 pins at SS over the library's slew limit of
+320 ps, all on the scan enable's tree, which repair had never seen::
+
+   load_slew29597/A                        0.320000    0.497309   -0.177309 (VIOLATED)
+   u_mac_array.g_lane[3].u_lane.product_re[10]$_DFF_P_/SE    0.320000    0.496094   -0.176094 (VIOLATED)
+
+The functional constraints hold ``scan_en`` at 0, and under that constant
+the layout tool leaves the slew of the enable's nets out of its checks.
+Freed, its own extraction showed the same pins at 531 ps. The routing
+stages now lift the constant and make the enable's paths false, so that
+repair mends the slews without timing the enable at the core period.
+With the tree's slews mended, the repair on the global routes also ended
+at -11.1 ps instead of -50.2 ps.
+
 Results
 -------
 
-Each column is one run from the clock trees on. Slacks after routing are
-on the router's own estimate from its routes, and on extracted wires
-where marked.
+Each column is one run from the clock trees on; the last two share their
+placement and trees. Slacks are on the router's own estimate from its
+routes, and on extracted wires where marked.
 
-==============================  ============  ============  ============  ============
-figure                          M6 at 25%     M6 at 10%     banks apart   final
-==============================  ============  ============  ============  ============
-overflow (tracks)               5,194         37            36            45
-setup WNS SS, global route      -583.7 ps     -195.5 ps     -245.2 ps     -158.2 ps
-setup WNS SS, repaired          (stopped)     -73.9 ps      -70.3 ps      -50.2 ps
-router violations               (not run)     26            0             0
-setup WNS SS, routed            (not run)     -74.9 ps      -78.3 ps      -50.0 ps
-setup TNS SS, routed            (not run)     -5.15 ns      -1.48 ns      -2.28 ns
-setup WNS SS, routed, extracted (not run)     (not run)     (not run)     -52.0 ps
-setup WNS SS, repaired routes   (not run)     (not run)     (not run)     +1.0 ps
-hold WNS FF, repaired routes    (not run)     (not run)     (not run)     +10.2 ps
-==============================  ============  ============  ============  ============
+=================================  ==========  ==========  ==========  ==========  ==========
+figure                             M6 at 25%   M6 at 10%   banks       trees       enable
+                                                           apart       evened      free
+=================================  ==========  ==========  ==========  ==========  ==========
+overflow (tracks)                  5,194       37          36          45          45
+setup WNS SS, global route         -583.7 ps   -195.5 ps   -245.2 ps   -158.2 ps   -158.2 ps
+setup WNS SS, repaired             (stopped)   -73.9 ps    -70.3 ps    -50.2 ps    -11.1 ps
+router violations                  (not run)   26          0           0           0
+setup WNS SS, routed               (not run)   -74.9 ps    -78.3 ps    -50.0 ps    -19.6 ps
+setup TNS SS, routed               (not run)   -5.15 ns    -1.48 ns    -2.28 ns    -0.60 ns
+setup WNS SS, routed, extracted    (not run)   (not run)   (not run)   -52.0 ps    -12.3 ps
+setup WNS SS, repaired, extracted  (not run)   (not run)   (not run)   +1.0 ps     +0.7 ps
+hold WNS FF, repaired, extracted   (not run)   (not run)   (not run)   +10.2 ps    +10.1 ps
+=================================  ==========  ==========  ==========  ==========  ==========
 
 The final database, on extracted wires after the repair on the routes:
 
 =========================  ===========  ===========
 figure                     SS           FF
 =========================  ===========  ===========
-setup WNS                  +1.0 ps      +81.9 ps
+setup WNS                  +0.7 ps      +70.2 ps
 setup TNS                  0            0
-hold WNS                   +17.9 ps     +10.2 ps
-core clock insertion       349.5 ps     212.9 ps
-core clock skew            46.2 ps      29.2 ps
+hold WNS                   +23.7 ps     +10.1 ps
+core clock insertion       350.2 ps     212.9 ps
+core clock skew            46.9 ps      28.8 ps
 =========================  ===========  ===========
 
-On the router's estimate the same database reads -31.7 ps (TNS -0.67 ns,
-128 ends) at SS, since the estimate prices the long nets higher than
-extraction. The final run has 109,376 cells without taps and fillers,
-51,844 um2 with the macros (63% of the core), 1,475,303 um of wire
-(M6 357,625 um, M5 281,305 um, M3 273,401 um) and about 8,200 hold
+On the router's estimate the same database reads -9.5 ps at SS (TNS
+-0.05 ns, 24 ends), since the estimate prices the long nets higher than
+extraction. The final run has 109,501 cells without taps and fillers,
+51,983 um2 with the macros (63% of the core), 1,472,265 um of wire
+(M6 357,497 um, M3 278,862 um, M5 273,423 um) and about 8,200 hold
 buffers. The antenna check found nothing, as ASAP7 has no antenna rules.
 
 ============  ==========
@@ -122,13 +142,13 @@ stage         wall time
 ============  ==========
 placement     1:04
 clock trees   1:26
-global route  1:46
-routing       1:01
-repair        0:39
+global route  2:13
+routing       1:42
+repair        0:35
 GDS           0:21
 ============  ==========
 
-Detailed routing itself took 53 s. The GDS (``build/layout3/run5/bsdet.gds``)
+Detailed routing itself took 92 s. The GDS (``build/layout3/run6/bsdet.gds``)
 was streamed by ``flow/gds.py`` from the final DEF with the kit's cell
 layouts. The three macro cells have no layout in the kit and stay empty,
 as allowed for ``fake.*``. ``runs/layout-routed.png`` shows the routed
@@ -137,13 +157,13 @@ wires on M2 to M7 without the supply nets.
 Sign-off timing
 ---------------
 
-Sign-off's slack group ran on the final DEF, with its own extraction at
-SS, TT and FF, through a copy of the configuration that names this run's
-DEF and GDS (``signoff run build/layout3/bsdet_run5.toml --only
-slack,clocks -j 4 --out build/layout3/signoff``). It passed all 42 items
-in 871 s::
+Sign-off's slack and clock groups ran on the fifth run's DEF, with its
+own extraction at SS, TT and FF, through a copy of the configuration that
+names that run's DEF and GDS (``signoff run build/layout3/bsdet_run5.toml
+--only slack,clocks -j 4 --out build/layout3/signoff``)::
 
    PASS  slack        42 of 42 items passed, 871 s
+   PASS  clocks       22 of 22 items passed, 2131 s
 
 ==========  ===========  ===========  ===========
 mode        corner       setup        hold
@@ -155,21 +175,26 @@ shift       SS           +133.5 ps    +9.6 ps
 shift       FF           +394.0 ps    +6.7 ps
 ==========  ===========  ===========  ===========
 
-The worst setup at SS is a lane product path
-(``u_mac_array.g_lane[1].u_lane.b_rr[1]`` to ``part_re[16]``), and
-sign-off's worst is 5.8 ps above the layout tool's +1.0 ps.
+Its worst setup at SS is a lane product path
+(``u_mac_array.g_lane[1].u_lane.b_rr[1]`` to ``part_re[16]``), 5.8 ps
+above the layout tool's figure. It puts the core clock's mean arrival at
+306 ps at SS, its skew at 43.2 ps, the port skew at 18.3 ps and the
+clock slew at TT at 43.3 ps.
 
 What was not checked
 --------------------
 
-The paths through the macros rest on their typical views, as sign-off
-notes, and the routed clock tree reads 6 ps over its insertion limit on
-the router's estimate, though it passes on extracted wires.
-The floorplan check counts the stack height from the lowest to the
-highest bank and will now report 178.56 um against its limit of 177.6 um.
-The GDS was not checked against DRC or LVS, and the shift mode, the
+Sign-off's slack and clock groups ran on the fifth run, before the scan
+enable's slews were mended, and its electrical group has not yet run to
+its end on the final run. The paths through the macros rest on their
+typical views, as sign-off notes. The routed core tree reads 5 ps over
+its insertion limit on the router's estimate, though it passes on
+extracted wires. Placement and the clock stage still repair under the
+constant enable. The floorplan check counts the stack height from the
+lowest to the highest bank and will now report 178.56 um against its
+limit of 177.6 um. The GDS was not checked against DRC or LVS, and the
 power grid's drop and the equivalence of the routed netlist were not
 checked. The trees' repair on the global routes and the repair on the
 routed design come from tool hooks (``GLOBAL_ROUTE_HOOK`` and
-``ROUTE_REPAIR_HOOK``). Without them the flow runs, but the trees are
-not evened out and the routed design keeps its -52 ps.
+``ROUTE_REPAIR_HOOK``). Without them the flow runs, but the trees are not
+evened out and the routed design keeps its misses.
