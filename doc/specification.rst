@@ -576,9 +576,14 @@ register files). With about 11,000 um2 of cells the core is near 393 um by
 The macros stand in columns with their pin edges toward the logic that
 uses them. All their pins lie on one vertical edge, on M4, so they are
 placed at R0 (pins west) or MY (pins east). They block M1 to M4 only, and
-buses cross them on M5 to M7. No stack is taller than 177.6 um (one
-256x256 bank and two 64x256 banks, or three 64x256 banks), so every column
-still fits when the strip revision takes 5% of the height.
+buses cross them on M5 to M7. A stack holds one 256x256 bank and two
+64x256 banks, or three 64x256 banks, 177.6 um of macro. The banks of a
+stack stand 0.48 um (ten M4 tracks) apart, because the lowest pin of an
+upper bank lies 0.048 um above its edge, next to the supply pins of the
+bank below, and the router cannot separate them when the banks abut. No
+stack is then taller than 178.56 um, so every column still fits when the
+strip revision takes 5% of the height (a core of about 200 um at the
+measured cell area).
 
 ::
 
