@@ -31,7 +31,8 @@ SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 
 include tools/tools.mk
 
-.PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE
+.PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE \
+  model-test unit-tests lanes-check layout-checks clock-check
 FORCE:
 
 # content stamps
@@ -220,8 +221,46 @@ EARLY_INPUT ?= $(PLACED_DEF)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
+# the project's own checks
+UNIT_TESTS := $(sort $(wildcard tb/unit/*/run.sh))
+CHECK_DIR := $(BUILD)/checks
+
+model-test:
+	python3 model/test_model.py
+
+unit-tests:
+	for test in $(UNIT_TESTS); do \
+	  name=$$(basename $$(dirname $$test)); \
+	  echo "unit test $$name"; \
+	  UNIT_BUILD=$(BUILD)/unit/$$name LANES_OUT=$(BUILD)/unit/lanes bash $$test || exit 1; \
+	done
+
+lanes-check:
+	scripts/check_lanes.sh
+
+# floorplan, scan, clock and flow checks on the routed layout; each also
+# runs once on a bad input, which must fail
+layout-checks: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(LAYOUT_DIR)/1_floorplan.def
+	! python3 scripts/check_floorplan.py tests/cases/bad_floorplan/bsdet.def --floorplan tests/cases/bad_floorplan/bsdet.def --settings tests/cases/bad_floorplan/settings.tcl > $(CHECK_DIR)/bad_floorplan.txt
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt
+	python3 tests/cases/bad_scan/break_link.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(CHECK_DIR)/broken_scan.v
+	! python3 scripts/check_scan.py $(CHECK_DIR)/broken_scan.v $(LAYOUT_DIR)/scan_chains.txt > $(CHECK_DIR)/bad_scan.txt
+	python3 scripts/check_flow.py $(LAYOUT_DIR)/8_route_repair.log
+	! python3 scripts/check_flow.py tests/cases/bad_flow/route_repair.txt --pending /dev/null > $(CHECK_DIR)/bad_flow.txt
+
+# insertion delay and skew of the core tree with the macros' clock pins
+clock-check: export CLOCK_DB = $(abspath $(LAYOUT_DIR)/final.odb)
+clock-check: export CLOCK_ESTIMATE = extraction
+clock-check: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(call layout_stage,flow/clock_arrivals.tcl,$(CHECK_DIR)/clock_arrivals.log)
+	python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv
+	! python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
+
 # what every landing runs
-ci: bench early
+ci: model-test unit-tests lanes-check bench gds layout-checks clock-check early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early

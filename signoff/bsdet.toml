@@ -33,6 +33,67 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement, after synthesis"
 
+# register bits that no field implements
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[7]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port carries 32-bit words, and a write ignores the bits that no field of the register table implements"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.capture1", "u_core_reset.capture2"]
+reason = "reset pin, caught by the asynchronous-clear stages of its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_stream_n"]
+to = ["u_stream_reset.capture1", "u_stream_reset.capture2"]
+reason = "reset pin, caught by the asynchronous-clear stages of its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset.capture1", "u_reg_reset.capture2"]
+reason = "reset pin, caught by the asynchronous-clear stages of its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_stream_reset.assert3"]
+reason = "the stream domain's reset level, synchronized into the core for the FIFO reset region"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_core.read_pointer", "u_ingest.u_pack.write_pointer", "u_ingest.u_port.select_ack", "u_ingest.u_port.select_kept", "u_ingest.u_region.core_hold", "u_ingest.u_region.core_region_q", "u_ingest.u_region.stream_region_n", "u_loader.select_req", "u_regs.u_core.access_done", "u_regs.u_port.access_req"]
+reason = "Gray-coded FIFO pointers, the FIFO reset region's levels, the selection offer's request, acknowledge and kept flag, and the register access's request and done levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_pack.kinds"]
+to = ["u_ingest.u_core.issue_kind"]
+reason = "word kinds written beside the FIFO before the Gray write pointer shows the word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_loader.select_mask", "u_loader.select_valid", "u_loader.select_slot"]
+reason = "selection words held while the synchronized offer request stands"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.access_wdata", "u_regs.u_port.access_write", "u_regs.u_port.access_addr"]
+reason = "register access words held while the synchronized access request stands"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.access_rdata"]
+to = ["u_regs.u_port.reg_rdata"]
+reason = "read data held in the core while the synchronized done level stands"
+
 # the workload run's window across the slot boundary gives the activity
 [power]
 workload = "test=workload"
