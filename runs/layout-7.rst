@@ -157,36 +157,42 @@ wires on M2 to M7 without the supply nets.
 Sign-off timing
 ---------------
 
-Sign-off's slack and clock groups ran on the fifth run's DEF, with its
-own extraction at SS, TT and FF, through a copy of the configuration that
-names that run's DEF and GDS (``signoff run build/layout3/bsdet_run5.toml
---only slack,clocks -j 4 --out build/layout3/signoff``)::
+Sign-off's own extraction and timing at SS, TT and FF ran through a copy
+of the configuration that names a run's DEF and GDS, first on the fifth
+run (``signoff run build/layout3/bsdet_run5.toml --only slack,clocks -j
+4 --out build/layout3/signoff``), then on the final one with the
+electrical group (``bsdet_run6.toml --only slack,electrical,clocks -j 6
+--out build/layout3/signoff6``)::
 
-   PASS  slack        42 of 42 items passed, 871 s
-   PASS  clocks       22 of 22 items passed, 2131 s
+   run 5:  PASS  slack        42 of 42 items passed, 871 s
+   run 5:  PASS  clocks       22 of 22 items passed, 2131 s
+   final:  PASS  electrical   13 of 13 items passed, 494 s
+   final:  PASS  slack        42 of 42 items passed, 498 s
 
-==========  ===========  ===========  ===========
-mode        corner       setup        hold
-==========  ===========  ===========  ===========
-func        SS           +6.8 ps      +9.6 ps
-func        TT           +63.4 ps     +9.9 ps
-func        FF           +87.0 ps     +6.7 ps
-shift       SS           +133.5 ps    +9.6 ps
-shift       FF           +394.0 ps    +6.7 ps
-==========  ===========  ===========  ===========
+==========  ===========  ===========  ===========  ===========
+mode        corner       setup, run 5 hold, run 5  setup        hold
+==========  ===========  ===========  ===========  ===========
+func        SS           +6.8 ps      +9.6 ps      +15.4 ps     +22.8 ps
+func        TT           +63.4 ps     +9.9 ps      +57.5 ps     +15.5 ps
+func        FF           +87.0 ps     +6.7 ps      +78.2 ps     +9.7 ps
+shift       SS           +133.5 ps    +9.6 ps      +133.1 ps    +22.8 ps
+shift       FF           +394.0 ps    +6.7 ps      +393.9 ps    +9.7 ps
+==========  ===========  ===========  ===========  ===========
 
-Its worst setup at SS is a lane product path
-(``u_mac_array.g_lane[1].u_lane.b_rr[1]`` to ``part_re[16]``), 5.8 ps
-above the layout tool's figure. It puts the core clock's mean arrival at
-306 ps at SS, its skew at 43.2 ps, the port skew at 18.3 ps and the
-clock slew at TT at 43.3 ps.
+On the fifth run the worst setup at SS was a lane product path
+(``u_mac_array.g_lane[1].u_lane.b_rr[1]`` to ``part_re[16]``), and
+sign-off read it 5.8 ps above the layout tool, as it read the final run
+14.7 ps above. Its clock group put the core clock's mean arrival at 306
+ps at SS, its skew at 43.2 ps, the port skew at 18.3 ps and the clock
+slew at TT at 43.3 ps. On the final run no pin is over a slew limit in
+either mode.
 
 What was not checked
 --------------------
 
-Sign-off's slack and clock groups ran on the fifth run, before the scan
-enable's slews were mended, and its electrical group has not yet run to
-its end on the final run. The paths through the macros rest on their
+Sign-off's clock group ran on the fifth run, whose trees the final run
+evened out again on new global routes. Its other groups were not run.
+The paths through the macros rest on their
 typical views, as sign-off notes. The routed core tree reads 5 ps over
 its insertion limit on the router's estimate, though it passes on
 extracted wires. Placement and the clock stage still repair under the
