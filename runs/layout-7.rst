@@ -59,14 +59,14 @@ repair and from -70.3 to -50.2 ps after it.
 
 The misses left after detailed routing are long nets and deep adders:
 
-==============================================  ===============================================  ==========
-start                                           end                                              slack
-==============================================  ===============================================  ==========
-``u_mac_array.u_gram.cycle_hot[7]``             ``u_mac_array.g_lane[1].u_lane.b_ir[19]``        -78.3 ps
-``u_ingest.u_ibuf1.u_macro``                    ``u_ingest.u_core.stage_words[91]``              -76.5 ps
-``u_mac_array.g_lane[0].u_lane.digits_rr[1][14]``  ``u_mac_array.g_lane[0].u_lane.part_re[25]``  -74.9 ps
-``u_chan_store.u_chan0.u_macro``                ``u_tracker.u_trk_dec.u_macro``                  -63.7 ps
-==============================================  ===============================================  ==========
+===================================================  ============================================  ==========
+start                                                end                                           slack
+===================================================  ============================================  ==========
+``u_mac_array.u_gram.cycle_hot[7]``                  ``u_mac_array.g_lane[1].u_lane.b_ir[19]``     -78.3 ps
+``u_ingest.u_ibuf1.u_macro``                         ``u_ingest.u_core.stage_words[91]``           -76.5 ps
+``u_mac_array.g_lane[0].u_lane.digits_rr[1][14]``    ``u_mac_array.g_lane[0].u_lane.part_re[25]``  -74.9 ps
+``u_chan_store.u_chan0.u_macro``                     ``u_tracker.u_trk_dec.u_macro``               -63.7 ps
+===================================================  ============================================  ==========
 
 These are from the second and third runs. The repair on the routed
 design (``flow/route_repair.tcl``, with a tool hook) extracts the wires,
@@ -169,15 +169,15 @@ electrical group (``bsdet_run6.toml --only slack,electrical,clocks -j 6
    final:  PASS  electrical   13 of 13 items passed, 494 s
    final:  PASS  slack        42 of 42 items passed, 498 s
 
-==========  ===========  ===========  ===========  ===========
-mode        corner       setup, run 5 hold, run 5  setup        hold
-==========  ===========  ===========  ===========  ===========
-func        SS           +6.8 ps      +9.6 ps      +15.4 ps     +22.8 ps
-func        TT           +63.4 ps     +9.9 ps      +57.5 ps     +15.5 ps
-func        FF           +87.0 ps     +6.7 ps      +78.2 ps     +9.7 ps
-shift       SS           +133.5 ps    +9.6 ps      +133.1 ps    +22.8 ps
-shift       FF           +394.0 ps    +6.7 ps      +393.9 ps    +9.7 ps
-==========  ===========  ===========  ===========  ===========
+======  ======  =============  =============  =============  =============
+mode    corner  setup, run 5   hold, run 5    setup, final   hold, final
+======  ======  =============  =============  =============  =============
+func    SS      +6.8 ps        +9.6 ps        +15.4 ps       +22.8 ps
+func    TT      +63.4 ps       +9.9 ps        +57.5 ps       +15.5 ps
+func    FF      +87.0 ps       +6.7 ps        +78.2 ps       +9.7 ps
+shift   SS      +133.5 ps      +9.6 ps        +133.1 ps      +22.8 ps
+shift   FF      +394.0 ps      +6.7 ps        +393.9 ps      +9.7 ps
+======  ======  =============  =============  =============  =============
 
 On the fifth run the worst setup at SS was a lane product path
 (``u_mac_array.g_lane[1].u_lane.b_rr[1]`` to ``part_re[16]``), and
