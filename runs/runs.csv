@@ -3,4 +3,4 @@ synth-1,3e9d6ce,synthesis,-0.132,-40.931,-0.021,,,52370.6
 synth-2,3e9d6ce,synthesis,-0.132,-40.931,-0.021,,,52370.6
 synth-3,6c0af5c,synthesis,-0.180,-2.551,-0.021,,,50234.1
 synth-4,48e7af9,synthesis,0.021,0.000,-0.021,,,47251.0
-synth-4-layout,48e7af9,gds,0.001,0.000,0.010,44,0,51844
+synth-4-layout,48e7af9,gds,0.007,0.000,0.007,44,0,51844

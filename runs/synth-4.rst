@@ -84,6 +84,25 @@ end (its extraction, not the sign-off's)::
    Design area 51844 um^2 63% utilization.
 
 Global routing left 44 tracks of overflow on 43 gcell edges, all with
-free tracks, and detailed routing closed them. The sign-off was not run
-on this layout, and no bench or equivalence check has passed on this
-netlist yet.
+free tracks, and detailed routing closed them.
+
+The sign-off's timing group then ran on that final DEF, with the
+configuration of signoff/bsdet.toml plus three [[crossing]] entries (the
+reset pins, the synchronized levels and pointers, and the held words),
+and its crossings check on the same DEF::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 168 pins over; worst load_slew29597/A 0.4973 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  sdc, constrained, exceptions, corners, parasitics
+   PASS  crossings    5 of 5 items passed
+   figures: setup_slack_ns=0.006783 hold_slack_ns=0.006685 timed_endpoints=1.0928e+05
+
+So both SDCs hold in a whole timing run after the tree, with the port
+budgets on their reference pins, and setup and hold meet in both modes at
+every corner, as estimates, since the SRAM views are typical only. The
+slew misses lie on buffers that placement put on long load-port nets.
+No bench, gate simulation or equivalence check has passed on this netlist
+yet: ``make equiv`` on it ended inconclusive (exit 2) after 47 minutes
+on 8 threads.
