@@ -102,7 +102,8 @@ and its crossings check on the same DEF::
 So both SDCs hold in a whole timing run after the tree, with the port
 budgets on their reference pins, and setup and hold meet in both modes at
 every corner, as estimates, since the SRAM views are typical only. The
-slew misses lie on buffers that placement put on long load-port nets.
+slew misses are at the inputs of buffers that the layout's repair added
+(``load_slew*``), so the nets that drive them need stronger drivers.
 No bench, gate simulation or equivalence check has passed on this netlist
 yet: ``make equiv`` on it ended inconclusive (exit 2) after 47 minutes
 on 8 threads.
