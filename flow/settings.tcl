@@ -113,7 +113,7 @@ set macro_y_step 2.16
 # supply pins of a bank abutting below, so the banks of a stack stand
 # ten M4 tracks apart.
 set macro_stack_gap 0.48
-set max_stack_height 177.6
+set max_stack_height 178.56
 set band_min_width 15.0
 set rows_channel_min_width 8.0
 set tap_master TAPCELL_ASAP7_75t_L
