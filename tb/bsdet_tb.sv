@@ -43,6 +43,7 @@ module bsdet_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_STALLS = 2;
+  localparam int READY_LOW = 3;
 
   localparam real STREAM_PERIOD = 1.0172;
   localparam real REG_PERIOD = 5.0;
@@ -870,6 +871,8 @@ module bsdet_tb;
         stall_phase = (stall_phase + 1) % 7000;
         det_tready <= #CORE_SKEW stall_phase >= 3000 && $urandom_range(3, 0) == 0;
       end
+      READY_LOW:
+        det_tready <= #CORE_SKEW 1'b0;
       default:
         det_tready <= #CORE_SKEW 1'b1;
     endcase
@@ -1336,8 +1339,14 @@ module bsdet_tb;
     open_all();
     traffic_on = 1'b1;
 
+    // hold the output so that the reset finds a beat waiting on it
     wait_stream_at(1, 5 * 24 + 13, 7);
-    note("core reset");
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 200 && det_tvalid !== 1'b1; i++)
+      @(posedge clk_core);
+    if (det_tvalid !== 1'b1)
+      fail("no beat waiting on the output when the core reset begins");
+    note("core reset with a beat held on the output");
     core_reset_low();
     acks = reg_acks;
 
@@ -1357,6 +1366,7 @@ module bsdet_tb;
         core_reset_high();
       end
     join
+    ready_mode = READY_TOGGLE;
 
     // the load of slot 2 was in the loader and is lost with it
     if (lost) begin
@@ -1607,10 +1617,11 @@ module bsdet_tb;
     traffic_on = 1'b1;
     last_vector = slot_vectors[0] - 1;
 
-    // Slot 0 is cut in symbol 3, so slot 1 starts early and slot 0 ends
-    // with the vectors that were sent.
+    // Slot 0 is cut in symbol 6, so slot 1 starts early and slot 0 ends
+    // with the vectors that were sent. The cut falls while Gram jobs for
+    // symbol 7 run, which the early end must cancel.
     stream_cut_slot = 0;
-    stream_cut_vector = 3 * 24 + 5;
+    stream_cut_vector = 6 * 24 + 21;
     slot_required[0] = stream_cut_vector;
 
     // slot 1: early in slot 0
@@ -1683,7 +1694,12 @@ module bsdet_tb;
     short_slot[1] = 0;
     short_vector[1] = 4 * 24 + 9;
     short_length[1] = 17;
-    short_count = 2;
+
+    // a one-beat packet right behind a whole one, early while the FIFO has room
+    short_slot[2] = 0;
+    short_vector[2] = 3;
+    short_length[2] = 1;
+    short_count = 3;
 
     // surplus subcarriers after slot 0, and in slot 3 a symbol mark moved
     // into symbol 3 and one left out at the start of symbol 6
@@ -1695,13 +1711,17 @@ module bsdet_tb;
     mark_vector[1] = 6 * 24;
     mark_count = 2;
 
-    // padding replaces beams 60 to 63, so the model's word holds only if
-    // none of them is selected
+    // The one-beat packet keeps beams 0 to 3 only, so its word is checked
+    // for its place alone. Padding replaces beams 60 to 63 of the 15-beat
+    // packet, so the model's word holds only if none of them is selected.
     mask = load_mem[slot_load_base[0]][63:0];
+    skip_slot[0] = 0;
+    skip_vector[0] = short_vector[2];
+    skip_count = 1;
     if (mask[63:60] != 4'd0) begin
-      skip_slot[0] = 0;
-      skip_vector[0] = short_vector[0];
-      skip_count = 1;
+      skip_slot[1] = 0;
+      skip_vector[1] = short_vector[0];
+      skip_count = 2;
       note("padded subcarrier carries selected beams: its word is checked by header only");
     end
     for (int s = 0; s < 4; s++) begin
@@ -1721,7 +1741,7 @@ module bsdet_tb;
       @(posedge clk_core);
     reg_expect(REG_FRAMING, 32'hFFFF_FFFF, 32'd3, "FRAMING after the surplus subcarriers");
     wait_for_drain();
-    check_counters(2, 2, 0, 2, 2, 0, 5);
+    check_counters(2, 2, 0, 3, 2, 0, 5);
   endtask
 
   task automatic run_registers();
