@@ -101,9 +101,9 @@ own estimate instead of extraction, the routed core tree reads 385.2 ps
 of insertion at SS, over the 380 ps limit, and 46.7 ps of skew. Sign-off
 extracts the wires, so the extracted figure is the one that counts, but
 the margin is thin. Sign-off's clock group passed all 22 items on the
-routed database of the run before the final one, which has the same
-trees: it puts the core clock's mean arrival at 306 ps at SS, the skew at
-43.2 ps and the clock slew at TT at 43.3 ps, against 60 ps.
+final routed database: it puts the core clock's mean arrival at 306 ps
+at SS, the skew at 43.7 ps and the clock slew at TT at 45.4 ps, against
+60 ps.
 
 The check failed as it should on the routed tree with limits tightened on
 the command line, and on a missing and an empty table::
@@ -142,7 +142,5 @@ What was not checked
 --------------------
 
 The skew figure leaves out OCV and CRPR, which the timer's own reports
-put on top. Sign-off's clock group has not yet run on the final
-database, whose trees were evened out again on new global routes. The
-useful-skew options of the tree builder were not tried. Hold at the fast
+put on top. The useful-skew options of the tree builder were not tried. Hold at the fast
 corner uses the macros' typical views.

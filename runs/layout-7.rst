@@ -168,6 +168,7 @@ electrical group (``bsdet_run6.toml --only slack,electrical,clocks -j 6
    run 5:  PASS  clocks       22 of 22 items passed, 2131 s
    final:  PASS  electrical   13 of 13 items passed, 494 s
    final:  PASS  slack        42 of 42 items passed, 498 s
+   final:  PASS  clocks       22 of 22 items passed, 1686 s
 
 ======  ======  =============  =============  =============  =============
 mode    corner  setup, run 5   hold, run 5    setup, final   hold, final
@@ -182,17 +183,16 @@ shift   FF      +394.0 ps      +6.7 ps        +393.9 ps      +9.7 ps
 On the fifth run the worst setup at SS was a lane product path
 (``u_mac_array.g_lane[1].u_lane.b_rr[1]`` to ``part_re[16]``), and
 sign-off read it 5.8 ps above the layout tool, as it read the final run
-14.7 ps above. Its clock group put the core clock's mean arrival at 306
-ps at SS, its skew at 43.2 ps, the port skew at 18.3 ps and the clock
-slew at TT at 43.3 ps. On the final run no pin is over a slew limit in
-either mode.
+14.7 ps above. On the final run its clock group puts the core clock's
+mean arrival at 306 ps at SS, its skew at 43.7 ps, the port skew at 17.6
+ps and the clock slew at TT at 45.4 ps (43.2, 18.3 and 43.3 on the fifth
+run), and no pin is over a slew limit in either mode.
 
 What was not checked
 --------------------
 
-Sign-off's clock group ran on the fifth run, whose trees the final run
-evened out again on new global routes. Its other groups were not run.
-The paths through the macros rest on their
+Of sign-off's groups only slack, electrical and clocks were run. The
+paths through the macros rest on their
 typical views, as sign-off notes. The routed core tree reads 5 ps over
 its insertion limit on the router's estimate, though it passes on
 extracted wires. Placement and the clock stage still repair under the
