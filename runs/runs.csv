@@ -4,3 +4,8 @@ synth-2,3e9d6ce,synthesis,-0.132,-40.931,-0.021,,,52370.6
 synth-3,6c0af5c,synthesis,-0.180,-2.551,-0.021,,,50234.1
 synth-4,48e7af9,synthesis,0.021,0.000,-0.021,,,47251.0
 synth-4-layout,48e7af9,gds,0.007,0.000,0.007,44,0,51844
+layout-5,3730cef,placement,0.012,0.000,,957,,
+layout-6,48e7af9,cts,-0.015,-0.064,0.001,,,51341
+layout-7,48e7af9,global_route,-0.011,-0.025,0.010,45,,51982
+layout-7,48e7af9,route,-0.020,-0.603,0.009,45,0,51982
+layout-7,48e7af9,signoff,0.015,0.000,0.010,45,0,51983
