@@ -33,12 +33,14 @@ interface      behaviour of the bench
 beam stream    16 beats a subcarrier with beam_tvalid held high (the full
                stream rate). beam_tuser carries the slot and symbol marks and
                the slot number on the first beat and zeros on the others,
-               except in run malformed, where the others are random.
+               except in run malformed, where the others are random. A run
+               can leave a slot out or cut one short.
 load port      Each slot's header and block words with load_valid held high,
                so that the next load goes as early as load_ready allows.
                A header waits until the register settings are written.
 output stream  det_tready high, toggling at random, or held low for 3,000
-               core cycles in every 7,000, depending on the run.
+               core cycles in every 7,000, depending on the run, and held
+               low ahead of the core reset in run reset_core.
 register port  Four-phase accesses, with the address and data set one cycle
                before reg_req rises.
 =============  ===============================================================
@@ -47,8 +49,9 @@ What every run checks
 ---------------------
 
 Vectors must leave in stream order with no gaps. A slot that runs must
-give all its 14 x 12 N vectors, a dropped slot none, and a slot cut by a
-reset the first vectors of its stream order and no later one. The bench
+give all its 14 x 12 N vectors, a dropped slot none, a slot cut short on
+the stream exactly the vectors sent, and a slot cut by a reset the first
+vectors of its stream order and no later one. The bench
 checks det_tlast on the fourth beat only, det_tuser on the four beats of
 subcarrier 0 of symbol 0, and that the beat and its data hold while
 det_tready is low.
@@ -56,7 +59,8 @@ det_tready is low.
 The header of a load must not be taken before the slot of the previous
 load has begun on the stream, because the loader takes a header only once
 the previous load has been used by its slot. A core reset clears this
-condition, since the loader forgets its load.
+condition, since the loader forgets its load, and so does the load of a
+slot left out of the stream, which is discarded.
 
 For each reset pin, load_ready, det_tvalid, beam_tready and reg_ack of its
 domain must be low from the fourth rising edge of the domain's clock after
@@ -98,7 +102,8 @@ Runs
    * - reset_core
      - small
      - rst_core_n low for 40 ns at beat 7 of subcarrier 13 of symbol 5
-       of slot 15, det_tready toggling. Register writes issued during
+       of slot 15, det_tready toggling, and held low from that point
+       until a beat waits on the output, so that the reset finds it. Register writes issued during
        the reset finish only after it. Slot 0, whose load was lost in
        the reset, is dropped, and slots 1 and 2 run whole.
      - DR-6, R2-1
@@ -113,9 +118,11 @@ Runs
    * - reset_reg
      - small
      - rst_reg_n under a register read in progress at the same point,
-       and a new access in the first cycle after the pin rises.
-       Settings and counters are kept. Registers are read throughout
-       the run.
+       and a new access in the first cycle after the pin rises. That
+       access must take at least 4 cycles longer than the quickest access
+       before the reset, because the register side takes it at the sixth
+       edge. Settings and counters are kept. Registers are read
+       throughout the run.
      - DR-6
    * - reset_phase
      - none
@@ -129,21 +136,30 @@ Runs
      - small
      - Output stalls of 3,000 core cycles that fill the FIFO. Every vector
        of three slots, FIFO_PEAK from 125 to 128 and LANE_STALLS above 0.
+       In three stalls, LANE_STALLS is read at cycles 1,500 and 2,700 of
+       the stall with beam_tready low, and must rise by at least half
+       the cycles between the reads.
      - R2-5
    * - selection
      - small
-     - The load of slot 15 early in slot 14, the load of slot 0 after
-       slot 0 began (the stream must hold after its first beat), and
-       the load of slot 1 in the last subcarrier of slot 0. A core
-       reset in symbol 12 of slot 1 with the selection of slot 2 on the
-       stream side: slot 2 enters with no new load, runs whole once its
-       load is sent again, and slot 3 follows.
+     - Slot 14 cut after subcarrier 20 of symbol 6, while the Gram
+       jobs for symbol 7 run, so that slot 15 starts early: slot 14
+       gives exactly the 165 vectors sent and ABORTED reads 1. The load of slot 15 early in slot 14, the load
+       of slot 0 after slot 0 began (the stream must hold after its
+       first beat), and the load of slot 1 in the last subcarrier of
+       slot 0. A core reset in symbol 12 of slot 1 with the selection of
+       slot 2 on the stream side: slot 2 enters with no new load, runs
+       whole once its load is sent again, and slot 3 follows.
      - DR-5
    * - malformed
      - malformed
-     - Masks of 15 and 17 ones (slots 10 and 11), and a 15-beat and a
-       17-beat packet in slot 9. The counters rise by exactly these,
-       and slot 12 runs whole.
+     - Masks of 15 and 17 ones (slots 10 and 11), a one-beat packet
+       right behind a whole one, a 15-beat and a 17-beat packet in
+       slot 9, and 3 surplus subcarriers after slot 9.
+       In slot 12 a symbol mark on subcarrier 5 of symbol 3 and none on
+       subcarrier 0 of symbol 6. FRAMING reads 3 once slot 12 begins to
+       leave and 5 at the end, the other counters rise by exactly their
+       faults, and slot 12 runs whole.
      - DR-8, R2-2
    * - registers
      - small_notrack
@@ -156,13 +172,20 @@ Runs
      - small
      - A core reset between words 39 and 40 of the first load, a stray
        word where a header is due, and load_first on a data word. Words
-       dropped in the hunt are not counted, and BAD_LOADS ends at 2.
+       dropped in the hunt are not counted. Slot 2 is left out of the
+       stream, so its load is older than slot 3 and is discarded, and
+       slot 3, whose first beat found the selection of slot 2, is
+       dropped with its load used up. BAD_LOADS ends at 3 and DROPPED
+       at 1.
      - R2-1
    * - search
      - search_t0, search_t2, search_l1, search_l2
      - The four cases one after another, each with its flip limit and
        tenure written while the block is idle. Every hard bit and
-       reliability against the model.
+       reliability against the model. In symbol 7 of the first, SEARCH
+       is written with the setting of search_l1, and the slot must
+       switch once from the words of search_t0 to those of search_l1
+       within the write's window.
      - DR-1, DR-3, DR-10
 
 The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
@@ -180,11 +203,22 @@ the two ends divided by the vectors after the first. The check allows the
 ends 7 cycles, because a vector can wait up to one turn of the seven-stage
 loop for its place in the engine.
 
+**SEARCH write during traffic.** The search cases carry the same loads
+and beams, and tracking is off, so each vector of the first slot must
+equal either its search_t0 word or its search_l1 word. Words that are
+equal in both cases tell nothing. The bench fails a vector that matches
+neither, a vector with the old word after one with the new, a vector that
+left the block before reg_req rose with the new word, and a vector whose
+subcarrier's first beat was taken after reg_ack rose with the old word.
+Between these bounds the switch point is free, as the interface allows.
+The run prints where it fell (vector 122 old, vector 124 new).
+
 **Malformed packets.** A 17-beat packet is cut at beat 16, so its vector
 still equals the model's. A 15-beat packet is padded with zeros in beams
 60 to 63. Its vector is checked against the model when none of these
 beams is selected and is otherwise checked for its place in the order
-only.
+only. The one-beat packet keeps beams 0 to 3 alone, and its vector is
+checked for its place only.
 
 Running the bench
 -----------------
@@ -208,8 +242,10 @@ SRAM and clock gate models of sim/, build it, and pass the run's name:
      -f build/bench/bench.f -Mdir build/bench/obj -j 4 -o bsdet_tb
    build/bench/obj/bsdet_tb +test=reset_core +period_ns=0.6779
 
-The eleven runs take about 16 s together. The bench also runs in the
-team's four-state simulator, whose command is in tools/.
+The eleven runs take 30 to 40 s of CPU time together, depending on the
+load of the machine, and the sign-off notes when they pass 40 s. The
+bench also runs in the team's four-state simulator, whose command is in
+tools/.
 
 Figures
 -------
@@ -228,12 +264,95 @@ line                            meaning
 ``FIGURE lane_stalls``          LANE_STALLS over the window
 ==============================  =============================================
 
+Mutants
+-------
+
+You run the mutant check from a clean export of the commit, because it
+reads every source in the tree:
+
+.. code-block:: sh
+
+   signoff run signoff/bsdet.toml --only lock,design,bench,mutants
+
+On the committed RTL the check stops before it draws a mutant. It
+simulates the RTL as Yosys writes it, and Yosys writes the search
+engine's diagonal capture (a part-select of ``stage2.diagonal`` at 16
+times the layer) as a select at a negative offset, which Verilator reads
+at offset 0. The diagonal of every layer but 0 is then lost, and every run
+with traffic fails with no mutant on. The figures below come from a trial
+copy in which that capture is written as a loop over the eight layers,
+each with a constant part-select. The loop means the same and removes the
+negative offset.
+
+=========================================  =============  ================
+bench, RTL                                 all (bar 26)   control (bar 14)
+=========================================  =============  ================
+32df081, RTL of fab4e6d with trial search  25 of 30       17 of 20
+fab4e6d, RTL of fab4e6d with trial search  26 of 30       17 of 20
+=========================================  =============  ================
+
+Both rows draw the same mutants. The one gained is the register side's
+reset synchronizer releasing one edge early, which the access after the
+register reset in run reset_reg now catches. The survivors of the second
+row, and why no test at the ports catches them:
+
+============================================  =================================================
+mutant                                        reason
+============================================  =================================================
+sched, reset of the buffer-1 Gram counters    The counters are cleared at every slot start and
+lost                                          early end, and nothing reads them before that.
+mac_gram, the block-36 entry of the thirds    Block numbers stop at 15 at 4 lanes.
+table matches block 37
+search_reliability, bit 2 of the middle       Shows only for a cost difference of exactly
+field held at 1 in the clip test              -16384 on bit b2 of layer 0, which the cases
+                                              never give.
+sched, bit 4 of the block position held at    Bit 4 of the block number is always 0 with
+0 while the subcarrier steps                  16 blocks.
+search, engine_empty ignores the stages       The early end then comes while vectors are still
+(control)                                     in the engine, but the next load's first Gram
+                                              write came 224 core cycles later, after the last
+                                              vector had left.
+loader, block_allowed held at 1 (control)     The port already takes a block's words only
+                                              below the write limit.
+sched, second job queue entry on a pop and    The queue never holds two jobs at 4 lanes.
+push at two (control)
+============================================  =================================================
+
+Coverage
+--------
+
+The coverage check needs only the sources:
+
+.. code-block:: sh
+
+   signoff run signoff/bsdet.toml --only coverage
+
+=======================  =======================  =======================
+bench                    lines                    branches
+=======================  =======================  =======================
+32df081                  1804 of 1844 (97.8%)     741 of 759 (97.6%)
+fab4e6d                  1828 of 1844 (99.1%)     749 of 759 (98.7%)
+=======================  =======================  =======================
+
+These points are not reached:
+
+- The saturation of the matched filter (``scale_matched``), of the Gram
+  entries (``clip`` in the lanes) and of the tracker's update when its
+  shifted step overflows. The cases keep the channel at its stated scale,
+  and no case drives signals large enough to saturate.
+- The default items of the sequencer's phase and of the Gram unit's
+  state, which no input reaches.
+- The second entry of the tracker job queue. A block starts only with the
+  queue empty, and at 4 lanes a job is taken long before the next block
+  can push one.
+- The loader's skid register holding its word while the head word waits.
+  No run holds the head word while the skid register is full.
+
 What the bench leaves out
 -------------------------
 
-LANE_STALLS is checked only over the workload window and after the
-backpressure run, and FIFO_PEAK only against its range. Register writes
-during traffic only write the values in force, because the interface
-leaves the vector at which a changed setting applies to timing. The stale-load case of the slot matching table (a load
-older than its slot) and surplus subcarriers are not driven. The scan ports
-are held at zero.
+FIFO_PEAK is checked only against its range. A vector that is in the
+engine when SEARCH is written and takes the new value cannot be told from
+one admitted after the write, unless the mixed setting changes its word.
+Changes that move only timing, such as the order of requests on a channel
+bank, are not seen. The scan ports are held at zero.
