@@ -318,8 +318,9 @@ module search
   always_comb begin
     stage2 = vector[2];
     stage2.f = f_next;
-    if (capture) begin
-      stage2.diagonal[16*layer2 +: 16] = unit_operand[32*layer2 +: 16] ^ {16{unit_invert[0]}};
+    for (int m = 0; m < 8; m++) begin
+      if (capture && layer2 == 3'(m))
+        stage2.diagonal[16*m +: 16] = unit_operand[32*m +: 16] ^ {16{unit_invert[0]}};
     end
   end
 
