@@ -139,7 +139,7 @@ Runs
        In three stalls, LANE_STALLS is read at cycles 1,500 and 2,700 of
        the stall with beam_tready low, and must rise by at least half
        the cycles between the reads.
-     - R2-5
+     - R2-5, open failure
    * - selection
      - small
      - Slot 14 cut after subcarrier 20 of symbol 6, while the Gram
@@ -263,6 +263,25 @@ line                            meaning
 ``FIGURE fifo_peak``            FIFO_PEAK at the end of the run
 ``FIGURE lane_stalls``          LANE_STALLS over the window
 ==============================  =============================================
+
+Open failures
+-------------
+
+Run backpressure fails, and tb/pending lists it. In each of its three
+stalls LANE_STALLS rises by 0 over 1,200 core cycles in which det_tready
+is low and the FIFO is full. The interface counts the cycles in which the
+lanes waited with a subcarrier ready. In these cycles the lanes hold
+finished vectors that the engine cannot take, and the FIFO holds
+subcarriers. The sequencer counts a cycle only while ``lanes_ready`` is
+high, that is, while the lanes are free and a start condition holds them
+back, so the RTL misses these cycles. The same run with det_tready held
+high ends at 1,355 against 1,163 with the stalls, so the stalls add
+nothing. The check passes on a trial copy of the sequencer that counts
+every cycle in which a subcarrier waits. The workload's window at full
+rate stays at 0, as the specification expects.
+
+Because the mutant check needs every run to pass with no mutant on, it
+cannot run until this miss is mended.
 
 Mutants
 -------

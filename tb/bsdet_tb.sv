@@ -1571,6 +1571,40 @@ module bsdet_tb;
     check_counters(4, 0, 0, 0, 0, 0, 0);
   endtask
 
+  // Sample LANE_STALLS twice inside an output stall, while beam_tready is
+  // low because the FIFO is full. The lanes then hold finished vectors and
+  // wait with subcarriers ready, so the count must follow the cycles.
+  int stall_windows = 0;
+
+  task automatic sample_lane_stalls();
+    logic [31:0] first;
+    logic [31:0] second;
+    longint      first_cycle;
+    longint      second_cycle;
+
+    while (stall_windows < 3) begin
+      while (stall_phase != 1500)
+        @(posedge clk_core);
+      if (beam_tready !== 1'b0)
+        continue;
+      first_cycle = core_cycle;
+      reg_read(REG_LANE_STALLS, first);
+      while (stall_phase != 2700)
+        @(posedge clk_core);
+      if (beam_tready !== 1'b0)
+        continue;
+      second_cycle = core_cycle;
+      reg_read(REG_LANE_STALLS, second);
+      stall_windows++;
+      if (longint'(second - first) < (second_cycle - first_cycle) / 2)
+        fail($sformatf("LANE_STALLS rose by %0d over %0d cycles of a stalled output with the FIFO full",
+                       second - first, second_cycle - first_cycle));
+      else
+        note($sformatf("LANE_STALLS rose by %0d over %0d cycles of a stalled output", second - first,
+                       second_cycle - first_cycle));
+    end
+  endtask
+
   task automatic run_backpressure();
     logic [31:0] peak;
     logic [31:0] stalls;
@@ -1584,13 +1618,17 @@ module bsdet_tb;
     ready_mode = READY_STALLS;
     open_all();
     traffic_on = 1'b1;
+    fork
+      sample_lane_stalls();
+    join_none
     wait_for_drain();
+    if (stall_windows == 0)
+      fail("no output stall with the FIFO full in which to sample LANE_STALLS");
     reg_read(REG_FIFO_PEAK, peak);
     note($sformatf("FIFO_PEAK %0d", peak));
     if (peak < 125 || peak > 128)
       fail($sformatf("FIFO_PEAK reads %0d after the output stalled, expected a full FIFO", peak));
 
-    // the lanes wait behind the stalled output with subcarriers ready
     reg_read(REG_LANE_STALLS, stalls);
     note($sformatf("LANE_STALLS %0d", stalls));
     if (stalls == 0)
