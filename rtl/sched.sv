@@ -655,6 +655,24 @@ module sched
                           : second_tracked ? {block_pair, 1'b1}
                           : 5'd0;
 
+  // cycles since the last vector start, held at the frame length
+  logic [7:0] frame_age;
+  logic       frame_over;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_age <= 8'(FRAME_CYCLES);
+    end else if (vector_start) begin
+      frame_age <= 8'd0;
+    end else if (frame_age < 8'(FRAME_CYCLES)) begin
+      frame_age <= frame_age + 8'd1;
+    end
+  end
+
+  // A wait counts once a frame's time has passed without a start, which
+  // takes in the lanes holding a vector that the engine cannot take.
+  assign frame_over = frame_age == 8'(FRAME_CYCLES);
+
   // events and status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -671,7 +689,7 @@ module sched
       event_aborted <= abort_done;
       event_bad_packet <= (vector_start | record_drop) & record_bad_packet;
       event_framing <= (vector_start & (record_symbol_start != block_mark)) | (record_drop & slot_complete);
-      event_lane_stall <= (phase == PHASE_RECORD) & slot_open & lanes_ready & subcarrier_here & ~vector_start;
+      event_lane_stall <= (phase == PHASE_RECORD) & slot_open & (lanes_ready | frame_over) & subcarrier_here & ~vector_start;
       track_flush <= abort_done;
     end
   end
