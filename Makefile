@@ -88,7 +88,7 @@ sim: $(foreach run,$(BENCH_RUNS),$(SIM_DIR)/run$(run).pass)
 
 # the sign-off's bench check
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 # equivalence of the synthesized netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
