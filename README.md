@@ -25,8 +25,8 @@ estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.475 GHz, uncertainty 20 ps | +2.0 ps at SS on the layout tool's extraction; sign-off +15.4 ps on layout run 7 and -12.6 ps on commit 934a96b | CI run; runs/layout-7.rst; sign-off run of 934a96b |
-| hold | uncertainty 8 ps, SS and FF | +10.0 ps at FF, +12.6 ps at SS | CI run |
+| core clock, setup | 1.475 GHz, uncertainty 20 ps | sign-off slack passes in both modes at SS, TT and FF (42 of 42 items); +2.0 ps at SS on the layout tool's extraction | sign-off slack run on the CI layout of 0408ef7; CI run |
+| hold | uncertainty 8 ps, SS and FF | passes in the same sign-off run; +10.0 ps at FF on the layout tool's extraction | as above |
 | throughput | at most 224 lane cycles a vector | 56.000 cycles x 4 lanes = 224 | bench run workload |
 | flip latency | at most 7 cycles, at most 7 vectors in flight | 7 cycles and 7 vectors, by assertion | tb/unit/search |
 | core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 367.9 ps and 49.9 ps at SS, 225.7 ps and 38.3 ps at FF | scripts/check_clock.py in CI |
@@ -41,15 +41,16 @@ estimate.
 
 ## What is closed and what is open
 
-The design is not signed off. The latest whole sign-off run (commit
-934a96b) passed lock, size, design, bench, coverage, gatesim, equiv,
-placement, grid, macros, routing, power, lvs, corners, parasitics, clocks,
-sdc, constrained and exceptions. It failed slack (-12.6 ps at SS on one
-lane path), electrical (62 slew misses on the scan enable's tree, mended
-in a later commit), ir (2.41% on VDD), structure and crossings (both now
-answered by entries in signoff/bsdet.toml) and mutants (the workload run
-differs when the RTL is read without delays). signoff/pending lists what
-is still open, with its figure.
+The design is not signed off. The one whole sign-off run (commit
+934a96b, runs/signoff-1.rst) passed lock, size, design, bench, coverage,
+gatesim, equiv, rtl, placement, grid, macros, routing, power, drc, lvs,
+corners, parasitics, clocks, sdc, constrained and exceptions. Of the
+checks it failed, slack, electrical, structure and crossings have since
+passed on the CI layout of commit 0408ef7, and mutants on commit 60f08c2
+(the bars of 26 of 30 and 14 of 20 met). The static drop on VDD (2.41%
+against 2%) and the recorded figures (runs/signoff.csv) stay open, as
+signoff/pending lists. No whole sign-off run has yet been made on the
+latest commit.
 
 Closed: the specification, interface and review table; the reference
 model and its cases; the RTL at full size, which passes the eleven runs of
@@ -57,10 +58,12 @@ the top-level testbench and the unit tests; both constraint modes; the
 floorplan, power grid, scan chains, clock trees and routing, with the
 layout tool's own checks; the GDS.
 
-Open: sign-off slack at SS, the static drop on VDD and the feed points of
-the chip grid, the mutants, the equivalence proof of the routed netlist by
-the project's own equivalence step (inconclusive after 47 minutes), the
-RTL freeze and the strip revision. Two consequences of the lane count are
+Open: the static drop on VDD and the feed points of the chip grid, a
+whole sign-off run on the latest commit, the equivalence proof of the
+routed netlist by the project's own equivalence step (inconclusive after
+47 minutes; the sign-off's own equiv and rtl checks pass), the four-state
+reset simulation, an SLVT-share check script, `make signoff`, the RTL
+freeze and the strip revision. Two consequences of the lane count are
 for chip integration: at 16 blocks a slice, the 264 blocks of the carrier
 take 17 slices, and the cell count is about 109,000 rather than 80,000.
 
