@@ -280,9 +280,6 @@ nothing. The check passes on a trial copy of the sequencer that counts
 every cycle in which a subcarrier waits. The workload's window at full
 rate stays at 0, as the specification expects.
 
-Because the mutant check needs every run to pass with no mutant on, it
-cannot run until this miss is mended.
-
 Mutants
 -------
 
@@ -293,27 +290,30 @@ reads every source in the tree:
 
    signoff run signoff/bsdet.toml --only lock,design,bench,mutants
 
-On the committed RTL the check stops before it draws a mutant. It
-simulates the RTL as Yosys writes it, and Yosys writes the search
-engine's diagonal capture (a part-select of ``stage2.diagonal`` at 16
-times the layer) as a select at a negative offset, which Verilator reads
-at offset 0. The diagonal of every layer but 0 is then lost, and every run
-with traffic fails with no mutant on. The figures below come from a trial
-copy in which that capture is written as a loop over the eight layers,
-each with a constant part-select. The loop means the same and removes the
-negative offset.
+Up to fab4e6d the check stopped before it drew a mutant. It simulates the
+RTL as Yosys writes it, and Yosys wrote the search engine's diagonal
+capture (a part-select of ``stage2.diagonal`` at 16 times the layer) as a
+select at a negative offset, which Verilator reads at offset 0. The
+diagonal of every layer but 0 was then lost, and every run with traffic
+failed with no mutant on. Commit 60f08c2 writes that capture as a loop
+over the eight layers, each with a constant part-select, which means the
+same. The first two rows below come from a trial copy of fab4e6d with that
+loop, and the third from 60f08c2 itself. Since 12d70d5 the backpressure
+run fails (see Open failures), and the check judges no mutant until that
+miss is mended.
 
 =========================================  =============  ================
 bench, RTL                                 all (bar 26)   control (bar 14)
 =========================================  =============  ================
 32df081, RTL of fab4e6d with trial search  25 of 30       17 of 20
 fab4e6d, RTL of fab4e6d with trial search  26 of 30       17 of 20
+fab4e6d, RTL of 60f08c2                    26 of 30       17 of 20
 =========================================  =============  ================
 
-Both rows draw the same mutants. The one gained is the register side's
+The three rows draw the same mutants. The one gained is the register side's
 reset synchronizer releasing one edge early, which the access after the
-register reset in run reset_reg now catches. The survivors of the second
-row, and why no test at the ports catches them:
+register reset in run reset_reg now catches. The survivors of the last two
+rows, and why no test at the ports catches them:
 
 ============================================  =================================================
 mutant                                        reason
