@@ -267,18 +267,13 @@ line                            meaning
 Open failures
 -------------
 
-Run backpressure fails, and tb/pending lists it. In each of its three
-stalls LANE_STALLS rises by 0 over 1,200 core cycles in which det_tready
-is low and the FIFO is full. The interface counts the cycles in which the
-lanes waited with a subcarrier ready. In these cycles the lanes hold
-finished vectors that the engine cannot take, and the FIFO holds
-subcarriers. The sequencer counts a cycle only while ``lanes_ready`` is
-high, that is, while the lanes are free and a start condition holds them
-back, so the RTL misses these cycles. The same run with det_tready held
-high ends at 1,355 against 1,163 with the stalls, so the stalls add
-nothing. The check passes on a trial copy of the sequencer that counts
-every cycle in which a subcarrier waits. The workload's window at full
-rate stays at 0, as the specification expects.
+None. Run backpressure failed from 12d70d5 to 55310dd: in each of its
+three stalls LANE_STALLS rose by 0 over 1,200 core cycles in which
+det_tready was low and the FIFO full, because the sequencer counted a
+cycle only while ``lanes_ready`` was high. Since 55310dd the sequencer
+also counts every cycle past a frame's length without a start while a
+subcarrier waits, and the run reads 1,202 over the 1,200 cycles. The
+workload's window at full rate stays at 0, as the specification expects.
 
 Mutants
 -------
@@ -298,9 +293,8 @@ diagonal of every layer but 0 was then lost, and every run with traffic
 failed with no mutant on. Commit 60f08c2 writes that capture as a loop
 over the eight layers, each with a constant part-select, which means the
 same. The first two rows below come from a trial copy of fab4e6d with that
-loop, and the third from 60f08c2 itself. Since 12d70d5 the backpressure
-run fails (see Open failures), and the check judges no mutant until that
-miss is mended.
+loop, and the third from 60f08c2 itself. From 12d70d5 to 55310dd the
+backpressure run failed, and the check judged no mutant in that span.
 
 =========================================  =============  ================
 bench, RTL                                 all (bar 26)   control (bar 14)
