@@ -302,11 +302,12 @@ bench, RTL                                 all (bar 26)   control (bar 14)
 32df081, RTL of fab4e6d with trial search  25 of 30       17 of 20
 fab4e6d, RTL of fab4e6d with trial search  26 of 30       17 of 20
 fab4e6d, RTL of 60f08c2                    26 of 30       17 of 20
+83103af                                    26 of 30       17 of 20
 =========================================  =============  ================
 
-The three rows draw the same mutants. The one gained is the register side's
+The rows draw the same mutants. The one gained is the register side's
 reset synchronizer releasing one edge early, which the access after the
-register reset in run reset_reg now catches. The survivors of the last two
+register reset in run reset_reg now catches. The survivors of the last three
 rows, and why no test at the ports catches them:
 
 ============================================  =================================================
@@ -345,6 +346,7 @@ bench                    lines                    branches
 =======================  =======================  =======================
 32df081                  1804 of 1844 (97.8%)     741 of 759 (97.6%)
 fab4e6d                  1828 of 1844 (99.1%)     749 of 759 (98.7%)
+83103af                  1836 of 1852 (99.1%)     753 of 763 (98.7%)
 =======================  =======================  =======================
 
 These points are not reached:
