@@ -25,7 +25,7 @@ estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.475 GHz, uncertainty 20 ps | sign-off slack passes in both modes at SS, TT and FF (42 of 42 items); +2.0 ps at SS on the layout tool's extraction | sign-off slack run on the CI layout of 0408ef7; CI run |
+| core clock, setup | 1.475 GHz, uncertainty 20 ps | sign-off slack passes in both modes at SS, TT and FF (42 of 42 items) on 0408ef7; from 55310dd on the layout tool reads -19.8 ps at SS, listed in signoff/pending | sign-off slack run on the CI layout of 0408ef7; CI runs |
 | hold | uncertainty 8 ps, SS and FF | passes in the same sign-off run; +10.0 ps at FF on the layout tool's extraction | as above |
 | throughput | at most 224 lane cycles a vector | 56.000 cycles x 4 lanes = 224 | bench run workload |
 | flip latency | at most 7 cycles, at most 7 vectors in flight | 7 cycles and 7 vectors, by assertion | tb/unit/search |
@@ -38,6 +38,8 @@ estimate.
 | static IR drop | within 2% per rail | 2.41% on VDD, fed over all M7 straps | sign-off run of 934a96b |
 | cells | about 80,000 placed, 21 SRAM macros | 108,779 after routing, 21 macros | CI run |
 | lane count | 3 to 10 after trial synthesis | 4 lanes, 16 blocks | doc/specification.rst, "Choice of lanes" |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off mutant check in CI, commit f1ef41e |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off coverage check, commit 83103af |
 
 ## What is closed and what is open
 
@@ -46,8 +48,8 @@ The design is not signed off. The one whole sign-off run (commit
 gatesim, equiv, rtl, placement, grid, macros, routing, power, drc, lvs,
 corners, parasitics, clocks, sdc, constrained and exceptions. Of the
 checks it failed, slack, electrical, structure and crossings have since
-passed on the CI layout of commit 0408ef7, and mutants on commit 60f08c2
-(the bars of 26 of 30 and 14 of 20 met). The static drop on VDD (2.41%
+passed on the CI layout of commit 0408ef7, and mutants pass in CI (the
+bars of 26 of 30 and 14 of 20 met). The static drop on VDD (2.41%
 against 2%) and the recorded figures (runs/signoff.csv) stay open, as
 signoff/pending lists. No whole sign-off run has yet been made on the
 latest commit.
