@@ -25,8 +25,8 @@ estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.475 GHz, uncertainty 20 ps | sign-off slack passes in both modes at SS, TT and FF (42 of 42 items) on 0408ef7; from 55310dd on the layout tool reads -19.8 ps at SS, listed in signoff/pending | sign-off slack run on the CI layout of 0408ef7; CI runs |
-| hold | uncertainty 8 ps, SS and FF | passes in the same sign-off run; +10.0 ps at FF on the layout tool's extraction | as above |
+| core clock, setup | 1.475 GHz, uncertainty 20 ps | sign-off slack passes in both modes at SS, TT and FF (42 of 42 items), worst setup +0.1 ps; the layout tool's own extraction reads -19.8 ps at SS, listed in signoff/pending | sign-off slack run on the CI layout of 55310dd |
+| hold | uncertainty 8 ps, SS and FF | passes in the same run, worst hold +1.4 ps | as above |
 | throughput | at most 224 lane cycles a vector | 56.000 cycles x 4 lanes = 224 | bench run workload |
 | flip latency | at most 7 cycles, at most 7 vectors in flight | 7 cycles and 7 vectors, by assertion | tb/unit/search |
 | core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 367.9 ps and 49.9 ps at SS, 225.7 ps and 38.3 ps at FF | scripts/check_clock.py in CI |
