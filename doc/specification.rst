@@ -568,10 +568,28 @@ Floorplan
 
 The outline is a rectangle twice as wide as high, sized at RTL freeze for
 58% starting utilization (cell and macro area of the synthesized netlist
-over the core). The macros take 33,838 um2 (16 x 1,556.1 for the 64x256
-banks, 3 x 2,793.0 for the 256x256 banks and 2 x 280.9 for the 128x64
-register files). With about 11,000 um2 of cells the core is near 393 um by
-197 um.
+over the core). The RTL is frozen as of commit 55310dd, and from then on
+every RTL change needs a reason from a report, a review finding or a
+failing test. The frozen synthesis gives these areas:
+
+=====================================  ============
+item                                   area (um2)
+=====================================  ============
+standard cells                         14,227.4
+16 banks of 64x256 (1,556.1 each)      24,897.6
+3 banks of 256x256 (2,793.0 each)      8,379.0
+2 register files of 128x64 (280.9)     561.8
+cells and macros                       48,065.8
+core needed at 58%                     82,872.1
+=====================================  ============
+
+With a core margin m of 2.16 um (eight rows) on every side and a die of
+width 2H and height H, the core is (2H - 2m)(H - 2m). Setting that to
+82,872.1 um2 gives H = 206.80 um. Rounded to whole rows of 0.27 um, the
+core is 750 rows high, so the die is 413.64 um by 206.82 um and the core
+409.32 um by 202.50 um (82,887 um2), which the netlist fills to 57.99%.
+flow/settings.tcl holds the outline, and the floorplan stage stops if a
+netlist no longer fills it to 58% within half a point.
 
 The macros stand in columns with their pin edges toward the logic that
 uses them. All their pins lie on one vertical edge, on M4, so they are
@@ -582,8 +600,7 @@ stack stand 0.48 um (ten M4 tracks) apart, because the lowest pin of an
 upper bank lies 0.048 um above its edge, next to the supply pins of the
 bank below, and the router cannot separate them when the banks abut. No
 stack is then taller than 178.56 um, so every column still fits when the
-strip revision takes 5% of the height (a core of about 200 um at the
-measured cell area).
+strip revision takes 5% of the height (10.3 um of the 202.5 um core).
 
 ::
 
@@ -607,7 +624,13 @@ strip revision. Macro halos are 2 um.
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins, since the chip
 grid takes M8 and M9. The grid leaves M6 tracks free over macro columns B
-and C, which about 1,600 nets cross.
+and C, which about 1,600 nets cross. The register files get M5 and M6
+straps at twice the core's density, because all of a register file's
+current enters through its thin M4 pins. The static drop is taken from
+the crossings of the chip's M8 straps with the block's M7 straps, one M8
+strap of each net every 21.6 um (integration notes, "Power grid").
+scripts/feed_points.py writes those points into the sign-off
+configuration from the grid settings.
 
 Clock, scan and threshold voltages
 ----------------------------------

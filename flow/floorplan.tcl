@@ -81,24 +81,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# size the die: width = aspect x height, core inset by the margin on every side
+# take the outline frozen with the RTL
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} {
     break
   }
 }
-set row_height [microns [$row_site getHeight]]
 set site_width [microns [$row_site getWidth]]
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set a $die_aspect
 set m $core_margin
-set b [expr {2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_needed}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - 2.0 * $m) / $row_height)}]
-set die_height [expr {$rows * $row_height + 2.0 * $m}]
-set die_width [expr {$a * $die_height}]
 set core_x0 $m
 set core_y0 $m
 set core_x1 [expr {$die_width - $m}]
@@ -108,6 +99,12 @@ set core_height [expr {$core_y1 - $core_y0}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
   $die_width $die_height $core_width $core_height [expr {100.0 * $utilization}]]
+
+# A netlist that no longer fits the frozen outline at its utilization needs a new derivation.
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "floorplan: utilization %.2f%% is off the frozen outline's %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -101,6 +101,10 @@ foreach macro {fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
 # floorplan
+# The outline was sized at RTL freeze from the synthesized netlist
+# (specification, "Floorplan").
+set die_width 413.64
+set die_height 206.82
 set target_utilization 0.58
 set utilization_tolerance 0.005
 set die_aspect 2.0
