@@ -25,7 +25,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # Over columns B and C the M6 straps stand four times further apart, so that
-# the lanes' buses to the tracker side find free M6 tracks.
+# the lanes' buses to the tracker side find free M6 tracks. The core grid runs
+# up to the banks' edges, because with a halo its M5 straps stopped short of
+# the first rail above a stack and left that row without vias.
 set free_banks {}
 foreach column $m6_free_columns {
   foreach bank [column_banks $column] {
@@ -34,13 +36,23 @@ foreach column $m6_free_columns {
 }
 if {[llength $free_banks] > 0} {
   define_pdn_grid -name sparse_m6 -voltage_domains CORE -macro \
-    -instances $free_banks -halo $macro_halo
+    -instances $free_banks -halo $macro_grid_halo
   add_pdn_stripe -grid sparse_m6 -layer M5 {*}[dict_options $strap_m5_macro]
   add_pdn_stripe -grid sparse_m6 -layer M6 {*}[dict_options [dict replace $strap_m6 pitch $strap_m6_sparse_pitch]]
   add_pdn_connect -grid sparse_m6 -layers {M4 M5}
   add_pdn_connect -grid sparse_m6 -layers {M5 M6}
   add_pdn_connect -grid sparse_m6 -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 }
+
+# The analysis puts a register file's whole current into one node of a thin
+# M4 pin, so its straps stand twice as dense to give that pin more vias.
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells $register_file_master -halo $macro_grid_halo
+add_pdn_stripe -grid register_files -layer M5 {*}[dict_options $strap_m5_register_file]
+add_pdn_stripe -grid register_files -layer M6 {*}[dict_options $strap_m6_register_file]
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # straps over every other macro, down to its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_grid_halo

@@ -209,6 +209,9 @@ set strap_m6_sparse_pitch 21.6
 # Macros get their supply down M5 from M6, which is sparse over B and C, so
 # their M5 straps stand twice as dense as the core's.
 set strap_m5_macro {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set strap_m5_register_file {width 0.12 spacing 0.072 pitch 1.35 offset 0.3}
+set strap_m6_register_file {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set register_file_master fakeregfile_128x64
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
 set m6_free_columns {B C}
 set cut_pitch_m6_m7 {0.078 0.078}
