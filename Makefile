@@ -32,7 +32,7 @@ SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 include tools/tools.mk
 
 .PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE \
-  model-test unit-tests lanes-check layout-checks clock-check
+  model-test unit-tests lanes-check layout-checks clock-check feed-check signoff
 FORCE:
 
 # content stamps
@@ -86,9 +86,9 @@ $(SIM_DIR)/run%.pass: $(SIM_DIR)/inputs.sha256
 sim: $(foreach run,$(BENCH_RUNS),$(SIM_DIR)/run$(run).pass)
 	@echo "sim: $(words $(BENCH_RUNS)) passed, 0 failed"
 
-# the sign-off's bench check
+# the sign-off's bench, mutant and coverage checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 # equivalence of the synthesized netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
@@ -259,8 +259,24 @@ clock-check: $(FINAL_DEF)
 	python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv
 	! python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
 
+# feed points of the drop analysis, from the grid settings
+signoff/bsdet.feed.toml: flow/settings.tcl scripts/feed_points.py
+	python3 scripts/feed_points.py flow/settings.tcl $@
+
+feed-check:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/feed_points.py flow/settings.tcl $(CHECK_DIR)/bsdet.feed.toml
+	cmp $(CHECK_DIR)/bsdet.feed.toml signoff/bsdet.feed.toml
+	! python3 scripts/feed_points.py tests/cases/bad_feed/settings.tcl $(CHECK_DIR)/bad_feed.toml 2> $(CHECK_DIR)/bad_feed.txt
+
+# the whole sign-off, after the layout and the project's own checks
+SIGNOFF_JOBS ?= 6
+
+signoff: gds layout-checks clock-check feed-check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+
 # what every landing runs
-ci: model-test unit-tests lanes-check bench gds layout-checks clock-check early
+ci: model-test unit-tests lanes-check feed-check bench gds layout-checks clock-check early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early

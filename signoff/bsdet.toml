@@ -1,4 +1,4 @@
-include = "signoff/bsdet.limits.toml"
+include = ["signoff/bsdet.limits.toml", "signoff/bsdet.feed.toml"]
 design = "design.json"
 
 [files]
@@ -99,3 +99,9 @@ reason = "read data held in the core while the synchronized done level stands"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# the outline frozen with the RTL, 413.64 um by 206.82 um
+[[goal]]
+figure = "die_area_um2"
+min = 85548.0
+max = 85550.0
