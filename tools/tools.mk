@@ -49,6 +49,15 @@ poppy sim --threads $(SIM_THREADS) --top $(1) --seed $(3) $(2) $(4) 2>&1 | tee $
 grep -v '^poppy: ' $(5) | tail -n 1 | grep -qx 'BENCH PASS'
 endef
 
+# four-state reset run: $(call reset_simulate,TOP,FILES,PLUSARGS,LOG)
+# Path delays and timing checks are off, so that a netlist runs on the kit's
+# cell models from unknown flop states. One shell line, so that a caller can
+# negate it for a bad input. The run passes only when the simulator exits 0
+# and the testbench's last line is RESET PASS.
+define reset_simulate
+mkdir -p $(dir $(4)) && poppy sim --threads $(SIM_THREADS) --seed 1 -nospecify --top $(1) $(2) $(3) 2>&1 | tee $(4) && grep -v '^poppy: ' $(4) | tail -n 1 | grep -qx 'RESET PASS'
+endef
+
 # equivalence of a netlist with the RTL: $(call prove,FOLDER,TOP,NETLIST,STAGES,FILES,CLOCKS,RESETS)
 # The checker refuses inputs in its working folder, so they lie one folder
 # below, and a path through a symbolic link, so the hints go by their real path.
