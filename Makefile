@@ -32,7 +32,7 @@ SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 include tools/tools.mk
 
 .PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE \
-  model-test unit-tests lanes-check layout-checks clock-check
+  model-test unit-tests lanes-check layout-checks clock-check reset-x
 FORCE:
 
 # content stamps
@@ -89,6 +89,32 @@ sim: $(foreach run,$(BENCH_RUNS),$(SIM_DIR)/run$(run).pass)
 # the sign-off's bench check
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+# four-state reset simulation on the RTL and on the synthesized netlist
+# Each patch in tests/cases/bad_reset must make the RTL fail on the output
+# that names it.
+RESET_DIR := $(BUILD)/reset
+RESET_BENCH := tb/reset_tb.sv
+CLOCK_PERIODS = $(call design," ".join("+" + c["port"] + "_period_ns=" + str(c["period_ns"]) for c in d["clocks"]))
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+MACRO_MODELS := $(wildcard sim/fake*.v)
+
+# The kit models RVT only, so the LVT and SLVT cells take copies of them.
+$(RESET_DIR)/cells.v: scripts/cell_models.py $(KIT_CELL_MODELS)
+	mkdir -p $(RESET_DIR)
+	python3 scripts/cell_models.py $@ $(KIT_CELL_MODELS)
+
+reset-x: $(NETLIST) $(RESET_DIR)/cells.v
+	$(call reset_simulate,reset_tb,$(RTL) $(MODELS) $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/rtl.log)
+	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(NETLIST) $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/netlist.log)
+	for patch in tests/cases/bad_reset/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  echo "reset-x: $$patch must fail on $$name"; \
+	  rm -rf $(RESET_DIR)/$$name && mkdir -p $(RESET_DIR)/$$name && cp -r rtl $(RESET_DIR)/$$name/ && \
+	  patch -s -p1 -d $(RESET_DIR)/$$name < $$patch && \
+	  ! { $(call reset_simulate,reset_tb,$(patsubst rtl/%,$(RESET_DIR)/$$name/rtl/%,$(RTL)) $(MODELS) $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/$$name/run.log); } > /dev/null && \
+	  grep -m 1 "FAIL $$name is" $(RESET_DIR)/$$name/run.log || exit 1; \
+	done
 
 # equivalence of the synthesized netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
@@ -260,7 +286,7 @@ clock-check: $(FINAL_DEF)
 	! python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
 
 # what every landing runs
-ci: model-test unit-tests lanes-check bench gds layout-checks clock-check early
+ci: model-test unit-tests lanes-check bench reset-x gds layout-checks clock-check early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early
+	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(RESET_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early
