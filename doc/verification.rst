@@ -371,3 +371,104 @@ engine when SEARCH is written and takes the new value cannot be told from
 one admitted after the write, unless the mixed setting changes its word.
 Changes that move only timing, such as the order of requests on a channel
 bank, are not seen. The scan ports are held at zero.
+
+Reset in four states
+--------------------
+
+The testbench ``reset_tb`` (tb/reset_tb.sv) checks that no control output
+of ``bsdet`` is unknown after reset. It runs in the four-state simulator
+on the RTL, with the SRAM and clock gate models of sim/, and on the
+synthesized netlist, with the kit's cell models and the SRAM models of
+sim/. In both, every flip-flop starts unknown, and the netlist runs
+without path delays or timing checks. You run both with:
+
+.. code-block:: sh
+
+   make reset-x
+
+The clocks run at the periods of design.json, which the Makefile passes
+to the testbench as ``+clk_core_period_ns``, ``+clk_stream_period_ns`` and
+``+clk_reg_period_ns``. Every input is held at a known, idle value:
+det_tready at 1, and every other input, scan_en included, at 0. Each
+reset pin changes on a falling edge of its own clock, so the edge counts
+of the interface document hold exactly. The run first holds all three
+pins low for 16 cycles of their own clocks and releases them, then resets
+the core, stream and register domains alone, one after another. Each
+release is followed by 400 edges of the domain's clock before the next
+step.
+
+Each output is sampled just before every rising edge of its own clock:
+
+=============  ===========  ===================================================
+output         clock        checks
+=============  ===========  ===================================================
+load_ready     clk_core     known, low in reset, high again after each release
+det_tvalid     clk_core     known, low in reset
+det_tlast      clk_core     known
+det_tuser      clk_core     known
+beam_tready    clk_stream   known, low in reset, high again after each release
+reg_ack        clk_reg      known, low in reset
+=============  ===========  ===================================================
+
+An output must be known (0 or 1) from the fifth edge after the first fall
+of its domain's pin to the end of the run, through the later resets of
+every domain. A handshake output must be 0 from the fourth edge after its
+pin falls through the fifth edge after the pin rises. load_ready and
+beam_tready must be 1 at some edge of the 400 after each release of their
+own domain, because an idle port takes transfers again, so a block that
+never leaves reset cannot pass.
+
+The data outputs are left out. det_tdata is loaded only with a beat and
+is unknown until the first vector, and reg_rdata is valid only while
+reg_ack is high. scan_out carries the scan chains in shift mode and is
+tied low until placement stitches them.
+
+Results at commit db43498:
+
+=====================  ========  ==========  =======  =======  ===============  ========
+design                 clk_core  clk_stream  clk_reg  unknown  active in reset  run time
+=====================  ========  ==========  =======  =======  ===============  ========
+RTL                    7,202     4,794       971      0        0                1 s
+synthesized netlist    7,202     4,794       971      0        0                2 to 5 s
+=====================  ========  ==========  =======  =======  ===============  ========
+
+The clock columns count the edges at which the outputs of that clock were
+checked. Every output was unknown before the first reset in both runs, so
+the checks start from unknown states. The run time is the wall time with
+4 threads, and ``make reset-x`` with the bad inputs below takes under
+10 s once the netlist is built.
+
+**Bad inputs.** ``make reset-x`` applies each patch in
+tests/cases/bad_reset/ to a copy of rtl/ and requires the RTL run to fail
+on the output that names the patch. Both were seen to fail at commit
+db43498:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - patch
+     - fault
+     - first failure
+   * - det_tlast.patch
+     - The output stage's beat counter has no reset, so det_tlast, which
+       marks its last beat, stays unknown.
+     - ``det_tlast is x at clk_core edge 25, 7 edges after the rise of
+       rst_core_n``, and on every later edge
+   * - load_ready.patch
+     - load_ready follows the logic's reset only, so it drops one edge
+       late.
+     - ``load_ready is x at clk_core edge 6, inside the reset of
+       rst_core_n``, and 1 at the fourth edge after the fall of the core
+       reset alone
+
+A patch that removes the reset of the det_tlast flip-flop itself was also
+run by hand. Because the idle output stage reloads that flip-flop on every
+cycle, it was unknown only through the fifth edge after the release, and
+the run failed inside the reset window.
+
+**What this run leaves out.** With idle inputs, a register without reset
+that only traffic reaches stays unseen, as do the SRAM outputs before
+their first write. The bench runs in the same simulator with traffic
+(``make sim``) and fails on an unknown handshake output after reset, on
+the RTL only.
