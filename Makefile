@@ -264,8 +264,8 @@ unit-tests:
 lanes-check:
 	scripts/check_lanes.sh
 
-# floorplan, scan, clock and flow checks on the routed layout; each also
-# runs once on a bad input, which must fail
+# floorplan, scan, clock, flow and threshold-voltage checks on the routed
+# layout; each also runs once on a bad input, which must fail
 layout-checks: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(LAYOUT_DIR)/1_floorplan.def
@@ -275,6 +275,10 @@ layout-checks: $(FINAL_GDS)
 	! python3 scripts/check_scan.py $(CHECK_DIR)/broken_scan.v $(LAYOUT_DIR)/scan_chains.txt > $(CHECK_DIR)/bad_scan.txt
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/8_route_repair.log
 	! python3 scripts/check_flow.py tests/cases/bad_flow/route_repair.txt --pending /dev/null > $(CHECK_DIR)/bad_flow.txt
+	python3 scripts/check_vt.py $(NETLIST)
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
+	! python3 scripts/check_vt.py tests/cases/bad_vt/bsdet.v > $(CHECK_DIR)/bad_vt.txt
+	grep -q '^FAIL SLVT share' $(CHECK_DIR)/bad_vt.txt
 
 # insertion delay and skew of the core tree with the macros' clock pins
 clock-check: export CLOCK_DB = $(abspath $(LAYOUT_DIR)/final.odb)
