@@ -266,7 +266,8 @@ lanes-check:
 
 # floorplan, scan, clock, flow and threshold-voltage checks on the routed
 # layout; each also runs once on a bad input, which must fail
-layout-checks: $(FINAL_GDS)
+# The reset simulation of the routed netlist takes its bad inputs in reset-x.
+layout-checks: $(FINAL_GDS) $(RESET_DIR)/cells.v
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(LAYOUT_DIR)/1_floorplan.def
 	! python3 scripts/check_floorplan.py tests/cases/bad_floorplan/bsdet.def --floorplan tests/cases/bad_floorplan/bsdet.def --settings tests/cases/bad_floorplan/settings.tcl > $(CHECK_DIR)/bad_floorplan.txt
@@ -279,6 +280,7 @@ layout-checks: $(FINAL_GDS)
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
 	! python3 scripts/check_vt.py tests/cases/bad_vt/bsdet.v > $(CHECK_DIR)/bad_vt.txt
 	grep -q '^FAIL SLVT share' $(CHECK_DIR)/bad_vt.txt
+	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(LAYOUT_DIR)/final.v $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/final.log)
 
 # insertion delay and skew of the core tree with the macros' clock pins
 clock-check: export CLOCK_DB = $(abspath $(LAYOUT_DIR)/final.odb)

@@ -378,13 +378,11 @@ Reset in four states
 The testbench ``reset_tb`` (tb/reset_tb.sv) checks that no control output
 of ``bsdet`` is unknown after reset. It runs in the four-state simulator
 on the RTL, with the SRAM and clock gate models of sim/, and on the
-synthesized netlist, with the kit's cell models and the SRAM models of
-sim/. In both, every flip-flop starts unknown, and the netlist runs
-without path delays or timing checks. You run both with:
-
-.. code-block:: sh
-
-   make reset-x
+synthesized and the routed netlist, with the kit's cell models and the
+SRAM models of sim/. In each, every flip-flop starts unknown, and a
+netlist runs without path delays or timing checks. You run it on the RTL
+and the synthesized netlist with ``make reset-x``, and the layout checks
+(``make layout-checks``, after ``make gds``) run it on the routed netlist.
 
 The clocks run at the periods of design.json, which the Makefile passes
 to the testbench as ``+clk_core_period_ns``, ``+clk_stream_period_ns`` and
@@ -430,10 +428,15 @@ design                 clk_core  clk_stream  clk_reg  unknown  active in reset  
 =====================  ========  ==========  =======  =======  ===============  ========
 RTL                    7,202     4,794       971      0        0                1 s
 synthesized netlist    7,202     4,794       971      0        0                2 to 5 s
+routed netlist         7,202     4,794       971      0        0                3 to 6 s
 =====================  ========  ==========  =======  =======  ===============  ========
 
+The routed netlist is that of the CI build of commit f1ef41e, whose RTL,
+constraints, flow scripts and tool layer are those of db43498. That
+netlist holds the scan flip-flops and stitched chains, with scan_en at 0.
+
 The clock columns count the edges at which the outputs of that clock were
-checked. Every output was unknown before the first reset in both runs, so
+checked. Every output was unknown before the first reset in every run, so
 the checks start from unknown states. The run time is the wall time with
 4 threads, and ``make reset-x`` with the bad inputs below takes under
 10 s once the netlist is built.
