@@ -475,3 +475,45 @@ that only traffic reaches stays unseen, as do the SRAM outputs before
 their first write. The bench runs in the same simulator with traffic
 (``make sim``) and fails on an unknown handshake output after reset, on
 the RTL only.
+
+Threshold-voltage share
+-----------------------
+
+scripts/check_vt.py counts the standard cells of a netlist by the
+threshold voltage in their names (suffix ``_SL`` for SLVT, ``_L`` for LVT,
+``_R`` for RVT) and fails when the SLVT share passes the limit of the
+specification. Macros, which are the masters that design.json lists, and
+physical-only cells (tap, fill and decap) are left out, and the output
+says how many of each. The layout checks run it on the synthesized and
+the routed netlist:
+
+.. code-block:: sh
+
+   python3 scripts/check_vt.py build/synth/bsdet.v
+   python3 scripts/check_vt.py build/layout/final.v
+
+A master of no known kind, a statement that the script cannot read, a file
+with no module and a netlist with no standard cell each fail the check.
+A hierarchical netlist is counted through its modules, from the one
+module that no other instantiates.
+
+Results at commit 24273c1:
+
+==============================  ==============  ==============  ==============  ==============
+netlist                         standard cells  SLVT            LVT             RVT
+==============================  ==============  ==============  ==============  ==============
+synthesized (``make synth``)    90,516          7,628 (8.4%)    13,849 (15.3%)  69,039 (76.3%)
+routed (CI build of f1ef41e)    108,194         11,510 (10.6%)  22,231 (20.5%)  74,453 (68.8%)
+==============================  ==============  ==============  ==============  ==============
+
+Both leave out 21 macros. Neither holds a physical-only cell, because the
+layout writes its netlist without them. The layout flow was not run for
+these figures: the routed netlist is that of the CI build named above.
+
+**Bad input.** tests/cases/bad_vt/bsdet.v holds 3 SLVT cells among 7
+standard cells (42.9%), beside one macro and four physical-only cells. It
+was seen to fail at commit 24273c1 with ``FAIL SLVT share: 42.9% of 7
+standard cells, limit 28%``. Counted with the macro and the physical-only
+cells, the share would be 25% and pass. An empty file (``no module in the
+netlist``) and the synthesized netlist cut after 5 MB (``text after the
+last statement``) were also seen to fail.
