@@ -30,7 +30,7 @@ estimate.
 | throughput | at most 224 lane cycles a vector | 56.000 cycles x 4 lanes = 224 | bench run workload |
 | flip latency | at most 7 cycles, at most 7 vectors in flight | 7 cycles and 7 vectors, by assertion | tb/unit/search |
 | core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 367.9 ps and 49.9 ps at SS, 225.7 ps and 38.3 ps at FF | scripts/check_clock.py in CI |
-| SLVT share | at most 28% of cells | 8.8% after placement | CI run |
+| SLVT share | at most 28% of cells | 8.4% after synthesis, 10.6% after routing | scripts/check_vt.py on the CI netlists of f1ef41e |
 | outline | 2:1 at 58% starting utilization | 413.1 x 206.55 um, 58.01% | scripts/check_floorplan.py in CI |
 | edges | stream west, load north, output east, others south | every pin on its edge, west and east below 0.95 of the height | scripts/check_floorplan.py in CI |
 | routing layers | signals on M1 to M7 | M2 to M7, 0 router violations | CI run |
@@ -58,16 +58,18 @@ Closed: the specification, interface and review table; the reference
 model and its cases; the RTL at full size, which passes the eleven runs of
 the top-level testbench and the unit tests; both constraint modes; the
 floorplan, power grid, scan chains, clock trees and routing, with the
-layout tool's own checks; the GDS.
+layout tool's own checks; the GDS; the four-state reset simulation on the
+RTL, the synthesized and the routed netlist, and the SLVT share check,
+both run so far on the netlists of f1ef41e and not yet in a CI run.
 
 Open: the static drop on VDD and the feed points of the chip grid, a
 whole sign-off run on the latest commit, the equivalence proof of the
 routed netlist by the project's own equivalence step (inconclusive after
-47 minutes; the sign-off's own equiv and rtl checks pass), the four-state
-reset simulation, an SLVT-share check script, `make signoff`, the RTL
-freeze and the strip revision. Two consequences of the lane count are
-for chip integration: at 16 blocks a slice, the 264 blocks of the carrier
-take 17 slices, and the cell count is about 109,000 rather than 80,000.
+47 minutes; the sign-off's own equiv and rtl checks pass),
+`make signoff`, the RTL freeze and the strip revision. Two consequences
+of the lane count are for chip integration: at 16 blocks a slice, the 264
+blocks of the carrier take 17 slices, and the cell count is about 109,000
+rather than 80,000.
 
 ## Using the repository
 
@@ -77,8 +79,9 @@ can be a link to a larger disk. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, unit tests, the lane range check, the sign-off's lock, design and bench checks, the flow from synthesis to GDS, the floorplan, scan, flow and clock checks, and the early sign-off |
+| `make ci` | model tests, unit tests, the lane range check, the sign-off's lock, design and bench checks, the reset simulation, the flow from synthesis to GDS, the floorplan, scan, flow, threshold-voltage and clock checks, and the early sign-off |
 | `make sim` | the testbench runs in the simulator |
+| `make reset-x` | the four-state reset simulation on the RTL and the synthesized netlist |
 | `make synth` | synthesis to build/synth/bsdet.v |
 | `make gds` | floorplan, grid, scan, placement, clock trees, routing, repair and GDS under build/layout/ |
 | `make early` | the sign-off's early checks on the placed design |
