@@ -32,7 +32,7 @@ SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 include tools/tools.mk
 
 .PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE \
-  model-test unit-tests lanes-check layout-checks clock-check feed-check signoff
+  model-test unit-tests lanes-check layout-checks clock-check feed-check signoff reset-x
 FORCE:
 
 # content stamps
@@ -89,6 +89,32 @@ sim: $(foreach run,$(BENCH_RUNS),$(SIM_DIR)/run$(run).pass)
 # the sign-off's bench, mutant and coverage checks
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
+
+# four-state reset simulation on the RTL and on the synthesized netlist
+# Each patch in tests/cases/bad_reset must make the RTL fail on the output
+# that names it.
+RESET_DIR := $(BUILD)/reset
+RESET_BENCH := tb/reset_tb.sv
+CLOCK_PERIODS = $(call design," ".join("+" + c["port"] + "_period_ns=" + str(c["period_ns"]) for c in d["clocks"]))
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+MACRO_MODELS := $(wildcard sim/fake*.v)
+
+# The kit models RVT only, so the LVT and SLVT cells take copies of them.
+$(RESET_DIR)/cells.v: scripts/cell_models.py $(KIT_CELL_MODELS)
+	mkdir -p $(RESET_DIR)
+	python3 scripts/cell_models.py $@ $(KIT_CELL_MODELS)
+
+reset-x: $(NETLIST) $(RESET_DIR)/cells.v
+	$(call reset_simulate,reset_tb,$(RTL) $(MODELS) $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/rtl.log)
+	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(NETLIST) $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/netlist.log)
+	for patch in tests/cases/bad_reset/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  echo "reset-x: $$patch must fail on $$name"; \
+	  rm -rf $(RESET_DIR)/$$name && mkdir -p $(RESET_DIR)/$$name && cp -r rtl $(RESET_DIR)/$$name/ && \
+	  patch -s -p1 -d $(RESET_DIR)/$$name < $$patch && \
+	  ! { $(call reset_simulate,reset_tb,$(patsubst rtl/%,$(RESET_DIR)/$$name/rtl/%,$(RTL)) $(MODELS) $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/$$name/run.log); } > /dev/null && \
+	  grep -m 1 "FAIL $$name is" $(RESET_DIR)/$$name/run.log || exit 1; \
+	done
 
 # equivalence of the synthesized netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
@@ -238,9 +264,10 @@ unit-tests:
 lanes-check:
 	scripts/check_lanes.sh
 
-# floorplan, scan, clock and flow checks on the routed layout; each also
-# runs once on a bad input, which must fail
-layout-checks: $(FINAL_GDS)
+# floorplan, scan, clock, flow and threshold-voltage checks on the routed
+# layout; each also runs once on a bad input, which must fail
+# The reset simulation of the routed netlist takes its bad inputs in reset-x.
+layout-checks: $(FINAL_GDS) $(RESET_DIR)/cells.v
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(LAYOUT_DIR)/1_floorplan.def
 	! python3 scripts/check_floorplan.py tests/cases/bad_floorplan/bsdet.def --floorplan tests/cases/bad_floorplan/bsdet.def --settings tests/cases/bad_floorplan/settings.tcl > $(CHECK_DIR)/bad_floorplan.txt
@@ -249,6 +276,11 @@ layout-checks: $(FINAL_GDS)
 	! python3 scripts/check_scan.py $(CHECK_DIR)/broken_scan.v $(LAYOUT_DIR)/scan_chains.txt > $(CHECK_DIR)/bad_scan.txt
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/8_route_repair.log
 	! python3 scripts/check_flow.py tests/cases/bad_flow/route_repair.txt --pending /dev/null > $(CHECK_DIR)/bad_flow.txt
+	python3 scripts/check_vt.py $(NETLIST)
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
+	! python3 scripts/check_vt.py tests/cases/bad_vt/bsdet.v > $(CHECK_DIR)/bad_vt.txt
+	grep -q '^FAIL SLVT share' $(CHECK_DIR)/bad_vt.txt
+	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(LAYOUT_DIR)/final.v $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/final.log)
 
 # insertion delay and skew of the core tree with the macros' clock pins
 clock-check: export CLOCK_DB = $(abspath $(LAYOUT_DIR)/final.odb)
@@ -272,11 +304,11 @@ feed-check:
 # the whole sign-off, after the layout and the project's own checks
 SIGNOFF_JOBS ?= 6
 
-signoff: gds layout-checks clock-check feed-check
+signoff: gds reset-x layout-checks clock-check feed-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
 
 # what every landing runs
-ci: model-test unit-tests lanes-check feed-check bench gds layout-checks clock-check early
+ci: model-test unit-tests lanes-check feed-check bench reset-x gds layout-checks clock-check early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early
+	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(RESET_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early

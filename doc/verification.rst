@@ -371,3 +371,149 @@ engine when SEARCH is written and takes the new value cannot be told from
 one admitted after the write, unless the mixed setting changes its word.
 Changes that move only timing, such as the order of requests on a channel
 bank, are not seen. The scan ports are held at zero.
+
+Reset in four states
+--------------------
+
+The testbench ``reset_tb`` (tb/reset_tb.sv) checks that no control output
+of ``bsdet`` is unknown after reset. It runs in the four-state simulator
+on the RTL, with the SRAM and clock gate models of sim/, and on the
+synthesized and the routed netlist, with the kit's cell models and the
+SRAM models of sim/. In each, every flip-flop starts unknown, and a
+netlist runs without path delays or timing checks. You run it on the RTL
+and the synthesized netlist with ``make reset-x``, and the layout checks
+(``make layout-checks``, after ``make gds``) run it on the routed netlist.
+
+The clocks run at the periods of design.json, which the Makefile passes
+to the testbench as ``+clk_core_period_ns``, ``+clk_stream_period_ns`` and
+``+clk_reg_period_ns``. Every input is held at a known, idle value:
+det_tready at 1, and every other input, scan_en included, at 0. Each
+reset pin changes on a falling edge of its own clock, so the edge counts
+of the interface document hold exactly. The run first holds all three
+pins low for 16 cycles of their own clocks and releases them, then resets
+the core, stream and register domains alone, one after another. Each
+release is followed by 400 edges of the domain's clock before the next
+step.
+
+Each output is sampled just before every rising edge of its own clock:
+
+=============  ===========  ===================================================
+output         clock        checks
+=============  ===========  ===================================================
+load_ready     clk_core     known, low in reset, high again after each release
+det_tvalid     clk_core     known, low in reset
+det_tlast      clk_core     known
+det_tuser      clk_core     known
+beam_tready    clk_stream   known, low in reset, high again after each release
+reg_ack        clk_reg      known, low in reset
+=============  ===========  ===================================================
+
+An output must be known (0 or 1) from the fifth edge after the first fall
+of its domain's pin to the end of the run, through the later resets of
+every domain. A handshake output must be 0 from the fourth edge after its
+pin falls through the fifth edge after the pin rises. load_ready and
+beam_tready must be 1 at some edge of the 400 after each release of their
+own domain, because an idle port takes transfers again, so a block that
+never leaves reset cannot pass.
+
+The data outputs are left out. det_tdata is loaded only with a beat and
+is unknown until the first vector, and reg_rdata is valid only while
+reg_ack is high. scan_out carries the scan chains in shift mode and is
+tied low until placement stitches them.
+
+Results at commit db43498:
+
+=====================  ========  ==========  =======  =======  ===============  ========
+design                 clk_core  clk_stream  clk_reg  unknown  active in reset  run time
+=====================  ========  ==========  =======  =======  ===============  ========
+RTL                    7,202     4,794       971      0        0                1 s
+synthesized netlist    7,202     4,794       971      0        0                2 to 5 s
+routed netlist         7,202     4,794       971      0        0                3 to 6 s
+=====================  ========  ==========  =======  =======  ===============  ========
+
+The routed netlist is that of the CI build of commit f1ef41e, whose RTL,
+constraints, flow scripts and tool layer are those of db43498. That
+netlist holds the scan flip-flops and stitched chains, with scan_en at 0.
+
+The clock columns count the edges at which the outputs of that clock were
+checked. Every output was unknown before the first reset in every run, so
+the checks start from unknown states. The run time is the wall time with
+4 threads, and ``make reset-x`` with the bad inputs below takes under
+10 s once the netlist is built.
+
+**Bad inputs.** ``make reset-x`` applies each patch in
+tests/cases/bad_reset/ to a copy of rtl/ and requires the RTL run to fail
+on the output that names the patch. Both were seen to fail at commit
+db43498:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - patch
+     - fault
+     - first failure
+   * - det_tlast.patch
+     - The output stage's beat counter has no reset, so det_tlast, which
+       marks its last beat, stays unknown.
+     - ``det_tlast is x at clk_core edge 25, 7 edges after the rise of
+       rst_core_n``, and on every later edge
+   * - load_ready.patch
+     - load_ready follows the logic's reset only, so it drops one edge
+       late.
+     - ``load_ready is x at clk_core edge 6, inside the reset of
+       rst_core_n``, and 1 at the fourth edge after the fall of the core
+       reset alone
+
+A patch that removes the reset of the det_tlast flip-flop itself was also
+run by hand. Because the idle output stage reloads that flip-flop on every
+cycle, it was unknown only through the fifth edge after the release, and
+the run failed inside the reset window.
+
+**What this run leaves out.** With idle inputs, a register without reset
+that only traffic reaches stays unseen, as do the SRAM outputs before
+their first write. The bench runs in the same simulator with traffic
+(``make sim``) and fails on an unknown handshake output after reset, on
+the RTL only.
+
+Threshold-voltage share
+-----------------------
+
+scripts/check_vt.py counts the standard cells of a netlist by the
+threshold voltage in their names (suffix ``_SL`` for SLVT, ``_L`` for LVT,
+``_R`` for RVT) and fails when the SLVT share passes the limit of the
+specification. Macros, which are the masters that design.json lists, and
+physical-only cells (tap, fill and decap) are left out, and the output
+says how many of each. The layout checks run it on the synthesized and
+the routed netlist:
+
+.. code-block:: sh
+
+   python3 scripts/check_vt.py build/synth/bsdet.v
+   python3 scripts/check_vt.py build/layout/final.v
+
+A master of no known kind, a statement that the script cannot read, a file
+with no module and a netlist with no standard cell each fail the check.
+A hierarchical netlist is counted through its modules, from the one
+module that no other instantiates.
+
+Results at commit 24273c1:
+
+==============================  ==============  ==============  ==============  ==============
+netlist                         standard cells  SLVT            LVT             RVT
+==============================  ==============  ==============  ==============  ==============
+synthesized (``make synth``)    90,516          7,628 (8.4%)    13,849 (15.3%)  69,039 (76.3%)
+routed (CI build of f1ef41e)    108,194         11,510 (10.6%)  22,231 (20.5%)  74,453 (68.8%)
+==============================  ==============  ==============  ==============  ==============
+
+Both leave out 21 macros. Neither holds a physical-only cell, because the
+layout writes its netlist without them. The layout flow was not run for
+these figures: the routed netlist is that of the CI build named above.
+
+**Bad input.** tests/cases/bad_vt/bsdet.v holds 3 SLVT cells among 7
+standard cells (42.9%), beside one macro and four physical-only cells. It
+was seen to fail at commit 24273c1 with ``FAIL SLVT share: 42.9% of 7
+standard cells, limit 28%``. Counted with the macro and the physical-only
+cells, the share would be 25% and pass. An empty file (``no module in the
+netlist``) and the synthesized netlist cut after 5 MB (``text after the
+last statement``) were also seen to fail.
