@@ -278,8 +278,10 @@ Each reset pin is captured asynchronously, so a pulse as short as 0.5 ns
 resets its domain. The domain's handshake outputs go inactive after the
 third rising edge of its clock that follows the pin's fall, and its logic
 enters reset at the fourth. Both leave reset after the fifth rising edge
-that follows the pin's rise, so the first transfer can take place on the
-sixth. Where the pin changes within a flip-flop's setup window of an
+that follows the pin's rise, so no transfer takes place before the
+sixth. load_ready then rises at the eighth core edge, and beam_tready at
+the ninth stream edge, since the FIFO holds the stream side until both
+sides have cleared it. Where the pin changes within a flip-flop's setup window of an
 edge, each figure can be one edge later. A handshake output is inactive from one edge before its
 logic enters reset until after it leaves, so you never see a transfer
 accepted by logic in reset, and the outputs change only on their own clock

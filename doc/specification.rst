@@ -647,7 +647,8 @@ the outputs tied low until stitching.
 
 Synthesis and repair choose among the RVT, LVT and SLVT cells by slack.
 SLVT is kept to critical paths and must stay at or below 28% of the cells
-(7.4% after synthesis and 8.9% after placement). RVT, which leaks least,
+(8.4% after synthesis and 10.6% after routing in the CI build of
+f1ef41e). RVT, which leaks least,
 takes about three quarters of the cells, since most paths have slack.
 
 Revisions
