@@ -190,17 +190,17 @@ slot. A transfer takes place on a rising edge of clk_core with det_tvalid
 and det_tready high. The 256-bit vector word is sent low beat first
 (bits [63:0] first):
 
-==============  ==========================================================
-bits            content
-==============  ==========================================================
-[8:0]           subcarrier index in the symbol, 12 b + k
-[12:9]          symbol, 0 to 13
-[16:13]         slot number
-[20:17]         flips taken, 0 to 8
-[21]            1 if the search stopped at a local minimum
-[31:22]         zero
-[32 + 28l +:28] layer l = 0 to 7
-==============  ==========================================================
+================  ==========================================================
+bits              content
+================  ==========================================================
+[8:0]             subcarrier index in the symbol, 12 b + k
+[12:9]            symbol, 0 to 13
+[16:13]           slot number
+[20:17]           flips taken, 0 to 8
+[21]              1 if the search stopped at a local minimum
+[31:22]           zero
+[32 + 28l +:28]   layer l = 0 to 7
+================  ==========================================================
 
 Layer field of 28 bits:
 

@@ -34,18 +34,18 @@ slot lasts 125 us and holds 14 symbols, so a slice must detect
 56 core cycles, which at 1.475 GHz is 26.34 M vectors/s, a margin of
 22.5%. The carrier's 264 resource blocks take 17 such slices.
 
-=================================  ==========================================
-quantity                            value
-=================================  ==========================================
-core period                         0.6779 ns
-vector frame                        56 cycles (32 matched filter, 8 Gram, 16 MMSE)
-vectors per slot                    14 x 12 x 16 = 2,688
-core cycles per slot                184,375 at 1.475 GHz
-frames needed per slot              2,688 x 56 = 150,528 (81.6% of the slot)
-stream beats per subcarrier         16 (four beams of 24 bits in 96 bits)
-stream beats per second, real time  21.50 M x 16 = 344.1 M
-stream beats per second, full rate  26.34 M x 16 = 421.4 M, below 983.04 MHz
-=================================  ==========================================
+====================================  ==========================================
+quantity                              value
+====================================  ==========================================
+core period                           0.6779 ns
+vector frame                          56 cycles (32 matched filter, 8 Gram, 16 MMSE)
+vectors per slot                      14 x 12 x 16 = 2,688
+core cycles per slot                  184,375 at 1.475 GHz
+frames needed per slot                2,688 x 56 = 150,528 (81.6% of the slot)
+stream beats per subcarrier           16 (four beams of 24 bits in 96 bits)
+stream beats per second, real time    21.50 M x 16 = 344.1 M
+stream beats per second, full rate    26.34 M x 16 = 421.4 M, below 983.04 MHz
+====================================  ==========================================
 
 Choice of lanes
 ~~~~~~~~~~~~~~~
@@ -124,8 +124,9 @@ output stage    ``detout``                 core       Eight-entry reorder buffer
 tracker         ``tracker``                core       Decision-directed LMS update of the channel rows.
 register port   ``regs``                   register,  Four-phase request and acknowledge into the core,
                                            core       configuration and counters.
-wrappers        ``ram_*``, ``clock_gate``,            Every SRAM, clock gate and synchronizer is
-                ``sync_bit``,                         instantiated through one of these.
+wrappers        ``ram_*``,                            Every SRAM, clock gate and synchronizer is
+                ``clock_gate``,                       instantiated through one of these.
+                ``sync_bit``,
                 ``reset_sync``
 ==============  =========================  =========  ==================================================
 
@@ -526,13 +527,13 @@ behind it.
 Clocks, resets and modes
 ------------------------
 
-==============  ===========  ====================  =======================================
-clock           port         period                relation
-==============  ===========  ====================  =======================================
-core            clk_core     0.6779 ns (1.475 GHz) main clock
-stream          clk_stream   1.0172 ns (983.04 MHz) asynchronous to the core
-register        clk_reg      5.0 ns (200 MHz)      asynchronous to the core
-==============  ===========  ====================  =======================================
+==============  ===========  ======================  =======================================
+clock           port         period                  relation
+==============  ===========  ======================  =======================================
+core            clk_core     0.6779 ns (1.475 GHz)   main clock
+stream          clk_stream   1.0172 ns (983.04 MHz)  asynchronous to the core
+register        clk_reg      5.0 ns (200 MHz)        asynchronous to the core
+==============  ===========  ======================  =======================================
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock port
 carries the 200 MHz scan clock and ``scan_en`` is 1. Each scan chain stays
