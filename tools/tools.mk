@@ -2,6 +2,7 @@
 
 SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
+VIEWS_THREADS ?= 4
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 3600
@@ -37,6 +38,14 @@ export ROUTE_REPAIR_HOOK := tools/hooks/route_repair.tcl
 define layout_stage
 mkdir -p $(dir $(2))
 laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit $(1) 2>&1 | tee $(2)
+endef
+
+# view session on the routed database: $(call view_session,SCRIPT,LOG,SETTINGS)
+# The layout tool wrote the database, so it also writes the views; OpenROAD
+# can't read its .odb. SETTINGS are environment words such as VIEW_CORNER=ff.
+define view_session
+mkdir -p $(dir $(2))
+$(3) laypnr -threads $(VIEWS_THREADS) -no_splash -no_init -exit $(1) 2>&1 | tee $(2)
 endef
 
 # bench run: $(call simulate,TOP,FILES,SEED,PLUSARGS,LOG)
