@@ -31,7 +31,7 @@ SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 
 include tools/tools.mk
 
-.PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE \
+.PHONY: synth lint sim bench early equiv floorplan place cts route gds picture views ci clean FORCE \
   model-test unit-tests lanes-check layout-checks clock-check
 FORCE:
 
@@ -259,8 +259,50 @@ clock-check: $(FINAL_DEF)
 	python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv
 	! python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
 
+# hand-off views of the routed design
+# Each corner's timing view comes from a session of its own.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+export VIEWS_DIR VIEWS_WORK SHIFT_SDC
+FINAL_ODB := $(LAYOUT_DIR)/final.odb
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEWS := $(addprefix $(VIEWS_DIR)/bsdet,.gds .lef .v _pins.csv) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bsdet_$(corner).lib $(VIEWS_DIR)/bsdet_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bsdet_$(mode).sdc)
+VIEW_INPUTS := $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(SDC_FILES) $(SHIFT_SDC) \
+  $(LAYOUT_COMMON) flow/views_settings.tcl flow/abstract.tcl flow/timing_view.tcl flow/mode_sdc.tcl \
+  scripts/pin_order.py
+
+$(VIEWS_WORK)/inputs.sha256: $(FINAL_GDS) FORCE
+	$(call stamp,$@,$(VIEW_INPUTS),$(LAYOUT_VERSION) $(VIEWS_THREADS))
+
+$(VIEWS_DIR)/bsdet.gds: $(VIEWS_WORK)/inputs.sha256
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/bsdet.v: $(VIEWS_WORK)/inputs.sha256
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_NETLIST) $@
+
+$(VIEWS_DIR)/bsdet_pins.csv: $(VIEWS_WORK)/inputs.sha256
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/pin_order.py $(FINAL_DEF) $@
+
+$(VIEWS_DIR)/bsdet.lef: $(VIEWS_WORK)/inputs.sha256
+	$(call view_session,flow/abstract.tcl,$(VIEWS_WORK)/abstract.log)
+
+$(VIEWS_DIR)/bsdet_%.lib $(VIEWS_DIR)/bsdet_%.spef: $(VIEWS_WORK)/inputs.sha256
+	$(call view_session,flow/timing_view.tcl,$(VIEWS_WORK)/timing_$*.log,VIEW_CORNER=$*)
+
+$(VIEWS_DIR)/bsdet_%.sdc: $(VIEWS_WORK)/inputs.sha256
+	$(call view_session,flow/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,VIEW_MODE=$*)
+
+views: $(VIEWS)
+
 # what every landing runs
-ci: model-test unit-tests lanes-check bench gds layout-checks clock-check early
+ci: model-test unit-tests lanes-check bench gds layout-checks clock-check early views
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early
+	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(VIEWS_DIR) $(VIEWS_WORK)

@@ -1,0 +1,26 @@
+# Hand-off view settings
+
+set views_dir [file normalize [setting VIEWS_DIR $project_root/build/views]]
+set views_work [file normalize [setting VIEWS_WORK $project_root/build/views_work]]
+set view_corner [setting VIEW_CORNER ss]
+set view_mode [setting VIEW_MODE func]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# constraints of each mode
+set mode_sdc [dict create \
+  func $func_sdc \
+  shift [setting SHIFT_SDC $project_root/constraints/bsdet_shift.sdc]]
+
+# typical corner, TT 0.7 V 25 C, with the same macro views
+set typical_liberty {}
+foreach vt {L R SL} {
+  foreach group {AO_ INVBUF_ OA_ SIMPLE_} {
+    lappend typical_liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}${vt}VT_TT_nldm_*.lib*]
+  }
+  lappend typical_liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_*.lib]
+}
+foreach macro {fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64} {
+  lappend typical_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+
+set corner_liberty [dict create ss $slow_liberty tt $typical_liberty ff $fast_liberty]
