@@ -260,7 +260,8 @@ clock-check: $(FINAL_DEF)
 	! python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
 
 # hand-off views of the routed design
-# Each corner's timing view comes from a session of its own.
+# Each corner's timing view comes from a session of its own, and the check
+# then runs once on the bad views of tests/cases, which it must fail.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 export VIEWS_DIR VIEWS_WORK SHIFT_SDC
@@ -300,6 +301,15 @@ $(VIEWS_DIR)/bsdet_%.sdc: $(VIEWS_WORK)/inputs.sha256
 	$(call view_session,flow/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,VIEW_MODE=$*)
 
 views: $(VIEWS)
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+	rm -rf $(CHECK_DIR)/bad_views
+	mkdir -p $(CHECK_DIR)/bad_views
+	ln -s $(abspath $(VIEWS)) $(CHECK_DIR)/bad_views/
+	cp --remove-destination tests/cases/bad_views/* $(CHECK_DIR)/bad_views/
+	! python3 scripts/check_views.py $(CHECK_DIR)/bad_views --def $(FINAL_DEF) --gds $(FINAL_GDS) > $(CHECK_DIR)/bad_views.txt
+	grep '^FAIL' $(CHECK_DIR)/bad_views.txt
+	grep -q '^FAIL bsdet.lef size' $(CHECK_DIR)/bad_views.txt
+	grep -q '^FAIL bsdet_ff.lib not empty' $(CHECK_DIR)/bad_views.txt
 
 # what every landing runs
 ci: model-test unit-tests lanes-check bench gds layout-checks clock-check early views
