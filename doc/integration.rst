@@ -1,0 +1,316 @@
+Beamspace detector slice: integration
+=====================================
+
+``bsdet`` is delivered as one hard block in ASAP7. It is a flat layout of
+about 109,000 cells and 21 SRAM macros, routed on M2 to M7, with its
+supply pins on M7 and the chip grid above it on M8 and M9. Its ports and
+their behaviour are given in "Beamspace detector slice: interface".
+
+Unless a table says otherwise, the layout figures come from the CI build
+of commit f1ef41e, and the figures of the views from ``make views`` at
+commit 8c64c4b on that layout. The block is not signed off yet. The
+README lists what is still open in its section "What is closed and what
+is open".
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner. Its
+rows and its own grid stand inside a core margin of 2.16 um.
+
+==============  ===============================================================
+item            value
+==============  ===============================================================
+die             413.64 x 206.82 um (85,549 um2)
+core            409.32 x 202.50 um, from (2.16, 2.16)
+utilization     57.99% of the core at the floorplan (cells 14,227 um2, macros
+                33,838 um2)
+block layers    M1 to M7, with signal routing on M2 to M7
+supply pins     VDD and VSS, 38 straps each on M7
+chip layers     M8 and M9 over the whole block, for the chip grid
+==============  ===============================================================
+
+Until RTL freeze the outline follows the synthesized cell area and can
+still change (it was 413.1 x 206.55 um at commit 0408ef7). Take the size
+from the LEF of each delivery.
+
+Pins
+----
+
+Every signal pin is one rectangle at the die edge, 0.084 um deep. It is
+0.084 x 0.024 um on M4 on the west and east edges, and 0.024 x 0.084 um
+on M5 on the north and south edges. The pins of a bus stand in index
+order, from south to north on the west and east edges and from west to
+east on the north and south edges. The positions below are pin centres
+along the edge, in um.
+
+=====  =====  ============================================  =====  ====================  ==============
+edge   layer  pins, in order                                count  span                  pitch
+=====  =====  ============================================  =====  ====================  ==============
+west   M4     beam_tdata[0:95], beam_tuser[0:5],            105    y 5.868 to 190.572    1.776
+              beam_tvalid, beam_tlast, beam_tready
+north  M5     load_data[0:127], load_first, load_valid,     131    x 64.956 to 107.964   0.288 to 0.336
+              load_ready
+east   M4     det_tdata[0:63], det_tuser, det_tvalid,       68     y 6.348 to 190.092    2.736 to 2.784
+              det_tlast, det_tready
+south  M5     scan_in[0:15], scan_en, reg_req, reg_write,   114    x 147.276 to 255.756  0.96
+              reg_addr[0:7], reg_wdata[0:31], rst_reg_n,
+              clk_reg, rst_core_n, clk_core, clk_stream,
+              rst_stream_n, reg_ack, reg_rdata[0:31],
+              scan_out[0:15]
+=====  =====  ============================================  =====  ====================  ==============
+
+The north pins lie above the lanes band, each on an M5 track, and their
+pitch varies by one track. The south pins stand around clk_core, which
+is at x = 206.796 um, the middle of the edge.
+
+The exact place of each pin is in build/views/bsdet_pins.csv, which
+scripts/pin_order.py writes from the routed DEF. It has the columns pin,
+direction, edge, layer, x and y (the pin centre in um) and lists the 418
+signal pins edge by edge in the order of the table. The supply pins are in
+the LEF.
+
+Supply and the chip grid
+------------------------
+
+The supply pins are the vertical M7 straps of the block, 0.544 um wide on
+a 10.8 um pitch, which run the height of the core from y = 2.151 to
+204.669 um. Below them the block has its own grid (M1 and M2 rails, M5
+and M6 straps), which also supplies every macro.
+
+=====  ==================  ==================
+net    strap centre x      straps
+=====  ==================  ==================
+VDD    9.56 + 10.8 k um    38 (k = 0 to 37)
+VSS    4.16 + 10.8 k um    38 (k = 0 to 37)
+=====  ==================  ==================
+
+The chip grid takes M8 and M9. Its M8 straps run east to west over the
+block, 1.6 um wide, one VDD and one VSS strap every 21.6 um. In block
+coordinates they are centred at:
+
+=====  ==================  ==================
+net    strap centre y      straps over the block
+=====  ==================  ==================
+VDD    12.96 + 21.6 k um   9 (k = 0 to 8)
+VSS    23.76 + 21.6 k um   9 (k = 0 to 8)
+=====  ==================  ==================
+
+Place the block so that the chip's M8 straps fall at these offsets, and
+join each M8 strap with a V7 via array to every M7 strap of the same net
+that it crosses. That gives 9 x 38 = 342 crossings for each net. The
+abstract leaves V7, M8 and M9 free over the whole block.
+
+The static drop limit of the block is 2% of the supply on each rail, as
+the specification sets it. It counts from those crossings down to the
+cells and macros, and the drop analysis of the block is fed at the 342
+crossings of each net and nowhere else. The drop in the chip grid, from
+the bumps down to the crossings, adds to it and belongs to the chip
+budget.
+
+In the drop analysis the cells draw the power that sign-off computes for
+the workload run of the bench, and each macro draws a fixed power:
+
+==================  =====  ==========  =======
+macro               count  each        total
+==================  =====  ==========  =======
+fakeram7_64x256     16     2.0 mW      32 mW
+fakeram7_256x256    3      5.0 mW      15 mW
+fakeregfile_128x64  2      1.0 mW      2 mW
+==================  =====  ==========  =======
+
+For planning the chip grid, the whole block drew 232.8 mW in sign-off
+run 1 (commit 934a96b, an earlier layout of the same design).
+
+Clocks
+------
+
+The three clock pins stand together near the middle of the south edge.
+Each clock has one tree, driven from its pin as a trunk to the centre of
+the block. The clock pins of the SRAMs hang on the register tree of their
+clock, not on a tree of their own. The 19 single-clock banks and the read
+sides of the two FIFO macros are on clk_core, and the write sides of the
+FIFO macros on clk_stream. They count in the insertion delay and skew
+below, and the specification limits the core tree to 380 ps of insertion
+and 60 ps of skew, macros included.
+
+The table gives the trees of the routed layout as scripts/check_clock.py
+measured them in the CI build of commit f1ef41e, with a BUFx2 driving each
+clock pin as the constraints assume. Insertion is the latest arrival at
+any sink, with the late derate, and skew is the spread of those arrivals.
+
+==========  ======  =========  =======  ===================================
+clock       corner  insertion  skew     sinks
+==========  ======  =========  =======  ===================================
+clk_core    SS      362.7 ps   47.0 ps  22,834 registers, 21 SRAM clock pins
+clk_core    FF      216.7 ps   26.5 ps
+clk_stream  SS      251.8 ps   20.8 ps  1,759
+clk_stream  FF      158.2 ps   14.2 ps
+clk_reg     SS      126.2 ps   4.6 ps   76
+clk_reg     FF      80.1 ps    5.6 ps
+==========  ======  =========  =======  ===================================
+
+The mean arrival of clk_core at the registers is 334.9 ps at SS and
+201.3 ps at FF. The SRAMs arrive from 13.8 ps before to 27.8 ps after that
+mean at SS, and the latest sink at both corners is the read clock of the
+FIFO macro u_ingest.u_ibuf0.
+
+The Liberty models carry each tree as a min and a max clock-tree-path arc
+on its clock pin, for the earliest and the latest sink, without a driver
+and without derates. At an input transition of 20 ps they read, in ps:
+
+==========  ===============  ===============  ===============
+clock       SS               TT               FF
+==========  ===============  ===============  ===============
+clk_core    279.7 to 337.6   212.5 to 252.1   172.0 to 204.0
+clk_stream  202.2 to 230.3   156.0 to 177.6   130.0 to 147.8
+clk_reg     103.1 to 111.1   79.7 to 87.7     66.0 to 73.3
+==========  ===============  ===============  ===============
+
+Each clock pin loads the clock tree of the chip with 2.7 to 3.4 fF,
+depending on the corner.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of its clock at the
+registers of the block, not from the clock pin, because the chip balances
+the clocks of the neighbouring blocks to that mean. A budget is the part
+of the period that lies outside the block. For an input it is the time
+from the launching edge at the neighbour to the pin, and for an output the
+time from the pin to the capturing edge at the neighbour. The minimum
+delays are 0 ps, and the block asks for no hold margin from you as long as
+your flops are clocked at that mean.
+
+==============================  ===========================  ========  ========
+ports                           clock and period             inputs    outputs
+==============================  ===========================  ========  ========
+beam_*                          clk_stream, 1017.2 ps        400 ps    400 ps
+load_*                          clk_core, 677.9 ps           305 ps    305 ps
+det_*                           clk_core, 677.9 ps           340 ps    340 ps
+reg_*                           clk_reg, 5000 ps             2000 ps   2000 ps
+scan ports, functional mode     the clock of each chain      40%       40%
+every port, shift mode          5000 ps on every clock pin   2000 ps   2000 ps
+==============================  ===========================  ========  ========
+
+The budgets assume a BUFx2_ASAP7_75t_L driving every input and 10 fF on
+every output, a clock uncertainty of 20 ps for setup and 8 ps for hold,
+and 5% on-chip variation (10% on the SRAMs, whose views are typical only).
+In the SDC views each budget names its reference register, the one whose
+clock arrives nearest the mean in the routed layout.
+
+The Liberty models give the same boundary as setup and hold arcs against
+the clock pin, and the insertion delay of the block appears in them. At
+SS, for instance, load_data[0] has a setup time of about -100 ps and a
+hold time of about 200 ps at the pin.
+
+Resets
+------
+
+The three reset pins are asynchronous and active low, one for each clock
+domain, and each can be asserted and released alone, in any order. A
+pulse of 0.5 ns or more resets its domain. The clock of the domain must
+run, because the domain enters reset on the fourth rising edge after the
+pin falls and leaves it after the fifth rising edge after the pin rises.
+The first transfer can take place on the sixth. Section "Resets" of
+"Beamspace detector slice: interface" gives what each reset does at the
+ports.
+
+The block bounds the path from each reset pin to the capture stages of its
+synchronizer at one core period (677.9 ps, ignoring clock latency) and
+leaves removal unchecked, since the release may fall anywhere in the
+cycle. Time the reset nets of the chip the same way. The Liberty models
+put setup and hold arcs on the reset pins, because the model writer leaves
+out exceptions that end at the capture stages. Replace those two checks at
+the chip by the bound above.
+
+Scan
+----
+
+In shift mode every clock pin carries the 200 MHz scan clock and scan_en
+is 1. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 13 are on
+clk_core, chain 14 is on clk_stream and chain 15 on clk_reg. Placement
+stitches the chains, and their lengths change with each layout. In the CI
+build of commit f1ef41e chains 0 to 13 held 1,630 or 1,631 flops, chain 14
+held 1,752 and chain 15 held 71. The ASAP7 scan flop has only an inverted
+output, and a chain can invert. build/layout/scan_chains.txt lists the
+order and polarity of each chain.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed design into
+build/views/, after ``make gds``. It took 96 s on four threads on the CI
+layout of commit f1ef41e, and takes 20 s when the views are current.
+``VIEWS_THREADS`` sets the thread count. The tool that writes each view is
+named in the document "Tool layer", section "Hand-off views".
+
+=================================  ============================================================
+file                               content
+=================================  ============================================================
+bsdet.gds                          the routed layout, a copy of build/layout/bsdet.gds, in
+                                   which the SRAMs are empty cells, since the kit ships no
+                                   layout for them
+bsdet.lef                          abstract with the size, the 418 signal pins, VDD and VSS as
+                                   their 38 M7 straps each, and obstructions over the whole
+                                   die on M1 to M7
+bsdet_ss.lib, _tt.lib, _ff.lib     timing models of the functional mode at SS (0.63 V, 100 C),
+                                   TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+bsdet.v                            netlist of the routed design, without fill, tap and decap
+                                   cells
+bsdet_ss.spef, _tt.spef, _ff.spef  parasitics of every routed net
+bsdet_func.sdc, bsdet_shift.sdc    constraints of each mode on the routed design, with no
+                                   file sourced
+bsdet_pins.csv                     the signal pins by edge, from the DEF
+=================================  ============================================================
+
+The model and SPEF of each corner come from a session of their own, since
+a session with several corners loaded gave the fast model the slow
+clock-to-output, which hides hold misses at the chip. The models are
+written from the functional constraints without their set_driving_cell
+line, so that no arc carries a port driver that your own driver then adds
+again. Note these limits:
+
+- The SRAM views are typical at every corner, and any arc through an SRAM
+  is an estimate.
+- The kit has one extraction model. The three SPEF files hold the same
+  wire parasitics, and the corners differ only in the cells.
+- The models cover the functional mode. Time scan shift at the chip from
+  the netlist, the SPEF and bsdet_shift.sdc.
+- scan_en, held at 0 in the functional mode, and the 24 reg_wdata bits
+  that no register implements have no arcs.
+
+``make views`` ends with scripts/check_views.py, which fails on a missing
+or empty view and holds each view to the routed DEF and netlist:
+
+- the GDS equals the layout GDS
+- the size, pins, pin places, supply straps and obstructions of the LEF
+  match the DEF
+- each model has the ports, clock pins, supply pins and corner of the
+  design, and its output delays rise from FF to SS
+- each SPEF has a net for every netlist net on two pins or more
+- each SDC has the three clocks and the scan_en case of its mode
+- the pin order equals the one in the DEF
+
+It does not judge the timing figures of the models, the parasitic values
+or the contents of the GDS. The same target then runs the check on
+tests/cases/bad_views, which holds an abstract of the outline at commit
+0408ef7 with three pins and an empty FF model, and requires it to fail.
+It was seen to fail there with, among others::
+
+   FAIL bsdet_ff.lib not empty
+   FAIL bsdet.lef size 413.100 x 206.550 um, DEF die 413.640 x 206.820 um
+
+Strip revision
+--------------
+
+The strip revision ``bsdet_strip`` gives the north twentieth of the
+block's height (about 10.3 um) to the channel estimator, and both
+revisions ship. Its west, east and south pins keep their exact places.
+Its north pins move south with the edge by the strip height, and keep
+their x, order and spacing. The west and east pins stay below 0.95 of the
+die height less the 5 um corner keep-out (191.479 um, with the highest at
+y = 190.572 um), and they fit the shorter die unchanged. Its M7 straps end
+at its own core top, and only the M8 straps below that top cross them.
+The strip revision is handed over with the same views, built the same way
+from its own routed design.

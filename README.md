@@ -77,14 +77,16 @@ can be a link to a larger disk. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, unit tests, the lane range check, the sign-off's lock, design and bench checks, the flow from synthesis to GDS, the floorplan, scan, flow and clock checks, and the early sign-off |
+| `make ci` | model tests, unit tests, the lane range check, the sign-off's lock, design and bench checks, the flow from synthesis to GDS, the floorplan, scan, flow and clock checks, the early sign-off and the hand-off views |
 | `make sim` | the testbench runs in the simulator |
 | `make synth` | synthesis to build/synth/bsdet.v |
 | `make gds` | floorplan, grid, scan, placement, clock trees, routing, repair and GDS under build/layout/ |
 | `make early` | the sign-off's early checks on the placed design |
+| `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes and pin order under build/views/, checked against the routed DEF |
 | `signoff run signoff/bsdet.toml` | the whole sign-off, after `make gds` |
 
 The documents are in doc/: the specification, the interface, the
-verification guide and the design review. Run records are in runs/. The
+verification guide, the design review and the integration notes, which
+describe the hand-off views. Run records are in runs/. The
 tools that run each step are named only in tools/, whose README gives
 their versions.
