@@ -240,8 +240,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed design into
-build/views/, after ``make gds``. It took 96 s on four threads on the CI
-layout of commit f1ef41e, and takes 20 s when the views are current.
+build/views/, after ``make gds``. It took 90 to 106 s on four threads in
+three runs on the CI layout of commit f1ef41e, and takes 20 s when the
+views are current.
 ``VIEWS_THREADS`` sets the thread count. The tool that writes each view is
 named in the document "Tool layer", section "Hand-off views".
 
