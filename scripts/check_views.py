@@ -290,7 +290,8 @@ def main():
             judge(not moved, f"{name} signal pins at the DEF's places" + (f", not {moved[:5]}" if moved else ""))
             for supply, use in SUPPLIES.items():
                 lef_pin = macro["pins"].get(supply)
-                if lef_pin is None:
+                if lef_pin is None or supply not in def_pins:
+                    judge(False, f"{name} {supply}: in the LEF {lef_pin is not None}, in the DEF {supply in def_pins}")
                     continue
                 layers = sorted({shape[0] for shape in lef_pin["shapes"]})
                 def_shapes = sum(len(port["shapes"]) for port in def_pins[supply]["ports"])
