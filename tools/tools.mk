@@ -4,7 +4,7 @@ SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 8
-EQUIV_WALL_S ?= 3600
+EQUIV_WALL_S ?= 600
 
 # slow corner, LVT first so that flops and buffers default to it
 # The first library sets the units (ps, fF), so the macros' ns views come last.
@@ -49,12 +49,21 @@ poppy sim --threads $(SIM_THREADS) --top $(1) --seed $(3) $(2) $(4) 2>&1 | tee $
 grep -v '^poppy: ' $(5) | tail -n 1 | grep -qx 'BENCH PASS'
 endef
 
-# equivalence of a netlist with the RTL: $(call prove,FOLDER,TOP,NETLIST,STAGES,FILES,CLOCKS,RESETS)
+# equivalence of a netlist with the RTL:
+# $(call prove,FOLDER,TOP,NETLIST,STAGES,FILES,CLOCKS,RESETS,CONSTANTS,REMOVED,EXIT)
+# CONSTANTS are input:value words, held through the proof; REMOVED names the
+# outputs that the netlist copy lacks, which leave the reference too. EXIT is
+# the checker's exit code that the step wants: 0 (equivalent), or 1 (a
+# difference found) for a bad input; any other code fails the step, and 2 is
+# no answer. The reset pins are held low for reset_cycles ticks before the
+# comparison starts. The RTL holds x (reads past an end, case defaults), which
+# the reference's findings list, so an x of the reference may be any value
+# (golden_x: dont_care); under golden_x: free the proof finds no answer.
 # The checker refuses inputs in its working folder, so they lie one folder
 # below, and a path through a symbolic link, so the hints go by their real path.
 define prove
 rm -rf $(1) && mkdir -p $(1)/in
-gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(1)/in/ref.v $(5)
+gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(9),--remove-port $(port)) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(5)
 cp $(3) $(1)/in/net.v
 printf '%s\n' \
   "input_paths:" \
@@ -64,19 +73,23 @@ printf '%s\n' \
   "verilog_design2_top: '$(2)'" \
   "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
   "mode: replace" \
-  "golden_x: free" \
+  "golden_x: dont_care" \
   "coarse_cells: true" \
   "control_rule: off" \
-  "constants: {scan_en: 0}" \
+  "constants: {$(subst @, ,$(subst $(space),$(comma)$(space),$(foreach pair,$(8),$(subst :,:@,$(pair)))))}" \
   "reset: {$(subst @, ,$(subst $(space),$(comma)$(space),$(foreach pin,$(7),$(pin):@0)))}" \
   "reset_cycles: 8" \
   "clock: [$(subst $(space),$(comma)$(space),$(6))]" \
   "hints: ['$(realpath $(4))']" \
   "report_json: 'report.json'" \
   "log_file: 'eqcheck.log'" \
+  "trace_vcd: 'difference.vcd'" \
   "threads: $(EQUIV_THREADS)" \
   "budget_wall_s: $(EQUIV_WALL_S)" > $(1)/job.yaml
-cd $(1) && eqcheck --config job.yaml
+status=0; (cd $(1) && eqcheck --config job.yaml) || status=$$?; \
+  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("equiv: %s, exit %s, %.0f s, %s outputs and %s macro pins compared" % (r["verdict"], r["exit_code"], r["resources"]["wall_s"], r["counted"]["outputs_compared"], r["counted"]["box_pins_compared"]))' $(1)/report.json || true; \
+  echo "equiv: eqcheck exit $$status, wanted $(or $(10),0)"; \
+  test $$status -eq $(or $(10),0)
 endef
 
 comma := ,
