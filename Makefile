@@ -31,7 +31,7 @@ SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 
 include tools/tools.mk
 
-.PHONY: synth lint sim bench early equiv floorplan place cts route gds picture ci clean FORCE \
+.PHONY: synth lint sim bench early equiv equiv-bad floorplan place cts route gds picture ci clean FORCE \
   model-test unit-tests lanes-check layout-checks clock-check
 FORCE:
 
@@ -90,18 +90,6 @@ sim: $(foreach run,$(BENCH_RUNS),$(SIM_DIR)/run$(run).pass)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
-# equivalence of the synthesized netlist with the RTL
-EQUIV_DIR := $(BUILD)/equiv
-
-$(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$@,design.json $(RTL) $(NETLIST) tools/tools.mk,$(EQUIV_VERSION))
-
-$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
-	$(call prove,$(EQUIV_DIR)/run,$(TOP),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL),$(CLOCKS),$(RESETS))
-	touch $@
-
-equiv: $(EQUIV_DIR)/equiv.pass
-
 # layout stages
 # The scripts take their files from flow/settings.tcl, and each stage
 # starts from the database that the one before saved in the layout folder.
@@ -120,6 +108,7 @@ GLOBAL_ROUTE_DB := $(LAYOUT_DIR)/6_global_route.odb
 ROUTED_DB := $(LAYOUT_DIR)/7_route.odb
 REPAIRED_DB := $(LAYOUT_DIR)/8_route_repair.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/bsdet.gds
 LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/common.tcl)
@@ -191,7 +180,7 @@ route: $(REPAIRED_DB)
 $(LAYOUT_DIR)/finish.sha256: $(REPAIRED_DB) FORCE
 	$(call stamp,$@,$(REPAIRED_DB) $(LAYOUT_COMMON) flow/finish.tcl,$(LAYOUT_WORDS))
 
-$(FINAL_DEF): $(LAYOUT_DIR)/finish.sha256
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/finish.sha256
 	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.log)
 
 # GDS merge by KLayout, with the kit's files as flow/settings.tcl names them
@@ -220,6 +209,43 @@ EARLY_INPUT ?= $(PLACED_DEF)
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+
+# equivalence of the flow's last netlist with the RTL
+# The netlist is the one after scan swap and stitching, clock trees and the
+# timing repair on the routed design. Its copy and the reference lose the
+# scan outputs, which the RTL ties low and the stitching joins to the chains,
+# and the scan enable is held low. The synthesis stages guide the search.
+# The cells outside the claim, those on the scan paths alone, are listed in
+# outside.tsv. The same proof runs once on a copy with one gate swapped,
+# where it must find the difference (exit 1).
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_BAD_DIR := $(BUILD)/equiv-bad
+EQUIV_NETLIST ?= $(FINAL_NETLIST)
+SCAN_ENABLE = $(shell tclsh <<< 'source flow/settings.tcl; puts $$scan_enable_port')
+SCAN_OUTPUTS = $(shell tclsh <<< 'source flow/settings.tcl; puts $$scan_out_port')
+STRIP_SCAN = python3 scripts/strip_ports.py $(1) $(2) --top $(TOP) $(foreach port,$(SCAN_OUTPUTS),--port $(port))
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(NETLIST) FORCE
+	$(call stamp,$@,design.json $(RTL) $(EQUIV_NETLIST) $(NETLIST) flow/settings.tcl scripts/strip_ports.py scripts/equiv_coverage.py tools/tools.mk,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
+	$(call STRIP_SCAN,$(EQUIV_NETLIST),$(EQUIV_DIR)/netlist.v)
+	$(call prove,$(EQUIV_DIR)/run,$(TOP),$(EQUIV_DIR)/netlist.v,$(SYNTH_DIR)/stages,$(RTL),$(CLOCKS),$(RESETS),$(SCAN_ENABLE):0,$(SCAN_OUTPUTS))
+	python3 scripts/equiv_coverage.py $(EQUIV_NETLIST) --top $(TOP) $(foreach port,$(SCAN_OUTPUTS),--removed $(port)) --report $(EQUIV_DIR)/outside.tsv
+	touch $@
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_BAD_DIR)/inputs.sha256: $(EQUIV_DIR)/inputs.sha256 FORCE
+	$(call stamp,$@,$(EQUIV_DIR)/inputs.sha256 tests/cases/bad_equiv/swap_gate.py,)
+
+$(EQUIV_BAD_DIR)/refuted: $(EQUIV_BAD_DIR)/inputs.sha256
+	python3 tests/cases/bad_equiv/swap_gate.py $(EQUIV_NETLIST) $(EQUIV_BAD_DIR)/swapped.v
+	$(call STRIP_SCAN,$(EQUIV_BAD_DIR)/swapped.v,$(EQUIV_BAD_DIR)/netlist.v)
+	$(call prove,$(EQUIV_BAD_DIR)/run,$(TOP),$(EQUIV_BAD_DIR)/netlist.v,$(SYNTH_DIR)/stages,$(RTL),$(CLOCKS),$(RESETS),$(SCAN_ENABLE):0,$(SCAN_OUTPUTS),1)
+	touch $@
+
+equiv-bad: $(EQUIV_BAD_DIR)/refuted
 
 # the project's own checks
 UNIT_TESTS := $(sort $(wildcard tb/unit/*/run.sh))
@@ -260,7 +286,7 @@ clock-check: $(FINAL_DEF)
 	! python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
 
 # what every landing runs
-ci: model-test unit-tests lanes-check bench gds layout-checks clock-check early
+ci: model-test unit-tests lanes-check bench gds equiv equiv-bad layout-checks clock-check early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early
+	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(EQUIV_DIR) $(EQUIV_BAD_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early
