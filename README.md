@@ -58,14 +58,16 @@ Closed: the specification, interface and review table; the reference
 model and its cases; the RTL at full size, which passes the eleven runs of
 the top-level testbench and the unit tests; both constraint modes; the
 floorplan, power grid, scan chains, clock trees and routing, with the
-layout tool's own checks; the GDS.
+layout tool's own checks; the GDS; the equivalence of the flow's last
+netlist (build/layout/final.v, routed and repaired) with the RTL, which
+`make equiv` proves in about half a minute and `make ci` runs after the
+flow, with scan enable held low and the scan outputs left out
+(tools/README.rst, "Equivalence").
 
 Open: the static drop on VDD and the feed points of the chip grid, a
-whole sign-off run on the latest commit, the equivalence proof of the
-routed netlist by the project's own equivalence step (inconclusive after
-47 minutes; the sign-off's own equiv and rtl checks pass), the four-state
-reset simulation, an SLVT-share check script, `make signoff`, the RTL
-freeze and the strip revision. Two consequences of the lane count are
+whole sign-off run on the latest commit, the four-state reset
+simulation, an SLVT-share check script, `make signoff`, the RTL freeze
+and the strip revision. Two consequences of the lane count are
 for chip integration: at 16 blocks a slice, the 264 blocks of the carrier
 take 17 slices, and the cell count is about 109,000 rather than 80,000.
 
@@ -77,10 +79,11 @@ can be a link to a larger disk. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, unit tests, the lane range check, the sign-off's lock, design and bench checks, the flow from synthesis to GDS, the floorplan, scan, flow and clock checks, and the early sign-off |
+| `make ci` | model tests, unit tests, the lane range check, the sign-off's lock, design and bench checks, the flow from synthesis to GDS, the equivalence proof of the last netlist and its run on a netlist with one gate swapped, the floorplan, scan, flow and clock checks, and the early sign-off |
 | `make sim` | the testbench runs in the simulator |
 | `make synth` | synthesis to build/synth/bsdet.v |
 | `make gds` | floorplan, grid, scan, placement, clock trees, routing, repair and GDS under build/layout/ |
+| `make equiv` | the proof that build/layout/final.v equals the RTL, under build/equiv/; `make equiv-bad` shows it failing on a netlist with one gate swapped |
 | `make early` | the sign-off's early checks on the placed design |
 | `signoff run signoff/bsdet.toml` | the whole sign-off, after `make gds` |
 
