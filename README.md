@@ -79,11 +79,12 @@ can be a link to a larger disk. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, unit tests, the lane range check, the feed-point check, the sign-off's lock, design, bench, mutant and coverage checks, the reset simulation, the flow from synthesis to GDS, the floorplan, scan, flow, threshold-voltage and clock checks, the early sign-off and the hand-off views |
+| `make ci` | model tests, unit tests, the lane range check, the feed-point check, the sign-off's lock, design, bench, mutant and coverage checks, the reset simulation, the flow from synthesis to GDS, the equivalence proof of the last netlist and its run on a netlist with one gate swapped, the floorplan, scan, flow, threshold-voltage and clock checks, the early sign-off and the hand-off views |
 | `make sim` | the testbench runs in the simulator |
 | `make reset-x` | the four-state reset simulation on the RTL and the synthesized netlist |
 | `make synth` | synthesis to build/synth/bsdet.v |
 | `make gds` | floorplan, grid, scan, placement, clock trees, routing, repair and GDS under build/layout/ |
+| `make equiv` | the proof that build/layout/final.v equals the RTL, under build/equiv/; `make equiv-bad` shows it failing on a netlist with one gate swapped |
 | `make early` | the sign-off's early checks on the placed design |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes and pin order under build/views/, checked against the routed DEF |
 | `signoff run signoff/bsdet.toml` | the whole sign-off, after `make gds` |
