@@ -8,7 +8,8 @@ their behaviour are given in "Beamspace detector slice: interface".
 
 Unless a table says otherwise, the layout figures come from the CI build
 of commit f1ef41e, and the figures of the views from ``make views`` at
-commit 8c64c4b on that layout. The block is not signed off yet. The
+commit 8c64c4b on that layout. The outline and pins are the same in
+layout run 8, which sign-off run 2 signed off (commit 86a50e1). The
 README lists what is still open in its section "What is closed and what
 is open".
 
@@ -30,9 +31,8 @@ supply pins     VDD and VSS, 38 straps each on M7
 chip layers     M8 and M9 over the whole block, for the chip grid
 ==============  ===============================================================
 
-Until RTL freeze the outline follows the synthesized cell area and can
-still change (it was 413.1 x 206.55 um at commit 0408ef7). Take the size
-from the LEF of each delivery.
+The outline is frozen with the RTL (specification, "Floorplan"), and the
+strip revision keeps it.
 
 Pins
 ----
@@ -119,8 +119,11 @@ fakeram7_256x256    3      5.0 mW      15 mW
 fakeregfile_128x64  2      1.0 mW      2 mW
 ==================  =====  ==========  =======
 
-For planning the chip grid, the whole block drew 232.8 mW in sign-off
-run 1 (commit 934a96b, an earlier layout of the same design).
+In sign-off run 2 (commit 86a50e1, layout run 8) the block drew 236.0 mW
+at the typical corner on the workload, of which 141.0 mW in the macros,
+and the static drop from the crossings was 1.46% on VDD (at register file
+u_ibuf1) and 1.68% on VSS. Plan the chip grid for that current, about
+0.34 A on each rail.
 
 Clocks
 ------

@@ -13,63 +13,71 @@ one flat level, and it is routed with no router violation.
 
 ![routed bsdet, signal wires on M2 to M7 over the macro columns](runs/layout-routed.png)
 
-The picture is the routed design of runs/layout-7.rst (commit 48e7af9).
+The picture is the routed design of runs/layout-8.rst (layout scripts of
+commit c950a35).
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the CI run of commit
-0408ef7, which built the layout from a clean checkout through `make ci`.
-Slack is at the slow corner (SS, 0.63 V, 100 C) with the 5% derates and
-10% on the typical-only SRAM views, so every figure through an SRAM is an
+Unless a row says otherwise, the figures come from sign-off run 2
+(runs/signoff-2.rst), the whole sign-off of commit 86a50e1 on the layout
+of run 8, which gave SIGNOFF PASS. Slack is at the slow corner (SS, 0.63
+V, 100 C) for setup and at FF for hold, with the 5% derates and 10% on
+the typical-only SRAM views, so every figure through an SRAM is an
 estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.475 GHz, uncertainty 20 ps | sign-off slack passes in both modes at SS, TT and FF (42 of 42 items), worst setup +0.1 ps; the layout tool's own extraction reads -19.8 ps at SS, listed in signoff/pending | sign-off slack run on the CI layout of 55310dd |
-| hold | uncertainty 8 ps, SS and FF | passes in the same run, worst hold +1.4 ps | as above |
-| throughput | at most 224 lane cycles a vector | 56.000 cycles x 4 lanes = 224 | bench run workload |
+| core clock, setup | 1.475 GHz, uncertainty 20 ps | passes in both modes at SS, TT and FF (42 of 42 items), worst setup +6.0 ps at SS | sign-off run 2 |
+| hold | uncertainty 8 ps, SS and FF | worst hold +10.0 ps at FF, +20.1 ps at SS | sign-off run 2 |
+| throughput | at most 224 lane cycles a vector | 56 cycles x 4 lanes = 224 | bench run workload |
 | flip latency | at most 7 cycles, at most 7 vectors in flight | 7 cycles and 7 vectors, by assertion | tb/unit/search |
-| core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 367.9 ps and 49.9 ps at SS, 225.7 ps and 38.3 ps at FF | scripts/check_clock.py in CI |
+| core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 341.3 ps and 42.0 ps at SS, 205.9 ps and 27.1 ps at FF | scripts/check_clock.py on layout run 8 |
 | SLVT share | at most 28% of cells | 8.4% after synthesis, 10.6% after routing | scripts/check_vt.py on the CI netlists of f1ef41e |
-| outline | 2:1 at 58% starting utilization | 413.1 x 206.55 um, 58.01% | scripts/check_floorplan.py in CI |
-| edges | stream west, load north, output east, others south | every pin on its edge, west and east below 0.95 of the height | scripts/check_floorplan.py in CI |
-| routing layers | signals on M1 to M7 | M2 to M7, 0 router violations | CI run |
-| port budgets | 400, 305 and 340 ps, 2.0 ns | in both constraint modes; the sign-off's sdc and constrained checks pass | early sign-off in CI |
-| static IR drop | within 2% per rail | 2.41% on VDD, fed over all M7 straps | sign-off run of 934a96b |
-| cells | about 80,000 placed, 21 SRAM macros | 108,779 after routing, 21 macros | CI run |
+| outline | 2:1 at 58% starting utilization, fixed at RTL freeze | 413.64 x 206.82 um, 57.99% | specification, "Floorplan"; scripts/check_floorplan.py |
+| edges | stream west, load north, output east, others south | every pin on its edge, west and east below 0.95 of the height | scripts/check_floorplan.py |
+| routing layers | signals on M1 to M7 | M2 to M7, 0 router violations | sign-off run 2 |
+| port budgets | 400, 305 and 340 ps, 2.0 ns | in both constraint modes; sdc, constrained and clocks pass | sign-off run 2 |
+| static IR drop | within 2% per rail, at the chip's M8 feed points | 1.46% on VDD, 1.68% on VSS | sign-off run 2 |
+| cells | about 80,000 placed, 21 SRAM macros | 107,908 after routing, 21 macros | layout run 8 |
 | lane count | 3 to 10 after trial synthesis | 4 lanes, 16 blocks | doc/specification.rst, "Choice of lanes" |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off mutant check in CI, commit f1ef41e |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off coverage check, commit 83103af |
+| mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30, 17 of 20 | sign-off run 2 |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off run 2 |
 
 ## What is closed and what is open
 
-The design is not signed off. The one whole sign-off run (commit
-934a96b, runs/signoff-1.rst) passed lock, size, design, bench, coverage,
-gatesim, equiv, rtl, placement, grid, macros, routing, power, drc, lvs,
-corners, parasitics, clocks, sdc, constrained and exceptions. Of the
-checks it failed, slack, electrical, structure and crossings have since
-passed on the CI layout of commit 0408ef7, and mutants pass in CI (the
-bars of 26 of 30 and 14 of 20 met). The static drop on VDD (2.41%
-against 2%) and the recorded figures (runs/signoff.csv) stay open, as
-signoff/pending lists. No whole sign-off run has yet been made on the
-latest commit.
+The RTL is frozen as of commit 55310dd, and the outline was sized from
+its synthesis (specification, "Floorplan"). After freeze every RTL change
+needs a reason from a report, a review finding or a failing test.
+
+The full-size design is signed off at its targets: sign-off run 2 gave
+SIGNOFF PASS with signoff/pending empty, and runs/signoff.csv holds its
+figures. The project's own checks passed on the same layout: floorplan,
+scan shift, flow, SLVT share, the four-state reset run on the routed
+netlist, the clock tree and the feed points. The equivalence checker proved
+the routed netlist of run 8 equal to the RTL (`make equiv`), with the
+scan enable held low and the scan outputs left out, and CI runs that
+proof after the flow.
 
 Closed: the specification, interface and review table; the reference
 model and its cases; the RTL at full size, which passes the eleven runs of
 the top-level testbench and the unit tests; both constraint modes; the
-floorplan, power grid, scan chains, clock trees and routing, with the
-layout tool's own checks; the GDS; the four-state reset simulation on the
-RTL, the synthesized and the routed netlist, and the SLVT share check,
-both run so far on the netlists of f1ef41e and not yet in a CI run.
+floorplan, power grid, scan chains, clock trees and routing; the GDS;
+the hand-off views (`make views`) and the integration notes; the
+four-state reset simulation and the SLVT share check; `make signoff`.
 
-Open: the static drop on VDD and the feed points of the chip grid, a
-whole sign-off run on the latest commit, the equivalence proof of the
-routed netlist by the project's own equivalence step (inconclusive after
-47 minutes; the sign-off's own equiv and rtl checks pass),
-`make signoff`, the RTL freeze and the strip revision. Two consequences
-of the lane count are for chip integration: at 16 blocks a slice, the 264
-blocks of the carrier take 17 slices, and the cell count is about 109,000
-rather than 80,000.
+Open and known weaknesses:
+
+- The margins are thin: setup keeps 6.0 ps at SS and hold 10.0 ps at FF,
+  and both rest on typical-only SRAM views.
+- Seven mutants of sign-off run 2 survived (doc/verification.rst); each
+  still needs a better test.
+- The DRC deck ran on 177 of the die's 882 windows, and LVS traced metal
+  and vias only, with the macros as black boxes, since the kit has no
+  layout for them.
+- The strip revision (the channel estimator's north band) is not started.
+- Two consequences of the lane count are for chip integration: at 16
+  blocks a slice, the 264 blocks of the carrier take 17 slices, and the
+  cell count is about 108,000 rather than 80,000.
 
 ## Using the repository
 
@@ -87,7 +95,7 @@ can be a link to a larger disk. The test command is `make ci`.
 | `make equiv` | the proof that build/layout/final.v equals the RTL, under build/equiv/; `make equiv-bad` shows it failing on a netlist with one gate swapped |
 | `make early` | the sign-off's early checks on the placed design |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes and pin order under build/views/, checked against the routed DEF |
-| `signoff run signoff/bsdet.toml` | the whole sign-off, after `make gds` |
+| `make signoff` | the layout, the equivalence proof, the reset run, the layout, clock and feed-point checks, the hand-off views and the whole sign-off under build/signoff/; run it in a fresh clone to rebuild every result |
 
 The documents are in doc/: the specification, the interface, the
 verification guide, the design review and the integration notes, which
