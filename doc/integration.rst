@@ -137,30 +137,30 @@ FIFO macros on clk_stream. They count in the insertion delay and skew
 below, and the specification limits the core tree to 380 ps of insertion
 and 60 ps of skew, macros included.
 
-The table gives the trees of the routed layout as scripts/check_clock.py
-measured them in the CI build of commit f1ef41e, with a BUFx2 driving each
-clock pin as the constraints assume. Insertion is the latest arrival at
-any sink, with the late derate, and skew is the spread of those arrivals.
+The table gives the trees of layout run 8 as scripts/check_clock.py
+measured them, with a BUFx2 driving each clock pin as the constraints
+assume. Insertion is the latest arrival at any sink, with the late
+derate, and skew is the spread of those arrivals.
 
 ==========  ======  =========  =======  ===================================
 clock       corner  insertion  skew     sinks
 ==========  ======  =========  =======  ===================================
-clk_core    SS      362.7 ps   47.0 ps  22,834 registers, 21 SRAM clock pins
-clk_core    FF      216.7 ps   26.5 ps
-clk_stream  SS      251.8 ps   20.8 ps  1,759
-clk_stream  FF      158.2 ps   14.2 ps
-clk_reg     SS      126.2 ps   4.6 ps   76
-clk_reg     FF      80.1 ps    5.6 ps
+clk_core    SS      341.3 ps   42.0 ps  22,834 registers, 21 SRAM clock pins
+clk_core    FF      205.9 ps   27.1 ps
+clk_stream  SS      259.0 ps   15.8 ps  1,759
+clk_stream  FF      162.1 ps   10.9 ps
+clk_reg     SS      124.9 ps   8.8 ps   76
+clk_reg     FF      81.7 ps    9.0 ps
 ==========  ======  =========  =======  ===================================
 
-The mean arrival of clk_core at the registers is 334.9 ps at SS and
-201.3 ps at FF. The SRAMs arrive from 13.8 ps before to 27.8 ps after that
-mean at SS, and the latest sink at both corners is the read clock of the
-FIFO macro u_ingest.u_ibuf0.
+The mean arrival of clk_core at the registers is 317.1 ps at SS and
+192.2 ps at FF. The SRAMs arrive from 10.3 ps before to 16.1 ps after that
+mean at SS.
 
 The Liberty models carry each tree as a min and a max clock-tree-path arc
 on its clock pin, for the earliest and the latest sink, without a driver
-and without derates. At an input transition of 20 ps they read, in ps:
+and without derates. In the views of the CI layout of f1ef41e, at an
+input transition of 20 ps, they read, in ps:
 
 ==========  ===============  ===============  ===============
 clock       SS               TT               FF
@@ -215,7 +215,7 @@ domain, and each can be asserted and released alone, in any order. A
 pulse of 0.5 ns or more resets its domain. The clock of the domain must
 run, because the domain enters reset on the fourth rising edge after the
 pin falls and leaves it after the fifth rising edge after the pin rises.
-The first transfer can take place on the sixth. Section "Resets" of
+No transfer takes place before the sixth. Section "Resets" of
 "Beamspace detector slice: interface" gives what each reset does at the
 ports.
 
