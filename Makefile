@@ -61,12 +61,13 @@ synth: $(NETLIST)
 LINT_DIR := $(BUILD)/lint
 
 $(LINT_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,design.json $(RTL) $(MODELS),$(shell verilator --version))
+	$(call stamp,$@,design.json $(RTL) $(MODELS) tb/lint.vlt,$(shell verilator --version))
 
-# The cell and macro models only stand in for the kit, so their warnings are waived.
+# The cell and macro models only stand in for the kit, so their warnings are
+# waived; tb/lint.vlt gives the reason for each waiver in the RTL.
 $(LINT_DIR)/lint.pass: $(LINT_DIR)/inputs.sha256
 	printf '`verilator_config\nlint_off -file "sim/*"\n' > $(LINT_DIR)/models.vlt
-	verilator --lint-only -Wall $(INCLUDES) --top-module $(TOP) $(LINT_DIR)/models.vlt $(RTL) $(MODELS) 2>&1 | tee $(LINT_DIR)/lint.log
+	verilator --lint-only -Wall $(INCLUDES) --top-module $(TOP) $(LINT_DIR)/models.vlt tb/lint.vlt $(RTL) $(MODELS) 2>&1 | tee $(LINT_DIR)/lint.log
 	touch $@
 
 lint: $(LINT_DIR)/lint.pass
@@ -385,7 +386,7 @@ signoff: gds equiv reset-x layout-checks clock-check feed-check views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
 
 # what every landing runs
-ci: model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks clock-check early views
+ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks clock-check early views
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(RESET_DIR) $(EQUIV_DIR) $(EQUIV_BAD_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(VIEWS_DIR) $(VIEWS_WORK)

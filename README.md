@@ -87,7 +87,7 @@ can be a link to a larger disk. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, unit tests, the lane range check, the feed-point check, the sign-off's lock, design, bench, mutant and coverage checks, the reset simulation, the flow from synthesis to GDS, the equivalence proof of the last netlist and its run on a netlist with one gate swapped, the floorplan, scan, flow, threshold-voltage and clock checks, the early sign-off and the hand-off views |
+| `make ci` | RTL lint, model tests, unit tests, the lane range check, the feed-point check, the sign-off's lock, design, bench, mutant and coverage checks, the reset simulation, the flow from synthesis to GDS, the equivalence proof of the last netlist and its run on a netlist with one gate swapped, the floorplan, scan, flow, threshold-voltage and clock checks, the early sign-off and the hand-off views |
 | `make sim` | the testbench runs in the simulator |
 | `make reset-x` | the four-state reset simulation on the RTL and the synthesized netlist |
 | `make synth` | synthesis to build/synth/bsdet.v |
