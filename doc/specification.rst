@@ -648,9 +648,10 @@ the outputs tied low until stitching.
 
 Synthesis and repair choose among the RVT, LVT and SLVT cells by slack.
 SLVT is kept to critical paths and must stay at or below 28% of the cells
-(8.4% after synthesis and 10.6% after routing in the CI build of
-f1ef41e). RVT, which leaks least,
-takes about three quarters of the cells, since most paths have slack.
+(8.4% after synthesis, 7.6% at placement and 20.8% after routing in
+layout run 8, since the timing repairs after placement take SLVT). RVT,
+which leaks least, takes about two thirds of the cells, since most paths
+have slack.
 
 Revisions
 ---------

@@ -32,7 +32,7 @@ estimate.
 | throughput | at most 224 lane cycles a vector | 56 cycles x 4 lanes = 224 | bench run workload |
 | flip latency | at most 7 cycles, at most 7 vectors in flight | 7 cycles and 7 vectors, by assertion | tb/unit/search |
 | core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 341.3 ps and 42.0 ps at SS, 205.9 ps and 27.1 ps at FF | scripts/check_clock.py on layout run 8 |
-| SLVT share | at most 28% of cells | 8.4% after synthesis, 10.6% after routing | scripts/check_vt.py on the CI netlists of f1ef41e |
+| SLVT share | at most 28% of cells | 8.4% after synthesis, 20.8% after routing | scripts/check_vt.py on layout run 8 |
 | outline | 2:1 at 58% starting utilization, fixed at RTL freeze | 413.64 x 206.82 um, 57.99% | specification, "Floorplan"; scripts/check_floorplan.py |
 | edges | stream west, load north, output east, others south | every pin on its edge, west and east below 0.95 of the height | scripts/check_floorplan.py |
 | routing layers | signals on M1 to M7 | M2 to M7, 0 router violations | sign-off run 2 |
