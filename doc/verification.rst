@@ -179,19 +179,20 @@ Runs
        at 1.
      - R2-1
    * - search
-     - search_t0, search_t2, search_l1, search_l2
-     - The four cases one after another, each with its flip limit and
+     - search_t0, search_t2, search_l1, search_l2, search_edges
+     - The five cases one after another, each with its flip limit and
        tenure written while the block is idle. Every hard bit and
        reliability against the model. In symbol 7 of the first, SEARCH
        is written with the setting of search_l1, and the slot must
        switch once from the words of search_t0 to those of search_l1
-       within the write's window.
+       within the write's window. search_edges puts the cost differences
+       at the edges of the reliability scale on every bit.
      - DR-1, DR-3, DR-10
 
 The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
 in the table are those that the stream and the loads carry. The search
 cases all carry slot 0, and the stream side takes a selection only for a
-slot newer than the last, so the bench plays them as slots 0 to 3: it
+slot newer than the last, so the bench plays them as slots 0 to 4: it
 rewrites the slot number in the header word, in the stream's marks and in
 the expected words.
 
@@ -212,6 +213,20 @@ left the block before reg_req rose with the new word, and a vector whose
 subcarrier's first beat was taken after reg_ack rose with the old word.
 Between these bounds the switch point is free, as the interface allows.
 The run prints where it fell (vector 122 old, vector 124 new).
+
+**Reliability edges.** search_edges is one slot of one block at a flip
+limit of 0, so the output is the start point and its own cost
+differences. Layer m has a channel entry of 16384 on beam m and 1024 on
+beam m + 8, which makes the Gram matrix diagonal (1028) and each part of
+y_mf equal to 16 y[m] + y[m + 8], settable to one unit. The filter is
+4096 j on its diagonal, so the start level of each axis follows the other
+axis of y_mf, and any level can meet any residual. Each of the 32 bits
+takes, at each of the four levels, the cost differences -16385, -16384,
+-16383, -16129, -16128, -16127, -257, -256, -255, -1, 16383 and 16384
+(the sign bit at +-3, whose difference is a two-step cost, takes -16386,
+-16384, -16128, -256, -2 and 16384). At -16384 the reliability is 63 only
+through the clip, since abs(Δ) >>> 8 is 64 there. The generator checks
+every value in the model, and so does a model test.
 
 **Malformed packets.** A 17-beat packet is cut at beat 16, so its vector
 still equals the model's. A 15-beat packet is padded with zeros in beams

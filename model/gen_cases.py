@@ -361,6 +361,129 @@ def search_notes(cases, found, seed, noise_rms):
     return lines
 
 
+# Reliability edge case
+
+# One block whose layer m has channel EDGE_STRONG on beam m and EDGE_WEAK on
+# beam m + 8, so that the Gram matrix is diagonal and each component of y_mf
+# is 16 y[m] + y[m + 8], exact to one unit. The filter is j EDGE_FILTER on
+# the diagonal: the start level of an axis follows the other axis of y_mf,
+# so any level can meet any residual. At a flip limit of 0 the best vector
+# is the start point, and its cost differences follow from y_mf alone.
+EDGE_STRONG = 16384
+EDGE_WEAK = 1024
+EDGE_FILTER = 4096
+EDGE_SETTINGS = {"flip_limit": 0, "tenure": 0, "step_shift": 10, "track_enable": 0}
+EDGE_SEED = 7
+
+# largest part of y_mf that two 12-bit beams reach
+EDGE_REACH = 16 * 2047 + 2047
+
+# cost differences around the clip at 63 and the first steps of the scale,
+# even ones only for the two-step costs of the sign bit at +-3
+EDGE_SINGLE = (-16385, -16384, -16383, -16129, -16128, -16127, -257, -256, -255, -1, 16383, 16384)
+EDGE_DOUBLE = (-16386, -16384, -16128, -256, -2, 16384)
+
+
+def edge_targets():
+    """(level, bit, delta) of every cost difference that each component takes, bit 0 sign, 1 magnitude."""
+    targets = []
+    for level in QAM_LEVELS:
+        targets += [(level, 1, delta) for delta in EDGE_SINGLE]
+        if abs(level) == 1:
+            targets += [(level, 0, delta) for delta in EDGE_SINGLE]
+        else:
+            targets += [(level, 0, delta) for delta in EDGE_DOUBLE]
+    return targets
+
+
+def edge_residual(level, bit, delta, d):
+    """y_mf component of one axis that gives the wanted cost difference at this level."""
+    if bit == 1:
+        s = delta - d if level in (1, -3) else d - delta
+    elif abs(level) == 1:
+        s = d - delta if level == 1 else delta - d
+    else:
+        s = (4 * d - delta) // 2 if level == 3 else (delta - 4 * d) // 2
+    return d * level - s
+
+
+def edge_level_value(level, rng):
+    """A y_mf component whose product with EDGE_FILTER starts the other axis at this level."""
+    threshold = (1 << 27) // EDGE_FILTER
+    if level == 1:
+        return rng.randint(0, threshold - 1)
+    if level == 3:
+        return rng.randint(threshold, EDGE_REACH)
+    if level == -1:
+        return rng.randint(-threshold, -1)
+    return rng.randint(-EDGE_REACH, -threshold - 1)
+
+
+def edge_beams(y_mf):
+    """Selected beams that give y_mf, layer m on beams m and m + 8."""
+    beams = [None] * model.BEAMS
+    for m, components in enumerate(y_mf):
+        strong = []
+        weak = []
+        for value in components:
+            high = max(-2048, min(2047, round(value / 16)))
+            low = value - 16 * high
+            if not -2048 <= low <= 2047:
+                raise ValueError(f"y_mf {value} out of reach of two beams")
+            strong.append(high)
+            weak.append(low)
+        beams[m] = tuple(strong)
+        beams[m + 8] = tuple(weak)
+    return beams
+
+
+def build_edge_case():
+    """Every component at every level takes every cost difference of EDGE_SINGLE and EDGE_DOUBLE."""
+    rng = random.Random(EDGE_SEED)
+    H = [[(EDGE_STRONG if r == l else EDGE_WEAK if r == l + 8 else 0, 0) for l in range(model.LAYERS)]
+         for r in range(model.BEAMS)]
+    W = [[(0, EDGE_FILTER) if i == j else (0, 0) for j in range(model.LAYERS)] for i in range(model.LAYERS)]
+    d = model.gram(H)[0][0][0]
+    vectors = model.SYMBOLS * model.SUBCARRIERS
+
+    # each layer takes its 2 x 84 targets in its own order, one axis a vector
+    plans = []
+    for m in range(model.LAYERS):
+        plan = [(axis,) + target for axis in range(2) for target in edge_targets()]
+        if len(plan) != vectors:
+            raise RuntimeError(f"{len(plan)} targets for {vectors} vectors")
+        rng.shuffle(plan)
+        plans.append(plan)
+
+    beams = [[None] * model.SUBCARRIERS for _ in range(model.SYMBOLS)]
+    for n in range(vectors):
+        y_mf = []
+        for m in range(model.LAYERS):
+            axis, level, bit, delta = plans[m][n]
+            value = edge_residual(level, bit, delta, d)
+            other = edge_level_value(level, rng)
+            y_mf.append((value, -other) if axis == 0 else (other, value))
+        beams[n // model.SUBCARRIERS][n % model.SUBCARRIERS] = edge_beams(y_mf)
+
+    mask = sum(1 << beam for beam in rng.sample(range(TOTAL_BEAMS), model.BEAMS))
+    load = {"channel": [H], "filter": [W], "mask": mask, "slot": 0}
+    config = dict(EDGE_SETTINGS, blocks=1)
+    results = model.detect_slot(load, beams, config)
+
+    # every vector must show its targets
+    for n in range(vectors):
+        result = results[n // model.SUBCARRIERS][n % model.SUBCARRIERS]
+        for m in range(model.LAYERS):
+            axis, level, bit, delta = plans[m][n]
+            s = result["residual"][m][axis]
+            got = model.bit_costs(result["levels"][m][axis], s, d)[bit]
+            if result["levels"][m][axis] != level or got != delta:
+                raise RuntimeError(f"vector {n} layer {m} axis {axis}: level {result['levels'][m][axis]}, "
+                                   f"cost difference {got}, wanted {level} and {delta}")
+    return {"name": "search_edges", "blocks": 1, "config": config, "first_slot": 0, "redrawn": 0,
+            "slots": [{"load": load, "beams": beams, "runs": True, "results": results}], "sent": None}
+
+
 # Case list
 
 def main_cases(only):
@@ -377,7 +500,8 @@ def main_cases(only):
                          mask_ones={1: 15, 2: 17}, layer_spread_db=SPREAD_DB)
 
 
-CASE_NAMES = ("workload", "small", "small_notrack", "malformed", "search_t0", "search_t2", "search_l1", "search_l2")
+CASE_NAMES = ("workload", "small", "small_notrack", "malformed", "search_t0", "search_t2", "search_l1", "search_l2",
+              "search_edges")
 
 
 def statistics(case):
@@ -431,7 +555,12 @@ def main():
         hard, words = differences(written["small"], written["small_notrack"])
         print(f"small against small_notrack: {hard} vectors with other hard bits, {words} with other results")
 
-    if only & {name for name in CASE_NAMES if name.startswith("search")}:
+    if "search_edges" in only:
+        case = build_edge_case()
+        directory = write_case(case, arguments.out)
+        print(f"{directory}: {len(edge_targets())} cost differences on each of the 16 components")
+
+    if only & {name for name in CASE_NAMES if name.startswith("search") and name != "search_edges"}:
         cases, found, seed, noise_rms = build_search_cases()
         for name, case in cases.items():
             if name in only:

@@ -581,6 +581,38 @@ def tabu_list_finds_lower_minima():
     print(f"  {len(chosen)} vectors where tenure 2 beats the first local minimum")
 
 
+@test
+def edge_case_reaches_every_reliability_edge():
+    case = gen_cases.build_edge_case()
+    slot = case["slots"][0]
+    d = model.gram(slot["load"]["channel"][0])[0][0][0]
+    words = [int(line, 16) for line in read_hex(os.path.join(CASES, "search_edges", "expect.hex"))]
+    seen = set()
+    for symbol, n, result in ((s, n, r) for _, s, n, r in gen_cases.vectors_of(case)):
+        fields = model.unpack_vector(words[symbol * model.SUBCARRIERS + n])
+        expect_equal(fields["flips"], 0, f"flips at symbol {symbol} subcarrier {n}")
+        for m in range(model.LAYERS):
+            for axis in range(2):
+                level = result["levels"][m][axis]
+                costs = model.bit_costs(level, result["residual"][m][axis], d)
+                for bit, delta in enumerate(costs):
+                    j = 4 * m + 2 * bit + axis
+                    hard = (fields["hard"] >> j) & 1
+                    coded = (model.code_bits(result["levels"]) >> j) & 1
+                    expect_equal(fields["magnitude"][j], min(63, abs(delta) >> 8), f"reliability of bit {j} at {delta}")
+                    expect_equal(hard, coded ^ int(delta < 0), f"hard bit {j} at {delta}")
+                    seen.add((j, level, delta))
+    missing = []
+    for j in range(4 * model.LAYERS):
+        for level, bit, delta in gen_cases.edge_targets():
+            if bit == (j >> 1) & 1 and (j, level, delta) not in seen:
+                missing.append((j, level, delta))
+    if missing:
+        raise AssertionError(f"{len(missing)} cost differences never reached, first {missing[:3]}")
+    print(f"  each bit takes {len(gen_cases.EDGE_SINGLE)} single-step cost differences at every level, "
+          f"the sign bit {len(gen_cases.EDGE_DOUBLE)} two-step ones at +-3, with -16384 among them")
+
+
 def main():
     passed = 0
     failed = 0

@@ -7,7 +7,7 @@ module bsdet_tb;
   import bsdet_pkg::*;
 
   // case storage
-  localparam int MAX_CASES = 4;
+  localparam int MAX_CASES = 5;
   localparam int MAX_SLOTS = 8;
   localparam int MAX_VECTORS = 11088;
   localparam int MAX_LOAD_WORDS = 3200;
@@ -1926,20 +1926,20 @@ module bsdet_tb;
   endtask
 
   task automatic run_search();
-    string names [4];
+    string names [5];
 
     watchdog(150.0);
-    names = '{"search_t0", "search_t2", "search_l1", "search_l2"};
+    names = '{"search_t0", "search_t2", "search_l1", "search_l2", "search_edges"};
     foreach (names[i])
       read_case(names[i]);
     if (errors != 0)
       return;
 
     // The cases all carry slot 0, and the stream side takes a selection
-    // only for a newer slot than the last, so they run as slots 0 to 3.
-    for (int c = 0; c < 4; c++)
+    // only for a newer slot than the last, so they run as slots 0 to 4.
+    for (int c = 0; c < 5; c++)
       renumber(c, c);
-    prepare(4);
+    prepare(5);
     ready_mode = READY_HIGH;
     traffic_on = 1'b1;
 
@@ -1947,7 +1947,7 @@ module bsdet_tb;
     // idle, and in symbol 7 of the first those of the third.
     switch_slot = 0;
     switch_source = 2;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 5; c++) begin
       configure(c);
       note($sformatf("case %s: SEARCH %h", case_name[c], search_value(c)));
       load_open[c] = 1'b1;
@@ -1962,7 +1962,7 @@ module bsdet_tb;
                    switch_first_new));
     if (switch_last_old < 0 || switch_first_new < 0)
       fail("the SEARCH write during slot 0 shows no switch between the two settings");
-    check_counters(4, 0, 0, 0, 0, 0, 0);
+    check_counters(5, 0, 0, 0, 0, 0, 0);
   endtask
 
   // Write the settings of slot switch_source in symbol 7 of slot c, and
