@@ -62,6 +62,17 @@ the previous load has been used by its slot. A core reset clears this
 condition, since the loader forgets its load, and so does the load of a
 slot left out of the stream, which is discarded.
 
+After a slot ends early, the next load must not have its first block word
+taken before every vector of that slot can have left the search engine,
+because the sequencer frees the slot's blocks only once the engine has
+drained. The bench bounds that time from the output alone. A vector
+reserves a reorder entry only once the vector eight ahead of it in stream
+order has begun to leave the block, and it then spends 16 + F turns of 7
+cycles in the engine, F being the flips in its word. A vector whose eighth
+predecessor sent its first beat at time T therefore leaves no earlier than
+T + (7 (16 + F) - 1) core cycles, and the latest such bound over the
+slot's vectors is the earliest end of the drain.
+
 For each reset pin, load_ready, det_tvalid, beam_tready and reg_ack of its
 domain must be low from the fourth rising edge of the domain's clock after
 the pin falls through the fifth edge after it rises. The bench never
@@ -111,8 +122,13 @@ Runs
      - small
      - rst_stream_n low for 100 ns at the same point. STATUS shows the
        stream side in reset, slot 15 ends early, its pending selection
-       is captured again and slot 0 runs whole. A 0.5 ns pulse at the
-       same point of slot 1 ends that slot too (ABORTED 2), and slot 2
+       is captured again and slot 0 runs whole. In slot 1, det_tready is
+       held low from the same point for 1,500 core cycles, until the
+       lanes hold their last vectors and the stream is held, and a 0.5
+       ns pulse then ends slot 1 too (ABORTED 2). det_tready rises 200
+       cycles later, so the last vectors of slot 1 take their reorder
+       entries just as the output moves, and the first block word of
+       the load of slot 2 must wait for their turns in the engine. Slot 2
        runs whole.
      - DR-6, DR-7, R2-3
    * - reset_reg

@@ -596,6 +596,8 @@ module bsdet_tb;
             first = 1'b1;
           end
           send_load(word[127:0], first, taken);
+          if (taken && w == 1)
+            first_block_word_ns[s] = $realtime;
           if (taken && w == 0) begin
             header_taken[s] = 1'b1;
             header_time[s] = $realtime;
@@ -633,6 +635,18 @@ module bsdet_tb;
   logic         hold_last;
   logic         hold_user;
   int           stall_phase = 0;
+
+  // A slot that ends early frees its blocks only once its vectors have left
+  // the engine. A vector takes a reorder entry only after the vector eight
+  // ahead of it has begun to leave the block, and then spends 16 + flips
+  // turns of 7 cycles in the engine, which bounds when it can leave.
+  real          entry_first_beat [8];
+  int           entry_count = 0;
+  real          beat_start_ns = 0.0;
+  real          vector_leave_ns = -1.0;
+  bit           slot_ended_early [MAX_SLOTS];
+  real          slot_drain_ns [MAX_SLOTS];
+  real          first_block_word_ns [MAX_SLOTS];
 
   // workload window
   int           window_start_slot = -1;
@@ -793,6 +807,8 @@ module bsdet_tb;
     if (user !== {4{v == 0}})
       fail($sformatf("det_tuser %b on the beats of %s", user, describe(word)));
 
+    if (vector_leave_ns > slot_drain_ns[s])
+      slot_drain_ns[s] = vector_leave_ns;
     slot_received[s]++;
     received_total++;
     vectors_counted++;
@@ -831,6 +847,7 @@ module bsdet_tb;
     vectors_counted = 0;
     flips_counted = 0;
     hold_pending = 1'b0;
+    entry_count = 0;
   endfunction
 
   always @(posedge clk_core) begin
@@ -843,8 +860,18 @@ module bsdet_tb;
         fail($sformatf("det_tlast %b on beat %0d of a vector", det_tlast, beat_index));
       vector_word[64 * beat_index +: 64] = det_tdata;
       vector_user[beat_index] = det_tuser;
+      if (beat_index == 0)
+        beat_start_ns = $realtime;
       if (beat_index == 3) begin
         beat_index = 0;
+
+        // earliest time at which this vector could have left the engine
+        vector_leave_ns = -1.0;
+        if (entry_count >= 8)
+          vector_leave_ns = entry_first_beat[entry_count % 8]
+                          + real'(7 * (16 + int'(vector_word[20:17])) - 1) * core_period;
+        entry_first_beat[entry_count % 8] = beat_start_ns;
+        entry_count++;
         check_vector(vector_word, vector_user);
       end else begin
         beat_index++;
@@ -1088,6 +1115,24 @@ module bsdet_tb;
     config_ready = 1'b1;
   endtask
 
+  // The load after a slot that ended early takes its first block word only
+  // after the slot's vectors have left the engine.
+  function automatic void check_early_ends();
+    for (int s = 0; s + 1 < play_slots; s++) begin
+      if (!slot_ended_early[s] || first_block_word_ns[s + 1] < 0.0)
+        continue;
+      if (slot_drain_ns[s] < 0.0) begin
+        fail($sformatf("slot %0d ended early with too few vectors to bound its drain", slot_number[s]));
+      end else if (first_block_word_ns[s + 1] < slot_drain_ns[s] - 0.001) begin
+        fail($sformatf("load of slot %0d took its first block word at %0.1f ns, while vectors of slot %0d, which ended early, could be in the engine until %0.1f ns",
+                       slot_number[s + 1], first_block_word_ns[s + 1], slot_number[s], slot_drain_ns[s]));
+      end else begin
+        note($sformatf("load of slot %0d: first block word %0.1f ns after the vectors of slot %0d could have left the engine",
+                       slot_number[s + 1], first_block_word_ns[s + 1] - slot_drain_ns[s], slot_number[s]));
+      end
+    end
+  endfunction
+
   // Read every counter and compare those given (-1 leaves one unchecked).
   // VECTORS and FLIPS follow the vectors received since the last core reset.
   task automatic check_counters(input int slots, input int dropped, input int aborted, input int bad_packets,
@@ -1100,6 +1145,7 @@ module bsdet_tb;
     expected = '{slots, dropped, aborted, bad_packets, bad_masks, bad_loads, framing};
     address = '{REG_SLOTS, REG_DROPPED, REG_ABORTED, REG_BAD_PACKETS, REG_BAD_MASKS, REG_BAD_LOADS, REG_FRAMING};
     name = '{"SLOTS", "DROPPED", "ABORTED", "BAD_PACKETS", "BAD_MASKS", "BAD_LOADS", "FRAMING"};
+    check_early_ends();
     for (int i = 0; i < 7; i++) begin
       reg_read(address[i], value);
       if (expected[i] >= 0 && value !== 32'(expected[i]))
@@ -1203,6 +1249,9 @@ module bsdet_tb;
       first_beat_taken[s] = 1'b0;
       second_beat_taken[s] = 1'b0;
       stream_skip[s] = 1'b0;
+      slot_ended_early[s] = 1'b0;
+      slot_drain_ns[s] = -1.0;
+      first_block_word_ns[s] = -1.0;
     end
     output_on = 1'b1;
   endtask
@@ -1398,6 +1447,7 @@ module bsdet_tb;
     rst_stream_n = 1'b0;
     fall = $realtime;
     slot_outcome[1] = OUT_PREFIX;
+    slot_ended_early[1] = 1'b1;
 
     // the core sees the stream side in reset
     #10.0;
@@ -1409,15 +1459,23 @@ module bsdet_tb;
     #(0.29 * STREAM_PERIOD);
     rst_stream_n = 1'b1;
 
-    // a pulse of the minimum width must end slot 1 in the core as well
+    // A pulse of the minimum width must end slot 1 in the core as well. The
+    // output stalls first until the lanes hold their last vectors, so that
+    // these take their reorder entries only as the output moves again, and
+    // the drain before the early end shows in the next load's timing.
     wait_stream_at(3, 5 * 24 + 13, 7);
-    note("0.5 ns stream reset pulse");
+    ready_mode = READY_LOW;
+    repeat (1500) @(posedge clk_core);
+    note("0.5 ns stream reset pulse with the output stalled");
     @(posedge clk_stream);
     #(0.31 * STREAM_PERIOD);
     rst_stream_n = 1'b0;
     slot_outcome[3] = OUT_PREFIX;
+    slot_ended_early[3] = 1'b1;
     #0.5;
     rst_stream_n = 1'b1;
+    repeat (200) @(posedge clk_core);
+    ready_mode = READY_TOGGLE;
     wait_for_drain();
     check_counters(5, 0, 2, 0, 0, 0, 0);
   endtask
@@ -1661,6 +1719,7 @@ module bsdet_tb;
     stream_cut_slot = 0;
     stream_cut_vector = 6 * 24 + 21;
     slot_required[0] = stream_cut_vector;
+    slot_ended_early[0] = 1'b1;
 
     // slot 1: early in slot 0
     wait_stream_at(0, 24, 0);
