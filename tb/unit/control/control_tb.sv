@@ -1088,7 +1088,7 @@ module control_tb;
 
   // scenarios
 
-  // two slots of 33 blocks back to back, one vector every frame
+  // two slots of every block of the slice back to back, one vector every frame
   task automatic test_fullrate();
     int id;
     int blocks;
