@@ -276,7 +276,15 @@ SRAM and clock gate models of sim/, build it, and pass the run's name:
 The eleven runs take 30 to 40 s of CPU time together, depending on the
 load of the machine, and the sign-off notes when they pass 40 s. The
 bench also runs in the team's four-state simulator, whose command is in
-tools/.
+tools/ (``make sim``, about 35 s of wall time on 4 threads for the
+eleven runs at commit 6382c82).
+
+The case search_edges and the stall before the 0.5 ns pulse of
+reset_stream (commits 3e11874 and 6382c82) added 8 us of simulated time
+to the 640 us of the eleven runs at 504d486, 7 us in search and 1 us in
+reset_stream. Over three rounds of the runs of both commits, interleaved
+on a shared machine, the mean CPU time went from 33.5 s to 33.7 s, which
+is within the spread between rounds (28 to 38 s).
 
 Figures
 -------
@@ -338,30 +346,81 @@ fab4e6d, RTL of 60f08c2                    26 of 30       17 of 20
 
 The rows draw the same mutants. The one gained is the register side's
 reset synchronizer releasing one edge early, which the access after the
-register reset in run reset_reg now catches. The survivors of the last three
-rows, and why no test at the ports catches them:
+register reset in run reset_reg now catches.
 
-============================================  =================================================
-mutant                                        reason
-============================================  =================================================
-sched, reset of the buffer-1 Gram counters    The counters are cleared at every slot start and
-lost                                          early end, and nothing reads them before that.
-mac_gram, the block-36 entry of the thirds    Block numbers stop at 15 at 4 lanes.
-table matches block 37
-search_reliability, bit 2 of the middle       Shows only for a cost difference of exactly
-field held at 1 in the clip test              -16384 on bit b2 of layer 0, which the cases
-                                              never give.
-sched, bit 4 of the block position held at    Bit 4 of the block number is always 0 with
-0 while the subcarrier steps                  16 blocks.
-search, engine_empty ignores the stages       The early end then comes while vectors are still
-(control)                                     in the engine, but the next load's first Gram
-                                              write came 224 core cycles later, after the last
-                                              vector had left.
-loader, block_allowed held at 1 (control)     The port already takes a block's words only
-                                              below the write limit.
-sched, second job queue entry on a pop and    The queue never holds two jobs at 4 lanes.
-push at two (control)
-============================================  =================================================
+Sign-off run 2 (layout of c950a35) drew the same mutants again and left
+the seven survivors below, numbered as in its mutants.csv. Each was then
+applied by hand to a copy of the RTL and run against the bench and the
+unit tests. Four of them change nothing that a port or a unit's boundary
+can show, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - mutant
+     - what it changes
+     - test that catches it, or why none can
+   * - 0: sched, reset of the buffer-1 Gram counters lost
+     - After a core reset the counters of buffer-1 Gram jobs keep their
+       old values.
+     - None can. Every slot start and early end clears them before any
+       use: a buffer-1 job is asked for only while the running slot
+       enables it, and the lanes wait for buffer 1 only from symbol 7,
+       and the core reset clears both conditions, which only a slot
+       start sets again. No output of the sequencer differs, so no unit
+       test sees it either.
+   * - 9: mac_gram, the block-36 entry of the thirds table matches 37
+     - A Gram job of block 36 would read channel rows 0 to 15 of bank 0
+       instead of rows 192 to 207. Block 37 keeps its own entry, which
+       comes later in the table.
+     - None can. No lane count gives a block 36 (8 lanes give 33
+       blocks), and the Gram banks hold blocks 0 to 35, so neither the
+       ports nor the Gram unit's job input carries it.
+   * - 25: search_reliability, bit 2 of the middle field held at 1 in
+       the clip test of bit b2 of layer 0
+     - A cost difference of exactly -16384 on that bit gives a
+       reliability of 0 instead of 63.
+     - Run search, with case search_edges. The four vectors that give
+       b2 of layer 0 that difference, one at each level, fail with
+       reliability 0.
+   * - 30: sched, bit 4 of the block position held at 0 while the
+       subcarrier steps
+     - A block numbered 16 or more would fall back to its number less
+       16 after its first subcarrier.
+     - None at the ports, since the slice has 16 blocks and
+       BLOCKS_IN_USE stores at most 16. The control unit test
+       (tb/unit/control) now also runs at 8 lanes, and its test
+       fullrate fails at the second vector of block 16 (``started as
+       ... block 0``).
+   * - 96: search, engine_empty ignores the pipeline stages (control)
+     - An early end frees the slot's blocks while its last vectors are
+       still in the engine, so the next load's block words are taken
+       sooner. The next load's first Gram write still comes after they
+       have left, so no vector word changes.
+     - Run reset_stream, by the drain rule of "What every run checks":
+       the first block word of the load of slot 2 came 92 ns before the
+       earliest end of the drain. The search unit test (tb/unit/search)
+       also fails on it, since engine_empty rises with vectors in
+       flight.
+   * - 100: loader, block_allowed held at 1 (control)
+     - The loader would ask to write a row whose block is not below
+       the write limit.
+     - None can. The port takes a block's words only while the block
+       is below the limit, and the sequencer never lowers the limit of
+       the load being written, so every row that the port took is below
+       it. Only a falling limit would show the mutant, which the
+       sequencer never gives and the loader's own assertion forbids.
+   * - 107: sched, second job queue entry on a pop and push at two
+       (control)
+     - A tracker job pushed while the queue holds two and pops one would
+       be lost.
+     - None can. A block starts only with the queue empty and pushes one
+       job after its last subcarrier, so the queue holds two only once
+       the last two blocks started have both pushed, and the next block
+       then waits, so no push can come. This holds for any timing of the
+       tracker, and the control unit test passes at 4 and 8 lanes with
+       the mutant.
 
 Coverage
 --------
