@@ -342,17 +342,23 @@ bench, RTL                                 all (bar 26)   control (bar 14)
 fab4e6d, RTL of fab4e6d with trial search  26 of 30       17 of 20
 fab4e6d, RTL of 60f08c2                    26 of 30       17 of 20
 83103af                                    26 of 30       17 of 20
+c950a35 (sign-off run 2)                   26 of 30       17 of 20
+258b909                                    27 of 30       18 of 20
 =========================================  =============  ================
 
-The rows draw the same mutants. The one gained is the register side's
-reset synchronizer releasing one edge early, which the access after the
-register reset in run reset_reg now catches.
+The rows draw the same mutants. The one gained at fab4e6d is the register
+side's reset synchronizer releasing one edge early, which the access after
+the register reset in run reset_reg catches. Sign-off run 2 (layout of
+c950a35) left the seven survivors below, numbered as in its mutants.csv.
+Each was then applied by hand to a copy of the RTL and run against the
+bench and the unit tests. Four of them change nothing that a port or a
+unit's boundary can show, for the reasons given.
 
-Sign-off run 2 (layout of c950a35) drew the same mutants again and left
-the seven survivors below, numbered as in its mutants.csv. Each was then
-applied by hand to a copy of the RTL and run against the bench and the
-unit tests. Four of them change nothing that a port or a unit's boundary
-can show, for the reasons given.
+The check on 258b909 (``--only lock,design,bench,mutants``) drew the same
+mutants, caught 25 with run search and 96 with run reset_stream, and left
+0, 9, 30, 100 and 107. Mutant 30 is caught by a unit test, which the check
+does not run. Its bench check passed, with the eleven runs at 38.1 s of
+CPU time.
 
 .. list-table::
    :header-rows: 1

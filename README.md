@@ -38,7 +38,7 @@ estimate.
 | static IR drop | within 2% per rail | 2.41% on VDD, fed over all M7 straps | sign-off run of 934a96b |
 | cells | about 80,000 placed, 21 SRAM macros | 108,779 after routing, 21 macros | CI run |
 | lane count | 3 to 10 after trial synthesis | 4 lanes, 16 blocks | doc/specification.rst, "Choice of lanes" |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off mutant check in CI, commit f1ef41e |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off mutant check, commit 258b909 |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off coverage check, commit 83103af |
 
 ## What is closed and what is open
