@@ -354,12 +354,6 @@ Each was then applied by hand to a copy of the RTL and run against the
 bench and the unit tests. Four of them change nothing that a port or a
 unit's boundary can show, for the reasons given.
 
-The check on 258b909 (``--only lock,design,bench,mutants``) drew the same
-mutants, caught 25 with run search and 96 with run reset_stream, and left
-0, 9, 30, 100 and 107. Mutant 30 is caught by a unit test, which the check
-does not run. Its bench check passed, with the eleven runs at 38.1 s of
-CPU time.
-
 .. list-table::
    :header-rows: 1
    :widths: 24 34 42
@@ -427,6 +421,12 @@ CPU time.
        then waits, so no push can come. This holds for any timing of the
        tracker, and the control unit test passes at 4 and 8 lanes with
        the mutant.
+
+The check on 258b909 (``--only lock,design,bench,mutants``) drew the same
+mutants, caught 25 with run search and 96 with run reset_stream, and left
+0, 9, 30, 100 and 107. Mutant 30 is caught by a unit test, which the check
+does not run. Its bench check passed, with the eleven runs at 38.1 s of
+CPU time.
 
 Coverage
 --------
