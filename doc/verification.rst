@@ -62,6 +62,17 @@ the previous load has been used by its slot. A core reset clears this
 condition, since the loader forgets its load, and so does the load of a
 slot left out of the stream, which is discarded.
 
+After a slot ends early, the next load must not have its first block word
+taken before every vector of that slot can have left the search engine,
+because the sequencer frees the slot's blocks only once the engine has
+drained. The bench bounds that time from the output alone. A vector
+reserves a reorder entry only once the vector eight ahead of it in stream
+order has begun to leave the block, and it then spends 16 + F turns of 7
+cycles in the engine, F being the flips in its word. A vector whose eighth
+predecessor sent its first beat at time T therefore leaves no earlier than
+T + (7 (16 + F) - 1) core cycles, and the latest such bound over the
+slot's vectors is the earliest end of the drain.
+
 For each reset pin, load_ready, det_tvalid, beam_tready and reg_ack of its
 domain must be low from the fourth rising edge of the domain's clock after
 the pin falls through the fifth edge after it rises. The bench never
@@ -111,8 +122,13 @@ Runs
      - small
      - rst_stream_n low for 100 ns at the same point. STATUS shows the
        stream side in reset, slot 15 ends early, its pending selection
-       is captured again and slot 0 runs whole. A 0.5 ns pulse at the
-       same point of slot 1 ends that slot too (ABORTED 2), and slot 2
+       is captured again and slot 0 runs whole. In slot 1, det_tready is
+       held low from the same point for 1,500 core cycles, until the
+       lanes hold their last vectors and the stream is held, and a 0.5
+       ns pulse then ends slot 1 too (ABORTED 2). det_tready rises 200
+       cycles later, so the last vectors of slot 1 take their reorder
+       entries just as the output moves, and the first block word of
+       the load of slot 2 must wait for their turns in the engine. Slot 2
        runs whole.
      - DR-6, DR-7, R2-3
    * - reset_reg
@@ -179,19 +195,20 @@ Runs
        at 1.
      - R2-1
    * - search
-     - search_t0, search_t2, search_l1, search_l2
-     - The four cases one after another, each with its flip limit and
+     - search_t0, search_t2, search_l1, search_l2, search_edges
+     - The five cases one after another, each with its flip limit and
        tenure written while the block is idle. Every hard bit and
        reliability against the model. In symbol 7 of the first, SEARCH
        is written with the setting of search_l1, and the slot must
        switch once from the words of search_t0 to those of search_l1
-       within the write's window.
+       within the write's window. search_edges puts the cost differences
+       at the edges of the reliability scale on every bit.
      - DR-1, DR-3, DR-10
 
 The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
 in the table are those that the stream and the loads carry. The search
 cases all carry slot 0, and the stream side takes a selection only for a
-slot newer than the last, so the bench plays them as slots 0 to 3: it
+slot newer than the last, so the bench plays them as slots 0 to 4: it
 rewrites the slot number in the header word, in the stream's marks and in
 the expected words.
 
@@ -212,6 +229,20 @@ left the block before reg_req rose with the new word, and a vector whose
 subcarrier's first beat was taken after reg_ack rose with the old word.
 Between these bounds the switch point is free, as the interface allows.
 The run prints where it fell (vector 122 old, vector 124 new).
+
+**Reliability edges.** search_edges is one slot of one block at a flip
+limit of 0, so the output is the start point and its own cost
+differences. Layer m has a channel entry of 16384 on beam m and 1024 on
+beam m + 8, which makes the Gram matrix diagonal (1028) and each part of
+y_mf equal to 16 y[m] + y[m + 8], settable to one unit. The filter is
+4096 j on its diagonal, so the start level of each axis follows the other
+axis of y_mf, and any level can meet any residual. Each of the 32 bits
+takes, at each of the four levels, the cost differences -16385, -16384,
+-16383, -16129, -16128, -16127, -257, -256, -255, -1, 16383 and 16384
+(the sign bit at +-3, whose difference is a two-step cost, takes -16386,
+-16384, -16128, -256, -2 and 16384). At -16384 the reliability is 63 only
+through the clip, since abs(Δ) >>> 8 is 64 there. The generator checks
+every value in the model, and so does a model test.
 
 **Malformed packets.** A 17-beat packet is cut at beat 16, so its vector
 still equals the model's. A 15-beat packet is padded with zeros in beams
@@ -245,7 +276,15 @@ SRAM and clock gate models of sim/, build it, and pass the run's name:
 The eleven runs take 30 to 40 s of CPU time together, depending on the
 load of the machine, and the sign-off notes when they pass 40 s. The
 bench also runs in the team's four-state simulator, whose command is in
-tools/.
+tools/ (``make sim``, about 35 s of wall time on 4 threads for the
+eleven runs at commit 6382c82).
+
+The case search_edges and the stall before the 0.5 ns pulse of
+reset_stream (commits 3e11874 and 6382c82) added 8 us of simulated time
+to the 640 us of the eleven runs at 504d486, 7 us in search and 1 us in
+reset_stream. Over three rounds of the runs of both commits, interleaved
+on a shared machine, the mean CPU time went from 33.5 s to 33.7 s, which
+is within the spread between rounds (28 to 38 s).
 
 Figures
 -------
@@ -303,34 +342,91 @@ bench, RTL                                 all (bar 26)   control (bar 14)
 fab4e6d, RTL of fab4e6d with trial search  26 of 30       17 of 20
 fab4e6d, RTL of 60f08c2                    26 of 30       17 of 20
 83103af                                    26 of 30       17 of 20
+c950a35 (sign-off run 2)                   26 of 30       17 of 20
+258b909                                    27 of 30       18 of 20
 =========================================  =============  ================
 
-The rows draw the same mutants. The one gained is the register side's
-reset synchronizer releasing one edge early, which the access after the
-register reset in run reset_reg now catches. The survivors of the last three
-rows, and why no test at the ports catches them:
+The rows draw the same mutants. The one gained at fab4e6d is the register
+side's reset synchronizer releasing one edge early, which the access after
+the register reset in run reset_reg catches. Sign-off run 2 (layout of
+c950a35) left the seven survivors below, numbered as in its mutants.csv.
+Each was then applied by hand to a copy of the RTL and run against the
+bench and the unit tests. Four of them change nothing that a port or a
+unit's boundary can show, for the reasons given.
 
-============================================  =================================================
-mutant                                        reason
-============================================  =================================================
-sched, reset of the buffer-1 Gram counters    The counters are cleared at every slot start and
-lost                                          early end, and nothing reads them before that.
-mac_gram, the block-36 entry of the thirds    Block numbers stop at 15 at 4 lanes.
-table matches block 37
-search_reliability, bit 2 of the middle       Shows only for a cost difference of exactly
-field held at 1 in the clip test              -16384 on bit b2 of layer 0, which the cases
-                                              never give.
-sched, bit 4 of the block position held at    Bit 4 of the block number is always 0 with
-0 while the subcarrier steps                  16 blocks.
-search, engine_empty ignores the stages       The early end then comes while vectors are still
-(control)                                     in the engine, but the next load's first Gram
-                                              write came 224 core cycles later, after the last
-                                              vector had left.
-loader, block_allowed held at 1 (control)     The port already takes a block's words only
-                                              below the write limit.
-sched, second job queue entry on a pop and    The queue never holds two jobs at 4 lanes.
-push at two (control)
-============================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - mutant
+     - what it changes
+     - test that catches it, or why none can
+   * - 0: sched, reset of the buffer-1 Gram counters lost
+     - After a core reset the counters of buffer-1 Gram jobs keep their
+       old values.
+     - None can. Every slot start and early end clears them before any
+       use: a buffer-1 job is asked for only while the running slot
+       enables it, and the lanes wait for buffer 1 only from symbol 7,
+       and the core reset clears both conditions, which only a slot
+       start sets again. No output of the sequencer differs, so no unit
+       test sees it either.
+   * - 9: mac_gram, the block-36 entry of the thirds table matches 37
+     - A Gram job of block 36 would read channel rows 0 to 15 of bank 0
+       instead of rows 192 to 207. Block 37 keeps its own entry, which
+       comes later in the table.
+     - None can. No lane count gives a block 36 (8 lanes give 33
+       blocks), and the Gram banks hold blocks 0 to 35, so neither the
+       ports nor the Gram unit's job input carries it.
+   * - 25: search_reliability, bit 2 of the middle field held at 1 in
+       the clip test of bit b2 of layer 0
+     - A cost difference of exactly -16384 on that bit gives a
+       reliability of 0 instead of 63.
+     - Run search, with case search_edges. The four vectors that give
+       b2 of layer 0 that difference, one at each level, fail with
+       reliability 0.
+   * - 30: sched, bit 4 of the block position held at 0 while the
+       subcarrier steps
+     - A block numbered 16 or more would fall back to its number less
+       16 after its first subcarrier.
+     - None at the ports, since the slice has 16 blocks and
+       BLOCKS_IN_USE stores at most 16. The control unit test
+       (tb/unit/control) now also runs at 8 lanes, and its test
+       fullrate fails at the second vector of block 16 (``started as
+       ... block 0``).
+   * - 96: search, engine_empty ignores the pipeline stages (control)
+     - An early end frees the slot's blocks while its last vectors are
+       still in the engine, so the next load's block words are taken
+       sooner. The next load's first Gram write still comes after they
+       have left, so no vector word changes.
+     - Run reset_stream, by the drain rule of "What every run checks":
+       the first block word of the load of slot 2 came 92 ns before the
+       earliest end of the drain. The search unit test (tb/unit/search)
+       also fails on it, since engine_empty rises with vectors in
+       flight.
+   * - 100: loader, block_allowed held at 1 (control)
+     - The loader would ask to write a row whose block is not below
+       the write limit.
+     - None can. The port takes a block's words only while the block
+       is below the limit, and the sequencer never lowers the limit of
+       the load being written, so every row that the port took is below
+       it. Only a falling limit would show the mutant, which the
+       sequencer never gives and the loader's own assertion forbids.
+   * - 107: sched, second job queue entry on a pop and push at two
+       (control)
+     - A tracker job pushed while the queue holds two and pops one would
+       be lost.
+     - None can. A block starts only with the queue empty and pushes one
+       job after its last subcarrier, so the queue holds two only once
+       the last two blocks started have both pushed, and the next block
+       then waits, so no push can come. This holds for any timing of the
+       tracker, and the control unit test passes at 4 and 8 lanes with
+       the mutant.
+
+The check on 258b909 (``--only lock,design,bench,mutants``) drew the same
+mutants, caught 25 with run search and 96 with run reset_stream, and left
+0, 9, 30, 100 and 107. Mutant 30 is caught by a unit test, which the check
+does not run. Its bench check passed, with the eleven runs at 38.1 s of
+CPU time.
 
 Coverage
 --------

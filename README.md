@@ -40,7 +40,7 @@ estimate.
 | static IR drop | within 2% per rail, at the chip's M8 feed points | 1.46% on VDD, 1.68% on VSS | sign-off run 2 |
 | cells | about 80,000 placed, 21 SRAM macros | 107,908 after routing, 21 macros | layout run 8 |
 | lane count | 3 to 10 after trial synthesis | 4 lanes, 16 blocks | doc/specification.rst, "Choice of lanes" |
-| mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30, 17 of 20 | sign-off run 2 |
+| mutants | 85% of 30, and 70% of 20 in control logic | 27 of 30, 18 of 20 | sign-off mutant check, commit 258b909 (26 and 17 in sign-off run 2) |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off run 2 |
 
 ## What is closed and what is open
@@ -69,8 +69,10 @@ Open and known weaknesses:
 
 - The margins are thin: setup keeps 6.0 ps at SS and hold 10.0 ps at FF,
   and both rest on typical-only SRAM views.
-- Seven mutants of sign-off run 2 survived (doc/verification.rst); each
-  still needs a better test.
+- Of the seven mutants that survived sign-off run 2, two are now caught
+  by the bench and one by a unit test at 8 lanes. The other four change
+  nothing that the ports or a unit's boundary can show
+  (doc/verification.rst, "Mutants").
 - The DRC deck ran on 177 of the die's 882 windows, and LVS traced metal
   and vias only, with the macros as black boxes, since the kit has no
   layout for them.
