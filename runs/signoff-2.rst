@@ -45,15 +45,24 @@ The worst drop pins are the register file u_ibuf1 on VDD (9.9 mV at
 (6.34, 120.14) um) and a load-port slew buffer on VSS (11.8 mV at
 (107.68, 9.72) um), against the 14 mV of 2%.
 
+More DRC windows
+----------------
+
+The DRC check draws 177 of the die's 882 windows of 10 um from its seed.
+On the same GDS it was run again alone with seeds 2, 3 and 4
+(``--only drc --seed N``), about 30 minutes each at 4 cores. Each passed
+3 of 3 items, with 102,749 to 106,459 markers in 13 to 15 rules that
+stock blocks break too. How far the four draws overlap was not counted.
+
 What it leaves open
 -------------------
 
 The pass rests on typical-only views of the SRAMs and register files, so
 every path, power and drop figure through a macro is an estimate, as the
 sign-off notes. Setup at SS keeps 6.0 ps, on an input path from the
-output stream's ready. The DRC deck ran on 177 of the die's 882 windows,
-and 104,698 markers in 13 rules that stock blocks break too were not
-judged. LVS traced metal and vias only, with the macros as black boxes.
+output stream's ready. The DRC deck ran on 177 of the die's 882 windows
+in each draw, and the markers in rules that stock blocks break too were
+not judged. LVS traced metal and vias only, with the macros as black boxes.
 Eleven of 25,211 register next states (u_loader.mask_count) rest on
 20,000 random cycles rather than a proof. Seven mutants survived, each of
 which still needs a better test.

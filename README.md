@@ -73,7 +73,8 @@ Open and known weaknesses:
   by the bench and one by a unit test at 8 lanes. The other four change
   nothing that the ports or a unit's boundary can show
   (doc/verification.rst, "Mutants").
-- The DRC deck ran on 177 of the die's 882 windows, and LVS traced metal
+- The DRC deck ran on 177 of the die's 882 windows in each of four draws
+  (sign-off run 2 and seeds 2 to 4), and LVS traced metal
   and vias only, with the macros as black boxes, since the kit has no
   layout for them.
 - The strip revision (the channel estimator's north band) is not started.
