@@ -12,3 +12,4 @@ layout-7,48e7af9,signoff,0.015,0.000,0.010,45,0,51983
 layout-8,c950a35,global_route,-0.026,-0.186,0.010,57,,51896
 layout-8,c950a35,route,0.004,0.000,0.010,57,0,51896
 signoff-2,86a50e1,signoff,0.006,0.000,0.010,57,0,51896
+signoff-3,cc943cf,signoff,0.006,0.000,0.010,57,0,51896

@@ -18,30 +18,30 @@ commit c950a35).
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from sign-off run 2
-(runs/signoff-2.rst), the whole sign-off of commit 86a50e1 on the layout
-of run 8, which gave SIGNOFF PASS. Slack is at the slow corner (SS, 0.63
-V, 100 C) for setup and at FF for hold, with the 5% derates and 10% on
-the typical-only SRAM views, so every figure through an SRAM is an
-estimate.
+Unless a row says otherwise, the figures come from sign-off runs 2 and 3
+(runs/signoff-2.rst, runs/signoff-3.rst), whole sign-offs of commits
+86a50e1 and cc943cf on the layout of run 8, which both gave SIGNOFF
+PASS. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and at FF
+for hold, with the 5% derates and 10% on the typical-only SRAM views, so
+every figure through an SRAM is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.475 GHz, uncertainty 20 ps | passes in both modes at SS, TT and FF (42 of 42 items), worst setup +6.0 ps at SS | sign-off run 2 |
-| hold | uncertainty 8 ps, SS and FF | worst hold +10.0 ps at FF, +20.1 ps at SS | sign-off run 2 |
+| core clock, setup | 1.475 GHz, uncertainty 20 ps | passes in both modes at SS, TT and FF (42 of 42 items), worst setup +6.0 ps at SS | sign-off runs 2 and 3 |
+| hold | uncertainty 8 ps, SS and FF | worst hold +10.0 ps at FF, +20.1 ps at SS | sign-off runs 2 and 3 |
 | throughput | at most 224 lane cycles a vector | 56 cycles x 4 lanes = 224 | bench run workload |
 | flip latency | at most 7 cycles, at most 7 vectors in flight | 7 cycles and 7 vectors, by assertion | tb/unit/search |
 | core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 341.3 ps and 42.0 ps at SS, 205.9 ps and 27.1 ps at FF | scripts/check_clock.py on layout run 8 |
 | SLVT share | at most 28% of cells | 8.4% after synthesis, 20.8% after routing | scripts/check_vt.py on layout run 8 |
 | outline | 2:1 at 58% starting utilization, fixed at RTL freeze | 413.64 x 206.82 um, 57.99% | specification, "Floorplan"; scripts/check_floorplan.py |
 | edges | stream west, load north, output east, others south | every pin on its edge, west and east below 0.95 of the height | scripts/check_floorplan.py |
-| routing layers | signals on M1 to M7 | M2 to M7, 0 router violations | sign-off run 2 |
-| port budgets | 400, 305 and 340 ps, 2.0 ns | in both constraint modes; sdc, constrained and clocks pass | sign-off run 2 |
-| static IR drop | within 2% per rail, at the chip's M8 feed points | 1.46% on VDD, 1.68% on VSS | sign-off run 2 |
+| routing layers | signals on M1 to M7 | M2 to M7, 0 router violations | sign-off runs 2 and 3 |
+| port budgets | 400, 305 and 340 ps, 2.0 ns | in both constraint modes; sdc, constrained and clocks pass | sign-off runs 2 and 3 |
+| static IR drop | within 2% per rail, at the chip's M8 feed points | 1.46% on VDD, 1.68% on VSS | sign-off runs 2 and 3 |
 | cells | about 80,000 placed, 21 SRAM macros | 107,908 after routing, 21 macros | layout run 8 |
 | lane count | 3 to 10 after trial synthesis | 4 lanes, 16 blocks | doc/specification.rst, "Choice of lanes" |
-| mutants | 85% of 30, and 70% of 20 in control logic | 27 of 30, 18 of 20 | sign-off mutant check, commit 258b909 (26 and 17 in sign-off run 2) |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off run 2 |
+| mutants | 85% of 30, and 70% of 20 in control logic | 27 of 30, 18 of 20 | sign-off run 3 (26 and 17 in run 2) |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off runs 2 and 3 |
 
 ## What is closed and what is open
 
@@ -50,8 +50,10 @@ its synthesis (specification, "Floorplan"). After freeze every RTL change
 needs a reason from a report, a review finding or a failing test.
 
 The full-size design is signed off at its targets: sign-off run 2 gave
-SIGNOFF PASS with signoff/pending empty, and runs/signoff.csv holds its
-figures. The project's own checks passed on the same layout: floorplan,
+SIGNOFF PASS with signoff/pending empty and recorded its figures in
+runs/signoff.csv, and run 3, on commit cc943cf with the final bench,
+passed again with the record check comparing them. A CI run (`make ci`
+from a clean clone) of cc943cf passed in 31 minutes. The project's own checks passed on the same layout: floorplan,
 scan shift, flow, SLVT share, the four-state reset run on the routed
 netlist, the clock tree and the feed points. The equivalence checker proved
 the routed netlist of run 8 equal to the RTL (`make equiv`), with the
