@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import sys
 
 EDGES = ("west", "north", "east", "south")
@@ -26,63 +27,128 @@ def def_tokens(path):
     raise ValueError(f"{path}: no END PINS")
 
 
-def read_def_pins(path):
-    """The die box in um and every pin, with its ports' shapes and places."""
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+INTEGER = re.compile(r"-?[0-9]+")
+
+
+def def_point(words, path, what):
+    """The two integers of '( x y )', or ValueError."""
+    if len(words) != 4 or words[0] != "(" or words[3] != ")" \
+            or not all(INTEGER.fullmatch(word) for word in words[1:3]):
+        raise ValueError(f"{path}: {what} is not '( x y )' in integers: {' '.join(words)}")
+    return [int(words[1]), int(words[2])]
+
+
+def def_box(words, path, what):
+    """The four integers of '( x0 y0 ) ( x1 y1 )', or ValueError."""
+    if len(words) != 8:
+        raise ValueError(f"{path}: {what} is not '( x0 y0 ) ( x1 y1 )': {' '.join(words)}")
+    return def_point(words[:4], path, what) + def_point(words[4:], path, what)
+
+
+def read_def_pins(path, exact=False):
+    """The die box in um and every pin, with its ports' shapes and places.
+
+    With exact, coordinates stay integers in database units, a box or place
+    out of the plain form or a pin named twice raises ValueError, and a third
+    value gives the units and the count on the PINS line. Words of a pin that
+    the reader does not take are kept in the pin's unread list."""
     tokens = def_tokens(path)
     units = None
     die = None
+    declared = None
     pins = {}
     index = 0
     while index < len(tokens):
         word = tokens[index]
         if word == "UNITS" and tokens[index + 1:index + 3] == ["DISTANCE", "MICRONS"]:
-            units = float(tokens[index + 3])
+            units = int(tokens[index + 3]) if exact else float(tokens[index + 3])
             index += 4
         elif word == "DIEAREA":
-            numbers = [float(token) for token in tokens[index + 1:index + 9] if token not in "()"]
-            if len(numbers) != 4:
-                raise ValueError(f"{path}: DIEAREA is not a rectangle")
-            die = numbers
+            if exact:
+                if tokens[index + 9:index + 10] != [";"]:
+                    raise ValueError(f"{path}: DIEAREA is not a rectangle")
+                die = def_box(tokens[index + 1:index + 9], path, "DIEAREA")
+            else:
+                numbers = [float(token) for token in tokens[index + 1:index + 9] if token not in "()"]
+                if len(numbers) != 4:
+                    raise ValueError(f"{path}: DIEAREA is not a rectangle")
+                die = numbers
             index += 9
         elif word == "PINS":
+            if exact and (tokens[index + 2:index + 3] != [";"] or not tokens[index + 1].isdigit()):
+                raise ValueError(f"{path}: PINS line is not 'PINS count ;'")
+            declared = int(tokens[index + 1]) if exact else None
             index += 3
             break
         else:
             index += 1
     if units is None or die is None:
         raise ValueError(f"{path}: no UNITS or DIEAREA before PINS")
-    die = [value / units for value in die]
+    if not exact:
+        die = [value / units for value in die]
+
+    def box(words, what):
+        if exact:
+            return def_box(words, path, what)
+        return [float(token) / units for token in words if token not in "()"]
 
     # one entry a pin, from '-' to ';'
     while index < len(tokens):
         if tokens[index] != "-":
             raise ValueError(f"{path}: unexpected '{tokens[index]}' in PINS")
+        if ";" not in tokens[index:]:
+            raise ValueError(f"{path}: pin {''.join(tokens[index + 1:index + 2])} has no ';' before END PINS")
         end = tokens.index(";", index)
         entry = tokens[index + 1:end]
         index = end + 1
-        pin = {"name": entry[0], "direction": None, "use": "SIGNAL", "ports": []}
+        pin = {"name": entry[0], "net": None, "special": False, "direction": None, "use": "SIGNAL",
+               "ports": [], "unread": []}
         position = 1
         while position < len(entry):
             word = entry[position]
-            if word == "DIRECTION":
+            if word == "+":
+                position += 1
+            elif word == "NET":
+                pin["net"] = entry[position + 1]
+                position += 2
+            elif word == "SPECIAL":
+                pin["special"] = True
+                position += 1
+            elif word == "DIRECTION":
                 pin["direction"] = entry[position + 1]
+                position += 2
             elif word == "USE":
                 pin["use"] = entry[position + 1]
+                position += 2
             elif word == "PORT":
-                pin["ports"].append({"shapes": [], "place": None})
+                pin["ports"].append({"shapes": [], "place": None, "status": None})
+                position += 1
             elif word == "LAYER":
                 if not pin["ports"]:
-                    pin["ports"].append({"shapes": [], "place": None})
-                numbers = [float(token) / units for token in entry[position + 2:position + 10] if token not in "()"]
+                    pin["ports"].append({"shapes": [], "place": None, "status": None})
+                numbers = box(entry[position + 2:position + 10], f"pin {pin['name']} LAYER {entry[position + 1]}")
                 pin["ports"][-1]["shapes"].append((entry[position + 1], *numbers))
-                position += 9
+                position += 10
             elif word in ("FIXED", "PLACED", "COVER"):
-                x = float(entry[position + 2]) / units
-                y = float(entry[position + 3]) / units
+                if exact:
+                    x, y = def_point(entry[position + 1:position + 5], path, f"pin {pin['name']} {word}")
+                    if "".join(entry[position + 5:position + 6]) not in ORIENTATIONS:
+                        raise ValueError(f"{path}: pin {pin['name']} {word} has no orientation after its point")
+                else:
+                    x = float(entry[position + 2]) / units
+                    y = float(entry[position + 3]) / units
                 pin["ports"][-1]["place"] = (x, y, entry[position + 5])
-                position += 5
-            position += 1
+                pin["ports"][-1]["status"] = word
+                position += 6
+            else:
+                pin["unread"].append(word)
+                position += 1
+        if exact and pin["name"] in pins:
+            raise ValueError(f"{path}: pin {pin['name']} is named twice in PINS")
         pins[pin["name"]] = pin
+    if exact:
+        return die, pins, {"units": units, "count": declared}
     return die, pins
 
 
