@@ -24,7 +24,7 @@ def def_tokens(path):
             elif words[:1] == ["PINS"]:
                 in_pins = True
                 tokens.extend(words)
-    raise ValueError(f"{path}: no END PINS")
+    raise ValueError(f"{path}: no END PINS" if in_pins else f"{path}: no PINS section")
 
 
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
