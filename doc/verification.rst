@@ -613,3 +613,62 @@ standard cells, limit 28%``. Counted with the macro and the physical-only
 cells, the share would be 25% and pass. An empty file (``no module in the
 netlist``) and the synthesized netlist cut after 5 MB (``text after the
 last statement``) were also seen to fail.
+
+Pins of the strip revision
+--------------------------
+
+scripts/compare_pins.py compares the pins in the routed DEF of the strip
+revision with those of the base. It works in database units, so every
+comparison is exact, and it takes the band from the two die boxes, as the
+height of the base die less that of the strip die. The edge of a signal
+pin and its order along the edge are those of the pin order view. West,
+east and south pins must be identical in net, direction, use, layer,
+shapes, place, orientation and status. North pins must be the same except
+for y, which must come down by exactly the band. Every edge must hold the
+same pins in the same order. Both dies must have the same x extent and
+start at y = 0, and the strip die must be at most 19/20 of the base's
+height.
+
+VDD and VSS are the M7 straps over the core, not edge pins, and the check
+lists them apart. Each strap is matched by layer, x and width. It must
+start at the same y and may end lower, inside the strip die, but nowhere
+higher.
+
+.. code-block:: sh
+
+   python3 scripts/compare_pins.py build/layout/final.def build/strip/final.def --report build/checks/pins.txt
+
+The output gives one ``PASS`` or ``FAIL`` line a pin, a summary by edge
+and ``PINS PASS`` or ``PINS FAIL`` as its last line. A missing file or
+section, a PINS count other than the pins read, a word of a pin entry
+that the reader does not take, a pin missing on either side and a pin on
+another edge each fail the check. A supply pin placed in any orientation
+but N fails as well, because its straps are compared only as written
+about an N place.
+
+The strip revision has not been laid out yet. The check was run on the
+base's routed DEF and a copy of its header, die and pins in which the die
+top, the 131 north pins and the tops of the straps are 10,530 units
+(10.53 um) lower and the place points of VDD and VSS are recentred on the
+shorter straps. All 418 signal pins (105 west, 131 north, 68 east and 114
+south) and the 76 straps passed, in about 1 s.
+
+**Bad input.** tests/cases/bad_pins/break_pins.py copies a strip DEF with
+beam_tdata[3] one M4 track (48 units) up, load_data[60] one track further
+down than the band, and reg_wdata[24] and reg_wdata[25] at each other's
+places. On the copy of the test input above, at commit c6e2d5f, the check
+failed on exactly these four pins and passed every other one:
+
+.. code-block:: text
+
+   FAIL beam_tdata[3] west y 11244, base 11196
+   FAIL load_data[60] north moved down by 10578, the band is 10530
+   FAIL reg_wdata[24] south x 197196, base 196236, order 53 of 114 along the edge, base 52
+   FAIL reg_wdata[25] south x 196236, base 197196, order 52 of 114 along the edge, base 53
+
+A pin entry with an extra ANTENNAPINGATEAREA word, a strip DEF without one
+pin, one cut before its PINS section, one whose die is a polygon, an east
+pin moved to the north edge, a strap that starts one unit higher and a
+strip die 10,000 units shorter than the base's were also seen to fail.
+The check reads only the die box and the PINS section, so the routes to
+the pins are not compared.
