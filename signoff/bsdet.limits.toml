@@ -97,3 +97,15 @@ load_ff = 10
 figure = "lane_cycles_per_vector"
 value = "bench_cycles_per_vector * bench_lanes"
 max = 224
+
+# outline fixed at RTL freeze: twice as wide as high at 58% starting
+# utilization, 413.64 um by 206.82 um; the strip revision keeps the width
+# and gives its north band to the channel estimator
+[[goal]]
+figure = "die_width_um"
+min = 413.63
+max = 413.65
+
+[[goal]]
+figure = "die_area_um2"
+max = 85560.0
