@@ -33,6 +33,9 @@ endef
 # hooks with the layout tool's own repair commands, which the flow scripts source
 export GLOBAL_ROUTE_HOOK := tools/hooks/global_route.tcl
 export ROUTE_REPAIR_HOOK := tools/hooks/route_repair.tcl
+# The strip revision's repairs keep the base's logic: no remapped cones, pin
+# swaps, dropped inverters or merged ties.
+export KEEP_LOGIC_HOOK := $(if $(filter bsdet_strip,$(REVISION)),tools/hooks/keep_logic.tcl)
 
 # layout stage: $(call layout_stage,SCRIPT,LOG)
 define layout_stage
