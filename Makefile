@@ -26,13 +26,28 @@ RESETS = $(call design," ".join(r["port"] for r in [d["reset"]] + (d.get("more_r
 MODELS := $(wildcard sim/*.v)
 FUNC_SDC := constraints/bsdet_func.sdc
 SHIFT_SDC := constraints/bsdet_shift.sdc
-SIGNOFF_CONFIG := signoff/bsdet.toml
+# Revisions: the base, and the strip revision that cedes a north band to
+# the channel estimator. The strip is built from the base's routed design
+# with REVISION=bsdet_strip (make strip), in folders of its own.
+REVISION ?= bsdet
+export REVISION
+ifeq ($(REVISION),bsdet)
+REVISION_BUILD := $(BUILD)
+LAYOUT_DIR := $(BUILD)/layout
+else ifeq ($(REVISION),bsdet_strip)
+REVISION_BUILD := $(BUILD)/bsdet_strip
+LAYOUT_DIR := $(REVISION_BUILD)/layout
+else
+$(error REVISION is $(REVISION), expected bsdet or bsdet_strip)
+endif
+SIGNOFF_CONFIG := signoff/$(REVISION).toml
 SDC_FILES := $(FUNC_SDC) constraints/bsdet_crossings.sdc
 
 include tools/tools.mk
 
 .PHONY: synth lint sim bench early equiv equiv-bad floorplan place cts route gds picture views ci clean FORCE \
-  model-test unit-tests lanes-check layout-checks clock-check feed-check signoff reset-x
+  model-test unit-tests lanes-check layout-checks clock-check feed-check signoff reset-x \
+  strip signoff-revision pins-check strip-ci
 FORCE:
 
 # content stamps
@@ -120,7 +135,6 @@ reset-x: $(NETLIST) $(RESET_DIR)/cells.v
 # layout stages
 # The scripts take their files from flow/settings.tcl, and each stage
 # starts from the database that the one before saved in the layout folder.
-LAYOUT_DIR := $(BUILD)/layout
 export LAYOUT_DIR
 export SYNTH_NETLIST := $(NETLIST)
 export FUNC_SDC
@@ -141,10 +155,28 @@ LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/common.tcl)
 
 # floorplan: die, rows, macros and pins
-$(LAYOUT_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,$@,$(NETLIST) $(SDC_FILES) $(LAYOUT_COMMON) flow/floorplan.tcl,$(LAYOUT_WORDS))
+# The strip revision starts from the base's routed netlist, pins and scan
+# chains, and goes on to the power grid with no scan swap.
+ifeq ($(REVISION),bsdet)
+FLOORPLAN_INPUTS := $(NETLIST)
+PDN_INPUT := $(SCAN_DB)
+else
+BASE_LAYOUT_DIR := $(BUILD)/layout
+export BASE_LAYOUT_DIR
+FLOORPLAN_INPUTS := $(BASE_LAYOUT_DIR)/final.v $(BASE_LAYOUT_DIR)/final.def $(BASE_LAYOUT_DIR)/scan_chains.txt \
+  scripts/strip_pins.py scripts/pin_order.py
+PDN_INPUT := $(FLOORPLAN_DB)
+STRIP_HEIGHT = $(shell tclsh <<< 'source flow/settings.tcl; puts $$strip_height')
+endif
+
+$(LAYOUT_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS) $(SDC_FILES) $(LAYOUT_COMMON) flow/floorplan.tcl,$(LAYOUT_WORDS))
 
 $(FLOORPLAN_DB): $(LAYOUT_DIR)/floorplan.sha256
+ifeq ($(REVISION),bsdet_strip)
+	python3 scripts/strip_pins.py $(BASE_LAYOUT_DIR)/final.def $(STRIP_HEIGHT) $(LAYOUT_DIR)/strip_pins.txt
+	cp $(BASE_LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
+endif
 	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
 # scan flops in place of the plain ones
@@ -155,8 +187,8 @@ $(SCAN_DB): $(LAYOUT_DIR)/scan.sha256
 	$(call layout_stage,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_scan.log)
 
 # power grid
-$(LAYOUT_DIR)/pdn.sha256: $(SCAN_DB) FORCE
-	$(call stamp,$@,$(SCAN_DB) $(LAYOUT_COMMON) flow/pdn.tcl,$(LAYOUT_WORDS))
+$(LAYOUT_DIR)/pdn.sha256: $(PDN_INPUT) FORCE
+	$(call stamp,$@,$(PDN_INPUT) $(LAYOUT_COMMON) flow/pdn.tcl,$(LAYOUT_WORDS))
 
 $(PDN_DB): $(LAYOUT_DIR)/pdn.sha256
 	$(call layout_stage,flow/pdn.tcl,$(LAYOUT_DIR)/3_pdn.log)
@@ -235,7 +267,7 @@ picture: $(LAYOUT_DIR)/picture.done
 EARLY_INPUT ?= $(PLACED_DEF)
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(REVISION_BUILD)/signoff-early
 
 # equivalence of the flow's last netlist with the RTL
 # The netlist is the one after scan swap and stitching, clock trees and the
@@ -245,8 +277,8 @@ early: $(EARLY_INPUT)
 # The cells outside the claim, those on the scan paths alone, are listed in
 # outside.tsv. The same proof runs once on a copy with one gate swapped,
 # where it must find the difference (exit 1).
-EQUIV_DIR := $(BUILD)/equiv
-EQUIV_BAD_DIR := $(BUILD)/equiv-bad
+EQUIV_DIR := $(REVISION_BUILD)/equiv
+EQUIV_BAD_DIR := $(REVISION_BUILD)/equiv-bad
 EQUIV_NETLIST ?= $(FINAL_NETLIST)
 SCAN_ENABLE = $(shell tclsh <<< 'source flow/settings.tcl; puts $$scan_enable_port')
 SCAN_OUTPUTS = $(shell tclsh <<< 'source flow/settings.tcl; puts $$scan_out_port')
@@ -276,7 +308,7 @@ equiv-bad: $(EQUIV_BAD_DIR)/refuted
 
 # the project's own checks
 UNIT_TESTS := $(sort $(wildcard tb/unit/*/run.sh))
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(REVISION_BUILD)/checks
 
 model-test:
 	python3 model/test_model.py
@@ -307,7 +339,7 @@ layout-checks: $(FINAL_GDS) $(RESET_DIR)/cells.v
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
 	! python3 scripts/check_vt.py tests/cases/bad_vt/bsdet.v > $(CHECK_DIR)/bad_vt.txt
 	grep -q '^FAIL SLVT share' $(CHECK_DIR)/bad_vt.txt
-	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(LAYOUT_DIR)/final.v $(RESET_BENCH),$(CLOCK_PERIODS),$(RESET_DIR)/final.log)
+	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(LAYOUT_DIR)/final.v $(RESET_BENCH),$(CLOCK_PERIODS),$(CHECK_DIR)/reset_final.log)
 
 # insertion delay and skew of the core tree with the macros' clock pins
 clock-check: export CLOCK_DB = $(abspath $(LAYOUT_DIR)/final.odb)
@@ -321,8 +353,8 @@ clock-check: $(FINAL_DEF)
 # hand-off views of the routed design
 # Each corner's timing view comes from a session of its own, and the check
 # then runs once on the bad views of tests/cases, which it must fail.
-VIEWS_DIR := $(BUILD)/views
-VIEWS_WORK := $(BUILD)/views_work
+VIEWS_DIR := $(REVISION_BUILD)/views
+VIEWS_WORK := $(REVISION_BUILD)/views_work
 export VIEWS_DIR VIEWS_WORK SHIFT_SDC
 FINAL_ODB := $(LAYOUT_DIR)/final.odb
 VIEW_CORNERS := ss tt ff
@@ -369,24 +401,61 @@ views: $(VIEWS)
 	grep -q '^FAIL bsdet.lef size' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet_ff.lib not empty' $(CHECK_DIR)/bad_views.txt
 
-# feed points of the drop analysis, from the grid settings
-signoff/bsdet.feed.toml: flow/settings.tcl scripts/feed_points.py
+# feed points of the drop analysis, from the grid settings of the revision
+FEED_TOML := signoff/$(REVISION).feed.toml
+
+$(FEED_TOML): flow/settings.tcl scripts/feed_points.py
 	python3 scripts/feed_points.py flow/settings.tcl $@
 
 feed-check:
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/feed_points.py flow/settings.tcl $(CHECK_DIR)/bsdet.feed.toml
-	cmp $(CHECK_DIR)/bsdet.feed.toml signoff/bsdet.feed.toml
+	python3 scripts/feed_points.py flow/settings.tcl $(CHECK_DIR)/$(REVISION).feed.toml
+	cmp $(CHECK_DIR)/$(REVISION).feed.toml $(FEED_TOML)
 	! python3 scripts/feed_points.py tests/cases/bad_feed/settings.tcl $(CHECK_DIR)/bad_feed.toml 2> $(CHECK_DIR)/bad_feed.txt
 
-# the whole sign-off, after the layout and the project's own checks
+# The strip revision, from the base's routed design, and the comparison of
+# the two revisions' pins. West, east and south pins must stay and the north
+# pins come down by the band. The comparison then runs once on a copy of the
+# strip's DEF with three faults, and must fail on each of the four pins that
+# the copy moves.
+STRIP_FINAL_DEF := $(BUILD)/bsdet_strip/layout/final.def
+BASE_FINAL_DEF := $(BUILD)/layout/final.def
+
+strip: gds
+	$(MAKE) REVISION=bsdet_strip gds
+
+pins-check: strip
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/compare_pins.py $(BASE_FINAL_DEF) $(STRIP_FINAL_DEF) --report $(CHECK_DIR)/pins.txt
+	python3 tests/cases/bad_pins/break_pins.py $(STRIP_FINAL_DEF) $(CHECK_DIR)/bad_pins.def
+	! python3 scripts/compare_pins.py $(BASE_FINAL_DEF) $(CHECK_DIR)/bad_pins.def > $(CHECK_DIR)/bad_pins.txt
+	grep '^FAIL' $(CHECK_DIR)/bad_pins.txt
+	grep -q '^FAIL beam_tdata\[3\] west y ' $(CHECK_DIR)/bad_pins.txt
+	grep -q '^FAIL load_data\[60\] north moved down by ' $(CHECK_DIR)/bad_pins.txt
+	grep -q '^FAIL reg_wdata\[24\] south .*, order ' $(CHECK_DIR)/bad_pins.txt
+	grep -q '^FAIL reg_wdata\[25\] south .*, order ' $(CHECK_DIR)/bad_pins.txt
+	grep -q '^PINS FAIL$$' $(CHECK_DIR)/bad_pins.txt
+	rm $(CHECK_DIR)/bad_pins.def
+
+# the strip revision's flow and checks in CI
+strip-ci: strip pins-check
+	$(MAKE) REVISION=bsdet_strip equiv layout-checks clock-check feed-check early
+
+# the whole sign-off of one revision, after its layout and the project's own checks
 SIGNOFF_JOBS ?= 6
 
-signoff: gds equiv reset-x layout-checks clock-check feed-check views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+signoff-revision: gds equiv reset-x layout-checks clock-check feed-check views
+	/usr/bin/time -v -o $(REVISION_BUILD)/signoff-time.txt signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(REVISION_BUILD)/signoff
+	grep -E 'Elapsed|Maximum resident' $(REVISION_BUILD)/signoff-time.txt
+
+# both revisions, one whole sign-off at a time
+signoff:
+	$(MAKE) REVISION=bsdet signoff-revision
+	$(MAKE) REVISION=bsdet_strip signoff-revision
+	$(MAKE) pins-check
 
 # what every landing runs
-ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks clock-check early views
+ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks clock-check early views strip-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(RESET_DIR) $(EQUIV_DIR) $(EQUIV_BAD_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(VIEWS_DIR) $(VIEWS_WORK)

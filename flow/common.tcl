@@ -150,6 +150,24 @@ proc report_corners {stage} {
   }
 }
 
+# cells without taps and fillers, and the SLVT share among them
+proc report_vt_share {stage} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}
+        || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "%s: %d cells, %d SLVT (%.1f%%)" $stage $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
 proc cell_count {} {
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {

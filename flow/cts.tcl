@@ -9,6 +9,12 @@ read_both_corners
 read_db $cts_in
 set block [ord::get_db_block]
 read_sdc $func_sdc
+
+# The strip revision keeps the base's logic, through a tool hook.
+if {$keep_logic_hook ne ""} {
+  source $keep_logic_hook
+}
+
 source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
@@ -168,5 +174,6 @@ while {1} {
 }
 puts "cts: trunk ends on [$net getName] with [llength [$net getITerms]] pins"
 
+report_vt_share cts
 write_db $cts_out
 write_def $cts_def

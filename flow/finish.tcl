@@ -33,6 +33,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+report_vt_share finish
 write_db $final_odb
 write_def $final_def
 write_verilog -remove_cells $physical $final_netlist

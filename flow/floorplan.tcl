@@ -14,6 +14,66 @@ read_verilog $floorplan_in
 link_design $top_module
 set block [ord::get_db_block]
 
+# Take a buffer out and hang its loads on the net that fed it.
+proc remove_buffer {buffer} {
+  set feed NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+  set net [[output_iterm $buffer] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    error "floorplan: buffer [$buffer getName] drives a port"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# The strip revision takes the base's clock trees and hold buffers out of
+# its routed netlist, since the shorter core gets trees of its own and the
+# hold repair then pads for those trees' skew.
+if {$revision eq "bsdet_strip"} {
+  set tree_buffers {}
+  foreach port {clk_core clk_stream clk_reg} {
+    foreach net [clock_tree_nets [[$block findBTerm $port] getNet] 1] {
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+          error "floorplan: inverter [[$iterm getInst] getName] in the $port tree"
+        }
+        if {[regexp {^BUF} $master]} {
+          lappend tree_buffers [$iterm getInst]
+        }
+      }
+    }
+  }
+  foreach buffer $tree_buffers {
+    remove_buffer $buffer
+  }
+  puts "floorplan: [llength $tree_buffers] clock tree buffers of the base removed"
+
+  set hold_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend hold_buffers $inst
+    }
+  }
+  foreach buffer $hold_buffers {
+    remove_buffer $buffer
+  }
+  puts "floorplan: [llength $hold_buffers] hold buffers of the base removed"
+}
+
 # sum cell and macro area
 set cell_area 0.0
 set macro_area 0.0
@@ -410,22 +470,47 @@ proc spread_pins {ports layer edge low high} {
   }
 }
 
-set side_top [expr {(1.0 - $strip_fraction) * $die_height - $pin_corner_keepout}]
-spread_pins [edge_ports [dict get $pin_edges west]] $pin_layer_horizontal west $pin_corner_keepout $side_top
-spread_pins [edge_ports [dict get $pin_edges east]] $pin_layer_horizontal east $pin_corner_keepout $side_top
-spread_pins [edge_ports [dict get $pin_edges north]] $pin_layer_vertical north \
-  $element_x0($north_pin_band) $element_x1($north_pin_band)
+if {$revision eq "bsdet"} {
+  set side_top [expr {(1.0 - $strip_fraction) * $pin_die_height - $pin_corner_keepout}]
+  spread_pins [edge_ports [dict get $pin_edges west]] $pin_layer_horizontal west $pin_corner_keepout $side_top
+  spread_pins [edge_ports [dict get $pin_edges east]] $pin_layer_horizontal east $pin_corner_keepout $side_top
+  spread_pins [edge_ports [dict get $pin_edges north]] $pin_layer_vertical north \
+    $element_x0($north_pin_band) $element_x1($north_pin_band)
 
-# The south pins keep a fixed pitch around the core clock at the middle.
-set south [edge_ports [dict get $pin_edges south]]
-set anchor [lsearch -exact $south $south_pin_anchor]
-set middle [expr {$die_width / 2.0}]
-set south_low [expr {$middle - ($anchor + 0.5) * $south_pin_pitch}]
-set south_high [expr {$south_low + [llength $south] * $south_pin_pitch}]
-if {$south_low < $pin_corner_keepout || $south_high > $die_width - $pin_corner_keepout} {
-  error "south pins do not fit at a pitch of $south_pin_pitch um"
+  # The south pins keep a fixed pitch around the core clock at the middle.
+  set south [edge_ports [dict get $pin_edges south]]
+  set anchor [lsearch -exact $south $south_pin_anchor]
+  set middle [expr {$die_width / 2.0}]
+  set south_low [expr {$middle - ($anchor + 0.5) * $south_pin_pitch}]
+  set south_high [expr {$south_low + [llength $south] * $south_pin_pitch}]
+  if {$south_low < $pin_corner_keepout || $south_high > $die_width - $pin_corner_keepout} {
+    error "south pins do not fit at a pitch of $south_pin_pitch um"
+  }
+  spread_pins $south $pin_layer_vertical south $south_low $south_high
 }
-spread_pins $south $pin_layer_vertical south $south_low $south_high
+
+# The strip revision takes the base's pin shapes, with the north ones moved
+# south by the band (scripts/strip_pins.py).
+if {$revision eq "bsdet_strip"} {
+  set file [open $layout_dir/strip_pins.txt]
+  set copied 0
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the base's pin $name is no port of the netlist"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+    incr copied
+  }
+  close $file
+  puts "floorplan: $copied pins copied from the base"
+}
 
 # every port needs a place
 set unplaced 0

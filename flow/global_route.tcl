@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable
+
+# The strip revision keeps the base's logic, through a tool hook.
+if {$keep_logic_hook ne ""} {
+  source $keep_logic_hook
+}
+
 source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
@@ -57,4 +63,5 @@ report_wire_length -summary -global_route
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 puts "global route: $antennas antenna violations"
 
+report_vt_share {global route}
 write_db $route_global

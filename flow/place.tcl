@@ -9,6 +9,12 @@ read_slow_corner
 read_db $place_in
 set block [ord::get_db_block]
 read_sdc $place_sdc
+
+# The strip revision keeps the base's logic, through a tool hook.
+if {$keep_logic_hook ne ""} {
+  source $keep_logic_hook
+}
+
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -16,15 +22,22 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 set_global_routing_layer_adjustment M6 $route_adjustment_m6
 set_thread_count $place_threads
 
-# timing-driven global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# timing-driven global placement, with room for the router's reserve
+global_placement -timing_driven -density $place_density -random_seed $place_seed \
+  -routability_target_rc_metric $place_routing_target
 
-# stitch the scan chains by location
-source [file join [file dirname [info script]] scan_stitch.tcl]
+# Stitch the scan chains by location. The strip revision keeps the base's
+# chains and port buffers, so that its netlist differs by buffering and
+# sizing alone.
+if {$stitch_scan} {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+}
 
 # port buffers, tie cells, slew and load repair
 estimate_parasitics -placement
-buffer_ports
+if {$buffer_port_nets} {
+  buffer_ports
+}
 repair_tie_fanout [get_lib_pins */$scan_tie_master/*]
 repair_design
 detailed_placement
@@ -46,19 +59,24 @@ report_worst_slack -max
 report_tns
 
 # count the cells and the SLVT share
-set cells 0
-set slvt 0
+report_vt_share place
+
+# The output stage times det_tready against its port budget, so its
+# registers must stay near the east pins.
+set detout_x {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
+  if {[string match u_detout* [string trimleft [$inst getName] "\\"]]} {
+    lappend detout_x [microns [lindex [$inst getLocation] 0]]
   }
 }
-puts [format "place: %d cells without taps, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+set detout_x [lsort -real $detout_x]
+set detout_total 0.0
+foreach x $detout_x {
+  set detout_total [expr {$detout_total + $x}]
+}
+set detout_mean [expr {$detout_total / max([llength $detout_x], 1)}]
+puts [format "place: %d output stage registers from x %.1f to %.1f um, mean %.1f um, %.1f um from the east edge" \
+  [llength $detout_x] [lindex $detout_x 0] [lindex $detout_x end] $detout_mean [expr {$die_width - $detout_mean}]]
 
 # The scan enable reaches every flop, so it must leave repair as a tree.
 set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]

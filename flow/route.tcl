@@ -39,6 +39,7 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
+report_vt_share route
 write_db $route_out
 write_def $route_def
 

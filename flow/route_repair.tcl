@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable
+
+# The strip revision keeps the base's logic, through a tool hook.
+if {$keep_logic_hook ne ""} {
+  source $keep_logic_hook
+}
+
 source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
@@ -41,6 +47,7 @@ foreach line [split [read $file] \n] {
 close $file
 puts "route repair: $violations violations left by the router"
 
+report_vt_share {route repair}
 write_db $route_repair_out
 
 # time on the router's estimate, then on extracted wires, which this

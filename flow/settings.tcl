@@ -8,6 +8,13 @@ proc setting {name default} {
 }
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
+
+# revision: the base, or the strip revision with a north band ceded to the
+# channel estimator
+set revision [setting REVISION bsdet]
+if {$revision ni {bsdet bsdet_strip}} {
+  error "REVISION is $revision, expected bsdet or bsdet_strip"
+}
 set platform_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 
 # stage inputs and outputs
@@ -108,6 +115,9 @@ set die_height 206.82
 set target_utilization 0.58
 set utilization_tolerance 0.005
 set die_aspect 2.0
+# West and east pins stay below the base's strip line, so both revisions
+# keep them where they are.
+set pin_die_height $die_height
 # The margin is whole rows and whole sites, so the core keeps the die's grid.
 set core_margin 2.16
 set macro_halo 2.0
@@ -265,5 +275,35 @@ set picture_width 900
 
 # placement
 set place_density 0.60
+# The router keeps a quarter of most layers in reserve, and placement aims
+# below full capacity, because M6 over columns B and C overflowed at its
+# default (layout run 9).
+set place_routing_target 0.80
 set place_threads [setting PLACE_THREADS 8]
 set place_seed [setting PLACE_SEED 1]
+
+# strip revision
+# The band is 39 rows of 0.27 um (10.53 um), the fewest whole rows that
+# reach one twentieth of the base height (specification, "Revisions"). The
+# netlist is the base's routed one, whose scan chains stay as they are, and
+# its clock trees are built again for the shorter core.
+set strip_rows 39
+set strip_height [expr {$strip_rows * 0.27}]
+if {$revision eq "bsdet_strip"} {
+  set base_layout_dir [file normalize [setting BASE_LAYOUT_DIR $project_root/build/layout]]
+  set base_netlist $base_layout_dir/final.v
+  set base_def $base_layout_dir/final.def
+  set base_scan_chains $base_layout_dir/scan_chains.txt
+  set die_height [expr {$pin_die_height - $strip_height}]
+  set die_aspect [expr {$die_width / $die_height}]
+  # The base's routed netlist, less its trees and hold buffers, keeps its
+  # setup repair, which the 65% of the requirements counts.
+  set target_utilization 0.65
+  set utilization_tolerance 0.01
+  set floorplan_in $base_netlist
+  set pdn_in $floorplan_out
+  set final_gds $layout_dir/bsdet.gds
+}
+set keep_logic_hook [setting KEEP_LOGIC_HOOK ""]
+set stitch_scan [expr {$revision eq "bsdet"}]
+set buffer_port_nets [expr {$revision eq "bsdet"}]

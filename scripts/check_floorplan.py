@@ -15,7 +15,7 @@ SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name {target_utilization utilization_tolerance die_aspect macro_halo
               max_stack_height pin_corner_keepout strip_fraction supply_pin_layer
-              north_pin_band tech_lef} {
+              north_pin_band tech_lef pin_die_height} {
   puts "value $name [set $name]"
 }
 puts "list cell_lefs $cell_lefs"
@@ -372,7 +372,10 @@ def check_pins(report, settings, design, masters, macros):
                 "beam_* west, load_* north, det_* east, the rest south" if not wrong else "; ".join(wrong[:5]))
 
     keepout = round(float(settings["pin_corner_keepout"]) * units)
-    top = round((1.0 - float(settings["strip_fraction"])) * height) - keepout
+    # West and east pins stay below the base's strip line, and clear of the
+    # corner of this die, which the strip revision lowers.
+    strip_line = round((1.0 - float(settings["strip_fraction"])) * float(settings["pin_die_height"]) * units)
+    top = min(strip_line, height) - keepout
     high = []
     for name, pin in pins.items():
         if "x" not in pin:
