@@ -164,6 +164,7 @@ else
 BASE_LAYOUT_DIR := $(BUILD)/layout
 export BASE_LAYOUT_DIR
 FLOORPLAN_INPUTS := $(BASE_LAYOUT_DIR)/final.v $(BASE_LAYOUT_DIR)/final.def $(BASE_LAYOUT_DIR)/scan_chains.txt \
+  $(BASE_LAYOUT_DIR)/reports/floorplan.rpt \
   scripts/strip_pins.py scripts/pin_order.py
 PDN_INPUT := $(FLOORPLAN_DB)
 STRIP_HEIGHT = $(shell tclsh <<< 'source flow/settings.tcl; puts $$strip_height')
@@ -174,7 +175,8 @@ $(LAYOUT_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 
 $(FLOORPLAN_DB): $(LAYOUT_DIR)/floorplan.sha256
 ifeq ($(REVISION),bsdet_strip)
-	python3 scripts/strip_pins.py $(BASE_LAYOUT_DIR)/final.def $(STRIP_HEIGHT) $(LAYOUT_DIR)/strip_pins.txt
+	python3 scripts/strip_pins.py $(BASE_LAYOUT_DIR)/final.def $(STRIP_HEIGHT) $(LAYOUT_DIR)/strip_pins.txt \
+	  --macros $(LAYOUT_DIR)/strip_macros.txt
 	cp $(BASE_LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 endif
 	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)

@@ -141,6 +141,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
+# The strip revision shares the width by the base's unit areas, so that its
+# bands and channels are the base's.
+if {$revision eq "bsdet_strip"} {
+  array unset unit_area
+  set file [open $base_layout_dir/reports/floorplan.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^unit (\S+) +([0-9.]+) um2$} $line -> unit area]} {
+      set unit_area($unit) $area
+    }
+  }
+  close $file
+  if {[array size unit_area] == 0} {
+    error "floorplan: no unit areas in $base_layout_dir/reports/floorplan.rpt"
+  }
+}
+
 # take the outline frozen with the RTL
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $site]
@@ -356,6 +372,37 @@ for {set i 0} {$i < $count} {incr i} {
     }
   }
   set x $x_end
+}
+
+# The strip revision keeps every bank where the base placed it, since each
+# column still fits the shorter core, and the base routed clean with its
+# pins in those places against the same grid.
+if {$revision eq "bsdet_strip"} {
+  set file [open $layout_dir/strip_macros.txt]
+  set kept 0
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "floorplan: the base's macro $name ($master) is not in the netlist"
+    }
+    set want [dict get {N R0 FN MY} $orient]
+    if {[$inst getOrient] ne $want} {
+      error "floorplan: $name is [$inst getOrient] here and $want in the base"
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {[microns [[$inst getBBox] yMax]] > $core_y1 + 1e-6} {
+      error "floorplan: $name at the base's place reaches above the core"
+    }
+    incr kept
+  }
+  close $file
+  puts "floorplan: $kept macros at the base's places"
 }
 
 # Partial blockages over the pin channels keep room for the macro pins' wires.
