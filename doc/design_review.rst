@@ -9,9 +9,13 @@ no requirement was eased. A second round on the plan added findings R2-1 to
 R2-5, and a review of the changed specification, by a reviewer given only
 the requirements and that specification, added R3-1 to R3-8. After the
 slice moved to 4 lanes, a review of that specification added R4-1 to R4-7.
-A later change to the architecture gets the same review: a reviewer
-with only the requirements and the changed specification works concrete
-cases, and each finding adds a row here.
+A review of what landed with the signed-off base added R5-1 to R5-5. The
+strip revision's plan (specification, "Revisions") was reviewed before its
+layout by a reviewer given only the requirements and that plan, who worked
+the cases of area, pins, M6 capacity, insertion delay and drop, and added
+R6-1 to R6-10. A later change to the architecture gets the same review: a
+reviewer with only the requirements and the changed specification works
+concrete cases, and each finding adds a row here.
 
 The runs named below are the testbench runs of doc/verification.rst and the
 layout runs recorded under runs/. A row whose test does not pass yet says
@@ -305,6 +309,124 @@ Findings
      - The table gives every lane count with G = floor(32 / LANES) and the
        Gram deadline from the tracker job's end.
      - scripts/check_lanes.sh elaborates 3, 4 and 8 lanes.
+   * - R5-1
+     - The integration notes said that the strip revision keeps the
+       outline, and the specification that its die is 19/20 of the base
+       height.
+     - low
+     - Both say that the base keeps the full outline and that the strip
+       revision's die is 413.64 x 196.29 um.
+     - The hand-off views' check, which holds each LEF's size to its DEF's
+       die (make views, both revisions).
+   * - R5-2
+     - "Choice of lanes" cited about 110,000 cells as what a sign-off run on
+       this machine can hold, and no run showed that limit.
+     - low
+     - The claim is dropped. The lane count rests on the conditions table
+       and on the cell count nearest the planned size, which is now about
+       108,000 placed cells at 4 lanes. Each whole sign-off run records its
+       time and peak memory.
+     - Sign-off run 4 (time and peak memory in runs/signoff-4.rst).
+   * - R5-3
+     - Layout run 8 started detailed routing with 57 tracks of global-route
+       overflow, and the strip revision has 5.2% fewer M6 tracks across
+       columns B and C.
+     - medium
+     - The overflow lay on M6 at the west edge of column B, in the rows of
+       TDQ's pins, where F4's read data and TDQ's nets crossed together
+       (1,035 of 2,066 crossing nets in 40 um). F4 now stands at the top of
+       column C, and placement aims at 80% of the routing capacity.
+     - Layout run 9 and strip layout run 1: no overflow at detailed routing.
+   * - R5-4
+     - The base's worst setup path, det_tready into the output stage, had
+       6.0 ps of slack, and the strip could push the output stage west.
+     - medium
+     - Of the 678 ps cycle the path spends 340 ps in the port budget, 30 ps
+       in the input buffer, 218 ps in eight gates with short wires (no
+       slew above 28 ps), 20 ps of uncertainty and 12 ps of setup, and its
+       capture register is clocked 52 ps before the mean. Placement
+       reports where the output stage's registers stand in both revisions.
+     - Layout run 9 and strip layout run 1 (the placement report); both
+       revisions' sign-off slack.
+   * - R5-5
+     - SLVT rose from 7.6% at placement to 20.8% after routing, so the
+       routed repair did the closing.
+     - low
+     - Every layout stage reports its SLVT share, and the run records give
+       them for both revisions against the limit of 28%.
+     - runs/layout-9.rst and runs/strip-1.rst; check_vt.py in layout-checks.
+   * - R6-1
+     - The requirements' 58% and 65% hold on different bases: by the
+       synthesized netlist the strip is 61.2%.
+     - low
+     - The specification states the basis (the base's routed netlist, less
+       its trees and hold buffers) and the strip's floorplan stops off 65%
+       by more than a point. It measured 64.83%.
+     - Strip layout run 1 (floorplan stage).
+   * - R6-2
+     - The plan set no outline target for the strip, whose aspect differs
+       from the base's.
+     - medium
+     - The strip's sign-off configuration holds its die height and area as
+       goals, beside the locked width.
+     - The strip's sign-off goals.
+   * - R6-3
+     - The corner keep-out of 5 um from the strip's corner ends west and
+       east pins at 191.29 um, and the plan allowed pins up to 191.48 um.
+     - medium
+     - The floorplan check counts the keep-out from the lower of the base's
+       strip line and the die's corner. The highest west or east pin of the
+       base ends at 190.584 um.
+     - make layout-checks with REVISION=bsdet_strip; make pins-check.
+   * - R6-4
+     - The north pins' spacing (0.333 um) is no whole number of M5 tracks.
+     - low
+     - The pins are copied from the base's DEF and compared in database
+       units, with an offset of exactly 10,530.
+     - make pins-check.
+   * - R6-5
+     - The base channel above columns A to C is 23.94 um, not 23.0, and
+       exactly centred stacks would put the macros' pins off the M4 tracks.
+     - low
+     - The figures are corrected. The strip keeps every bank at the base's
+       place, which is on the M4 tracks, so nothing is re-centred.
+     - The floorplan check's macro pins on tracks, both revisions.
+   * - R6-6
+     - About 1,600 nets over columns B and C fit only if about 60% of M6
+       can be filled there, and the plan counted no other crossing nets.
+     - high
+     - Placement counts every net that crosses both columns (2,066 in the
+       base), aims at 80% of the capacity, and keeps F4 away from TDQ's
+       pin rows. Detailed routing starts only with no overflow.
+     - Layout run 9 and strip layout run 1 (global route overflow).
+   * - R6-7
+     - The insertion delay was said to stay near 341 ps without the base's
+       sign-off figures or level count, against 39 ps of margin.
+     - medium
+     - The plan gives the base's figures (341.3 ps at SS with the macros,
+       294 ps mean at the registers, 9 levels), and the clock check on the
+       routed strip fails above 380 ps or 60 ps of skew.
+     - make clock-check with REVISION=bsdet_strip, in CI.
+   * - R6-8
+     - Each VSS feed of the strip carries 12.5% more current, and the plan
+       gave neither the base's drop nor the block's share of the limit.
+     - medium
+     - The plan gives the base's drop (VSS 1.68%, 19% under the limit) and
+       the 2% as the block's own share above its feed points.
+     - The strip's sign-off ir check.
+   * - R6-9
+     - The base's hold buffers, sized for the base's trees, stayed under a
+       new tree and cost setup.
+     - medium
+     - The strip's floorplan takes out the base's 6,249 hold buffers with
+       its 812 tree buffers, and hold is repaired after the new trees.
+     - The strip's sign-off slack at SS and FF.
+   * - R6-10
+     - The plan left out the strip's hand-off views and its SLVT share.
+     - low
+     - The plan lists both. The views are built by the same targets with
+       REVISION=bsdet_strip, and SLVT is counted at every stage.
+     - make views with REVISION=bsdet_strip; check_vt.py.
 
 The same review left outcomes open that the interface now states: the
 ``BLOCKS_IN_USE`` value taken with a load's header, register writes during

@@ -31,8 +31,10 @@ supply pins     VDD and VSS, 38 straps each on M7
 chip layers     M8 and M9 over the whole block, for the chip grid
 ==============  ===============================================================
 
-The outline is frozen with the RTL (specification, "Floorplan"), and the
-strip revision keeps it.
+The base keeps the full outline, frozen with the RTL (specification,
+"Floorplan"). The strip revision keeps the width and the south edge, and
+its die is 39 rows (10.53 um) shorter, 413.64 x 196.29 um (specification,
+"Revisions").
 
 Pins
 ----
@@ -308,9 +310,10 @@ It was seen to fail there with, among others::
 Strip revision
 --------------
 
-The strip revision ``bsdet_strip`` gives the north twentieth of the
-block's height (about 10.3 um) to the channel estimator, and both
-revisions ship. Its west, east and south pins keep their exact places.
+The strip revision ``bsdet_strip`` gives a band of 10.53 um along the north
+edge (39 rows, at least one twentieth of the base height) to the channel
+estimator, and both revisions ship. The base keeps the die of 413.64 x
+206.82 um, and the strip revision's die is 413.64 x 196.29 um. Its west, east and south pins keep their exact places.
 Its north pins move south with the edge by the strip height, and keep
 their x, order and spacing. The west and east pins stay below 0.95 of the
 die height less the 5 um corner keep-out (191.479 um, with the highest at

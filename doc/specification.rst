@@ -656,12 +656,115 @@ have slack.
 Revisions
 ---------
 
-``bsdet_strip`` gives the north twentieth of the block to the channel
-estimator, as an ECO on the signed-off ``bsdet`` database: the die is
-19/20 of the base height, west, east and south pins keep their places,
-and north pins move south by the strip height in the same order and
-spacing. The netlist changes only by buffering, sizing and scan
-reordering, proved equivalent.
+Two revisions ship. The base ``bsdet`` keeps the full outline of section
+"Floorplan". ``bsdet_strip`` gives a band along the north edge to the
+channel estimator, as an ECO on the signed-off ``bsdet`` database, and its
+die is 19/20 of the base height or less. Everything below is the strip
+revision's plan, as reviewed (doc/design_review.rst, R6-1 to R6-10).
+
+Outline. The band is 39 rows of 0.27 um (10.53 um), the fewest whole rows
+that reach one twentieth of the base height (10.341 um). The die keeps the
+width and the south edge at y = 0, and the strip's sign-off configuration
+holds its height (196.28 to 196.30 um) and area (81,192 to 81,194 um2) as
+goals of its own, beside the locked width:
+
+=========================  ====================  ====================
+item                       ``bsdet``             ``bsdet_strip``
+=========================  ====================  ====================
+die                        413.64 x 206.82 um    413.64 x 196.29 um
+core                       409.32 x 202.50 um    409.32 x 191.97 um
+core rows                  750                   711
+core area                  82,887 um2            78,577 um2
+netlist at the floorplan   synthesized           base's routed, less its
+                                                 trees and hold buffers
+cells and macros           48,066 um2            50,938 um2
+utilization there          57.99%                64.83%
+=========================  ====================  ====================
+
+The strip revision starts from the base's routed netlist. Its 812 clock
+tree buffers and 6,249 hold buffers are taken out, because the shorter core
+gets trees of its own and hold repair then pads for their skew. The
+utilization counts the base's setup repair, which is what the requirements'
+65% describes: by the synthesized netlist alone the strip would be 61.2%.
+The floorplan stage stops if the strip is off 65% by more than a point.
+
+Pins. Every west, east and south pin keeps its layer, shape and position.
+The base placed west and east pins below 0.95 of its height less the 5 um
+corner keep-out. In the strip the keep-out counts from the lower corner,
+so those pins must end at 196.29 - 5 = 191.29 um, and the highest one in
+the base ends at 190.584 um. The 131 north pins (``load_*``, M5, 0.084 um
+deep) keep their x, order and spacing over the lanes band (x 64.8 to 108.1
+um, 0.333 um apart on average, which is no whole number of M5 tracks) and
+move south by exactly 10,530 database units. scripts/strip_pins.py copies
+the pins from the base's routed DEF, and scripts/compare_pins.py compares
+the two revisions' DEFs pin by pin.
+
+=====  =====  =====  =====  =====
+edge   west   north  east   south
+=====  =====  =====  =====  =====
+pins   105    131    68     114
+=====  =====  =====  =====  =====
+
+Macro placement. Every bank keeps its place and orientation from the base,
+found by instance name in the base's routed DEF, and the bands between the
+columns are shared by the base's unit areas, so that bands and channels
+are the base's too. A stack is 178.56 um high and every column still fits
+the shorter core: columns A, B and C, flush with the south core edge, leave
+13.41 um above them (23.94 um in the base), which carries the load port's
+nets from the north pins to the loader in the tracker band. The centred
+columns keep the base's y (the Gram columns 28.08 to 169.44 um, TDQ 75.6
+to 122.4 um), so only the channels above them shrink. A first strip run
+re-centred those columns and shared the bands by the routed netlist's own
+areas, which moved column C 0.2 um west of its base place against the same
+power grid. Detailed routing then left 73 violations on M6 at C's east pin
+edge, where the base routed clean (strip layout run 1).
+
+The lanes take the data of banks CH2 and F4 to the tracker side over
+columns B and C, where only M6 runs east to west. Placement counts the
+nets that cross both columns: 2,066 in the base and 1,908 in a first strip
+run. Over the stacks M6 has 2,790 tracks in both revisions, less about 110
+under the sparse M6 straps, so that demand is 71 to 77% of them. The
+channel above B and C falls from 23.94 to 13.41 um, so the whole section
+at column B loses 165 of its 3,164 M6 tracks (5.2%), and M2 and M4, which
+cross only in that channel, lose 44% of their tracks there. Placement aims
+at 80% of each gcell's capacity, and detailed routing starts only with no
+global-route overflow, in both revisions.
+
+Power grid. The grid scripts are those of the base and find the banks by
+name, so the grid is rebuilt for the shorter core: the same rails, M5 and
+M6 straps at the same pitches and offsets from the core's south edge, and
+M7 straps as supply pins at the same x, ending at the new core edge. The
+chip's M8 straps keep their pitch and offset from the block's south edge,
+so the strip revision has every VDD strap of the base (y = 12.96 um +
+21.6 k, k = 0 to 8) and the VSS straps up to y = 174.96 um (k = 0 to 7),
+342 VDD and 304 VSS feed points. The top VSS feed row then lies 19.2 um
+below the core edge, as the lowest lies 21.6 um above the south one. Each
+VSS feed carries 12.5% more current than in the base, and the base's VSS
+drop was 1.68% (sign-off run 2), 19% under the limit of 2%. The 2% is the
+block's own share, measured from the feed points, and the chip grid's drop
+above them is the chip's. scripts/feed_points.py writes the points for
+each revision from its settings.
+
+Clock. The base's trees are removed and built again with the base's
+settings: one tree a clock from the middle of the south edge, the macros'
+clock pins on the register tree, buffers at most 100 um apart. The base's
+core tree has 9 levels, and its insertion delay is 341.3 ps at SS with the
+macros' clock pins (clock check of layout run 8, 380 ps allowed), with a
+mean of 294 ps at the registers at sign-off. The shorter core changes the
+wire to the farthest sink by about 10 um, well under a ps, so the level
+count decides. The clock check runs on the routed strip in CI and fails
+above 380 ps of insertion or 60 ps of skew.
+
+Netlist. The base's scan chains stay as stitched, so the only changes are
+new clock buffers, repair and hold buffers and sizes. Every optimizing
+stage of the strip keeps the base's logic (no rebuilt cones, pin swaps or
+merged ties). The strip's sign-off configuration compares its netlist with
+the base's, and its logic and pin order with the base's routed database.
+SLVT stays at or below 28% of the cells, counted at every stage.
+
+Hand-off. The strip revision is handed over as the base is, with GDS, LEF
+abstract, Liberty at SS, TT and FF, netlist, SPEF, both modes' SDC and
+the pin order, built by the same make targets with REVISION=bsdet_strip.
 
 Unit boundaries
 ---------------
