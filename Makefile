@@ -391,15 +391,16 @@ $(VIEWS_DIR)/bsdet_%.sdc: $(VIEWS_WORK)/inputs.sha256
 	$(call view_session,flow/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,VIEW_MODE=$*)
 
 views: $(VIEWS)
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_NETLIST)
 	rm -rf $(CHECK_DIR)/bad_views
 	mkdir -p $(CHECK_DIR)/bad_views
 	ln -s $(abspath $(VIEWS)) $(CHECK_DIR)/bad_views/
 	cp --remove-destination tests/cases/bad_views/* $(CHECK_DIR)/bad_views/
-	! python3 scripts/check_views.py $(CHECK_DIR)/bad_views --def $(FINAL_DEF) --gds $(FINAL_GDS) > $(CHECK_DIR)/bad_views.txt
+	! python3 scripts/check_views.py $(CHECK_DIR)/bad_views --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_NETLIST) > $(CHECK_DIR)/bad_views.txt
 	grep '^FAIL' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet.lef size' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet_ff.lib not empty' $(CHECK_DIR)/bad_views.txt
+	grep -q '^FAIL bsdet.v equals ' $(CHECK_DIR)/bad_views.txt
 
 # feed points of the drop analysis, from the grid settings of the revision
 FEED_TOML := signoff/$(REVISION).feed.toml

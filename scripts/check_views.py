@@ -210,6 +210,7 @@ def main():
     parser.add_argument("views", help="folder of the views")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--gds", required=True, help="the layout's GDS, of which the view is a copy")
+    parser.add_argument("--netlist", required=True, help="the layout's netlist, of which the view is a copy")
     args = parser.parse_args()
 
     passed = 0
@@ -304,10 +305,12 @@ def main():
                               for x0, y0, x1, y1 in boxes)
                 judge(covered, f"{name} obstruction over the die on {layer}")
 
-    # netlist
+    # netlist, a copy of the layout's
     name = f"{TOP}.v"
     netlist_nets = None
     if name in usable:
+        judge(os.path.isfile(args.netlist) and os.path.getsize(path(name)) == os.path.getsize(args.netlist)
+              and sha256(path(name)) == sha256(args.netlist), f"{name} equals {args.netlist}")
         try:
             module, ports, wires, terminals = read_netlist(path(name))
         except (OSError, ValueError) as error:
