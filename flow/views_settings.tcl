@@ -24,3 +24,19 @@ foreach macro {fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64} {
 }
 
 set corner_liberty [dict create ss $slow_liberty tt $typical_liberty ff $fast_liberty]
+
+# Start a written view with a line that names the flow script that made it.
+# A one-line comment that the writer put first, naming itself, makes way.
+proc label_view {path opening closing text} {
+  set file [open $path]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set first [lindex $lines 0]
+  if {[string match "${opening}*${closing}" $first] && [string match -nocase *generated* $first]} {
+    set lines [lrange $lines 1 end]
+  }
+  set file [open $path w]
+  puts $file [string trimright "$opening $text $closing"]
+  puts $file [join $lines \n]
+  close $file
+}
