@@ -402,6 +402,35 @@ views: $(VIEWS)
 	grep -q '^FAIL bsdet_ff.lib not empty' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet.v equals ' $(CHECK_DIR)/bad_views.txt
 
+# timing models against the routed design
+# At SS and FF the routed design with its SPEF and the model in its place
+# are timed port by port, each in a session of its own, and each model
+# figure must lie within a few ps of the flat one. The comparison then runs
+# once on a copy of the SS model with one setup arc shifted, which it must
+# fail.
+.PHONY: liberty-check
+PORT_TIMING_DIR := $(VIEWS_WORK)/port_timing
+BAD_LIBERTY_DIR := $(PORT_TIMING_DIR)/bad
+LIBERTY_CHECK_CORNERS := ss ff
+
+$(PORT_TIMING_DIR)/flat_%.tsv: $(VIEWS_DIR)/bsdet_%.spef flow/port_timing.tcl
+	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/flat_$*.log,VIEW_CORNER=$*)
+
+$(PORT_TIMING_DIR)/model_%.tsv: $(VIEWS_DIR)/bsdet_%.lib $(VIEWS_DIR)/bsdet.lef $(VIEWS_DIR)/bsdet_func.sdc flow/port_timing.tcl
+	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/model_$*.log,VIEW_CORNER=$* PORT_TIMING_MODEL=$(abspath $<))
+
+liberty-check: $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(PORT_TIMING_DIR)/flat_$(corner).tsv $(PORT_TIMING_DIR)/model_$(corner).tsv)
+	mkdir -p $(CHECK_DIR) $(BAD_LIBERTY_DIR)
+	for corner in $(LIBERTY_CHECK_CORNERS); do \
+	  python3 scripts/compare_port_timing.py $(PORT_TIMING_DIR)/flat_$$corner.tsv $(PORT_TIMING_DIR)/model_$$corner.tsv \
+	    --corner $$corner --report $(CHECK_DIR)/liberty_$$corner.tsv || exit 1; \
+	done
+	python3 tests/cases/bad_liberty/shift_arc.py $(VIEWS_DIR)/bsdet_ss.lib $(BAD_LIBERTY_DIR)/bsdet_ss.lib
+	$(call view_session,flow/port_timing.tcl,$(BAD_LIBERTY_DIR)/model_ss.log,VIEW_CORNER=ss PORT_TIMING_MODEL=$(abspath $(BAD_LIBERTY_DIR))/bsdet_ss.lib PORT_TIMING_DIR=$(abspath $(BAD_LIBERTY_DIR)))
+	! python3 scripts/compare_port_timing.py $(PORT_TIMING_DIR)/flat_ss.tsv $(BAD_LIBERTY_DIR)/model_ss.tsv --corner ss > $(CHECK_DIR)/bad_liberty.txt
+	grep '^FAIL' $(CHECK_DIR)/bad_liberty.txt
+	grep -q '^FAIL load_data\[0\] setup ' $(CHECK_DIR)/bad_liberty.txt
+
 # feed points of the drop analysis, from the grid settings of the revision
 FEED_TOML := signoff/$(REVISION).feed.toml
 

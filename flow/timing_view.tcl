@@ -23,18 +23,9 @@ read_spef $spef
 # Copy the functional constraints without set_driving_cell, so that no arc
 # of the model carries a port driver that the chip's own driver then adds
 # again (about 25 ps on the clock port).
-foreach sdc [glob [file dirname $func_sdc]/*.sdc] {
-  set file [open $sdc]
-  set lines [split [read $file] \n]
-  close $file
-  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-  puts "timing view: [file tail $sdc] loses [expr {[llength $lines] - [llength $kept]}] driving cell lines"
-  set file [open $work/[file tail $sdc] w]
-  puts -nonewline $file [join $kept \n]
-  close $file
-}
+set sdc [copy_constraints $func_sdc $work {^\s*set_driving_cell\s}]
 set ::clock_tree_built 1
-read_sdc $work/[file tail $func_sdc]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # write the model

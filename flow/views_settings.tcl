@@ -25,6 +25,23 @@ foreach macro {fakeram7_64x256 fakeram7_256x256 fakeregfile_128x64} {
 
 set corner_liberty [dict create ss $slow_liberty tt $typical_liberty ff $fast_liberty]
 
+# Copy the constraint files beside sdc into folder, without the commands
+# that drop matches, and give the copy of sdc.
+proc copy_constraints {sdc folder drop} {
+  file mkdir $folder
+  foreach source [glob [file dirname $sdc]/*.sdc] {
+    set file [open $source]
+    set lines [split [read $file] \n]
+    close $file
+    set kept [lsearch -all -inline -not -regexp $lines $drop]
+    puts "[file tail $source] loses [expr {[llength $lines] - [llength $kept]}] lines"
+    set file [open $folder/[file tail $source] w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+  }
+  return $folder/[file tail $sdc]
+}
+
 # Start a written view with a line that names the flow script that made it.
 # A one-line comment that the writer put first, naming itself, makes way.
 proc label_view {path opening closing text} {
