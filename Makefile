@@ -431,6 +431,31 @@ liberty-check: $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(PORT_TIMING_DIR)/flat
 	grep '^FAIL' $(CHECK_DIR)/bad_liberty.txt
 	grep -q '^FAIL load_data\[0\] setup ' $(CHECK_DIR)/bad_liberty.txt
 
+# hand-off copies of the views
+# handoff copies the LEF, the Liberty models, the pin order and the SDC of
+# each mode from the checked views into handoff/REVISION, which is
+# committed, writes a README there that names their generators and the
+# commit, and then requires every copy to equal its view. handoff-check does
+# the comparison alone, and runs it once on a copy with a stale pin order,
+# which it must fail.
+.PHONY: handoff handoff-check
+HANDOFF_DIR := handoff/$(REVISION)
+HANDOFF_FILES := bsdet.lef $(foreach corner,$(VIEW_CORNERS),bsdet_$(corner).lib) bsdet_pins.csv \
+  $(foreach mode,$(VIEW_MODES),bsdet_$(mode).sdc)
+
+handoff: views
+	python3 scripts/handoff.py copy $(VIEWS_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES) --revision $(REVISION) --def $(FINAL_DEF)
+
+handoff-check: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_FILES))
+	python3 scripts/handoff.py check $(VIEWS_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES)
+	rm -rf $(CHECK_DIR)/bad_handoff
+	mkdir -p $(CHECK_DIR)/bad_handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) README.rst) $(CHECK_DIR)/bad_handoff/
+	cp --remove-destination tests/cases/bad_handoff/* $(CHECK_DIR)/bad_handoff/
+	! python3 scripts/handoff.py check $(VIEWS_DIR) $(CHECK_DIR)/bad_handoff $(HANDOFF_FILES) > $(CHECK_DIR)/bad_handoff.txt
+	grep '^FAIL' $(CHECK_DIR)/bad_handoff.txt
+	grep -q '^FAIL bsdet_pins.csv equals ' $(CHECK_DIR)/bad_handoff.txt
+
 # feed points of the drop analysis, from the grid settings of the revision
 FEED_TOML := signoff/$(REVISION).feed.toml
 
