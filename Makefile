@@ -421,10 +421,12 @@ $(PORT_TIMING_DIR)/model_%.tsv: $(VIEWS_DIR)/bsdet_%.lib $(VIEWS_DIR)/bsdet.lef 
 
 liberty-check: $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(PORT_TIMING_DIR)/flat_$(corner).tsv $(PORT_TIMING_DIR)/model_$(corner).tsv)
 	mkdir -p $(CHECK_DIR) $(BAD_LIBERTY_DIR)
+	status=0; \
 	for corner in $(LIBERTY_CHECK_CORNERS); do \
 	  python3 scripts/compare_port_timing.py $(PORT_TIMING_DIR)/flat_$$corner.tsv $(PORT_TIMING_DIR)/model_$$corner.tsv \
-	    --corner $$corner --report $(CHECK_DIR)/liberty_$$corner.tsv || exit 1; \
-	done
+	    --corner $$corner --report $(CHECK_DIR)/liberty_$$corner.tsv || status=1; \
+	done; \
+	exit $$status
 	python3 tests/cases/bad_liberty/shift_arc.py $(VIEWS_DIR)/bsdet_ss.lib $(BAD_LIBERTY_DIR)/bsdet_ss.lib
 	$(call view_session,flow/port_timing.tcl,$(BAD_LIBERTY_DIR)/model_ss.log,VIEW_CORNER=ss PORT_TIMING_MODEL=$(abspath $(BAD_LIBERTY_DIR))/bsdet_ss.lib PORT_TIMING_DIR=$(abspath $(BAD_LIBERTY_DIR)))
 	! python3 scripts/compare_port_timing.py $(PORT_TIMING_DIR)/flat_ss.tsv $(BAD_LIBERTY_DIR)/model_ss.tsv --corner ss > $(CHECK_DIR)/bad_liberty.txt
