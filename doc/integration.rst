@@ -64,7 +64,7 @@ The north pins lie above the lanes band, each on an M5 track, and their
 pitch varies by one track. The south pins stand around clk_core, which
 is at x = 206.796 um, the middle of the edge.
 
-The exact place of each pin is in build/views/bsdet_pins.csv, which
+The exact place of each pin is in handoff/bsdet/bsdet_pins.csv, which
 scripts/pin_order.py writes from the routed DEF. It has the columns pin,
 direction, edge, layer, x and y (the pin centre in um) and lists the 418
 signal pins edge by edge in the order of the table. The supply pins are in
@@ -243,21 +243,22 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed design into
-build/views/, after ``make gds``. It took 90 to 106 s on four threads in
-three runs on the CI layout of commit f1ef41e, and takes 20 s when the
-views are current.
+build/views/, after ``make gds``. With ``REVISION=bsdet_strip`` it writes
+those of the strip revision into build/bsdet_strip/views/, from its own
+routed design in build/bsdet_strip/layout/. On three threads it took 70 to
+90 s for each revision, and it takes 20 s when the views are current.
 ``VIEWS_THREADS`` sets the thread count. The tool that writes each view is
 named in the document "Tool layer", section "Hand-off views".
 
 =================================  ============================================================
 file                               content
 =================================  ============================================================
-bsdet.gds                          the routed layout, a copy of build/layout/bsdet.gds, in
+bsdet.gds                          the routed layout, a copy of the layout's bsdet.gds, in
                                    which the SRAMs are empty cells, since the kit ships no
                                    layout for them
-bsdet.lef                          abstract with the size, the 418 signal pins, VDD and VSS as
-                                   their 38 M7 straps each, and obstructions over the whole
-                                   die on M1 to M7
+bsdet.lef                          abstract with the size of the revision's die, the 418
+                                   signal pins, VDD and VSS as their 38 M7 straps each, and
+                                   obstructions over the whole die on M1 to M7
 bsdet_ss.lib, _tt.lib, _ff.lib     timing models of the functional mode at SS (0.63 V, 100 C),
                                    TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
 bsdet.v                            netlist of the routed design, without fill, tap and decap
@@ -267,6 +268,9 @@ bsdet_func.sdc, bsdet_shift.sdc    constraints of each mode on the routed design
                                    file sourced
 bsdet_pins.csv                     the signal pins by edge, from the DEF
 =================================  ============================================================
+
+The LEF, the models and the SDC files begin with a comment line that names
+the revision and the flow script that wrote them.
 
 The model and SPEF of each corner come from a session of their own, since
 a session with several corners loaded gave the fast model the slow
@@ -283,11 +287,16 @@ again. Note these limits:
   the netlist, the SPEF and bsdet_shift.sdc.
 - scan_en, held at 0 in the functional mode, and the 24 reg_wdata bits
   that no register implements have no arcs.
+- The setup and hold arcs already include the block's on-chip variation
+  (5% on the cells and 10% on the SRAMs), and the clock-to-output arcs do
+  not. Derate the model's delay arcs as you derate your own cells, and set
+  no check derate on it.
 
 ``make views`` ends with scripts/check_views.py, which fails on a missing
-or empty view and holds each view to the routed DEF and netlist:
+or empty view and holds each view to the revision's own routed DEF and
+netlist:
 
-- the GDS equals the layout GDS
+- the GDS and the netlist equal the layout's
 - the size, pins, pin places, supply straps and obstructions of the LEF
   match the DEF
 - each model has the ports, clock pins, supply pins and corner of the
@@ -296,14 +305,140 @@ or empty view and holds each view to the routed DEF and netlist:
 - each SDC has the three clocks and the scan_en case of its mode
 - the pin order equals the one in the DEF
 
-It does not judge the timing figures of the models, the parasitic values
-or the contents of the GDS. The same target then runs the check on
+It does not judge the timing figures of the models, which
+``make liberty-check`` compares with flat timing (below), the parasitic
+values or the contents of the GDS. The same target then runs the check on
 tests/cases/bad_views, which holds an abstract of the outline at commit
-0408ef7 with three pins and an empty FF model, and requires it to fail.
-It was seen to fail there with, among others::
+0408ef7 with three pins, an empty FF model and a netlist of three ports,
+and requires it to fail. It was seen to fail there, for the base with,
+among others::
 
    FAIL bsdet_ff.lib not empty
    FAIL bsdet.lef size 413.100 x 206.550 um, DEF die 413.640 x 206.820 um
+   FAIL bsdet.v equals build/layout/final.v
+
+and, for the strip revision::
+
+   FAIL bsdet.lef size 413.100 x 206.550 um, DEF die 413.640 x 196.290 um
+   FAIL bsdet.v equals build/bsdet_strip/layout/final.v
+
+Hand-off folders
+----------------
+
+handoff/bsdet/ and handoff/bsdet_strip/ hold the committed copies of the
+views that you need to place and time the block: the LEF abstract, the
+three Liberty models, the pin order and the SDC of both modes. The README
+in each folder names the generator of every file and the commit whose
+``make views`` built them. The GDS, the netlist and the SPEF are not
+committed, so take them from the views folder of a build.
+
+``make handoff`` runs ``make views``, copies the seven files into the
+folder of the revision that ``REVISION`` names, writes its README and then
+requires every copy to equal its built view and to name its generator on
+its first line. ``make handoff-check`` does that comparison alone, and then
+runs it on a copy with the stale pin order of tests/cases/bad_handoff,
+which must fail. It was seen to fail there with::
+
+   FAIL bsdet_pins.csv equals build/views/bsdet_pins.csv
+
+Two builds of the views from one layout gave the same bytes in every file.
+
+Timing models against flat timing
+---------------------------------
+
+``make liberty-check`` times each model at SS and FF against the routed
+design that it was written from, for the revision that ``REVISION`` names.
+flow/port_timing.tcl runs once on the routed design with the SPEF of the
+corner and once on the model, which sits alone under a top with the same
+ports, and each session has one corner loaded. Both read the functional
+constraints with their derates, but without port drivers, port delays and
+clock uncertainty, which you add at the chip. scripts/compare_port_timing.py
+then compares the two sides.
+
+For every data input and every clock that captures it, the check takes the
+input's setup and hold figure against the clock pin, for a rising and a
+falling input. For every output and the clock that launches it, it takes
+the late and the early clock-to-output delay, for a rising and a falling
+output. Each figure is taken twice: with 20 ps on every input and clock pin
+and the 10 fF of the constraints on every output, and with 80 ps and
+40 fF. The reset pins are timed without their bound of section "Resets",
+as the models carry them.
+
+The check fails on a figure that only one side has and on a difference of
+more than 5 ps. That is a quarter of the 20 ps setup uncertainty and less
+than the 8 ps hold uncertainty of the specification, so a model within it
+leaves you most of that allowance. Every figure of both sides and their
+difference are in build/checks/liberty_ss.tsv and liberty_ff.tsv (under
+build/bsdet_strip/checks/ for the strip revision).
+
+The base passed on its layout whose final.def is 4b19f76 (the flow of
+commit e422378), in a run of 2026-12-21 at commit 6d0a5e7. Each corner
+compared 1,082 setup and 1,082 hold figures on 272 inputs and 472 figures
+of each output kind on 118 outputs. The largest differences, model less
+flat, were:
+
+======  ===============  ==========================  ==========================
+corner  figure           largest difference          at
+======  ===============  ==========================  ==========================
+SS      setup            -3.78 ps                    scan_in[5] fall, 80 ps
+SS      hold             -0.01 ps                    load_data[117] rise, 20 ps
+SS      late output      +0.94 ps                    scan_out[10] rise, 80 ps
+SS      early output     -0.86 ps                    scan_out[10] fall, 20 ps
+FF      setup            -3.82 ps                    scan_in[5] fall, 80 ps
+FF      hold             -0.01 ps                    load_data[12] fall, 20 ps
+FF      late output      +0.52 ps                    scan_out[1] rise, 80 ps
+FF      early output     -0.27 ps                    scan_out[10] rise, 20 ps
+======  ===============  ==========================  ==========================
+
+The model's setup figures are optimistic by up to 3.8 ps on the scan
+inputs and by up to 2.5 ps on the inputs of the register port, at either
+corner, and every hold figure agrees within 0.01 ps.
+
+The strip revision failed on its layout whose final.def is e5a5a93, in a
+run of 2026-12-21 at commit ce20591, with the same counts of figures:
+
+======  ===============  ==========================  ==========================
+corner  figure           largest difference          at
+======  ===============  ==========================  ==========================
+SS      setup            -5.32 ps (over the limit)   reg_write fall, 80 ps
+SS      hold             +0.01 ps                    load_data[104] fall, 20 ps
+SS      late output      +0.95 ps                    scan_out[0] rise, 80 ps
+SS      early output     -0.83 ps                    scan_out[12] fall, 20 ps
+FF      setup            -5.35 ps (over the limit)   reg_write rise, 80 ps
+FF      hold             +0.01 ps                    load_data[108] rise, 20 ps
+FF      late output      +0.54 ps                    det_tdata[37] fall, 80 ps
+FF      early output     -0.25 ps                    scan_out[12] fall, 20 ps
+======  ===============  ==========================  ==========================
+
+Four setup figures at each corner lie over the limit, all at the 80 ps
+edge: the rising and falling input of reg_write (-5.32 ps at SS, -5.35 ps
+at FF) and of beam_tdata[80] (-5.12 and -5.15 ps)::
+
+   FAIL reg_write setup fall on clk_reg at 80 ps, 40 fF: model 71.77 ps, flat 77.09 ps, difference -5.32 ps
+   FAIL beam_tdata[80] setup fall on clk_stream at 80 ps, 40 fF: model -73.51 ps, flat -68.39 ps, difference -5.12 ps
+
+The difference grows with the input edge and follows the wire between the
+pin and its first buffer. In the strip's routing the nets of these two
+pins hold 17.8 and 15.8 fF, against 5.6 and 0.2 fF in the base's, and 42
+input nets hold more than 8 fF, against 10 in the base. The flat timing
+degrades an 80 ps edge at the reg_write pin to 119 ps at its buffer, and
+the model follows that degradation only in part. At SS and 80 ps, the
+setup differences of the 33 inputs over 2 ps sit on nets of 13 fF on
+average, those under 0.5 ps on nets of 1 fF. At a 60 ps edge on every input and clock pin,
+every input figure of the strip revision agrees within 4.9 ps. Drive these
+inputs with edges of 60 ps or less, or allow another 5.4 ps of setup on
+them. The miss stands in signoff/pending until the strip's input nets are
+as short as the base's.
+
+tests/cases/bad_liberty/shift_arc.py writes a copy of the SS model in
+which the setup arc of load_data[0] is 10 ps later, and the check on it
+must fail. It was seen to fail there with::
+
+   FAIL load_data[0] setup rise on clk_core at 20 ps, 10 fF: model -39.48 ps, flat -49.45 ps, difference +9.97 ps
+   FAIL SS setup: largest difference +9.98 ps at load_data[0] setup rise on clk_core at 80 ps, 40 fF (model -27.77, flat -37.75), limit 5 ps, 1082 figures on 272 ports
+
+The check does not compare the TT models, the clock tree, pulse width and
+period arcs of the clock pins, or the shift mode.
 
 Strip revision
 --------------
@@ -317,4 +452,6 @@ die height less the 5 um corner keep-out (191.479 um, with the highest at
 y = 190.572 um), and they fit the shorter die unchanged. Its M7 straps end
 at its own core top, and only the M8 straps below that top cross them.
 The strip revision is handed over with the same views, built the same way
-from its own routed design.
+from its own routed design, in handoff/bsdet_strip/. Its LEF has the
+shorter outline, and its pin order lists the north pins 10.53 um lower and
+every other pin where the base has it.

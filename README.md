@@ -100,6 +100,8 @@ can be a link to a larger disk. The test command is `make ci`.
 | `make equiv` | the proof that build/layout/final.v equals the RTL, under build/equiv/; `make equiv-bad` shows it failing on a netlist with one gate swapped |
 | `make early` | the sign-off's early checks on the placed design |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes and pin order under build/views/, checked against the routed DEF |
+| `make liberty-check` | each Liberty model at SS and FF timed port by port against the routed design with its SPEF, and once on a model with one arc shifted |
+| `make handoff` | the views, then the LEF, Liberty, pin order and SDC copied into handoff/bsdet/ (handoff/bsdet_strip/ with `REVISION=bsdet_strip`) and held equal to the built ones |
 | `make signoff` | the layout, the equivalence proof, the reset run, the layout, clock and feed-point checks, the hand-off views and the whole sign-off under build/signoff/; run it in a fresh clone to rebuild every result |
 
 The documents are in doc/: the specification, the interface, the
