@@ -393,15 +393,72 @@ $(VIEWS_DIR)/bsdet_%.sdc: $(VIEWS_WORK)/inputs.sha256
 	$(call view_session,flow/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,VIEW_MODE=$*)
 
 views: $(VIEWS)
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_NETLIST)
 	rm -rf $(CHECK_DIR)/bad_views
 	mkdir -p $(CHECK_DIR)/bad_views
 	ln -s $(abspath $(VIEWS)) $(CHECK_DIR)/bad_views/
 	cp --remove-destination tests/cases/bad_views/* $(CHECK_DIR)/bad_views/
-	! python3 scripts/check_views.py $(CHECK_DIR)/bad_views --def $(FINAL_DEF) --gds $(FINAL_GDS) > $(CHECK_DIR)/bad_views.txt
+	! python3 scripts/check_views.py $(CHECK_DIR)/bad_views --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_NETLIST) > $(CHECK_DIR)/bad_views.txt
 	grep '^FAIL' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet.lef size' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet_ff.lib not empty' $(CHECK_DIR)/bad_views.txt
+	grep -q '^FAIL bsdet.v equals ' $(CHECK_DIR)/bad_views.txt
+
+# timing models against the routed design
+# At SS and FF the routed design with its SPEF and the model in its place
+# are timed port by port, each in a session of its own, and each model
+# figure must lie within a few ps of the flat one. The comparison then runs
+# once on a copy of the SS model with one setup arc shifted, which it must
+# fail.
+.PHONY: liberty-check
+PORT_TIMING_DIR := $(VIEWS_WORK)/port_timing
+BAD_LIBERTY_DIR := $(PORT_TIMING_DIR)/bad
+LIBERTY_CHECK_CORNERS := ss ff
+
+$(PORT_TIMING_DIR)/flat_%.tsv: $(VIEWS_DIR)/bsdet_%.spef flow/port_timing.tcl
+	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/flat_$*.log,VIEW_CORNER=$*)
+
+$(PORT_TIMING_DIR)/model_%.tsv: $(VIEWS_DIR)/bsdet_%.lib $(VIEWS_DIR)/bsdet.lef $(VIEWS_DIR)/bsdet_func.sdc flow/port_timing.tcl
+	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/model_$*.log,VIEW_CORNER=$* PORT_TIMING_MODEL=$(abspath $<))
+
+liberty-check: $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(PORT_TIMING_DIR)/flat_$(corner).tsv $(PORT_TIMING_DIR)/model_$(corner).tsv)
+	mkdir -p $(CHECK_DIR) $(BAD_LIBERTY_DIR)
+	status=0; \
+	for corner in $(LIBERTY_CHECK_CORNERS); do \
+	  python3 scripts/compare_port_timing.py $(PORT_TIMING_DIR)/flat_$$corner.tsv $(PORT_TIMING_DIR)/model_$$corner.tsv \
+	    --corner $$corner --report $(CHECK_DIR)/liberty_$$corner.tsv || status=1; \
+	done; \
+	exit $$status
+	python3 tests/cases/bad_liberty/shift_arc.py $(VIEWS_DIR)/bsdet_ss.lib $(BAD_LIBERTY_DIR)/bsdet_ss.lib
+	$(call view_session,flow/port_timing.tcl,$(BAD_LIBERTY_DIR)/model_ss.log,VIEW_CORNER=ss PORT_TIMING_MODEL=$(abspath $(BAD_LIBERTY_DIR))/bsdet_ss.lib PORT_TIMING_DIR=$(abspath $(BAD_LIBERTY_DIR)))
+	! python3 scripts/compare_port_timing.py $(PORT_TIMING_DIR)/flat_ss.tsv $(BAD_LIBERTY_DIR)/model_ss.tsv --corner ss > $(CHECK_DIR)/bad_liberty.txt
+	grep '^FAIL' $(CHECK_DIR)/bad_liberty.txt
+	grep -q '^FAIL load_data\[0\] setup ' $(CHECK_DIR)/bad_liberty.txt
+
+# hand-off copies of the views
+# handoff copies the LEF, the Liberty models, the pin order and the SDC of
+# each mode from the checked views into handoff/REVISION, which is
+# committed, writes a README there that names their generators and the
+# commit, and then requires every copy to equal its view. handoff-check does
+# the comparison alone, and runs it once on a copy with a stale pin order,
+# which it must fail.
+.PHONY: handoff handoff-check
+HANDOFF_DIR := handoff/$(REVISION)
+HANDOFF_FILES := bsdet.lef $(foreach corner,$(VIEW_CORNERS),bsdet_$(corner).lib) bsdet_pins.csv \
+  $(foreach mode,$(VIEW_MODES),bsdet_$(mode).sdc)
+
+handoff: views
+	python3 scripts/handoff.py copy $(VIEWS_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES) --revision $(REVISION) --def $(FINAL_DEF)
+
+handoff-check: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_FILES))
+	python3 scripts/handoff.py check $(VIEWS_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES)
+	rm -rf $(CHECK_DIR)/bad_handoff
+	mkdir -p $(CHECK_DIR)/bad_handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES) README.rst) $(CHECK_DIR)/bad_handoff/
+	cp --remove-destination tests/cases/bad_handoff/* $(CHECK_DIR)/bad_handoff/
+	! python3 scripts/handoff.py check $(VIEWS_DIR) $(CHECK_DIR)/bad_handoff $(HANDOFF_FILES) > $(CHECK_DIR)/bad_handoff.txt
+	grep '^FAIL' $(CHECK_DIR)/bad_handoff.txt
+	grep -q '^FAIL bsdet_pins.csv equals ' $(CHECK_DIR)/bad_handoff.txt
 
 # feed points of the drop analysis, from the grid settings of the revision
 FEED_TOML := signoff/$(REVISION).feed.toml
