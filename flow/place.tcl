@@ -27,17 +27,44 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
   -routability_target_rc_metric $place_routing_target
 
 # Stitch the scan chains by location. The strip revision keeps the base's
-# chains and port buffers, so that its netlist differs by buffering and
-# sizing alone.
+# chains, so that its netlist differs by buffering and sizing alone.
 if {$stitch_scan} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
 }
 
-# port buffers, tie cells, slew and load repair
-estimate_parasitics -placement
-if {$buffer_port_nets} {
+# Buffer the ports. The strip revision keeps the base's port buffers, sized
+# for their paths, and puts each beside its pin, because global placement
+# pulls them towards their loads and leaves the pin a long wire that the
+# timing model of the block does not see.
+if {$keep_port_buffers} {
+  set moved 0
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set input_buffer [expr {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]}]
+      set output_buffer [expr {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]}]
+      if {[string match BUF* [[$inst getMaster] getName]] && ($input_buffer || $output_buffer)} {
+        set box [$bterm getBBox]
+        set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "place: $moved port buffers of the base put beside their pins"
+} else {
   buffer_ports
 }
+
+# tie cells, slew and load repair
+estimate_parasitics -placement
 repair_tie_fanout [get_lib_pins */$scan_tie_master/*]
 repair_design
 detailed_placement

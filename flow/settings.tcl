@@ -306,4 +306,4 @@ if {$revision eq "bsdet_strip"} {
 }
 set keep_logic_hook [setting KEEP_LOGIC_HOOK ""]
 set stitch_scan [expr {$revision eq "bsdet"}]
-set buffer_port_nets [expr {$revision eq "bsdet"}]
+set keep_port_buffers [expr {$revision eq "bsdet_strip"}]
