@@ -5,17 +5,17 @@ bsdet,bench_lane_stalls,0
 bsdet,bench_lanes,4
 bsdet,bench_window_end_ns,125368
 bsdet,bench_window_start_ns,30978.4
-bsdet,cell_area_um2,17771
+bsdet,cell_area_um2,17955.8
 bsdet,core_area_um2,82887.3
 bsdet,die_area_um2,85549
 bsdet,excepted_endpoints,792
 bsdet,exceptions,38
-bsdet,hold_slack_ns,0.010034
+bsdet,hold_slack_ns,0.006867
 bsdet,lane_cycles_per_vector,224
 bsdet,max_delays_ns,0.6779
 bsdet,period_ns,0.6779
-bsdet,power_mw,235.957
-bsdet,setup_slack_ns,0.005976
+bsdet,power_mw,235.978
+bsdet,setup_slack_ns,0.008439
 bsdet,synth_cells,90516
 bsdet,timed_endpoints,109306
-bsdet,wire_length_um,1.46212e+06
+bsdet,wire_length_um,1.46498e+06

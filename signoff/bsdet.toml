@@ -105,3 +105,20 @@ to_ns = "window_end_ns"
 figure = "die_area_um2"
 min = 85548.0
 max = 85550.0
+
+# the committed hand-off views, held equal to those just built
+[[rebuilt]]
+committed = "handoff/bsdet/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/bsdet/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "handoff/bsdet/*.csv"
+built = "build/views/*.csv"
+
+[[rebuilt]]
+committed = "handoff/bsdet/*.sdc"
+built = "build/views/*.sdc"

@@ -119,3 +119,20 @@ max = 196.30
 figure = "die_area_um2"
 min = 81192.0
 max = 81194.0
+
+# the committed hand-off views, held equal to those just built
+[[rebuilt]]
+committed = "handoff/bsdet_strip/*.lef"
+built = "build/bsdet_strip/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/bsdet_strip/*.lib"
+built = "build/bsdet_strip/views/*.lib"
+
+[[rebuilt]]
+committed = "handoff/bsdet_strip/*.csv"
+built = "build/bsdet_strip/views/*.csv"
+
+[[rebuilt]]
+committed = "handoff/bsdet_strip/*.sdc"
+built = "build/bsdet_strip/views/*.sdc"
