@@ -84,12 +84,14 @@ The last two columns count from the first block's start in symbol 6. Only
 4 and 8 lanes meet both conditions. The workload run measures no lane
 stall at 4 lanes.
 
-The cell count decides between 4 and 8. The first trial synthesis at 8
-lanes gave 128,800 cells, of which the lanes took 67,100, against the
-planned 80,000 and the roughly 110,000 that a sign-off run on this machine
-can hold. At 4 lanes, after the lanes and the tracker were restructured,
-the lanes take about 38,000 cells and the tracker 4,900, so the slice has
-4 lanes.
+The cell count decides between 4 and 8, as the lane count whose slice
+comes nearest the requirements' 80,000 cells. The first trial synthesis
+at 8 lanes gave 128,800 cells, of which the lanes took 67,100. At 4 lanes,
+after the lanes and the tracker were restructured, the lanes take about
+38,000 cells and the tracker 4,900, so the slice has 4 lanes. Its planned
+size is then about 108,000 placed cells after routing (110,853 in layout
+run 9). A whole sign-off run of the base at that size took 48 minutes on
+this machine, and its largest process peaked at 15.8 GB (sign-off run 4).
 
 The register ``BLOCKS_IN_USE`` sets how many blocks of the slice carry
 traffic (1 to ``BLOCKS``), for carriers that give the slice fewer resource
@@ -721,9 +723,9 @@ edge, where the base routed clean (strip layout run 1).
 
 The lanes take the data of banks CH2 and F4 to the tracker side over
 columns B and C, where only M6 runs east to west. Placement counts the
-nets that cross both columns: 2,066 in the base and 1,908 in a first strip
-run. Over the stacks M6 has 2,790 tracks in both revisions, less about 110
-under the sparse M6 straps, so that demand is 71 to 77% of them. The
+nets that cross both columns: 2,030 in the base (layout run 9) and 2,008
+in the strip (strip layout run 4). Over the stacks M6 has 2,790 tracks in both revisions, less about 110
+under the sparse M6 straps, so that demand is about 75% of them. The
 channel above B and C falls from 23.94 to 13.41 um, so the whole section
 at column B loses 165 of its 3,164 M6 tracks (5.2%), and M2 and M4, which
 cross only in that channel, lose 44% of their tracks there. Placement aims

@@ -636,7 +636,7 @@ higher.
 
 .. code-block:: sh
 
-   python3 scripts/compare_pins.py build/layout/final.def build/strip/final.def --report build/checks/pins.txt
+   python3 scripts/compare_pins.py build/layout/final.def build/bsdet_strip/layout/final.def --report build/checks/pins.txt
 
 The output gives one ``PASS`` or ``FAIL`` line a pin, a summary by edge
 and ``PINS PASS`` or ``PINS FAIL`` as its last line. A missing file or
@@ -646,18 +646,18 @@ another edge each fail the check. A supply pin placed in any orientation
 but N fails as well, because its straps are compared only as written
 about an N place.
 
-The strip revision has not been laid out yet. The check was run on the
-base's routed DEF and a copy of its header, die and pins in which the die
-top, the 131 north pins and the tops of the straps are 10,530 units
-(10.53 um) lower and the place points of VDD and VSS are recentred on the
-shorter straps. All 418 signal pins (105 west, 131 north, 68 east and 114
-south) and the 76 straps passed, in about 1 s.
+The check first ran on the base's routed DEF and a copy of its header,
+die and pins with the die top, the 131 north pins and the tops of the
+straps 10,530 units (10.53 um) lower. On the real strip revision (strip
+layout run 4 against layout run 9, make pins-check) all 418 signal pins
+(105 west, 131 north, 68 east and 114 south) and the 76 straps passed.
 
 **Bad input.** tests/cases/bad_pins/break_pins.py copies a strip DEF with
 beam_tdata[3] one M4 track (48 units) up, load_data[60] one track further
 down than the band, and reg_wdata[24] and reg_wdata[25] at each other's
-places. On the copy of the test input above, at commit c6e2d5f, the check
-failed on exactly these four pins and passed every other one:
+places. On a copy of the test input above, at commit c6e2d5f, and on a
+copy of strip layout run 4, the check failed on exactly these four pins
+and passed every other one:
 
 .. code-block:: text
 

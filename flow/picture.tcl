@@ -48,9 +48,11 @@ if {$picture_markers ne ""} {
 }
 
 # Without an explicit area the first image of a session comes out empty.
+# The area keeps the base's height, so that the strip revision's picture
+# shows the band that it cedes along the north edge.
 set die [[ord::get_db_block] getDieArea]
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]
-set area [list 0 0 [expr {[$die xMax] / double($scale)}] [expr {[$die yMax] / double($scale)}]]
+set area [list 0 0 [expr {[$die xMax] / double($scale)}] [expr {max([$die yMax] / double($scale), $pin_die_height)}]]
 file mkdir [file dirname $picture_out]
 save_image -area $area -width $picture_width $picture_out
 exit

@@ -13,3 +13,10 @@ layout-8,c950a35,global_route,-0.026,-0.186,0.010,57,,51896
 layout-8,c950a35,route,0.004,0.000,0.010,57,0,51896
 signoff-2,86a50e1,signoff,0.006,0.000,0.010,57,0,51896
 signoff-3,cc943cf,signoff,0.006,0.000,0.010,57,0,51896
+layout-9,e422378,global_route,0.005,0.000,0.010,8,,52080
+layout-9,e422378,route,0.014,0.000,0.010,8,0,52081
+signoff-4,e422378,signoff,0.008,0.000,0.007,8,0,52081
+strip-layout-1,e422378,route,,,,18,81,
+strip-layout-2,dabb10d,route,0.003,0.000,0.010,9,0,51850
+strip-layout-3,dabb10d,route,-0.004,-0.004,0.010,5,0,
+strip-layout-4,d701b1b,route,0.001,0.000,0.010,26,0,52179
