@@ -17,6 +17,6 @@ layout-9,e422378,global_route,0.005,0.000,0.010,8,,52080
 layout-9,e422378,route,0.014,0.000,0.010,8,0,52081
 signoff-4,e422378,signoff,0.008,0.000,0.007,8,0,52081
 strip-layout-1,e422378,route,,,,18,81,
-strip-layout-2,dabb10d,route,0.003,0.000,0.010,9,0,51850
+strip-layout-2,dabb10d,route,0.003,0.000,0.010,9,0,
 strip-layout-3,dabb10d,route,-0.004,-0.004,0.010,5,0,
 strip-layout-4,d701b1b,route,0.001,0.000,0.010,26,0,52179
