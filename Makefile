@@ -498,13 +498,15 @@ pins-check: strip
 
 # the strip revision's flow and checks in CI
 strip-ci: strip pins-check
-	$(MAKE) REVISION=bsdet_strip equiv layout-checks clock-check feed-check early
+	$(MAKE) REVISION=bsdet_strip equiv layout-checks clock-check feed-check early views handoff-check
 
 # the whole sign-off of one revision, after its layout and the project's own checks
 SIGNOFF_JOBS ?= 6
 
-signoff-revision: gds equiv reset-x layout-checks clock-check feed-check views
-	/usr/bin/time -v -o $(REVISION_BUILD)/signoff-time.txt signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(REVISION_BUILD)/signoff
+SIGNOFF_FLAGS ?=
+
+signoff-revision: gds equiv reset-x layout-checks clock-check feed-check views handoff-check liberty-check
+	/usr/bin/time -v -o $(REVISION_BUILD)/signoff-time.txt signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REVISION_BUILD)/signoff
 	grep -E 'Elapsed|Maximum resident' $(REVISION_BUILD)/signoff-time.txt
 
 # both revisions, one whole sign-off at a time
@@ -514,7 +516,7 @@ signoff:
 	$(MAKE) pins-check
 
 # what every landing runs
-ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks clock-check early views strip-ci
+ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks clock-check early views handoff-check strip-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(RESET_DIR) $(EQUIV_DIR) $(EQUIV_BAD_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(VIEWS_DIR) $(VIEWS_WORK)
