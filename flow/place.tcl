@@ -22,37 +22,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 set_global_routing_layer_adjustment M6 $route_adjustment_m6
 set_thread_count $place_threads
 
-# In the strip revision the channel above columns B and C lies 6 to 19 um
-# above the top VSS feed row, and its cells draw their current down the M7
-# straps from there, so global placement keeps them sparse (strip sign-off
-# run 1 measured 2.13% of VSS drop in it). The blockage goes again before
-# legalization, which rejects the fixed taps under it.
-if {$revision eq "bsdet_strip"} {
-  set channel_y0 1e9
-  set channel_x0 1e9
-  set channel_x1 -1e9
-  foreach bank [concat [column_banks B] [column_banks C]] {
-    set box [[find_bank $bank] getBBox]
-    set channel_x0 [expr {min($channel_x0, [$box xMin])}]
-    set channel_x1 [expr {max($channel_x1, [$box xMax])}]
-  }
-  set stack_top 0
-  foreach bank [concat [column_banks B] [column_banks C]] {
-    set stack_top [expr {max($stack_top, [[[find_bank $bank] getBBox] yMax])}]
-  }
-  set core [$block getCoreArea]
-  set channel_region [list [microns $channel_x0] [expr {[microns $stack_top] + $macro_halo}] \
-    [microns $channel_x1] [microns [$core yMax]]]
-  set channel_blockage [create_blockage -region $channel_region -max_density $strip_channel_density]
-  puts "place: channel above columns B and C, $channel_region um, held to $strip_channel_density% density"
-}
-
 # timing-driven global placement, with room for the router's reserve
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
   -routability_target_rc_metric $place_routing_target
-if {$revision eq "bsdet_strip"} {
-  odb::dbBlockage_destroy $channel_blockage
-}
 
 # Stitch the scan chains by location. The strip revision keeps the base's
 # chains, so that its netlist differs by buffering and sizing alone.

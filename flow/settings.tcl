@@ -301,7 +301,6 @@ if {$revision eq "bsdet_strip"} {
   set target_utilization 0.65
   set utilization_tolerance 0.01
   set floorplan_in $base_netlist
-  set strip_channel_density 40
   set pdn_in $floorplan_out
   set final_gds $layout_dir/bsdet.gds
 }
