@@ -22,6 +22,42 @@ if {$unpowered > 0} {
   error "finish: $unpowered supply pins are on no net"
 }
 
+# The strip revision's M7 supply straps run on through the core margin to
+# the die's north edge, where the chip's M8 VSS strap at y = 196.56 um
+# overlaps the die by 0.53 um, so that this strap also feeds the channel
+# above the macro columns. The margin holds no M7 signal wire.
+if {$supply_straps_to_die_edge} {
+  set layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+  set core_top [[$block getCoreArea] yMax]
+  set die_top [[$block getDieArea] yMax]
+  set reach [dbu 0.1]
+  set extended 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $layer && abs([$box yMax] - $core_top) <= $reach} {
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMax] [$box xMax] $die_top STRIPE
+          incr extended
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[$box getTechLayer] eq $layer && abs([$box yMax] - $core_top) <= $reach} {
+            odb::dbBox_create $pin $layer [$box xMin] [$box yMax] [$box xMax] $die_top
+          }
+        }
+      }
+    }
+  }
+  puts "finish: $extended M7 supply straps run on to the die's north edge"
+  if {$extended != 76} {
+    error "finish: $extended M7 supply straps extended, expected 76"
+  }
+}
+
 # The netlist leaves out the cells that have no logic.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

@@ -307,3 +307,4 @@ if {$revision eq "bsdet_strip"} {
 set keep_logic_hook [setting KEEP_LOGIC_HOOK ""]
 set stitch_scan [expr {$revision eq "bsdet"}]
 set keep_port_buffers [expr {$revision eq "bsdet_strip"}]
+set supply_straps_to_die_edge [expr {$revision eq "bsdet_strip"}]

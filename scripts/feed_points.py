@@ -9,15 +9,16 @@ import tempfile
 # Chip grid over the block (integration notes, "Power grid"): horizontal M8
 # straps, 1.6 um wide, one of each net every 21.6 um, in block coordinates.
 CHIP_M8_PITCH = 21.6
+CHIP_M8_WIDTH = 1.6
 CHIP_M8_FIRST = {"VDD": 12.96, "VSS": 23.76}
 
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
-puts "revision $revision"
-puts "die_width $die_width"
-puts "die_height $die_height"
-puts "core_margin $core_margin"
-puts "supply_pin_layer $supply_pin_layer"
+foreach name {revision die_width die_height core_margin supply_pin_layer supply_straps_to_die_edge} {
+  if {[info exists $name]} {
+    puts "$name [set $name]"
+  }
+}
 dict for {key value} $strap_m7 {
   puts "strap_m7_$key $value"
 }
@@ -35,7 +36,7 @@ def read_settings(path):
     for line in result.stdout.splitlines():
         name, value = line.split(" ", 1)
         settings[name] = value
-    needed = ["die_width", "die_height", "core_margin", "supply_pin_layer",
+    needed = ["revision", "die_width", "die_height", "core_margin", "supply_pin_layer", "supply_straps_to_die_edge",
               "strap_m7_width", "strap_m7_spacing", "strap_m7_pitch", "strap_m7_offset"]
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -62,14 +63,21 @@ def strap_centres(settings):
 
 
 def crossings(settings, centres):
+    # The M7 straps end at the core's top, or at the die's top where they
+    # run on through the margin. A chip strap feeds them where it overlaps
+    # them by half a strap width or more, and a strap that overlaps the top
+    # in part feeds them from its overlap.
     margin = float(settings["core_margin"])
-    core_y1 = float(settings["die_height"]) - margin
+    top = float(settings["die_height"])
+    if settings["supply_straps_to_die_edge"] != "1":
+        top -= margin
+    half = float(settings["strap_m7_width"]) / 2
     points = {}
     for net, xs in centres.items():
         ys = []
         y = CHIP_M8_FIRST[net]
-        while y <= core_y1 - 0.8:
-            ys.append(round(y, 3))
+        while y - CHIP_M8_WIDTH / 2 < top - half:
+            ys.append(round(min(y, top - half), 3))
             y += CHIP_M8_PITCH
         points[net] = [(x, y) for y in ys for x in xs]
     return points
