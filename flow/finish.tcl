@@ -37,7 +37,8 @@ if {$supply_straps_to_die_edge} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] eq $layer && abs([$box yMax] - $core_top) <= $reach} {
-          odb::dbSBox_create $swire $layer [$box xMin] [$box yMax] [$box xMax] $die_top STRIPE
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] $die_top STRIPE
+          odb::dbSBox_destroy $box
           incr extended
         }
       }
@@ -46,7 +47,8 @@ if {$supply_straps_to_die_edge} {
       foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
           if {[$box getTechLayer] eq $layer && abs([$box yMax] - $core_top) <= $reach} {
-            odb::dbBox_create $pin $layer [$box xMin] [$box yMax] [$box xMax] $die_top
+            odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] $die_top
+            odb::dbBox_destroy $box
           }
         }
       }
