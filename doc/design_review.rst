@@ -335,10 +335,13 @@ Findings
        columns B and C.
      - medium
      - The overflow lay on M6 at the west edge of column B, in the rows of
-       TDQ's pins, where F4's read data and TDQ's nets crossed together
-       (1,035 of 2,066 crossing nets in 40 um). F4 now stands at the top of
-       column C, and placement aims at 80% of the routing capacity.
-     - Layout run 9 and strip layout run 1: no overflow at detailed routing.
+       TDQ's and F4's pins, where 1,035 of 2,030 crossing nets end in 40 um
+       of height. Placement now aims at 80% of the routing capacity, which
+       took the base from 57 to 8 tracks. No change tried reached zero
+       (runs/layout-9.rst), and the strip starts detailed routing with 26.
+     - Open: layout run 9 (8 tracks) and strip layout run 4 (26 tracks),
+       all on M6 at the pin edges of columns B, C and G3. Both routed with
+       no violation.
    * - R5-4
      - The base's worst setup path, det_tready into the output stage, had
        6.0 ps of slack, and the strip could push the output stage west.
@@ -348,7 +351,7 @@ Findings
        slew above 28 ps), 20 ps of uncertainty and 12 ps of setup, and its
        capture register is clocked 52 ps before the mean. Placement
        reports where the output stage's registers stand in both revisions.
-     - Layout run 9 and strip layout run 1 (the placement report); both
+     - Layout run 9 and strip layout run 6 (the placement report); both
        revisions' sign-off slack.
    * - R5-5
      - SLVT rose from 7.6% at placement to 20.8% after routing, so the
@@ -356,15 +359,15 @@ Findings
      - low
      - Every layout stage reports its SLVT share, and the run records give
        them for both revisions against the limit of 28%.
-     - runs/layout-9.rst and runs/strip-1.rst; check_vt.py in layout-checks.
+     - runs/layout-9.rst and runs/strip-layout.rst; check_vt.py in layout-checks.
    * - R6-1
      - The requirements' 58% and 65% hold on different bases: by the
        synthesized netlist the strip is 61.2%.
      - low
      - The specification states the basis (the base's routed netlist, less
        its trees and hold buffers) and the strip's floorplan stops off 65%
-       by more than a point. It measured 64.83%.
-     - Strip layout run 1 (floorplan stage).
+       by more than a point. It measured 64.80% (strip layout run 6).
+     - Strip layout run 6 (floorplan stage).
    * - R6-2
      - The plan set no outline target for the strip, whose aspect differs
        from the base's.
@@ -397,10 +400,10 @@ Findings
      - About 1,600 nets over columns B and C fit only if about 60% of M6
        can be filled there, and the plan counted no other crossing nets.
      - high
-     - Placement counts every net that crosses both columns (2,066 in the
-       base), aims at 80% of the capacity, and keeps F4 away from TDQ's
-       pin rows. Detailed routing starts only with no overflow.
-     - Layout run 9 and strip layout run 1 (global route overflow).
+     - Placement counts every net that crosses both columns (2,030 in the
+       base, 2,008 in the strip) and aims at 80% of the capacity.
+     - Layout run 9 and strip layout run 4 routed with no violation, but
+       with 8 and 26 tracks of global-route overflow left (see R5-3).
    * - R6-7
      - The insertion delay was said to stay near 341 ps without the base's
        sign-off figures or level count, against 39 ps of margin.
@@ -413,15 +416,18 @@ Findings
      - Each VSS feed of the strip carries 12.5% more current, and the plan
        gave neither the base's drop nor the block's share of the limit.
      - medium
-     - The plan gives the base's drop (VSS 1.68%, 19% under the limit) and
-       the 2% as the block's own share above its feed points.
-     - The strip's sign-off ir check.
+     - The plan gives the base's drop and the 2% as the block's own share
+       above its feed points. The strip's first sign-off measured 2.13% on
+       VSS in the channel above columns B and C, so its M7 straps now run
+       on to the die's edge, where the chip's VSS strap at 196.56 um
+       overlaps the die, and the strip has 342 VSS feed points.
+     - Strip sign-off runs 1 (2.13%, failed) and 2.
    * - R6-9
      - The base's hold buffers, sized for the base's trees, stayed under a
        new tree and cost setup.
      - medium
-     - The strip's floorplan takes out the base's 6,249 hold buffers with
-       its 812 tree buffers, and hold is repaired after the new trees.
+     - The strip's floorplan takes out the base's 8,659 hold buffers with
+       its 810 tree buffers, and hold is repaired after the new trees.
      - The strip's sign-off slack at SS and FF.
    * - R6-10
      - The plan left out the strip's hand-off views and its SLVT share.

@@ -1,17 +1,22 @@
 Beamspace detector slice: integration
 =====================================
 
-``bsdet`` is delivered as one hard block in ASAP7. It is a flat layout of
-about 109,000 cells and 21 SRAM macros, routed on M2 to M7, with its
-supply pins on M7 and the chip grid above it on M8 and M9. Its ports and
-their behaviour are given in "Beamspace detector slice: interface".
+``bsdet`` is delivered as one hard block in ASAP7, in two revisions. The
+base ``bsdet`` has the full outline, and ``bsdet_strip`` gives a band of
+10.53 um along the north edge to the channel estimator. Each is a flat
+layout of about 111,000 to 114,000 cells and 21 SRAM macros, routed on M2
+to M7, with its supply pins on M7 and the chip grid above it on M8 and
+M9. The two share the netlist (the strip's changes only by buffers and
+sizes), the west, east and south pins, the macro places and the port
+budgets. Their ports and behaviour are given in "Beamspace detector slice:
+interface".
 
-Unless a table says otherwise, the layout figures come from the CI build
-of commit f1ef41e, and the figures of the views from ``make views`` at
-commit 8c64c4b on that layout. The outline and pins are the same in
-layout run 8, which sign-off run 2 signed off (commit 86a50e1). The
-README lists what is still open in its section "What is closed and what
-is open".
+Unless a table says otherwise, the base's figures come from layout run 9
+(layout scripts of e422378), signed off by sign-off run 4, and the strip's
+from strip layout run 4 (layout scripts of d701b1b), signed off by strip
+sign-off run 1. The views are those of ``make views`` on these layouts,
+committed in handoff/. The README lists what is still open in its section
+"What is closed and what is open".
 
 Outline
 -------
@@ -19,17 +24,19 @@ Outline
 The block is a rectangle with its origin at the lower left corner. Its
 rows and its own grid stand inside a core margin of 2.16 um.
 
-==============  ===============================================================
-item            value
-==============  ===============================================================
-die             413.64 x 206.82 um (85,549 um2)
-core            409.32 x 202.50 um, from (2.16, 2.16)
-utilization     57.99% of the core at the floorplan (cells 14,227 um2, macros
-                33,838 um2)
-block layers    M1 to M7, with signal routing on M2 to M7
-supply pins     VDD and VSS, 38 straps each on M7
-chip layers     M8 and M9 over the whole block, for the chip grid
-==============  ===============================================================
+==============  ==============================  ==============================
+item            ``bsdet``                       ``bsdet_strip``
+==============  ==============================  ==============================
+die             413.64 x 206.82 um (85,549      413.64 x 196.29 um (81,193
+                um2)                            um2)
+core            409.32 x 202.50 um, from        409.32 x 191.97 um, from
+                (2.16, 2.16)                    (2.16, 2.16)
+utilization     57.99% at the floorplan, 63%    64.80% at the floorplan, 66%
+                after routing                   after routing
+block layers    M1 to M7, signals on M2 to M7   the same
+supply pins     VDD and VSS, 38 M7 straps each  the same, ending at y 194.1
+chip layers     M8 and M9 over the whole block  the same
+==============  ==============================  ==============================
 
 The base keeps the full outline, frozen with the RTL (specification,
 "Floorplan"). The strip revision keeps the width and the south edge, and
@@ -63,10 +70,13 @@ south  M5     scan_in[0:15], scan_en, reg_req, reg_write,   114    x 147.276 to 
 =====  =====  ============================================  =====  ====================  ==============
 
 The north pins lie above the lanes band, each on an M5 track, and their
-pitch varies by one track. The south pins stand around clk_core, which
+pitch varies by one track. Their centres are at y = 206.778 um in the base
+and at y = 196.248 um in the strip revision, 10.53 um lower, with the
+same x. Every other pin has the same place in both revisions. The south pins stand around clk_core, which
 is at x = 206.796 um, the middle of the edge.
 
-The exact place of each pin is in handoff/bsdet/bsdet_pins.csv, which
+The exact place of each pin is in handoff/bsdet/bsdet_pins.csv and
+handoff/bsdet_strip/bsdet_pins.csv, which
 scripts/pin_order.py writes from the routed DEF. It has the columns pin,
 direction, edge, layer, x and y (the pin centre in um) and lists the 418
 signal pins edge by edge in the order of the table. The supply pins are in
@@ -77,7 +87,8 @@ Supply and the chip grid
 
 The supply pins are the vertical M7 straps of the block, 0.544 um wide on
 a 10.8 um pitch, which run the height of the core from y = 2.151 to
-204.669 um. Below them the block has its own grid (M1 and M2 rails, M5
+204.669 um in the base, and from y = 2.151 um to the die's north edge
+(196.29 um) in the strip revision. Below them the block has its own grid (M1 and M2 rails, M5
 and M6 straps), which also supplies every macro.
 
 =====  ==================  ==================
@@ -91,22 +102,28 @@ The chip grid takes M8 and M9. Its M8 straps run east to west over the
 block, 1.6 um wide, one VDD and one VSS strap every 21.6 um. In block
 coordinates they are centred at:
 
-=====  ==================  ==================
-net    strap centre y      straps over the block
-=====  ==================  ==================
-VDD    12.96 + 21.6 k um   9 (k = 0 to 8)
-VSS    23.76 + 21.6 k um   9 (k = 0 to 8)
-=====  ==================  ==================
+=====  ==================  ==========================  ==========================
+net    strap centre y      over ``bsdet``              over ``bsdet_strip``
+=====  ==================  ==========================  ==========================
+VDD    12.96 + 21.6 k um   9 (k = 0 to 8)              9 (k = 0 to 8)
+VSS    23.76 + 21.6 k um   9 (k = 0 to 8)              9 (k = 0 to 8, the last
+                                                       over the top 0.53 um of
+                                                       the die)
+=====  ==================  ==========================  ==========================
 
 Place the block so that the chip's M8 straps fall at these offsets, and
 join each M8 strap with a V7 via array to every M7 strap of the same net
-that it crosses. That gives 9 x 38 = 342 crossings for each net. The
+that it crosses. That gives 9 x 38 = 342 crossings for each net of either
+revision. Over the strip revision the VSS strap at y = 196.56 um straddles
+the die's north edge, and its crossings with the block's M7 straps lie in
+the die's top 0.53 um (y = 195.76 to 196.29 um): put the V7 arrays there. The
 abstract leaves V7, M8 and M9 free over the whole block.
 
 The static drop limit of the block is 2% of the supply on each rail, as
 the specification sets it. It counts from those crossings down to the
-cells and macros, and the drop analysis of the block is fed at the 342
-crossings of each net and nowhere else. The drop in the chip grid, from
+cells and macros, and the drop analysis of the block is fed at those
+crossings and nowhere else (signoff/bsdet.feed.toml and
+signoff/bsdet_strip.feed.toml, which scripts/feed_points.py writes). The drop in the chip grid, from
 the bumps down to the crossings, adds to it and belongs to the chip
 budget.
 
@@ -121,11 +138,14 @@ fakeram7_256x256    3      5.0 mW      15 mW
 fakeregfile_128x64  2      1.0 mW      2 mW
 ==================  =====  ==========  =======
 
-In sign-off run 2 (commit 86a50e1, layout run 8) the block drew 236.0 mW
-at the typical corner on the workload, of which 141.0 mW in the macros,
-and the static drop from the crossings was 1.46% on VDD (at register file
-u_ibuf1) and 1.68% on VSS. Plan the chip grid for that current, about
-0.34 A on each rail.
+In sign-off run 4 (layout run 9) the base drew 236.0 mW at the typical
+corner on the workload, and the static drop from the crossings was 1.46%
+on VDD and 1.91% on VSS, the worst VSS node in the lanes band beside
+column B below the lowest VSS strap. In strip sign-off run 2 (strip
+layout run 6) the strip revision drew 235.9 mW, and the drop was 1.46% on
+VDD and 1.74% on VSS, the worst VSS node at the south edge near x = 280
+um. Plan the chip
+grid for that current, about 0.34 A on each rail.
 
 Clocks
 ------
@@ -139,38 +159,43 @@ FIFO macros on clk_stream. They count in the insertion delay and skew
 below, and the specification limits the core tree to 380 ps of insertion
 and 60 ps of skew, macros included.
 
-The table gives the trees of layout run 8 as scripts/check_clock.py
-measured them, with a BUFx2 driving each clock pin as the constraints
-assume. Insertion is the latest arrival at any sink, with the late
-derate, and skew is the spread of those arrivals.
+The table gives the trees of both revisions as the clock check
+(flow/clock_arrivals.tcl and scripts/check_clock.py, on the extracted
+routed design) measured them, with a BUFx2 driving each clock pin as the
+constraints assume. Insertion is the latest arrival at any sink, with the
+late derate, skew is the spread of those arrivals, and the mean is that
+of the registers, which the port budgets count from. Balance the chip's
+clocks to the mean of the revision that you place.
 
-==========  ======  =========  =======  ===================================
-clock       corner  insertion  skew     sinks
-==========  ======  =========  =======  ===================================
-clk_core    SS      341.3 ps   42.0 ps  22,834 registers, 21 SRAM clock pins
-clk_core    FF      205.9 ps   27.1 ps
-clk_stream  SS      259.0 ps   15.8 ps  1,759
-clk_stream  FF      162.1 ps   10.9 ps
-clk_reg     SS      124.9 ps   8.8 ps   76
-clk_reg     FF      81.7 ps    9.0 ps
-==========  ======  =========  =======  ===================================
-
-The mean arrival of clk_core at the registers is 317.1 ps at SS and
-192.2 ps at FF. The SRAMs arrive from 10.3 ps before to 16.1 ps after that
-mean at SS.
+==========  ======  ==========================  ==========================  =================
+clock       corner  ``bsdet``: insertion,       ``bsdet_strip``:            sinks
+                    skew, mean                  insertion, skew, mean
+==========  ======  ==========================  ==========================  =================
+clk_core    SS      344.8, 37.5, 325.3 ps       347.5, 53.0, 318.4 ps       22,834 registers,
+                                                                            21 SRAM clock pins
+clk_core    FF      214.4, 24.2, 201.1 ps       216.6, 39.0, 196.1 ps
+clk_stream  SS      254.5, 15.7, 247.7 ps       271.9, 15.4, 264.5 ps       1,757 registers,
+                                                                            2 SRAM clock pins
+clk_stream  FF      159.4, 11.4, 153.3 ps       164.3, 9.1, 159.9 ps
+clk_reg     SS      137.1, 10.5, 134.8 ps       141.1, 7.6, 136.5 ps        76 registers
+clk_reg     FF      87.5, 9.0, 84.4 ps          90.8, 8.3, 85.1 ps
+==========  ======  ==========================  ==========================  =================
 
 The Liberty models carry each tree as a min and a max clock-tree-path arc
 on its clock pin, for the earliest and the latest sink, without a driver
-and without derates. In the views of the CI layout of f1ef41e, at an
-input transition of 20 ps, they read, in ps:
+and without derates. In the models of handoff/, at an input transition of
+20 ps, they read, in ps:
 
-==========  ===============  ===============  ===============
-clock       SS               TT               FF
-==========  ===============  ===============  ===============
-clk_core    279.7 to 337.6   212.5 to 252.1   172.0 to 204.0
-clk_stream  202.2 to 230.3   156.0 to 177.6   130.0 to 147.8
-clk_reg     103.1 to 111.1   79.7 to 87.7     66.0 to 73.3
-==========  ===============  ===============  ===============
+===============  ==========  ===============  ===============  ===============
+revision         clock       SS               TT               FF
+===============  ==========  ===============  ===============  ===============
+``bsdet``        clk_core    272.6 to 321.3   208.3 to 245.2   171.8 to 202.1
+                 clk_stream  211.4 to 234.7   162.1 to 179.8   134.0 to 149.4
+                 clk_reg     109.3 to 123.8   84.4 to 96.7     70.2 to 81.3
+``bsdet_strip``  clk_core    260.7 to 323.6   197.7 to 247.9   160.8 to 204.0
+                 clk_stream  226.2 to 250.7   171.1 to 188.9   140.1 to 153.9
+                 clk_reg     115.0 to 127.5   88.8 to 100.2    73.6 to 84.5
+===============  ==========  ===============  ===============  ===============
 
 Each clock pin loads the clock tree of the chip with 2.7 to 3.4 fF,
 depending on the corner.
@@ -202,7 +227,19 @@ The budgets assume a BUFx2_ASAP7_75t_L driving every input and 10 fF on
 every output, a clock uncertainty of 20 ps for setup and 8 ps for hold,
 and 5% on-chip variation (10% on the SRAMs, whose views are typical only).
 In the SDC views each budget names its reference register, the one whose
-clock arrives nearest the mean in the routed layout.
+clock arrives nearest the mean in the routed layout. They differ between
+the revisions, since each has its own trees:
+
+==========  ===================================================  ===================================================
+clock       ``bsdet``                                            ``bsdet_strip``
+==========  ===================================================  ===================================================
+clk_core    u_search.held[6][153]$_DFF_P_/CLK                    u_detout.entries[5].layers[71]$_DFF_P_/CLK
+clk_stream  u_ingest.u_pack.packed_beams[322]$_DFFE_PP_/CLK      u_ingest.u_pack.out_beams[37]$_DFFE_PP_/CLK
+clk_reg     u_regs.u_port.access_addr[3]$_DFFE_PP_/CLK           u_regs.u_port.reg_rdata[2]$_DFFE_PP_/CLK
+==========  ===================================================  ===================================================
+
+Time the chip side of each port from the same mean arrival, which the
+clock table above gives for each revision.
 
 The Liberty models give the same boundary as setup and hold arcs against
 the clock pin, and the insertion delay of the block appears in them. At
@@ -235,9 +272,10 @@ Scan
 In shift mode every clock pin carries the 200 MHz scan clock and scan_en
 is 1. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 13 are on
 clk_core, chain 14 is on clk_stream and chain 15 on clk_reg. Placement
-stitches the chains, and their lengths change with each layout. In the CI
-build of commit f1ef41e chains 0 to 13 held 1,630 or 1,631 flops, chain 14
-held 1,752 and chain 15 held 71. The ASAP7 scan flop has only an inverted
+stitches the chains, and their lengths change with each layout of the
+base. In layout run 9 chains 0 to 13 hold 1,630 or 1,631 flops, chain 14
+holds 1,752 and chain 15 holds 71, and the strip revision keeps these
+chains as they are. The ASAP7 scan flop has only an inverted
 output, and a chain can invert. build/layout/scan_chains.txt lists the
 order and polarity of each chain.
 
@@ -287,6 +325,10 @@ again. Note these limits:
   wire parasitics, and the corners differ only in the cells.
 - The models cover the functional mode. Time scan shift at the chip from
   the netlist, the SPEF and bsdet_shift.sdc.
+- The GDS holds the SRAMs as empty cells. Its DRC ran on a sample of the
+  die's windows in each sign-off (177 a draw), and LVS traced metal and
+  vias only, with the macros as black boxes, so merge the SRAM layouts and
+  run full-chip DRC and LVS at the chip.
 - scan_en, held at 0 in the functional mode, and the 24 reg_wdata bits
   that no register implements have no arcs.
 - The setup and hold arcs already include the block's on-chip variation
@@ -396,41 +438,30 @@ The model's setup figures are optimistic by up to 3.8 ps on the scan
 inputs and by up to 2.5 ps on the inputs of the register port, at either
 corner, and every hold figure agrees within 0.01 ps.
 
-The strip revision failed on its layout whose final.def is e5a5a93, in a
-run of 2026-12-21 at commit ce20591, with the same counts of figures:
+The strip revision passed on strip layout run 4 (the flow of commit
+d701b1b), in a run of 2026-12-21 at commit 8f261b3, with the same counts
+of figures:
 
 ======  ===============  ==========================  ==========================
 corner  figure           largest difference          at
 ======  ===============  ==========================  ==========================
-SS      setup            -5.32 ps (over the limit)   reg_write fall, 80 ps
-SS      hold             +0.01 ps                    load_data[104] fall, 20 ps
-SS      late output      +0.95 ps                    scan_out[0] rise, 80 ps
-SS      early output     -0.83 ps                    scan_out[12] fall, 20 ps
-FF      setup            -5.35 ps (over the limit)   reg_write rise, 80 ps
-FF      hold             +0.01 ps                    load_data[108] rise, 20 ps
-FF      late output      +0.54 ps                    det_tdata[37] fall, 80 ps
-FF      early output     -0.25 ps                    scan_out[12] fall, 20 ps
+SS      setup            -4.49 ps                    scan_in[1] fall, 80 ps
+SS      hold             +0.01 ps                    rst_core_n rise, 20 ps
+SS      late output      +0.97 ps                    reg_rdata[28] rise, 80 ps
+SS      early output     -0.84 ps                    reg_rdata[31] rise, 20 ps
+FF      setup            -4.53 ps                    scan_in[1] rise, 80 ps
+FF      hold             -0.01 ps                    scan_in[7] rise, 20 ps
+FF      late output      +0.53 ps                    det_tdata[37] fall, 80 ps
+FF      early output     -0.25 ps                    scan_out[10] fall, 20 ps
 ======  ===============  ==========================  ==========================
 
-Four setup figures at each corner lie over the limit, all at the 80 ps
-edge: the rising and falling input of reg_write (-5.32 ps at SS, -5.35 ps
-at FF) and of beam_tdata[80] (-5.12 and -5.15 ps)::
-
-   FAIL reg_write setup fall on clk_reg at 80 ps, 40 fF: model 71.77 ps, flat 77.09 ps, difference -5.32 ps
-   FAIL beam_tdata[80] setup fall on clk_stream at 80 ps, 40 fF: model -73.51 ps, flat -68.39 ps, difference -5.12 ps
-
-The difference grows with the input edge and follows the wire between the
-pin and its first buffer. In the strip's routing the nets of these two
-pins hold 17.8 and 15.8 fF, against 5.6 and 0.2 fF in the base's, and 42
-input nets hold more than 8 fF, against 10 in the base. The flat timing
-degrades an 80 ps edge at the reg_write pin to 119 ps at its buffer, and
-the model follows that degradation only in part. At SS and 80 ps, the
-setup differences of the 33 inputs over 2 ps sit on nets of 13 fF on
-average, those under 0.5 ps on nets of 1 fF. At a 60 ps edge on every input and clock pin,
-every input figure of the strip revision agrees within 4.9 ps. Drive these
-inputs with edges of 60 ps or less, or allow another 5.4 ps of setup on
-them. The miss stands in signoff/pending until the strip's input nets are
-as short as the base's.
+The setup difference grows with the input edge and follows the wire
+between a pin and its first buffer. An earlier strip layout (run 2) left
+the base's port buffers where global placement pulled them, up to 18 fF of
+wire from their pins, and failed the check by 0.35 ps on reg_write and
+beam_tdata[80]. Strip layout run 4 puts each port buffer beside its pin.
+Allow up to 5 ps more setup than the models give on the scan and register
+inputs when you drive them with slow edges.
 
 tests/cases/bad_liberty/shift_arc.py writes a copy of the SS model in
 which the setup arc of load_data[0] is 10 ps later, and the check on it
@@ -448,13 +479,18 @@ Strip revision
 The strip revision ``bsdet_strip`` gives a band of 10.53 um along the north
 edge (39 rows, at least one twentieth of the base height) to the channel
 estimator, and both revisions ship. The base keeps the die of 413.64 x
-206.82 um, and the strip revision's die is 413.64 x 196.29 um. Its west, east and south pins keep their exact places.
-Its north pins move south with the edge by the strip height, and keep
-their x, order and spacing. The west and east pins stay below 0.95 of the
-die height less the 5 um corner keep-out (191.479 um, with the highest at
-y = 190.572 um), and they fit the shorter die unchanged. Its M7 straps end
-at its own core top, and only the M8 straps below that top cross them.
+206.82 um, and the strip revision's die is 413.64 x 196.29 um. Its west,
+east and south pins keep their exact places, and its north pins move
+south with the edge by 10.53 um with the same x, order and spacing
+(make pins-check compares the two DEFs pin by pin). The west and east
+pins end at y = 190.584 um at the highest, 5.7 um below the strip's north
+corner. Every macro stands where the base has it. Its M7 straps end at
+its own core top, and only the M8 straps below that top cross them.
+
 The strip revision is handed over with the same views, built the same way
-from its own routed design, in handoff/bsdet_strip/. Its LEF has the
-shorter outline, and its pin order lists the north pins 10.53 um lower and
-every other pin where the base has it.
+from its own routed design (``make views REVISION=bsdet_strip``), in
+handoff/bsdet_strip/. Its LEF has the shorter outline, and its pin order
+lists the north pins 10.53 um lower and every other pin where the base has
+it. Its netlist is the base's, with other clock tree, hold and repair
+buffers and sizes, and its sign-off compares its logic and pin order with
+the base's routed DEF.

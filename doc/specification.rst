@@ -679,12 +679,12 @@ core rows                  750                   711
 core area                  82,887 um2            78,577 um2
 netlist at the floorplan   synthesized           base's routed, less its
                                                  trees and hold buffers
-cells and macros           48,066 um2            50,938 um2
-utilization there          57.99%                64.83%
+cells and macros           48,066 um2            50,920 um2
+utilization there          57.99%                64.80%
 =========================  ====================  ====================
 
-The strip revision starts from the base's routed netlist. Its 812 clock
-tree buffers and 6,249 hold buffers are taken out, because the shorter core
+The strip revision starts from the base's routed netlist. Its 810 clock
+tree buffers and 8,659 hold buffers are taken out (layout run 9), because the shorter core
 gets trees of its own and hold repair then pads for their skew. The
 utilization counts the base's setup repair, which is what the requirements'
 65% describes: by the synthesized netlist alone the strip would be 61.2%.
@@ -729,23 +729,27 @@ under the sparse M6 straps, so that demand is about 75% of them. The
 channel above B and C falls from 23.94 to 13.41 um, so the whole section
 at column B loses 165 of its 3,164 M6 tracks (5.2%), and M2 and M4, which
 cross only in that channel, lose 44% of their tracks there. Placement aims
-at 80% of each gcell's capacity, and detailed routing starts only with no
-global-route overflow, in both revisions.
+at 80% of each gcell's capacity. Detailed routing still starts with some
+global-route overflow on M6 at the pin edges of columns B, C and G3 (8
+tracks in the base and 26 in the strip), which it clears with no
+violation in both revisions.
 
 Power grid. The grid scripts are those of the base and find the banks by
 name, so the grid is rebuilt for the shorter core: the same rails, M5 and
 M6 straps at the same pitches and offsets from the core's south edge, and
-M7 straps as supply pins at the same x, ending at the new core edge. The
-chip's M8 straps keep their pitch and offset from the block's south edge,
-so the strip revision has every VDD strap of the base (y = 12.96 um +
-21.6 k, k = 0 to 8) and the VSS straps up to y = 174.96 um (k = 0 to 7),
-342 VDD and 304 VSS feed points. The top VSS feed row then lies 19.2 um
-below the core edge, as the lowest lies 21.6 um above the south one. Each
-VSS feed carries 12.5% more current than in the base, and the base's VSS
-drop was 1.68% (sign-off run 2), 19% under the limit of 2%. The 2% is the
-block's own share, measured from the feed points, and the chip grid's drop
-above them is the chip's. scripts/feed_points.py writes the points for
-each revision from its settings.
+M7 straps as supply pins at the same x. The chip's M8 straps keep their
+pitch and offset from the block's south edge, so the strip revision has
+every VDD strap of the base (y = 12.96 um + 21.6 k, k = 0 to 8) and the
+VSS straps up to y = 174.96 um inside its core. The next VSS strap, at
+y = 196.56 um and 1.6 um wide, overlaps the top 0.53 um of the strip's
+die. With the M7 straps ending at the core's top, that strap fed nothing,
+and the channel above columns B and C, 6 to 19 um above the last VSS row,
+dropped 2.13% (strip sign-off run 1). The strip's M7 straps therefore run
+on through the core margin to the die's north edge, where that strap
+crosses them, and the strip has 342 feed points on each net, as the base
+has. The 2% is the block's own share, measured from the feed points, and
+the chip grid's drop above them is the chip's. scripts/feed_points.py
+writes the points for each revision from its settings.
 
 Clock. The base's trees are removed and built again with the base's
 settings: one tree a clock from the middle of the south edge, the macros'

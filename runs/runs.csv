@@ -20,3 +20,8 @@ strip-layout-1,e422378,route,,,,18,81,
 strip-layout-2,dabb10d,route,0.003,0.000,0.010,9,0,
 strip-layout-3,dabb10d,route,-0.004,-0.004,0.010,5,0,
 strip-layout-4,d701b1b,route,0.001,0.000,0.010,26,0,52179
+strip-signoff-1,d701b1b,signoff,0.004,0.000,0.010,26,0,52179
+strip-layout-5,de32e3a,route,0.0005,0.000,0.010,6,0,
+strip-layout-6,c674746,route,0.001,0.000,0.010,26,0,52179
+signoff-5,cd14577,signoff,0.008,0.000,0.007,8,0,52081
+strip-signoff-2,0b28150,signoff,0.004,0.000,0.010,26,0,52179

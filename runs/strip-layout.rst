@@ -1,4 +1,4 @@
-Strip layout runs 1 to 4: the strip revision from the base's routed design
+Strip layout runs 1 to 6: the strip revision from the base's routed design
 ==========================================================================
 
 The strip revision is built by ``make strip`` from the base's routed
@@ -99,7 +99,7 @@ feed points and the clock check::
    PASS ff insertion delay 216.6 ps, limit 380 ps
    PASS ff skew 39.0 ps, limit 60 ps
 
-Run 4 is the layout that strip sign-off run 1 judges. Its global-route
+Run 4 is the layout that strip sign-off run 1 judged. Its global-route
 overflow at detailed routing is 26 tracks, on M6 at the pin edges of
 columns B, C and G3 as in the base, so R5-3 of the design review stays
 open here too. Its setup margin in the flow's own extraction is thin.
@@ -107,3 +107,29 @@ open here too. Its setup margin in the flow's own extraction is thin.
 The picture is run 4, routed, drawn over the base's height so that the
 ceded band shows as the empty strip along the north edge
 (runs/strip-routed.png).
+
+Runs 5 and 6: the drop above columns B and C
+--------------------------------------------
+
+Strip sign-off run 1 found 2.13% of VSS drop in the channel above columns
+B and C (runs/strip-signoff-1.rst). Run 5 held that channel to 40%
+density in global placement, which took its cells from 3,173 to 1,329 and
+left 6 tracks of global-route overflow, the fewest of any strip run. But
+its clock tree missed the skew limit at SS::
+
+   PASS ss insertion delay 379.0 ps, limit 380 ps
+   FAIL ss skew 65.9 ps, limit 60 ps
+
+and the models read setup up to 5.92 ps early on three scan inputs under
+column C, so the change was taken back. Run 6 (layout scripts of c674746)
+is run 4 again, with the M7 supply straps run on through the core margin
+to the die's north edge in the finish stage, where the chip's M8 VSS strap
+at y = 196.56 um overlaps the die. Its DEF differs from run 4 only in the
+76 supply straps and pins, its models pass the model check (4.53 ps), and
+the DEF comparison still passes::
+
+   PASS VSS supply 38 straps on M7 with the same x, width and bottom, tops down by 8379
+   PINS PASS
+
+A fresh clone of 0b28150 rebuilt run 6 and layout run 9 with identical
+DEFs and netlists. Strip sign-off run 2 judges run 6.
