@@ -339,7 +339,7 @@ Findings
        of height. Placement now aims at 80% of the routing capacity, which
        took the base from 57 to 8 tracks. No change tried reached zero
        (runs/layout-9.rst), and the strip starts detailed routing with 26.
-     - Open: layout run 9 (8 tracks) and strip layout run 4 (26 tracks),
+     - Open: layout run 9 (8 tracks) and strip layout run 6 (26 tracks),
        all on M6 at the pin edges of columns B, C and G3. Both routed with
        no violation.
    * - R5-4
@@ -402,7 +402,7 @@ Findings
      - high
      - Placement counts every net that crosses both columns (2,030 in the
        base, 2,008 in the strip) and aims at 80% of the capacity.
-     - Layout run 9 and strip layout run 4 routed with no violation, but
+     - Layout run 9 and strip layout run 6 routed with no violation, but
        with 8 and 26 tracks of global-route overflow left (see R5-3).
    * - R6-7
      - The insertion delay was said to stay near 341 ps without the base's

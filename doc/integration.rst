@@ -13,8 +13,8 @@ interface".
 
 Unless a table says otherwise, the base's figures come from layout run 9
 (layout scripts of e422378), signed off by sign-off run 4, and the strip's
-from strip layout run 4 (layout scripts of d701b1b), signed off by strip
-sign-off run 1. The views are those of ``make views`` on these layouts,
+from strip layout run 6 (layout scripts of c674746), signed off by strip
+sign-off run 2. The views are those of ``make views`` on these layouts,
 committed in handoff/. The README lists what is still open in its section
 "What is closed and what is open".
 
@@ -439,8 +439,9 @@ inputs and by up to 2.5 ps on the inputs of the register port, at either
 corner, and every hold figure agrees within 0.01 ps.
 
 The strip revision passed on strip layout run 4 (the flow of commit
-d701b1b), in a run of 2026-12-21 at commit 8f261b3, with the same counts
-of figures:
+d701b1b), in a run of 2026-12-21 at commit 8f261b3, and again with the
+same figures on strip layout run 6, whose cells and signal wires are
+those of run 4, with the same counts of figures:
 
 ======  ===============  ==========================  ==========================
 corner  figure           largest difference          at

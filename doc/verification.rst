@@ -649,7 +649,7 @@ about an N place.
 The check first ran on the base's routed DEF and a copy of its header,
 die and pins with the die top, the 131 north pins and the tops of the
 straps 10,530 units (10.53 um) lower. On the real strip revision (strip
-layout run 4 against layout run 9, make pins-check) all 418 signal pins
+layout runs 4 and 6 against layout run 9, make pins-check) all 418 signal pins
 (105 west, 131 north, 68 east and 114 south) and the 76 straps passed.
 
 **Bad input.** tests/cases/bad_pins/break_pins.py copies a strip DEF with
