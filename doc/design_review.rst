@@ -341,7 +341,10 @@ Findings
        (runs/layout-9.rst), and the strip starts detailed routing with 26.
      - Open: layout run 9 (8 tracks) and strip layout run 6 (26 tracks),
        all on M6 at the pin edges of columns B, C and G3. Both routed with
-       no violation.
+       no violation. A probe with the sparse M6 straps over B and C at
+       0.16 um instead of 0.288 um left 8 tracks too, on the rows where the
+       core grid's M6 straps meet the banks' edges (2 to 4 free tracks a
+       gcell there), so the grid at those edges is the next place to look.
    * - R5-4
      - The base's worst setup path, det_tready into the output stage, had
        6.0 ps of slack, and the strip could push the output stage west.

@@ -53,7 +53,10 @@ figure is the placement's own scatter, and no setting reached zero. The
 of column B (three of them on rows where a sparse M6 strap takes five of
 the eight tracks), one at the east edge of C and two at the pin edge of
 G3. Detailed routing cleared them with no violation. R5-3 of the design
-review stays open at this figure.
+review stays open at this figure. A later probe with the sparse M6 straps
+over B and C narrowed from 0.288 to 0.16 um also left 8 tracks, on the
+rows where the core grid's M6 straps meet the banks' edges (2 to 4 free
+tracks a gcell there).
 
 Results
 -------
