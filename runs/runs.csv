@@ -25,3 +25,5 @@ strip-layout-5,de32e3a,route,0.0005,0.000,0.010,6,0,
 strip-layout-6,c674746,route,0.001,0.000,0.010,26,0,52179
 signoff-5,cd14577,signoff,0.008,0.000,0.007,8,0,52081
 strip-signoff-2,0b28150,signoff,0.004,0.000,0.010,26,0,52179
+release-1-bsdet,0b28150,signoff,0.008,0.000,0.007,8,0,52081
+release-1-bsdet_strip,0b28150,signoff,0.004,0.000,0.010,26,0,52179
