@@ -39,7 +39,11 @@ equiv proved the netlist equal to the base's signed-off netlist, and rtl
 to the RTL. goals held the locked width (413.64 um), the locked area
 ceiling and the strip's own height (196.29 um) and area (81,193 um2).
 
-What is still open: the setup margin is thin (+3.7 ps), every figure
+The worst setup path runs from load_data[16] into the loader
+(u_loader.head_data[16]), whose nets come from the north pins through the
+channel above columns B and C; det_tready into the output stage, the
+base's worst path, is not the worst here. What is still open: the setup
+margin is thin (+3.7 ps), every figure
 through an SRAM rests on typical-only views, DRC drew its default 177
 windows, LVS traced metal only, and global routing handed detailed routing
 26 tracks of overflow (design review, R5-3).

@@ -20,18 +20,19 @@ where the base has them, and its north pins move south with the edge.
 ![the strip revision, routed, drawn over the base's height](runs/strip-routed.png)
 
 The picture is strip layout run 4 (layout scripts of commit d701b1b),
-whose cells and wires strip layout run 6 keeps,
-routed, drawn over the base's height: the macro columns stand in the
-core, and the empty band along the top is the strip that the channel
-estimator takes. runs/layout-routed.png shows the base, routed, in layout run 9 (layout scripts of e422378).
+whose cells and wires strip layout run 6 keeps, routed and drawn over the
+base's height: the macro columns stand in the core, and the empty band
+along the top is the strip that the channel estimator takes.
+runs/layout-routed.png shows the base, routed, in layout run 9 (layout
+scripts of e422378).
 
 ## Targets and results
 
 The base's figures come from sign-off run 4 (runs/signoff-4.rst, commit
 e422378) on layout run 9, and the strip's from strip sign-off run 2
 (runs/strip-signoff-2.rst, commit 0b28150) on strip layout run 6, both
-with SIGNOFF PASS. Release 1.0 is built from commit 0b28150, and the later commits add only
-its records. In a fresh clone of it the targets of `make signoff` rebuilt
+with SIGNOFF PASS. Release 1.0 is built from commit 0b28150, and the
+later commits add only its records. In a fresh clone of it the targets of `make signoff` rebuilt
 both revisions and their views, and `make signoff` with `--release` gave
 SIGNOFF PASS for each with nothing open (runs/release-1.rst,
 doc/release.rst). Slack is at the slow corner (SS, 0.63 V, 100 C)
@@ -65,8 +66,9 @@ needs a reason from a report, a review finding or a failing test, and
 none was made for the strip revision.
 
 Closed: both revisions are signed off with SIGNOFF PASS and
-signoff/pending empty, and released from a fresh clone with `--release`, the base under the locked limits that now fix the
-outline (lock and goals pass). The strip revision's netlist is the base's
+signoff/pending empty, and released from a fresh clone with
+`--release`, the base under the locked limits that now fix the outline
+(lock and goals pass). The strip revision's netlist is the base's
 with buffers and sizes changed, and its sign-off holds its logic and pin
 order to the base's routed DEF (frozen), its netlist to the base's
 (equiv) and to the RTL (rtl). The DEF comparison of the two revisions
@@ -85,11 +87,16 @@ Open and known weaknesses:
   finding R5-3 asked for none, and no placement change tried reached
   zero (runs/layout-9.rst).
 - The margins are thin: the base keeps 8.4 ps of setup and 6.9 ps of
-  hold, the strip 3.7 ps of setup and 9.9 ps of hold, and all rest on typical-only SRAM views.
-  The worst setup path of both is det_tready into the output stage, of
-  which 340 ps is the port budget (doc/design_review.rst, R5-4).
+  hold, the strip 3.7 ps of setup and 9.9 ps of hold, and all rest on
+  typical-only SRAM views. The base's worst setup path is det_tready into
+  the output stage, of which 340 ps is the port budget (doc/design_review.rst,
+  R5-4). The strip's is load_data[16] into the loader, whose nets run from
+  the north pins through the channel above columns B and C.
 - VSS drop is 1.91% in the base, 0.09 points under the limit, in the lanes
-  band below the lowest VSS feed row. The strip reads 1.74%, because its M7 straps run on to the die's edge to meet the chip's VSS strap that straddles it, and the chip must join them there (doc/integration.rst, "Supply and the chip grid").
+  band below the lowest VSS feed row. The strip reads 1.74% because its M7
+  straps run on to the die's edge to meet the chip's VSS strap that
+  straddles it, and the chip must join them there (doc/integration.rst,
+  "Supply and the chip grid").
 - Four surviving mutants change nothing that the ports or a unit's
   boundary can show (doc/verification.rst, "Mutants"), and mutant 30 is
   caught only by the unit test at 8 lanes.
