@@ -340,11 +340,17 @@ Findings
        took the base from 57 to 8 tracks. No change tried reached zero
        (runs/layout-9.rst), and the strip starts detailed routing with 26.
      - Open: layout run 9 (8 tracks) and strip layout run 6 (26 tracks),
-       all on M6 at the pin edges of columns B, C and G3. Both routed with
-       no violation. A probe with the sparse M6 straps over B and C at
-       0.16 um instead of 0.288 um left 8 tracks too, on the rows where the
-       core grid's M6 straps meet the banks' edges (2 to 4 free tracks a
-       gcell there), so the grid at those edges is the next place to look.
+       all on M6 at the pin edges of columns B, C and G3, and every one
+       within the physical tracks: the router's 10% M6 reserve left eight
+       of a gcell's nine tracks over the macros. Both routed with no
+       violation. Layout run 10 counted all nine in the router and routed
+       every net again before detailed routing, in other net orders where
+       an edge was left, and both revisions started with none. It was taken
+       back, because its routes ran the wires of south pins under column C
+       round the crowded margin below the banks (scan_in[0] 87 um against
+       40 um), and the base's model then read scan_in[0] 5.17 ps early
+       against the model check's 5 ps. Moving the 37 south pins that stand
+       under column C east of it is the next step (runs/layout-10.rst).
    * - R5-4
      - The base's worst setup path, det_tready into the output stage, had
        6.0 ps of slack, and the strip could push the output stage west.

@@ -27,3 +27,7 @@ signoff-5,cd14577,signoff,0.008,0.000,0.007,8,0,52081
 strip-signoff-2,0b28150,signoff,0.004,0.000,0.010,26,0,52179
 release-1-bsdet,0b28150,signoff,0.008,0.000,0.007,8,0,52081
 release-1-bsdet_strip,0b28150,signoff,0.004,0.000,0.010,26,0,52179
+layout-10,5ed2aa7+,global_route,0.008,0.000,0.010,3,,51903
+layout-10,5ed2aa7+,route,0.011,0.000,0.010,0,0,51905
+strip-layout-7,5ed2aa7+,global_route,-0.010,-0.033,0.010,2,,52022
+strip-layout-7,5ed2aa7+,route,0.012,0.000,0.010,0,0,

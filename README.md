@@ -83,9 +83,13 @@ Open and known weaknesses:
 
 - Global routing still hands detailed routing 8 tracks of overflow in the
   base and 26 in the strip, on M6 at the pin edges of columns B, C and
-  G3. Detailed routing clears them with no violation, but the review
-  finding R5-3 asked for none, and no placement change tried reached
-  zero (runs/layout-9.rst).
+  G3, all within the physical tracks. Detailed routing clears them with
+  no violation, but the review finding R5-3 asked for none. Layout run 10
+  reached none in both revisions with a router that counts every M6 track
+  over the macros and a second global route, but it was taken back: its
+  routes took the wires of the south pins under column C round the margin
+  below the banks, and the base's timing model then missed the model
+  check by 0.17 ps on scan_in[0] (runs/layout-10.rst, commit 7a32dd6).
 - The margins are thin: the base keeps 8.4 ps of setup and 6.9 ps of
   hold, the strip 3.7 ps of setup and 9.9 ps of hold, and all rest on
   typical-only SRAM views. The base's worst setup path is det_tready into
