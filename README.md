@@ -31,8 +31,9 @@ scripts of e422378).
 The base's figures come from sign-off run 4 (runs/signoff-4.rst, commit
 e422378) on layout run 9, and the strip's from strip sign-off run 2
 (runs/strip-signoff-2.rst, commit 0b28150) on strip layout run 6, both
-with SIGNOFF PASS. Release 1.0 is built from commit 0b28150, and the
-later commits add only its records. In a fresh clone of it the targets of `make signoff` rebuilt
+with SIGNOFF PASS. Release 1.0 is built from commit 0b28150. The later
+commits add records, and a change of the routing flow that commit 7a32dd6
+takes back, so the head builds the same layouts (the same DEFs and netlists, byte for byte). In a fresh clone of 0b28150 the targets of `make signoff` rebuilt
 both revisions and their views, and `make signoff` with `--release` gave
 SIGNOFF PASS for each with nothing open (runs/release-1.rst,
 doc/release.rst). Slack is at the slow corner (SS, 0.63 V, 100 C)
