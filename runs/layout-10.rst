@@ -196,6 +196,13 @@ timed route stage and ``-all_gains`` together give both revisions guides
 with no edge over capacity and pass slack. What stops them is the south
 pins under column C, whose wires the router takes round a crowded margin.
 Moving the south pins east of column C (x > 182.6 um, where the tracker
-band, TDQ's lower rows and the rows below the Gram columns are free) would
-keep each pin near its buffer, but it changes the pin plan of both
-revisions and their hand-off views, and was not tried in this run.
+band, TDQ's lower rows and the rows below the Gram columns are free) keeps
+each pin near its buffer, but it changes the pin plan of both revisions
+and their hand-off views. One probe of the base moved the whole south
+group, clock pins included, to start 2 um east of column C, with the last
+version's routing. The route stage's third net order left no edge over
+capacity and detailed routing no violation, but the flow's extraction
+then read setup at -32.4 ps at SS (96 endpoints), worst on det_tready into
+the output stage, whose capture clock moved with the clock pins. A next
+try would move only the 37 pins under column C and keep the clock pins
+where they are; it was not run.
