@@ -191,10 +191,12 @@ on M5 and came back on M6. 37 of the 114 south pins stand under column C.
 What is left for R5-3
 ---------------------
 
-The router's M6 model, the second global route with its net orders, the
-timed route stage and ``-all_gains`` together give both revisions guides
-with no edge over capacity and pass slack. What stops them is the south
-pins under column C, whose wires the router takes round a crowded margin.
+With the router's M6 model, the second global route with its net orders,
+the timed route stage and ``-all_gains``, both revisions started detailed
+routing with no edge over capacity and passed slack. What stopped the
+layout is the south pins under column C, whose wires the router took round
+a crowded margin.
+
 Moving the south pins east of column C (x > 182.6 um, where the tracker
 band, TDQ's lower rows and the rows below the Gram columns are free) keeps
 each pin near its buffer, but it changes the pin plan of both revisions
@@ -203,6 +205,22 @@ group, clock pins included, to start 2 um east of column C, with the last
 version's routing. The route stage's third net order left no edge over
 capacity and detailed routing no violation, but the flow's extraction
 then read setup at -32.4 ps at SS (96 endpoints), worst on det_tready into
-the output stage, whose capture clock moved with the clock pins. A next
-try would move only the 37 pins under column C and keep the clock pins
-where they are; it was not run.
+the output stage, whose capture clock moved with the clock pins. A second
+probe kept the clock pins at the middle and moved the six port groups
+that had stood under column C (scan_in to reg_wdata) to the east end of
+the south group, with the last version's routing and the repair's
+``-all_gains``. The base then passed: no edge over capacity at the second
+net order, no router violation, the model check within 4.56 ps (reg_addr[2]
+at FF), and slack and electrical in a partial sign-off, though with setup
+at only +2.1 ps and hold at +7.8 ps. The strip's floorplan had to keep the
+21 hold buffers that now drove ports, and its route stage then stopped:
+its six net orders left 4, 3, 3, 2, 2 and 2 edges over capacity, in the
+lanes band at y = 98 um (28 tracks against 27, and 23 against 22). This
+probe's scripts were not committed.
+
+So three lines of work, placement's routing target (layout run 9), the
+router's model with a second route (this run) and the south pin plan
+(the probes above), and none reached zero in both revisions with every
+other check passing. R5-3 stays open at layout run 9's 8 and strip
+layout run 6's 26 tracks, every one within the physical tracks and cleared
+by detailed routing with no violation.
