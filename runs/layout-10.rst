@@ -218,9 +218,9 @@ its six net orders left 4, 3, 3, 2, 2 and 2 edges over capacity, in the
 lanes band at y = 98 um (28 tracks against 27, and 23 against 22). This
 probe's scripts were not committed.
 
-So three lines of work, placement's routing target (layout run 9), the
-router's model with a second route (this run) and the south pin plan
-(the probes above), and none reached zero in both revisions with every
+Three lines of work were tried: placement's routing target (layout run
+9), the router's model with a second route (this run) and the south pin
+plan (the probes above). None reached zero in both revisions with every
 other check passing. R5-3 stays open at layout run 9's 8 and strip
 layout run 6's 26 tracks, every one within the physical tracks and cleared
 by detailed routing with no violation.
