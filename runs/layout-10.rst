@@ -12,9 +12,9 @@ strip layout run 6 stay the signed-off layouts. The first version's
 scripts are those of 5ed2aa7 (with 2eb6b1f). The later versions added two
 edits that were run but never committed: the route stage's global route
 without ``-critical_nets_percentage 0``, and ``-all_gains`` for the
-routed repair in tools/hooks/route_repair.tcl. The netlist was the frozen synthesis of 55310dd, and the flow ran
-on 8 threads from the floorplan to GDS in 3 min 14 s for the base and
-3 min 35 s for the strip revision.
+routed repair in tools/hooks/route_repair.tcl. The netlist was the frozen
+synthesis of 55310dd, and the flow ran on 8 threads from the floorplan to
+GDS in 3 min 14 s for the base and 3 min 35 s for the strip revision.
 
 Where the overflow lay
 ----------------------
@@ -38,10 +38,11 @@ none (nine of nine)                    0, and 0 in the strip
 
 So the 2,030 nets that cross columns B and C fill M6 to its last track on
 some rows over the banks, and the reserve, which keeps room for pin access
-and vias, took that track where M6 has neither. The repair after global
-routing then finds those rows full, routes around them and sizes up the
-cells on the detour: SLVT rose from 9.0% after the tree to 19.3% at global
-route in run 9.
+and vias, took that track where M6 has neither. In run 9 SLVT rose from
+9.0% after the tree to 19.3% in the repair after global routing. With all
+nine tracks counted, the same repair on the same tree left 11.0%, which
+suggests that much of run 9's repair paid for routes that went round those
+rows.
 
 Changes tried
 -------------
