@@ -33,8 +33,9 @@ e422378) on layout run 9, and the strip's from strip sign-off run 2
 (runs/strip-signoff-2.rst, commit 0b28150) on strip layout run 6, both
 with SIGNOFF PASS. Release 1.0 is built from commit 0b28150. The later
 commits add records, and a change of the routing flow that commit 7a32dd6
-takes back, so the head builds the same layouts (the same DEFs and netlists, byte for byte). In a fresh clone of 0b28150 the targets of `make signoff` rebuilt
-both revisions and their views, and `make signoff` with `--release` gave
+takes back, so the head builds the same layouts (the same DEFs and
+netlists, byte for byte). In a fresh clone of 0b28150 the targets of
+`make signoff` rebuilt both revisions and their views, and `make signoff` with `--release` gave
 SIGNOFF PASS for each with nothing open (runs/release-1.rst,
 doc/release.rst). Slack is at the slow corner (SS, 0.63 V, 100 C)
 for setup and at FF for hold, with the 5% derates and 10% on the
@@ -90,7 +91,9 @@ Open and known weaknesses:
   over the macros and a second global route, but it was taken back: its
   routes took the wires of the south pins under column C round the margin
   below the banks, and the base's timing model then missed the model
-  check by 0.17 ps on scan_in[0] (runs/layout-10.rst, commit 7a32dd6).
+  check by 0.17 ps on scan_in[0]. Probes that moved the south pins off
+  column C closed that, but left the strip two edges over capacity
+  (runs/layout-10.rst, commit 7a32dd6).
 - The margins are thin: the base keeps 8.4 ps of setup and 6.9 ps of
   hold, the strip 3.7 ps of setup and 9.9 ps of hold, and all rest on
   typical-only SRAM views. The base's worst setup path is det_tready into
