@@ -349,8 +349,13 @@ Findings
        back, because its routes ran the wires of south pins under column C
        round the crowded margin below the banks (scan_in[0] 87 um against
        40 um), and the base's model then read scan_in[0] 5.17 ps early
-       against the model check's 5 ps. Moving the 37 south pins that stand
-       under column C east of it is the next step (runs/layout-10.rst).
+       against the model check's 5 ps (runs/layout-10.rst). Layout run 11
+       moved the south pins that stood under column C to the east end of
+       the south group and kept 10% of M7 in the router's reserve: both
+       revisions started detailed routing with none, met timing in the
+       flow and passed the model check, but the core tree's skew at SS
+       rose to 66.6 ps in the base and 73.2 ps in the strip (limit 60 ps),
+       so it was taken back too (runs/layout-11.rst).
    * - R5-4
      - The base's worst setup path, det_tready into the output stage, had
        6.0 ps of slack, and the strip could push the output stage west.

@@ -31,3 +31,7 @@ layout-10,5ed2aa7+,global_route,0.008,0.000,0.010,3,,51903
 layout-10,5ed2aa7+,route,0.011,0.000,0.010,0,0,51905
 strip-layout-7,5ed2aa7+,global_route,-0.010,-0.033,0.010,2,,52022
 strip-layout-7,5ed2aa7+,route,0.012,0.000,0.010,0,0,
+layout-11,56b301b,global_route,-0.058,-0.409,0.010,1,,51856
+layout-11,56b301b,route,0.011,0.000,0.010,0,0,51858
+strip-layout-8,56b301b,global_route,0.008,0.000,0.010,1,,52073
+strip-layout-8,56b301b,route,0.010,0.000,0.010,0,0,52079

@@ -32,8 +32,8 @@ The base's figures come from sign-off run 4 (runs/signoff-4.rst, commit
 e422378) on layout run 9, and the strip's from strip sign-off run 2
 (runs/strip-signoff-2.rst, commit 0b28150) on strip layout run 6, both
 with SIGNOFF PASS. Release 1.0 is built from commit 0b28150. The later
-commits add records, and a change of the routing flow that commit 7a32dd6
-takes back, so the head builds the same layouts (the same DEFs and
+commits add records, and two changes of the routing flow that commits
+7a32dd6 and 5dbf98d take back, so the head builds the same layouts (the same DEFs and
 netlists, byte for byte). In a fresh clone of 0b28150 the targets of
 `make signoff` rebuilt both revisions and their views, and `make signoff` with `--release` gave
 SIGNOFF PASS for each with nothing open (runs/release-1.rst,
@@ -91,9 +91,14 @@ Open and known weaknesses:
   over the macros and a second global route, but it was taken back: its
   routes took the wires of the south pins under column C round the margin
   below the banks, and the base's timing model then missed the model
-  check by 0.17 ps on scan_in[0]. Probes that moved the south pins off
-  column C closed that, but left the strip two edges over capacity
-  (runs/layout-10.rst, commit 7a32dd6).
+  check by 0.17 ps on scan_in[0] (runs/layout-10.rst, commit 7a32dd6).
+  Layout run 11 moved the south pins under column C to the east end of
+  the south group and kept 10% of M7 in the router's reserve: both
+  revisions then started detailed routing with none, met timing in the
+  flow and passed the model check, but the core tree's skew at SS was
+  66.6 ps in the base and 73.2 ps in the strip, over the 60 ps limit, so
+  it was taken back as well (runs/layout-11.rst, commits 56b301b and
+  5dbf98d).
 - The margins are thin: the base keeps 8.4 ps of setup and 6.9 ps of
   hold, the strip 3.7 ps of setup and 9.9 ps of hold, and all rest on
   typical-only SRAM views. The base's worst setup path is det_tready into
