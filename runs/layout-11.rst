@@ -125,15 +125,30 @@ ibuf1's read clock            349.4      366.5      410.1       344.3       333.
 So the tree was already twice as skewed as run 9's when it was built on
 the new placement, and from the global routes on the output stage's
 leaves lay about 20 ps later than run 9's while the tracker's earliest
-stayed early. Which step set the output stage late (the global-route
-stage's tree repair, its timing repair or the route stage's timed routes)
-was not separated, and no fix was tried in this run.
+stayed early. A probe then separated the tree from the router's model:
+sessions of their own routed a tree database globally and read the tree's
+skew estimate, as the global-route stage's tree repair prints it before
+it acts (clk_core, SS):
+
+=========================================  ===========================
+tree and router's model                    skew on the global routes
+=========================================  ===========================
+run 9's tree, run 9's model (the stage)    60.4 ps
+run 9's tree, run 11's model               59.3 ps
+run 11's tree, run 9's model               102.3 ps
+run 11's tree, run 11's model (the stage)  113.6 ps
+=========================================  ===========================
+
+So the router's model moves the tree's skew by about 10 ps, and the tree
+built on run 11's placement, with the south pins moved, carries most of
+it. No fix was tried in this run.
 
 What is left for R5-3
 ---------------------
 
 Run 11 shows that both revisions can start detailed routing with no edge
 over capacity and keep timing and the model check; what it lost is the
-clock tree's skew. A next run needs the tree rebuilt and judged by the
-clock check at every stage on the new pin order, before routing. R5-3 stays
+clock tree's skew. A next run needs the tree on the new pin order rebuilt
+until its skew on the global routes is near run 9's, judged by the clock
+check before routing. R5-3 stays
 open at layout run 9's 8 and strip layout run 6's 26 tracks.
