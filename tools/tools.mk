@@ -43,6 +43,13 @@ mkdir -p $(dir $(2))
 laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit $(1) 2>&1 | tee $(2)
 endef
 
+# layout stage that must stop with an error: $(call layout_stage_stops,SCRIPT,LOG,SETTINGS)
+# SETTINGS are environment words, and the step fails if the stage ends normally.
+define layout_stage_stops
+mkdir -p $(dir $(2))
+! $(3) laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1
+endef
+
 # view session on the routed database: $(call view_session,SCRIPT,LOG,SETTINGS)
 # The layout tool wrote the database, so it also writes the views; OpenROAD
 # can't read its .odb. SETTINGS are environment words such as VIEW_CORNER=ff.
