@@ -335,13 +335,28 @@ layout-checks: $(FINAL_GDS) $(RESET_DIR)/cells.v
 	python3 scripts/check_scan.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt
 	python3 tests/cases/bad_scan/break_link.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(CHECK_DIR)/broken_scan.v
 	! python3 scripts/check_scan.py $(CHECK_DIR)/broken_scan.v $(LAYOUT_DIR)/scan_chains.txt > $(CHECK_DIR)/bad_scan.txt
-	python3 scripts/check_flow.py $(LAYOUT_DIR)/8_route_repair.log
-	! python3 scripts/check_flow.py tests/cases/bad_flow/route_repair.txt --pending /dev/null > $(CHECK_DIR)/bad_flow.txt
+	python3 scripts/check_flow.py $(LAYOUT_DIR)/7_route.log $(LAYOUT_DIR)/8_route_repair.log
+	! python3 scripts/check_flow.py tests/cases/bad_flow/route.txt tests/cases/bad_flow/route_repair.txt --pending /dev/null > $(CHECK_DIR)/bad_flow.txt
+	grep -q '^FAIL flow_route_overflow' $(CHECK_DIR)/bad_flow.txt
 	python3 scripts/check_vt.py $(NETLIST)
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
 	! python3 scripts/check_vt.py tests/cases/bad_vt/bsdet.v > $(CHECK_DIR)/bad_vt.txt
 	grep -q '^FAIL SLVT share' $(CHECK_DIR)/bad_vt.txt
 	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(LAYOUT_DIR)/final.v $(RESET_BENCH),$(CLOCK_PERIODS),$(CHECK_DIR)/reset_final.log)
+
+# overflow stop of the route stage
+# With a 15% M6 reserve in the router's model (seven of the nine tracks of a
+# gcell over the macros), the current global-route database leaves gcell
+# edges over capacity in every net order, and the route stage must stop
+# before detailed routing.
+.PHONY: overflow-bad
+overflow-bad: $(GLOBAL_ROUTE_DB)
+	rm -rf $(CHECK_DIR)/bad_overflow
+	mkdir -p $(CHECK_DIR)/bad_overflow
+	ln -s $(abspath $(GLOBAL_ROUTE_DB)) $(CHECK_DIR)/bad_overflow/6_global_route.odb
+	$(call layout_stage_stops,flow/route.tcl,$(CHECK_DIR)/bad_overflow/7_route.log,LAYOUT_DIR=$(CHECK_DIR)/bad_overflow ROUTER_M6_ADJUSTMENT=0.15)
+	grep 'gcell edges over capacity' $(CHECK_DIR)/bad_overflow/7_route.log
+	grep -q 'gcell edges over capacity after 6 net orders' $(CHECK_DIR)/bad_overflow/7_route.log
 
 # insertion delay and skew of the core tree with the macros' clock pins
 clock-check: export CLOCK_DB = $(abspath $(LAYOUT_DIR)/final.odb)
@@ -516,7 +531,7 @@ signoff:
 	$(MAKE) pins-check
 
 # what every landing runs
-ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks clock-check early views handoff-check strip-ci
+ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks overflow-bad clock-check early views handoff-check strip-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(RESET_DIR) $(EQUIV_DIR) $(EQUIV_BAD_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(VIEWS_DIR) $(VIEWS_WORK)

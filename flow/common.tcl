@@ -200,3 +200,28 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports $::scan_enable_port]
   set_false_path -from [get_ports $::scan_enable_port]
 }
+
+# router's model of the layers
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment [join $::signal_layers -] $::route_adjustment
+  set_global_routing_layer_adjustment M6 $::route_adjustment_m6_router
+  set_global_routing_layer_adjustment M7 $::route_adjustment_m7_router
+}
+
+# The router keeps a marker for each gcell edge over capacity, under one
+# category. A route that finds none leaves an earlier route's markers, so
+# they are cleared before each route that counts.
+proc forget_route_congestion {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+proc route_congestion {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}

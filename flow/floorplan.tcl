@@ -65,7 +65,17 @@ if {$revision eq "bsdet_strip"} {
   set hold_buffers {}
   foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend hold_buffers $inst
+      # a buffer that drives a port stays: its port keeps its driver
+      set drives_port 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"
+            && [llength [[$iterm getNet] getBTerms]] > 0} {
+          set drives_port 1
+        }
+      }
+      if {!$drives_port} {
+        lappend hold_buffers $inst
+      }
     }
   }
   foreach buffer $hold_buffers {

@@ -21,8 +21,7 @@ source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-set_global_routing_layer_adjustment M6 $route_adjustment_m6
+set_route_adjustments
 set_thread_count $route_threads
 
 # route on the gcell grid

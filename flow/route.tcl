@@ -16,6 +16,31 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $route_threads
 
+# global routes for detailed routing
+# The repair's new nets were routed around the old ones, so every net is
+# routed again here in one negotiation, with the nets' slack in view as in
+# the global-route stage: without it the clock leaves were strung into
+# chains (layout run 10).
+# Where that leaves a gcell edge over capacity, other net orders are tried,
+# and the stage stops if none clears every edge.
+set_route_adjustments
+for {set order 0} {$order <= $route_order_tries} {incr order} {
+  if {$order > 0} {
+    set_global_routing_random -seed $order
+  }
+  forget_route_congestion
+  global_route -allow_congestion -verbose \
+    -congestion_report_file $report_dir/route_congestion.rpt
+  set overflow [route_congestion]
+  puts "route: net order $order leaves $overflow gcell edges over capacity"
+  if {$overflow <= $route_overflow_limit} {
+    break
+  }
+}
+if {$overflow > $route_overflow_limit} {
+  error "route: $overflow gcell edges over capacity after [expr {$route_order_tries + 1}] net orders"
+}
+
 # route on the tracks
 set start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1

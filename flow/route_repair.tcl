@@ -21,6 +21,7 @@ source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_route_adjustments
 set_thread_count $route_threads
 
 # Repair on extracted wires comes from a tool hook. The fillers go first,

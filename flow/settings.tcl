@@ -236,6 +236,20 @@ set route_adjustment 0.25
 # pin access there, so it keeps less in reserve for detailed routing. At
 # 0.25 the crossing nets overflowed it by about 50 tracks.
 set route_adjustment_m6 0.10
+# The router itself counts every M6 track. Over the macros M6 has no pins,
+# cells or vias below it, and there the 10% reserve took one track of the
+# nine in a 0.57 um gcell, which is where all the overflow of layout run 9
+# lay. Placement and the tree keep the reserve in their estimates.
+set route_adjustment_m6_router [setting ROUTER_M6_ADJUSTMENT 0.0]
+# M7 is the top signal layer: no signal wire comes down onto it from above,
+# so the router keeps only 10% of its tracks in reserve, as placement does
+# for M6. At 25% the strip's route of layout run 11 left two to four gcell
+# edges between the lanes and column B over the vertical capacity by one
+# track in each of 11 net orders.
+set route_adjustment_m7_router [setting ROUTER_M7_ADJUSTMENT 0.10]
+# Detailed routing starts from guides with no gcell edge over capacity.
+set route_overflow_limit 0
+set route_order_tries 5
 set route_threads [setting ROUTE_THREADS 8]
 set global_route_hook [setting GLOBAL_ROUTE_HOOK ""]
 # Each threshold voltage's rows take fillers of their own implant.
@@ -262,6 +276,8 @@ set macro_clock_pins {clk wclk rclk}
 set clock_ndr_width {M5 0.048}
 set clock_ndr_spacing {M5 0.048 M6 0.064 M7 0.064}
 set hold_margin [setting HOLD_MARGIN 10]
+# The flow's extraction read setup 5.7 ps better than sign-off in layout run 9.
+set setup_margin [setting SETUP_MARGIN 10]
 set core_insertion_limit 380
 set core_skew_limit 60
 

@@ -8,6 +8,9 @@ import sys
 FIGURE = re.compile(r"^(estimate|extracted): (ss|ff) setup WNS (-?[\d.]+) ps TNS (-?[\d.]+) ps "
                     r"\((\d+) ends\), hold WNS (-?[\d.]+) ps TNS (-?[\d.]+) ps \((\d+) ends\)")
 VIOLATIONS = re.compile(r"^route repair: (\d+) violations left by the router")
+OVERFLOW = re.compile(r"^route: net order (\d+) leaves (\d+) gcell edges over capacity")
+
+COUNTS = ("flow_route_overflow", "flow_router_violations")
 
 
 def pending_rows(path):
@@ -24,10 +27,19 @@ def pending_rows(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the routed design's own figures to zero violations and non-negative slack.")
+    parser = argparse.ArgumentParser(description="Hold the routed design's own figures to zero overflow and violations and non-negative slack.")
+    parser.add_argument("route_log", help="log of the detailed routing stage")
     parser.add_argument("log", help="log of the repair stage on the routed design")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+
+    print(f"flow check: reading {args.route_log}")
+    try:
+        route_lines = open(args.route_log).read().splitlines()
+    except OSError as error:
+        print(f"FAIL log: {error}")
+        print("0 passed, 1 failed")
+        return 1
 
     print(f"flow check: reading {args.log}")
     try:
@@ -36,6 +48,13 @@ def main():
         print(f"FAIL log: {error}")
         print("0 passed, 1 failed")
         return 1
+
+    # the last net order tried is the one that detailed routing took
+    overflow = None
+    for line in route_lines:
+        match = OVERFLOW.match(line)
+        if match:
+            overflow = int(match[2])
 
     violations = None
     figures = {}
@@ -48,7 +67,8 @@ def main():
             figures[match[2]] = {"setup": float(match[3]), "hold": float(match[6])}
 
     pending = pending_rows(args.pending)
-    items = [("flow_router_violations", violations, "router violations", 0),
+    items = [("flow_route_overflow", overflow, "gcell edges over capacity at the start of detailed routing", 0),
+             ("flow_router_violations", violations, "router violations", 0),
              ("flow_setup_ss", figures.get("ss", {}).get("setup"), "setup WNS at SS, extracted (ps)", 0.0),
              ("flow_setup_ff", figures.get("ff", {}).get("setup"), "setup WNS at FF, extracted (ps)", 0.0),
              ("flow_hold_ss", figures.get("ss", {}).get("hold"), "hold WNS at SS, extracted (ps)", 0.0),
@@ -58,7 +78,7 @@ def main():
         if value is None:
             print(f"FAIL {key}: no line for {label} in the log")
             failed += 1
-        elif (key == "flow_router_violations" and value > bound) or (key != "flow_router_violations" and value < bound):
+        elif (key in COUNTS and value > bound) or (key not in COUNTS and value < bound):
             if key in pending:
                 print(f"OPEN {key}: {label} {value}, listed in {args.pending}: {pending[key]}")
                 passed += 1
