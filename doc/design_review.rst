@@ -336,26 +336,25 @@ Findings
      - medium
      - The overflow lay on M6 at the west edge of column B, in the rows of
        TDQ's and F4's pins, where 1,035 of 2,030 crossing nets end in 40 um
-       of height. Placement now aims at 80% of the routing capacity, which
-       took the base from 57 to 8 tracks. No change tried reached zero
-       (runs/layout-9.rst), and the strip starts detailed routing with 26.
-     - Open: layout run 9 (8 tracks) and strip layout run 6 (26 tracks),
-       all on M6 at the pin edges of columns B, C and G3, and every one
-       within the physical tracks: the router's 10% M6 reserve left eight
-       of a gcell's nine tracks over the macros. Both routed with no
-       violation. Layout run 10 counted all nine in the router and routed
-       every net again before detailed routing, in other net orders where
-       an edge was left, and both revisions started with none. It was taken
-       back, because its routes ran the wires of south pins under column C
-       round the crowded margin below the banks (scan_in[0] 87 um against
-       40 um), and the base's model then read scan_in[0] 5.17 ps early
-       against the model check's 5 ps (runs/layout-10.rst). Layout run 11
-       moved the south pins that stood under column C to the east end of
-       the south group and kept 10% of M7 in the router's reserve: both
-       revisions started detailed routing with none, met timing in the
-       flow and passed the model check, but the core tree's skew at SS
-       rose to 66.6 ps in the base and 73.2 ps in the strip (limit 60 ps),
-       so it was taken back too (runs/layout-11.rst).
+       of height. Placement aims at 80% of the routing capacity, which
+       took the base from 57 to 8 tracks (runs/layout-9.rst). The last 8,
+       and the strip's 26, lay within the physical tracks: the router's 10%
+       M6 reserve left eight of a gcell's nine tracks over the macros,
+       where M6 has no pins or vias below it. The router now counts every
+       M6 track and keeps 10% of M7, the top signal layer; the route stage
+       routes every net again with its slack in view, tries other net
+       orders where an edge is left, and stops before detailed routing if
+       none clears them. Layout run 10 (without the M7 change) was taken
+       back for the model check (scan_in[0] 5.17 ps), and layout run 11
+       (with the south pins moved) for its clock tree's skew; layout run
+       12 keeps the pins of run 9.
+     - Layout run 12 and strip layout run 9: both start detailed routing
+       at the first net order with no gcell edge over capacity and route
+       with no violation; the clock check and the model check pass
+       (runs/layout-12.rst), and both gave SIGNOFF PASS (sign-off run 5,
+       strip sign-off run 3). scripts/check_flow.py fails a route log whose last
+       order left an edge (tests/cases/bad_flow), and make overflow-bad
+       sees the route stage stop with a 15% M6 reserve, in CI.
    * - R5-4
      - The base's worst setup path, det_tready into the output stage, had
        6.0 ps of slack, and the strip could push the output stage west.
@@ -366,22 +365,27 @@ Findings
        capture register is clocked 52 ps before the mean. Placement
        reports where the output stage's registers stand in both revisions.
      - Layout run 9 and strip layout run 6 (the placement report); both
-       revisions' sign-off slack.
+       revisions' sign-off slack. In layout run 12 the output stage's 2,074
+       registers stand 35.1 um from the east edge on average, and 37.1 um
+       in strip layout run 9 (placement logs).
    * - R5-5
      - SLVT rose from 7.6% at placement to 20.8% after routing, so the
        routed repair did the closing.
      - low
      - Every layout stage reports its SLVT share, and the run records give
        them for both revisions against the limit of 28%.
-     - runs/layout-9.rst and runs/strip-layout.rst; check_vt.py in layout-checks.
+     - runs/layout-9.rst and runs/strip-layout.rst, and for the signed-off
+       layouts runs/layout-12.rst (10.0% and 11.0% after routing);
+       check_vt.py in layout-checks.
    * - R6-1
      - The requirements' 58% and 65% hold on different bases: by the
        synthesized netlist the strip is 61.2%.
      - low
      - The specification states the basis (the base's routed netlist, less
        its trees and hold buffers) and the strip's floorplan stops off 65%
-       by more than a point. It measured 64.80% (strip layout run 6).
-     - Strip layout run 6 (floorplan stage).
+       by more than a point. It measured 64.80% (strip layout run 6) and
+       64.60% (strip layout run 9).
+     - Strip layout runs 6 and 9 (floorplan stage).
    * - R6-2
      - The plan set no outline target for the strip, whose aspect differs
        from the base's.
@@ -416,8 +420,8 @@ Findings
      - high
      - Placement counts every net that crosses both columns (2,030 in the
        base, 2,008 in the strip) and aims at 80% of the capacity.
-     - Layout run 9 and strip layout run 6 routed with no violation, but
-       with 8 and 26 tracks of global-route overflow left (see R5-3).
+     - Layout run 12 and strip layout run 9 start detailed routing with no
+       gcell edge over capacity and route with no violation (see R5-3).
    * - R6-7
      - The insertion delay was said to stay near 341 ps without the base's
        sign-off figures or level count, against 39 ps of margin.

@@ -11,10 +11,10 @@ sizes), the west, east and south pins, the macro places and the port
 budgets. Their ports and behaviour are given in "Beamspace detector slice:
 interface".
 
-Unless a table says otherwise, the base's figures come from layout run 9
-(layout scripts of e422378), signed off by sign-off run 4, and the strip's
-from strip layout run 6 (layout scripts of c674746), signed off by strip
-sign-off run 2. The views are those of ``make views`` on these layouts,
+Unless a table says otherwise, the base's figures come from layout run 12
+(layout scripts of 244decf), signed off by sign-off run 5, and the strip's
+from strip layout run 9 (the same scripts), signed off by strip sign-off
+run 3. The views are those of ``make views`` on these layouts,
 committed in handoff/. The README lists what is still open in its section
 "What is closed and what is open".
 
@@ -31,7 +31,7 @@ die             413.64 x 206.82 um (85,549      413.64 x 196.29 um (81,193
                 um2)                            um2)
 core            409.32 x 202.50 um, from        409.32 x 191.97 um, from
                 (2.16, 2.16)                    (2.16, 2.16)
-utilization     57.99% at the floorplan, 63%    64.80% at the floorplan, 66%
+utilization     57.99% at the floorplan, 63%    64.60% at the floorplan, 66%
                 after routing                   after routing
 block layers    M1 to M7, signals on M2 to M7   the same
 supply pins     VDD and VSS, 38 M7 straps each  the same, ending at y 194.1
@@ -138,14 +138,14 @@ fakeram7_256x256    3      5.0 mW      15 mW
 fakeregfile_128x64  2      1.0 mW      2 mW
 ==================  =====  ==========  =======
 
-In sign-off run 4 (layout run 9) the base drew 236.0 mW at the typical
+In sign-off run 5 (layout run 12) the base drew 232.1 mW at the typical
 corner on the workload, and the static drop from the crossings was 1.46%
 on VDD and 1.91% on VSS, the worst VSS node in the lanes band beside
-column B below the lowest VSS strap. In strip sign-off run 2 (strip
-layout run 6) the strip revision drew 235.9 mW, and the drop was 1.46% on
-VDD and 1.74% on VSS, the worst VSS node at the south edge near x = 280
-um. Plan the chip
-grid for that current, about 0.34 A on each rail.
+column B below the lowest VSS strap. In strip sign-off run 3 (strip
+layout run 9) the strip revision drew 232.1 mW, and the drop was 1.54% on
+VDD and 1.82% on VSS, the worst VSS node at the south edge near x = 275
+um. Plan the chip grid for that current, about 0.33 A on each rail at
+0.7 V.
 
 Clocks
 ------
@@ -171,14 +171,14 @@ clocks to the mean of the revision that you place.
 clock       corner  ``bsdet``: insertion,       ``bsdet_strip``:            sinks
                     skew, mean                  insertion, skew, mean
 ==========  ======  ==========================  ==========================  =================
-clk_core    SS      344.8, 37.5, 325.3 ps       347.5, 53.0, 318.4 ps       22,834 registers,
+clk_core    SS      346.8, 38.1, 327.2 ps       357.3, 58.7, 334.7 ps       22,834 registers,
                                                                             21 SRAM clock pins
-clk_core    FF      214.4, 24.2, 201.1 ps       216.6, 39.0, 196.1 ps
-clk_stream  SS      254.5, 15.7, 247.7 ps       271.9, 15.4, 264.5 ps       1,757 registers,
+clk_core    FF      214.3, 22.8, 202.2 ps       212.8, 33.7, 200.0 ps
+clk_stream  SS      256.1, 15.4, 249.7 ps       271.3, 22.6, 260.8 ps       1,757 registers,
                                                                             2 SRAM clock pins
-clk_stream  FF      159.4, 11.4, 153.3 ps       164.3, 9.1, 159.9 ps
-clk_reg     SS      137.1, 10.5, 134.8 ps       141.1, 7.6, 136.5 ps        76 registers
-clk_reg     FF      87.5, 9.0, 84.4 ps          90.8, 8.3, 85.1 ps
+clk_stream  FF      160.9, 11.5, 154.6 ps       166.8, 16.7, 158.8 ps
+clk_reg     SS      143.5, 16.1, 137.2 ps       123.0, 8.5, 119.5 ps        76 registers
+clk_reg     FF      93.3, 14.5, 86.1 ps         80.7, 10.1, 75.5 ps
 ==========  ======  ==========================  ==========================  =================
 
 The Liberty models carry each tree as a min and a max clock-tree-path arc
@@ -189,12 +189,12 @@ and without derates. In the models of handoff/, at an input transition of
 ===============  ==========  ===============  ===============  ===============
 revision         clock       SS               TT               FF
 ===============  ==========  ===============  ===============  ===============
-``bsdet``        clk_core    272.6 to 321.3   208.3 to 245.2   171.8 to 202.1
-                 clk_stream  211.4 to 234.7   162.1 to 179.8   134.0 to 149.4
-                 clk_reg     109.3 to 123.8   84.4 to 96.7     70.2 to 81.3
-``bsdet_strip``  clk_core    260.7 to 323.6   197.7 to 247.9   160.8 to 204.0
-                 clk_stream  226.2 to 250.7   171.1 to 188.9   140.1 to 153.9
-                 clk_reg     115.0 to 127.5   88.8 to 100.2    73.6 to 84.5
+``bsdet``        clk_core    274.2 to 323.2   209.7 to 246.4   172.9 to 202.0
+                 clk_stream  212.2 to 236.2   163.0 to 181.6   135.0 to 150.9
+                 clk_reg     110.2 to 129.8   84.9 to 102.5    70.5 to 86.8
+``bsdet_strip``  clk_core    265.9 to 333.2   200.6 to 248.7   162.9 to 200.5
+                 clk_stream  217.7 to 246.0   165.1 to 187.7   135.1 to 154.6
+                 clk_reg     96.1 to 108.7    74.5 to 86.8     62.0 to 74.1
 ===============  ==========  ===============  ===============  ===============
 
 Each clock pin loads the clock tree of the chip with 2.7 to 3.4 fF,
@@ -230,21 +230,21 @@ In the SDC views each budget names its reference register, the one whose
 clock arrives nearest the mean in the routed layout. They differ between
 the revisions, since each has its own trees:
 
-==========  ===================================================  ===================================================
-clock       ``bsdet``                                            ``bsdet_strip``
-==========  ===================================================  ===================================================
-clk_core    u_search.held[6][153]$_DFF_P_/CLK                    u_detout.entries[5].layers[71]$_DFF_P_/CLK
-clk_stream  u_ingest.u_pack.packed_beams[322]$_DFFE_PP_/CLK      u_ingest.u_pack.out_beams[37]$_DFFE_PP_/CLK
-clk_reg     u_regs.u_port.access_addr[3]$_DFFE_PP_/CLK           u_regs.u_port.reg_rdata[2]$_DFFE_PP_/CLK
-==========  ===================================================  ===================================================
+==========  ========================================================  ===================================================
+clock       ``bsdet``                                                 ``bsdet_strip``
+==========  ========================================================  ===================================================
+clk_core    u_mac_array.g_lane[0].u_lane.ring_im[7][13]$_DFF_P_/CLK   u_search.held[4][108]$_DFF_P_/CLK
+clk_stream  u_ingest.u_pack.out_beams[209]$_DFFE_PP_/CLK              u_ingest.u_port.beat_beams[6]$_DFFE_PP_/CLK
+clk_reg     u_regs.u_port.reg_rdata[31]$_DFFE_PP_/CLK                 u_regs.u_port.reg_ack$_SDFFE_PP0P_/CLK
+==========  ========================================================  ===================================================
 
 Time the chip side of each port from the same mean arrival, which the
 clock table above gives for each revision.
 
 The Liberty models give the same boundary as setup and hold arcs against
 the clock pin, and the insertion delay of the block appears in them. At
-SS, for instance, load_data[0] has a setup time of about -100 ps and a
-hold time of about 200 ps at the pin.
+SS, for instance, load_data[0] of the base has a setup time of about
+-50 ps and a hold time of about 160 ps at the pin, at a 20 ps input edge.
 
 Resets
 ------
@@ -273,7 +273,7 @@ In shift mode every clock pin carries the 200 MHz scan clock and scan_en
 is 1. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 13 are on
 clk_core, chain 14 is on clk_stream and chain 15 on clk_reg. Placement
 stitches the chains, and their lengths change with each layout of the
-base. In layout run 9 chains 0 to 13 hold 1,630 or 1,631 flops, chain 14
+base. In layout run 12, as in layout run 9, chains 0 to 13 hold 1,630 or 1,631 flops, chain 14
 holds 1,752 and chain 15 holds 71, and the strip revision keeps these
 chains as they are. The ASAP7 scan flop has only an inverted
 output, and a chain can invert. build/layout/scan_chains.txt lists the
@@ -381,7 +381,7 @@ folder of the revision that ``REVISION`` names, writes its README and then
 requires every copy to equal its built view and to name its generator on
 its first line. ``make handoff-check`` does that comparison alone, and then
 runs it on a copy with the stale pin order of tests/cases/bad_handoff,
-which must fail. It was seen to fail there with::
+which must fail. On layout run 12 it failed with::
 
    FAIL bsdet_pins.csv equals build/views/bsdet_pins.csv
 
@@ -415,8 +415,8 @@ leaves you most of that allowance. Every figure of both sides and their
 difference are in build/checks/liberty_ss.tsv and liberty_ff.tsv (under
 build/bsdet_strip/checks/ for the strip revision).
 
-The base passed on its layout whose final.def is 4b19f76 (the flow of
-commit e422378), in a run of 2026-12-21 at commit 6d0a5e7. Each corner
+The base passed on layout run 12 (the flow of commit 244decf), in a run of
+2026-12-22 on that layout, before the views were copied to handoff/. Each corner
 compared 1,082 setup and 1,082 hold figures on 272 inputs and 472 figures
 of each output kind on 118 outputs. The largest differences, model less
 flat, were:
@@ -424,36 +424,34 @@ flat, were:
 ======  ===============  ==========================  ==========================
 corner  figure           largest difference          at
 ======  ===============  ==========================  ==========================
-SS      setup            -3.78 ps                    scan_in[5] fall, 80 ps
-SS      hold             -0.01 ps                    load_data[117] rise, 20 ps
-SS      late output      +0.94 ps                    scan_out[10] rise, 80 ps
-SS      early output     -0.86 ps                    scan_out[10] fall, 20 ps
-FF      setup            -3.82 ps                    scan_in[5] fall, 80 ps
-FF      hold             -0.01 ps                    load_data[12] fall, 20 ps
-FF      late output      +0.52 ps                    scan_out[1] rise, 80 ps
-FF      early output     -0.27 ps                    scan_out[10] rise, 20 ps
+SS      setup            -3.26 ps                    scan_in[0] rise, 80 ps
+SS      hold             -0.01 ps                    load_data[105] rise, 20 ps
+SS      late output      +0.93 ps                    scan_out[11] rise, 80 ps
+SS      early output     -0.90 ps                    scan_out[11] rise, 20 ps
+FF      setup            -3.29 ps                    scan_in[0] rise, 80 ps
+FF      hold             -0.01 ps                    scan_in[10] rise, 20 ps
+FF      late output      +0.53 ps                    scan_out[1] rise, 80 ps
+FF      early output     -0.25 ps                    det_tdata[51] rise, 20 ps
 ======  ===============  ==========================  ==========================
 
-The model's setup figures are optimistic by up to 3.8 ps on the scan
-inputs and by up to 2.5 ps on the inputs of the register port, at either
+The model's setup figures are optimistic by up to 3.3 ps on the scan
+inputs and by up to 1.7 ps on the inputs of the register port, at either
 corner, and every hold figure agrees within 0.01 ps.
 
-The strip revision passed on strip layout run 4 (the flow of commit
-d701b1b), in a run of 2026-12-21 at commit 8f261b3, and again with the
-same figures on strip layout run 6, whose cells and signal wires are
-those of run 4, with the same counts of figures:
+The strip revision passed on strip layout run 9 (the same flow), in a run
+of the same day, with the same counts of figures:
 
 ======  ===============  ==========================  ==========================
 corner  figure           largest difference          at
 ======  ===============  ==========================  ==========================
-SS      setup            -4.49 ps                    scan_in[1] fall, 80 ps
-SS      hold             +0.01 ps                    rst_core_n rise, 20 ps
-SS      late output      +0.97 ps                    reg_rdata[28] rise, 80 ps
-SS      early output     -0.84 ps                    reg_rdata[31] rise, 20 ps
-FF      setup            -4.53 ps                    scan_in[1] rise, 80 ps
-FF      hold             -0.01 ps                    scan_in[7] rise, 20 ps
-FF      late output      +0.53 ps                    det_tdata[37] fall, 80 ps
-FF      early output     -0.25 ps                    scan_out[10] fall, 20 ps
+SS      setup            -3.93 ps                    scan_in[12] fall, 80 ps
+SS      hold             +0.01 ps                    load_data[44] fall, 20 ps
+SS      late output      +0.94 ps                    scan_out[14] fall, 80 ps
+SS      early output     -0.80 ps                    det_tdata[52] rise, 20 ps
+FF      setup            -4.04 ps                    scan_in[12] rise, 80 ps
+FF      hold             -0.01 ps                    load_data[0] rise, 20 ps
+FF      late output      +0.55 ps                    scan_out[1] rise, 80 ps
+FF      early output     -0.24 ps                    scan_out[10] fall, 20 ps
 ======  ===============  ==========================  ==========================
 
 The setup difference grows with the input edge and follows the wire
@@ -466,10 +464,10 @@ inputs when you drive them with slow edges.
 
 tests/cases/bad_liberty/shift_arc.py writes a copy of the SS model in
 which the setup arc of load_data[0] is 10 ps later, and the check on it
-must fail. It was seen to fail there with::
+must fail. On layout run 12 it failed with::
 
-   FAIL load_data[0] setup rise on clk_core at 20 ps, 10 fF: model -39.48 ps, flat -49.45 ps, difference +9.97 ps
-   FAIL SS setup: largest difference +9.98 ps at load_data[0] setup rise on clk_core at 80 ps, 40 fF (model -27.77, flat -37.75), limit 5 ps, 1082 figures on 272 ports
+   FAIL load_data[0] setup rise on clk_core at 20 ps, 10 fF: model -41.60 ps, flat -51.58 ps, difference +9.98 ps
+   FAIL SS setup: largest difference +9.98 ps at load_data[0] setup rise on clk_core at 20 ps, 10 fF (model -41.60, flat -51.58), limit 5 ps, 1082 figures on 272 ports
 
 The check does not compare the TT models, the clock tree, pulse width and
 period arcs of the clock pins, or the shift mode.

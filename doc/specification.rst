@@ -679,13 +679,15 @@ core rows                  750                   711
 core area                  82,887 um2            78,577 um2
 netlist at the floorplan   synthesized           base's routed, less its
                                                  trees and hold buffers
-cells and macros           48,066 um2            50,920 um2
-utilization there          57.99%                64.80%
+cells and macros           48,066 um2            50,758 um2
+utilization there          57.99%                64.60%
 =========================  ====================  ====================
 
 The strip revision starts from the base's routed netlist. Its 810 clock
-tree buffers and 8,659 hold buffers are taken out (layout run 9), because the shorter core
-gets trees of its own and hold repair then pads for their skew. The
+tree buffers and 8,555 hold buffers are taken out (layout run 12), because
+the shorter core gets trees of its own and hold repair then pads for their
+skew; the hold buffers that drive a port stay, so that each port keeps its
+driver. The
 utilization counts the base's setup repair, which is what the requirements'
 65% describes: by the synthesized netlist alone the strip would be 61.2%.
 The floorplan stage stops if the strip is off 65% by more than a point.

@@ -35,3 +35,7 @@ layout-11,56b301b,global_route,-0.058,-0.409,0.010,1,,51856
 layout-11,56b301b,route,0.011,0.000,0.010,0,0,51858
 strip-layout-8,56b301b,global_route,0.008,0.000,0.010,1,,52073
 strip-layout-8,56b301b,route,0.010,0.000,0.010,0,0,52079
+layout-12,244decf,global_route,0.009,0.000,0.010,0,,51910
+layout-12,244decf,route,0.011,0.000,0.010,0,0,51912
+strip-layout-9,244decf,global_route,-0.007,-0.020,0.010,0,,51930
+strip-layout-9,244decf,route,0.015,0.000,0.010,0,0,51929

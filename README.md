@@ -19,43 +19,45 @@ where the base has them, and its north pins move south with the edge.
 
 ![the strip revision, routed, drawn over the base's height](runs/strip-routed.png)
 
-The picture is strip layout run 4 (layout scripts of commit d701b1b),
-whose cells and wires strip layout run 6 keeps, routed and drawn over the
-base's height: the macro columns stand in the core, and the empty band
-along the top is the strip that the channel estimator takes.
-runs/layout-routed.png shows the base, routed, in layout run 9 (layout
-scripts of e422378).
+The picture is strip layout run 9 (layout scripts of commit 244decf),
+routed and drawn over the base's height: the macro columns stand in the
+core, and the empty band along the top is the strip that the channel
+estimator takes. runs/layout-routed.png shows the base, routed, in layout
+run 12 (the same scripts).
 
 ## Targets and results
 
-The base's figures come from sign-off run 4 (runs/signoff-4.rst, commit
-e422378) on layout run 9, and the strip's from strip sign-off run 2
-(runs/strip-signoff-2.rst, commit 0b28150) on strip layout run 6, both
-with SIGNOFF PASS. Release 1.0 is built from commit 0b28150. The later
-commits add records, and two changes of the routing flow that commits
-7a32dd6 and 5dbf98d take back, so the head builds the same layouts (the same DEFs and
-netlists, byte for byte). In a fresh clone of 0b28150 the targets of
-`make signoff` rebuilt both revisions and their views, and `make signoff` with `--release` gave
+The base's figures come from sign-off run 5 (runs/signoff-5.rst) on
+layout run 12, and the strip's from strip sign-off run 3
+(runs/strip-signoff-3.rst) on strip layout run 9, both with SIGNOFF PASS,
+run by `make signoff SIGNOFF_FLAGS=--record` at commit 2cba5b4, whose
+layout scripts are those of 244decf (runs/layout-12.rst). These layouts
+start detailed routing with no gcell edge over capacity. Release 1.0 is
+built from commit 0b28150, on the earlier layout run 9 and strip layout
+run 6: in a fresh clone of 0b28150 the targets of `make signoff` rebuilt
+both revisions and their views, and `make signoff` with `--release` gave
 SIGNOFF PASS for each with nothing open (runs/release-1.rst,
-doc/release.rst). Slack is at the slow corner (SS, 0.63 V, 100 C)
+doc/release.rst). The head's layouts have not been through a release run
+from a fresh clone. Slack is at the slow corner (SS, 0.63 V, 100 C)
 for setup and at FF for hold, with the 5% derates and 10% on the
 typical-only SRAM views, so every figure through an SRAM is an estimate.
 
 | target | specification | `bsdet` | `bsdet_strip` | source |
 |---|---|---|---|---|
-| core clock, setup | 1.475 GHz, uncertainty 20 ps | worst +8.4 ps at SS, both modes | worst +3.7 ps at SS, both modes | sign-off runs |
-| hold | uncertainty 8 ps, SS and FF | worst +6.9 ps at FF | worst +9.9 ps at FF | sign-off runs |
+| core clock, setup | 1.475 GHz, uncertainty 20 ps | worst +10.2 ps at SS, both modes | worst +10.2 ps at SS, both modes | sign-off runs |
+| hold | uncertainty 8 ps, SS and FF | worst +8.6 ps at FF | worst +5.9 ps at FF | sign-off runs |
 | throughput | at most 224 lane cycles a vector | 56 cycles x 4 lanes = 224 | the same netlist | bench run workload |
 | flip latency | at most 7 cycles, 7 vectors in flight | 7 and 7, by assertion | the same netlist | tb/unit/search |
-| core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 344.8 and 37.5 ps at SS, 214.4 and 24.2 ps at FF | 347.5 and 53.0 ps at SS, 216.6 and 39.0 ps at FF | make clock-check on layout run 9 and strip layout run 6 |
-| SLVT share | at most 28% of cells | 19.3% after routing (9.4% at placement) | 19.8% after routing (8.7% at placement) | stage logs; scripts/check_vt.py |
-| outline | 2:1 at 58% at RTL freeze; strip 1/20 of the height off, about 65% | 413.64 x 206.82 um, 57.99% | 413.64 x 196.29 um, 64.80% | sign-off goals; scripts/check_floorplan.py |
+| core clock tree | insertion at most 380 ps, skew at most 60 ps, macros included | 346.8 and 38.1 ps at SS, 214.3 and 22.8 ps at FF | 357.3 and 58.7 ps at SS, 212.8 and 33.7 ps at FF | make clock-check on layout run 12 and strip layout run 9 |
+| SLVT share | at most 28% of cells | 10.0% after routing (9.4% at placement) | 11.0% after routing (7.9% at placement) | stage logs; scripts/check_vt.py |
+| outline | 2:1 at 58% at RTL freeze; strip 1/20 of the height off, about 65% | 413.64 x 206.82 um, 57.99% | 413.64 x 196.29 um, 64.60% | sign-off goals; scripts/check_floorplan.py |
 | pins | kept edges unchanged, north pins moved by the strip | every pin on its edge | 287 pins identical, 131 north pins 10.53 um lower | make pins-check |
 | routing layers | signals on M1 to M7, no router violation | M2 to M7, 0 violations | M2 to M7, 0 violations | sign-off runs |
+| global routes | no overflow at detailed routing (design review, R5-3) | 0 gcell edges over capacity | 0 gcell edges over capacity | route stage logs; scripts/check_flow.py |
 | port budgets | 400, 305 and 340 ps, 2.0 ns | sdc, constrained and clocks pass | the same | sign-off runs |
-| static IR drop | within 2% per rail, at the chip's M8 feed points | 1.46% VDD, 1.91% VSS | 1.46% VDD, 1.74% VSS | sign-off runs |
-| netlist of the strip | base's, changed only by buffers and sizes, proved | | frozen logic and pin order, equiv and rtl pass | strip sign-off run 1 |
-| cells | about 80,000 placed, 21 SRAM macros | 110,853, 21 macros | 113,635, 21 macros | layout run 9, strip layout run 6 |
+| static IR drop | within 2% per rail, at the chip's M8 feed points | 1.46% VDD, 1.91% VSS | 1.54% VDD, 1.82% VSS | sign-off runs |
+| netlist of the strip | base's, changed only by buffers and sizes, proved | | frozen logic and pin order, equiv and rtl pass | strip sign-off runs 1 to 3 |
+| cells | about 80,000 placed, 21 SRAM macros | 110,884, 21 macros | 112,183, 21 macros | layout run 12, strip layout run 9 |
 | lane count | 3 to 10 after trial synthesis | 4 lanes, 16 blocks | the same | doc/specification.rst, "Choice of lanes" |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off runs |
 | coverage | 90% of lines and branches | passes | passes | sign-off runs |
@@ -68,56 +70,57 @@ needs a reason from a report, a review finding or a failing test, and
 none was made for the strip revision.
 
 Closed: both revisions are signed off with SIGNOFF PASS and
-signoff/pending empty, and released from a fresh clone with
-`--release`, the base under the locked limits that now fix the outline
-(lock and goals pass). The strip revision's netlist is the base's
-with buffers and sizes changed, and its sign-off holds its logic and pin
+signoff/pending empty, the base under the locked limits that now fix the
+outline (lock and goals pass), on layouts that start detailed routing with
+no gcell edge over capacity (design review, R5-3). Release 1.0, on the
+earlier layouts, was made from a fresh clone with `--release`. The strip
+revision's netlist is the base's with buffers and sizes changed, and its sign-off holds its logic and pin
 order to the base's routed DEF (frozen), its netlist to the base's
 (equiv) and to the RTL (rtl). The DEF comparison of the two revisions
 passes pin by pin and runs in CI. The hand-off views of both revisions are
 built, checked against their layouts and, where small, committed in
 handoff/, held by the sign-off's rebuilt check. The models agree with flat
-timing within 4.53 ps (doc/integration.rst, "Timing models against flat
+timing within 4.04 ps (doc/integration.rst, "Timing models against flat
 timing"). The strip plan was reviewed before its layout, and every
 finding is in doc/design_review.rst.
 
+R5-3 took three layout runs. Layout run 10 routed with no overflow but
+its base model missed the model check by 0.17 ps on scan_in[0]
+(runs/layout-10.rst); layout run 11 moved the south pins under column C
+and its core tree then missed the skew limit (66.6 ps); on its first
+global routes a trunk branch across columns B and C ran on M2 and M4 and
+came 34 ps late (runs/layout-11.rst, runs/layout-12.rst). Both were taken back. Layout
+run 12 keeps run 9's pins with the router's new model, and the route
+stage stops before detailed routing if any edge is left over capacity.
+
 Open and known weaknesses:
 
-- Global routing still hands detailed routing 8 tracks of overflow in the
-  base and 26 in the strip, on M6 at the pin edges of columns B, C and
-  G3, all within the physical tracks. Detailed routing clears them with
-  no violation, but the review finding R5-3 asked for none. Layout run 10
-  reached none in both revisions with a router that counts every M6 track
-  over the macros and a second global route, but it was taken back: its
-  routes took the wires of the south pins under column C round the margin
-  below the banks, and the base's timing model then missed the model
-  check by 0.17 ps on scan_in[0] (runs/layout-10.rst, commit 7a32dd6).
-  Layout run 11 moved the south pins under column C to the east end of
-  the south group and kept 10% of M7 in the router's reserve: both
-  revisions then started detailed routing with none, met timing in the
-  flow and passed the model check, but the core tree's skew at SS was
-  66.6 ps in the base and 73.2 ps in the strip, over the 60 ps limit, so
-  it was taken back as well (runs/layout-11.rst, commits 56b301b and
-  5dbf98d).
-- The margins are thin: the base keeps 8.4 ps of setup and 6.9 ps of
-  hold, the strip 3.7 ps of setup and 9.9 ps of hold, and all rest on
-  typical-only SRAM views. The base's worst setup path is det_tready into
-  the output stage, of which 340 ps is the port budget (doc/design_review.rst,
-  R5-4). The strip's is load_data[16] into the loader, whose nets run from
-  the north pins through the channel above columns B and C.
+- The margins are thin: the base keeps 10.2 ps of setup and 8.6 ps of
+  hold, the strip 10.2 ps of setup and 5.9 ps of hold, and all rest on
+  typical-only SRAM views. The base's worst setup path runs from a tracker
+  register into the tracker's decision bank, the strip's from filter bank
+  4 of column C into the lanes' window.
+- The strip's core tree has 58.7 ps of skew at SS in the clock check
+  (57.5 ps in sign-off's figures), 1.3 ps under the 60 ps limit. Its tree,
+  built on the strip's own placement, has its first branch point at
+  (215.2, 73.4) um, near where layout run 11's base tree had it. A tree repair on the
+  routed strip brought the skew to 38.7 ps in a probe, but took the setup
+  margin to +2.4 ps in the flow's extraction and the insertion delay to
+  368.0 ps, so it was not taken (runs/layout-12.rst).
 - VSS drop is 1.91% in the base, 0.09 points under the limit, in the lanes
-  band below the lowest VSS feed row. The strip reads 1.74% because its M7
+  band below the lowest VSS feed row. The strip reads 1.82% because its M7
   straps run on to the die's edge to meet the chip's VSS strap that
   straddles it, and the chip must join them there (doc/integration.rst,
   "Supply and the chip grid").
 - Four surviving mutants change nothing that the ports or a unit's
   boundary can show (doc/verification.rst, "Mutants"), and mutant 30 is
   caught only by the unit test at 8 lanes.
-- The DRC deck ran on 177 of the die's windows in each draw, and LVS
+- The DRC deck ran on 177 of the base's 882 windows and 168 of the
+  strip's 840 in each draw, and LVS
   traced metal and vias only, with the macros as black boxes, since the
   kit has no layout for them.
-- The models read setup up to 4.53 ps earlier than flat timing on the
-  scan and register inputs at slow input edges.
+- The models read setup up to 4.04 ps earlier than flat timing on the
+  scan and register inputs at slow input edges (strip, scan_in[12]).
 - At 16 blocks a slice the 264 blocks of the carrier take 17 slices, and
   the cell count is about 111,000 rather than 80,000.
 
