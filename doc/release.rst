@@ -1,11 +1,19 @@
-Beamspace detector slice: release 1.0
+Beamspace detector slice: release 1.1
 =====================================
 
-Release 1.0 hands over both revisions of the block: the base ``bsdet``
+Release 1.1 hands over both revisions of the block: the base ``bsdet``
 with the full outline, and ``bsdet_strip``, which cedes a band of 10.53 um
 along the north edge to the channel estimator. Both were built from commit
-0b28150 and passed a whole sign-off with ``--release``, in which
-nothing may be open (runs/release-1.rst).
+27872f2 and passed a whole sign-off with ``--release``, in which
+nothing may be open (runs/release-2.rst).
+
+It replaces release 1.0 (commit 0b28150, runs/release-1.rst), whose
+layouts (layout run 9 and strip layout run 6) started detailed routing
+with 8 and 26 tracks of global-route overflow. Release 1.1's layouts
+(layout run 12 and strip layout run 9) start it with none. The outline,
+the pins, the LEF and the port budgets are unchanged; the cells, the
+wires, the Liberty models and the reference registers of the SDC views
+are new (handoff/, and "Beamspace detector slice: integration").
 
 What is handed over
 -------------------
@@ -54,16 +62,16 @@ content is held by the sign-off's drc and lvs checks instead.
 =================  =================  ===========  ================================================================
 revision           file               bytes        SHA-256
 =================  =================  ===========  ================================================================
-``bsdet``          bsdet.gds          167,645,956  b661d96be3ff9f8abab020f81081384b64c952c8df40871436d921f2876c1818
-``bsdet``          bsdet.v             14,372,036  e2203a360b0b1110ff2178bf6ecded9483b90a5cd486c4b9a62083b90d4a89de
-``bsdet``          bsdet_ss.spef      212,138,412  fe377d57f21ca6cf83e7761221159b7aaafa6c60f0aba6156546dff19b802815
-``bsdet``          bsdet_tt.spef      212,138,591  c4be333bdf5d275095650ddaea172ba4cc19100b05526fbe71bd459079cb72b6
-``bsdet``          bsdet_ff.spef      212,138,682  105e7521d4ac1ef02d131c6778bd26b302dae58beca55717c7a9e8920471187b
-``bsdet_strip``    bsdet.gds          166,520,942  5b8a7ce50774877b8d28bf5071fee93bfafe5f9e6706e2f3b8922e2f91eeb084
-``bsdet_strip``    bsdet.v             14,587,634  d13a7a2cae3ae91c7153d79c502dfd2fa6d6607c92a9ca9c618f15759a372227
-``bsdet_strip``    bsdet_ss.spef      211,604,279  a5847c0728d59f6b8e9c7c0b18a9fa0f58df4db77e02ae1187152bf02d1bfed4
-``bsdet_strip``    bsdet_tt.spef      211,604,264  d5ab596fb1ff3b4a962224ee1933934fa09448cbed03ddd7597211844c58da8c
-``bsdet_strip``    bsdet_ff.spef      211,604,393  d2b3c1040b77d30c02549f49d9e4d6a50fa90064d24441bbe9ff4cf481cff8bc
+``bsdet``          bsdet.gds          171,265,922  90e46c9adda42de288b26e52e7ccf9d38caad14953366567b5f282563cb16bae
+``bsdet``          bsdet.v             14,364,435  07410ebb3d216acd31a2df8670890a1ed1615b0e0e41f9976c8499c85e988e9d
+``bsdet``          bsdet_ss.spef      210,660,235  a2e0a35b7f7d8798ecfe6c3e8a2923654295d417f212f6eea4cd6d4c499872dd
+``bsdet``          bsdet_tt.spef      210,660,330  f7b26196519556d705b692ec003c70a1d7982eb60d84232163dd283a052d9462
+``bsdet``          bsdet_ff.spef      210,660,421  7589418c35aa19fc646e8fb1d602bec5db4aa939a88a8adc4c3308d67629750a
+``bsdet_strip``    bsdet.gds          170,077,528  5bbea3d559f4319e9bdae19b37a1de8174021b082b26b11c6072c640437f3aac
+``bsdet_strip``    bsdet.v             14,463,233  65e5243e4af7887c10850803e5eaac1c333eef436606edbf0808237b6c441d04
+``bsdet_strip``    bsdet_ss.spef      209,017,585  92fc420a01753915e48176f9a1db3f1581662af994751cbcc9bd9b20b1b2722b
+``bsdet_strip``    bsdet_tt.spef      209,017,692  f9ddb37d67f3ba49ec95d6d3f9c4dfbfc7486bb46551f4d84e68e5bd321277ff
+``bsdet_strip``    bsdet_ff.spef      209,017,765  47fe896e7584f255bfe35b6c2588ee63c5659a8ff5731ab50a6a38e361c6be09
 =================  =================  ===========  ================================================================
 
 Known limits

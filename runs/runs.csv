@@ -39,3 +39,5 @@ layout-12,244decf,global_route,0.009,0.000,0.010,0,,51910
 layout-12,244decf,route,0.011,0.000,0.010,0,0,51912
 strip-layout-9,244decf,global_route,-0.007,-0.020,0.010,0,,51930
 strip-layout-9,244decf,route,0.015,0.000,0.010,0,0,51929
+release-2-bsdet,27872f2,signoff,0.010,0.000,0.009,0,0,51912
+release-2-bsdet_strip,27872f2,signoff,0.010,0.000,0.006,0,0,51929

@@ -32,13 +32,14 @@ layout run 12, and the strip's from strip sign-off run 3
 (runs/strip-signoff-3.rst) on strip layout run 9, both with SIGNOFF PASS,
 run by `make signoff SIGNOFF_FLAGS=--record` at commit 2cba5b4, whose
 layout scripts are those of 244decf (runs/layout-12.rst). These layouts
-start detailed routing with no gcell edge over capacity. Release 1.0 is
-built from commit 0b28150, on the earlier layout run 9 and strip layout
-run 6: in a fresh clone of 0b28150 the targets of `make signoff` rebuilt
-both revisions and their views, and `make signoff` with `--release` gave
-SIGNOFF PASS for each with nothing open (runs/release-1.rst,
-doc/release.rst). The head's layouts have not been through a release run
-from a fresh clone. Slack is at the slow corner (SS, 0.63 V, 100 C)
+start detailed routing with no gcell edge over capacity. Release 1.1 is
+built from commit 27872f2: in a fresh clone of it the targets of `make
+signoff` rebuilt both revisions, with the working build's DEFs, netlists
+and SPEF views byte for byte, and `make
+signoff` with `--release` gave SIGNOFF PASS for each with nothing open
+(runs/release-2.rst, doc/release.rst). It replaces release 1.0 (commit
+0b28150, runs/release-1.rst), built on layout run 9 and strip layout run
+6. Later commits change only records and documents. Slack is at the slow corner (SS, 0.63 V, 100 C)
 for setup and at FF for hold, with the 5% derates and 10% on the
 typical-only SRAM views, so every figure through an SRAM is an estimate.
 
@@ -72,8 +73,8 @@ none was made for the strip revision.
 Closed: both revisions are signed off with SIGNOFF PASS and
 signoff/pending empty, the base under the locked limits that now fix the
 outline (lock and goals pass), on layouts that start detailed routing with
-no gcell edge over capacity (design review, R5-3). Release 1.0, on the
-earlier layouts, was made from a fresh clone with `--release`. The strip
+no gcell edge over capacity (design review, R5-3), and released as 1.1 from
+a fresh clone with `--release`. The strip
 revision's netlist is the base's with buffers and sizes changed, and its sign-off holds its logic and pin
 order to the base's routed DEF (frozen), its netlist to the base's
 (equiv) and to the RTL (rtl). The DEF comparison of the two revisions
@@ -133,7 +134,7 @@ result and can be a link to a larger disk. The test command is
 
 | command | what it does |
 |---|---|
-| `make ci` | RTL lint, model tests, unit tests, the lane range check, the feed-point check, the sign-off's lock, design, bench, mutant and coverage checks, the reset simulation, the base's flow from synthesis to GDS, its equivalence proof and the run on a netlist with one gate swapped, the floorplan, scan, flow, threshold-voltage and clock checks, the early sign-off, the hand-off views, and then the strip revision's flow, proof, checks and early sign-off and the pin comparison of the two revisions |
+| `make ci` | RTL lint, model tests, unit tests, the lane range check, the feed-point check, the sign-off's lock, design, bench, mutant and coverage checks, the reset simulation, the base's flow from synthesis to GDS, its equivalence proof and the run on a netlist with one gate swapped, the floorplan, scan, flow, threshold-voltage and clock checks, the route stage's stop on a router model that leaves overflow (`make overflow-bad`), the early sign-off, the hand-off views, and then the strip revision's flow, proof, checks and early sign-off and the pin comparison of the two revisions |
 | `make sim` | the testbench runs in the simulator |
 | `make synth` | synthesis to build/synth/bsdet.v |
 | `make gds` | the base's layout under build/layout/ |
