@@ -479,8 +479,9 @@ FF      early output     -0.25 ps                    det_tdata[63] rise, 20 ps
 
 A first build of layout run 13 failed the check by 0.47 ps on scan_in[2],
 whose pin stands under column C and whose wire climbed over the column
-(runs/layout-13.rst). The nets of the pins under a macro column are now
-held in the core margin.
+(run record "Layout run 13: spare islands, a trunk laid out from the
+floorplan, M7 edge straps"). The nets of the pins under a macro column
+are now held in the core margin.
 
 The model's setup figures are optimistic by up to 2.3 ps on the scan
 inputs at either corner, and every hold figure agrees within 0.01 ps.
@@ -539,3 +540,32 @@ lists the north pins 10.53 um lower and every other pin where the base has
 it. Its netlist is the base's, with other clock tree, hold and repair
 buffers and sizes, and its sign-off compares its logic and pin order with
 the base's routed DEF.
+
+Register map in release 1.3
+---------------------------
+
+Release 1.3 changes three behaviours of the register map against release
+1.2. The ports, the other registers and the data path are unchanged.
+
+==============  ==================================  ==================================
+register        release 1.2                         release 1.3
+==============  ==================================  ==================================
+SEARCH          reset value 0x00000028 (tenure 2,   reset value 0x00000038 (tenure 3,
+                flip limit 8)                       flip limit 8)
+FIFO_PEAK       any write clears it                 a write with bit 0 at 1 clears it,
+                                                    and one with bit 0 at 0 has no
+                                                    effect
+STATUS[3]       reads 0                             DROP_SEEN, set after a slot is
+                                                    dropped at its start and cleared by
+                                                    a write with bit 3 at 1 or a core
+                                                    reset
+==============  ==================================  ==================================
+
+Software that cleared FIFO_PEAK by writing 0 must write 1 instead, because
+a write of 0 no longer clears it. Software that relies on a tenure of 2
+must write SEARCH after each core reset. You can poll STATUS for DROP_SEEN
+instead of comparing DROPPED between reads. Section "Register port" of
+"Beamspace detector slice: interface" gives the exact behaviour.
+
+The layout figures in this document are those of release 1.2. They have
+not been measured again on the RTL of release 1.3.

@@ -3,7 +3,7 @@ Beamspace detector slice: interface
 
 This document gives what you see at the ports and registers of ``bsdet``,
 fully enough to drive and check the block from outside. The arithmetic
-behind the output values is in the specification (doc/specification.rst).
+behind the output values is in "Beamspace detector slice: specification".
 ``BLOCKS`` is 16 at the slice's 4 lanes, and ``N`` below is the register
 ``BLOCKS_IN_USE`` (reset value ``BLOCKS``).
 
@@ -225,51 +225,70 @@ An access is a four-phase handshake on clk_reg. You set reg_addr,
 reg_write and reg_wdata, then raise reg_req and hold all four until
 reg_ack rises. reg_rdata is valid while reg_ack is high. You then lower
 reg_req, and the block lowers reg_ack. An access takes about 6 register
-cycles. A write to a read-only register, and a read or write of an index
-not listed, completes normally with no effect and reads 0.
+cycles. A write to a read-only register or field completes normally with
+no effect. An index not listed reads 0, and a write to it has no effect.
+W1C marks a field that a write with its named bit at 1 clears.
 
-=====  ===============  =====  ==================  ==========================================
-index  name             type   reset               fields
-=====  ===============  =====  ==================  ==========================================
-0x00   ID               RO     0xB5DE0410          [31:16] 0xB5DE, [15:8] lanes, [7:0] blocks
-0x01   SEARCH           RW     0x00000028          [3:0] flip limit, 0 to 8 (larger writes
-                                                   store 8); [6:4] tabu tenure, 0 to 7
-0x02   TRACK            RW     0x0000010A          [3:0] step shift; [8] tracking enable
-0x03   BLOCKS_IN_USE    RW     BLOCKS              [5:0] blocks carrying traffic, 1 to BLOCKS
-                                                   (0 stores 1, larger writes store BLOCKS)
-0x04   STATUS           RO     0                   [0] a slot is running; [1] a load header is
-                                                   pending; [2] the stream side is in reset
-0x08   VECTORS          RO     0                   vectors sent
-0x09   SLOTS            RO     0                   slots run
-0x0A   DROPPED          RO     0                   slots dropped at their start
-0x0B   ABORTED          RO     0                   slots ended early
-0x0C   BAD_PACKETS      RO     0                   packets padded or cut
-0x0D   BAD_MASKS        RO     0                   refused selection masks
-0x0E   BAD_LOADS        RO     0                   stale loads, missing and misplaced load_first
-0x0F   FRAMING          RO     0                   surplus subcarriers and misplaced symbol marks
-0x10   LANE_STALLS      RO     0                   cycles the lanes waited with a subcarrier ready
-0x11   FIFO_PEAK        RO/W   0                   highest FIFO level in words; any write clears
-0x12   FLIPS            RO     0                   flips taken
-=====  ===============  =====  ==================  ==========================================
+=====  ===============  ======  ==================  ==========================================
+index  name             type    reset               fields
+=====  ===============  ======  ==================  ==========================================
+0x00   ID               RO      0xB5DE0410          [31:16] 0xB5DE, [15:8] lanes, [7:0] blocks
+0x01   SEARCH           RW      0x00000038          [3:0] flip limit, 0 to 8 (larger writes
+                                                    store 8); [6:4] tabu tenure, 0 to 7
+0x02   TRACK            RW      0x0000010A          [3:0] step shift; [8] tracking enable
+0x03   BLOCKS_IN_USE    RW      BLOCKS              [5:0] blocks carrying traffic, 1 to BLOCKS
+                                                    (0 stores 1, larger writes store BLOCKS)
+0x04   STATUS           RO,     0                   [0] a slot is running; [1] a load header is
+                        W1C                         pending; [2] the stream side is in reset
+                                                    (bits [2:0] RO); [3] DROP_SEEN, a slot was
+                                                    dropped at its start (W1C on bit 3)
+0x08   VECTORS          RO      0                   vectors sent
+0x09   SLOTS            RO      0                   slots run
+0x0A   DROPPED          RO      0                   slots dropped at their start
+0x0B   ABORTED          RO      0                   slots ended early
+0x0C   BAD_PACKETS      RO      0                   packets padded or cut
+0x0D   BAD_MASKS        RO      0                   refused selection masks
+0x0E   BAD_LOADS        RO      0                   stale loads, missing and misplaced load_first
+0x0F   FRAMING          RO      0                   surplus subcarriers and misplaced symbol marks
+0x10   LANE_STALLS      RO      0                   cycles the lanes waited with a subcarrier ready
+0x11   FIFO_PEAK        W1C     0                   [7:0] highest FIFO level in words (W1C on
+                                                    bit 0)
+0x12   FLIPS            RO      0                   flips taken
+=====  ===============  ======  ==================  ==========================================
 
-Counters are 32 bits and wrap. The core reset clears them and returns the
-configuration to its reset values.
+Counters are 32 bits and wrap. The core reset clears them, FIFO_PEAK and
+DROP_SEEN, and returns the configuration to its reset values. A stream or
+register reset alone leaves all of them as they are.
 
-When a write takes effect: the search settings are taken by each vector
-as it enters the engine, so vectors that enter after the write's
-acknowledge use the new value and vectors in flight keep the old. The
-tracker settings are taken at the start of each tracker job.
-``BLOCKS_IN_USE`` is taken with each load header, and the slot that uses
-the load runs with that value. Register accesses never stall the data
-path. A register write during traffic is the one case in which the
-output depends on timing: the new value applies from one vector on, in
-stream order, and which vector that is depends on when the write lands.
+DROP_SEEN is set in the core cycle after a slot is dropped at its start
+(the event that ``DROPPED`` counts), and ``DROPPED`` counts that drop one
+core cycle later. DROP_SEEN stays set until a write to STATUS with bit 3
+at 1 or a core reset clears it.
 
-When two events meet in one core cycle: a FIFO_PEAK clear wins over a new
-peak, which is taken in the next cycle; a counter read returns the value
-before a same-cycle increment; a header, a tracker job or a vector that
-is taken in the cycle of a write to its setting takes the old value. Two
-events of one counter in the same cycle may count once or twice.
+When a write takes effect: the search settings are taken by each vector as
+it enters the engine, so vectors that enter after the write's acknowledge
+use the new value and vectors in flight keep the old. The tracker settings
+are taken at the start of each tracker job. ``BLOCKS_IN_USE`` is taken
+with each load header, and the slot that uses the load runs with that
+value. A write to FIFO_PEAK with bit 0 at 1, or to STATUS with bit 3 at 1,
+clears the field in the core cycle in which the write is performed, before
+its acknowledge. A write with that bit at 0 leaves the field as it is.
+FIFO_PEAK follows the FIFO level again from the next cycle, so a later
+read returns the highest level since the clear. DROP_SEEN reads 1 again
+only after a later drop. Register accesses never stall the data path. A
+register write during traffic is the one case in which the output depends
+on timing: the new value applies from one vector on, in stream order, and
+which vector that is depends on when the write lands.
+
+When two events meet in one core cycle:
+
+- A FIFO_PEAK clear wins over a new peak, which is taken in the next cycle.
+- A drop wins over a DROP_SEEN clear, and DROP_SEEN stays set.
+- A counter read returns the value before a same-cycle increment.
+- A header, a tracker job or a vector that is taken in the cycle of a
+  write to its setting takes the old value.
+- Two events of one counter may count once or twice.
+- A core reset wins over every other event.
 
 Resets
 ------

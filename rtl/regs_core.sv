@@ -41,6 +41,7 @@ module regs_core
   // counter order follows the map from VECTORS up, with FLIPS last
   localparam int COUNTERS = 10;
   localparam int FLIPS_INDEX = 9;
+  localparam int DROPPED_INDEX = 2;
 
   // one access per request level
   logic perform;
@@ -78,7 +79,7 @@ module regs_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flip_limit <= 4'd8;
-      tenure <= 3'd2;
+      tenure <= 3'd3;
       step_shift <= 4'd10;
       track_enable <= 1'b1;
       blocks_in_use <= BLOCKS_MAX;
@@ -115,7 +116,7 @@ module regs_core
     end
   end
 
-  // highest FIFO level, cleared by any write to it
+  // highest FIFO level, cleared by a write with bit 0 set
   logic [7:0] level_seen;
   logic [7:0] fifo_peak;
 
@@ -125,11 +126,24 @@ module regs_core
       fifo_peak <= '0;
     end else begin
       level_seen <= fifo_level;
-      if (write_now && access_addr == ADDR_FIFO_PEAK) begin
+      if (write_now && access_addr == ADDR_FIFO_PEAK && access_wdata[0]) begin
         fifo_peak <= '0;
       end else if (level_seen > fifo_peak) begin
         fifo_peak <= level_seen;
       end
+    end
+  end
+
+  // dropped slot seen, cleared by a write with STATUS bit 3 set
+  logic drop_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_seen <= 1'b0;
+    end else if (events[DROPPED_INDEX]) begin
+      drop_seen <= 1'b1;
+    end else if (write_now && access_addr == ADDR_STATUS && access_wdata[3]) begin
+      drop_seen <= 1'b0;
     end
   end
 
@@ -151,7 +165,7 @@ module regs_core
       read_value = {26'd0, blocks_in_use};
     end
     if (access_addr == ADDR_STATUS) begin
-      read_value = {29'd0, status_stream_reset, status_load_pending, status_running};
+      read_value = {28'd0, drop_seen, status_stream_reset, status_load_pending, status_running};
     end
     for (int i = 0; i < FLIPS_INDEX; i++) begin
       if (access_addr == ADDR_COUNTERS + 8'(i)) begin
