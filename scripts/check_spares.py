@@ -17,6 +17,9 @@ COMMENT = re.compile(r"(^|\s)#.*")
 ROTATED = ("E", "W", "FE", "FW")
 SIGNAL_DIRECTIONS = ("INPUT", "OUTPUT")
 SUPPLY_USES = ("POWER", "GROUND")
+NET_WIRING = ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD", "NEW ")
+NET_USE = re.compile(r"\+\s*USE\s+(\w+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 LISTED = 20
 
 
@@ -40,23 +43,43 @@ def read_plan(specs, tie):
     return plan
 
 
-def read_sizes(paths):
-    """Width and height in micrometres of every MACRO in the LEF files."""
+def read_cells(paths):
+    """Size in micrometres and signal pins of every MACRO in the cell LEF files.
+
+    Pins map to (direction, use); supply pins are left out.
+    """
     sizes = {}
+    pins = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as lef:
             for line in lef:
-                words = line.split()
+                words = line.replace(";", " ").split()
                 if not words:
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
                     macro = words[1]
-                elif macro is not None and words[0] == "SIZE" and len(words) > 3:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif macro is not None and words[:2] == ["END", macro]:
+                    pins[macro] = {}
+                    pin = None
+                elif macro is None:
+                    continue
+                elif words[:2] == ["END", macro]:
                     macro = None
-    return sizes
+                elif words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    pins[macro][pin] = [None, "SIGNAL"]
+                elif pin is not None and words[:2] == ["END", pin]:
+                    if pins[macro][pin][1] in SUPPLY_USES:
+                        del pins[macro][pin]
+                    pin = None
+                elif pin is not None and words[0] == "DIRECTION" and len(words) > 1:
+                    pins[macro][pin][0] = words[1]
+                elif pin is not None and words[0] == "USE" and len(words) > 1:
+                    pins[macro][pin][1] = words[1]
+                elif pin is None and words[0] == "SIZE" and len(words) > 3:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes, {master: {name: tuple(entry) for name, entry in found.items()} for master, found in pins.items()}
 
 
 def read_macro_pins(paths, clock_pattern):
@@ -183,8 +206,14 @@ def orient_point(orient, x, y, width, height):
     raise ValueError(f"orientation {orient} not known")
 
 
-def read_components(path):
-    """Units and the components of a DEF, each as (name, master, status, x, y, orient)."""
+def read_def(path, keep):
+    """Units, components and the kept nets of a DEF.
+
+    Components are (name, master, status, x, y, orient). Nets come back as
+    (declared, statements, kept, unparsed), kept mapping the name of every net
+    whose statement holds the text keep or is of USE CLOCK to (use, [(instance, pin)]),
+    a port being ("PIN", name); they are None when the DEF has no NETS section.
+    """
     units = None
     declared = None
     components = []
@@ -246,7 +275,67 @@ def read_components(path):
                     components.append((words[1], words[2], None, 0, 0, None))
         if not ended:
             raise ValueError("no END COMPONENTS")
-    return units, declared, components, unparsed
+
+        # find the nets
+        nets = None
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["NETS"] and len(words) > 1:
+                nets = read_nets(lines, int(words[1]), keep)
+                break
+    return units, declared, components, unparsed, nets
+
+
+def read_nets(lines, declared, keep):
+    """Connections of the nets that read_def keeps, from the line after the NETS head."""
+    kept = {}
+    unparsed = []
+    statements = 0
+    head = None
+    wiring = False
+    for line in lines:
+        stripped = line.strip()
+        if not stripped:
+            continue
+
+        # open a statement, or end the section
+        if head is None:
+            if stripped.startswith("END NETS"):
+                return declared, statements, kept, unparsed
+            if not stripped.startswith("- "):
+                unparsed.append(stripped)
+                continue
+            head = [stripped]
+            wiring = False
+        elif not wiring:
+            if stripped.startswith(NET_WIRING):
+                wiring = True
+            else:
+                head.append(stripped)
+        if not stripped.endswith(";"):
+            continue
+
+        # take the name and connections, skipping the wiring
+        statements += 1
+        text = " ".join(head)
+        head = None
+        use = NET_USE.search(text)
+        use = use.group(1) if use else "SIGNAL"
+        if use != "CLOCK" and keep not in text:
+            continue
+        words = text.split(None, 2)
+        if len(words) < 2:
+            unparsed.append(text)
+            continue
+        body = words[2] if len(words) > 2 else ""
+        plus = body.find("+")
+        connections = body if plus < 0 else body[:plus]
+        pins = CONNECTION.findall(connections)
+        if connections.count("(") != len(pins):
+            unparsed.append(text)
+            continue
+        kept[words[1]] = (use, pins)
+    raise ValueError("no END NETS")
 
 
 def listed(items, limit=6):
@@ -274,8 +363,12 @@ def main():
         description="Report the spare cells of a placed or routed DEF by island and judge them against the "
                     "plan: every island holds each planned kind in its planned count and one tie, every spare "
                     "is placed and of its kind's master, and every register, and with --macro-lef every signal "
-                    "pin of a macro, has a spare of each kind within the distance. Spares are top-level "
-                    "instances named PREFIX<island>_<kind>_<n>, and the island's tie is PREFIX<island>_tie.")
+                    "pin of a macro, has a free spare of each kind within the distance. A spare is free when "
+                    "every input is on its island's tie net, a clock pin on a clock tree, and its outputs "
+                    "drive nothing; otherwise a metal-only change has used it. A register that a change leaves "
+                    "without a free spare of a kind within the distance is listed, and fails only beyond twice "
+                    "the distance. Spares are top-level instances named PREFIX<island>_<kind>_<n>, and the "
+                    "island's tie is PREFIX<island>_tie.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--kind", action="append", default=[], metavar="KIND=MASTER:COUNT",
                         help="a planned kind of spare, its master and its count in each island; repeat for "
@@ -284,7 +377,9 @@ def main():
     parser.add_argument("--distance", type=float, default=30.0,
                         help="reach in um: Manhattan distance between cell centres, which need the sizes "
                              "from --lef; without --lef the placed origins are used")
-    parser.add_argument("--lef", action="append", default=[], help="cell LEF for the sizes; repeat for each")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="cell LEF for the sizes and pin directions, which telling used spares from free "
+                             "ones needs; repeat for each")
     parser.add_argument("--prefix", default="spare_", help="name prefix of the spares and ties")
     parser.add_argument("--registers", default=r"^(SDFH|DFF|DHL|DLL)",
                         help="pattern of the register masters")
@@ -301,11 +396,15 @@ def main():
                         help="pattern of the fill, decap and tap masters, left out of the cell count")
     parser.add_argument("--islands", metavar="OUT.tsv",
                         help="write the island table here instead of printing it")
+    parser.add_argument("--use", metavar="OUT.tsv",
+                        help="write the used and free spares of each kind by island here instead of printing "
+                             "them")
     args = parser.parse_args()
 
     start = time.monotonic()
     passed = 0
     failed = 0
+    warned = 0
 
     def say(text):
         print(f"spares: {text}", flush=True)
@@ -318,8 +417,13 @@ def main():
         else:
             failed += 1
 
+    def warn(text):
+        nonlocal warned
+        print("WARN " + text, flush=True)
+        warned += 1
+
     def finish():
-        say(f"{passed} passed, {failed} failed in {time.monotonic() - start:.1f} s")
+        say(f"{passed} passed, {failed} failed, {warned} warnings in {time.monotonic() - start:.1f} s")
         verdict = not failed and passed > 0
         print("SPARES PASS" if verdict else "SPARES FAIL", flush=True)
         return 0 if verdict else 1
@@ -336,9 +440,10 @@ def main():
     say("plan per island: " + ", ".join(f"{kind} {master} x{count}" for kind, (master, count) in plan.items())
         + f", tie {args.tie}; reach {args.distance:g} um")
     sizes = {}
+    cell_pins = {}
     if args.lef:
         try:
-            sizes = read_sizes(args.lef)
+            sizes, cell_pins = read_cells(args.lef)
         except (OSError, ValueError, UnicodeDecodeError) as error:
             judge(False, f"cell sizes: {type(error).__name__}: {error}")
             return finish()
@@ -364,14 +469,15 @@ def main():
             judge(False, f"macro pins: no signal pin in {listed(args.macro_lef)}")
             return finish()
 
-    # read the components
+    # read the components and the nets of spares and clocks
     say(f"reading {args.def_file}")
     try:
-        units, declared, components, unparsed = read_components(args.def_file)
+        units, declared, components, unparsed, nets = read_def(args.def_file, args.prefix)
     except (OSError, ValueError, UnicodeDecodeError) as error:
         judge(False, f"def read: {type(error).__name__}: {error}")
         return finish()
-    say(f"{len(components)} components read in {time.monotonic() - start:.1f} s, {units} units a micron")
+    say(f"{len(components)} components and {len(nets[2]) if nets else 0} spare and clock nets read in "
+        f"{time.monotonic() - start:.1f} s, {units} units a micron")
     statements = len(components) + len(unparsed)
     if not statements:
         judge(False, f"def read: COMPONENTS section empty, {declared} declared")
@@ -379,6 +485,13 @@ def main():
     judge(statements == declared, f"def read: {statements} component statements, {declared} declared")
     judge(not unparsed, "components parsed: all" if not unparsed else
           f"components parsed: {len(unparsed)} not read, the first '{unparsed[0][:100]}'")
+    if nets is None:
+        judge(False, "def nets: no NETS section, so used spares cannot be told from free ones")
+        return finish()
+    net_declared, net_statements, net_kept, net_unparsed = nets
+    judge(net_statements == net_declared, f"def nets: {net_statements} net statements, {net_declared} declared")
+    judge(not net_unparsed, f"nets parsed: all {len(net_kept)} spare and clock nets" if not net_unparsed else
+          f"nets parsed: {len(net_unparsed)} not read, the first '{net_unparsed[0][:100]}'")
 
     # sort the components into spares, registers and the rest
     say("counting")
@@ -388,15 +501,15 @@ def main():
     registers = []
     blocks = []
     strangers = set()
-    names = set()
     duplicates = []
     standard = 0
     physical = 0
     other = 0
+    master_of = {}
     for name, master, status, x, y, orient in components:
-        if name in names:
+        if name in master_of:
             duplicates.append(name)
-        names.add(name)
+        master_of[name] = master
         if physical_pattern.match(master):
             physical += 1
         elif STANDARD_CELL.search(master):
@@ -549,16 +662,162 @@ def main():
         for row in rows:
             print("  ".join(row[column].ljust(widths[column]) for column in columns).rstrip(), flush=True)
 
+    # map every pin of the kept nets to its net
+    if not cell_pins:
+        judge(False, "spare use: no --lef, so the spares' pins and the clock buffers' are not known")
+        return finish()
+    unknown = sorted({cell["master"] for cell in spares if cell["master"] not in cell_pins})
+    if unknown:
+        judge(False, f"spare use: no LEF pins for {listed(unknown)}")
+        return finish()
+    pin_net = {}
+    for net, (_, connections) in net_kept.items():
+        for connection in connections:
+            pin_net[connection] = net
+
+    # find each island's tie net
+    tie_nets = {}
+    for tie in ties:
+        for pin, (direction, _) in sorted(cell_pins[tie["master"]].items()):
+            net = pin_net.get((tie["name"], pin))
+            if direction == "OUTPUT" and net is not None:
+                tie_nets.setdefault(tie["island"], net)
+
+    # trace the clock nets back to their ports
+    clock_nets = {net for net, (use, _) in net_kept.items() if use == "CLOCK"}
+    drivers = {}
+    clock_inputs = {}
+    for net in clock_nets:
+        for instance, pin in net_kept[net][1]:
+            if instance == "PIN":
+                continue
+            direction, use = cell_pins.get(master_of.get(instance), {}).get(pin, (None, None))
+            if direction == "OUTPUT":
+                drivers[net] = instance
+            elif direction == "INPUT":
+                clock_inputs.setdefault(instance, []).append((use != "CLOCK", pin, net))
+
+    def clock_root(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net in drivers:
+                inputs = sorted(clock_inputs.get(drivers[net], []))
+                if not inputs:
+                    return None
+                net = inputs[0][2]
+                continue
+            ports = [pin for instance, pin in net_kept[net][1] if instance == "PIN"]
+            return ports[0] if len(ports) == 1 else None
+        return None
+
+    # tell used spares from free ones by their pins
+    # A clock pin is not counted as tied, so that a used flop that keeps its
+    # clock and takes D from the logic is not called partly connected for it.
+    untraced = []
+    for spare in kept:
+        tie_net = tie_nets.get(spare["island"])
+        tied = []
+        moved = []
+        loads = 0
+        outputs = []
+        spare["clock"] = None
+        for pin, (direction, use) in sorted(cell_pins[spare["master"]].items()):
+            net = pin_net.get((spare["name"], pin))
+            if direction == "OUTPUT":
+                outputs.append(pin)
+                if net is not None:
+                    loads += sum(1 for connection in net_kept[net][1] if connection != (spare["name"], pin))
+            elif direction == "INPUT" and use == "CLOCK":
+                if net in clock_nets:
+                    spare["clock"] = clock_root(net)
+                    if spare["clock"] is None:
+                        untraced.append(spare["name"])
+                if spare["clock"] is None:
+                    moved.append(pin)
+            elif direction == "INPUT":
+                (tied if net is not None and net == tie_net else moved).append(pin)
+        spare["used"] = bool(moved or loads)
+        spare["loads"] = loads
+        if not spare["used"]:
+            spare["partly"] = None
+        elif loads and tied:
+            spare["partly"] = (f"output {' '.join(outputs)} drives {loads} load{'s' if loads > 1 else ''} while "
+                               f"{' '.join(tied)} {'is' if len(tied) == 1 else 'are'} still on the tie")
+        elif not loads:
+            spare["partly"] = (f"output {' '.join(outputs)} is open while {' '.join(moved)} "
+                               f"{'has' if len(moved) == 1 else 'have'} left the tie")
+        else:
+            spare["partly"] = None
+        spare["moved"] = moved
+    islands_untied = sorted(index for index in order if index not in tie_nets)
+    judge(not islands_untied, f"tie nets: every island's tie drives a net ({len(order)} islands)"
+          if not islands_untied else f"tie nets: the tie of {len(islands_untied)} islands drives no net, "
+          f"{listed(islands_untied)}")
+    judge(not untraced, "spare clocks: every spare clock pin on a clock net traced to its port" if not untraced
+          else f"spare clocks: {len(untraced)} clock pins on a clock net not traced to one port, {listed(untraced)}")
+
+    # report the used spares
+    used = [spare for spare in kept if spare["used"]]
+    say(f"{len(used)} spares used by connection, {len(kept) - len(used)} free")
+    for spare in used:
+        clock = f", clock {spare['clock']}" if spare["clock"] else ""
+        say(f"  used {spare['name']}: {spare['loads']} load{'' if spare['loads'] == 1 else 's'}, "
+            f"{' '.join(spare['moved']) or 'no input'} off the tie{clock}")
+    for spare in used:
+        if spare["partly"]:
+            warn(f"spare {spare['name']} partly connected: {spare['partly']}")
+    flop_clocks = {}
+    for spare in kept:
+        if spare["clock"] is not None:
+            entry = flop_clocks.setdefault(spare["clock"], [0, 0])
+            entry[spare["used"]] += 1
+    if flop_clocks:
+        say("spare clock pins by clock: " + ", ".join(f"{clock} {free} free and {taken} used"
+                                                      for clock, (free, taken) in sorted(flop_clocks.items())))
+
+    # write or print the use by island and kind
+    use_rows = []
+    kinds = list(plan) + sorted({spare["kind"] for spare in kept if spare["kind"] not in plan})
+    totals = {}
+    for index in order:
+        for kind in kinds:
+            cells = [cell for cell in islands[index] if cell["kind"] == kind]
+            taken = sum(1 for cell in cells if cell["used"])
+            use_rows.append([index, kind, plan[kind][1] if kind in plan else 0, taken, len(cells) - taken])
+            entry = totals.setdefault(kind, [0, 0, 0])
+            entry[0] += use_rows[-1][2]
+            entry[1] += taken
+            entry[2] += len(cells) - taken
+    for kind in kinds:
+        use_rows.append(["all", kind] + totals[kind])
+    use_rows.append(["all", "all"] + [sum(entry[column] for entry in totals.values()) for column in range(3)])
+    use_columns = ["island", "kind", "planned", "used", "free"]
+    if args.use:
+        try:
+            with open(args.use, "w") as table:
+                table.write("\t".join(use_columns) + "\n")
+                for row in use_rows:
+                    table.write("\t".join(str(value) for value in row) + "\n")
+        except OSError as error:
+            judge(False, f"use table: {error}")
+        else:
+            say(f"use table of {len(order)} islands and {len(kinds)} kinds written to {args.use}")
+    else:
+        print("\t".join(use_columns), flush=True)
+        for row in use_rows:
+            print("\t".join(str(value) for value in row), flush=True)
+
     # report the totals
-    by_kind = {}
     by_master = {}
     for spare in kept:
-        by_kind[spare["kind"]] = by_kind.get(spare["kind"], 0) + 1
         by_master[spare["master"]] = by_master.get(spare["master"], 0) + 1
     say(f"{len(order)} islands, {len(kept)} spares, {len(ties)} ties")
-    for kind in list(plan) + sorted(kind for kind in by_kind if kind not in plan):
-        planned = plan[kind][1] * len(order) if kind in plan else 0
-        say(f"  kind {kind:12s} {by_kind.get(kind, 0):6d}  planned {planned}")
+    for kind in kinds:
+        planned, taken, free = totals[kind]
+        say(f"  kind {kind:12s} {taken + free:6d}  planned {planned}, used {taken}, free {free}")
+    say(f"  all spares        {len(kept):6d}  planned {sum(entry[0] for entry in totals.values())}, "
+        f"used {len(used)}, free {len(kept) - len(used)}")
     for master, count in sorted(by_master.items()):
         say(f"  master {master:24s} {count:6d}")
     if standard:
@@ -567,42 +826,83 @@ def main():
     slvt = sum(1 for spare in kept if spare["master"].endswith(SLVT_SUFFIX))
     say(f"SLVT spares {slvt}, {100.0 * slvt / len(kept):.1f}% of the spares")
 
-    def reach(label, noun, names, points):
-        """Judge for each kind whether every point has a spare of it within the distance."""
-        points = numpy.array(points, dtype=float)
-        limit = args.distance * units
-        for kind, (master, _) in plan.items():
-            # Count only spares of the planned master: one of another master has
-            # failed above and cannot stand in for its kind.
-            usable = [spare for spare in kept if spare["kind"] == kind and spare["master"] == master
-                      and spare["point"] is not None]
-            if not usable:
-                judge(False, f"{label} reach {kind}: no placed {kind} spare of {master}")
-                continue
-            targets = numpy.array([spare["point"] for spare in usable], dtype=float)
-            distance, which = nearest(points, targets)
-            far = int(numpy.count_nonzero(distance > limit))
-            worst = int(distance.argmax())
-            spare = usable[int(which[worst])]
-            detail = (f"worst {names[worst]} at {where(points[worst])}, {microns(distance[worst]):.2f} um "
-                      f"from {spare['name']}")
-            if far:
-                judge(False, f"{label} reach {kind}: {far} of {len(points)} {noun} have no {kind} "
-                      f"within {args.distance:g} um; {detail}")
-            else:
-                judge(True, f"{label} reach {kind}: all {len(points)} {noun} within "
-                      f"{args.distance:g} um; {detail}")
+    def targets(kind, master, free_only):
+        # Count only spares of the planned master: one of another master has
+        # failed above and cannot stand in for its kind.
+        return [spare for spare in kept if spare["kind"] == kind and spare["master"] == master
+                and spare["point"] is not None and not (free_only and spare["used"])]
 
-    # judge the registers' reach to each kind
+    def reach_from(points, usable):
+        """Distance to the nearest of usable, infinite when there is none, and that spare."""
+        if not usable:
+            return numpy.full(len(points), numpy.inf), [None] * len(points)
+        distance, which = nearest(points, numpy.array([spare["point"] for spare in usable], dtype=float))
+        return distance, [usable[int(index)] for index in which]
+
+    # judge the registers' reach to each free kind
+    # A register that had the kind within the reach before the change, and a
+    # used spare flop, which is a register now, may be left without a free one
+    # within the reach, and fails only beyond twice the reach.
+    for spare in used:
+        if register_pattern.match(spare["master"]):
+            registers.append({"name": spare["name"], "master": spare["master"], "placed": spare["placed"],
+                              "point": spare["point"], "spare": True})
     placed_registers = [cell for cell in registers if cell["point"] is not None]
     loose = [cell["name"] for cell in registers if cell["point"] is None]
-    judge(bool(registers), f"registers found: {len(registers)} of masters {args.registers}")
+    converted = sum(1 for cell in registers if cell.get("spare"))
+    judge(bool(registers), f"registers found: {len(registers)} of masters {args.registers}"
+          + (f", {converted} of them used spares" if converted else ""))
     judge(not loose, f"registers placed: all {len(registers)}" if not loose else
           f"registers placed: {len(loose)} unplaced, {listed(loose)}")
+    limit = args.distance * units
     if placed_registers:
         say(f"measuring the reach of {len(placed_registers)} registers to each of {len(plan)} kinds")
-        reach("register", "registers", [cell["name"] for cell in placed_registers],
-              [cell["point"] for cell in placed_registers])
+        points = numpy.array([cell["point"] for cell in placed_registers], dtype=float)
+        converted = numpy.array([bool(cell.get("spare")) for cell in placed_registers])
+        for kind, (master, _) in plan.items():
+            every = targets(kind, master, False)
+            if not every:
+                judge(False, f"register reach {kind}: no placed {kind} spare of {master}")
+                continue
+            any_distance, any_spare = reach_from(points, every)
+            free_distance, free_spare = reach_from(points, targets(kind, master, True))
+            short = free_distance > limit
+            unplanned = short & (any_distance > limit) & ~converted
+            left = numpy.flatnonzero(short & ~unplanned)
+            if unplanned.any():
+                worst = int(numpy.where(unplanned, any_distance, -1.0).argmax())
+                judge(False, f"register reach {kind}: {int(unplanned.sum())} of {len(points)} registers have "
+                      f"no {kind} within {args.distance:g} um; worst {placed_registers[worst]['name']} at "
+                      f"{where(points[worst])}, {microns(any_distance[worst]):.2f} um from "
+                      f"{any_spare[worst]['name']}")
+            else:
+                kept_free = numpy.where(short, -1.0, free_distance)
+                worst = int(kept_free.argmax())
+                detail = (f"worst {placed_registers[worst]['name']} at {where(points[worst])}, "
+                          f"{microns(free_distance[worst]):.2f} um from {free_spare[worst]['name']}"
+                          if kept_free[worst] >= 0 else "none keeps one")
+                if len(left):
+                    judge(True, f"register reach {kind}: {len(points) - len(left)} of {len(points)} registers "
+                          f"within {args.distance:g} um of a free {kind}, {len(left)} left without one by the "
+                          f"change; {detail}")
+                else:
+                    judge(True, f"register reach {kind}: all {len(points)} registers within "
+                          f"{args.distance:g} um of a free {kind}; {detail}")
+
+            # name every register that the change left without one
+            for position in sorted(left, key=lambda position: placed_registers[position]["name"]):
+                name = placed_registers[position]["name"]
+                spare = free_spare[position]
+                if spare is None:
+                    judge(False, f"register {name}: no free {kind} left")
+                    continue
+                distance = microns(free_distance[position])
+                text = (f"register {name}: no free {kind} within {args.distance:g} um, the nearest "
+                        f"{spare['name']} at {distance:.2f} um")
+                if free_distance[position] > 2 * limit:
+                    judge(False, f"{text}, beyond twice the reach ({2 * args.distance:g} um)")
+                else:
+                    warn(f"{text}, within twice the reach ({2 * args.distance:g} um)")
     if not args.macro_lef:
         return finish()
 
@@ -637,7 +937,23 @@ def main():
         measured += 1
     if points:
         say(f"measuring the reach of {len(points)} signal pins on {measured} macros to each of {len(plan)} kinds")
-        reach("macro pin", "macro pins", names, points)
+        points = numpy.array(points, dtype=float)
+        for kind, (master, _) in plan.items():
+            usable = targets(kind, master, True)
+            if not usable:
+                judge(False, f"macro pin reach {kind}: no placed free {kind} spare of {master}")
+                continue
+            distance, spare = reach_from(points, usable)
+            far = int(numpy.count_nonzero(distance > limit))
+            worst = int(distance.argmax())
+            detail = (f"worst {names[worst]} at {where(points[worst])}, {microns(distance[worst]):.2f} um "
+                      f"from {spare[worst]['name']}")
+            if far:
+                judge(False, f"macro pin reach {kind}: {far} of {len(points)} macro pins have no free {kind} "
+                      f"within {args.distance:g} um; {detail}")
+            else:
+                judge(True, f"macro pin reach {kind}: all {len(points)} macro pins within "
+                      f"{args.distance:g} um of a free {kind}; {detail}")
     elif measured:
         judge(False, f"macro pins: the {measured} placed macros have no signal pin")
     return finish()
