@@ -50,7 +50,8 @@
       "+test=malformed",
       "+test=registers",
       "+test=load_framing",
-      "+test=search"
+      "+test=search",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -114,15 +114,21 @@ Runs
      - small
      - rst_core_n low for 40 ns at beat 7 of subcarrier 13 of symbol 5
        of slot 15, det_tready toggling, and held low from that point
-       until a beat waits on the output, so that the reset finds it. Register writes issued during
-       the reset finish only after it. Slot 0, whose load was lost in
+       until a beat waits on the output, so that the reset finds it. Register accesses issued during
+       the reset finish only after it. The first reads FIFO_PEAK, which
+       must be 0 because the stream side drops beats until the next slot
+       start, and the next two read SEARCH at its reset value (0x38) and
+       STATUS with DROP_SEEN clear. Slot 0, whose load was lost in
        the reset, is dropped, and slots 1 and 2 run whole.
      - DR-6, R2-1
    * - reset_stream
      - small
      - rst_stream_n low for 100 ns at the same point. STATUS shows the
        stream side in reset, slot 15 ends early, its pending selection
-       is captured again and slot 0 runs whole. In slot 1, det_tready is
+       is captured again and slot 0 runs whole. The first access after
+       the reset reads SEARCH as written (0x28, not the reset value), and
+       the next two read FIFO_PEAK, which must keep the peak of slot 15,
+       and STATUS with DROP_SEEN clear. In slot 1, det_tready is
        held low from the same point for 1,500 core cycles, until the
        lanes hold their last vectors and the stream is held, and a 0.5
        ns pulse then ends slot 1 too (ABORTED 2). det_tready rises 200
@@ -137,16 +143,20 @@ Runs
        and a new access in the first cycle after the pin rises. That
        access must take at least 4 cycles longer than the quickest access
        before the reset, because the register side takes it at the sixth
-       edge. Settings and counters are kept. Registers are read
-       throughout the run.
+       edge. It reads SEARCH as written (0x28), and FIFO_PEAK and STATUS
+       follow. Settings and counters are kept. Registers are read
+       throughout the run, and FIFO_PEAK, which the reads write with bit
+       0 at 0, must never fall.
      - DR-6
    * - reset_phase
      - none
      - Each pin at 20 phases against its own clock with load_valid,
        beam_tvalid and reg_req held, each port taking transfers again
-       afterwards. Then 0.5 ns pulses: a core pulse resets SEARCH and
-       holds the stream, a stream pulse drops beam_tready, and a
-       register pulse drops reg_ack and keeps SEARCH.
+       afterwards. Then 0.5 ns pulses: a core pulse resets SEARCH to
+       0x38 and holds the stream, a stream pulse drops beam_tready and
+       keeps SEARCH, and a register pulse drops reg_ack and keeps SEARCH.
+       The first access after each pulse reads SEARCH, FIFO_PEAK and
+       STATUS in turn, so that each is read first after each pin.
      - DR-7, R2-4
    * - backpressure
      - small
@@ -154,7 +164,10 @@ Runs
        of three slots, FIFO_PEAK from 125 to 128 and LANE_STALLS above 0.
        In three stalls, LANE_STALLS is read at cycles 1,500 and 2,700 of
        the stall with beam_tready low, and must rise by at least half
-       the cycles between the reads.
+       the cycles between the reads. In the first, FIFO_PEAK is then
+       cleared and must read 125 to 128 again, because the level is
+       taken in the cycle after the clear. At the end, a write with bit
+       0 at 0 keeps FIFO_PEAK and one with bit 0 at 1 clears it.
      - R2-5, open failure
    * - selection
      - small
@@ -179,10 +192,12 @@ Runs
      - DR-8, R2-2
    * - registers
      - small_notrack
-     - Reset value of every register, writes to read-only and unlisted
-       indices, clamping of the flip limit and BLOCKS_IN_USE, STATUS
-       before and during traffic, then three slots with the register
-       port busy throughout.
+     - Reset value of every register (SEARCH 0x38), writes to read-only
+       and unlisted indices, STATUS written with all ones and no drop,
+       clamping of the flip limit and BLOCKS_IN_USE, STATUS before and
+       during traffic, then three slots with the register port busy
+       throughout. After them, FIFO_PEAK must keep its peak through
+       writes of 0 and 0xFFFFFFFE and read 0 after a write of 1.
      - review note on clamped writes
    * - load_framing
      - small
@@ -204,6 +219,16 @@ Runs
        within the write's window. search_edges puts the cost differences
        at the edges of the reliability scale on every bit.
      - DR-1, DR-3, DR-10
+   * - status
+     - malformed
+     - DROP_SEEN through the refused masks of slots 10 and 11. It must
+       be clear while slot 9 runs, set once DROPPED reads 1, kept by a
+       STATUS write with bit 3 at 0 and cleared by one with bit 3 at 1,
+       all before slot 11 begins. After the drop of slot 11 it must be
+       kept through a register reset, and a core reset in symbol 5 of
+       slot 12 must clear it in the first access after. FIFO_PEAK is
+       kept by a write with bit 0 at 0 during slot 9.
+     - none
 
 The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
 in the table are those that the stream and the loads carry. The search
@@ -273,9 +298,12 @@ SRAM and clock gate models of sim/, build it, and pass the run's name:
      -f build/bench/bench.f -Mdir build/bench/obj -j 4 -o bsdet_tb
    build/bench/obj/bsdet_tb +test=reset_core +period_ns=0.6779
 
-The eleven runs take 30 to 40 s of CPU time together, depending on the
-load of the machine, and the sign-off notes when they pass 40 s. The
-bench also runs in the team's four-state simulator, whose command is in
+The twelve runs take 21 to 40 s of CPU time together, depending on the
+load of the machine, and the sign-off notes when they pass 40 s. The run
+status, added with the register map of release 1.3, simulates 31 us in
+about 1.2 s of CPU time, and the bench check (``--only
+lock,design,bench``) on the RTL of aa866cf took 21.1 s for all twelve.
+The bench also runs in the team's four-state simulator, whose command is in
 tools/ (``make sim``, about 35 s of wall time on 4 threads for the
 eleven runs at commit 6382c82).
 
@@ -344,6 +372,8 @@ fab4e6d, RTL of 60f08c2                    26 of 30       17 of 20
 83103af                                    26 of 30       17 of 20
 c950a35 (sign-off run 2)                   26 of 30       17 of 20
 258b909                                    27 of 30       18 of 20
+run status without other writes, RTL 1.3   26 of 30       18 of 20
+release 1.3 bench, RTL of aa866cf          27 of 30       18 of 20
 =========================================  =============  ================
 
 The rows draw the same mutants. The one gained at fab4e6d is the register
@@ -428,6 +458,16 @@ mutants, caught 25 with run search and 96 with run reset_stream, and left
 does not run. Its bench check passed, with the eleven runs at 38.1 s of
 CPU time.
 
+The register map of release 1.3 moved the draw. A first check on the
+changed register unit (``--only lock,design,bench,mutants,coverage``)
+left mutant 3 of that draw alive: with ``write_now && access_addr ==
+ADDR_STATUS`` stuck at 1, a write with bit 3 at 1 to any register
+cleared DROP_SEEN. Run status now writes SEARCH, FIFO_PEAK, VECTORS and
+index 0x40 with bit 3 at 1 while DROP_SEEN is set, and must still read it
+set. The same check on the RTL of aa866cf then caught mutant 3 with run
+status and left 0, 10, 30, 100 and 107, which are mutants 0, 9, 30, 100
+and 107 above under new numbers. Its twelve runs took 24.3 s of CPU time.
+
 Coverage
 --------
 
@@ -443,6 +483,7 @@ bench                    lines                    branches
 32df081                  1804 of 1844 (97.8%)     741 of 759 (97.6%)
 fab4e6d                  1828 of 1844 (99.1%)     749 of 759 (98.7%)
 83103af                  1836 of 1852 (99.1%)     753 of 763 (98.7%)
+aa866cf (release 1.3)    1843 of 1859 (99.1%)     757 of 767 (98.7%)
 =======================  =======================  =======================
 
 These points are not reached:
@@ -462,11 +503,57 @@ These points are not reached:
 What the bench leaves out
 -------------------------
 
-FIFO_PEAK is checked only against its range. A vector that is in the
+The ports show neither the core cycle in which a write is performed nor
+that of a drop or of a FIFO level, so a drop in the cycle of a STATUS
+clear and a FIFO_PEAK clear in the cycle of a new peak are checked only in
+the unit testbench of the register unit (below). A vector that is in the
 engine when SEARCH is written and takes the new value cannot be told from
 one admitted after the write, unless the mixed setting changes its word.
 Changes that move only timing, such as the order of requests on a channel
 bank, are not seen. The scan ports are held at zero.
+
+Register unit testbench
+-----------------------
+
+The testbench ``regs_tb`` (tb/unit/regs) drives the register unit alone,
+with its own reset synchronizers, through the register port and the
+unit's status, FIFO level and event inputs. ``make unit-tests`` runs it in
+Verilator at two seeds, and once with ``+corrupt``, which spoils the
+expected ID and must fail. It checks the reset values, clamping,
+read-only and unlisted indices, every event counter and its wrap,
+FIFO_PEAK and DROP_SEEN, and each reset alone with an access in the
+first cycle after it ends. After a core reset with a drop and a peak
+behind it, the first read of FIFO_PEAK and of STATUS must give 0.
+
+Two cases need the core cycle in which a write is performed. The unit
+testbench's clocks (678 ps and 5 ns) come back to the same phase every
+1,695 ns, and an access that starts on a falling edge of clk_reg at that
+phase is performed at the same core edge every time. The testbench finds
+that edge from the flip limit output of a SEARCH write (core edge 14 of
+the access), then starts each access at the same phase with the drop
+input or the FIFO level set at a chosen edge:
+
+=====================================  =================================================
+case                                   expected result
+=====================================  =================================================
+drop 2 or 1 cycles ahead of the clear  DROP_SEEN clear after the write
+drop in the cycle of the clear         DROP_SEEN set, because a drop wins over a clear
+drop 1 cycle after the clear           DROP_SEEN set
+reads with a drop from 6 cycles        a read sees DROP_SEEN for drops up to some offset
+ahead of the access edge to 3 after    and none later, and DROPPED for drops up to one
+                                       offset less
+FIFO level rising to a new peak in     FIFO_PEAK reads the new level, which is taken in
+the cycle of a clear, and held         the cycle after the clear
+=====================================  =================================================
+
+At the changed register unit, the reads saw DROP_SEEN for drops up to one
+cycle ahead of the read and DROPPED for drops up to two cycles ahead.
+
+The case of a new peak cannot show on its own whether the clear won,
+because a level held into the next cycle gives the same peak either way.
+A level that returns in the next cycle would show it, but only with
+knowledge of how many cycles the unit takes to sample its level input,
+which neither the interface nor the unit's ports give.
 
 Reset in four states
 --------------------

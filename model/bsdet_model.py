@@ -401,3 +401,120 @@ def run_slot(load, beams, config):
         for n, result in enumerate(results[symbol]):
             words.append(pack_vector(result, n // SUBCARRIERS, n % SUBCARRIERS, symbol, load["slot"]))
     return words
+
+
+# Register map
+
+REG_ID = 0x00
+REG_SEARCH = 0x01
+REG_TRACK = 0x02
+REG_BLOCKS = 0x03
+REG_STATUS = 0x04
+REG_VECTORS = 0x08
+REG_SLOTS = 0x09
+REG_DROPPED = 0x0A
+REG_ABORTED = 0x0B
+REG_BAD_PACKETS = 0x0C
+REG_BAD_MASKS = 0x0D
+REG_BAD_LOADS = 0x0E
+REG_FRAMING = 0x0F
+REG_LANE_STALLS = 0x10
+REG_FIFO_PEAK = 0x11
+REG_FLIPS = 0x12
+
+COUNTERS = {
+    REG_VECTORS: "vector", REG_SLOTS: "slot", REG_DROPPED: "dropped", REG_ABORTED: "aborted",
+    REG_BAD_PACKETS: "bad_packet", REG_BAD_MASKS: "bad_mask", REG_BAD_LOADS: "bad_load",
+    REG_FRAMING: "framing", REG_LANE_STALLS: "lane_stall", REG_FLIPS: "flip",
+}
+
+SEARCH_RESET = 0x38
+TRACK_RESET = 0x10A
+DROP_SEEN = 1 << 3
+PEAK_CLEAR = 1 << 0
+
+
+def id_value(lanes, blocks):
+    return 0xB5DE0000 | (lanes & 0xFF) << 8 | (blocks & 0xFF)
+
+
+class RegisterMap:
+    """Core-domain registers.
+
+    One call of cycle() is one core cycle, with the write that the core
+    performs in it. read() returns what a read performed in the following
+    cycle sees. Events of a cycle show from the next cycle, except in
+    DROPPED, which shows a drop one cycle after DROP_SEEN does.
+    """
+
+    def __init__(self, lanes, blocks):
+        self.lanes = lanes
+        self.blocks = blocks
+        self.reset_core()
+
+    def reset_core(self):
+        self.flip_limit = SEARCH_RESET & 0xF
+        self.tenure = (SEARCH_RESET >> 4) & 0x7
+        self.step_shift = TRACK_RESET & 0xF
+        self.track_enable = (TRACK_RESET >> 8) & 1
+        self.blocks_in_use = self.blocks
+        self.counts = {index: 0 for index in COUNTERS}
+        self.peak = 0
+        self.drop_seen = False
+        self.drop_pending = False
+
+    def read(self, index, running=False, load_pending=False, stream_reset=False):
+        if index == REG_ID:
+            return id_value(self.lanes, self.blocks)
+        if index == REG_SEARCH:
+            return self.tenure << 4 | self.flip_limit
+        if index == REG_TRACK:
+            return self.track_enable << 8 | self.step_shift
+        if index == REG_BLOCKS:
+            return self.blocks_in_use
+        if index == REG_STATUS:
+            return (int(self.drop_seen) << 3 | int(stream_reset) << 2 | int(load_pending) << 1
+                    | int(running))
+        if index in self.counts:
+            return self.counts[index]
+        if index == REG_FIFO_PEAK:
+            return self.peak
+        return 0
+
+    def write(self, index, data):
+        """Configuration fields of a write; the clears are taken by cycle()."""
+        if index == REG_SEARCH:
+            self.flip_limit = min(data & 0xF, 8)
+            self.tenure = (data >> 4) & 0x7
+        elif index == REG_TRACK:
+            self.step_shift = data & 0xF
+            self.track_enable = (data >> 8) & 1
+        elif index == REG_BLOCKS:
+            self.blocks_in_use = max(1, min(data & 0x3F, self.blocks))
+
+    def cycle(self, write=None, fifo_level=0, events=()):
+        """Advance one core cycle with the write performed in it, if any."""
+        index, data = write if write else (None, 0)
+        if write:
+            self.write(index, data)
+
+        # FIFO_PEAK: a clear wins over a new peak
+        if index == REG_FIFO_PEAK and data & PEAK_CLEAR:
+            self.peak = 0
+        else:
+            self.peak = max(self.peak, fifo_level)
+
+        # DROP_SEEN: a drop wins over a clear
+        dropped = "dropped" in events
+        clear = index == REG_STATUS and bool(data & DROP_SEEN)
+        self.drop_seen = dropped or (self.drop_seen and not clear)
+
+        # counters, DROPPED one cycle behind DROP_SEEN
+        for register, name in COUNTERS.items():
+            if register == REG_DROPPED:
+                continue
+            if name in events:
+                self.counts[register] = (self.counts[register] + 1) & 0xFFFFFFFF
+        if self.drop_pending:
+            self.counts[REG_DROPPED] = (self.counts[REG_DROPPED] + 1) & 0xFFFFFFFF
+        self.drop_pending = dropped

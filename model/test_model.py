@@ -349,6 +349,131 @@ def field_overflow_is_refused():
     expect_equal(model.sat(-(1 << 20), 16), -32768, "clip")
 
 
+# Register map
+
+def check_reset_values(registers):
+    expect_equal(registers.read(model.REG_ID), 0xB5DE0410, "ID")
+    expect_equal(registers.read(model.REG_SEARCH), 0x38, "SEARCH")
+    expect_equal((registers.flip_limit, registers.tenure), (8, 3), "flip limit and tenure")
+    expect_equal(registers.read(model.REG_TRACK), 0x10A, "TRACK")
+    expect_equal(registers.read(model.REG_BLOCKS), 16, "BLOCKS_IN_USE")
+    expect_equal(registers.read(model.REG_STATUS), 0, "STATUS")
+    for index in list(model.COUNTERS) + [model.REG_FIFO_PEAK]:
+        expect_equal(registers.read(index), 0, f"register {index:02x}")
+
+
+def check_fifo_peak(registers):
+    for level in (10, 97, 30):
+        registers.cycle(fifo_level=level)
+    expect_equal(registers.read(model.REG_FIFO_PEAK), 97, "peak of 10, 97, 30")
+
+    # bit 0 at 0 leaves the peak, at 1 clears it
+    for data in (0x0, 0xFFFFFFFE):
+        registers.cycle(write=(model.REG_FIFO_PEAK, data), fifo_level=30)
+        expect_equal(registers.read(model.REG_FIFO_PEAK), 97, f"peak after a write of {data:08x}")
+    registers.cycle(write=(model.REG_FIFO_PEAK, 0x1), fifo_level=30)
+    expect_equal(registers.read(model.REG_FIFO_PEAK), 0, "peak in the cycle after a clear")
+    registers.cycle(fifo_level=30)
+    expect_equal(registers.read(model.REG_FIFO_PEAK), 30, "level taken again after the clear")
+
+    # a new peak in the cycle of a clear is taken in the next cycle
+    registers.cycle(write=(model.REG_FIFO_PEAK, 0xFFFFFFFF), fifo_level=60)
+    expect_equal(registers.read(model.REG_FIFO_PEAK), 0, "peak after a clear that met a new peak")
+    registers.cycle(fifo_level=60)
+    expect_equal(registers.read(model.REG_FIFO_PEAK), 60, "new peak one cycle after the clear")
+
+
+def check_drop_seen(registers):
+    registers.cycle(events=("dropped",))
+    expect_equal(registers.read(model.REG_STATUS), 0x8, "STATUS in the cycle after a drop")
+    expect_equal(registers.read(model.REG_DROPPED), 0, "DROPPED in the cycle after a drop")
+    registers.cycle()
+    expect_equal(registers.read(model.REG_DROPPED), 1, "DROPPED two cycles after a drop")
+
+    # bit 3 at 0 leaves DROP_SEEN, at 1 clears it, and bits 2:0 are read-only
+    registers.cycle(write=(model.REG_STATUS, 0xFFFFFFF7))
+    expect_equal(registers.read(model.REG_STATUS), 0x8, "STATUS after a write with bit 3 at 0")
+    registers.cycle(write=(model.REG_STATUS, 0x8))
+    expect_equal(registers.read(model.REG_STATUS), 0x0, "STATUS after a clear")
+    expect_equal(registers.read(model.REG_STATUS, True, True, True), 0x7, "read-only bits")
+
+    # a drop one cycle ahead of a clear is cleared, one in its cycle stays
+    registers.cycle(events=("dropped",))
+    registers.cycle(write=(model.REG_STATUS, 0xFFFFFFFF))
+    expect_equal(registers.read(model.REG_STATUS), 0x0, "drop one cycle ahead of the clear")
+    registers.cycle(write=(model.REG_STATUS, 0x8), events=("dropped",))
+    expect_equal(registers.read(model.REG_STATUS), 0x8, "drop in the cycle of the clear")
+    registers.cycle()
+    expect_equal(registers.read(model.REG_STATUS), 0x8, "DROP_SEEN held")
+    expect_equal(registers.read(model.REG_DROPPED), 3, "DROPPED after three drops")
+
+    # the core reset clears it
+    registers.reset_core()
+    expect_equal(registers.read(model.REG_STATUS), 0x0, "STATUS after a core reset")
+
+
+def check_register_map(make):
+    check_reset_values(make())
+    registers = make()
+    registers.write(model.REG_SEARCH, 0x3F)
+    expect_equal(registers.read(model.REG_SEARCH), 0x38, "SEARCH written 3F")
+    registers.write(model.REG_SEARCH, 0xFFFFFFFF)
+    expect_equal(registers.read(model.REG_SEARCH), 0x78, "SEARCH written all ones")
+    registers.write(model.REG_BLOCKS, 0)
+    expect_equal(registers.read(model.REG_BLOCKS), 1, "BLOCKS_IN_USE written 0")
+    registers.write(model.REG_BLOCKS, 63)
+    expect_equal(registers.read(model.REG_BLOCKS), 16, "BLOCKS_IN_USE written 63")
+    registers.reset_core()
+    check_reset_values(registers)
+    check_fifo_peak(make())
+    check_drop_seen(make())
+
+
+@test
+def register_map():
+    check_register_map(lambda: model.RegisterMap(4, 16))
+
+
+class OldTenure(model.RegisterMap):
+    def reset_core(self):
+        super().reset_core()
+        self.tenure = 2
+
+
+class AnyWriteClearsPeak(model.RegisterMap):
+    def cycle(self, write=None, fifo_level=0, events=()):
+        if write and write[0] == model.REG_FIFO_PEAK:
+            write = (write[0], write[1] | model.PEAK_CLEAR)
+        super().cycle(write, fifo_level, events)
+
+
+class PeakWinsOverClear(model.RegisterMap):
+    def cycle(self, write=None, fifo_level=0, events=()):
+        super().cycle(write, fifo_level, events)
+        self.peak = max(self.peak, fifo_level)
+
+
+class ClearWinsOverDrop(model.RegisterMap):
+    def cycle(self, write=None, fifo_level=0, events=()):
+        super().cycle(write, fifo_level, events)
+        if write and write[0] == model.REG_STATUS and write[1] & model.DROP_SEEN:
+            self.drop_seen = False
+
+
+class DropSeenKeptByReset(model.RegisterMap):
+    def reset_core(self):
+        seen = getattr(self, "drop_seen", False)
+        super().reset_core()
+        self.drop_seen = seen
+
+
+@test
+def wrong_register_maps_are_detected():
+    for variant in (OldTenure, AnyWriteClearsPeak, PeakWinsOverClear, ClearWinsOverDrop, DropSeenKeptByReset):
+        expect_failure(lambda: check_register_map(lambda: variant(4, 16)), variant.__name__)
+    print("  old tenure, any write clearing FIFO_PEAK, a peak or a clear winning, DROP_SEEN through a reset")
+
+
 # Whole slots
 
 @test

@@ -32,6 +32,8 @@ module bsdet_tb;
   localparam logic [7:0] REG_FLIPS = 8'h12;
 
   localparam logic [31:0] ID_VALUE = {16'hB5DE, 8'(LANES), 8'(BLOCKS)};
+  localparam logic [31:0] SEARCH_RESET = 32'h38;
+  localparam logic [31:0] DROP_SEEN = 32'h8;
 
   // what the checker accepts from a slot
   localparam int OUT_RUN = 0;
@@ -1399,11 +1401,16 @@ module bsdet_tb;
     core_reset_low();
     acks = reg_acks;
 
-    // Rewrite the configuration while the core is in reset. The accesses
-    // wait for the core and finish after the pin rises.
+    // Read the reset values and rewrite the configuration while the core
+    // is in reset. The accesses wait for the core and finish after the pin
+    // rises. The stream side drops beats until the next slot start, so the
+    // FIFO is still empty at the first access.
     fork
       begin
         #5.0;
+        reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, 32'h0, "FIFO_PEAK in the first access after a core reset");
+        reg_expect(REG_SEARCH, 32'hFFFF_FFFF, SEARCH_RESET, "SEARCH after a core reset");
+        reg_expect(REG_STATUS, DROP_SEEN, 32'h0, "STATUS after a core reset");
         configure(0);
       end
       begin
@@ -1428,6 +1435,7 @@ module bsdet_tb;
 
   task automatic run_reset_stream();
     logic [31:0] status;
+    logic [31:0] peak;
     real         fall;
 
     watchdog(150.0);
@@ -1458,6 +1466,11 @@ module bsdet_tb;
       @(posedge clk_stream);
     #(0.29 * STREAM_PERIOD);
     rst_stream_n = 1'b1;
+    reg_expect(REG_SEARCH, 32'hFFFF_FFFF, search_value(0), "SEARCH in the first access after a stream reset");
+    reg_read(REG_FIFO_PEAK, peak);
+    if (peak == 0 || peak > 128)
+      fail($sformatf("FIFO_PEAK reads %0d after a stream reset, the peak of slot 15 is lost", peak));
+    reg_expect(REG_STATUS, DROP_SEEN, 32'h0, "STATUS after a stream reset");
 
     // A pulse of the minimum width must end slot 1 in the core as well. The
     // output stalls first until the lanes hold their last vectors, so that
@@ -1490,6 +1503,7 @@ module bsdet_tb;
     logic [31:0] last_vectors;
     logic [31:0] last_slots;
     logic [31:0] last_flips;
+    logic [31:0] last_peak;
     int          earlier;
     int          step;
     bit          done;
@@ -1497,6 +1511,7 @@ module bsdet_tb;
     last_vectors = 0;
     last_slots = 0;
     last_flips = 0;
+    last_peak = 0;
     step = 0;
     forever begin
       while (!poll_on)
@@ -1551,9 +1566,13 @@ module bsdet_tb;
           reg_access(1'b0, REG_FIFO_PEAK, '0, value, done);
           if (done && value > 128)
             fail($sformatf("FIFO_PEAK reads %0d during traffic", value));
+          if (done && value < last_peak)
+            fail($sformatf("FIFO_PEAK fell from %0d to %0d with no clear", last_peak, value));
+          if (done)
+            last_peak = value;
         end
         default: begin
-          reg_access(1'b1, REG_FIFO_PEAK, '0, value, done);
+          reg_access(1'b1, REG_FIFO_PEAK, 32'hFFFF_FFFE, value, done);
           polls++;
         end
       endcase
@@ -1621,6 +1640,10 @@ module bsdet_tb;
       @(posedge clk_reg);
     while (reg_ack !== 1'b0);
     reg_busy = 1'b0;
+    reg_read(REG_FIFO_PEAK, value);
+    if (value == 0 || value > 128)
+      fail($sformatf("FIFO_PEAK reads %0d after a register reset in traffic", value));
+    reg_expect(REG_STATUS, DROP_SEEN, 32'h0, "STATUS after a register reset");
     poll_on = 1'b1;
 
     wait_for_drain();
@@ -1633,6 +1656,7 @@ module bsdet_tb;
   // low because the FIFO is full. The lanes then hold finished vectors and
   // wait with subcarriers ready, so the count must follow the cycles.
   int stall_windows = 0;
+  bit peak_cleared = 1'b0;
 
   task automatic sample_lane_stalls();
     logic [31:0] first;
@@ -1660,6 +1684,19 @@ module bsdet_tb;
       else
         note($sformatf("LANE_STALLS rose by %0d over %0d cycles of a stalled output", second - first,
                        second_cycle - first_cycle));
+
+      // Clear FIFO_PEAK with the FIFO still full. The level is taken again
+      // in the cycle after the clear, so the peak reads full.
+      if (!peak_cleared) begin
+        reg_write_value(REG_FIFO_PEAK, 32'h1);
+        reg_read(REG_FIFO_PEAK, first);
+        if (beam_tready === 1'b0 && stall_phase > 2700 && stall_phase < 3000) begin
+          peak_cleared = 1'b1;
+          note($sformatf("FIFO_PEAK %0d after a clear with the FIFO full", first));
+          if (first < 125 || first > 128)
+            fail($sformatf("FIFO_PEAK reads %0d after a clear in a stall with the FIFO full", first));
+        end
+      end
     end
   endtask
 
@@ -1682,10 +1719,16 @@ module bsdet_tb;
     wait_for_drain();
     if (stall_windows == 0)
       fail("no output stall with the FIFO full in which to sample LANE_STALLS");
+    if (!peak_cleared)
+      fail("no output stall with the FIFO full in which to clear FIFO_PEAK");
     reg_read(REG_FIFO_PEAK, peak);
     note($sformatf("FIFO_PEAK %0d", peak));
     if (peak < 125 || peak > 128)
       fail($sformatf("FIFO_PEAK reads %0d after the output stalled, expected a full FIFO", peak));
+    reg_write_value(REG_FIFO_PEAK, 32'hFFFF_FFFE);
+    reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, peak, "FIFO_PEAK after a write with bit 0 at 0");
+    reg_write_value(REG_FIFO_PEAK, 32'hFFFF_FFFF);
+    reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, 32'h0, "FIFO_PEAK after a clear with the FIFO empty");
 
     reg_read(REG_LANE_STALLS, stalls);
     note($sformatf("LANE_STALLS %0d", stalls));
@@ -1849,7 +1892,7 @@ module bsdet_tb;
 
     // reset values
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID reset value");
-    reg_expect(REG_SEARCH, 32'hFFFF_FFFF, 32'h28, "SEARCH reset value");
+    reg_expect(REG_SEARCH, 32'hFFFF_FFFF, SEARCH_RESET, "SEARCH reset value");
     reg_expect(REG_TRACK, 32'hFFFF_FFFF, 32'h10A, "TRACK reset value");
     reg_expect(REG_BLOCKS, 32'hFFFF_FFFF, 32'(BLOCKS), "BLOCKS_IN_USE reset value");
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset value");
@@ -1868,6 +1911,8 @@ module bsdet_tb;
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
     reg_write_value(REG_STATUS, 32'h7);
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    reg_write_value(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write of all ones");
     reg_write_value(REG_SLOTS, 32'h55);
     reg_expect(REG_SLOTS, 32'hFFFF_FFFF, 32'h0, "SLOTS after a write");
     reg_write_value(8'h20, 32'hFFFF_FFFF);
@@ -1925,10 +1970,128 @@ module bsdet_tb;
     while (reg_busy)
       @(posedge clk_reg);
     note($sformatf("%0d register polls during traffic", polls));
-    reg_expect(REG_STATUS, 32'h7, 32'h0, "STATUS after the last slot");
+    reg_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after the last slot");
+
+    // FIFO_PEAK clears only on a write with bit 0 at 1
+    reg_read(REG_FIFO_PEAK, value);
+    note($sformatf("FIFO_PEAK %0d", value));
+    if (value == 0 || value > 128)
+      fail($sformatf("FIFO_PEAK reads %0d after three slots", value));
     reg_write_value(REG_FIFO_PEAK, 32'h0);
-    reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, 32'h0, "FIFO_PEAK after a write with the FIFO empty");
+    reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, value, "FIFO_PEAK after a write of 0");
+    reg_write_value(REG_FIFO_PEAK, 32'hFFFF_FFFE);
+    reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, value, "FIFO_PEAK after a write with bit 0 at 0");
+    reg_write_value(REG_FIFO_PEAK, 32'h1);
+    reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, 32'h0, "FIFO_PEAK after a write of 1 with the FIFO empty");
     check_counters(3, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Wait until DROPPED reads a count, and give up once the stream has
+  // taken the first beat of slot limit_slot.
+  task automatic wait_dropped(input int count, input int limit_slot);
+    logic [31:0] value;
+    int          reads;
+
+    reads = 0;
+    do begin
+      reg_read(REG_DROPPED, value);
+      reads++;
+    end while (value != 32'(count) && !(limit_slot >= 0 && first_beat_taken[limit_slot]) && reads < 4000);
+    if (value != 32'(count))
+      fail($sformatf("DROPPED reads %0d after %0d reads, expected %0d", value, reads, count));
+    else
+      note($sformatf("DROPPED %0d after %0d reads", value, reads));
+  endtask
+
+  // DROP_SEEN through the drops of slots 10 and 11, a STATUS write with
+  // bit 3 at 0 and at 1, a register reset, and a core reset in slot 12.
+  task automatic run_status();
+    logic [31:0] value;
+    logic [31:0] peak;
+
+    watchdog(150.0);
+    read_case("malformed");
+    if (errors != 0)
+      return;
+    prepare(4);
+    configure(0);
+    ready_mode = READY_TOGGLE;
+    open_all();
+    traffic_on = 1'b1;
+
+    // no drop yet while slot 9 leaves
+    while (slot_received[0] == 0)
+      @(posedge clk_core);
+    reg_expect(REG_STATUS, DROP_SEEN, 32'h0, "STATUS while slot 9 runs");
+
+    // FIFO_PEAK in traffic, kept by a write with bit 0 at 0
+    reg_read(REG_FIFO_PEAK, peak);
+    reg_write_value(REG_FIFO_PEAK, 32'hFFFF_FFFE);
+    reg_read(REG_FIFO_PEAK, value);
+    note($sformatf("FIFO_PEAK %0d, then %0d after a write with bit 0 at 0", peak, value));
+    if (peak == 0 || value < peak || value > 128)
+      fail($sformatf("FIFO_PEAK reads %0d, then %0d after a write with bit 0 at 0", peak, value));
+    if (first_beat_taken[1])
+      fail("slot 10 began before the checks of slot 9 were done");
+
+    // drop of slot 10, then the writes to STATUS before slot 11 begins
+    wait_dropped(1, 2);
+    reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS after the drop of slot 10");
+
+    // writes with bit 3 at 1 to other registers leave it
+    reg_write_value(REG_SEARCH, search_value(0) | DROP_SEEN);
+    reg_write_value(REG_FIFO_PEAK, 32'hFFFF_FFFE);
+    reg_write_value(REG_VECTORS, 32'hFFFF_FFFF);
+    reg_write_value(8'h40, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS after writes with bit 3 at 1 to other registers");
+    reg_write_value(REG_STATUS, 32'hFFFF_FFF7);
+    reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS after a write with bit 3 at 0");
+    reg_write_value(REG_STATUS, DROP_SEEN);
+    reg_expect(REG_STATUS, DROP_SEEN, 32'h0, "STATUS after a write with bit 3 at 1");
+    if (first_beat_taken[2])
+      fail("slot 11 began before the STATUS clear was checked");
+    else
+      note("DROP_SEEN kept by a write with bit 3 at 0 and cleared by one at 1");
+
+    // drop of slot 11, kept through a register reset
+    wait_dropped(2, -1);
+    reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS after the drop of slot 11");
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy = 1'b1;
+    @(posedge clk_reg);
+    #(0.41 * REG_PERIOD);
+    note("register reset with DROP_SEEN set");
+    rst_reg_n = 1'b0;
+    repeat (4) @(posedge clk_reg);
+    #(0.37 * REG_PERIOD);
+    rst_reg_n = 1'b1;
+    reg_busy = 1'b0;
+    reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS in the first access after a register reset");
+    reg_expect(REG_SEARCH, 32'hFFFF_FFFF, search_value(0), "SEARCH after a register reset");
+
+    // core reset in slot 12 with DROP_SEEN set, read in the first access
+    wait_stream_at(3, 5 * 24 + 13, 7);
+    if (slot_received[3] == 0)
+      fail("slot 12 gave no vector ahead of the core reset");
+    note("core reset in slot 12 with DROP_SEEN set");
+    core_reset_low();
+    fork
+      begin
+        #5.0;
+        reg_expect(REG_STATUS, 32'hF, 32'h0, "STATUS in the first access after a core reset");
+        reg_expect(REG_SEARCH, 32'hFFFF_FFFF, SEARCH_RESET, "SEARCH after a core reset");
+        reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, 32'h0, "FIFO_PEAK after a core reset");
+      end
+      begin
+        repeat (5) @(posedge clk_core);
+        #35.0;
+        core_reset_high();
+      end
+    join
+    wait_for_drain();
+    reg_expect(REG_STATUS, 32'hF, 32'h0, "STATUS at the end");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
   endtask
 
   // A core reset in the middle of a load, a stray word where a header is
@@ -2151,6 +2314,19 @@ module bsdet_tb;
       fail($sformatf("no transfer on the %s port within 200 cycles after its reset", port));
   endtask
 
+  // The first access after a reset pulse reads SEARCH, FIFO_PEAK or STATUS
+  // in turn, so that each register is read first after a pulse of each pin.
+  // The stream side may still be in reset when STATUS is read, so bit 2 is
+  // left out.
+  task automatic first_access_after(input int pulse, input string pin, input logic [31:0] search,
+                                    input logic [31:0] peak, input logic [31:0] status);
+    case (pulse % 3)
+      0: reg_expect(REG_SEARCH, 32'h7F, search, $sformatf("SEARCH first after a %s reset pulse", pin));
+      1: reg_expect(REG_FIFO_PEAK, 32'hFFFF_FFFF, peak, $sformatf("FIFO_PEAK first after a %s reset pulse", pin));
+      default: reg_expect(REG_STATUS, 32'hB, status, $sformatf("STATUS first after a %s reset pulse", pin));
+    endcase
+  endtask
+
   task automatic run_reset_phase();
     logic [31:0] value;
     int          low_before;
@@ -2189,11 +2365,13 @@ module bsdet_tb;
       repeat (40) @(posedge clk_stream);
       if (stream_ready_low == low_before)
         fail("beam_tready stayed high through a 0.5 ns core reset pulse");
-      reg_expect(REG_SEARCH, 32'h7F, 32'h28, "SEARCH after a 0.5 ns core reset pulse");
+      first_access_after(i, "core", SEARCH_RESET, 32'h0, 32'h0);
+      reg_expect(REG_SEARCH, 32'h7F, SEARCH_RESET, "SEARCH after a 0.5 ns core reset pulse");
     end
     note("0.5 ns core pulses reset the core and the stream side");
 
     // stream pulses
+    reg_write_value(REG_SEARCH, 32'h17);
     for (int i = 0; i < 4; i++) begin
       low_before = stream_ready_low;
       @(posedge clk_stream);
@@ -2204,6 +2382,7 @@ module bsdet_tb;
       repeat (10) @(posedge clk_stream);
       if (stream_ready_low == low_before)
         fail("beam_tready stayed high through a 0.5 ns stream reset pulse");
+      first_access_after(i, "stream", 32'h17, 32'h0, 32'h0);
       repeat (30) @(posedge clk_stream);
     end
     note("0.5 ns stream pulses reset the stream side");
@@ -2238,6 +2417,7 @@ module bsdet_tb;
       end
       repeat (3) @(posedge clk_reg);
       reg_busy = 1'b0;
+      first_access_after(i, "register", 32'h36, 32'h0, 32'h0);
       reg_expect(REG_SEARCH, 32'h7F, 32'h36, "SEARCH kept through a register reset pulse");
     end
     note("0.5 ns register pulses reset the register side");
@@ -2264,6 +2444,7 @@ module bsdet_tb;
       "registers": run_registers();
       "load_framing": run_load_framing();
       "search": run_search();
+      "status": run_status();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (output_on && errors == 0)

@@ -126,14 +126,32 @@ module regs_tb;
   logic [31:0] last_read;
   int          last_cycles;
 
+  // The two clocks come back to the same phase every 1,695 ns, the least
+  // common multiple of their periods. An access that starts there is
+  // performed at the same core edge every time, which lets a test put an
+  // event into the cycle of a write.
+  localparam longint PATTERN_PS = 1695000;
+
+  task automatic wait_aligned();
+    do begin
+      @(negedge clk_reg);
+    end while ($time % PATTERN_PS != 0);
+  endtask
+
   // The host drives and samples on the falling edge of clk_reg. With
-  // at_once, the request goes out on the first falling edge.
-  task automatic access(bit write, logic [7:0] addr, logic [31:0] wdata, bit at_once = 1'b0);
+  // at_once, the request goes out on the first falling edge, and with
+  // aligned, on the first one at the start of the common period.
+  task automatic access(bit write, logic [7:0] addr, logic [31:0] wdata, bit at_once = 1'b0,
+                        bit aligned = 1'b0);
     int cycles;
     int limit;
     limit = 200;
-    @(negedge clk_reg);
-    if (!at_once) begin
+    if (aligned) begin
+      wait_aligned();
+    end else begin
+      @(negedge clk_reg);
+    end
+    if (!at_once && !aligned) begin
       @(negedge clk_reg);
     end
     reg_write = write;
@@ -185,7 +203,7 @@ module regs_tb;
 
   task automatic expect_reset_values();
     expect_read(8'h00, ID_VALUE);
-    expect_read(8'h01, 32'h0000_0028);
+    expect_read(8'h01, 32'h0000_0038);
     expect_read(8'h02, 32'h0000_010A);
     expect_read(8'h03, 32'(BLOCKS));
     expect_read(8'h04, 32'h0);
@@ -193,7 +211,66 @@ module regs_tb;
       expect_read(counter_addr(i), 32'h0);
     end
     expect_read(8'h11, 32'h0);
-    expect_ports(4'd8, 3'd2, 4'd10, 1'b1, 6'(BLOCKS));
+    expect_ports(4'd8, 3'd3, 4'd10, 1'b1, 6'(BLOCKS));
+  endtask
+
+  // Aligned accesses with a drop or a FIFO level change at a core edge
+  // counted from the start of the access, edge 1 being the first.
+  int write_edge;
+
+  task automatic drop_at(int edge_number);
+    #1;
+    repeat (edge_number - 1) @(posedge clk_core);
+    #100;
+    events[2] = 1'b1;
+    @(posedge clk_core);
+    #100;
+    events[2] = 1'b0;
+  endtask
+
+  task automatic level_at(int edge_number, logic [7:0] level);
+    #1;
+    repeat (edge_number - 1) @(posedge clk_core);
+    #100;
+    fifo_level = level;
+  endtask
+
+  // Find the core edge that performs an aligned write, from the flip limit
+  // output of a SEARCH write.
+  task automatic find_write_edge();
+    logic [3:0] old_limit;
+    old_limit = flip_limit;
+    write_edge = -1;
+    fork
+      access(1'b1, 8'h01, 32'(tenure) << 4 | (old_limit == 4'd4 ? 32'd5 : 32'd4), 1'b0, 1'b1);
+      begin
+        wait_aligned();
+        #1;
+        for (int k = 1; k < 400 && write_edge < 0; k++) begin
+          @(posedge clk_core);
+          #100;
+          if (flip_limit !== old_limit) begin
+            write_edge = k;
+          end
+        end
+      end
+    join
+    checks++;
+    if (write_edge < 0) begin
+      fail("the SEARCH write never reached the flip limit output");
+    end
+  endtask
+
+  // A STATUS write or read at the aligned start with a drop at edge
+  // write_edge + offset, from DROP_SEEN clear.
+  task automatic drop_near_access(bit write, logic [7:0] addr, int offset);
+    fork
+      access(write, addr, 32'h0000_0008, 1'b0, 1'b1);
+      begin
+        wait_aligned();
+        drop_at(write_edge + offset);
+      end
+    join
   endtask
 
   // Events, one-cycle pulses in the core domain
@@ -342,6 +419,81 @@ module regs_tb;
     end
     end_phase();
 
+    begin_phase("DROP_SEEN set by a drop, cleared by STATUS bit 3");
+    expect_read(8'h04, 32'h8);
+    write_reg(8'h01, 32'h0000_0078);
+    write_reg(8'h08, 32'hFFFF_FFFF);
+    write_reg(8'h11, 32'hFFFF_FFFE);
+    write_reg(8'h20, 32'hFFFF_FFFF);
+    expect_read(8'h04, 32'h8);
+    write_reg(8'h04, 32'hFFFF_FFF7);
+    expect_read(8'h04, 32'h8);
+    write_reg(8'h04, 32'h0000_0007);
+    expect_read(8'h04, 32'h8);
+    status_running = 1'b1;
+    status_stream_reset = 1'b1;
+    expect_read(8'h04, 32'hD);
+    write_reg(8'h04, 32'h0000_0008);
+    expect_read(8'h04, 32'h5);
+    status_running = 1'b0;
+    status_stream_reset = 1'b0;
+    pulse_events(2, 1);
+    expect_read(8'h04, 32'h8);
+    write_reg(8'h04, 32'hFFFF_FFFF);
+    expect_read(8'h04, 32'h0);
+    end_phase();
+
+    begin_phase("a drop in the cycle of a STATUS clear leaves DROP_SEEN set");
+    find_write_edge();
+    $display("  an aligned write is performed at core edge %0d", write_edge);
+    for (int offset = -2; offset <= 1; offset++) begin
+      drop_near_access(1'b1, 8'h04, offset);
+      repeat (4) @(posedge clk_core);
+      expect_read(8'h04, offset >= 0 ? 32'h8 : 32'h0);
+      write_reg(8'h04, 32'h8);
+    end
+    end_phase();
+
+    begin_phase("DROP_SEEN one cycle after a drop, DROPPED one cycle later");
+    begin
+      int seen_last;
+      int counted_last;
+      logic [31:0] dropped_before;
+      seen_last = -99;
+      counted_last = -99;
+
+      // Each read is aligned, so only the drop moves. A read must see a
+      // drop up to some offset and none later, and DROPPED one offset less.
+      for (int offset = -6; offset <= 3; offset++) begin
+        drop_near_access(1'b0, 8'h04, offset);
+        checks++;
+        if (last_read[3] && seen_last != offset - 1 && offset != -6) begin
+          fail($sformatf("STATUS read sees a drop at offset %0d after missing an earlier one", offset));
+        end
+        if (last_read[3]) begin
+          seen_last = offset;
+        end
+        write_reg(8'h04, 32'h8);
+        access(1'b0, 8'h0A, 32'h0);
+        dropped_before = last_read;
+        drop_near_access(1'b0, 8'h0A, offset);
+        if (last_read != dropped_before) begin
+          counted_last = offset;
+        end
+        write_reg(8'h04, 32'h8);
+      end
+      $display("  aligned reads see DROP_SEEN up to a drop at offset %0d and DROPPED up to %0d",
+               seen_last, counted_last);
+      checks++;
+      if (seen_last <= -6 || seen_last >= 3) begin
+        fail($sformatf("no read boundary between offsets -6 and 3 (last seen %0d)", seen_last));
+      end else if (counted_last != seen_last - 1) begin
+        fail($sformatf("DROPPED shows a drop up to offset %0d, expected %0d, one cycle after DROP_SEEN",
+                       counted_last, seen_last - 1));
+      end
+    end
+    end_phase();
+
     begin_phase("counters wrap at 32 bits");
     @(negedge clk_core);
     force dut.u_core.counts[4] = 32'hFFFF_FFFE;
@@ -352,7 +504,7 @@ module regs_tb;
     expect_read(8'h0C, 32'h0000_0001);
     end_phase();
 
-    begin_phase("FIFO_PEAK holds the highest level, cleared by a write");
+    begin_phase("FIFO_PEAK holds the highest level, cleared by a write with bit 0 at 1");
     @(posedge clk_core);
     fifo_level <= 8'd10;
     @(posedge clk_core);
@@ -362,15 +514,47 @@ module regs_tb;
     repeat (4) @(posedge clk_core);
     expect_read(8'h11, 32'd97);
     write_reg(8'h11, 32'h0);
+    expect_read(8'h11, 32'd97);
+    write_reg(8'h11, 32'hFFFF_FFFE);
+    expect_read(8'h11, 32'd97);
+    write_reg(8'h11, 32'h1);
     expect_read(8'h11, 32'd30);
     fifo_level <= 8'd0;
     write_reg(8'h11, 32'hFFFF_FFFF);
     expect_read(8'h11, 32'd0);
     end_phase();
 
-    begin_phase("core reset restores the configuration and clears the counters");
+    begin_phase("a FIFO_PEAK clear in the cycle of a new peak");
+    find_write_edge();
+    fifo_level = 8'd20;
+    repeat (4) @(posedge clk_core);
+    write_reg(8'h11, 32'h1);
+    expect_read(8'h11, 32'd20);
+
+    // The level rises in the clear's cycle and stays, so it is taken in
+    // the next cycle.
+    fork
+      access(1'b1, 8'h11, 32'h1, 1'b0, 1'b1);
+      begin
+        wait_aligned();
+        level_at(write_edge, 8'd60);
+      end
+    join
+    expect_read(8'h11, 32'd60);
+    fifo_level = 8'd0;
+    write_reg(8'h11, 32'h1);
+    expect_read(8'h11, 32'd0);
+    end_phase();
+
+    begin_phase("core reset restores the configuration and clears the counters and DROP_SEEN");
     write_reg(8'h01, 32'h0000_0015);
     pulse_events(0, 3);
+    pulse_events(2, 1);
+    @(posedge clk_core);
+    fifo_level <= 8'd44;
+    repeat (2) @(posedge clk_core);
+    fifo_level <= 8'd0;
+    expect_read(8'h04, 32'h8);
     @(posedge clk_core);
     rst_core_pin_n = 1'b0;
     repeat (10) @(posedge clk_core);
@@ -404,12 +588,28 @@ module regs_tb;
     end_phase();
 
     begin_phase("a read in the first cycle after a core reset ends");
+    write_reg(8'h01, 32'h0000_0015);
     @(posedge clk_core);
     rst_core_pin_n = 1'b0;
     repeat (5) @(posedge clk_core);
     rst_core_pin_n = 1'b1;
     wait (core_rst_n);
-    expect_read(8'h01, 32'h0000_0028, 1'b1);
+    expect_read(8'h01, 32'h0000_0038, 1'b1);
+
+    // FIFO_PEAK and STATUS first, each after a reset with a peak and a drop
+    for (int register_index = 0; register_index < 2; register_index++) begin
+      pulse_events(2, 1);
+      @(posedge clk_core);
+      fifo_level <= 8'd55;
+      repeat (2) @(posedge clk_core);
+      fifo_level <= 8'd0;
+      @(posedge clk_core);
+      rst_core_pin_n = 1'b0;
+      repeat (5) @(posedge clk_core);
+      rst_core_pin_n = 1'b1;
+      wait (core_rst_n);
+      expect_read(register_index == 0 ? 8'h11 : 8'h04, 32'h0, 1'b1);
+    end
     end_phase();
 
     begin_phase("a register reset drops the access in progress");
