@@ -150,6 +150,30 @@ proc report_corners {stage} {
   }
 }
 
+# Constrain and time the routed design as sign-off does: on the parasitics
+# of its kind of extraction (flow/extract.tcl), with the inputs of a gate
+# taken one at a time (a tool hook), and with recovery, removal and clock
+# gating checked. The layout tool's own extraction and its inputs that
+# switch together read up to 19 ps away from sign-off (correlation run 1).
+proc signoff_timing {spef sdc} {
+  if {$::timing_hook eq ""} {
+    error "signoff timing: no timing hook given, so a gate's inputs that carry one signal would switch together"
+  }
+  if {![file exists $spef]} {
+    error "signoff timing: no parasitics in $spef"
+  }
+  source $::timing_hook
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+
+  # Read the parasitics before the constraints, whose port delays take the
+  # register nearest the mean clock arrival as their reference. Without
+  # them another register was chosen, 1.2 ps earlier at FF.
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+}
+
 # cells without taps and fillers, and the SLVT share among them
 proc report_vt_share {stage} {
   set cells 0

@@ -62,6 +62,11 @@ set final_def     $layout_dir/final.def
 set final_netlist $layout_dir/final.v
 set final_gds     $layout_dir/bsdet.gds
 
+# parasitics and timing as sign-off reads them
+set extract_def   [file normalize [setting EXTRACT_DEF $final_def]]
+set final_spef    [file normalize [setting FINAL_SPEF $layout_dir/final.spef]]
+set timing_hook   [setting TIMING_HOOK ""]
+
 set picture_in    [file normalize [setting PICTURE_DEF $place_def]]
 set picture_out   [file normalize [setting PICTURE $project_root/runs/layout.png]]
 set picture_markers [setting PICTURE_MARKERS ""]
@@ -81,6 +86,10 @@ set macro_lefs [list \
   $platform_dir/lef/fakeregfile_128x64.lef]
 set track_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
+# The technology LEF gives the cut layers no resistance. The extraction for
+# timing puts the kit's via values on them (those of setRC.tcl, in ohms),
+# as sign-off's own extraction does.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # slow corner, SS 0.63 V 100 C
 set slow_liberty {}
