@@ -151,6 +151,30 @@ REPAIRED_DB := $(LAYOUT_DIR)/8_route_repair.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/bsdet.gds
+
+# The released layout of each revision is release 1.2's routed database
+# with the metal-only change of release 1.3 (make eco). The checks, the
+# views and the sign-off judge it. LAYOUT_SOURCE=flow points them at the
+# flow's own layout from synthesis (make gds) instead.
+LAYOUT_SOURCE ?= eco
+ECO_DIR := $(REVISION_BUILD)/eco
+ifeq ($(LAYOUT_SOURCE),eco)
+RESULT_DIR := $(ECO_DIR)
+BASE_RESULT_DIR := $(BUILD)/eco
+STRIP_RESULT_DIR := $(BUILD)/bsdet_strip/eco
+RESULT_TARGET := eco
+else ifeq ($(LAYOUT_SOURCE),flow)
+RESULT_DIR := $(LAYOUT_DIR)
+BASE_RESULT_DIR := $(BUILD)/layout
+STRIP_RESULT_DIR := $(BUILD)/bsdet_strip/layout
+RESULT_TARGET := gds
+else
+$(error LAYOUT_SOURCE is $(LAYOUT_SOURCE), expected eco or flow)
+endif
+RESULT_DEF := $(RESULT_DIR)/final.def
+RESULT_NETLIST := $(RESULT_DIR)/final.v
+RESULT_ODB := $(RESULT_DIR)/final.odb
+RESULT_GDS := $(RESULT_DIR)/bsdet.gds
 LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/common.tcl)
 
@@ -255,6 +279,145 @@ $(FINAL_GDS): $(LAYOUT_DIR)/gds.sha256
 
 gds: $(FINAL_GDS)
 
+# Release 1.2's routed databases, built again at the release's commit in a
+# worktree of its own with a clean environment, and taken only if they
+# match the checksums of the release notes. Later flow changes never touch
+# them.
+.PHONY: eco eco-both eco-timing
+ARCHIVE_COMMIT := 118db07
+ARCHIVE_TITLE := Routed databases of release 1.2
+ARCHIVE_DIR := $(BUILD)/release-1.2
+ARCHIVE_SOURCE := $(ARCHIVE_DIR)/source
+ARCHIVE_REVISION_DIR := $(ARCHIVE_DIR)/$(REVISION)
+ARCHIVE_LAYOUT := $(ARCHIVE_SOURCE)/$(patsubst $(BUILD)%,build%,$(LAYOUT_DIR))
+
+$(ARCHIVE_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,scripts/release_archive.py,$(ARCHIVE_COMMIT))
+
+$(ARCHIVE_DIR)/built: $(ARCHIVE_DIR)/inputs.sha256
+	test -e $(ARCHIVE_SOURCE)/.git || git worktree add --force --detach $(ARCHIVE_SOURCE) $(ARCHIVE_COMMIT)
+	test "$$(git -C $(ARCHIVE_SOURCE) rev-parse --short=7 HEAD)" = $(ARCHIVE_COMMIT)
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(MAKE) -C $(ARCHIVE_SOURCE) strip
+	touch $@
+
+$(ARCHIVE_REVISION_DIR)/final.def $(ARCHIVE_REVISION_DIR)/final.odb &: $(ARCHIVE_DIR)/built doc/release.rst scripts/release_archive.py
+	python3 scripts/release_archive.py --notes doc/release.rst --title "$(ARCHIVE_TITLE)" --revision $(REVISION) \
+	  --layout $(ARCHIVE_LAYOUT) --archive $(ARCHIVE_REVISION_DIR) --also scan_chains.txt
+	! python3 scripts/release_archive.py --notes tests/cases/bad_archive/release.rst --title "$(ARCHIVE_TITLE)" \
+	  --revision bsdet --layout tests/cases/bad_archive --archive $(ARCHIVE_DIR)/bad > $(ARCHIVE_DIR)/bad_archive.txt
+	grep -q '^FAIL bsdet final.odb: ' $(ARCHIVE_DIR)/bad_archive.txt
+
+# The metal-only change: the patch on the spares, found on the archived
+# DEF, then the stage that wires and routes it on the archived database
+# with the held layers kept, and the parasitics that sign-off extracts.
+ECO_LIBERTY = $(shell tclsh <<< 'source flow/settings.tcl; puts $$slow_liberty')
+export ECO_IN := $(abspath $(ARCHIVE_REVISION_DIR)/final.odb)
+export ECO_PATCH := $(abspath $(ECO_DIR)/patch.tcl)
+export ECO_HELD := $(abspath $(ECO_DIR)/held.txt)
+export ECO_DIR
+
+$(ECO_DIR)/patch.sha256: $(ARCHIVE_REVISION_DIR)/final.def FORCE
+	$(call stamp,$@,$(ARCHIVE_REVISION_DIR)/final.def $(ARCHIVE_REVISION_DIR)/scan_chains.txt scripts/eco_patch.py flow/settings.tcl,)
+
+$(ECO_DIR)/patch.tcl $(ECO_DIR)/plan.tsv $(ECO_DIR)/held.txt $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/patch.sha256
+	python3 scripts/eco_patch.py $(ARCHIVE_REVISION_DIR)/final.def $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
+	  --revision $(REVISION) --tcl $(ECO_DIR)/patch.tcl --table $(ECO_DIR)/plan.tsv --held $(ECO_DIR)/held.txt \
+	  --chains $(ARCHIVE_REVISION_DIR)/scan_chains.txt --chains-out $(ECO_DIR)/scan_chains.txt \
+	  2>&1 | tee $(ECO_DIR)/patch.log
+
+$(ECO_DIR)/eco.sha256: $(ECO_DIR)/patch.tcl FORCE
+	$(call stamp,$@,$(ARCHIVE_REVISION_DIR)/final.odb $(ECO_DIR)/patch.tcl $(ECO_DIR)/held.txt $(SDC_FILES) $(LAYOUT_COMMON) flow/eco.tcl $(ECO_ROUTING_HOOK),$(LAYOUT_WORDS))
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/eco.sha256
+	$(call layout_stage,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
+$(ECO_DIR)/gds.sha256: $(ECO_DIR)/final.def FORCE
+	$(call stamp,$@,$(ECO_DIR)/final.def flow/settings.tcl flow/gds.py,)
+
+$(ECO_DIR)/bsdet.gds: $(ECO_DIR)/gds.sha256
+	python3 flow/gds.py $(ECO_DIR)/final.def $@ $(GDS_ARGS) 2>&1 | tee $(ECO_DIR)/gds.log
+
+# parasitics for timing, by OpenROAD's own extraction as sign-off runs it,
+# of a routed DEF: $(call extraction,DEF,SPEF)
+define extraction
+EXTRACT_DEF=$(abspath $(1)) FINAL_SPEF=$(abspath $(2)) openroad -threads 4 -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(2).log
+endef
+
+$(ECO_DIR)/extract.sha256: $(ECO_DIR)/final.def FORCE
+	$(call stamp,$@,$(ECO_DIR)/final.def flow/settings.tcl flow/extract.tcl,)
+
+$(ECO_DIR)/final.spef: $(ECO_DIR)/extract.sha256
+	$(call extraction,$(ECO_DIR)/final.def,$@)
+
+$(ARCHIVE_REVISION_DIR)/extract.sha256: $(ARCHIVE_REVISION_DIR)/final.def FORCE
+	$(call stamp,$@,$(ARCHIVE_REVISION_DIR)/final.def flow/settings.tcl flow/extract.tcl,)
+
+$(ARCHIVE_REVISION_DIR)/final.spef: $(ARCHIVE_REVISION_DIR)/extract.sha256
+	$(call extraction,$(ARCHIVE_REVISION_DIR)/final.def,$@)
+
+# The change's gates, timed as sign-off times them, before on the archived
+# database and after on the changed one, and the worst endpoints of the
+# changed layout in each mode and corner.
+ECO_SLACK_INPUTS := $(ECO_DIR)/plan.tsv $(LAYOUT_COMMON) flow/eco_slack.tcl $(SDC_FILES) $(TIMING_HOOK)
+
+$(ECO_DIR)/reports/gates_before_%.tsv: $(ARCHIVE_REVISION_DIR)/final.spef $(ECO_SLACK_INPUTS)
+	$(call view_session,flow/eco_slack.tcl,$(ECO_DIR)/reports/gates_before_$*.log,SLACK_DB=$(abspath $(ARCHIVE_REVISION_DIR)/final.odb) FINAL_SPEF=$(abspath $<) SLACK_CORNER=$* ECO_PLAN=$(abspath $(ECO_DIR)/plan.tsv) ECO_SLACK=$(abspath $@))
+
+$(ECO_DIR)/reports/gates_after_%.tsv: $(ECO_DIR)/final.spef $(ECO_DIR)/final.odb $(ECO_SLACK_INPUTS)
+	$(call view_session,flow/eco_slack.tcl,$(ECO_DIR)/reports/gates_after_$*.log,SLACK_DB=$(abspath $(ECO_DIR)/final.odb) FINAL_SPEF=$(abspath $<) SLACK_CORNER=$* ECO_PLAN=$(abspath $(ECO_DIR)/plan.tsv) ECO_SLACK=$(abspath $@))
+
+SLACK_CHECKS := func_ss func_ff shift_ss shift_ff
+
+$(ECO_DIR)/reports/slack_%_signoff.tsv: $(ECO_DIR)/final.spef $(ECO_DIR)/final.odb $(LAYOUT_COMMON) flow/endpoint_slack.tcl $(SDC_FILES) $(SHIFT_SDC) $(TIMING_HOOK)
+	$(call view_session,flow/endpoint_slack.tcl,$(ECO_DIR)/reports/slack_$*.log,SLACK_DB=$(abspath $(ECO_DIR)/final.odb) FINAL_SPEF=$(abspath $<) SLACK_DIR=$(abspath $(ECO_DIR)/reports) SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)))
+
+$(ECO_DIR)/reports/eco_table.tsv: $(foreach when,before after,$(foreach corner,ss ff,$(ECO_DIR)/reports/gates_$(when)_$(corner).tsv)) scripts/eco_table.py
+	python3 scripts/eco_table.py $(ECO_DIR)/plan.tsv --out $@ \
+	  $(foreach when,before after,$(foreach corner,ss ff,--$(when)-$(corner) $(ECO_DIR)/reports/gates_$(when)_$(corner).tsv))
+
+eco-timing: $(ECO_DIR)/reports/eco_table.tsv $(foreach check,$(SLACK_CHECKS),$(ECO_DIR)/reports/slack_$(check)_signoff.tsv)
+	for check in $(SLACK_CHECKS); do \
+	  awk -F'\t' -v check=$$check 'NR > 1 && !seen[$$3]++ {printf "eco: %s %s worst %s ps at %s\n", check, $$3, $$5, $$6; if ($$5 < 0) bad = 1} END {exit bad}' \
+	    $(ECO_DIR)/reports/slack_$${check}_signoff.tsv || exit 1; \
+	done
+
+eco: $(ECO_DIR)/bsdet.gds eco-timing
+
+# The flow's own layout, timed the same way, and the comparison of a
+# layout's worst endpoints with a sign-off run's timing of it, which must
+# agree within 2 ps (design review, R9-1). The comparison then runs once on
+# a bad input, which it must fail.
+.PHONY: slack slack-check
+$(LAYOUT_DIR)/extract.sha256: $(FINAL_DEF) FORCE
+	$(call stamp,$@,$(FINAL_DEF) flow/settings.tcl flow/extract.tcl,)
+
+$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/extract.sha256
+	$(call extraction,$(FINAL_DEF),$@)
+
+$(LAYOUT_DIR)/reports/slack_%_signoff.tsv: $(LAYOUT_DIR)/final.spef $(FINAL_DEF) $(LAYOUT_COMMON) flow/endpoint_slack.tcl $(SDC_FILES) $(SHIFT_SDC) $(TIMING_HOOK)
+	$(call view_session,flow/endpoint_slack.tcl,$(LAYOUT_DIR)/reports/slack_$*.log,SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)))
+
+SLACK_LISTS := $(foreach check,$(SLACK_CHECKS),$(RESULT_DIR)/reports/slack_$(check)_signoff.tsv)
+SLACK_SIGNOFF ?= $(REVISION_BUILD)/signoff/timing
+
+slack: $(SLACK_LISTS)
+
+slack-check: $(SLACK_LISTS)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/compare_slack.py --signoff $(SLACK_SIGNOFF) $(SLACK_LISTS) | tee $(CHECK_DIR)/slack_check.txt
+	! python3 scripts/compare_slack.py --signoff tests/cases/bad_correlation/signoff tests/cases/bad_correlation/slack_func_ss_signoff.tsv \
+	  tests/cases/bad_correlation/slack_func_ff_signoff.tsv > $(CHECK_DIR)/bad_correlation.txt
+	grep 'FAIL' $(CHECK_DIR)/bad_correlation.txt
+	grep -q 'FAIL func ss setup: u_ingest.u_core.stage_words\[89\].* apart$$' $(CHECK_DIR)/bad_correlation.txt
+	grep -q 'FAIL func ss setup: u_search.held\[3\]\[856\].* is missing from sign-off' $(CHECK_DIR)/bad_correlation.txt
+	grep -q 'FAIL func ss setup: u_ingest.u_core.stage_words\[56\].* is missing from the flow' $(CHECK_DIR)/bad_correlation.txt
+	grep -q "slack 'n/a' is no number" $(CHECK_DIR)/bad_correlation.txt
+	grep -q '^SLACK FAIL' $(CHECK_DIR)/bad_correlation.txt
+
+eco-both:
+	$(MAKE) REVISION=bsdet eco
+	$(MAKE) REVISION=bsdet_strip eco
+
 # picture of the placed block, by OpenROAD, which reads the DEF
 $(LAYOUT_DIR)/picture.sha256: $(PLACED_DEF) FORCE
 	$(call stamp,$@,$(PLACED_DEF) flow/settings.tcl flow/picture.tcl,)
@@ -339,21 +502,21 @@ lanes-check:
 # floorplan, scan, clock, flow and threshold-voltage checks on the routed
 # layout; each also runs once on a bad input, which must fail
 # The reset simulation of the routed netlist takes its bad inputs in reset-x.
-layout-checks: $(FINAL_GDS) $(RESET_DIR)/cells.v
+layout-checks: $(FINAL_GDS) $(RESULT_GDS) $(RESET_DIR)/cells.v
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(LAYOUT_DIR)/1_floorplan.def
 	! python3 scripts/check_floorplan.py tests/cases/bad_floorplan/bsdet.def --floorplan tests/cases/bad_floorplan/bsdet.def --settings tests/cases/bad_floorplan/settings.tcl > $(CHECK_DIR)/bad_floorplan.txt
-	python3 scripts/check_scan.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt
-	python3 tests/cases/bad_scan/break_link.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(CHECK_DIR)/broken_scan.v
-	! python3 scripts/check_scan.py $(CHECK_DIR)/broken_scan.v $(LAYOUT_DIR)/scan_chains.txt > $(CHECK_DIR)/bad_scan.txt
+	for dir in $(sort $(LAYOUT_DIR) $(RESULT_DIR)); do python3 scripts/check_scan.py $$dir/final.v $$dir/scan_chains.txt || exit 1; done
+	python3 tests/cases/bad_scan/break_link.py $(RESULT_NETLIST) $(RESULT_DIR)/scan_chains.txt $(CHECK_DIR)/broken_scan.v
+	! python3 scripts/check_scan.py $(CHECK_DIR)/broken_scan.v $(RESULT_DIR)/scan_chains.txt > $(CHECK_DIR)/bad_scan.txt
 	python3 scripts/check_flow.py $(LAYOUT_DIR)/7_route.log $(LAYOUT_DIR)/8_route_repair.log
 	! python3 scripts/check_flow.py tests/cases/bad_flow/route.txt tests/cases/bad_flow/route_repair.txt --pending /dev/null > $(CHECK_DIR)/bad_flow.txt
 	grep -q '^FAIL flow_route_overflow' $(CHECK_DIR)/bad_flow.txt
 	python3 scripts/check_vt.py $(NETLIST)
-	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
+	for netlist in $(sort $(FINAL_NETLIST) $(RESULT_NETLIST)); do python3 scripts/check_vt.py $$netlist || exit 1; done
 	! python3 scripts/check_vt.py tests/cases/bad_vt/bsdet.v > $(CHECK_DIR)/bad_vt.txt
 	grep -q '^FAIL SLVT share' $(CHECK_DIR)/bad_vt.txt
-	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(LAYOUT_DIR)/final.v $(RESET_BENCH),$(CLOCK_PERIODS),$(CHECK_DIR)/reset_final.log)
+	$(call reset_simulate,reset_tb,$(RESET_DIR)/cells.v $(MACRO_MODELS) $(RESULT_NETLIST) $(RESET_BENCH),$(CLOCK_PERIODS),$(CHECK_DIR)/reset_final.log)
 
 # overflow stop of the route stage
 # With a 15% M6 reserve in the router's model (seven of the nine tracks of a
@@ -370,27 +533,35 @@ overflow-bad: $(GLOBAL_ROUTE_DB)
 	grep -q 'gcell edges over capacity after 6 net orders' $(CHECK_DIR)/bad_overflow/7_route.log
 
 # insertion delay and skew of the core tree with the macros' clock pins
-clock-check: export CLOCK_DB = $(abspath $(LAYOUT_DIR)/final.odb)
+clock-check: export CLOCK_DB = $(abspath $(RESULT_ODB))
 clock-check: export CLOCK_ESTIMATE = extraction
-clock-check: $(FINAL_DEF)
+clock-check: export CLOCK_ARRIVALS = $(abspath $(RESULT_DIR)/reports/clock_arrivals.tsv)
+clock-check: $(RESULT_DEF)
 	mkdir -p $(CHECK_DIR)
 	$(call layout_stage,flow/clock_arrivals.tcl,$(CHECK_DIR)/clock_arrivals.log)
-	python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv
-	! python3 scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
+	python3 scripts/check_clock.py $(RESULT_DIR)/reports/clock_arrivals.tsv
+	! python3 scripts/check_clock.py $(RESULT_DIR)/reports/clock_arrivals.tsv --skew-limit 1 > $(CHECK_DIR)/bad_clock.txt
 
 # spare islands of the routed layout and their reach from the registers
-# The bad case is judged at 30 um, the reach that its faults are drawn
-# for, whatever SPARE_DISTANCE is.
+# Both bad cases are judged at 30 um, the reach that their faults are drawn
+# for, whatever SPARE_DISTANCE is. The second is a metal-only change that
+# leaves a register without a free flop within twice the reach.
 .PHONY: spare-check
-spare-check: $(FINAL_DEF)
+spare-check: $(RESULT_DEF)
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_spares.py $(FINAL_DEF) $(SPARE_PLAN) --distance $(SPARE_DISTANCE) --islands $(CHECK_DIR)/spare_islands.tsv
+	python3 scripts/check_spares.py $(RESULT_DEF) $(SPARE_PLAN) --distance $(SPARE_DISTANCE) --islands $(CHECK_DIR)/spare_islands.tsv --use $(CHECK_DIR)/spare_use.tsv
 	! python3 scripts/check_spares.py tests/cases/bad_spares/bsdet.def $(SPARE_PLAN) --distance 30 > $(CHECK_DIR)/bad_spares.txt
 	grep '^FAIL' $(CHECK_DIR)/bad_spares.txt
 	grep -q '^FAIL island 002 content: flop 0 of 1$$' $(CHECK_DIR)/bad_spares.txt
 	grep -q '^FAIL register reach xor2: 1 of ' $(CHECK_DIR)/bad_spares.txt
 	grep -q '^FAIL macro pin reach flop: ' $(CHECK_DIR)/bad_spares.txt
 	grep -q '^SPARES FAIL$$' $(CHECK_DIR)/bad_spares.txt
+	! python3 scripts/check_spares.py tests/cases/bad_spares_used/bsdet.def $(SPARE_PLAN) --distance 30 > $(CHECK_DIR)/bad_spares_used.txt
+	grep -E '^(FAIL|WARN)' $(CHECK_DIR)/bad_spares_used.txt
+	grep -qF 'FAIL register u_search.flip_done$$_SDFF_PP0_: no free flop within 30 um' $(CHECK_DIR)/bad_spares_used.txt
+	grep -q '^WARN spare spare_001_flop_0 partly connected: ' $(CHECK_DIR)/bad_spares_used.txt
+	! grep -q '^FAIL register reach ' $(CHECK_DIR)/bad_spares_used.txt
+	grep -q '^SPARES FAIL$$' $(CHECK_DIR)/bad_spares_used.txt
 
 # hand-off views of the routed design
 # Each corner's timing view comes from a session of its own, and the check
@@ -399,46 +570,47 @@ VIEWS_DIR := $(REVISION_BUILD)/views
 VIEWS_WORK := $(REVISION_BUILD)/views_work
 export VIEWS_DIR VIEWS_WORK SHIFT_SDC
 FINAL_ODB := $(LAYOUT_DIR)/final.odb
+VIEW_LAYOUT := LAYOUT_DIR=$(abspath $(RESULT_DIR))
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEWS := $(addprefix $(VIEWS_DIR)/bsdet,.gds .lef .v _pins.csv) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bsdet_$(corner).lib $(VIEWS_DIR)/bsdet_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bsdet_$(mode).sdc)
-VIEW_INPUTS := $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(SDC_FILES) $(SHIFT_SDC) \
+VIEW_INPUTS := $(RESULT_ODB) $(RESULT_DEF) $(RESULT_NETLIST) $(RESULT_GDS) $(SDC_FILES) $(SHIFT_SDC) \
   $(LAYOUT_COMMON) flow/views_settings.tcl flow/abstract.tcl flow/timing_view.tcl flow/mode_sdc.tcl \
   scripts/pin_order.py
 
-$(VIEWS_WORK)/inputs.sha256: $(FINAL_GDS) FORCE
+$(VIEWS_WORK)/inputs.sha256: $(RESULT_GDS) FORCE
 	$(call stamp,$@,$(VIEW_INPUTS),$(LAYOUT_VERSION) $(VIEWS_THREADS))
 
 $(VIEWS_DIR)/bsdet.gds: $(VIEWS_WORK)/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $@
+	cp $(RESULT_GDS) $@
 
 $(VIEWS_DIR)/bsdet.v: $(VIEWS_WORK)/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_NETLIST) $@
+	cp $(RESULT_NETLIST) $@
 
 $(VIEWS_DIR)/bsdet_pins.csv: $(VIEWS_WORK)/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/pin_order.py $(FINAL_DEF) $@
+	python3 scripts/pin_order.py $(RESULT_DEF) $@
 
 $(VIEWS_DIR)/bsdet.lef: $(VIEWS_WORK)/inputs.sha256
-	$(call view_session,flow/abstract.tcl,$(VIEWS_WORK)/abstract.log)
+	$(call view_session,flow/abstract.tcl,$(VIEWS_WORK)/abstract.log,$(VIEW_LAYOUT))
 
 $(VIEWS_DIR)/bsdet_%.lib $(VIEWS_DIR)/bsdet_%.spef: $(VIEWS_WORK)/inputs.sha256
-	$(call view_session,flow/timing_view.tcl,$(VIEWS_WORK)/timing_$*.log,VIEW_CORNER=$*)
+	$(call view_session,flow/timing_view.tcl,$(VIEWS_WORK)/timing_$*.log,$(VIEW_LAYOUT) VIEW_CORNER=$*)
 
 $(VIEWS_DIR)/bsdet_%.sdc: $(VIEWS_WORK)/inputs.sha256
-	$(call view_session,flow/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,VIEW_MODE=$*)
+	$(call view_session,flow/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,$(VIEW_LAYOUT) VIEW_MODE=$*)
 
 views: $(VIEWS)
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_NETLIST)
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(RESULT_DEF) --gds $(RESULT_GDS) --netlist $(RESULT_NETLIST)
 	rm -rf $(CHECK_DIR)/bad_views
 	mkdir -p $(CHECK_DIR)/bad_views
 	ln -s $(abspath $(VIEWS)) $(CHECK_DIR)/bad_views/
 	cp --remove-destination tests/cases/bad_views/* $(CHECK_DIR)/bad_views/
-	! python3 scripts/check_views.py $(CHECK_DIR)/bad_views --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_NETLIST) > $(CHECK_DIR)/bad_views.txt
+	! python3 scripts/check_views.py $(CHECK_DIR)/bad_views --def $(RESULT_DEF) --gds $(RESULT_GDS) --netlist $(RESULT_NETLIST) > $(CHECK_DIR)/bad_views.txt
 	grep '^FAIL' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet.lef size' $(CHECK_DIR)/bad_views.txt
 	grep -q '^FAIL bsdet_ff.lib not empty' $(CHECK_DIR)/bad_views.txt
@@ -456,10 +628,10 @@ BAD_LIBERTY_DIR := $(PORT_TIMING_DIR)/bad
 LIBERTY_CHECK_CORNERS := ss ff
 
 $(PORT_TIMING_DIR)/flat_%.tsv: $(VIEWS_DIR)/bsdet_%.spef flow/port_timing.tcl
-	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/flat_$*.log,VIEW_CORNER=$*)
+	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/flat_$*.log,$(VIEW_LAYOUT) VIEW_CORNER=$*)
 
 $(PORT_TIMING_DIR)/model_%.tsv: $(VIEWS_DIR)/bsdet_%.lib $(VIEWS_DIR)/bsdet.lef $(VIEWS_DIR)/bsdet_func.sdc flow/port_timing.tcl
-	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/model_$*.log,VIEW_CORNER=$* PORT_TIMING_MODEL=$(abspath $<))
+	$(call view_session,flow/port_timing.tcl,$(PORT_TIMING_DIR)/model_$*.log,$(VIEW_LAYOUT) VIEW_CORNER=$* PORT_TIMING_MODEL=$(abspath $<))
 
 liberty-check: $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(PORT_TIMING_DIR)/flat_$(corner).tsv $(PORT_TIMING_DIR)/model_$(corner).tsv)
 	mkdir -p $(CHECK_DIR) $(BAD_LIBERTY_DIR)
@@ -470,7 +642,7 @@ liberty-check: $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(PORT_TIMING_DIR)/flat
 	done; \
 	exit $$status
 	python3 tests/cases/bad_liberty/shift_arc.py $(VIEWS_DIR)/bsdet_ss.lib $(BAD_LIBERTY_DIR)/bsdet_ss.lib
-	$(call view_session,flow/port_timing.tcl,$(BAD_LIBERTY_DIR)/model_ss.log,VIEW_CORNER=ss PORT_TIMING_MODEL=$(abspath $(BAD_LIBERTY_DIR))/bsdet_ss.lib PORT_TIMING_DIR=$(abspath $(BAD_LIBERTY_DIR)))
+	$(call view_session,flow/port_timing.tcl,$(BAD_LIBERTY_DIR)/model_ss.log,$(VIEW_LAYOUT) VIEW_CORNER=ss PORT_TIMING_MODEL=$(abspath $(BAD_LIBERTY_DIR))/bsdet_ss.lib PORT_TIMING_DIR=$(abspath $(BAD_LIBERTY_DIR)))
 	! python3 scripts/compare_port_timing.py $(PORT_TIMING_DIR)/flat_ss.tsv $(BAD_LIBERTY_DIR)/model_ss.tsv --corner ss > $(CHECK_DIR)/bad_liberty.txt
 	grep '^FAIL' $(CHECK_DIR)/bad_liberty.txt
 	grep -q '^FAIL load_data\[0\] setup ' $(CHECK_DIR)/bad_liberty.txt
@@ -488,7 +660,7 @@ HANDOFF_FILES := bsdet.lef $(foreach corner,$(VIEW_CORNERS),bsdet_$(corner).lib)
   $(foreach mode,$(VIEW_MODES),bsdet_$(mode).sdc)
 
 handoff: views
-	python3 scripts/handoff.py copy $(VIEWS_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES) --revision $(REVISION) --def $(FINAL_DEF)
+	python3 scripts/handoff.py copy $(VIEWS_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES) --revision $(REVISION) --def $(RESULT_DEF)
 
 handoff-check: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_FILES))
 	python3 scripts/handoff.py check $(VIEWS_DIR) $(HANDOFF_DIR) $(HANDOFF_FILES)
@@ -519,26 +691,26 @@ feed-check:
 # skew comes from the arrival table of clock-check when there is one, and
 # the strip's buffers are also held against the base's netlist.
 .PHONY: hold-report
-HOLD_ARRIVALS := $(LAYOUT_DIR)/reports/clock_arrivals.tsv
+HOLD_ARRIVALS := $(RESULT_DIR)/reports/clock_arrivals.tsv
 
 hold-report:
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/hold_buffers.py $(FINAL_NETLIST) $(FINAL_DEF) --revision $(REVISION) \
-	  --chains $(LAYOUT_DIR)/scan_chains.txt $(if $(wildcard $(HOLD_ARRIVALS)),--arrivals $(HOLD_ARRIVALS)) \
-	  $(if $(BASE_LAYOUT_DIR),--base $(BASE_LAYOUT_DIR)/final.v) --report $(CHECK_DIR)/hold_buffers.txt
+	python3 scripts/hold_buffers.py $(RESULT_NETLIST) $(RESULT_DEF) --revision $(REVISION) \
+	  --chains $(RESULT_DIR)/scan_chains.txt $(if $(wildcard $(HOLD_ARRIVALS)),--arrivals $(HOLD_ARRIVALS)) \
+	  $(if $(filter bsdet_strip,$(REVISION)),--base $(BASE_RESULT_DIR)/final.v) --report $(CHECK_DIR)/hold_buffers.txt
 
 # The strip revision, from the base's routed design, and the comparison of
 # the two revisions' pins. West, east and south pins must stay and the north
 # pins come down by the band. The comparison then runs once on a copy of the
 # strip's DEF with three faults, and must fail on each of the four pins that
 # the copy moves.
-STRIP_FINAL_DEF := $(BUILD)/bsdet_strip/layout/final.def
-BASE_FINAL_DEF := $(BUILD)/layout/final.def
+STRIP_FINAL_DEF := $(STRIP_RESULT_DIR)/final.def
+BASE_FINAL_DEF := $(BASE_RESULT_DIR)/final.def
 
 strip: gds
 	$(MAKE) REVISION=bsdet_strip gds
 
-pins-check: strip
+pins-check: $(if $(filter eco,$(LAYOUT_SOURCE)),eco-both,strip)
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/compare_pins.py $(BASE_FINAL_DEF) $(STRIP_FINAL_DEF) --report $(CHECK_DIR)/pins.txt
 	python3 tests/cases/bad_pins/break_pins.py $(STRIP_FINAL_DEF) $(CHECK_DIR)/bad_pins.def
@@ -560,9 +732,10 @@ SIGNOFF_JOBS ?= 6
 
 SIGNOFF_FLAGS ?=
 
-signoff-revision: gds equiv reset-x layout-checks clock-check spare-check feed-check views handoff-check liberty-check
+signoff-revision: gds equiv reset-x $(RESULT_TARGET) layout-checks clock-check spare-check feed-check views handoff-check liberty-check
 	/usr/bin/time -v -o $(REVISION_BUILD)/signoff-time.txt signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REVISION_BUILD)/signoff
 	grep -E 'Elapsed|Maximum resident' $(REVISION_BUILD)/signoff-time.txt
+	$(MAKE) slack-check
 
 # both revisions, one whole sign-off at a time
 signoff:

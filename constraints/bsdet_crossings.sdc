@@ -119,8 +119,9 @@ set_false_path -hold -from $from -to $to
 
 # register access, held words to core
 set from [get_cells {u_regs.u_port.access_write* u_regs.u_port.access_addr* u_regs.u_port.access_wdata*}]
-set to [get_cells u_regs.u_core.*]
+set to [get_cells {u_regs.u_core.* spare_*_flop_*}]
 # Bound the held access into the core's registers, which act on it only under the synchronized request.
+# The spare flops are among them, since the metal-only change of release 1.3 makes one of them DROP_SEEN.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
 # Leave hold unchecked, since the words stay still while the request is high.

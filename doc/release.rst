@@ -86,6 +86,24 @@ revision           file               bytes        SHA-256
 ``bsdet_strip``    bsdet_ff.spef      208,915,555  8adcac16579bac617471fafe40404bd1824b84400a9a6f878ab9e75b3430acab
 =================  =================  ===========  ================================================================
 
+Routed databases of release 1.2
+-------------------------------
+
+Release 1.3 takes its change in metal alone on the routed databases of
+release 1.2, exactly as released. The release run's clean clone built
+these at commit 118db07, and a build of that commit in a clean folder
+gives the same bytes. ``make eco`` builds that commit again and stops
+unless its databases match this table.
+
+=================  ==========  ===========  ================================================================
+revision           file        bytes        SHA-256
+=================  ==========  ===========  ================================================================
+``bsdet``          final.def   151,072,841  b90b8a5919782f21e9e1afe3295153036e9b34f85fe717358c4b2001225fa006
+``bsdet``          final.odb   274,010,934  b75f4c237ebe2665d8a3ece21f922115ffd5bb8f594c2e484f32c9f4cf28b484
+``bsdet_strip``    final.def   151,694,754  c2072019964f928280379e4126c400ce15fd336ac97ccb4d4ca1f96fb2349565
+``bsdet_strip``    final.odb   272,577,457  f5e8dacbe3dc5a1e021237c24a8245fb75b03b916ca7334fb71487f26aff123c
+=================  ==========  ===========  ================================================================
+
 Known limits
 ------------
 

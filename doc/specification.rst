@@ -780,8 +780,9 @@ flop is on the clock of most registers in its bin, so that the tree
 builder balances it and a fix that uses it disturbs no leaf of the tree.
 That puts the flops near the ingest FIFO's write side on clk_stream and
 those beside the register port on clk_reg. It is on no scan chain,
-because it holds a constant. A fix that uses it joins it to the nearest
-chain through its SI, SE and QN pins. Spares are named
+because it holds a constant. A fix that uses it can join it to the
+nearest chain through its SI, SE and QN pins where the link's nets allow,
+and otherwise leaves it off the chains ("Metal-only change 1"). Spares are named
 ``spare_<island>_<kind>_<n>`` and ties ``spare_<island>_tie``, so
 ``spare_*`` finds them all.
 
@@ -796,8 +797,105 @@ its own. The strip's placement moves the same 160 islands into its own
 logic by the same rule. scripts/check_spares.py reads a routed DEF,
 reports the islands and their cells, and fails unless every island holds
 the planned cells and every register and macro signal pin has each kind
-within 30 um. It runs
-in CI on both revisions, and fails on the bad case in tests/cases.
+within 30 um. It runs in CI on both revisions, and fails on the bad cases
+in tests/cases.
+
+After a metal-only change, a spare counts as free only while every input
+is still on its island's tie (a flop's CLK on its clock tree) and its
+output drives nothing, and the reach rule applies to the free spares
+alone. A register may lose the free spare of a kind within the reach, but
+must keep one within twice the reach (60 um); the check names every
+register that has none within the reach. A spare flop that a change turns
+into a register counts as a register. Macro pins keep the 30 um rule.
+
+Metal-only change 1
+-------------------
+
+Release 1.3 changes three behaviours of the register map
+("Beamspace detector slice: interface", "Register port"): SEARCH resets
+to 0x00000038, FIFO_PEAK clears only on a write with bit 0 at 1, and
+STATUS[3] is the sticky DROP_SEEN. Release 1.2's base layers stand, so
+both revisions take the change through their spares, in metal alone.
+
+Start. Each revision starts from its own routed database of release 1.2
+exactly as released (commit 118db07), never from a rebuild by later
+scripts. The project commits no routed database, so ``make eco`` builds
+commit 118db07 again in a worktree of its own, with a clean environment,
+and takes its final DEF and database only if both match the SHA-256 sums
+that the release notes ("Beamspace detector slice: release 1.3", "Routed
+databases of release 1.2") give for them. The rebuild gave the same bytes
+on this machine in release run 3 and again here. A build that differs
+stops the stage.
+
+The patch. scripts/eco_patch.py reads the archived DEF and finds each
+change point by name or by logic function. Registers keep their RTL
+names through synthesis, and a net is found by its truth table over the
+access registers (address, write, request, done) and the core reset
+synchronizer. Each gate goes onto the free spare of its kind nearest to
+the pins that it joins, and every net that the change touches must have
+no wire on the held layers, because the router routes a touched net anew.
+Where the first net of a function has such wire, another copy of it is
+taken. The script then checks each changed function against the register
+map on 4,096 random words, and writes the patch and a table of gates.
+
+====  =============================  =========  ==========================================
+item  function                       spares     connection
+====  =============================  =========  ==========================================
+C1    tenure[0] D = reset OR D       AO22       the core reset level into the D of
+                                                tenure[0], so the bit resets to 1
+C2    clear term AND wdata[0]        NOR2       ~peak_decode NOR ~wdata[0] replaces the
+                                                address decode input of the gate that
+                                                forms "clear or reset" for FIFO_PEAK
+C3    DROP_SEEN                      flop, AO22 next = (dropped AND not reset) OR (not
+                                                reset AND seen AND NOT clear), with the
+                                                dropped event's level from an inverter
+                                                beside its register
+C3    clear                          NOR2, INV, perform, STATUS decode, write and
+                                     NAND2,     wdata[3], from the held access words
+                                     NOR2
+C3    read                           NAND2,     access_rdata[3] D = old D OR (perform AND
+                                     NOR2, AO22 STATUS decode AND seen)
+====  =============================  =========  ==========================================
+
+Twelve spares serve each revision: a flop, three AO22, five NOR2, one
+NAND2 and two INV, all LVT. The dropped event's register stands about 130
+um north of the register port, so one net of the change is that long, and
+its path keeps over 170 ps of setup slack. Each revision's table of gates,
+spares, islands, distances and the slack of each path before and after
+the change at SS and FF is in its run record.
+
+DROP_SEEN is a spare flop on clk_core, and it joins the core chain whose
+flop stands nearest to it, in metal. Its SI takes the net that fed that
+flop's SI, its SE the scan enable net of that flop, and its QN feeds that
+flop's SI, so the chain grows by one flop and every flop after it on the
+chain gains one inversion. Both nets must have no held wire. The patch
+writes the changed chain list, and the scan check shifts a pattern through
+every chain of the changed netlist against it. The new link is short, so
+its hold in the shift mode rests on the clock tree's balance between the
+two flops; the stage's timing of the shift mode covers it. Sign-off's
+equiv and rtl checks match the flop to the RTL's drop_seen by its
+next-state function, since they take renamed registers, and compare scan
+in the functional mode only. The frozen check sees no cell added, moved or
+removed.
+
+Masks. The change may route on M1 to M4 and the cuts V1 to V3 alone, so
+seven masks change: M1, V1, M2, V2, M3, V3 and M4. The stage holds V4 and
+everything above it, the clock trunk's M5 to M7 among them. It fixes every
+net that has wire there, and keeps the touched nets and every net within
+10 um of their pins on M2 to M4, since the router moves sound wires to
+make way. The frozen check of each sign-off holds base_layers, pins,
+outline and the layers from V4 up against the archived DEF.
+
+The stage. ``make eco`` (``REVISION=bsdet_strip`` for the strip) runs on
+the archived database: the patch, incremental global routing, the wires
+of the touched nets destroyed, detailed routing of the touched nets with
+the held layers kept, and extraction as sign-off extracts. It then times
+the gates of the change before (on the archived database) and after, and
+the 100 worst endpoints of each mode and corner, as sign-off times them
+(design review, R9-1), and fails on negative slack. No repair is needed,
+and none would be possible without new cells. The layout stages run at 8
+threads and the timing at 4, so a rerun gives the same bytes.
+
 
 Revisions
 ---------

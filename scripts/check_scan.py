@@ -390,10 +390,12 @@ def main():
                     f"{len(listed)} chains listed, {len(expected)} expected"
                     + (f", ports missing: {', '.join(missing[:4])}" if missing else ""))
 
-        # Spare flops stay off the chains with SE tied low, by plan.
+        # Spare flops stay off the chains with SE tied low, by plan, unless
+        # a metal-only change has joined one to a chain as a register.
         all_scan = sorted(name for name, (master, _) in design["instances"].items() if netlist.kind(master) == "scan")
-        spares = [name for name in all_scan if name.startswith(settings["spare_prefix"])]
-        scan_flops = [name for name in all_scan if not name.startswith(settings["spare_prefix"])]
+        joined = {entry["instance"] for entries in listed.values() for entry in entries}
+        spares = [name for name in all_scan if name.startswith(settings["spare_prefix"]) and name not in joined]
+        scan_flops = [name for name in all_scan if not name.startswith(settings["spare_prefix"]) or name in joined]
         live_spares = [name for name in spares
                        if netlist.source(design["instances"][name][1].get("SE", ""))[0] != "const"]
         report.item("spare flops", not live_spares,

@@ -3,8 +3,15 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bsdet.v"
-def = "build/layout/final.def"
-gds = "build/layout/bsdet.gds"
+def = "build/eco/final.def"
+gds = "build/eco/bsdet.gds"
+
+# every cell, pin and held layer of release 1.2's base stays
+[frozen]
+start = "build/release-1.2/bsdet/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.3 changes release 1.2's routed database in metal alone, on M1 to M4 and the vias below V4, so every cell, pin shape and the outline stay, and so do the wires and vias from V4 up, the clock trunk's among them"
 
 [[mode]]
 name = "func"

@@ -1,19 +1,19 @@
 include = ["signoff/bsdet.limits.toml", "signoff/bsdet_strip.feed.toml"]
 design = "design.json"
 
-# The strip revision starts from the base's signed-off netlist, so the
-# equivalence check compares it with that.
+# The released strip revision is release 1.2's strip with the metal-only
+# change, judged against the resynthesized RTL like the base.
 [files]
-synth = "build/layout/final.v"
-def = "build/bsdet_strip/layout/final.def"
-gds = "build/bsdet_strip/layout/bsdet.gds"
+synth = "build/synth/bsdet.v"
+def = "build/bsdet_strip/eco/final.def"
+gds = "build/bsdet_strip/eco/bsdet.gds"
 
-# only buffering and sizing may change the base's logic, and every pin keeps
-# its edge and order
+# every cell, pin and held layer of release 1.2's strip stays
 [frozen]
-start = "build/layout/final.def"
-keep = ["logic", "pin_order"]
-reason = "the strip revision keeps the signed-off netlist of the base and its pin order, and moves the north pins with the edge"
+start = "build/release-1.2/bsdet_strip/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.3 changes release 1.2's routed database in metal alone, on M1 to M4 and the vias below V4, so every cell, pin shape and the outline stay, and so do the wires and vias from V4 up, the clock trunk's among them"
 
 [[mode]]
 name = "func"

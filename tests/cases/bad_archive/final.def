@@ -1,0 +1,1 @@
+A stand-in for a routed DEF, for the archive check's bad case
