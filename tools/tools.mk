@@ -125,3 +125,8 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# the metal-only change's routing layers, and gate inputs one at a time in
+# the timing that judges it, as sign-off's timer takes them
+export ECO_ROUTING_HOOK := tools/hooks/eco_routing.tcl
+export TIMING_HOOK := tools/hooks/signoff_timing.tcl
