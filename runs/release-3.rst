@@ -4,7 +4,7 @@ Release run 3: both revisions of layout run 13 from a fresh clone, with --releas
 A fresh clone of the working repository, with an empty build folder and
 an empty home, rebuilt both revisions (layout run 13 and strip layout run
 10) and ran both sign-offs with ``--release``, in which nothing may be
-open. It ran in two steps, in /var/cache/rel3 beside the working copy:
+open. It ran in two steps, in a clone of its own beside the working copy:
 
 1. In a clone of commit ea116a1, the commit of the layout scripts, ``make
    gds equiv reset-x layout-checks clock-check spare-check feed-check
