@@ -938,19 +938,38 @@ def main():
     if points:
         say(f"measuring the reach of {len(points)} signal pins on {measured} macros to each of {len(plan)} kinds")
         points = numpy.array(points, dtype=float)
+        # As for registers, a pin that had the kind within the reach before
+        # the change may be left without a free one, and fails only beyond
+        # twice the reach; such pins are counted by macro.
         for kind, (master, _) in plan.items():
             usable = targets(kind, master, True)
-            if not usable:
+            every = targets(kind, master, False)
+            if not usable or not every:
                 judge(False, f"macro pin reach {kind}: no placed free {kind} spare of {master}")
                 continue
             distance, spare = reach_from(points, usable)
-            far = int(numpy.count_nonzero(distance > limit))
-            worst = int(distance.argmax())
+            any_distance, _ = reach_from(points, every)
+            unplanned = any_distance > limit
+            left = (distance > limit) & ~unplanned
+            worst = int(numpy.where(unplanned, any_distance, distance).argmax())
             detail = (f"worst {names[worst]} at {where(points[worst])}, {microns(distance[worst]):.2f} um "
                       f"from {spare[worst]['name']}")
-            if far:
-                judge(False, f"macro pin reach {kind}: {far} of {len(points)} macro pins have no free {kind} "
-                      f"within {args.distance:g} um; {detail}")
+            if unplanned.any():
+                judge(False, f"macro pin reach {kind}: {int(unplanned.sum())} of {len(points)} macro pins have "
+                      f"no free {kind} within {args.distance:g} um; {detail}")
+            elif (distance[left] > 2 * limit).any():
+                judge(False, f"macro pin reach {kind}: {int((distance[left] > 2 * limit).sum())} macro pins "
+                      f"left by the change without a free {kind} within twice the reach; {detail}")
+            elif left.any():
+                judge(True, f"macro pin reach {kind}: {len(points) - int(left.sum())} of {len(points)} macro pins "
+                      f"within {args.distance:g} um of a free {kind}, {int(left.sum())} left without one by the "
+                      f"change, all within twice the reach; {detail}")
+                by_macro = {}
+                for position in numpy.flatnonzero(left):
+                    by_macro.setdefault(names[position].rsplit("/", 1)[0], []).append(microns(distance[position]))
+                for block, values in sorted(by_macro.items()):
+                    warn(f"macro {block}: {len(values)} pins without a free {kind} within "
+                         f"{args.distance:g} um, the farthest {max(values):.2f} um from one")
             else:
                 judge(True, f"macro pin reach {kind}: all {len(points)} macro pins within "
                       f"{args.distance:g} um of a free {kind}; {detail}")
