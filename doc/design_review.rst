@@ -18,7 +18,12 @@ spare cells (specification, "Spare cells") was reviewed before its layout
 by a reviewer given only the requirements and that plan, who worked a fix
 at each revision's worst setup endpoint, a changed reset value, a flop
 added to the output stage and the utilization of both revisions through
-it, and added R8-1 to R8-5. A later change to the architecture gets the same review: a
+it, and added R8-1 to R8-5. A review of release 1.2 added R9-1 to R9-3. The
+plan of the first metal-only change (specification, "Metal-only change
+1") was reviewed by a reviewer given only the requirements, the interface
+and that plan with its tables of gates and slacks, who worked each gate,
+the touched paths at SS and FF, the scan link in the shift mode, the held
+layers and the strip's islands, and added the R10 findings. A later change to the architecture gets the same review: a
 reviewer with only the requirements and the changed specification works
 concrete cases, and each finding adds a row here.
 
@@ -550,6 +555,132 @@ Findings
      - low
      - The plan states the bound of about five bits.
      - Specification, "Spare cells".
+   * - R9-1
+     - The flow's extraction read +10.1 ps of setup in both layouts of
+       release 1.2, and sign-off read +1.6 ps (base) and +3.7 ps (strip)
+       on the same databases, so the flow's 10 ps aim did not reach
+       sign-off.
+     - high
+     - The layout tool's own extraction gave 5% more capacitance, and it
+       timed a gate's inputs that carry one signal as switching together.
+       Routed layouts are now timed on OpenROAD's extraction of the DEF
+       with the kit's via resistances, gate inputs one at a time and the
+       SPEF read before the SDC. The ECO stage judges its result that way.
+       The route repair stage still repairs on its own extraction, and a
+       later base-layer revision takes the corrected aim.
+     - Correlation run 1: the 100 worst setup and hold endpoints of every
+       check agree with sign-off within 0.5 ps in both revisions of
+       release 1.2; make slack-check after each sign-off of release 1.3.
+   * - R9-2
+     - The strip's bands' mean clock arrivals drift 15 ps apart after
+       routing (skew 47.5 ps at SS against the 45 ps aim).
+     - medium
+     - Traced: the global-route stage's tree repair balanced the bands
+       against a detoured global route of the lanes line and resized 212
+       buffers of the other bands, which stayed after the route stage
+       routed the line straight. A later base-layer revision balances the
+       trees on extracted wires, checks the trunk nets' global routes
+       against their length limits, and aims the line repeaters at band
+       edges. Release 1.3 keeps the trunk's layers, so it only measures.
+     - Clock drift run 1 (measurement; no fix tried).
+   * - R9-3
+     - The record of release run 3 named a folder of the build machine.
+     - low
+     - Records name folders relative to the checkout.
+     - Release run 3's record.
+   * - R10-1
+     - The spare flops beside the register port are on clk_reg, and the
+       patch picks the nearest free flop, so DROP_SEEN could land on the
+       register clock and miss one-cycle drops.
+     - high
+     - The patch takes a flop as free only when its clock pin is on
+       clk_core's tree. spare_008_flop_0 (base) and spare_010_flop_0
+       (strip) are core flops.
+     - Spare check of ECO run 1 (both revisions): "clk_core 146 free and
+       1 used, clk_reg 1 free and 0 used".
+   * - R10-2
+     - One INVx2 drives the dropped event 163 um (base) and 136 um (strip)
+       on M2 to M4; the plan's cost rule gives 365 to 440 ps for that
+       length, and the transition could break the limit.
+     - medium
+     - Measured, no repeater needed: 260 ps transition at the AO22 input
+       (limit 320 ps) and +307 ps (base), +306 ps (strip) of setup through
+       the inverter, +233 ps and +178 ps through the AO22, at SS.
+     - ECO run 1, gate tables and the transition report at SS.
+   * - R10-3
+     - The base's change takes both LVT NOR2 and the AO22 of islands 004
+       and 008, which leaves registers and the first channel bank's pins
+       near the south edge without a free spare of those kinds within
+       30 um.
+     - medium
+     - The specification states the rule after a metal-only change: a
+       register or macro pin may lose the free spare of a kind within the
+       reach and must keep one within twice the reach. In the base 65
+       registers and 63 (NOR2) and 88 (AO22) pins of u_chan1 are named,
+       the farthest 45.5 um from a free spare; the strip has 2.
+     - Spare check of ECO run 1 (both revisions pass).
+   * - R10-4
+     - DROP_SEEN joins a chain by two new links whose shift-mode hold at
+       FF is not in the plan's tables, and the chain list is the patch's
+       own.
+     - medium
+     - Measured in the shift mode at FF: +30.9 ps into the spare's SI and
+       +29.4 ps into the next flop's SI (base), +29.4 and +32.6 ps
+       (strip). The scan check traces each chain from the netlist and
+       fails where it differs from the list. The integration notes give
+       the longer chain and its extra inversion.
+     - ECO run 1; scan check of both revisions.
+   * - R10-5
+     - The random check of the patch can miss a wrong pin pairing, a
+       reset polarity or a perform that differs from the read register's
+       enable.
+     - medium
+     - Sign-off's equiv (against the resynthesized netlist) and rtl
+       (against the RTL) prove each revision's routed netlist register by
+       register.
+     - Sign-off run 7 and strip sign-off run 5.
+   * - R10-6
+     - A timing exception or crossing entry written by hierarchy could
+       miss the spare flop that becomes DROP_SEEN.
+     - medium
+     - The crossing bound of the held access words now takes the spare
+       flops with the core's registers; the sign-off's crossing entry of
+       those words names their sources only.
+     - Sign-off runs 7 and strip 5 (constrained, exceptions, crossings).
+   * - R10-7
+     - The router may move nets beside the long route onto the held
+       layers.
+     - medium
+     - The stage fixes every net with wire from V4 up for the route and
+       keeps the nets within 10 um of the touched pins on M2 to M4; the
+       frozen check compares V4 to M9 with the archive.
+     - Frozen check of ECO run 1, both revisions: 0 changes.
+   * - R10-8
+     - The gate table leaves out existing paths on nets that only gain a
+       load, such as the dropped event's register.
+     - low
+     - The stage also lists the 100 worst endpoints of each mode and
+       corner after the change, and fails on negative slack.
+     - ECO run 1.
+   * - R10-9
+     - A drop and a STATUS clear in one core cycle can't be aimed from
+       the ports, so the chip bench leaves the set-over-clear priority to
+       the register unit's bench, which the mutant check does not run. A
+       stream reset with DROP_SEEN set is untested.
+     - medium
+     - The register unit's bench sweeps the drop cycle by cycle around
+       the clear; the four-state reset run of the routed netlists reads no
+       X. The two untested cases stay listed in the README.
+     - Register unit bench; make reset-x and layout-checks on the ECO
+       netlists. Not covered at the ports.
+   * - R10-10
+     - The revisions now differ in their spares, the clear term's pin and
+       the chain that DROP_SEEN joins.
+     - low
+     - Each revision is proven against the RTL and the resynthesized
+       netlist, the pin comparison holds their pins, and the integration
+       notes give each revision's chain.
+     - Sign-off runs 7 and strip 5; make pins-check.
 
 The same review left outcomes open that the interface now states: the
 ``BLOCKS_IN_USE`` value taken with a load's header, register writes during

@@ -806,7 +806,9 @@ output drives nothing, and the reach rule applies to the free spares
 alone. A register may lose the free spare of a kind within the reach, but
 must keep one within twice the reach (60 um); the check names every
 register that has none within the reach. A spare flop that a change turns
-into a register counts as a register. Macro pins keep the 30 um rule.
+into a register counts as a register. A macro's signal pins follow the
+same rule, and the check counts by macro the pins that have none within
+the reach.
 
 Metal-only change 1
 -------------------
