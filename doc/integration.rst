@@ -567,5 +567,16 @@ must write SEARCH after each core reset. You can poll STATUS for DROP_SEEN
 instead of comparing DROPPED between reads. Section "Register port" of
 "Beamspace detector slice: interface" gives the exact behaviour.
 
-The layout figures in this document are those of release 1.2. They have
-not been measured again on the RTL of release 1.3.
+Both revisions of release 1.3 are release 1.2's layouts with the change
+made in metal alone, on twelve spare cells of each ("Beamspace detector
+slice: specification", "Metal-only change 1"). The outline, the pins,
+the cells and their places, the clock trunk and the supply grid are those
+of release 1.2. The flop that holds DROP_SEEN joins a core scan chain, so
+one chain is one flop longer and every flop after it on that chain is
+inverted once more: chain 1 of the base (1,631 flops, DROP_SEEN after the
+first 1,612) and chain 2 of the strip revision (1,632 flops, DROP_SEEN
+after the first 4). Scan patterns of release 1.2 must be regenerated from the hand-off
+netlist of release 1.3. The hand-off views are rebuilt from the changed
+layouts. The layout figures elsewhere in this document are those of
+release 1.2, which the change leaves as they were within the figures that
+the release notes give.

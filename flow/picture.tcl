@@ -47,6 +47,16 @@ if {$picture_markers ne ""} {
   gui::select_marker_category $markers
 }
 
+# highlight the nets of a metal-only change, listed one a line
+set highlight [setting PICTURE_HIGHLIGHT ""]
+if {$highlight ne ""} {
+  set file [open $highlight]
+  foreach name [split [string trim [read $file]] \n] {
+    select -type Net -name $name -highlight 0
+  }
+  close $file
+}
+
 # Without an explicit area the first image of a session comes out empty.
 # The area keeps the base's height, so that the strip revision's picture
 # shows the band that it cedes along the north edge.
