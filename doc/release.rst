@@ -1,31 +1,43 @@
-Beamspace detector slice: release 1.2
+Beamspace detector slice: release 1.3
 =====================================
 
-Release 1.2 hands over both revisions of the block: the base ``bsdet``
-with the full outline, and ``bsdet_strip``, which cedes a band of 10.53 um
-along the north edge to the channel estimator. Both were built from commit
-ea116a1 (layout scripts) and passed a whole sign-off with ``--release``,
-in which nothing may be open, at commit 118db07 (runs/release-3.rst).
+Release 1.3 hands over both revisions of the block, the base ``bsdet``
+and ``bsdet_strip``, which cedes a band of 10.53 um along the north edge
+to the channel estimator, with the register map changed in three
+behaviours ("Beamspace detector slice: interface", "Register port"):
 
-It replaces release 1.1 (commit 27872f2, runs/release-2.rst), whose
-layouts were layout run 12 and strip layout run 9. Release 1.2's layouts
-(layout run 13 and strip layout run 10) add:
+- SEARCH resets to 0x00000038, a tabu tenure of 3;
+- FIFO_PEAK is cleared only by a write with bit 0 at 1;
+- STATUS[3] is DROP_SEEN, set after a slot is dropped at its start and
+  cleared by a write with bit 3 at 1 or a core reset.
 
-- 160 islands of spare cells in each revision for fixes in metal alone:
-  1,920 spares (NAND2, NOR2, INV, AO22, XOR2 and scan flops in LVT, and
-  NAND2, NOR2 and INV in SLVT) and 160 tie cells, 1.9% of the placed
-  cells, every register and macro signal pin within 30 um of each kind
-  ("Beamspace detector slice: integration", "Spare cells");
-- a core clock tree whose root, trunk and branch lines are laid out from
-  the floorplan, and SLVT clock buffers (core insertion 316.7 and 310.0
-  ps, skew 38.9 and 47.5 ps at SS in the clock check);
-- M7 edge straps beside the supply straps along the core's south and
-  north edges, which bring the VSS drop to 1.38% and 1.30% and add supply
-  pin shapes to the abstract (416 VDD and 418 VSS feed points).
+Release 1.2's base layers stand. Each revision is its routed database of
+release 1.2 (commit 118db07, checked against the sums below) with the
+change made in metal alone on twelve of its spare cells
+("Beamspace detector slice: specification", "Metal-only change 1"; ECO
+run 1). The outline, the pins, every cell and its place, the clock trunk
+and the supply grid are those of release 1.2.
 
-The outline and the signal pins are unchanged. The supply pins gain the
-edge straps; the cells, the wires, the Liberty models and the reference
-registers of the SDC views are new (handoff/).
+Masks. Seven masks change: M1, V1, M2, V2, M3, V3 and M4. V4 to V8, M5 to
+M9 and every base layer are those of release 1.2, which each sign-off's
+frozen check holds against the archived database.
+
+Spares. Each revision uses twelve spares and leaves 1,908 free: one
+SDFHx1 flop on clk_core (DROP_SEEN, joined to a core scan chain), three
+AO22x1, five NOR2x1, one NAND2x1 and two INVx2, all LVT; no SLVT spare
+and no XOR2 is used. In the base they stand in islands 002, 004, 008, 018
+and 113, in the strip in islands 005, 006, 010, 019 and 103. After the
+change every register and macro pin keeps a free spare of each kind within
+60 um, and all but 65 registers and 151 pins of the first channel bank
+(base) and 2 registers (strip) within 30 um.
+
+Scan. DROP_SEEN lengthens chain 1 of the base to 1,631 flops and chain 2
+of the strip to 1,632, and inverts every flop after it on its chain once
+more. Scan patterns of release 1.2 must be regenerated.
+
+The flow from synthesis (``make gds``, ``make strip``) builds the changed
+RTL as a new layout, which is not released; a later base-layer revision
+starts from it.
 
 What is handed over
 -------------------
