@@ -414,8 +414,9 @@ slack-check: $(SLACK_LISTS)
 	grep -q "slack 'n/a' is no number" $(CHECK_DIR)/bad_correlation.txt
 	grep -q '^SLACK FAIL' $(CHECK_DIR)/bad_correlation.txt
 
-eco-both:
-	$(MAKE) REVISION=bsdet eco
+# The base's change comes first in this make, so that the strip's, in a
+# make of its own, finds the release worktree built and never races it.
+eco-both: $(if $(filter bsdet,$(REVISION)),eco)
 	$(MAKE) REVISION=bsdet_strip eco
 
 # picture of the placed block, by OpenROAD, which reads the DEF
@@ -724,7 +725,7 @@ pins-check: $(if $(filter eco,$(LAYOUT_SOURCE)),eco-both,strip)
 	rm $(CHECK_DIR)/bad_pins.def
 
 # the strip revision's flow and checks in CI
-strip-ci: strip pins-check
+strip-ci: strip $(RESULT_TARGET) pins-check
 	$(MAKE) REVISION=bsdet_strip equiv layout-checks clock-check spare-check feed-check early views handoff-check
 
 # the whole sign-off of one revision, after its layout and the project's own checks
