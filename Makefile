@@ -295,6 +295,7 @@ $(ARCHIVE_DIR)/inputs.sha256: FORCE
 	$(call stamp,$@,scripts/release_archive.py,$(ARCHIVE_COMMIT))
 
 $(ARCHIVE_DIR)/built: $(ARCHIVE_DIR)/inputs.sha256
+	git cat-file -e $(ARCHIVE_COMMIT)^{commit} || { test "$$(git rev-parse --is-shallow-repository)" = true && git fetch -q --unshallow; }
 	test -e $(ARCHIVE_SOURCE)/.git || git worktree add --force --detach $(ARCHIVE_SOURCE) $(ARCHIVE_COMMIT)
 	test "$$(git -C $(ARCHIVE_SOURCE) rev-parse --short=7 HEAD)" = $(ARCHIVE_COMMIT)
 	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(MAKE) -C $(ARCHIVE_SOURCE) strip
