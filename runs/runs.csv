@@ -49,3 +49,6 @@ signoff-6,ea116a1,signoff,0.002,0.000,0.008,0,0,51974
 strip-signoff-4,ea116a1,signoff,0.004,0.000,0.007,0,0,52083
 release-3-bsdet,118db07,signoff,0.002,0.000,0.008,0,0,51974
 release-3-bsdet_strip,118db07,signoff,0.004,0.000,0.007,0,0,52083
+signoff-7,a69e18a,signoff,0.002,0.000,0.008,0,0,51974
+eco-1-bsdet,7f39643,eco,0.002,0.000,0.008,0,0,51974
+eco-1-bsdet_strip,7f39643,eco,0.004,0.000,0.007,0,0,52083

@@ -8,17 +8,17 @@ bsdet,bench_window_start_ns,30978.4
 bsdet,cell_area_um2,17849
 bsdet,core_area_um2,82887.3
 bsdet,die_area_um2,85549
-bsdet,excepted_endpoints,792
+bsdet,excepted_endpoints,796
 bsdet,exceptions,38
-bsdet,hold_slack_ns,0.007778
+bsdet,hold_slack_ns,0.00779
 bsdet,lane_cycles_per_vector,224
 bsdet,max_delays_ns,0.6779
 bsdet,period_ns,0.6779
-bsdet,power_mw,235.824
+bsdet,power_mw,235.825
 bsdet,setup_slack_ns,0.00163
-bsdet,synth_cells,90516
-bsdet,timed_endpoints,109306
-bsdet,wire_length_um,1.45909e+06
+bsdet,synth_cells,89291
+bsdet,timed_endpoints,109310
+bsdet,wire_length_um,1.45947e+06
 bsdet_strip,bench_cycles_per_vector,56
 bsdet_strip,bench_fifo_peak,126
 bsdet_strip,bench_lane_stalls,0
