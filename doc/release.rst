@@ -77,7 +77,8 @@ Built files of the release run
 ------------------------------
 
 The release run's clean clone built these files (build/views/ and
-build/bsdet_strip/views/). The netlists and SPEF files came out byte for
+build/bsdet_strip/views/) at commit bf8ec3e, whose stages and scripts are
+those of the release commit. The netlists and SPEF files came out byte for
 byte equal to those of the working build, so their checksums hold for any
 rebuild at the same commit and thread counts. A GDS file carries its build
 time in its header, so its checksum names this build only, and its
@@ -86,16 +87,16 @@ content is held by the sign-off's drc and lvs checks instead.
 =================  =================  ===========  ================================================================
 revision           file               bytes        SHA-256
 =================  =================  ===========  ================================================================
-``bsdet``          bsdet.gds          168,785,448  739da271573aa7572bed066efa33658a0928cf0fadbb6e758262efb17ec979d7
-``bsdet``          bsdet.v             14,553,380  03d5709e4eb33750ca7850a03f25e8d1df296da5ee0c812ae73cb41c0e1cfd6e
-``bsdet``          bsdet_ss.spef      212,078,157  8c9f6342e2ed4f09ad00ba6170ce70cbef761d9401c10cad30f64d51afb30bcc
-``bsdet``          bsdet_tt.spef      212,078,316  6a27c83cd26843e78c27b5d159ff6e78cad58d1f26a292a609382ef860473a3b
-``bsdet``          bsdet_ff.spef      212,078,364  70646a740db4ee9b65b165cd8dc6aeae97b42ff0ff3e94eff4812a44451d3199
-``bsdet_strip``    bsdet.gds          170,946,022  4194ac4ba013609e472d8956c0458d4cd9fb898d764d6d5569a2f10b8560b93e
-``bsdet_strip``    bsdet.v             14,722,631  bbb67e906a54a664d408e2d6403ee11d153575ed903d8d6d8c1256ce31dd26e3
-``bsdet_strip``    bsdet_ss.spef      208,915,377  68b381d15ff3bfa824a3c54b728092b1e58af7f7e26bcb66b70ed4b1baddf13e
-``bsdet_strip``    bsdet_tt.spef      208,915,421  2bb58117b2a201a501e029b8e2ef034e855323b6d1a53c89cd9226d96a88c7d3
-``bsdet_strip``    bsdet_ff.spef      208,915,555  8adcac16579bac617471fafe40404bd1824b84400a9a6f878ab9e75b3430acab
+``bsdet``          bsdet.gds          168,813,504  7e5084b5132e4ef61da3174463c70c1e64b1b60bd337d23a57e6ab99de9dff9d
+``bsdet``          bsdet.v             14,553,833  50fb5257fae49e3fb6c1df78c98eb94466fc5dc336ce58a78874a8a171ceae5c
+``bsdet``          bsdet_ss.spef      212,137,993  149de4c9298e0c504bcdcebea527b3d07c035b8bc2115b33f77ca434b423411b
+``bsdet``          bsdet_tt.spef      212,138,153  bbe9868632d7efed4c74a69f7bae6a09af0d7cf8ca2863895cc9c542833c5904
+``bsdet``          bsdet_ff.spef      212,138,200  5e88faa2af90ed0584e257164d4bcc4ba3c05d0eeaf8ce85891aff8344cd6681
+``bsdet_strip``    bsdet.gds          170,978,524  155352646c782a8c3d68d216828df7455c8a38c8b93b834df24a8888c48ac52f
+``bsdet_strip``    bsdet.v             14,723,083  6d835fe6e67eb6e5a70c380f5f2e0f20f34f22e4b3d75dd382673006ab991efe
+``bsdet_strip``    bsdet_ss.spef      209,000,447  82c0c2ca03b3fe4d288753d54b39eb5ff4136f5b99725caf55758f6057881f43
+``bsdet_strip``    bsdet_tt.spef      209,000,491  d5d42ba3f4a4c09abf2e32a1a25a2d8f4918a7621eed32ec44ac30b28171f5ac
+``bsdet_strip``    bsdet_ff.spef      209,000,625  397d4237b934ba983b8a7ec20758e4f1524cb864f758682cec552672dc42099e
 =================  =================  ===========  ================================================================
 
 Routed databases of release 1.2
@@ -121,8 +122,11 @@ Known limits
 
 Every figure through an SRAM rests on the kit's typical-only views. DRC
 was sampled, and LVS traced metal and vias with the macros as black
-boxes. The setup margins are +1.6 ps (base) and +3.7 ps (strip), and the
-strip's core skew at SS is 47.5 ps against the 45 ps that the design
-review aimed at (limit 60 ps). A spare gate costs 60 to 80 ps at SS at
-the planned reach, so it serves only paths with that much slack. The
-README lists every open item and weakness.
+boxes. The setup margins are +1.6 ps (base) and +3.7 ps (strip), as in
+release 1.2; the shift mode's worst setup is now the changed read path of
+STATUS bit 3. The strip's core skew at SS is 47.5 ps against the 45 ps
+aim (limit 60 ps). DROP_SEEN's set-over-clear priority is checked by the
+register unit's bench only. Near the register port of the base, 65
+registers and 151 pins of the first channel bank have no free NOR2 or
+AO22 within 30 um after the change (all within 45.5 um). The README lists
+every open item and weakness.
