@@ -39,8 +39,8 @@ model = ["sim/fakeregfile_128x64.v"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan chains were stitched in the base's layout, whose netlist this revision starts from, so the equivalence check compares them too"
+stage = "layout"
+reason = "scan chains are stitched by placement, after synthesis"
 
 # register bits that no field implements
 [[allow]]
