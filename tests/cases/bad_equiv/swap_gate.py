@@ -63,8 +63,16 @@ def main():
     if gate is None:
         print(f"swap gate: nothing drives {data}, the D pin of {args.register}", file=sys.stderr)
         return 1
+    # look through inverters and buffers to the gate that forms the value
     cell = gate.group(1)
     family, _, flavour = cell.partition("_ASAP7_75t_")
+    while family not in DUALS and re.match(r"(INV|BUF)", family):
+        source = dict(re.findall(r"\.(\w+)\(([^()]*)\)", gate.group(3))).get("A", "").strip()
+        if source not in drivers:
+            break
+        data, gate = source, drivers[source]
+        cell = gate.group(1)
+        family, _, flavour = cell.partition("_ASAP7_75t_")
     if family not in DUALS or not flavour:
         print(f"swap gate: {cell}, which drives {args.register}, has no dual here", file=sys.stderr)
         return 1
