@@ -11,6 +11,11 @@ behaviours ("Beamspace detector slice: interface", "Register port"):
 - STATUS[3] is DROP_SEEN, set after a slot is dropped at its start and
   cleared by a write with bit 3 at 1 or a core reset.
 
+Both revisions gave SIGNOFF PASS on a whole run in the working copy
+(sign-off run 7, strip sign-off run 5). A whole sign-off with
+``--release`` from a fresh clone has not been run for release 1.3 yet;
+until it has, this release is signed off in the working copy only.
+
 Release 1.2's base layers stand. Each revision is its routed database of
 release 1.2 (commit 118db07, checked against the sums below) with the
 change made in metal alone on twelve of its spare cells

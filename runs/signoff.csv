@@ -28,14 +28,14 @@ bsdet_strip,bench_window_start_ns,30978.4
 bsdet_strip,cell_area_um2,17968.8
 bsdet_strip,core_area_um2,78577.2
 bsdet_strip,die_area_um2,81193.4
-bsdet_strip,excepted_endpoints,792
+bsdet_strip,excepted_endpoints,796
 bsdet_strip,exceptions,38
 bsdet_strip,hold_slack_ns,0.006577
 bsdet_strip,lane_cycles_per_vector,224
 bsdet_strip,max_delays_ns,0.6779
 bsdet_strip,period_ns,0.6779
-bsdet_strip,power_mw,235.017
-bsdet_strip,setup_slack_ns,0.003702
-bsdet_strip,synth_cells,110580
-bsdet_strip,timed_endpoints,109306
-bsdet_strip,wire_length_um,1.44936e+06
+bsdet_strip,power_mw,235.019
+bsdet_strip,setup_slack_ns,0.003703
+bsdet_strip,synth_cells,89291
+bsdet_strip,timed_endpoints,109310
+bsdet_strip,wire_length_um,1.44976e+06
