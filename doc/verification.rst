@@ -225,9 +225,12 @@ Runs
        be clear while slot 9 runs, set once DROPPED reads 1, kept by a
        STATUS write with bit 3 at 0 and cleared by one with bit 3 at 1,
        all before slot 11 begins. After the drop of slot 11 it must be
-       kept through a register reset, and a core reset in symbol 5 of
-       slot 12 must clear it in the first access after. FIFO_PEAK is
-       kept by a write with bit 0 at 0 during slot 9.
+       kept through a register reset and then through a 100 ns stream
+       reset while the rest of slot 11 streams, each read in the first
+       access after the pin rises, and a core reset in symbol 5 of slot
+       12 must clear it in the first access after. FIFO_PEAK is kept by
+       a write with bit 0 at 0 during slot 9. Then 47 drops of slot 15
+       against STATUS clears (below).
      - none
 
 The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
@@ -276,6 +279,94 @@ beams is selected and is otherwise checked for its place in the order
 only. The one-beat packet keeps beams 0 to 3 alone, and its vector is
 checked for its place only.
 
+**Stream reset with DROP_SEEN set.** Slot 11 is dropped at its first
+beat, so the stream reset in run status finds no slot running in the
+core. It ends no slot early, and slot 12 starts on the offer of its load,
+which is captured again after the reset. The register port is held idle
+through the pulse, as for the register reset before it, so the STATUS
+read is the first access after the pin rises.
+
+**Drops against STATUS clears.** After the core reset, run status sends
+the load of slot 12 renumbered as slot 0 and leaves it pending. Every
+subcarrier that starts slot 15 on the stream is then dropped, because the
+pending load is newer, and the load waits on. Each point of the sweep
+writes STATUS with bit 3 at 1, starts slot 15 at a chosen time, and reads
+STATUS and DROPPED once both are done. DROP_SEEN is set by an earlier drop
+ahead of each write. The offset of a point is the last core edge at or
+before the transfer of the slot's first beat, less the clk_reg edge that
+first samples reg_req high for the write.
+
+Every first beat is placed 20 to 290 ps after a core edge. In that window
+neither the beat nor any of the next 30 stream edges meets a core edge at
+the periods of design.json (678 and 1018 ps in the simulator), so the drop
+always comes the same number of core cycles after that core edge.
+Counted from the same edge, the core cycle of the clear depends on the
+offset alone and can only fall as the offset rises. The interface
+document then allows only clear outcomes below one offset and set
+outcomes from it on. The bench derives the window from the two periods,
+and the run fails if they leave less than 100 ps of it.
+
+The sweep first takes 11 points from -20 to +20 ns, halves the interval
+in which the outcome turns until it is shorter than a core period, and
+then takes 33 points at quarter core periods over four core periods on
+each side of the turn. Each point of the first two steps lands within
+half a core period of its target, and each point of the fine pass within
+a tenth of a core period. The run fails when:
+
+- the outcomes, in order of offset, are not a run of clear followed by a
+  run of set, or equal offsets give both outcomes;
+- the sweep does not see both outcomes;
+- DROPPED does not count every drop, after each point and at the end;
+- the fine points leave a step of a core period or more;
+- a point does not land on the planned edges.
+
+On the RTL of 0206101, built with Verilator, DROP_SEEN read clear after
+drops up to an offset of -3.921 ns and set from -3.723 ns (-5.49 core
+periods), with steps of at most 0.272 ns. In the four-state simulator
+(``make sim``) the turn fell between -3.941 and -3.751 ns, the same turn
+sampled at other points.
+
+Because the steps are shorter than a core period, the first set point of
+the fine pass has its drop in the clear's cycle or in the one after. The
+sweep cannot tell which. A clear that won over a same-cycle drop would
+only move the turn by one core cycle, and the ports give no reference for
+where the turn must lie. That case is checked in the register unit
+testbench (below). What the sweep does show is that no drop near a clear
+is lost or counted twice, and that the outcome never returns to clear
+once a drop has come late enough to survive a clear.
+
+The faults below were each made in a copy of the RTL, outside the tree,
+and run against the bench in run status, in Verilator and in the
+four-state simulator. Each failed with the line shown (Verilator's
+offsets), and passed with the bench before these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault in the register unit
+     - first failure
+   * - a stream reset (STATUS bit 2) clears DROP_SEEN
+     - ``STATUS in the first access after a stream reset: register 04
+       reads 00000000, expected 00000008``
+   * - a drop in the cycle of any register write is lost, for DROP_SEEN
+       and DROPPED
+     - ``DROPPED reads 18 after the drop at offset -3.307 ns, 19 slots
+       were dropped``
+   * - a STATUS clear has no effect when a drop came two cycles earlier
+     - ``DROP_SEEN set after a drop at offset -4.553 ns and clear after
+       one at -4.369 ns``
+
+A fault that keeps drops from setting DROP_SEEN failed the earlier checks
+of run status, then ``STATUS after a drop with no write near it`` and
+``the sweep does not see DROP_SEEN both clear and set``. Copies of the
+bench itself were also seen to fail: one that starts the write a clk_reg
+cycle early (``sweep point off its plan``), one with fine steps of 1.25
+core periods (``the fine pass leaves a step of 0.870 ns``) and one that
+asks for exact phases (``no clk_reg and stream edges found``). A core
+period of 0.7 ns leaves a window of 24 to 44 ps and fails before the
+sweep.
+
 Running the bench
 -----------------
 
@@ -300,9 +391,10 @@ SRAM and clock gate models of sim/, build it, and pass the run's name:
 
 The twelve runs take 21 to 40 s of CPU time together, depending on the
 load of the machine, and the sign-off notes when they pass 40 s. The run
-status, added with the register map of release 1.3, simulates 31 us in
-about 1.2 s of CPU time, and the bench check (``--only
-lock,design,bench``) on the RTL of aa866cf took 21.1 s for all twelve.
+status, added with the register map of release 1.3, simulated 31 us in
+about 1.2 s of CPU time before its sweep (below), and the bench check
+(``--only lock,design,bench``) on the RTL of aa866cf took 21.1 s for all
+twelve.
 The bench also runs in the team's four-state simulator, whose command is in
 tools/ (``make sim``, about 35 s of wall time on 4 threads for the
 eleven runs at commit 6382c82).
@@ -313,6 +405,20 @@ to the 640 us of the eleven runs at 504d486, 7 us in search and 1 us in
 reset_stream. Over three rounds of the runs of both commits, interleaved
 on a shared machine, the mean CPU time went from 33.5 s to 33.7 s, which
 is within the spread between rounds (28 to 38 s).
+
+The stream reset and the sweep of run status added 18 us of simulated
+time to that run, which now ends at 49 us. Over three rounds of the
+twelve Verilator runs on the RTL of 0206101, with the bench before and
+after the change run side by side on two cores of a shared machine:
+
+==============  ======================  ======================
+bench           run status              twelve runs
+==============  ======================  ======================
+before          1.06 to 1.13 s          23.8 to 25.5 s
+after           1.75 to 2.04 s          25.7 to 27.3 s
+==============  ======================  ======================
+
+``make sim`` ran the twelve runs in 25 s of wall time on 2 threads.
 
 Figures
 -------
@@ -506,9 +612,12 @@ What the bench leaves out
 The ports show neither the core cycle in which a write is performed nor
 that of a drop or of a FIFO level, so a drop in the cycle of a STATUS
 clear and a FIFO_PEAK clear in the cycle of a new peak are checked only in
-the unit testbench of the register unit (below). A vector that is in the
-engine when SEARCH is written and takes the new value cannot be told from
-one admitted after the write, unless the mixed setting changes its word.
+the unit testbench of the register unit (below). The sweep of run status
+reaches the same-cycle case but cannot tell which event won. A stream
+reset with DROP_SEEN set is run only while a dropped slot streams, not in
+a slot that is running. A vector that is in the engine when SEARCH is
+written and takes the new value cannot be told from one admitted after
+the write, unless the mixed setting changes its word.
 Changes that move only timing, such as the order of requests on a channel
 bank, are not seen. The scan ports are held at zero.
 

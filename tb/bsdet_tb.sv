@@ -2003,11 +2003,315 @@ module bsdet_tb;
       note($sformatf("DROPPED %0d after %0d reads", value, reads));
   endtask
 
+  // Drops against STATUS clears. The offset of a point is the last core edge
+  // at or before the transfer of the dropped slot's first beat, less the
+  // clk_reg edge that first samples reg_req high for the clear. Every first
+  // beat lands in one window of phases against the core clock in which
+  // neither it nor any of the next 30 stream edges meets a core edge, so the
+  // drop comes a fixed number of core cycles after that core edge. Counted
+  // from the same edge, the clear's core cycle depends on the offset alone
+  // and can only fall as the offset rises, so DROP_SEEN must read clear
+  // below one offset and set from it on.
+  localparam int SWEEP_POINTS = 64;
+  localparam int SWEEP_SLOT = 15;
+  localparam int SWEEP_LOAD_SLOT = 0;
+  localparam int SWEEP_EDGES = 30;
+  localparam int SWEEP_MARGIN = 20;
+
+  longint core_edge_ps = 0;
+  longint core_period_ps = 0;
+  longint stream_edge_ps = 0;
+  longint stream_period_ps = 0;
+  longint reg_edge_ps = 0;
+  longint reg_period_ps = 0;
+  longint sweep_offset [SWEEP_POINTS];
+  bit     sweep_set [SWEEP_POINTS];
+  int     sweep_count = 0;
+  int     sweep_drops = 0;
+  longint sweep_low = 0;
+  longint sweep_high = 0;
+
+  // Read the time into a variable first, because Verilator rounds $realtime
+  // to whole ns when it is scaled in place.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_period_ps = now_ps() - core_edge_ps;
+    core_edge_ps = now_ps();
+  end
+
+  always @(posedge clk_stream) begin
+    stream_period_ps = now_ps() - stream_edge_ps;
+    stream_edge_ps = now_ps();
+  end
+
+  always @(posedge clk_reg) begin
+    reg_period_ps = now_ps() - reg_edge_ps;
+    reg_edge_ps = now_ps();
+  end
+
+  function automatic string ns_text(input longint ps);
+    return $sformatf("%0.3f ns", real'(ps) / 1000.0);
+  endfunction
+
+  function automatic longint floor_div(input longint a, input longint b);
+    return a >= 0 ? a / b : -((-a + b - 1) / b);
+  endfunction
+
+  // Find the widest range of phases after a core edge that no stream edge
+  // of the next SWEEP_EDGES reaches a core edge from, less a margin.
+  function automatic void sweep_window();
+    longint critical [SWEEP_EDGES + 1];
+    longint value;
+    longint gap;
+    int     j;
+
+    for (int i = 0; i <= SWEEP_EDGES; i++) begin
+      value = ((-longint'(i) * stream_period_ps) % core_period_ps + core_period_ps) % core_period_ps;
+      for (j = i - 1; j >= 0 && critical[j] > value; j--)
+        critical[j + 1] = critical[j];
+      critical[j + 1] = value;
+    end
+    sweep_low = 0;
+    sweep_high = 0;
+    for (int i = 0; i <= SWEEP_EDGES; i++) begin
+      value = i < SWEEP_EDGES ? critical[i + 1] : critical[0] + core_period_ps;
+      gap = value - critical[i];
+      if (gap > sweep_high - sweep_low) begin
+        sweep_low = critical[i];
+        sweep_high = value;
+      end
+    end
+    sweep_low += SWEEP_MARGIN;
+    sweep_high -= SWEEP_MARGIN;
+  endfunction
+
+  // Send one subcarrier that starts a slot, from the next stream edge, and
+  // give the time of its first beat and the last core edge before it.
+  task automatic send_slot_start(input int number, output longint beat_ps, output longint beat_edge_ps);
+    for (int q = 0; q < 16; q++) begin
+      send_beat({3{32'($urandom)}}, q == 15, q == 0 ? {4'(number), 2'b11} : 6'd0);
+      if (q == 0) begin
+        beat_ps = now_ps();
+        beat_edge_ps = core_edge_ps;
+      end
+    end
+    beam_tvalid <= #STREAM_SKEW 1'b0;
+    sweep_drops++;
+  endtask
+
+  task automatic expect_sweep_drops(input string when);
+    logic [31:0] value;
+    reg_read(REG_DROPPED, value);
+    if (value !== 32'(sweep_drops))
+      fail($sformatf("DROPPED reads %0d %s, %0d slots were dropped", value, when, sweep_drops));
+  endtask
+
+  // Set DROP_SEEN with a drop well away from any write.
+  task automatic sweep_prime();
+    longint beat_ps;
+    longint beat_edge_ps;
+    @(posedge clk_stream);
+    send_slot_start(SWEEP_SLOT, beat_ps, beat_edge_ps);
+    repeat (12) @(posedge clk_reg);
+    reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS after a drop with no write near it");
+    expect_sweep_drops("after a drop with no write near it");
+  endtask
+
+  // Write STATUS with bit 3 at 1 and drop a slot at an offset within
+  // tolerance of target_ps, then read STATUS. The clear's sampling edge is
+  // planned ten clk_reg edges ahead, and the beat's edge so that its core
+  // edge lies at the offset from it.
+  task automatic sweep_point(input longint target_ps, input longint tolerance);
+    longint sample_plan;
+    longint phase;
+    longint cycles;
+    longint error;
+    longint beat_edge_plan;
+    longint beat_plan;
+    longint sampled_ps;
+    longint beat_ps;
+    longint beat_edge_ps;
+    logic [31:0] status;
+    bit          found;
+
+    if (sweep_count > 0 && !sweep_set[sweep_count - 1])
+      sweep_prime();
+    found = 1'b0;
+    for (int tries = 0; tries < 2000 && !found; tries++) begin
+      @(posedge clk_reg);
+      #0.1;
+      sample_plan = reg_edge_ps + 10 * reg_period_ps;
+      phase = (sample_plan - core_edge_ps) % core_period_ps;
+      cycles = floor_div(target_ps + phase + core_period_ps / 2, core_period_ps);
+      error = cycles * core_period_ps - phase - target_ps;
+      if (error > tolerance || error < -tolerance)
+        continue;
+      beat_edge_plan = sample_plan - phase + cycles * core_period_ps;
+      beat_plan = stream_edge_ps + stream_period_ps
+                  * floor_div(beat_edge_plan + sweep_low - stream_edge_ps + stream_period_ps - 1, stream_period_ps);
+      if (beat_plan > beat_edge_plan + sweep_high || beat_plan - stream_period_ps < now_ps() + 1000)
+        continue;
+      found = 1'b1;
+    end
+    if (!found) begin
+      fail($sformatf("no clk_reg and stream edges found for a sweep offset of %s", ns_text(target_ps)));
+      return;
+    end
+
+    // the clear and the slot start
+    sampled_ps = -1;
+    fork
+      begin
+        repeat (7) @(posedge clk_reg);
+        #0.1;
+        reg_write_value(REG_STATUS, DROP_SEEN);
+      end
+      begin
+        @(posedge reg_req);
+        @(posedge clk_reg);
+        sampled_ps = now_ps();
+      end
+      begin
+        while (now_ps() < beat_plan - stream_period_ps)
+          @(posedge clk_stream);
+        send_slot_start(SWEEP_SLOT, beat_ps, beat_edge_ps);
+      end
+    join
+    if (sampled_ps != sample_plan || beat_ps != beat_plan || beat_ps - beat_edge_ps < sweep_low
+        || beat_ps - beat_edge_ps > sweep_high)
+      fail($sformatf("sweep point off its plan: reg_req sampled at %s for %s, first beat at %s for %s, %s after a core edge",
+                     ns_text(sampled_ps), ns_text(sample_plan), ns_text(beat_ps), ns_text(beat_plan),
+                     ns_text(beat_ps - beat_edge_ps)));
+
+    // outcome once the drop is surely done
+    while (now_ps() < beat_ps + 60000)
+      @(posedge clk_reg);
+    reg_read(REG_STATUS, status);
+    expect_sweep_drops($sformatf("after the drop at offset %s", ns_text(beat_edge_ps - sampled_ps)));
+    if (sweep_count < SWEEP_POINTS) begin
+      sweep_offset[sweep_count] = beat_edge_ps - sampled_ps;
+      sweep_set[sweep_count] = status[3];
+      sweep_count++;
+    end
+  endtask
+
+  // Sort the points by offset and find the turn. The outcomes must be clear
+  // up to it and set from it on.
+  task automatic sweep_turn(output longint last_clear, output longint first_set, output string outcomes);
+    longint offset;
+    bit     set;
+    int     j;
+
+    for (int i = 1; i < sweep_count; i++) begin
+      offset = sweep_offset[i];
+      set = sweep_set[i];
+      for (j = i - 1; j >= 0 && sweep_offset[j] > offset; j--) begin
+        sweep_offset[j + 1] = sweep_offset[j];
+        sweep_set[j + 1] = sweep_set[j];
+      end
+      sweep_offset[j + 1] = offset;
+      sweep_set[j + 1] = set;
+    end
+    last_clear = sweep_offset[0];
+    first_set = sweep_offset[sweep_count - 1];
+    outcomes = "";
+    for (int i = 0; i < sweep_count; i++) begin
+      outcomes = {outcomes, sweep_set[i] ? "s" : "c"};
+      if (i > 0 && sweep_set[i - 1] && !sweep_set[i])
+        fail($sformatf("DROP_SEEN set after a drop at offset %s and clear after one at %s",
+                       ns_text(sweep_offset[i - 1]), ns_text(sweep_offset[i])));
+      if (i > 0 && sweep_offset[i - 1] == sweep_offset[i] && sweep_set[i - 1] != sweep_set[i])
+        fail($sformatf("drops at offset %s give DROP_SEEN both set and clear", ns_text(sweep_offset[i])));
+      if (!sweep_set[i] && sweep_offset[i] > last_clear)
+        last_clear = sweep_offset[i];
+      if (sweep_set[i] && sweep_offset[i] < first_set)
+        first_set = sweep_offset[i];
+    end
+    if (sweep_set[0] || !sweep_set[sweep_count - 1])
+      fail($sformatf("the sweep does not see DROP_SEEN both clear and set: %s", outcomes));
+  endtask
+
+  // A load for slot 0 is held pending, so every start of slot 15 on the
+  // stream is dropped and the load waits on. A coarse pass and halving find
+  // the turn to within a core period, and a fine pass of quarter core
+  // periods covers four core periods on each side of it.
+  task automatic sweep_drop_clear();
+    logic [127:0] word;
+    bit           taken;
+    longint       last_clear;
+    longint       first_set;
+    longint       center;
+    longint       gap;
+    string        outcomes;
+    int           failures;
+
+    failures = errors;
+    sweep_count = 0;
+    sweep_drops = 0;
+    sweep_window();
+    note($sformatf("sweep: first beats %0d to %0d ps after a core edge", sweep_low, sweep_high));
+    if (sweep_high - sweep_low < 100) begin
+      fail($sformatf("core period %0d ps and stream period %0d ps leave no window for the sweep", core_period_ps,
+                     stream_period_ps));
+      return;
+    end
+    reg_write_value(REG_BLOCKS, 32'(slot_blocks[3]));
+    @(posedge clk_core);
+    for (int w = 0; w < slot_load_words[3]; w++) begin
+      word = load_mem[slot_load_base[3] + w][127:0];
+      if (w == 0)
+        word[67:64] = 4'(SWEEP_LOAD_SLOT);
+      send_load(word, w == 0, taken);
+    end
+    load_valid <= #CORE_SKEW 1'b0;
+    note($sformatf("sweep: load of slot %0d sent, slot %0d starts from now on", SWEEP_LOAD_SLOT, SWEEP_SLOT));
+    sweep_prime();
+
+    // coarse pass and halving
+    for (int i = -5; i <= 5; i++)
+      sweep_point(longint'(i) * 4000, core_period_ps / 2);
+    sweep_turn(last_clear, first_set, outcomes);
+    if (errors != failures)
+      return;
+    note($sformatf("sweep: coarse turn between %s and %s", ns_text(last_clear), ns_text(first_set)));
+    while (first_set - last_clear >= core_period_ps && errors == failures && sweep_count < 24) begin
+      sweep_point((last_clear + first_set) / 2, (first_set - last_clear) / 4);
+      sweep_turn(last_clear, first_set, outcomes);
+    end
+    if (errors != failures)
+      return;
+
+    // fine pass
+    center = (last_clear + first_set) / 2;
+    for (int i = -16; i <= 16; i++)
+      sweep_point(center + longint'(i) * core_period_ps / 4, core_period_ps / 10);
+    sweep_turn(last_clear, first_set, outcomes);
+    note($sformatf("sweep: %0d points from %s to %s, outcomes in offset order %s", sweep_count,
+                   ns_text(sweep_offset[0]), ns_text(sweep_offset[sweep_count - 1]), outcomes));
+    gap = 0;
+    for (int i = 1; i < sweep_count; i++)
+      if (sweep_offset[i - 1] >= center - 4 * core_period_ps && sweep_offset[i] <= center + 4 * core_period_ps
+          && sweep_offset[i] - sweep_offset[i - 1] > gap)
+        gap = sweep_offset[i] - sweep_offset[i - 1];
+    if (gap >= core_period_ps)
+      fail($sformatf("the fine pass leaves a step of %s between offsets", ns_text(gap)));
+    note($sformatf("sweep: DROP_SEEN clear after drops up to offset %s and set from %s (%0.2f core periods), widest step %s",
+                   ns_text(last_clear), ns_text(first_set), real'(first_set) / real'(core_period_ps), ns_text(gap)));
+    check_counters(0, sweep_drops, 0, 0, 0, 0, 0);
+  endtask
+
   // DROP_SEEN through the drops of slots 10 and 11, a STATUS write with
-  // bit 3 at 0 and at 1, a register reset, and a core reset in slot 12.
+  // bit 3 at 0 and at 1, a register reset, a stream reset, and a core reset
+  // in slot 12.
   task automatic run_status();
     logic [31:0] value;
     logic [31:0] peak;
+    real         fall;
 
     watchdog(150.0);
     read_case("malformed");
@@ -2070,6 +2374,26 @@ module bsdet_tb;
     reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS in the first access after a register reset");
     reg_expect(REG_SEARCH, 32'hFFFF_FFFF, search_value(0), "SEARCH after a register reset");
 
+    // Reset the stream side while the rest of slot 11 streams. The slot was
+    // dropped at its start, so no slot is running in the core, and slot 12
+    // starts afresh on the offer of its load.
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy = 1'b1;
+    if (first_beat_taken[3])
+      fail("slot 12 began before the stream reset");
+    @(posedge clk_stream);
+    #(0.43 * STREAM_PERIOD);
+    note("stream reset with DROP_SEEN set");
+    rst_stream_n = 1'b0;
+    fall = $realtime;
+    while ($realtime - fall < 100.0)
+      @(posedge clk_stream);
+    #(0.29 * STREAM_PERIOD);
+    rst_stream_n = 1'b1;
+    reg_busy = 1'b0;
+    reg_expect(REG_STATUS, DROP_SEEN, DROP_SEEN, "STATUS in the first access after a stream reset");
+
     // core reset in slot 12 with DROP_SEEN set, read in the first access
     wait_stream_at(3, 5 * 24 + 13, 7);
     if (slot_received[3] == 0)
@@ -2092,6 +2416,7 @@ module bsdet_tb;
     wait_for_drain();
     reg_expect(REG_STATUS, 32'hF, 32'h0, "STATUS at the end");
     check_counters(0, 0, 0, 0, 0, 0, 0);
+    sweep_drop_clear();
   endtask
 
   // A core reset in the middle of a load, a stray word where a header is
