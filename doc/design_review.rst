@@ -670,9 +670,14 @@ Findings
      - medium
      - The register unit's bench sweeps the drop cycle by cycle around
        the clear; the four-state reset run of the routed netlists reads no
-       X. The two untested cases stay listed in the README.
-     - Register unit bench; make reset-x and layout-checks on the ECO
-       netlists. Not covered at the ports.
+       X. Run status now resets the stream side with DROP_SEEN set and
+       sweeps drops against STATUS clears at the ports, which shows that
+       no drop near a clear is lost and that the outcome turns once, but
+       not which event wins within one cycle. That stays listed in the
+       README.
+     - Register unit bench; bench run status (doc/verification.rst,
+       "Drops against STATUS clears"); make reset-x and layout-checks on
+       the ECO netlists.
    * - R10-10
      - The revisions now differ in their spares, the clear term's pin and
        the chain that DROP_SEEN joins.

@@ -131,7 +131,8 @@ boxes. The setup margins are +1.6 ps (base) and +3.7 ps (strip), as in
 release 1.2; the shift mode's worst setup is now the changed read path of
 STATUS bit 3. The strip's core skew at SS is 47.5 ps against the 45 ps
 aim (limit 60 ps). DROP_SEEN's set-over-clear priority is checked by the
-register unit's bench only. Near the register port of the base, 65
+register unit's bench only, since the testbench's sweep at the ports
+cannot tell which event wins within one core cycle. Near the register port of the base, 65
 registers and 151 pins of the first channel bank have no free NOR2 or
 AO22 within 30 um after the change (all within 45.5 um). The README lists
 every open item and weakness.

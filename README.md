@@ -114,8 +114,11 @@ Open and known weaknesses:
   ps over the 45 ps aim. The cause is traced (R9-2); the fix needs new
   base layers and is not tried.
 - DROP_SEEN's set-over-clear priority is checked only by the register
-  unit's bench, which the mutant check does not run, and a stream reset
-  with DROP_SEEN set is not tested (R10-9).
+  unit's bench, which the mutant check does not run. At the ports, run
+  status sweeps 47 drops against STATUS clears and tests a stream reset
+  with DROP_SEEN set, but the sweep cannot tell which event wins in one
+  core cycle, and the stream reset falls in a dropped slot, not a
+  running one (R10-9).
 - The change's spares leave 65 registers and 151 pins of u_chan1 in the
   base without a free NOR2 or AO22 within 30 um (all within 45.5 um).
 - Release 1.2 is kept as its commit and checksums, not as a committed
