@@ -12,9 +12,8 @@ behaviours ("Beamspace detector slice: interface", "Register port"):
   cleared by a write with bit 3 at 1 or a core reset.
 
 Both revisions gave SIGNOFF PASS on a whole run in the working copy
-(sign-off run 7, strip sign-off run 5). A whole sign-off with
-``--release`` from a fresh clone has not been run for release 1.3 yet;
-until it has, this release is signed off in the working copy only.
+(sign-off run 7, strip sign-off run 5), and with ``--release`` from a
+fresh clone of commit 41fe8a5, which is release 1.3 (release run 5).
 
 Release 1.2's base layers stand. Each revision is its routed database of
 release 1.2 (commit 118db07, checked against the sums below) with the

@@ -53,6 +53,6 @@ checkout does, so the lock check had nothing to compare there. In the
 working copy, sign-off run 7 and strip sign-off run 5 passed it on the
 same layouts.
 
-This run judged the testbench of 0206101. Release run 5 repeats it on the
-commit that adds the stream reset and the sweep of drops against STATUS
-clears to run status.
+This run judged the testbench of 0206101. Release run 5 repeats it on
+the commit that adds the stream reset and the sweep of drops against
+STATUS clears to run status.

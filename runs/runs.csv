@@ -55,3 +55,5 @@ eco-1-bsdet_strip,7f39643,eco,0.004,0.000,0.007,0,0,52083
 strip-signoff-5,f1d98d3,signoff,0.004,0.000,0.007,0,0,52083
 release-4-bsdet,0206101,signoff,0.002,0.000,0.008,0,0,51974
 release-4-bsdet_strip,0206101,signoff,0.004,0.000,0.007,0,0,52083
+release-5-bsdet,41fe8a5,signoff,0.002,0.000,0.008,0,0,51974
+release-5-bsdet_strip,41fe8a5,signoff,0.004,0.000,0.007,0,0,52083

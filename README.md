@@ -42,12 +42,13 @@ strip's from strip sign-off run 5 (runs/strip-signoff-5.rst), both on
 the layouts of ECO run 1 (runs/eco-1.rst), run by `make signoff-revision
 SIGNOFF_FLAGS=--record` at commit a69e18a (base) and f1d98d3 (strip),
 which hold the same stage scripts. Release 1.3 is built from these
-layouts (notes in doc/release.rst). A fresh clone of bf8ec3e rebuilt
-release 1.2's databases, both changes and every view byte for byte, and
-.ci/run passed from a fresh clone of a36de24 in 23 minutes; the whole
-sign-off with `--release` from a fresh clone was not run yet. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and
-at FF for hold, with the 5% derates and 10% on the typical-only SRAM
-views, so every figure through an SRAM is an estimate.
+layouts (notes in doc/release.rst). A fresh clone built release 1.3
+and, at commit 41fe8a5, passed both sign-offs with `--release` and the
+same figures (release run 5, runs/release-5.rst); .ci/run passed from a
+fresh clone of 41fe8a5 in 23 minutes. Slack is at the slow corner (SS,
+0.63 V, 100 C) for setup and at FF for hold, with the 5% derates and 10%
+on the typical-only SRAM views, so every figure through an SRAM is an
+estimate.
 
 | target | specification | `bsdet` | `bsdet_strip` | source |
 |---|---|---|---|---|
@@ -83,6 +84,8 @@ Closed:
 - Both revisions of release 1.3 carry the register map change in metal
   alone on release 1.2's base layers, with SIGNOFF PASS on a whole run
   each (sign-off run 7, strip sign-off run 5) and signoff/pending empty.
+  Release run 5 passed both with `--release` from a fresh clone of
+  41fe8a5.
   Each sign-off's frozen check holds base_layers, pins, outline and V4
   to M9 against release 1.2's database, which `make eco` rebuilds at
   commit 118db07 and takes only when its checksums match the release
@@ -101,10 +104,6 @@ Closed:
 
 Open and known weaknesses:
 
-- Release 1.3 has not yet passed a whole sign-off with `--release` from a
-  fresh clone: the working copy's two whole runs pass, and a fresh clone
-  rebuilt every database and view byte for byte, but its two sign-offs
-  (about 90 minutes) did not fit this session.
 - The margins are thin: setup +1.6 ps (base) and +3.7 ps (strip), hold
   +7.8 ps and +6.6 ps, all resting on typical-only SRAM views. The route
   repair stage still aims at 10 ps on the layout tool's own extraction,
