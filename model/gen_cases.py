@@ -498,9 +498,11 @@ def main_cases(only):
     if "malformed" in only:
         yield build_case("malformed", 4, 2, DEFAULT_SETTINGS, 9, 3, NOISE_RMS, DRIFT_RATE,
                          mask_ones={1: 15, 2: 17}, layer_spread_db=SPREAD_DB)
+    if "one_block" in only:
+        yield build_case("one_block", 8, 1, DEFAULT_SETTINGS, 0, 4, NOISE_RMS, DRIFT_RATE, layer_spread_db=SPREAD_DB)
 
 
-CASE_NAMES = ("workload", "small", "small_notrack", "malformed", "search_t0", "search_t2", "search_l1", "search_l2",
+CASE_NAMES = ("workload", "small", "small_notrack", "malformed", "one_block", "search_t0", "search_t2", "search_l1", "search_l2",
               "search_edges")
 
 
