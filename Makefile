@@ -88,15 +88,19 @@ $(LINT_DIR)/lint.pass: $(LINT_DIR)/inputs.sha256
 lint: $(LINT_DIR)/lint.pass
 
 # the bench in the simulator, one run for each entry of its plusargs
+# The crossing checks are bound into the RTL here. They stay out of
+# design.json, because the sign-off builds that bench on netlists too and
+# holds it to the ports.
 SIM_DIR := $(BUILD)/sim
 SIM_SEED ?= 1
+CROSSING_CHECKS := tb/crossing_check.sv
 
 $(SIM_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,design.json $(RTL) $(MODELS) $(BENCH_FILES),$(SIM_VERSION) $(SIM_SEED))
+	$(call stamp,$@,design.json $(RTL) $(MODELS) $(BENCH_FILES) $(CROSSING_CHECKS),$(SIM_VERSION) $(SIM_SEED))
 
 $(SIM_DIR)/run%.pass: $(SIM_DIR)/inputs.sha256
 	@echo "bench run $*: $$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*])')"
-	$(call simulate,$(BENCH_TOP),$(INCLUDES) $(RTL) $(MODELS) $(BENCH_FILES),$(SIM_SEED),$$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*])') +period_ns=$(PERIOD_NS),$(SIM_DIR)/run$*.log)
+	$(call simulate,$(BENCH_TOP),$(INCLUDES) $(RTL) $(MODELS) $(BENCH_FILES) $(CROSSING_CHECKS),$(SIM_SEED),$$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*])') +period_ns=$(PERIOD_NS) +crossings=3,$(SIM_DIR)/run$*.log)
 	touch $@
 
 sim: $(foreach run,$(BENCH_RUNS),$(SIM_DIR)/run$(run).pass)

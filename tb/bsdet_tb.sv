@@ -2,6 +2,14 @@
 
 `timescale 1ns/1ps
 
+// results of the crossing checks, which only the simulator's runs bind
+package crossing_pkg;
+  int    monitors = 0;
+  int    failures = 0;
+  int    takes [4];
+  string names [4];
+endpackage
+
 module bsdet_tb;
 
   import bsdet_pkg::*;
@@ -156,6 +164,7 @@ module bsdet_tb;
     if (finished)
       return;
     finished = 1'b1;
+    report_crossings();
     if (errors == 0) begin
       $display("%s bench: all checks passed", stamp());
       $display("BENCH PASS");
@@ -176,6 +185,25 @@ module bsdet_tb;
 
   function automatic void note(input string message);
     $display("%s bench: %s", stamp(), message);
+  endfunction
+
+  // The crossing checks reach inside the design, so the sign-off's build of
+  // the bench leaves them out. The simulator's runs bind them and ask for
+  // them with +crossings, and then fail without them.
+  function automatic void report_crossings();
+    int wanted;
+    if (!$value$plusargs("crossings=%d", wanted))
+      wanted = 0;
+    if (wanted > 0 && crossing_pkg::monitors != wanted)
+      fail($sformatf("%0d crossing checks bound, %0d asked for", crossing_pkg::monitors, wanted));
+    if (crossing_pkg::monitors == 0) begin
+      note("no crossing checks bound in this build");
+      return;
+    end
+    for (int i = 0; i < crossing_pkg::monitors && i < 4; i++)
+      note($sformatf("crossing %s: taken %0d times", crossing_pkg::names[i], crossing_pkg::takes[i]));
+    if (crossing_pkg::failures > 0)
+      fail($sformatf("%0d crossing words taken less than a core period after they changed", crossing_pkg::failures));
   endfunction
 
   // cases
