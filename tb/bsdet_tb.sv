@@ -16,7 +16,7 @@ module bsdet_tb;
 
   // case storage
   localparam int MAX_CASES = 5;
-  localparam int MAX_SLOTS = 8;
+  localparam int MAX_SLOTS = 16;
   localparam int MAX_VECTORS = 11088;
   localparam int MAX_LOAD_WORDS = 3200;
   localparam int MAX_SKIPS = 4;
@@ -376,13 +376,19 @@ module bsdet_tb;
   endfunction
 
   // run settings, set by each run before traffic starts
+  // A run can play several groups of slots in turn, each from play_first up
+  // to play_slots, and the drivers start again with each new traffic_phase.
+  int  play_first = 0;
   int  play_slots = 0;
+  int  traffic_phase = 0;
   int  ready_mode = READY_HIGH;
   bit  traffic_on = 1'b0;
   bit  tuser_noise = 1'b0;
+  int  tail_user = -1;
   int  slot_outcome [MAX_SLOTS];
   int  slot_required [MAX_SLOTS];
   int  slot_received [MAX_SLOTS];
+  int  slot_sent [MAX_SLOTS];
   int  skip_slot [MAX_SKIPS];
   int  skip_vector [MAX_SKIPS];
   int  skip_count = 0;
@@ -401,6 +407,8 @@ module bsdet_tb;
   bit  load_open [MAX_SLOTS];
   bit  config_ready = 1'b0;
   bit  load_restart = 1'b0;
+  int  load_rewind = -1;
+  bit  load_done = 1'b0;
   bit  header_taken [MAX_SLOTS];
   real header_time [MAX_SLOTS];
   bit  load_taken [MAX_SLOTS];
@@ -423,8 +431,10 @@ module bsdet_tb;
   bit  stream_done = 1'b0;
   int  stream_stop_slot = -1;
   int  stream_stop_vector = 0;
-  int  stream_cut_slot = -1;
-  int  stream_cut_vector = 0;
+  int  stream_pause_slot = -1;
+  int  stream_pause_vector = 0;
+  int  paused_slot = -1;
+  int  paused_vector = -1;
   bit  first_beat_taken [MAX_SLOTS];
   bit  second_beat_taken [MAX_SLOTS];
   real second_beat_time [MAX_SLOTS];
@@ -472,94 +482,117 @@ module bsdet_tb;
     int           per_symbol;
     int           length;
     int           rank;
+    int           phase;
     bit           stopped;
 
     while (!traffic_on)
       @(posedge clk_stream);
-    stopped = 1'b0;
-    for (int s = 0; s < play_slots && !stopped; s++) begin
-      if (stream_skip[s]) begin
-        note($sformatf("stream: slot %0d left out", slot_number[s]));
-        continue;
-      end
-      while (!stream_open[s]) begin
-        beam_tvalid <= #STREAM_SKEW 1'b0;
-        @(posedge clk_stream);
-      end
-
-      // rank the selected beams of this slot
-      mask = load_mem[slot_load_base[s]][63:0];
-      rank = 0;
-      for (int i = 0; i < 64; i++) begin
-        beam_rank[i] = mask[i] ? rank : -1;
-        rank += int'(mask[i]);
-      end
-      per_symbol = 12 * slot_blocks[s];
-      note($sformatf("stream: slot %0d begins, %0d beams selected", slot_number[s], ones(mask)));
-
-      for (int v = 0; v < slot_vectors[s]; v++) begin
-        if (s == stream_stop_slot && v == stream_stop_vector) begin
-          note($sformatf("stream: stopped at slot %0d symbol %0d", slot_number[s], v / per_symbol));
-          stopped = 1'b1;
-          break;
+    forever begin
+      phase = traffic_phase;
+      stopped = 1'b0;
+      for (int s = play_first; s < play_slots && !stopped; s++) begin
+        if (stream_skip[s]) begin
+          note($sformatf("stream: slot %0d left out", slot_number[s]));
+          continue;
         end
-        if (s == stream_cut_slot && v == stream_cut_vector) begin
-          note($sformatf("stream: slot %0d cut at symbol %0d subcarrier %0d", slot_number[s], v / per_symbol,
-                         v % per_symbol));
-          break;
+        while (!stream_open[s]) begin
+          beam_tvalid <= #STREAM_SKEW 1'b0;
+          @(posedge clk_stream);
         end
-        beams = beam_mem[slot_vector_base[s] + v][383:0];
-        length = packet_length(s, v);
-        stream_slot = s;
-        stream_vector = v;
-        stream_symbol = v / per_symbol;
-        stream_subcarrier = v % per_symbol;
-        for (int q = 0; q < length; q++) begin
-          stream_beat = q;
 
-          // place the selected beams, fill the others
-          for (int k = 0; k < 4; k++) begin
-            int beam;
-            beam = 4 * q + k;
-            if (q < 16 && beam_rank[beam] >= 0 && beam_rank[beam] < 16)
-              data[24 * k +: 24] = beams[24 * beam_rank[beam] +: 24];
+        // rank the selected beams of this slot
+        mask = load_mem[slot_load_base[s]][63:0];
+        rank = 0;
+        for (int i = 0; i < 64; i++) begin
+          beam_rank[i] = mask[i] ? rank : -1;
+          rank += int'(mask[i]);
+        end
+        per_symbol = 12 * slot_blocks[s];
+        note($sformatf("stream: slot %0d begins, %0d beams selected", slot_number[s], ones(mask)));
+
+        for (int v = 0; v < slot_vectors[s]; v++) begin
+          if (s == stream_stop_slot && v == stream_stop_vector) begin
+            note($sformatf("stream: stopped at slot %0d symbol %0d", slot_number[s], v / per_symbol));
+            stopped = 1'b1;
+            break;
+          end
+          if (v == slot_sent[s]) begin
+            note($sformatf("stream: slot %0d cut at symbol %0d subcarrier %0d", slot_number[s], v / per_symbol,
+                           v % per_symbol));
+            break;
+          end
+
+          // hold the stream between two packets until the run moves the pause
+          if (s == stream_pause_slot && v == stream_pause_vector) begin
+            beam_tvalid <= #STREAM_SKEW 1'b0;
+            paused_slot = s;
+            paused_vector = v;
+            while (s == stream_pause_slot && v == stream_pause_vector)
+              @(posedge clk_stream);
+            paused_slot = -1;
+            paused_vector = -1;
+          end
+          beams = beam_mem[slot_vector_base[s] + v][383:0];
+          length = packet_length(s, v);
+          stream_slot = s;
+          stream_vector = v;
+          stream_symbol = v / per_symbol;
+          stream_subcarrier = v % per_symbol;
+          for (int q = 0; q < length; q++) begin
+            stream_beat = q;
+
+            // place the selected beams, fill the others
+            for (int k = 0; k < 4; k++) begin
+              int beam;
+              beam = 4 * q + k;
+              if (q < 16 && beam_rank[beam] >= 0 && beam_rank[beam] < 16)
+                data[24 * k +: 24] = beams[24 * beam_rank[beam] +: 24];
+              else
+                data[24 * k +: 24] = 24'($urandom);
+            end
+
+            // marks on the first beat only
+            if (q == 0)
+              user = {4'(slot_number[s]), (stream_subcarrier == 0) ^ mark_moved(s, v), v == 0};
+            else if (tuser_noise)
+              user = 6'($urandom);
+            else if (tail_user >= 0)
+              user = 6'(tail_user);
             else
-              data[24 * k +: 24] = 24'($urandom);
-          end
+              user = 6'd0;
+            send_beat(data, q == length - 1, user);
+            if (q == 0)
+              subcarrier_time[slot_vector_base[s] + v] = $realtime;
+            if (q == 0 && v == 0)
+              first_beat_taken[s] = 1'b1;
+            if (q == 1 && v == 0) begin
+              second_beat_taken[s] = 1'b1;
+              second_beat_time[s] = $realtime;
 
-          // marks on the first beat only
-          if (q == 0)
-            user = {4'(slot_number[s]), (stream_subcarrier == 0) ^ mark_moved(s, v), v == 0};
-          else
-            user = tuser_noise ? 6'($urandom) : 6'd0;
-          send_beat(data, q == length - 1, user);
-          if (q == 0)
-            subcarrier_time[slot_vector_base[s] + v] = $realtime;
-          if (q == 0 && v == 0)
-            first_beat_taken[s] = 1'b1;
-          if (q == 1 && v == 0) begin
-            second_beat_taken[s] = 1'b1;
-            second_beat_time[s] = $realtime;
-
-            // the first selection crosses two stream flip-flops at least
-            if (s == 0 && !(header_taken[0] && $realtime > header_time[0] + 2.0 * STREAM_PERIOD))
-              fail("stream not held after the first beat of the first slot with no selection received");
+              // the first selection crosses two stream flip-flops at least
+              if (s == 0 && !(header_taken[0] && $realtime > header_time[0] + 2.0 * STREAM_PERIOD))
+                fail("stream not held after the first beat of the first slot with no selection received");
+            end
           end
+          if (stream_subcarrier == per_symbol - 1 && stream_symbol == 13)
+            note($sformatf("stream: slot %0d sent", slot_number[s]));
         end
-        if (stream_subcarrier == per_symbol - 1 && stream_symbol == 13)
-          note($sformatf("stream: slot %0d sent", slot_number[s]));
-      end
 
-      // subcarriers past the end of the slot
-      if (s == surplus_slot && !stopped) begin
-        note($sformatf("stream: %0d surplus subcarriers after slot %0d", surplus_count, slot_number[s]));
-        for (int i = 0; i < surplus_count; i++)
-          for (int q = 0; q < 16; q++)
-            send_beat({3{32'($urandom)}}, q == 15, q == 0 ? {4'(slot_number[s]), 2'b00} : 6'd0);
+        // subcarriers past the end of the slot
+        if (s == surplus_slot && !stopped) begin
+          note($sformatf("stream: %0d surplus subcarriers after slot %0d", surplus_count, slot_number[s]));
+          for (int i = 0; i < surplus_count; i++)
+            for (int q = 0; q < 16; q++)
+              send_beat({3{32'($urandom)}}, q == 15, q == 0 ? {4'(slot_number[s]), 2'b00} : 6'd0);
+        end
       end
+      beam_tvalid <= #STREAM_SKEW 1'b0;
+      stream_done = 1'b1;
+
+      // wait for the next group of slots
+      while (traffic_phase == phase)
+        @(posedge clk_stream);
     end
-    beam_tvalid <= #STREAM_SKEW 1'b0;
-    stream_done = 1'b1;
   end
 
   // load port
@@ -587,18 +620,28 @@ module bsdet_tb;
     logic [131:0] word;
     logic         first;
     bit           taken;
-    bit           complete;
+    int           phase;
+    int           s;
 
     while (!traffic_on)
       @(posedge clk_core);
-    for (int s = 0; s < play_slots; s++) begin
-      complete = 1'b0;
-      while (!complete) begin
+    forever begin
+      phase = traffic_phase;
+      s = play_first;
+      while (s < play_slots) begin
 
         // wait for the run to release this load and for the configuration
         load_valid <= #CORE_SKEW 1'b0;
-        while (!(load_open[s] && config_ready))
+        while (!(load_open[s] && config_ready) && load_rewind < 0)
           @(posedge clk_core);
+
+        // go back to an earlier load, as an estimator does after a core reset
+        if (load_rewind >= 0) begin
+          s = load_rewind;
+          load_rewind = -1;
+          note($sformatf("load: sent again from slot %0d", slot_number[s]));
+          continue;
+        end
         load_restart = 1'b0;
         if (s == stray_slot) begin
           note($sformatf("load: word without load_first ahead of slot %0d", slot_number[s]));
@@ -640,13 +683,20 @@ module bsdet_tb;
             note($sformatf("load: header of slot %0d taken", slot_number[s]));
           end
         end
-        complete = taken;
-        if (!complete)
+        if (taken) begin
+          load_taken[s] = 1'b1;
+          s++;
+        end else begin
           note($sformatf("load: slot %0d restarts from its header", slot_number[s]));
+        end
       end
-      load_taken[s] = 1'b1;
+      load_valid <= #CORE_SKEW 1'b0;
+      load_done = 1'b1;
+
+      // wait for the next group of slots
+      while (traffic_phase == phase)
+        @(posedge clk_core);
     end
-    load_valid <= #CORE_SKEW 1'b0;
   end
 
   // output stream
@@ -659,6 +709,7 @@ module bsdet_tb;
   longint       flips_counted = 0;
   longint       last_vector_cycle = 0;
   int           received_total = 0;
+  int           counter_base [7] = '{default: 0};
   bit           output_on = 1'b0;
   bit           hold_pending = 1'b0;
   logic [63:0]  hold_data;
@@ -808,7 +859,7 @@ module bsdet_tb;
       fail($sformatf("vector repeated or out of order: %s (%s)", describe(word), expected_place()));
       return;
     end
-    if ((s == stream_stop_slot && v >= stream_stop_vector) || (s == stream_cut_slot && v >= stream_cut_vector)) begin
+    if ((s == stream_stop_slot && v >= stream_stop_vector) || v >= slot_sent[s]) begin
       fail($sformatf("vector of %s, a subcarrier that was never sent", describe(word)));
       return;
     end
@@ -866,7 +917,7 @@ module bsdet_tb;
 
   // After a core reset, nothing of the slot on the stream may follow.
   function automatic void cut_at_core_reset(input int s);
-    for (int t = 0; t <= s && t < play_slots; t++)
+    for (int t = play_first; t <= s && t < play_slots; t++)
       if (slot_outcome[t] == OUT_RUN || slot_outcome[t] == OUT_EITHER)
         slot_outcome[t] = OUT_PREFIX;
     if (next_slot <= s) begin
@@ -878,6 +929,7 @@ module bsdet_tb;
     flips_counted = 0;
     hold_pending = 1'b0;
     entry_count = 0;
+    counter_base = '{default: 0};
   endfunction
 
   always @(posedge clk_core) begin
@@ -1148,7 +1200,7 @@ module bsdet_tb;
   // The load after a slot that ended early takes its first block word only
   // after the slot's vectors have left the engine.
   function automatic void check_early_ends();
-    for (int s = 0; s + 1 < play_slots; s++) begin
+    for (int s = play_first; s + 1 < play_slots; s++) begin
       if (!slot_ended_early[s] || first_block_word_ns[s + 1] < 0.0)
         continue;
       if (slot_drain_ns[s] < 0.0) begin
@@ -1165,6 +1217,7 @@ module bsdet_tb;
 
   // Read every counter and compare those given (-1 leaves one unchecked).
   // VECTORS and FLIPS follow the vectors received since the last core reset.
+  // The values read stay as the base for check_counter_rise.
   task automatic check_counters(input int slots, input int dropped, input int aborted, input int bad_packets,
                                 input int bad_masks, input int bad_loads, input int framing);
     logic [31:0] value;
@@ -1178,6 +1231,7 @@ module bsdet_tb;
     check_early_ends();
     for (int i = 0; i < 7; i++) begin
       reg_read(address[i], value);
+      counter_base[i] = int'(value);
       if (expected[i] >= 0 && value !== 32'(expected[i]))
         fail($sformatf("%s reads %0d, expected %0d", name[i], value, expected[i]));
       else if (expected[i] >= 0)
@@ -1195,6 +1249,15 @@ module bsdet_tb;
       fail($sformatf("FLIPS reads %0d, the received vectors took %0d", value, flips_counted));
     else
       note($sformatf("FLIPS %0d", value));
+  endtask
+
+  // Compare the counters with their values at the last check, for slots
+  // played after a run's own traffic.
+  task automatic check_counter_rise(input int slots, input int dropped, input int aborted, input int bad_packets,
+                                    input int bad_masks, input int bad_loads, input int framing);
+    check_counters(counter_base[0] + slots, counter_base[1] + dropped, counter_base[2] + aborted,
+                   counter_base[3] + bad_packets, counter_base[4] + bad_masks, counter_base[5] + bad_loads,
+                   counter_base[6] + framing);
   endtask
 
   // Stop a run that has stopped moving, and say where it stands.
@@ -1263,15 +1326,25 @@ module bsdet_tb;
 
   // Take the cases and play their slots in order.
   task automatic prepare(input int slots);
-    if (slot_total < slots) begin
-      fail($sformatf("cases hold %0d slots, the run needs %0d", slot_total, slots));
+    prepare_slots(0, slots);
+  endtask
+
+  // Play count slots of the cases from slot first on, after any played
+  // before in the run.
+  task automatic prepare_slots(input int first, input int count);
+    if (traffic_on && !(stream_done && load_done))
+      fail("slots played before are still on the stream or the load port");
+    if (slot_total < first + count) begin
+      fail($sformatf("cases hold %0d slots, the run needs %0d", slot_total, first + count));
       finish_bench();
     end
-    play_slots = slots;
+    play_first = first;
+    play_slots = first + count;
     for (int s = 0; s < MAX_SLOTS; s++) begin
-      slot_outcome[s] = (s < slots && !slot_refused[s]) ? OUT_RUN : OUT_NONE;
-      slot_required[s] = s < slots ? slot_vectors[s] : 0;
+      slot_outcome[s] = (s >= first && s < first + count && !slot_refused[s]) ? OUT_RUN : OUT_NONE;
+      slot_required[s] = (s >= first && s < first + count) ? slot_vectors[s] : 0;
       slot_received[s] = 0;
+      slot_sent[s] = slot_vectors[s];
       stream_open[s] = 1'b0;
       load_open[s] = 1'b0;
       header_taken[s] = 1'b0;
@@ -1283,8 +1356,23 @@ module bsdet_tb;
       slot_drain_ns[s] = -1.0;
       first_block_word_ns[s] = -1.0;
     end
+    next_slot = first;
+    next_vector = 0;
+    stream_slot = -1;
+    stream_done = 1'b0;
+    load_done = 1'b0;
+    previous_header = -1;
+    traffic_phase++;
     output_on = 1'b1;
   endtask
+
+  // Send only the first subcarriers of a slot. A slot that does not end
+  // early must give exactly these.
+  function automatic void cut_slot(input int s, input int subcarriers);
+    slot_sent[s] = subcarriers;
+    if (slot_required[s] > subcarriers)
+      slot_required[s] = subcarriers;
+  endfunction
 
   function automatic void open_all();
     for (int s = 0; s < MAX_SLOTS; s++) begin
@@ -1787,9 +1875,7 @@ module bsdet_tb;
     // Slot 0 is cut in symbol 6, so slot 1 starts early and slot 0 ends
     // with the vectors that were sent. The cut falls while Gram jobs for
     // symbol 7 run, which the early end must cancel.
-    stream_cut_slot = 0;
-    stream_cut_vector = 6 * 24 + 21;
-    slot_required[0] = stream_cut_vector;
+    cut_slot(0, 6 * 24 + 21);
     slot_ended_early[0] = 1'b1;
 
     // slot 1: early in slot 0
@@ -1798,9 +1884,9 @@ module bsdet_tb;
     load_open[1] = 1'b1;
     while (slot_received[1] == 0)
       @(posedge clk_core);
-    if (slot_received[0] != stream_cut_vector)
+    if (slot_received[0] != slot_sent[0])
       fail($sformatf("slot %0d gave %0d vectors before slot %0d, %0d were sent", slot_number[0], slot_received[0],
-                     slot_number[1], stream_cut_vector));
+                     slot_number[1], slot_sent[0]));
     reg_expect(REG_ABORTED, 32'hFFFF_FFFF, 32'd1, "ABORTED once the cut slot gave way");
 
     // slot 2: after its first beat was taken and the stream held
