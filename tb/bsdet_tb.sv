@@ -1495,8 +1495,9 @@ module bsdet_tb;
   task automatic run_reset_core();
     bit          lost;
     int          acks;
+    int          first;
 
-    watchdog(150.0);
+    watchdog(400.0);
     read_case("small");
     if (errors != 0)
       return;
@@ -1547,6 +1548,15 @@ module bsdet_tb;
     end
     wait_for_drain();
     check_counters(lost ? 2 : 3, lost ? 1 : 0, 0, 0, 0, 0, 0);
+
+    // slots of one block: a reset just after a header, and one in a slot
+    // that the stream side has started
+    first = slot_total;
+    read_case("one_block");
+    if (errors != 0)
+      return;
+    reset_after_header(first, 3, 12);
+    reset_in_started_slot(first, 15);
   endtask
 
   task automatic run_reset_stream();
@@ -2863,6 +2873,100 @@ module bsdet_tb;
     junk_on = 1'b0;
   endtask
 
+  // Slots of one block, played after a run's own traffic
+
+  // Play count slots of the case from slot first on as slot numbers
+  // number, number + 1 and on, with the settings of that case.
+  task automatic play_numbered(input int first, input int count, input int number);
+    prepare_slots(first, count);
+    for (int s = first; s < first + count; s++)
+      renumber(s, (number + s - first) % 16);
+    configure(slot_case[first]);
+  endtask
+
+  // Wait until a slot has given a number of vectors, and fail after a time.
+  task automatic wait_vectors(input int s, input int count, input real limit_us);
+    real from;
+    from = $realtime;
+    while (slot_received[s] < count && $realtime - from < limit_us * 1000.0)
+      @(posedge clk_core);
+    if (slot_received[s] < count)
+      fail($sformatf("slot %0d gave %0d of its %0d vectors in %0.0f us", slot_number[s], slot_received[s], count,
+                     limit_us));
+  endtask
+
+  // Core reset 0 to 5 core cycles after the header of a load is taken by an
+  // idle block, for 5 core cycles. The estimator sends the load again, and
+  // its slot must run on it. Each point takes the next slot number, and a
+  // core reset returns the block to idle for the next point.
+  task automatic reset_after_header(input int first, input int number, input int points);
+    int  s;
+    int  offset;
+    real phase;
+    real fall;
+
+    for (int p = 0; p < points; p++) begin
+      s = first + p % 8;
+      offset = p % 6;
+      phase = 0.08 + 0.84 * real'((5 * p) % 11) / 10.0;
+      play_numbered(s, 1, number + p);
+      cut_slot(s, 4);
+      load_open[s] = 1'b1;
+      wait (header_taken[s]);
+
+      // reset at the planned offset, the load restarting from its header
+      fall = header_time[s] + (real'(offset) + phase) * core_period;
+      #(fall - $realtime);
+      config_ready = 1'b0;
+      load_restart = 1'b1;
+      load_rewind = s;
+      rst_core_n = 1'b0;
+      note($sformatf("core reset %0.2f core cycles after the header of slot %0d", real'(offset) + phase,
+                     slot_number[s]));
+      #(5.0 * core_period);
+      rst_core_n = 1'b1;
+      previous_header = -1;
+      cut_at_core_reset(s - 1);
+      configure(slot_case[s]);
+
+      // the slot's first four subcarriers, with its own marks
+      stream_open[s] = 1'b1;
+      wait_vectors(s, 4, 20.0);
+      check_counters(1, 0, 0, 0, 0, 0, 0);
+
+      // back to idle
+      core_reset_low();
+      #5.0;
+      core_reset_high();
+    end
+  endtask
+
+  // Core reset once the stream has delivered 10 subcarriers of the second
+  // of four slots. The estimator sends that slot's lost load again, which
+  // must be discarded, and the next two slots must run on their own loads.
+  task automatic reset_in_started_slot(input int first, input int number);
+    play_numbered(first, 4, number);
+    cut_slot(first + 3, 24);
+    for (int s = first; s < first + 4; s++)
+      stream_open[s] = 1'b1;
+    load_open[first] = 1'b1;
+    load_open[first + 1] = 1'b1;
+    ready_mode = READY_TOGGLE;
+
+    wait_stream_at(first + 1, 10, 0);
+    note($sformatf("core reset with 10 subcarriers of slot %0d delivered", slot_number[first + 1]));
+    config_ready = 1'b0;
+    load_restart = 1'b1;
+    load_rewind = first + 1;
+    core_reset_low();
+    #20.0;
+    core_reset_high();
+    configure(slot_case[first]);
+    load_open[first + 2] = 1'b1;
+    load_open[first + 3] = 1'b1;
+    wait_for_drain();
+    check_counters(2, 0, 0, 0, 0, 1, 0);
+  endtask
   // run selection
   initial begin : run_control
     string test;
