@@ -2546,8 +2546,9 @@ module bsdet_tb;
   // A core reset in the middle of a load, a stray word where a header is
   // due, load_first on a data word, and a load older than its slot.
   task automatic run_load_framing();
+    int first;
 
-    watchdog(150.0);
+    watchdog(300.0);
     read_case("small");
     if (errors != 0)
       return;
@@ -2594,6 +2595,15 @@ module bsdet_tb;
     reg_expect(REG_BAD_LOADS, 32'hFFFF_FFFF, 32'd3, "BAD_LOADS once the stale load gave way");
     wait_for_drain();
     check_counters(3, 1, 0, 0, 0, 3, 0);
+
+    // slots of one block: a core reset while the first beat of a slot waits
+    // for its selection, after a short hold and a long one
+    first = slot_total;
+    read_case("one_block");
+    if (errors != 0)
+      return;
+    reset_with_beat_held(first, 4, 2000 + $urandom_range(999), 1 + $urandom_range(4));
+    reset_with_beat_held(first + 3, 7, 6000 + $urandom_range(999), 6 + $urandom_range(4));
   endtask
 
   task automatic run_search();
@@ -2966,6 +2976,37 @@ module bsdet_tb;
     load_open[first + 3] = 1'b1;
     wait_for_drain();
     check_counters(2, 0, 0, 0, 0, 1, 0);
+  endtask
+
+  // Core reset while the stream side holds the first beat of a slot for
+  // lack of a selection. Only then are the loads of that slot and the next
+  // two sent. The held slot is lost, its load is discarded, and the next two
+  // slots run on their own loads.
+  task automatic reset_with_beat_held(input int first, input int number, input int hold_cycles,
+                                      input int pulse_cycles);
+    play_numbered(first, 3, number);
+    cut_slot(first, 30);
+    cut_slot(first + 1, 30);
+    slot_outcome[first] = OUT_NONE;
+    slot_ended_early[first + 1] = 1'b1;
+    for (int s = first; s < first + 3; s++)
+      stream_open[s] = 1'b1;
+    ready_mode = READY_TOGGLE;
+
+    wait (first_beat_taken[first]);
+    repeat (hold_cycles) @(posedge clk_core);
+    if (second_beat_taken[first])
+      fail($sformatf("stream not held after the first beat of slot %0d with no load sent", slot_number[first]));
+    note($sformatf("core reset for %0d core cycles, the first beat of slot %0d held for %0d", pulse_cycles,
+                   slot_number[first], hold_cycles));
+    core_reset_low();
+    repeat (pulse_cycles - 1) @(posedge clk_core);
+    core_reset_high();
+    configure(slot_case[first]);
+    for (int s = first; s < first + 3; s++)
+      load_open[s] = 1'b1;
+    wait_for_drain();
+    check_counters(2, 0, 1, 0, 0, 1, 0);
   endtask
   // run selection
   initial begin : run_control
