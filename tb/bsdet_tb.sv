@@ -1868,8 +1868,9 @@ module bsdet_tb;
   task automatic run_selection();
     int  last_vector;
     real held_from;
+    int  first;
 
-    watchdog(200.0);
+    watchdog(300.0);
     read_case("small");
     if (errors != 0)
       return;
@@ -1940,6 +1941,18 @@ module bsdet_tb;
 
     wait_for_drain();
     check_counters(2, 0, 0, 0, 0, 0, 0);
+
+    // Slots of one block cut after 12 s + 1 subcarriers for s from 2 to 6,
+    // each with the next slot right behind it and the output held. Each
+    // next slot but the last is cut after 24 subcarriers and ends early in
+    // turn, once its vectors have left.
+    first = slot_total;
+    read_case("one_block");
+    if (errors != 0)
+      return;
+    for (int k = 0; k < 5; k++)
+      early_end_with_stall(first + 2 * (k % 4), 4 + 2 * k, k + 2, 8, 1500 + 750 * k, -1, k == 4 ? 168 : 24);
+    check_counter_rise(10, 0, 9, 0, 0, 0, 0);
   endtask
 
   task automatic run_malformed();
@@ -3007,6 +3020,72 @@ module bsdet_tb;
       load_open[s] = 1'b1;
     wait_for_drain();
     check_counters(2, 0, 1, 0, 0, 1, 0);
+  endtask
+
+  // A slot cut after 12 s + 1 subcarriers, so that its last subcarrier is
+  // the first of symbol s, and the next slot's first beat right behind it.
+  // The last packet waits until backlog vectors of the slot are still in
+  // the block, and det_tready is then low for stall_cycles from the moment
+  // that packet is taken. With backlog at 8, the output stage's eight
+  // entries fill, and the last vector waits ahead of the engine while the
+  // next slot starts. With reset_after at 0 or more, the stream is held
+  // ahead of the next slot instead, and a stream reset that many cycles
+  // into the stall ends the cut slot. The next slot runs whole when
+  // next_length is 168, else it is cut too.
+  task automatic early_end_with_stall(input int first, input int number, input int symbols, input int backlog,
+                                      input int stall_cycles, input int reset_after, input int next_length);
+    longint from;
+
+    play_numbered(first, 2, number);
+    cut_slot(first, 12 * symbols + 1);
+    cut_slot(first + 1, next_length);
+    slot_outcome[first] = OUT_PREFIX;
+    slot_ended_early[first] = 1'b1;
+    stream_pause_slot = first;
+    stream_pause_vector = slot_sent[first] - 1;
+    open_all();
+    ready_mode = READY_HIGH;
+
+    // the last packet, once the backlog is down
+    while (paused_slot != first)
+      @(posedge clk_core);
+    while (slot_sent[first] - 1 - slot_received[first] > backlog)
+      @(posedge clk_core);
+    if (reset_after >= 0) begin
+      stream_pause_slot = first + 1;
+      stream_pause_vector = 0;
+    end else begin
+      stream_pause_slot = -1;
+    end
+    while (!(stream_slot > first || paused_slot == first + 1))
+      @(posedge clk_core);
+    ready_mode = READY_LOW;
+    from = core_cycle;
+    note($sformatf("output held for %0d core cycles after the last packet of slot %0d (%0d subcarriers, %0d vectors ahead of it in the block)",
+                   stall_cycles, slot_number[first], slot_sent[first], slot_sent[first] - 1 - slot_received[first]));
+    if (reset_after >= 0) begin
+      while (core_cycle - from < reset_after)
+        @(posedge clk_core);
+      @(posedge clk_stream);
+      #(0.43 * STREAM_PERIOD);
+      note($sformatf("stream reset ends slot %0d", slot_number[first]));
+      rst_stream_n = 1'b0;
+      repeat (3) @(posedge clk_stream);
+      #(0.29 * STREAM_PERIOD);
+      rst_stream_n = 1'b1;
+      stream_pause_slot = -1;
+    end
+    while (core_cycle - from < stall_cycles)
+      @(posedge clk_core);
+    ready_mode = READY_HIGH;
+
+    // wait until the next slot has given all it can
+    wait_vectors(first + 1, slot_required[first + 1], 40.0);
+    while (!(stream_done && load_done))
+      @(posedge clk_core);
+    note($sformatf("slot %0d gave %0d of its %0d subcarriers sent, slot %0d %0d", slot_number[first],
+                   slot_received[first], slot_sent[first], slot_number[first + 1], slot_received[first + 1]));
+    check_early_ends();
   endtask
   // run selection
   initial begin : run_control
