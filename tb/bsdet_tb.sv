@@ -1563,8 +1563,9 @@ module bsdet_tb;
     logic [31:0] status;
     logic [31:0] peak;
     real         fall;
+    int          first;
 
-    watchdog(150.0);
+    watchdog(400.0);
     read_case("small");
     if (errors != 0)
       return;
@@ -1617,6 +1618,19 @@ module bsdet_tb;
     ready_mode = READY_TOGGLE;
     wait_for_drain();
     check_counters(5, 0, 2, 0, 0, 0, 0);
+
+    // slots of one block: resets inside a packet and between packets, two
+    // that end a cut slot whose last vector waits ahead of the engine, and
+    // all three pins at once
+    first = slot_total;
+    read_case("one_block");
+    if (errors != 0)
+      return;
+    stream_reset_in_packet(first, 3);
+    early_end_with_stall(first + 3, 6, 4, 8, 4000, 1000, 24);
+    early_end_with_stall(first + 5, 8, 6, 8, 3000, 2000, 168);
+    check_counter_rise(4, 0, 3, 0, 0, 0, 0);
+    power_on_reset(first + 7, 10);
   endtask
 
   bit poll_on = 1'b0;
@@ -3086,6 +3100,83 @@ module bsdet_tb;
     note($sformatf("slot %0d gave %0d of its %0d subcarriers sent, slot %0d %0d", slot_number[first],
                    slot_received[first], slot_sent[first], slot_number[first + 1], slot_received[first + 1]));
     check_early_ends();
+  endtask
+
+  // Stream resets between two beats of a packet and between two packets,
+  // with every beat after a packet's first marked as the first subcarrier
+  // of slot number + 1. The cut packet's last beats must be dropped, and the
+  // first packet after a reset between packets taken whole.
+  task automatic stream_reset_in_packet(input int first, input int number);
+    play_numbered(first, 3, number);
+    tail_user = {4'(number + 1), 2'b11};
+    slot_outcome[first] = OUT_PREFIX;
+    slot_ended_early[first] = 1'b1;
+    stream_pause_slot = first + 2;
+    stream_pause_vector = 0;
+    open_all();
+    ready_mode = READY_TOGGLE;
+
+    // between beats 7 and 8 of subcarrier 30
+    wait_stream_at(first, 30, 7);
+    @(posedge clk_stream);
+    #(0.43 * STREAM_PERIOD);
+    note($sformatf("stream reset inside a packet of slot %0d", slot_number[first]));
+    rst_stream_n = 1'b0;
+    repeat (6) @(posedge clk_stream);
+    #(0.29 * STREAM_PERIOD);
+    rst_stream_n = 1'b1;
+
+    // between the last packet of slot number + 1 and the first of number + 2,
+    // once the first is done
+    while (paused_slot != first + 2)
+      @(posedge clk_stream);
+    wait_vectors(first + 1, slot_vectors[first + 1], 40.0);
+    @(posedge clk_stream);
+    #(0.43 * STREAM_PERIOD);
+    note($sformatf("stream reset between slots %0d and %0d", slot_number[first + 1], slot_number[first + 2]));
+    rst_stream_n = 1'b0;
+    stream_pause_slot = -1;
+    repeat (6) @(posedge clk_stream);
+    #(0.29 * STREAM_PERIOD);
+    rst_stream_n = 1'b1;
+    wait_for_drain();
+    tail_user = -1;
+    check_counters(3, 0, 1, 0, 0, 0, 0);
+  endtask
+
+  // All three pins low together, as at power-on. The first beat after it
+  // must start a packet, so the next slot runs from its first subcarrier.
+  task automatic power_on_reset(input int first, input int number);
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy = 1'b1;
+    @(posedge clk_core);
+    #(0.41 * core_period);
+    note("power-on reset, all three pins low");
+    config_ready = 1'b0;
+    reg_abort = 1'b1;
+    rst_core_n = 1'b0;
+    rst_stream_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #61.0;
+    @(posedge clk_reg);
+    #(0.44 * REG_PERIOD);
+    rst_reg_n = 1'b1;
+    @(posedge clk_stream);
+    #(0.29 * STREAM_PERIOD);
+    rst_stream_n = 1'b1;
+    @(posedge clk_core);
+    #(0.37 * core_period);
+    rst_core_n = 1'b1;
+    reg_abort = 1'b0;
+    reg_busy = 1'b0;
+    previous_header = -1;
+    cut_at_core_reset(first - 1);
+    play_numbered(first, 1, number);
+    cut_slot(first, 24);
+    open_all();
+    wait_for_drain();
+    check_counters(1, 0, 0, 0, 0, 0, 0);
   endtask
   // run selection
   initial begin : run_control
