@@ -2818,8 +2818,14 @@ module bsdet_tb;
     int          low_before;
     string       names [3];
 
-    watchdog(100.0);
+    watchdog(300.0);
     names = '{"core", "stream", "register"};
+
+    // register reads across short core resets
+    read_reset_sweep();
+    if (errors != 0)
+      return;
+
     junk_on = 1'b1;
     junk_reads = 1'b1;
     repeat (40) @(posedge clk_reg);
@@ -3178,6 +3184,107 @@ module bsdet_tb;
     wait_for_drain();
     check_counters(1, 0, 0, 0, 0, 0, 0);
   endtask
+
+  // A register read across a 0.5 ns core reset pulse that falls offset_ns
+  // after the clk_reg edge that first samples reg_req high. The read must
+  // return the whole value from before the reset or from after it.
+  task automatic read_across_pulse(input logic [7:0] address, input real offset_ns, input logic [31:0] old_word,
+                                   input logic [31:0] new_word, output bit old_value);
+    real         sampled;
+    int          waited;
+    logic [31:0] value;
+
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy = 1'b1;
+    reg_addr <= #REG_SKEW address;
+    reg_write <= #REG_SKEW 1'b0;
+    @(posedge clk_reg);
+    reg_req <= #REG_SKEW 1'b1;
+    @(posedge clk_reg);
+    sampled = $realtime;
+    fork
+      begin
+        #(offset_ns);
+        rst_core_n = 1'b0;
+        #0.5;
+        rst_core_n = 1'b1;
+      end
+    join_none
+
+    // the access, which a reset delays
+    waited = 1;
+    while (reg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    value = reg_rdata;
+    old_value = value === old_word;
+    if (waited >= REG_TIMEOUT)
+      fail($sformatf("no reg_ack for a read of register %h with a core reset pulse %0.3f ns into it", address,
+                     offset_ns));
+    else if (value !== old_word && value !== new_word)
+      fail($sformatf("register %h reads %h across a core reset pulse at %0.3f ns, expected %h before it or %h after",
+                     address, value, offset_ns, old_word, new_word));
+    reg_req <= #REG_SKEW 1'b0;
+    do
+      @(posedge clk_reg);
+    while (reg_ack !== 1'b0);
+    while ($realtime < sampled + offset_ns + 1.0)
+      @(posedge clk_reg);
+    cut_at_core_reset(play_slots - 1);
+    reg_busy = 1'b0;
+  endtask
+
+  // VECTORS at 255 read across a core reset pulse, then SEARCH written 0x47
+  // and read across a pulse at 29 ps steps from the second clk_reg edge of
+  // the access to past its acknowledge. A core reset clears VECTORS, so the
+  // sweep reads SEARCH, whose bits all differ from the reset value 0x38.
+  localparam logic [31:0] SEARCH_SWEEP = 32'h47;
+  localparam real PULSE_FIRST_NS = 5.0;
+  localparam real PULSE_LAST_NS = 23.0;
+  localparam real PULSE_STEP_NS = 0.029;
+
+  task automatic read_reset_sweep();
+    logic [31:0] value;
+    bit          old_value;
+    int          olds;
+    int          points;
+    real         turn;
+
+    read_case("one_block");
+    if (errors != 0)
+      return;
+    prepare(2);
+    configure(0);
+    cut_slot(1, 87);
+    open_all();
+    ready_mode = READY_HIGH;
+    traffic_on = 1'b1;
+    wait_for_drain();
+    reg_read(REG_VECTORS, value);
+    if (value !== 32'd255)
+      fail($sformatf("VECTORS reads %0d ahead of the read across a core reset, expected 255", value));
+    read_across_pulse(REG_VECTORS, 16.5, 32'd255, 32'd0, old_value);
+    note($sformatf("VECTORS read across a core reset pulse at 16.500 ns: %0d", old_value ? 255 : 0));
+
+    olds = 0;
+    points = 0;
+    turn = -1.0;
+    for (int i = 0; PULSE_FIRST_NS + real'(i) * PULSE_STEP_NS <= PULSE_LAST_NS; i++) begin
+      real offset;
+      offset = PULSE_FIRST_NS + real'(i) * PULSE_STEP_NS;
+      reg_write_value(REG_SEARCH, SEARCH_SWEEP);
+      read_across_pulse(REG_SEARCH, offset, SEARCH_SWEEP, SEARCH_RESET, old_value);
+      points++;
+      olds += int'(old_value);
+      if (old_value && turn < 0.0)
+        turn = offset;
+    end
+    note($sformatf("SEARCH read across %0d core reset pulses from %0.3f to %0.3f ns: %0d before the reset, %0d after, the first before at %0.3f ns",
+                   points, PULSE_FIRST_NS, PULSE_LAST_NS, olds, points - olds, turn));
+  endtask
+
   // run selection
   initial begin : run_control
     string test;
