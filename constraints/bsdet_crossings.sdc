@@ -91,7 +91,7 @@ set to [get_cells u_ingest.u_port.*]
 # Bound the held selection into the stream port's registers, which read it only under the synchronized request.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
-# Leave hold unchecked, since the words stay still while the request is high.
+# Leave hold unchecked, since the words change only at a load header, never while the stream side can act on the request, and a core reset keeps them.
 
 # selection offer, acknowledge to core
 set from [get_cells u_ingest.u_port.select_ack*]
@@ -119,9 +119,8 @@ set_false_path -hold -from $from -to $to
 
 # register access, held words to core
 set from [get_cells {u_regs.u_port.access_write* u_regs.u_port.access_addr* u_regs.u_port.access_wdata*}]
-set to [get_cells {u_regs.u_core.* spare_*_flop_*}]
+set to [get_cells u_regs.u_core.*]
 # Bound the held access into the core's registers, which act on it only under the synchronized request.
-# The spare flops are among them, since the metal-only change of release 1.3 makes one of them DROP_SEEN.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
 # Leave hold unchecked, since the words stay still while the request is high.
@@ -140,4 +139,4 @@ set to [get_cells u_regs.u_port.*]
 # Bound the held read word into the port's registers, which take it only under the synchronized done level.
 set_max_delay -ignore_clock_latency $crossing_bound -from $from -to $to
 set_false_path -hold -from $from -to $to
-# Leave hold unchecked, since the word stays still while done is high.
+# Leave hold unchecked, since the word changes only at the edge that raises done, and done stays high through a core reset while the request stands.

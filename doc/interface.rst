@@ -314,24 +314,30 @@ rst_core_n         The core domain returns to its reset state: configuration and
                    the loader (which then drops words until load_first), the lanes, the
                    engine, the tracker and the output stage. det_tvalid and load_ready go
                    low. The FIFO is cleared on both sides, the stream side drops beats until
-                   the next slot start, and its selections are kept. The first slot after
-                   the reset runs once its load arrives.
+                   the next slot start, and its selections are kept. A slot whose first beat
+                   came before the reset, taken or held for its selection, has started and
+                   gives no more output. Send the loads again from the oldest slot that may
+                   not have started: a load for a slot that has started is discarded
+                   (``BAD_LOADS``) and the loader takes the next header. The first slot whose
+                   first beat comes after the reset runs once its load arrives.
 rst_stream_n       The stream side returns to its reset state and both selections are
                    cleared. The FIFO is cleared on both sides. The slot in progress ends
                    early in the core (``ABORTED``), which frees its blocks for the next load.
                    The loader offers its pending selection again, and the stream side drops
-                   beats until the next slot start.
+                   beats until the next slot start. A packet cut by the reset stays cut: its
+                   remaining beats, up to its beam_tlast, are dropped. When rst_core_n is
+                   also low for 8 stream cycles or more of the reset (as at power-up), the
+                   next beat is taken as a packet's first.
 rst_reg_n          The register side returns to its reset state and reg_ack goes low. An
                    access in progress is dropped on the register side. Configuration and
                    counters, which live in the core domain, are kept.
 =================  ==========================================================================
 
 During a core reset a register access waits, and completes once the core
-is out of reset. A write that the core performed but whose acknowledge
-had not yet reached reg_ack when the core reset began may be performed
-again after it. An access already acknowledged at the port is never
-repeated. After rst_reg_n alone during an access, the core may or may not
-have performed it.
+is out of reset. An access that the core performed before the reset is
+not performed again: it completes with the word read before the reset,
+and the reset undoes a write. After rst_reg_n alone during an access, the
+core may or may not have performed it.
 
 A core reset in the middle of a vector on the output stream cuts it: the
 beats already sent stand without det_tlast, and the vector is lost. A

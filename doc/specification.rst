@@ -444,13 +444,16 @@ over a level request and acknowledge, and keeps offering it until the slot
 starts in the core or the load is discarded. The stream side holds a
 current and a next selection, and the number of the last slot started.
 A slot starts when its first beat is resolved, that is, when the stream
-side decides to pack or drop it; a first beat held for lack of a
-selection has not started its slot. An offer is kept, and captured into
-next when next is empty, if it is for a slot newer than the last slot
-started (any offer before the first slot after a stream reset). It reads
-as kept without entering next if it is for the last slot started or for
-the slot of next, and as not kept otherwise, so a selection can never be
-used twice or go stale in next. While the FIFO region is held after a
+side decides to pack or drop it, or when a reset's region hold drops it
+while it waits for its selection. A first beat held for lack of a
+selection has not yet started its slot. An offer is kept, and captured
+into next when next is empty, if it is for a slot newer than the last
+slot started (any offer before the first slot after a stream reset). It
+reads as kept without entering next if it is for the slot of next, or
+for the last slot started when no region hold has come since that start.
+Otherwise it reads as not kept, so a selection can never be used twice or
+go stale in next, and a load whose slot's marker was lost with the FIFO
+is discarded. While the FIFO region is held after a
 reset of either domain, the stream side's acknowledge is low and the
 request is ignored, so that no answer given before a core reset is read
 as the answer to a request raised after it. At the first beat of a slot
@@ -490,8 +493,9 @@ marker, only steps 3 to 5 decide. A marker already taken stays taken
 through a stream reset, and the slot it starts then ends early at the next
 marker.
 
-At an early end the sequencer lets the engine and the tracker drain and
-then frees all the slot's blocks, so no load write reaches a block while a
+At an early end the sequencer lets the lanes, the engine and the tracker
+drain, with no vector between a frame's start and the engine's input,
+and then frees all the slot's blocks, so no load write reaches a block while a
 tracker job for it is still queued. Queued tracker jobs complete, because
 every decision they wait for is still in the engine. A block and symbol
 whose 12 subcarriers did not all arrive gets no job, and its tracker
@@ -559,12 +563,21 @@ side whose own domain was reset holds its half of the FIFO until it has
 seen the other side hold in turn, so that both pointers are cleared
 before either side uses the FIFO again, however short the pulse. After
 any reset the stream side drops beats until the first beat of a slot.
+The packet framing is kept across a reset of either domain, so a stream
+reset in mid-packet also drops the packet's remaining beats up to its
+beam_tlast. The framing starts afresh only when the core's hold reaches
+the stream side during its reset, as at power-up.
 
 The crossings are: the FIFO pointers in Gray code through two-flop
 synchronizers; the register access and the selection offer, both held
 words qualified by a synchronized level request and acknowledge; and the
 resets. Every crossing and asynchronous input is bounded by one core
-period.
+period. A held word changes only while the side that reads it cannot act
+on it, a core reset included: the selection words change only at a load
+header and keep their value through a core reset, and the register done
+level stays high through a core reset while the request stands, so the
+core never rewrites the read word under a done level that the register
+side may still see.
 
 Floorplan
 ---------
@@ -1063,7 +1076,7 @@ the sequencer's, from the order of updates above.
 **Selection offer (loader to stream side).** ``select_req`` is a level that
 rises once ``select_mask``, ``select_slot`` and ``select_valid`` hold the
 pending load's selection, and stays high until that load is consumed or
-discarded. The ingest synchronizes it into the stream domain, answers it
+discarded. The words have no reset. The ingest synchronizes it into the stream domain, answers it
 by the kept rule of section "Slots and loads" (a newer offer waits for
 next to be empty and then enters it), raises the acknowledge, and lowers
 it once the request has fallen. The ingest returns ``select_ack``
@@ -1104,7 +1117,9 @@ the loader; a filter bank the lanes, then the loader.
 ``engine_mf`` (layer l: I in bits 44 l, Q in bits 44 l + 22, 22 bits
 each), ``engine_start`` (the start point as four code bits per layer, in
 the order b0 to b3) and the tag. ``engine_empty`` is high when no vector
-is in the engine or waiting at its input.
+is in the engine or waiting at its input, and ``lanes_empty`` when no
+vector is between a frame's start and that input. The sequencer's drain
+waits for both.
 
 **Engine and output stage.** ``alloc_ok`` is high while the output stage
 has a free entry. The engine pulses ``alloc`` when it admits a vector and

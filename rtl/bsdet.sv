@@ -138,6 +138,7 @@ module bsdet
   logic [383:0] vector_beams;
   vec_tag_t     vector_tag;
   logic         lanes_ready;
+  logic         lanes_empty;
   logic         lanes_done;
   vec_tag_t     lanes_done_tag;
 
@@ -314,7 +315,8 @@ module bsdet
     .track_job_done      (track_job_done),
     .track_flush         (track_flush),
     .track_idle          (track_idle),
-    .engine_empty        (engine_empty),
+    // an early end frees its blocks only once no vector is past the lanes' start
+    .engine_empty        (engine_empty & lanes_empty),
     .stream_in_reset     (status_stream_reset),
     .status_running      (status_running),
     .status_load_pending (status_load_pending),
@@ -364,6 +366,7 @@ module bsdet
     .vector_beams     (vector_beams),
     .vector_tag       (vector_tag),
     .lanes_ready      (lanes_ready),
+    .lanes_empty      (lanes_empty),
     .lanes_done       (lanes_done),
     .lanes_done_tag   (lanes_done_tag),
     .mf_read          (mf_read),

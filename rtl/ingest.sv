@@ -41,16 +41,18 @@ module ingest
   logic stream_region_n;
   logic stream_ready;
   logic core_region_n;
+  logic stream_core_held;
 
   ingest_reset u_region (
-    .clk_stream      (clk_stream),
-    .clk_core        (clk_core),
-    .stream_rst_n    (stream_rst_n),
-    .core_rst_n      (core_rst_n),
-    .stream_region_n (stream_region_n),
-    .stream_ready    (stream_ready),
-    .core_region_n   (core_region_n),
-    .stream_in_reset (stream_in_reset)
+    .clk_stream       (clk_stream),
+    .clk_core         (clk_core),
+    .stream_rst_n     (stream_rst_n),
+    .core_rst_n       (core_rst_n),
+    .stream_region_n  (stream_region_n),
+    .stream_ready     (stream_ready),
+    .core_region_n    (core_region_n),
+    .stream_core_held (stream_core_held),
+    .stream_in_reset  (stream_in_reset)
   );
 
   // selection offer
@@ -128,6 +130,7 @@ module ingest
     .rst_n             (stream_rst_n),
     .port_rst_n        (stream_port_rst_n),
     .region_n          (stream_region_n),
+    .core_held         (stream_core_held),
     .ready_ok          (stream_ready),
     .beam_tdata        (beam_tdata),
     .beam_tvalid       (beam_tvalid),

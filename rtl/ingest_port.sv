@@ -5,6 +5,7 @@ module ingest_port (
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         region_n,
+  input  logic         core_held,
   input  logic         ready_ok,
 
   input  logic [95:0]  beam_tdata,
@@ -51,10 +52,13 @@ module ingest_port (
   assign accept_first = transfer & port_first;
   assign boundary_next = transfer ? beam_tlast : port_first;
 
+  // A stream reset in mid-packet drops the rest of the packet up to its
+  // tlast, since the front end goes on with it. Framing starts afresh only
+  // when the core is held in reset too, as at power-up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_beat <= 4'd0;
-      packet_tail <= 1'b0;
+      packet_tail <= !core_held & (packet_tail | (packet_beat != 4'd0));
     end else if (transfer) begin
       if (packet_tail) begin
         packet_tail <= !beam_tlast;
@@ -122,9 +126,13 @@ module ingest_port (
   // Every offer is answered, but only one for a slot newer than the last
   // slot started enters next, so a selection is never used twice. An offer
   // for the last slot started or for the slot of next reads as kept, because
-  // the load behind it will still meet its marker.
+  // the load behind it will still meet its marker. A reset region clears the
+  // FIFO and so loses the last slot's marker, and an offer for that slot then
+  // reads as not kept, so the core discards its load.
   logic [3:0] last_slot;
   logic       last_known;
+  logic       last_lost;
+  logic       start_resolved;
   logic [3:0] offer_distance;
   logic       offer_newer;
   logic       offer_known;
@@ -133,7 +141,11 @@ module ingest_port (
 
   assign offer_distance = select_slot - last_slot;
   assign offer_newer = !last_known | (!offer_distance[3] & (offer_distance != 4'd0));
-  assign offer_known = (last_known & (offer_distance == 4'd0)) | (next_valid & (select_slot == next_slot));
+  assign offer_known = (last_known & !last_lost & (offer_distance == 4'd0)) | (next_valid & (select_slot == next_slot));
+
+  // A first beat that the region hold drops while it waits for its selection
+  // still counts as its slot's start.
+  assign start_resolved = a_slot_start & (a_go | !region_n);
 
   // A newer offer waits for next to empty. The region hold keeps the
   // acknowledge low, so no answer from before a reset of either domain is
@@ -156,6 +168,7 @@ module ingest_port (
       select_kept <= 1'b1;
       last_slot <= '0;
       last_known <= 1'b0;
+      last_lost <= 1'b0;
     end else begin
       next_valid <= next_valid_d;
       if (keep) begin
@@ -171,9 +184,14 @@ module ingest_port (
       end else if (!select_req) begin
         select_ack <= 1'b0;
       end
-      if (a_go && a_slot_start) begin
+      if (start_resolved) begin
         last_slot <= a_user[5:2];
         last_known <= 1'b1;
+      end
+      if (!region_n) begin
+        last_lost <= 1'b1;
+      end else if (start_resolved) begin
+        last_lost <= 1'b0;
       end
       current_mask <= current_mask_d;
     end

@@ -9,6 +9,7 @@ module ingest_reset (
   output logic stream_region_n,
   output logic stream_ready,
   output logic core_region_n,
+  output logic stream_core_held,
   output logic stream_in_reset
 );
 
@@ -64,6 +65,7 @@ module ingest_reset (
   // ready drops with the core's hold, one edge before the region enters
   // reset, and returns one edge after the region leaves it
   assign stream_ready = stream_region_n & !core_hold_stream;
+  assign stream_core_held = core_hold_stream;
 
   // core side of the region
   always_ff @(posedge clk_core) begin

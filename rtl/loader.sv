@@ -210,6 +210,10 @@ module loader
   end
 
   // header and selection offer
+  // A core reset leaves the selection words as they are, because the stream
+  // side can still act on the request for two of its edges after the reset
+  // lowers it. The words change only at a header, which a core reset or the
+  // four-phase offer keeps away from a standing request.
   logic header_done;
   logic load_end;
 
@@ -224,9 +228,6 @@ module loader
       header_select_ok <= 1'b0;
       header_slot <= 4'd0;
       select_req <= 1'b0;
-      select_valid <= 1'b0;
-      select_slot <= 4'd0;
-      select_mask <= 64'd0;
       load_blocks <= 6'd1;
       limit_valid <= 1'b0;
       event_bad_mask <= 1'b0;

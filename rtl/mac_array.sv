@@ -11,6 +11,7 @@ module mac_array
   input  logic [383:0] vector_beams,
   input  vec_tag_t     vector_tag,
   output logic         lanes_ready,
+  output logic         lanes_empty,
   output logic         lanes_done,
   output vec_tag_t     lanes_done_tag,
 
@@ -628,6 +629,9 @@ module mac_array
                      && !(next_valid && (next_pending || next_open != 2'd0));
     end
   end
+
+  // no vector between its start and the engine's input register
+  assign lanes_empty = (open_records == 2'd0) && !pending;
 
   clock_gate u_record_gate (
     .clk       (clk),

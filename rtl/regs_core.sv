@@ -47,12 +47,15 @@ module regs_core
   logic perform;
   logic write_now;
 
-  assign perform = access_req & !access_done;
+  assign perform = rst_n & access_req & !access_done;
   assign write_now = perform & access_write;
 
+  // A core reset keeps done high while the request stands, so the register
+  // side takes the read word held since the access, and the word never
+  // changes under a done level it may still see.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_done <= 1'b0;
+      access_done <= access_done & access_req;
     end else if (perform) begin
       access_done <= 1'b1;
     end else if (!access_req) begin

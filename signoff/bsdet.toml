@@ -3,15 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bsdet.v"
-def = "build/eco/final.def"
-gds = "build/eco/bsdet.gds"
-
-# every cell, pin and held layer of release 1.2's base stays
-[frozen]
-start = "build/release-1.2/bsdet/final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.3 changes release 1.2's routed database in metal alone, on M1 to M4 and the vias below V4, so every cell, pin shape and the outline stay, and so do the wires and vias from V4 up, the clock trunk's among them"
+def = "build/layout/final.def"
+gds = "build/layout/bsdet.gds"
 
 [[mode]]
 name = "func"
@@ -88,7 +81,7 @@ reason = "word kinds written beside the FIFO before the Gray write pointer shows
 [[crossing]]
 scheme = "qualified"
 from = ["u_loader.select_mask", "u_loader.select_valid", "u_loader.select_slot"]
-reason = "selection words held while the synchronized offer request stands"
+reason = "selection words written only at a load header, which comes only once the stream side can no longer act on the request, and kept through a core reset, so they hold while the synchronized offer request stands"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,7 +92,7 @@ reason = "register access words held while the synchronized access request stand
 scheme = "qualified"
 from = ["u_regs.u_core.access_rdata"]
 to = ["u_regs.u_port.reg_rdata"]
-reason = "read data held in the core while the synchronized done level stands"
+reason = "read data written only at the core edge that raises done, and done held high through a core reset while the request stands, so the word holds while the synchronized done level stands"
 
 # the workload run's window across the slot boundary gives the activity
 [power]

@@ -1,19 +1,19 @@
 include = ["signoff/bsdet.limits.toml", "signoff/bsdet_strip.feed.toml"]
 design = "design.json"
 
-# The released strip revision is release 1.2's strip with the metal-only
-# change, judged against the resynthesized RTL like the base.
+# The strip revision starts from the base's signed-off netlist, so the
+# equivalence check compares it with that.
 [files]
-synth = "build/synth/bsdet.v"
-def = "build/bsdet_strip/eco/final.def"
-gds = "build/bsdet_strip/eco/bsdet.gds"
+synth = "build/layout/final.v"
+def = "build/bsdet_strip/layout/final.def"
+gds = "build/bsdet_strip/layout/bsdet.gds"
 
-# every cell, pin and held layer of release 1.2's strip stays
+# only buffering and sizing may change the base's logic, and every pin keeps
+# its edge and order
 [frozen]
-start = "build/release-1.2/bsdet_strip/final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.3 changes release 1.2's routed database in metal alone, on M1 to M4 and the vias below V4, so every cell, pin shape and the outline stay, and so do the wires and vias from V4 up, the clock trunk's among them"
+start = "build/layout/final.def"
+keep = ["logic", "pin_order"]
+reason = "the strip revision keeps the signed-off netlist of the base and its pin order, and moves the north pins with the edge"
 
 [[mode]]
 name = "func"
@@ -39,8 +39,8 @@ model = ["sim/fakeregfile_128x64.v"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by placement, after synthesis"
+stage = "synthesis"
+reason = "scan chains were stitched in the base's layout, whose netlist this revision starts from, so the equivalence check compares them too"
 
 # register bits that no field implements
 [[allow]]
@@ -90,7 +90,7 @@ reason = "word kinds written beside the FIFO before the Gray write pointer shows
 [[crossing]]
 scheme = "qualified"
 from = ["u_loader.select_mask", "u_loader.select_valid", "u_loader.select_slot"]
-reason = "selection words held while the synchronized offer request stands"
+reason = "selection words written only at a load header, which comes only once the stream side can no longer act on the request, and kept through a core reset, so they hold while the synchronized offer request stands"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,7 +101,7 @@ reason = "register access words held while the synchronized access request stand
 scheme = "qualified"
 from = ["u_regs.u_core.access_rdata"]
 to = ["u_regs.u_port.reg_rdata"]
-reason = "read data held in the core while the synchronized done level stands"
+reason = "read data written only at the core edge that raises done, and done held high through a core reset while the request stands, so the word holds while the synchronized done level stands"
 
 # the workload run's window across the slot boundary gives the activity
 [power]

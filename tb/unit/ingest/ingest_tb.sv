@@ -97,10 +97,12 @@ module ingest_tb;
   // selection, and each side of the FIFO reset region.
   logic answer_seen;
   logic region_seen_n;
+  logic core_held_seen;
   logic core_region_seen_n;
 
   assign answer_seen = dut.u_port.answer;
   assign region_seen_n = dut.stream_region_n;
+  assign core_held_seen = dut.stream_core_held;
   assign core_region_seen_n = dut.core_region_n;
 
   // judge nothing before the resets have acted
@@ -196,6 +198,7 @@ module ingest_tb;
   bit          model_next_ok = 1'b0;
   logic [3:0]  model_last = '0;
   bit          model_last_known = 1'b0;
+  bit          model_last_lost = 1'b0;
   bit          model_kept = 1'b1;
   int          offers_refused = 0;
   int          offers_dropped = 0;
@@ -252,6 +255,7 @@ module ingest_tb;
     runs = (distance == 4'd0) && model_next_ok;
     model_last = user[5:2];
     model_last_known = 1'b1;
+    model_last_lost = 1'b0;
     entry = '{default: '0};
     entry.marker = 1'b1;
     entry.slot = user[5:2];
@@ -285,14 +289,24 @@ module ingest_tb;
     bit bad;
     int index;
 
+    // a cut packet stays cut through a stream reset, unless the core is held too
     if (!stream_rst_n) begin
+      model_tail = !core_held_seen && (model_tail || model_count != 0);
       model_count = 0;
-      model_tail = 1'b0;
       model_next_valid = 1'b0;
       model_last_known = 1'b0;
     end
 
+    // a held slot start dropped by the region hold counts as started, and
+    // the region loses the last slot's marker
     if (!region_seen_n) begin
+      if (stream_rst_n) begin
+        if (model_hold) begin
+          model_last = hold_user[5:2];
+          model_last_known = 1'b1;
+        end
+        model_last_lost = 1'b1;
+      end
       mark_droppable();
       model_packing = 1'b0;
       model_active = 1'b0;
@@ -300,14 +314,14 @@ module ingest_tb;
     end
 
     // An offer newer than the last slot started is kept, and enters next
-    // once next is empty. One for the last slot started or for the slot of
-    // next reads as kept without entering next.
+    // once next is empty. One for the slot of next, or for the last slot
+    // started with no region hold since, reads as kept without entering next.
     if (answer_seen) begin
       logic [3:0] ahead;
       bit newer;
       ahead = select_slot - model_last;
       newer = !model_last_known || (ahead != 4'd0 && !ahead[3]);
-      model_kept = newer || (model_last_known && ahead == 4'd0) || (model_next_valid && select_slot == model_next_slot);
+      model_kept = newer || (model_last_known && !model_last_lost && ahead == 4'd0) || (model_next_valid && select_slot == model_next_slot);
       if (!model_kept) begin
         offers_refused++;
       end
@@ -701,8 +715,9 @@ module ingest_tb;
     rst_core_pin_n = 1'b1;
   endtask
 
-  // Beats keep coming until the port drops ready; the packets queued
-  // meanwhile start on a packet boundary after the reset.
+  // Beats keep coming until the port drops ready. The packets queued
+  // meanwhile are dropped, and a lone beat with tlast closes a packet that
+  // the reset cut, as a front end that is not reset finishes it.
   task automatic reset_stream_start(int low_ps);
     @(posedge clk_stream);
     #100;
@@ -711,6 +726,7 @@ module ingest_tb;
     rst_stream_pin_n = 1'b1;
     wait (!stream_port_rst_n);
     send_queue.delete();
+    queue_packet(1, 0, 1'b0, 1'b0, slot);
   endtask
 
   // Watchdog
@@ -996,21 +1012,22 @@ module ingest_tb;
     wait_sent();
     end_phase();
 
-    begin_phase("after a core reset an offer for the last slot started reads as kept");
+    begin_phase("after a core reset an offer for the last slot started reads as not kept");
     s0 = next_slot();
     run_slot(s0, 12, mask_b);
     wait_sent();
     reset_core(3000);
     repeat (100) @(posedge clk_core);
     dropped_before = offers_dropped;
+    refused_before = offers_refused;
     offer(s0, mask_b, 1'b1);
     wait_ack();
-    if (!select_kept) begin
-      fail("an offer for the last slot started reported as refused after a core reset");
+    if (select_kept) begin
+      fail("an offer for the last slot started reported as kept after a core reset");
     end
     withdraw();
-    if (offers_dropped != dropped_before + 1) begin
-      fail("the offer for the last slot started entered next");
+    if (offers_refused != refused_before + 1 || offers_dropped != dropped_before + 1) begin
+      fail("the offer for the last slot started was not refused, or entered next");
     end
     run_slot(next_slot(), 6, mask_a);
     wait_sent();
@@ -1030,7 +1047,9 @@ module ingest_tb;
     wait (!core_rst_n);
     wait (core_rst_n);
     wait (!select_ack);
-    offer(s0, mask_a, 1'b1);
+    s1 = next_slot();
+    marker_before = marker_seen[s1];
+    offer(s1, mask_a, 1'b1);
     wait_ack();
     if (!select_kept) begin
       fail("the offer after the core reset read as refused");
@@ -1039,7 +1058,8 @@ module ingest_tb;
     if (offers_refused != refused_before + 1) begin
       fail($sformatf("%0d offers refused, expected 1", offers_refused - refused_before));
     end
-    run_slot(next_slot(), 6, mask_b);
+    queue_slot(s1, 6);
+    wait_marker(s1, marker_before);
     wait_sent();
     end_phase();
 
@@ -1087,19 +1107,31 @@ module ingest_tb;
     wait_sent();
     end_phase();
 
+    // The reset drops the held first beat, and its slot counts as started,
+    // so a later offer for it is refused and the next slot runs.
     begin_phase("short core reset while a slot start waits");
     s0 = next_slot();
     marker_before = marker_seen[s0];
+    refused_before = offers_refused;
     queue_slot(s0, 12);
     repeat (200) @(posedge clk_stream);
     reset_core(600);
     repeat (200) @(posedge clk_stream);
     offer(s0, mask_a, 1'b1);
     wait_ack();
-    queue_slot(s0, 12);
-    wait_marker(s0, marker_before);
+    if (select_kept) begin
+      fail("an offer for the slot whose held start the reset dropped reported as kept");
+    end
     withdraw();
+    if (offers_refused != refused_before + 1) begin
+      fail($sformatf("%0d offers refused, expected 1", offers_refused - refused_before));
+    end
     wait_sent();
+    run_slot(next_slot(), 12, mask_b);
+    wait_sent();
+    if (marker_seen[s0] != marker_before) begin
+      fail("the slot whose held start the reset dropped gave a marker");
+    end
     end_phase();
 
     begin_phase("stream reset in mid-traffic, offer captured again");
