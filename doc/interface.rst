@@ -98,8 +98,8 @@ beam_tready is low:
 - at a packet boundary, while the FIFO has fewer than four free words (a
   marker and a subcarrier).
 
-Padded or cut packets of a dropped slot, and beats dropped after a reset,
-are not counted.
+Padded or cut packets of a slot that the stream side drops, and beats
+dropped after a reset, are not counted.
 
 The FIFO holds 128 words of 128 bits, that is 42 subcarriers.
 
@@ -298,14 +298,16 @@ resets its domain. The domain's handshake outputs go inactive after the
 third rising edge of its clock that follows the pin's fall, and its logic
 enters reset at the fourth. Both leave reset after the fifth rising edge
 that follows the pin's rise, so no transfer takes place before the
-sixth. load_ready then rises at the eighth core edge, and beam_tready at
-the ninth stream edge, since the FIFO holds the stream side until both
-sides have cleared it. Where the pin changes within a flip-flop's setup window of an
-edge, each figure can be one edge later. A handshake output is inactive from one edge before its
-logic enters reset until after it leaves, so you never see a transfer
-accepted by logic in reset, and the outputs change only on their own clock
-edges. A transfer that completes between the pin's fall and the handshake
-drop is taken and then lost to the reset.
+sixth. load_ready then rises at the seventh core edge, and beam_tready at
+the eighth to the tenth stream edge (the later ones after pulses of a few
+cycles or less), since the FIFO holds the stream side until both sides
+have cleared it. Where the pin changes within a flip-flop's setup window
+of an edge, each figure can be one edge later. A handshake output is
+inactive from one edge before its logic enters reset until after it
+leaves, so you never see a transfer accepted by logic in reset, and the
+outputs change only on their own clock edges. A transfer that completes
+between the pin's fall and the handshake drop is taken and then lost to
+the reset.
 
 =================  ==========================================================================
 reset alone        effect

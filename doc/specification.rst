@@ -507,7 +507,7 @@ counting subcarriers and does not realign within a slot. Surplus
 subcarriers before the next marker are dropped and counted as framing
 errors, and so is a symbol-start mark that does not fall on subcarrier 0
 of a symbol, or its absence there. Subcarriers of a slot that the
-sequencer drops are not counted.
+sequencer drops are not counted as framing errors.
 
 **Loads.** A load is a header word with load_first, then 48 words for
 each block in use. The loader takes the header only when its previous load
