@@ -75,7 +75,7 @@ bits      meaning
 ========  ====================================================
 [0]       first subcarrier of a slot
 [1]       first subcarrier of a symbol
-[5:2]     slot number, with bit 0
+[5:2]     slot number (its bit 0 in [2])
 ========  ====================================================
 
 A slot is 14 symbols of 12 N subcarriers, in order of symbol, then block,
@@ -175,11 +175,12 @@ load newer than S                             slot S is dropped, the load waits 
 ============================================  ======================================
 
 A dropped slot gives no output. A slot whose next slot starts before all
-its 14 x 12 N subcarriers have arrived ends early: the vectors already in
-the lanes are sent, and the rest are lost (``ABORTED``). Subcarriers
-beyond 14 x 12 N before the next slot start are dropped, and a symbol-start
-mark away from subcarrier 0 of a symbol, or its absence there, is counted
-in ``FRAMING``.
+its 14 x 12 N subcarriers have arrived ends early: the subcarriers that
+arrived before the next slot's start are sent, and the missing ones are
+lost (``ABORTED``). Subcarriers beyond 14 x 12 N before the next slot
+start are dropped, and a symbol-start mark away from subcarrier 0 of a
+symbol, or its absence there, is counted in ``FRAMING``. A surplus
+subcarrier counts once in ``FRAMING``, whatever its marks.
 
 Output stream
 -------------
@@ -196,7 +197,7 @@ bits              content
 [8:0]             subcarrier index in the symbol, 12 b + k
 [12:9]            symbol, 0 to 13
 [16:13]           slot number
-[20:17]           flips taken, 0 to 8
+[20:17]           flips accepted before the exit (t), 0 to 8
 [21]              1 if the search stopped at a local minimum
 [31:22]           zero
 [32 + 28l +:28]   layer l = 0 to 7
@@ -224,10 +225,13 @@ Register port
 An access is a four-phase handshake on clk_reg. You set reg_addr,
 reg_write and reg_wdata, then raise reg_req and hold all four until
 reg_ack rises. reg_rdata is valid while reg_ack is high. You then lower
-reg_req, and the block lowers reg_ack. An access takes about 6 register
-cycles. A write to a read-only register or field completes normally with
-no effect. An index not listed reads 0, and a write to it has no effect.
-W1C marks a field that a write with its named bit at 1 clears.
+reg_req, and the block lowers reg_ack. reg_ack rises, with reg_rdata, at
+the fifth clk_reg edge that samples reg_req high, and falls at the second
+edge that samples it low. A write to a read-only register or field
+completes normally with no effect. An index not listed reads 0, and a
+write to it has no effect. Bits outside the listed fields read 0, and
+writes to them have no effect. W1C marks a field that a write with its
+named bit at 1 clears.
 
 =====  ===============  ======  ==================  ==========================================
 index  name             type    reset               fields
@@ -237,11 +241,15 @@ index  name             type    reset               fields
                                                     store 8); [6:4] tabu tenure, 0 to 7
 0x02   TRACK            RW      0x0000010A          [3:0] step shift; [8] tracking enable
 0x03   BLOCKS_IN_USE    RW      BLOCKS              [5:0] blocks carrying traffic, 1 to BLOCKS
-                                                    (0 stores 1, larger writes store BLOCKS)
-0x04   STATUS           RO,     0                   [0] a slot is running; [1] a load header is
-                        W1C                         pending; [2] the stream side is in reset
-                                                    (bits [2:0] RO); [3] DROP_SEEN, a slot was
-                                                    dropped at its start (W1C on bit 3)
+                                                    (a value of 0 in [5:0] stores 1, a larger
+                                                    one stores BLOCKS)
+0x04   STATUS           RO,     0                   [0] a slot is running, from its start in
+                        W1C                         the core until its last subcarrier enters
+                                                    the lanes or it ends early; [1] a load
+                                                    header is pending; [2] the stream side is
+                                                    in reset (bits [2:0] RO); [3] DROP_SEEN, a
+                                                    slot was dropped at its start (W1C on
+                                                    bit 3)
 0x08   VECTORS          RO      0                   vectors sent
 0x09   SLOTS            RO      0                   slots run
 0x0A   DROPPED          RO      0                   slots dropped at their start
@@ -253,12 +261,19 @@ index  name             type    reset               fields
 0x10   LANE_STALLS      RO      0                   cycles the lanes waited with a subcarrier ready
 0x11   FIFO_PEAK        W1C     0                   [7:0] highest FIFO level in words (W1C on
                                                     bit 0)
-0x12   FLIPS            RO      0                   flips taken
+0x12   FLIPS            RO      0                   flips accepted before the exit (t), summed
+                                                    over vectors
 =====  ===============  ======  ==================  ==========================================
 
 Counters are 32 bits and wrap. The core reset clears them, FIFO_PEAK and
 DROP_SEEN, and returns the configuration to its reset values. A stream or
 register reset alone leaves all of them as they are.
+
+``LANE_STALLS`` counts a core cycle when, in a running slot, a subcarrier
+is at the lanes' input and does not start while the lanes are free or a
+whole frame has passed since the last start. Waits for tracker and Gram
+jobs, for a load's blocks, for tracker entries and for the output stage
+all count. A marker's wait for a header and an early end's drain do not.
 
 DROP_SEEN is set in the core cycle after a slot is dropped at its start
 (the event that ``DROPPED`` counts), and ``DROPPED`` counts that drop one
