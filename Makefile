@@ -152,11 +152,12 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/bsdet.gds
 
-# The released layout of each revision is release 1.2's routed database
-# with the metal-only change of release 1.3 (make eco). The checks, the
-# views and the sign-off judge it. LAYOUT_SOURCE=flow points them at the
-# flow's own layout from synthesis (make gds) instead.
-LAYOUT_SOURCE ?= eco
+# The released layout of each revision is the flow's own layout from
+# synthesis (make gds), which the checks, the views and the sign-off judge.
+# LAYOUT_SOURCE=eco points them at release 1.2's routed database with the
+# metal-only change of release 1.3 (make eco), which builds only at the
+# commit that the release notes name for release 1.3.
+LAYOUT_SOURCE ?= flow
 ECO_DIR := $(REVISION_BUILD)/eco
 ifeq ($(LAYOUT_SOURCE),eco)
 RESULT_DIR := $(ECO_DIR)

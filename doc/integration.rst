@@ -70,7 +70,9 @@ south  M5     scan_in[0:15], scan_en, reg_req, reg_write,   114    x 147.276 to 
 =====  =====  ============================================  =====  ====================  ==============
 
 The north pins lie above the lanes band, each on an M5 track, and their
-pitch varies by one track. Their centres are at y = 206.778 um in the base
+pitch varies by one track. They are spread over x = 64.770 to 108.116 um,
+the lanes band of release 1.2's floorplan, so that a new synthesis, which
+moves the band by a fraction of a track, leaves every pin in its place. Their centres are at y = 206.778 um in the base
 and at y = 196.248 um in the strip revision, 10.53 um lower, with the
 same x. Every other pin has the same place in both revisions. The south pins stand around clk_core, which
 is at x = 206.796 um, the middle of the edge.
@@ -292,7 +294,10 @@ Resets
 ------
 
 The three reset pins are asynchronous and active low, one for each clock
-domain, and each can be asserted and released alone, in any order. A
+domain, and each can be asserted and released alone, in any order. At
+power-up, hold all three low together for at least 8 stream cycles with
+the clocks running, because the stream side's packet framing starts
+afresh only under a stream reset that the core's reset overlaps. A
 pulse of 0.5 ns or more resets its domain. The clock of the domain must
 run, because the domain enters reset on the fourth rising edge after the
 pin falls and leaves it after the fifth rising edge after the pin rises.
@@ -541,8 +546,8 @@ it. Its netlist is the base's, with other clock tree, hold and repair
 buffers and sizes, and its sign-off compares its logic and pin order with
 the base's routed DEF.
 
-Register map in release 1.3
----------------------------
+Changes in releases 1.3 and 1.4
+-------------------------------
 
 Release 1.3 changes three behaviours of the register map against release
 1.2. The ports, the other registers and the data path are unchanged.
@@ -567,16 +572,21 @@ must write SEARCH after each core reset. You can poll STATUS for DROP_SEEN
 instead of comparing DROPPED between reads. Section "Register port" of
 "Beamspace detector slice: interface" gives the exact behaviour.
 
-Both revisions of release 1.3 are release 1.2's layouts with the change
-made in metal alone, on twelve spare cells of each ("Beamspace detector
-slice: specification", "Metal-only change 1"). The outline, the pins,
-the cells and their places, the clock trunk and the supply grid are those
-of release 1.2. The flop that holds DROP_SEEN joins a core scan chain, so
-one chain is one flop longer and every flop after it on that chain is
-inverted once more: chain 1 of the base (1,631 flops, DROP_SEEN after the
-first 1,612) and chain 2 of the strip revision (1,632 flops, DROP_SEEN
-after the first 4). Scan patterns of release 1.2 must be regenerated from the hand-off
-netlist of release 1.3. The hand-off views are rebuilt from the changed
-layouts. The layout figures elsewhere in this document are those of
-release 1.2, which the change leaves as they were within the figures that
-the release notes give.
+Release 1.4 keeps the ports, the register map and the data path of
+release 1.3, and changes what follows a reset of one domain or an early
+slot end ("Beamspace detector slice: interface", "Resets"):
+
+- After a core reset, a load sent for a slot whose first beat came before
+  the reset is discarded (``BAD_LOADS``), and the next header is taken.
+  Send the loads again from the oldest slot that may not have started.
+- After a stream reset in mid-packet, the rest of the packet, up to its
+  beam_tlast, is dropped, so the front end finishes the packet it was
+  sending.
+- A register access that the core performed before a core reset completes
+  with the word read before it.
+
+Both revisions of release 1.4 are new layouts from synthesis, with the
+floorplan, pins, clock trunk and supply grid of release 1.3. Their scan
+chains are stitched anew, so scan patterns must be regenerated from the
+hand-off netlist of release 1.4, and the hand-off views are rebuilt from
+the new layouts.

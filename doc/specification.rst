@@ -826,11 +826,15 @@ the reach.
 Metal-only change 1
 -------------------
 
-Release 1.3 changes three behaviours of the register map
+Release 1.3 changed three behaviours of the register map
 ("Beamspace detector slice: interface", "Register port"): SEARCH resets
 to 0x00000038, FIFO_PEAK clears only on a write with bit 0 at 1, and
-STATUS[3] is the sticky DROP_SEEN. Release 1.2's base layers stand, so
-both revisions take the change through their spares, in metal alone.
+STATUS[3] is the sticky DROP_SEEN. Release 1.2's base layers stood, so
+both revisions took the change through their spares, in metal alone.
+Release 1.4 is a new layout of both revisions from synthesis, so the
+change below is the build of release 1.3 only. Its scripts stay in the
+tree, outside the build and CI, and ``make eco`` runs
+them at commit 76a4ed2.
 
 Start. Each revision starts from its own routed database of release 1.2
 exactly as released (commit 118db07), never from a rebuild by later
@@ -853,24 +857,24 @@ Where the first net of a function has such wire, another copy of it is
 taken. The script then checks each changed function against the register
 map on 4,096 random words, and writes the patch and a table of gates.
 
-====  =============================  =========  ==========================================
-item  function                       spares     connection
-====  =============================  =========  ==========================================
-C1    tenure[0] D = reset OR D       AO22       the core reset level into the D of
-                                                tenure[0], so the bit resets to 1
-C2    clear term AND wdata[0]        NOR2       ~peak_decode NOR ~wdata[0] replaces the
-                                                address decode input of the gate that
-                                                forms "clear or reset" for FIFO_PEAK
-C3    DROP_SEEN                      flop, AO22 next = (dropped AND not reset) OR (not
-                                                reset AND seen AND NOT clear), with the
-                                                dropped event's level from an inverter
-                                                beside its register
-C3    clear                          NOR2, INV, perform, STATUS decode, write and
-                                     NAND2,     wdata[3], from the held access words
+====  =============================  ==========  ==========================================
+item  function                       spares      connection
+====  =============================  ==========  ==========================================
+C1    tenure[0] D = reset OR D       AO22        the core reset level into the D of
+                                                 tenure[0], so the bit resets to 1
+C2    clear term AND wdata[0]        NOR2        ~peak_decode NOR ~wdata[0] replaces the
+                                                 address decode input of the gate that
+                                                 forms "clear or reset" for FIFO_PEAK
+C3    DROP_SEEN                      flop, AO22  next = (dropped AND not reset) OR (not
+                                                 reset AND seen AND NOT clear), with the
+                                                 dropped event's level from an inverter
+                                                 beside its register
+C3    clear                          NOR2, INV,  perform, STATUS decode, write and
+                                     NAND2,      wdata[3], from the held access words
                                      NOR2
-C3    read                           NAND2,     access_rdata[3] D = old D OR (perform AND
-                                     NOR2, AO22 STATUS decode AND seen)
-====  =============================  =========  ==========================================
+C3    read                           NAND2,      access_rdata[3] D = old D OR (perform AND
+                                     NOR2, AO22  STATUS decode AND seen)
+====  =============================  ==========  ==========================================
 
 Twelve spares serve each revision: a flop, three AO22, five NOR2, one
 NAND2 and two INV, all LVT. The dropped event's register stands about 130

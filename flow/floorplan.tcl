@@ -531,8 +531,7 @@ if {$revision eq "bsdet"} {
   set side_top [expr {(1.0 - $strip_fraction) * $pin_die_height - $pin_corner_keepout}]
   spread_pins [edge_ports [dict get $pin_edges west]] $pin_layer_horizontal west $pin_corner_keepout $side_top
   spread_pins [edge_ports [dict get $pin_edges east]] $pin_layer_horizontal east $pin_corner_keepout $side_top
-  spread_pins [edge_ports [dict get $pin_edges north]] $pin_layer_vertical north \
-    $element_x0($north_pin_band) $element_x1($north_pin_band)
+  spread_pins [edge_ports [dict get $pin_edges north]] $pin_layer_vertical north {*}$north_pin_span
 
   # The south pins keep a fixed pitch around the core clock at the middle.
   set south [edge_ports [dict get $pin_edges south]]

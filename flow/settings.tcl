@@ -193,7 +193,10 @@ set pin_edges {
   south {scan_in scan_en reg_req reg_write reg_addr reg_wdata rst_reg_n clk_reg
          rst_core_n clk_core clk_stream rst_stream_n reg_ack reg_rdata scan_out}
 }
-set north_pin_band lanes
+# The north pins keep the span of the lanes band in release 1.2's
+# floorplan, since the chip routes to them. A new synthesis moves the band
+# by a fraction of a track.
+set north_pin_span {64.770 108.116}
 set south_pin_anchor clk_core
 set south_pin_pitch 0.96
 

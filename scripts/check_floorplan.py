@@ -15,7 +15,7 @@ SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name {target_utilization utilization_tolerance die_aspect macro_halo
               max_stack_height pin_corner_keepout strip_fraction supply_pin_layer
-              north_pin_band tech_lef pin_die_height} {
+              tech_lef pin_die_height} {
   puts "value $name [set $name]"
 }
 puts "list cell_lefs $cell_lefs"
