@@ -3141,13 +3141,16 @@ module bsdet_tb;
     #(0.43 * STREAM_PERIOD);
     note($sformatf("stream reset between slots %0d and %0d", slot_number[first + 1], slot_number[first + 2]));
     rst_stream_n = 1'b0;
-    stream_pause_slot = -1;
     repeat (6) @(posedge clk_stream);
     #(0.29 * STREAM_PERIOD);
     rst_stream_n = 1'b1;
+
+    // A beat offered right after the fall could still be taken and lost to
+    // the reset, so the next packet waits for the pin to rise.
+    stream_pause_slot = -1;
     wait_for_drain();
     tail_user = -1;
-    check_counters(3, 0, 1, 0, 0, 0, 0);
+    check_counter_rise(3, 0, 1, 0, 0, 0, 0);
   endtask
 
   // All three pins low together, as at power-on. The first beat after it
