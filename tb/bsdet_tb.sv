@@ -3194,6 +3194,8 @@ module bsdet_tb;
   task automatic read_across_pulse(input logic [7:0] address, input real offset_ns, input logic [31:0] old_word,
                                    input logic [31:0] new_word, output bit old_value);
     real         sampled;
+    longint      fall_ps;
+    longint      phase_ps;
     int          waited;
     logic [31:0] value;
 
@@ -3206,9 +3208,16 @@ module bsdet_tb;
     reg_req <= #REG_SKEW 1'b1;
     @(posedge clk_reg);
     sampled = $realtime;
+
+    // Move a fall within 10 ps of a core edge 20 ps later, because the
+    // bench counts the edges after a fall exactly only away from an edge.
+    fall_ps = now_ps() + longint'(offset_ns * 1000.0);
+    phase_ps = (fall_ps - core_edge_ps) % core_period_ps;
+    if (phase_ps < 10 || phase_ps > core_period_ps - 10)
+      fall_ps += 20;
     fork
       begin
-        #(offset_ns);
+        #(real'(fall_ps - now_ps()) / 1000.0);
         rst_core_n = 1'b0;
         #0.5;
         rst_core_n = 1'b1;
