@@ -111,7 +111,7 @@ Runs
        FIFO_PEAK and the lanes from ID are printed.
      - DR-2, DR-11
    * - reset_core
-     - small
+     - small, one_block
      - rst_core_n low for 40 ns at beat 7 of subcarrier 13 of symbol 5
        of slot 15, det_tready toggling, and held low from that point
        until a beat waits on the output, so that the reset finds it. Register accesses issued during
@@ -119,10 +119,11 @@ Runs
        must be 0 because the stream side drops beats until the next slot
        start, and the next two read SEARCH at its reset value (0x38) and
        STATUS with DROP_SEEN clear. Slot 0, whose load was lost in
-       the reset, is dropped, and slots 1 and 2 run whole.
+       the reset, is dropped, and slots 1 and 2 run whole. Then a core
+       reset after a load header and one in a started slot (below).
      - DR-6, R2-1
    * - reset_stream
-     - small
+     - small, one_block
      - rst_stream_n low for 100 ns at the same point. STATUS shows the
        stream side in reset, slot 15 ends early, its pending selection
        is captured again and slot 0 runs whole. The first access after
@@ -135,7 +136,8 @@ Runs
        cycles later, so the last vectors of slot 1 take their reorder
        entries just as the output moves, and the first block word of
        the load of slot 2 must wait for their turns in the engine. Slot 2
-       runs whole.
+       runs whole. Then stream resets inside and between packets, two
+       early ends by a stream reset and a power-on reset (below).
      - DR-6, DR-7, R2-3
    * - reset_reg
      - small
@@ -149,14 +151,15 @@ Runs
        0 at 0, must never fall.
      - DR-6
    * - reset_phase
-     - none
-     - Each pin at 20 phases against its own clock with load_valid,
-       beam_tvalid and reg_req held, each port taking transfers again
-       afterwards. Then 0.5 ns pulses: a core pulse resets SEARCH to
-       0x38 and holds the stream, a stream pulse drops beam_tready and
-       keeps SEARCH, and a register pulse drops reg_ack and keeps SEARCH.
-       The first access after each pulse reads SEARCH, FIFO_PEAK and
-       STATUS in turn, so that each is read first after each pin.
+     - one_block
+     - Register reads across 0.5 ns core resets (below), then each pin
+       at 20 phases against its own clock with load_valid, beam_tvalid
+       and reg_req held, each port taking transfers again afterwards.
+       Then 0.5 ns pulses: a core pulse resets SEARCH to 0x38 and holds
+       the stream, a stream pulse drops beam_tready and keeps SEARCH,
+       and a register pulse drops reg_ack and keeps SEARCH. The first
+       access after each pulse reads SEARCH, FIFO_PEAK and STATUS in
+       turn, so that each is read first after each pin.
      - DR-7, R2-4
    * - backpressure
      - small
@@ -170,7 +173,7 @@ Runs
        0 at 0 keeps FIFO_PEAK and one with bit 0 at 1 clears it.
      - R2-5, open failure
    * - selection
-     - small
+     - small, one_block
      - Slot 14 cut after subcarrier 20 of symbol 6, while the Gram
        jobs for symbol 7 run, so that slot 15 starts early: slot 14
        gives exactly the 165 vectors sent and ABORTED reads 1. The load of slot 15 early in slot 14, the load
@@ -178,7 +181,8 @@ Runs
        first beat), and the load of slot 1 in the last subcarrier of
        slot 0. A core reset in symbol 12 of slot 1 with the selection of
        slot 2 on the stream side: slot 2 enters with no new load, runs
-       whole once its load is sent again, and slot 3 follows.
+       whole once its load is sent again, and slot 3 follows. Then five
+       early ends with the last vector ahead of the engine (below).
      - DR-5
    * - malformed
      - malformed
@@ -200,14 +204,14 @@ Runs
        writes of 0 and 0xFFFFFFFE and read 0 after a write of 1.
      - review note on clamped writes
    * - load_framing
-     - small
+     - small, one_block
      - A core reset between words 39 and 40 of the first load, a stray
        word where a header is due, and load_first on a data word. Words
        dropped in the hunt are not counted. Slot 2 is left out of the
        stream, so its load is older than slot 3 and is discarded, and
        slot 3, whose first beat found the selection of slot 2, is
        dropped with its load used up. BAD_LOADS ends at 3 and DROPPED
-       at 1.
+       at 1. Then two core resets with a first beat held (below).
      - R2-1
    * - search
      - search_t0, search_t2, search_l1, search_l2, search_edges
@@ -233,12 +237,12 @@ Runs
        against STATUS clears (below).
      - none
 
-The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks. Slot numbers
-in the table are those that the stream and the loads carry. The search
-cases all carry slot 0, and the stream side takes a selection only for a
-slot newer than the last, so the bench plays them as slots 0 to 4: it
-rewrites the slot number in the header word, in the stream's marks and in
-the expected words.
+The small cases hold slots 14, 15, 0, 1, 2 and 3 of 2 blocks, and
+one_block holds slots 0 to 7 of one block. Slot numbers in the table are
+those that the stream and the loads carry. The search cases all carry slot
+0, and the stream side takes a selection only for a slot newer than the
+last, so the bench plays them as slots 0 to 4: it rewrites the slot number
+in the header word, in the stream's marks and in the expected words.
 
 **Workload window.** The window starts at the first vector of symbol 4 of
 slot 3 that took the full flip limit and ends at the last such vector of
@@ -367,6 +371,184 @@ asks for exact phases (``no clk_reg and stream edges found``). A core
 period of 0.7 ns leaves a window of 24 to 44 ps and fails before the
 sweep.
 
+Reset and early-end cases
+-------------------------
+
+Five runs end with slots of the case one_block, played after the run's
+own traffic with ``BLOCKS_IN_USE`` at 1. The bench gives them slot numbers
+newer than the last slot on the stream and rewrites the header and the
+expected words, as for the search cases. Every vector that leaves is
+compared with the model's word, a run that stops moving fails after
+60,000 core cycles, and the counters are compared with their values at
+the run's previous check, or with zero after a core reset. The expected
+outcomes are those of "Beamspace detector slice: interface", sections
+"Slot matching" and "Resets".
+
+**Core reset after a load header** (run reset_core). The block is idle,
+and the header of load X is taken at a core edge. rst_core_n falls 0 to 5
+core cycles later at a fraction of a cycle from 0.08 to 0.92, and stays
+low for 5 core cycles. The estimator then sends load X again from its
+header, and the stream sends 4 subcarriers of slot X with their marks.
+The four vectors must be exact, with SLOTS 1 and DROPPED 0. Twelve points
+cover every offset twice at other phases, with slot numbers 3 to 14, and
+a core reset returns the block to idle between them.
+
+**Core reset in a started slot** (run reset_core). Slots S to S + 3, the
+loads of S and S + 1 sent ahead. rst_core_n is low for 20 ns once the
+stream has delivered 10 subcarriers of S + 1. The estimator sends the
+load of S + 1 again, then those of S + 2 and S + 3, and the stream goes on
+with the rest of S + 1, all of S + 2 and 24 subcarriers of S + 3. The load
+of S + 1 must be discarded (``BAD_LOADS`` 1), S + 1 gives no vector after
+the reset, and S + 2 and S + 3 run exactly (SLOTS 2, DROPPED 0).
+
+**Core reset with a first beat held** (run load_framing). The stream sends
+the first beat of slot X with no load sent, and the block holds the
+stream after it. After 2,000 to 3,000 core cycles rst_core_n is low for 1
+to 5 core cycles, and in a second point after 6,000 to 7,000 cycles for 6
+to 10. Only then are the loads of X, X + 1 and X + 2 sent, and the stream
+goes on with 29 more subcarriers of X, 30 of X + 1 and all of X + 2. X
+must give no vector and its load must be discarded, X + 1 ends early with
+its 30 vectors, and X + 2 runs whole: SLOTS 2, DROPPED 0, ABORTED 1 and
+``BAD_LOADS`` 1.
+
+**Early end with the last vector ahead of the engine** (runs selection and
+reset_stream). Slot A is cut after 12 s + 1 subcarriers, so that its last
+subcarrier is subcarrier 0 of symbol s, which waits for the tracker job of
+symbol s - 1. The load of A + 1 is sent during A, and the first beat of
+A + 1 follows the last packet of A at once. That packet waits until eight
+vectors of A are still in the block, as many as the output stage holds,
+and det_tready is then low for 1,500 to 4,500 core cycles. The last vector
+of A then finds no free entry and waits ahead of the engine while A + 1
+starts, its blocks are freed and its load is written. Run selection plays
+s = 2 to 6, A + 1 cut after 24 subcarriers and whole in the last pair.
+Run reset_stream plays s = 4 and 6 with the stream held ahead of A + 1,
+and a stream reset 1,000 or 2,000 cycles into the stall ends A instead.
+The vectors of A that leave must be exact, A counts in ``ABORTED``, A + 1
+runs exactly, and the load of A + 1 must take its first block word only
+after the vectors of A can have left the engine.
+
+**Stream reset inside a packet** (run reset_stream). Slots S to S + 2,
+with every beat after a packet's first marked as the first subcarrier of
+a slot and a symbol, for slot S + 1. rst_stream_n is low for 6 stream
+cycles between beats 7 and 8 of subcarrier 30 of S, and the front end goes
+on with that packet once beam_tready returns. The rest of the packet must
+be dropped, S ends early (ABORTED 1) and S + 1 starts at its own first
+beat. Once the vectors of S + 1 have left, a second reset falls between
+its last packet and the first of S + 2, which is offered when the pin
+rises and must be taken whole. S + 1 and S + 2 run exactly, with DROPPED
+0. Then all three pins are low together for 61 ns, as at power-on, and
+the first beat after them must start the next slot, whose first 24
+vectors must be exact.
+
+**Register read across a core reset** (run reset_phase). 255 subcarriers
+of one_block leave VECTORS at 255, which is read across a 0.5 ns core
+reset pulse. A sweep then reads SEARCH, written 0x47 before each point, so
+that all seven bits differ from the reset value 0x38, across a 0.5 ns
+pulse that falls 5 to 23 ns after the clk_reg edge that first samples
+reg_req high. The 621 points, 29 ps apart, cover the core's read and the
+16 ns after it. A fall within 10 ps of a core edge moves 20 ps later,
+because the edge counts of the reset checks hold only away from an edge.
+Every read must return the value from before the reset or the one after
+it, and the crossing checks (below) judge the read word.
+
+The bench was written against release 1.3 and each case was seen to fail
+there, in Verilator and in the four-state simulator, at 4 and at 8 lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - first failures on release 1.3
+   * - core reset after a load header
+     - The points of slots 10 to 14, at every lane count:
+       ``slot 10 gave 0 of its 4 vectors in 20 us``, ``SLOTS reads 0,
+       expected 1``, ``DROPPED reads 1, expected 0``
+   * - core reset in a started slot
+     - A hang at the first beat of S + 2: ``no vector for 60000 core
+       cycles; slot 1 symbol 0 subcarrier 0 next``, ``SLOTS reads 0,
+       expected 2``, ``BAD_LOADS reads 0, expected 1``
+   * - core reset with a first beat held
+     - X + 1 lost as well: ``vectors missing ahead of slot 6 symbol 0
+       subcarrier 0``, ``SLOTS reads 1, expected 2``, ``DROPPED reads 1,
+       expected 0``, ``ABORTED reads 0, expected 1``
+   * - early end with the last vector ahead of the engine
+     - The last vector of A computed with the Gram matrix of A + 1, for
+       s = 4, 5 and 6 at 4 lanes and s = 6 at 8 lanes: ``vector slot 8
+       symbol 4 subcarrier 0 differs from the model``, ``load of slot 9
+       took its first block word at 85840.1 ns, while vectors of slot 8,
+       which ended early, could be in the engine until 87488.3 ns``. The
+       two early ends by a stream reset passed.
+   * - stream reset inside a packet
+     - A later beat of the cut packet started S + 1: ``header of slot 5
+       taken before slot 4, whose load is pending, began``, ``vector
+       slot 4 symbol 0 subcarrier 0 differs from the model``
+   * - register read across a core reset
+     - Every read returned a whole value, but the read word was taken
+       0.18 to 0.68 ns after the core rewrote it, 22 to 25 times a run:
+       ``crossing: u_regs.u_core.access_rdata taken 0.425 ns after it
+       changed, less than a core period (0.6779 ns)``
+
+On the RTL of release 1.3 the check of the selection words also failed in
+run reset_core, at a core reset just after a header (``crossing:
+u_loader.select_mask/slot/valid taken 0.240 ns after it changed``).
+
+With the mended RTL of commit a8c15c6, merged at 0ab58d7, every case
+passes:
+
+=====================================  ===========================  ===========================
+check                                  4 lanes                      8 lanes
+=====================================  ===========================  ===========================
+twelve runs, Verilator, with the       pass                         pass
+crossing checks bound
+twelve runs, four-state simulator      pass (``make sim``)          pass (by hand)
+sign-off bench check                   pass, 44 s of CPU time       not run (the sign-off
+                                                                    builds 4 lanes)
+=====================================  ===========================  ===========================
+
+In every early end the cut slot gave all its vectors, the last one
+exact, and in the register sweep all 621 reads returned 0x47, the value
+read before the reset, with no crossing check failing. In run selection
+the last packet found eight vectors ahead of it only for s = 4 to 6 at 4
+lanes and s = 6 at 8 lanes. For the shorter slots fewer were left when
+the last packet came (six or seven), so those pairs hold the last vector
+ahead of the engine only at the lane counts and lengths named.
+
+Crossing checks
+---------------
+
+Three words cross between clocks as held values, taken by the receiving
+side once a synchronized request or done level shows them. A monitor on
+each records when the word last changed and fails when the receiving
+side takes it less than one core period later (``+period_ns``, the bound
+that the constraints give every crossing):
+
+=========================================  ============================================
+word                                       taken at
+=========================================  ============================================
+``u_regs.u_core.access_rdata``             the clk_reg edge that loads reg_rdata
+``u_regs.u_port.access_addr``, ``_write``  the core edge that performs the access
+and ``_wdata``
+``u_loader.select_mask``, ``_slot`` and    the stream edge that takes them into the
+``_valid``                                 stream side's next selection
+=========================================  ============================================
+
+The monitors reach inside the design, which the sign-off does not allow
+in the bench that it also runs on netlists. They stand in
+tb/crossing_check.sv, which binds them to the RTL modules and which only
+``make sim`` compiles, with ``+crossings=3``. A run given that plusarg
+fails when a monitor is missing, and every run prints how often each word
+was taken. In the sign-off's build the runs say that no crossing check is
+bound, and the register sweep then checks the read values alone. To run
+the monitors in Verilator by hand, add tb/crossing_check.sv after the
+bench in the file list below.
+
+The read word and the selection words failed on release 1.3 as above. The
+access words were seen to fail on a copy of the RTL in which the core
+takes the register side's request without its two-flop synchronizer: run
+registers failed at its first accesses with ``crossing:
+u_regs.u_port.access_addr/write/wdata taken 0.647 ns after it changed``.
+
 Running the bench
 -----------------
 
@@ -388,6 +570,10 @@ SRAM and clock gate models of sim/, build it, and pass the run's name:
    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module bsdet_tb \
      -f build/bench/bench.f -Mdir build/bench/obj -j 4 -o bsdet_tb
    build/bench/obj/bsdet_tb +test=reset_core +period_ns=0.6779
+
+For the slice at 8 lanes, add ``+define+BSDET_LANES=8`` to the Verilator
+command (or the simulator's). The cases need no change, because a case
+names its own blocks in use.
 
 The twelve runs take 21 to 40 s of CPU time together, depending on the
 load of the machine, and the sign-off notes when they pass 40 s. The run
@@ -419,6 +605,25 @@ after           1.75 to 2.04 s          25.7 to 27.3 s
 ==============  ======================  ======================
 
 ``make sim`` ran the twelve runs in 25 s of wall time on 2 threads.
+
+The reset and early-end cases added 268 us of simulated time to the 697
+us of the twelve runs at 76a4ed2. The sign-off's bench check on the
+merged RTL took 43.6 s of CPU time for the twelve, against 31.6 s at
+76a4ed2, on a machine that another sign-off loaded at the time, so the
+unchanged runs also took up to half as long again. The check passes and
+notes that the runs took over 40 s, which slows its gate-level and
+mutant checks. ``make sim`` ran them in 39 s of wall time on 4 threads.
+
+=============  ==================  =================  ===================
+run            simulated (us)      simulated (us)     CPU time (s),
+               at 76a4ed2          with the cases     sign-off
+=============  ==================  =================  ===================
+reset_core     56                  101                5.2
+reset_stream   58                  114                4.2
+reset_phase    5                   93                 5.0
+selection      74                  114                4.6
+load_framing   49                  88                 3.3
+=============  ==================  =================  ===================
 
 Figures
 -------
@@ -615,9 +820,17 @@ clear and a FIFO_PEAK clear in the cycle of a new peak are checked only in
 the unit testbench of the register unit (below). The sweep of run status
 reaches the same-cycle case but cannot tell which event won. A stream
 reset with DROP_SEEN set is run only while a dropped slot streams, not in
-a slot that is running. A vector that is in the engine when SEARCH is
-written and takes the new value cannot be told from one admitted after
-the write, unless the mixed setting changes its word.
+a slot that is running. The early end with the last vector ahead of the
+engine rests on the eight entries of the output stage that the
+specification gives. With another count the case still checks its vectors
+but may no longer hold that vector there. When a stream reset ends the
+slot instead, the ports do not show when the last vector reaches that
+place, so the reset falls at a fixed time into the stall, and those two
+pairs passed on release 1.3. The crossing checks run only where ``make
+sim`` or a build by hand binds them, so neither the sign-off's runs nor
+any run on a netlist judges the crossings. A vector that is in the engine
+when SEARCH is written and takes the new value cannot be told from one
+admitted after the write, unless the mixed setting changes its word.
 Changes that move only timing, such as the order of requests on a channel
 bank, are not seen. The scan ports are held at zero.
 
