@@ -356,7 +356,12 @@ set place_density 0.60
 # default (layout run 9).
 set place_routing_target 0.80
 set place_threads [setting PLACE_THREADS 8]
-set place_seed [setting PLACE_SEED 1]
+# The strip's first layout of release 1.4, at seed 1, put the channel
+# banks' write muxes and the lanes' operand drivers a column away from their
+# loads and missed setup at SS by 87.9 ps after the route repair, where its
+# layout from a base whose north pins stood up to 0.1 um away had met it
+# with +19.3 ps. Placement decides it, so the strip takes seed 2.
+set place_seed [setting PLACE_SEED [expr {$revision eq "bsdet_strip" ? 2 : 1}]]
 
 # strip revision
 # The band is 39 rows of 0.27 um (10.53 um), the fewest whole rows that
