@@ -751,7 +751,7 @@ signoff:
 	$(MAKE) pins-check
 
 # what every landing runs
-ci: lint model-test unit-tests lanes-check feed-check bench reset-x gds equiv equiv-bad layout-checks overflow-bad clock-check spare-check early views handoff-check strip-ci
+ci: lint model-test unit-tests lanes-check feed-check sim bench reset-x gds equiv equiv-bad layout-checks overflow-bad clock-check spare-check early views handoff-check strip-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIM_DIR) $(RESET_DIR) $(EQUIV_DIR) $(EQUIV_BAD_DIR) $(LAYOUT_DIR) $(BUILD)/signoff-bench $(BUILD)/signoff-early $(VIEWS_DIR) $(VIEWS_WORK)
