@@ -19,830 +19,830 @@ create_clock -name clk_reg -period 5000.0000 [get_ports {clk_reg}]
 set_clock_uncertainty -setup 20.0000 clk_reg
 set_clock_uncertainty -hold 8.0000 clk_reg
 set_propagated_clock [get_clocks {clk_reg}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[0]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[10]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[11]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[12]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[13]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[14]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[15]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[16]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[17]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[18]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[19]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[1]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[20]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[21]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[22]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[23]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[24]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[25]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[26]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[27]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[28]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[29]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[2]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[30]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[31]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[32]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[33]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[34]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[35]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[36]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[37]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[38]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[39]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[3]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[40]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[41]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[42]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[43]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[44]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[45]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[46]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[47]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[48]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[49]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[4]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[50]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[51]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[52]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[53]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[54]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[55]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[56]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[57]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[58]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[59]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[5]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[60]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[61]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[62]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[63]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[64]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[65]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[66]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[67]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[68]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[69]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[6]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[70]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[71]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[72]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[73]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[74]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[75]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[76]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[77]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[78]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[79]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[7]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[80]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[81]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[82]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[83]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[84]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[85]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[86]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[87]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[88]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[89]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[8]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[90]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[91]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[92]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[93]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[94]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[95]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[9]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tlast}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[0]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[1]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[2]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[3]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[4]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[5]}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tvalid}]
-set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tready}]
-set_input_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tready}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[0]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[100]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[101]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[102]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[103]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[104]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[105]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[106]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[107]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[108]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[109]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[10]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[110]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[111]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[112]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[113]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[114]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[115]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[116]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[117]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[118]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[119]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[11]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[120]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[121]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[122]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[123]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[124]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[125]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[126]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[127]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[12]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[13]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[14]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[15]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[16]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[17]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[18]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[19]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[1]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[20]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[21]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[22]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[23]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[24]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[25]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[26]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[27]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[28]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[29]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[2]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[30]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[31]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[32]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[33]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[34]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[35]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[36]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[37]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[38]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[39]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[3]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[40]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[41]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[42]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[43]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[44]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[45]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[46]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[47]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[48]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[49]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[4]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[50]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[51]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[52]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[53]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[54]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[55]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[56]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[57]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[58]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[59]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[5]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[60]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[61]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[62]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[63]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[64]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[65]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[66]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[67]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[68]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[69]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[6]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[70]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[71]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[72]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[73]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[74]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[75]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[76]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[77]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[78]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[79]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[7]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[80]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[81]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[82]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[83]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[84]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[85]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[86]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[87]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[88]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[89]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[8]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[90]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[91]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[92]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[93]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[94]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[95]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[96]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[97]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[98]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[99]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[9]}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_first}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_first}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_valid}]
-set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_req}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_write}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_write}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 406.8800 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tready}]
-set_output_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {beam_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[0]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[10]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[11]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[12]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[13]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[14]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[15]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[16]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[17]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[18]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[19]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[1]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[20]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[21]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[22]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[23]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[24]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[25]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[26]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[27]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[28]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[29]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[2]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[30]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[31]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[32]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[33]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[34]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[35]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[36]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[37]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[38]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[39]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[3]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[40]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[41]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[42]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[43]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[44]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[45]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[46]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[47]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[48]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[49]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[4]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[50]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[51]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[52]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[53]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[54]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[55]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[56]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[57]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[58]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[59]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[5]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[60]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[61]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[62]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[63]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[6]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[7]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[8]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[9]}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tlast}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tuser}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tuser}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tvalid}]
-set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {det_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_ready}]
-set_output_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {load_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_ack}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 406.8800 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_pack.packed_beams[163]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[29]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_search.held[2][110]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[0]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[10]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[11]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[12]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[13]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[14]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[15]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[16]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[17]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[18]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[19]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[1]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[20]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[21]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[22]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[23]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[24]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[25]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[26]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[27]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[28]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[29]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[2]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[30]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[31]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[32]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[33]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[34]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[35]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[36]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[37]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[38]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[39]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[3]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[40]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[41]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[42]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[43]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[44]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[45]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[46]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[47]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[48]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[49]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[4]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[50]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[51]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[52]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[53]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[54]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[55]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[56]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[57]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[58]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[59]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[5]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[60]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[61]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[62]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[63]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[64]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[65]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[66]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[67]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[68]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[69]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[6]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[70]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[71]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[72]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[73]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[74]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[75]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[76]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[77]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[78]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[79]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[7]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[80]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[81]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[82]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[83]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[84]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[85]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[86]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[87]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[88]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[89]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[8]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[90]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[91]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[92]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[93]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[94]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[95]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[9]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tlast}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[0]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[1]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[2]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[3]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[4]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[5]}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tuser[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tvalid}]
+set_input_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tready}]
+set_input_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tready}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[0]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[100]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[101]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[102]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[103]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[104]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[105]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[106]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[107]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[108]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[109]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[10]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[110]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[111]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[112]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[113]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[114]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[115]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[116]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[117]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[118]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[119]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[11]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[120]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[121]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[122]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[123]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[124]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[125]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[126]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[127]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[12]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[13]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[14]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[15]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[16]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[17]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[18]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[19]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[1]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[20]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[21]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[22]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[23]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[24]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[25]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[26]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[27]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[28]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[29]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[2]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[30]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[31]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[32]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[33]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[34]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[35]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[36]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[37]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[38]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[39]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[3]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[40]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[41]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[42]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[43]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[44]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[45]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[46]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[47]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[48]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[49]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[4]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[50]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[51]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[52]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[53]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[54]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[55]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[56]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[57]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[58]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[59]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[5]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[60]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[61]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[62]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[63]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[64]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[65]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[66]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[67]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[68]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[69]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[6]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[70]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[71]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[72]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[73]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[74]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[75]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[76]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[77]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[78]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[79]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[7]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[80]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[81]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[82]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[83]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[84]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[85]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[86]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[87]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[88]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[89]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[8]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[90]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[91]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[92]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[93]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[94]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[95]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[96]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[97]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[98]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[99]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[9]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_first}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_first}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_valid}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_req}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_write}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_write}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 406.8800 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tready}]
+set_output_delay 400.0000 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {beam_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[0]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[10]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[11]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[12]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[13]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[14]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[15]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[16]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[17]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[18]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[19]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[1]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[20]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[21]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[22]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[23]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[24]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[25]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[26]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[27]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[28]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[29]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[2]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[30]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[31]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[32]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[33]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[34]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[35]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[36]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[37]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[38]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[39]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[3]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[40]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[41]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[42]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[43]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[44]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[45]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[46]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[47]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[48]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[49]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[4]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[50]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[51]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[52]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[53]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[54]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[55]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[56]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[57]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[58]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[59]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[5]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[60]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[61]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[62]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[63]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[6]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[7]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[8]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[9]}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tlast}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tuser}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tuser}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tvalid}]
+set_output_delay 340.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {det_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_ready}]
+set_output_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {load_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_ack}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_stream}] -min -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 406.8800 -clock [get_clocks {clk_stream}] -max -add_delay -reference_pin [get_pins {u_ingest.u_port.beat_beams[78]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 2000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_regs.u_port.reg_rdata[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 271.1600 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_detout.entries[2].layers[21]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_ingest.u_core.read_pointer[0]$_SDFF_PP0_}]\
            [get_cells {u_ingest.u_core.read_pointer[1]$_SDFF_PP0_}]\
@@ -1994,75 +1994,75 @@ set_max_delay -ignore_clock_latency\
     -from [get_cells {u_ingest.u_region.stream_region_n$_SDFF_PP0_}]\
     -to [get_cells {u_ingest.u_region.u_region_sync.stage1$_DFF_P_}] 677.9000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_loader.select_mask[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[10]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[11]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[12]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[13]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[14]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[15]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[16]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[17]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[18]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[19]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[20]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[21]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[22]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[23]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[24]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[25]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[26]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[27]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[28]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[29]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[30]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[31]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[32]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[33]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[34]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[35]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[36]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[37]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[38]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[39]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[40]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[41]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[42]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[43]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[44]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[45]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[46]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[47]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[48]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[49]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[4]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[50]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[51]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[52]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[53]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[54]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[55]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[56]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[57]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[58]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[59]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[5]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[60]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[61]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[62]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[63]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[6]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[7]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[8]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[9]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_valid$_SDFFE_PP0P_}]]\
+    -from [list [get_cells {u_loader.select_mask[0]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[10]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[11]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[12]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[13]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[14]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[15]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[16]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[17]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[18]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[19]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[1]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[20]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[21]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[22]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[23]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[24]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[25]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[26]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[27]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[28]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[29]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[2]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[30]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[31]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[32]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[33]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[34]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[35]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[36]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[37]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[38]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[39]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[3]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[40]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[41]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[42]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[43]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[44]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[45]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[46]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[47]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[48]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[49]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[4]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[50]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[51]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[52]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[53]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[54]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[55]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[56]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[57]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[58]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[59]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[5]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[60]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[61]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[62]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[63]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[6]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[7]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[8]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[9]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[0]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[1]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[2]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[3]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_valid$_DFFE_PP_}]]\
     -to [list [get_cells {u_ingest.u_port.a_bad$_DFFE_PP_}]\
            [get_cells {u_ingest.u_port.a_data[0]$_DFFE_PP_}]\
            [get_cells {u_ingest.u_port.a_data[10]$_DFFE_PP_}]\
@@ -2369,6 +2369,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ingest.u_port.first_age[0]$_SDFF_PP1_}]\
            [get_cells {u_ingest.u_port.first_age[1]$_SDFF_PP1_}]\
            [get_cells {u_ingest.u_port.last_known$_SDFFE_PP0P_}]\
+           [get_cells {u_ingest.u_port.last_lost$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.last_slot[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.last_slot[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.last_slot[2]$_SDFFE_PP0P_}]\
@@ -2451,7 +2452,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ingest.u_port.packet_beat[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.packet_beat[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.packet_beat[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_ingest.u_port.packet_tail$_SDFFE_PP0P_}]\
+           [get_cells {u_ingest.u_port.packet_tail$_DFFE_PP_}]\
            [get_cells {u_ingest.u_port.packing$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.read_binary[0]$_SDFF_PP0_}]\
            [get_cells {u_ingest.u_port.read_binary[1]$_SDFF_PP0_}]\
@@ -2589,167 +2590,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.u_port.access_wdata[6]$_DFFE_PP_}]\
            [get_cells {u_regs.u_port.access_wdata[8]$_DFFE_PP_}]\
            [get_cells {u_regs.u_port.access_write$_DFFE_PP_}]]\
-    -to [list [get_cells {spare_000_flop_0}]\
-           [get_cells {spare_001_flop_0}]\
-           [get_cells {spare_002_flop_0}]\
-           [get_cells {spare_003_flop_0}]\
-           [get_cells {spare_004_flop_0}]\
-           [get_cells {spare_005_flop_0}]\
-           [get_cells {spare_006_flop_0}]\
-           [get_cells {spare_007_flop_0}]\
-           [get_cells {spare_008_flop_0}]\
-           [get_cells {spare_009_flop_0}]\
-           [get_cells {spare_010_flop_0}]\
-           [get_cells {spare_011_flop_0}]\
-           [get_cells {spare_012_flop_0}]\
-           [get_cells {spare_013_flop_0}]\
-           [get_cells {spare_014_flop_0}]\
-           [get_cells {spare_015_flop_0}]\
-           [get_cells {spare_016_flop_0}]\
-           [get_cells {spare_017_flop_0}]\
-           [get_cells {spare_018_flop_0}]\
-           [get_cells {spare_019_flop_0}]\
-           [get_cells {spare_020_flop_0}]\
-           [get_cells {spare_021_flop_0}]\
-           [get_cells {spare_022_flop_0}]\
-           [get_cells {spare_023_flop_0}]\
-           [get_cells {spare_024_flop_0}]\
-           [get_cells {spare_025_flop_0}]\
-           [get_cells {spare_026_flop_0}]\
-           [get_cells {spare_027_flop_0}]\
-           [get_cells {spare_028_flop_0}]\
-           [get_cells {spare_029_flop_0}]\
-           [get_cells {spare_030_flop_0}]\
-           [get_cells {spare_031_flop_0}]\
-           [get_cells {spare_032_flop_0}]\
-           [get_cells {spare_033_flop_0}]\
-           [get_cells {spare_034_flop_0}]\
-           [get_cells {spare_035_flop_0}]\
-           [get_cells {spare_036_flop_0}]\
-           [get_cells {spare_037_flop_0}]\
-           [get_cells {spare_038_flop_0}]\
-           [get_cells {spare_039_flop_0}]\
-           [get_cells {spare_040_flop_0}]\
-           [get_cells {spare_041_flop_0}]\
-           [get_cells {spare_042_flop_0}]\
-           [get_cells {spare_043_flop_0}]\
-           [get_cells {spare_044_flop_0}]\
-           [get_cells {spare_045_flop_0}]\
-           [get_cells {spare_046_flop_0}]\
-           [get_cells {spare_047_flop_0}]\
-           [get_cells {spare_048_flop_0}]\
-           [get_cells {spare_049_flop_0}]\
-           [get_cells {spare_050_flop_0}]\
-           [get_cells {spare_051_flop_0}]\
-           [get_cells {spare_052_flop_0}]\
-           [get_cells {spare_053_flop_0}]\
-           [get_cells {spare_054_flop_0}]\
-           [get_cells {spare_055_flop_0}]\
-           [get_cells {spare_056_flop_0}]\
-           [get_cells {spare_057_flop_0}]\
-           [get_cells {spare_058_flop_0}]\
-           [get_cells {spare_059_flop_0}]\
-           [get_cells {spare_060_flop_0}]\
-           [get_cells {spare_061_flop_0}]\
-           [get_cells {spare_062_flop_0}]\
-           [get_cells {spare_063_flop_0}]\
-           [get_cells {spare_064_flop_0}]\
-           [get_cells {spare_065_flop_0}]\
-           [get_cells {spare_066_flop_0}]\
-           [get_cells {spare_067_flop_0}]\
-           [get_cells {spare_068_flop_0}]\
-           [get_cells {spare_069_flop_0}]\
-           [get_cells {spare_070_flop_0}]\
-           [get_cells {spare_071_flop_0}]\
-           [get_cells {spare_072_flop_0}]\
-           [get_cells {spare_073_flop_0}]\
-           [get_cells {spare_074_flop_0}]\
-           [get_cells {spare_075_flop_0}]\
-           [get_cells {spare_076_flop_0}]\
-           [get_cells {spare_077_flop_0}]\
-           [get_cells {spare_078_flop_0}]\
-           [get_cells {spare_079_flop_0}]\
-           [get_cells {spare_080_flop_0}]\
-           [get_cells {spare_081_flop_0}]\
-           [get_cells {spare_082_flop_0}]\
-           [get_cells {spare_083_flop_0}]\
-           [get_cells {spare_084_flop_0}]\
-           [get_cells {spare_085_flop_0}]\
-           [get_cells {spare_086_flop_0}]\
-           [get_cells {spare_087_flop_0}]\
-           [get_cells {spare_088_flop_0}]\
-           [get_cells {spare_089_flop_0}]\
-           [get_cells {spare_090_flop_0}]\
-           [get_cells {spare_091_flop_0}]\
-           [get_cells {spare_092_flop_0}]\
-           [get_cells {spare_093_flop_0}]\
-           [get_cells {spare_094_flop_0}]\
-           [get_cells {spare_095_flop_0}]\
-           [get_cells {spare_096_flop_0}]\
-           [get_cells {spare_097_flop_0}]\
-           [get_cells {spare_098_flop_0}]\
-           [get_cells {spare_099_flop_0}]\
-           [get_cells {spare_100_flop_0}]\
-           [get_cells {spare_101_flop_0}]\
-           [get_cells {spare_102_flop_0}]\
-           [get_cells {spare_103_flop_0}]\
-           [get_cells {spare_104_flop_0}]\
-           [get_cells {spare_105_flop_0}]\
-           [get_cells {spare_106_flop_0}]\
-           [get_cells {spare_107_flop_0}]\
-           [get_cells {spare_108_flop_0}]\
-           [get_cells {spare_109_flop_0}]\
-           [get_cells {spare_110_flop_0}]\
-           [get_cells {spare_111_flop_0}]\
-           [get_cells {spare_112_flop_0}]\
-           [get_cells {spare_113_flop_0}]\
-           [get_cells {spare_114_flop_0}]\
-           [get_cells {spare_115_flop_0}]\
-           [get_cells {spare_116_flop_0}]\
-           [get_cells {spare_117_flop_0}]\
-           [get_cells {spare_118_flop_0}]\
-           [get_cells {spare_119_flop_0}]\
-           [get_cells {spare_120_flop_0}]\
-           [get_cells {spare_121_flop_0}]\
-           [get_cells {spare_122_flop_0}]\
-           [get_cells {spare_123_flop_0}]\
-           [get_cells {spare_124_flop_0}]\
-           [get_cells {spare_125_flop_0}]\
-           [get_cells {spare_126_flop_0}]\
-           [get_cells {spare_127_flop_0}]\
-           [get_cells {spare_128_flop_0}]\
-           [get_cells {spare_129_flop_0}]\
-           [get_cells {spare_130_flop_0}]\
-           [get_cells {spare_131_flop_0}]\
-           [get_cells {spare_132_flop_0}]\
-           [get_cells {spare_133_flop_0}]\
-           [get_cells {spare_134_flop_0}]\
-           [get_cells {spare_135_flop_0}]\
-           [get_cells {spare_136_flop_0}]\
-           [get_cells {spare_137_flop_0}]\
-           [get_cells {spare_138_flop_0}]\
-           [get_cells {spare_139_flop_0}]\
-           [get_cells {spare_140_flop_0}]\
-           [get_cells {spare_141_flop_0}]\
-           [get_cells {spare_142_flop_0}]\
-           [get_cells {spare_143_flop_0}]\
-           [get_cells {spare_144_flop_0}]\
-           [get_cells {spare_145_flop_0}]\
-           [get_cells {spare_146_flop_0}]\
-           [get_cells {spare_147_flop_0}]\
-           [get_cells {spare_148_flop_0}]\
-           [get_cells {spare_149_flop_0}]\
-           [get_cells {spare_150_flop_0}]\
-           [get_cells {spare_151_flop_0}]\
-           [get_cells {spare_152_flop_0}]\
-           [get_cells {spare_153_flop_0}]\
-           [get_cells {spare_154_flop_0}]\
-           [get_cells {spare_155_flop_0}]\
-           [get_cells {spare_156_flop_0}]\
-           [get_cells {spare_157_flop_0}]\
-           [get_cells {spare_158_flop_0}]\
-           [get_cells {spare_159_flop_0}]\
-           [get_cells {u_regs.u_core.access_done$_SDFFE_PP0P_}]\
+    -to [list [get_cells {u_regs.u_core.access_done$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.access_rdata[0]$_DFFE_PP_}]\
            [get_cells {u_regs.u_core.access_rdata[10]$_DFFE_PP_}]\
            [get_cells {u_regs.u_core.access_rdata[11]$_DFFE_PP_}]\
@@ -3108,6 +2949,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.u_core.counts[98]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.counts[99]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.counts[9]$_SDFFE_PP0P_}]\
+           [get_cells {u_regs.u_core.drop_seen$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.event_seen[0]$_SDFF_PP0_}]\
            [get_cells {u_regs.u_core.event_seen[1]$_SDFF_PP0_}]\
            [get_cells {u_regs.u_core.event_seen[2]$_SDFF_PP0_}]\
@@ -3142,7 +2984,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.u_core.step_shift[1]$_SDFFE_PP1P_}]\
            [get_cells {u_regs.u_core.step_shift[2]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.step_shift[3]$_SDFFE_PP1P_}]\
-           [get_cells {u_regs.u_core.tenure[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_regs.u_core.tenure[0]$_SDFFE_PP1P_}]\
            [get_cells {u_regs.u_core.tenure[1]$_SDFFE_PP1P_}]\
            [get_cells {u_regs.u_core.tenure[2]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.track_enable$_SDFFE_PP1P_}]] 677.9000
@@ -3155,20 +2997,20 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_core_n}]\
     -to [list [get_cells {u_core_reset.capture1$_DFF_PN0_}]\
-           [get_cells {u_core_reset.capture1$_DFF_PN0__16987}]\
+           [get_cells {u_core_reset.capture1$_DFF_PN0__17463}]\
            [get_cells {u_core_reset.capture2$_DFF_PN0_}]] 677.9000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_reg_n}]\
     -to [list [get_cells {u_reg_reset.capture1$_DFF_PN0_}]\
-           [get_cells {u_reg_reset.capture1$_DFF_PN0__16988}]\
-           [get_cells {u_reg_reset.capture1$_DFF_PN0__16989}]\
+           [get_cells {u_reg_reset.capture1$_DFF_PN0__17461}]\
+           [get_cells {u_reg_reset.capture1$_DFF_PN0__17462}]\
            [get_cells {u_reg_reset.capture2$_DFF_PN0_}]] 677.9000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_stream_n}]\
     -to [list [get_cells {u_stream_reset.capture1$_DFF_PN0_}]\
-           [get_cells {u_stream_reset.capture1$_DFF_PN0__16986}]\
+           [get_cells {u_stream_reset.capture1$_DFF_PN0__17459}]\
            [get_cells {u_stream_reset.capture2$_DFF_PN0_}]\
-           [get_cells {u_stream_reset.capture2$_DFF_PN0__16985}]] 677.9000
+           [get_cells {u_stream_reset.capture2$_DFF_PN0__17460}]] 677.9000
 set_false_path -hold\
     -from [list [get_cells {u_ingest.u_core.read_pointer[0]$_SDFF_PP0_}]\
            [get_cells {u_ingest.u_core.read_pointer[1]$_SDFF_PP0_}]\
@@ -4320,75 +4162,75 @@ set_false_path -hold\
     -from [get_cells {u_ingest.u_region.stream_region_n$_SDFF_PP0_}]\
     -to [get_cells {u_ingest.u_region.u_region_sync.stage1$_DFF_P_}]
 set_false_path -hold\
-    -from [list [get_cells {u_loader.select_mask[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[10]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[11]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[12]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[13]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[14]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[15]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[16]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[17]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[18]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[19]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[20]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[21]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[22]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[23]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[24]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[25]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[26]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[27]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[28]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[29]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[30]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[31]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[32]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[33]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[34]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[35]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[36]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[37]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[38]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[39]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[40]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[41]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[42]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[43]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[44]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[45]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[46]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[47]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[48]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[49]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[4]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[50]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[51]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[52]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[53]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[54]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[55]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[56]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[57]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[58]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[59]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[5]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[60]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[61]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[62]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[63]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[6]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[7]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[8]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_mask[9]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_slot[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_loader.select_valid$_SDFFE_PP0P_}]]\
+    -from [list [get_cells {u_loader.select_mask[0]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[10]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[11]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[12]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[13]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[14]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[15]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[16]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[17]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[18]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[19]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[1]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[20]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[21]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[22]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[23]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[24]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[25]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[26]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[27]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[28]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[29]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[2]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[30]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[31]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[32]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[33]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[34]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[35]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[36]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[37]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[38]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[39]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[3]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[40]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[41]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[42]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[43]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[44]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[45]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[46]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[47]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[48]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[49]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[4]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[50]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[51]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[52]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[53]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[54]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[55]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[56]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[57]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[58]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[59]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[5]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[60]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[61]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[62]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[63]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[6]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[7]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[8]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_mask[9]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[0]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[1]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[2]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_slot[3]$_DFFE_PP_}]\
+           [get_cells {u_loader.select_valid$_DFFE_PP_}]]\
     -to [list [get_cells {u_ingest.u_port.a_bad$_DFFE_PP_}]\
            [get_cells {u_ingest.u_port.a_data[0]$_DFFE_PP_}]\
            [get_cells {u_ingest.u_port.a_data[10]$_DFFE_PP_}]\
@@ -4695,6 +4537,7 @@ set_false_path -hold\
            [get_cells {u_ingest.u_port.first_age[0]$_SDFF_PP1_}]\
            [get_cells {u_ingest.u_port.first_age[1]$_SDFF_PP1_}]\
            [get_cells {u_ingest.u_port.last_known$_SDFFE_PP0P_}]\
+           [get_cells {u_ingest.u_port.last_lost$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.last_slot[0]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.last_slot[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.last_slot[2]$_SDFFE_PP0P_}]\
@@ -4777,7 +4620,7 @@ set_false_path -hold\
            [get_cells {u_ingest.u_port.packet_beat[1]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.packet_beat[2]$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.packet_beat[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_ingest.u_port.packet_tail$_SDFFE_PP0P_}]\
+           [get_cells {u_ingest.u_port.packet_tail$_DFFE_PP_}]\
            [get_cells {u_ingest.u_port.packing$_SDFFE_PP0P_}]\
            [get_cells {u_ingest.u_port.read_binary[0]$_SDFF_PP0_}]\
            [get_cells {u_ingest.u_port.read_binary[1]$_SDFF_PP0_}]\
@@ -4915,167 +4758,7 @@ set_false_path -hold\
            [get_cells {u_regs.u_port.access_wdata[6]$_DFFE_PP_}]\
            [get_cells {u_regs.u_port.access_wdata[8]$_DFFE_PP_}]\
            [get_cells {u_regs.u_port.access_write$_DFFE_PP_}]]\
-    -to [list [get_cells {spare_000_flop_0}]\
-           [get_cells {spare_001_flop_0}]\
-           [get_cells {spare_002_flop_0}]\
-           [get_cells {spare_003_flop_0}]\
-           [get_cells {spare_004_flop_0}]\
-           [get_cells {spare_005_flop_0}]\
-           [get_cells {spare_006_flop_0}]\
-           [get_cells {spare_007_flop_0}]\
-           [get_cells {spare_008_flop_0}]\
-           [get_cells {spare_009_flop_0}]\
-           [get_cells {spare_010_flop_0}]\
-           [get_cells {spare_011_flop_0}]\
-           [get_cells {spare_012_flop_0}]\
-           [get_cells {spare_013_flop_0}]\
-           [get_cells {spare_014_flop_0}]\
-           [get_cells {spare_015_flop_0}]\
-           [get_cells {spare_016_flop_0}]\
-           [get_cells {spare_017_flop_0}]\
-           [get_cells {spare_018_flop_0}]\
-           [get_cells {spare_019_flop_0}]\
-           [get_cells {spare_020_flop_0}]\
-           [get_cells {spare_021_flop_0}]\
-           [get_cells {spare_022_flop_0}]\
-           [get_cells {spare_023_flop_0}]\
-           [get_cells {spare_024_flop_0}]\
-           [get_cells {spare_025_flop_0}]\
-           [get_cells {spare_026_flop_0}]\
-           [get_cells {spare_027_flop_0}]\
-           [get_cells {spare_028_flop_0}]\
-           [get_cells {spare_029_flop_0}]\
-           [get_cells {spare_030_flop_0}]\
-           [get_cells {spare_031_flop_0}]\
-           [get_cells {spare_032_flop_0}]\
-           [get_cells {spare_033_flop_0}]\
-           [get_cells {spare_034_flop_0}]\
-           [get_cells {spare_035_flop_0}]\
-           [get_cells {spare_036_flop_0}]\
-           [get_cells {spare_037_flop_0}]\
-           [get_cells {spare_038_flop_0}]\
-           [get_cells {spare_039_flop_0}]\
-           [get_cells {spare_040_flop_0}]\
-           [get_cells {spare_041_flop_0}]\
-           [get_cells {spare_042_flop_0}]\
-           [get_cells {spare_043_flop_0}]\
-           [get_cells {spare_044_flop_0}]\
-           [get_cells {spare_045_flop_0}]\
-           [get_cells {spare_046_flop_0}]\
-           [get_cells {spare_047_flop_0}]\
-           [get_cells {spare_048_flop_0}]\
-           [get_cells {spare_049_flop_0}]\
-           [get_cells {spare_050_flop_0}]\
-           [get_cells {spare_051_flop_0}]\
-           [get_cells {spare_052_flop_0}]\
-           [get_cells {spare_053_flop_0}]\
-           [get_cells {spare_054_flop_0}]\
-           [get_cells {spare_055_flop_0}]\
-           [get_cells {spare_056_flop_0}]\
-           [get_cells {spare_057_flop_0}]\
-           [get_cells {spare_058_flop_0}]\
-           [get_cells {spare_059_flop_0}]\
-           [get_cells {spare_060_flop_0}]\
-           [get_cells {spare_061_flop_0}]\
-           [get_cells {spare_062_flop_0}]\
-           [get_cells {spare_063_flop_0}]\
-           [get_cells {spare_064_flop_0}]\
-           [get_cells {spare_065_flop_0}]\
-           [get_cells {spare_066_flop_0}]\
-           [get_cells {spare_067_flop_0}]\
-           [get_cells {spare_068_flop_0}]\
-           [get_cells {spare_069_flop_0}]\
-           [get_cells {spare_070_flop_0}]\
-           [get_cells {spare_071_flop_0}]\
-           [get_cells {spare_072_flop_0}]\
-           [get_cells {spare_073_flop_0}]\
-           [get_cells {spare_074_flop_0}]\
-           [get_cells {spare_075_flop_0}]\
-           [get_cells {spare_076_flop_0}]\
-           [get_cells {spare_077_flop_0}]\
-           [get_cells {spare_078_flop_0}]\
-           [get_cells {spare_079_flop_0}]\
-           [get_cells {spare_080_flop_0}]\
-           [get_cells {spare_081_flop_0}]\
-           [get_cells {spare_082_flop_0}]\
-           [get_cells {spare_083_flop_0}]\
-           [get_cells {spare_084_flop_0}]\
-           [get_cells {spare_085_flop_0}]\
-           [get_cells {spare_086_flop_0}]\
-           [get_cells {spare_087_flop_0}]\
-           [get_cells {spare_088_flop_0}]\
-           [get_cells {spare_089_flop_0}]\
-           [get_cells {spare_090_flop_0}]\
-           [get_cells {spare_091_flop_0}]\
-           [get_cells {spare_092_flop_0}]\
-           [get_cells {spare_093_flop_0}]\
-           [get_cells {spare_094_flop_0}]\
-           [get_cells {spare_095_flop_0}]\
-           [get_cells {spare_096_flop_0}]\
-           [get_cells {spare_097_flop_0}]\
-           [get_cells {spare_098_flop_0}]\
-           [get_cells {spare_099_flop_0}]\
-           [get_cells {spare_100_flop_0}]\
-           [get_cells {spare_101_flop_0}]\
-           [get_cells {spare_102_flop_0}]\
-           [get_cells {spare_103_flop_0}]\
-           [get_cells {spare_104_flop_0}]\
-           [get_cells {spare_105_flop_0}]\
-           [get_cells {spare_106_flop_0}]\
-           [get_cells {spare_107_flop_0}]\
-           [get_cells {spare_108_flop_0}]\
-           [get_cells {spare_109_flop_0}]\
-           [get_cells {spare_110_flop_0}]\
-           [get_cells {spare_111_flop_0}]\
-           [get_cells {spare_112_flop_0}]\
-           [get_cells {spare_113_flop_0}]\
-           [get_cells {spare_114_flop_0}]\
-           [get_cells {spare_115_flop_0}]\
-           [get_cells {spare_116_flop_0}]\
-           [get_cells {spare_117_flop_0}]\
-           [get_cells {spare_118_flop_0}]\
-           [get_cells {spare_119_flop_0}]\
-           [get_cells {spare_120_flop_0}]\
-           [get_cells {spare_121_flop_0}]\
-           [get_cells {spare_122_flop_0}]\
-           [get_cells {spare_123_flop_0}]\
-           [get_cells {spare_124_flop_0}]\
-           [get_cells {spare_125_flop_0}]\
-           [get_cells {spare_126_flop_0}]\
-           [get_cells {spare_127_flop_0}]\
-           [get_cells {spare_128_flop_0}]\
-           [get_cells {spare_129_flop_0}]\
-           [get_cells {spare_130_flop_0}]\
-           [get_cells {spare_131_flop_0}]\
-           [get_cells {spare_132_flop_0}]\
-           [get_cells {spare_133_flop_0}]\
-           [get_cells {spare_134_flop_0}]\
-           [get_cells {spare_135_flop_0}]\
-           [get_cells {spare_136_flop_0}]\
-           [get_cells {spare_137_flop_0}]\
-           [get_cells {spare_138_flop_0}]\
-           [get_cells {spare_139_flop_0}]\
-           [get_cells {spare_140_flop_0}]\
-           [get_cells {spare_141_flop_0}]\
-           [get_cells {spare_142_flop_0}]\
-           [get_cells {spare_143_flop_0}]\
-           [get_cells {spare_144_flop_0}]\
-           [get_cells {spare_145_flop_0}]\
-           [get_cells {spare_146_flop_0}]\
-           [get_cells {spare_147_flop_0}]\
-           [get_cells {spare_148_flop_0}]\
-           [get_cells {spare_149_flop_0}]\
-           [get_cells {spare_150_flop_0}]\
-           [get_cells {spare_151_flop_0}]\
-           [get_cells {spare_152_flop_0}]\
-           [get_cells {spare_153_flop_0}]\
-           [get_cells {spare_154_flop_0}]\
-           [get_cells {spare_155_flop_0}]\
-           [get_cells {spare_156_flop_0}]\
-           [get_cells {spare_157_flop_0}]\
-           [get_cells {spare_158_flop_0}]\
-           [get_cells {spare_159_flop_0}]\
-           [get_cells {u_regs.u_core.access_done$_SDFFE_PP0P_}]\
+    -to [list [get_cells {u_regs.u_core.access_done$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.access_rdata[0]$_DFFE_PP_}]\
            [get_cells {u_regs.u_core.access_rdata[10]$_DFFE_PP_}]\
            [get_cells {u_regs.u_core.access_rdata[11]$_DFFE_PP_}]\
@@ -5434,6 +5117,7 @@ set_false_path -hold\
            [get_cells {u_regs.u_core.counts[98]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.counts[99]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.counts[9]$_SDFFE_PP0P_}]\
+           [get_cells {u_regs.u_core.drop_seen$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.event_seen[0]$_SDFF_PP0_}]\
            [get_cells {u_regs.u_core.event_seen[1]$_SDFF_PP0_}]\
            [get_cells {u_regs.u_core.event_seen[2]$_SDFF_PP0_}]\
@@ -5468,7 +5152,7 @@ set_false_path -hold\
            [get_cells {u_regs.u_core.step_shift[1]$_SDFFE_PP1P_}]\
            [get_cells {u_regs.u_core.step_shift[2]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.step_shift[3]$_SDFFE_PP1P_}]\
-           [get_cells {u_regs.u_core.tenure[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_regs.u_core.tenure[0]$_SDFFE_PP1P_}]\
            [get_cells {u_regs.u_core.tenure[1]$_SDFFE_PP1P_}]\
            [get_cells {u_regs.u_core.tenure[2]$_SDFFE_PP0P_}]\
            [get_cells {u_regs.u_core.track_enable$_SDFFE_PP1P_}]]
@@ -5481,20 +5165,20 @@ set_false_path -hold\
 set_false_path -hold\
     -from [get_ports {rst_core_n}]\
     -to [list [get_cells {u_core_reset.capture1$_DFF_PN0_}]\
-           [get_cells {u_core_reset.capture1$_DFF_PN0__16987}]\
+           [get_cells {u_core_reset.capture1$_DFF_PN0__17463}]\
            [get_cells {u_core_reset.capture2$_DFF_PN0_}]]
 set_false_path -hold\
     -from [get_ports {rst_reg_n}]\
     -to [list [get_cells {u_reg_reset.capture1$_DFF_PN0_}]\
-           [get_cells {u_reg_reset.capture1$_DFF_PN0__16988}]\
-           [get_cells {u_reg_reset.capture1$_DFF_PN0__16989}]\
+           [get_cells {u_reg_reset.capture1$_DFF_PN0__17461}]\
+           [get_cells {u_reg_reset.capture1$_DFF_PN0__17462}]\
            [get_cells {u_reg_reset.capture2$_DFF_PN0_}]]
 set_false_path -hold\
     -from [get_ports {rst_stream_n}]\
     -to [list [get_cells {u_stream_reset.capture1$_DFF_PN0_}]\
-           [get_cells {u_stream_reset.capture1$_DFF_PN0__16986}]\
+           [get_cells {u_stream_reset.capture1$_DFF_PN0__17459}]\
            [get_cells {u_stream_reset.capture2$_DFF_PN0_}]\
-           [get_cells {u_stream_reset.capture2$_DFF_PN0__16985}]]
+           [get_cells {u_stream_reset.capture2$_DFF_PN0__17460}]]
 ###############################################################################
 # Environment
 ###############################################################################
