@@ -23,7 +23,10 @@ plan of the first metal-only change (specification, "Metal-only change
 1") was reviewed by a reviewer given only the requirements, the interface
 and that plan with its tables of gates and slacks, who worked each gate,
 the touched paths at SS and FF, the scan link in the shift mode, the held
-layers and the strip's islands, and added the R10 findings. A later change to the architecture gets the same review: a
+layers and the strip's islands, and added the R10 findings. Port-level
+runs of release 1.3 that reset one domain in mid-traffic, or ended a slot
+early against a stalled output, added R11-1 to R11-6. A later change to
+the architecture gets the same review: a
 reviewer with only the requirements and the changed specification works
 concrete cases, and each finding adds a row here.
 
@@ -686,6 +689,55 @@ Findings
        netlist, the pin comparison holds their pins, and the integration
        notes give each revision's chain.
      - Sign-off runs 7 and strip 5; make pins-check.
+
+   * - R11-1
+     - An early end freed the slot's blocks while its last vector was
+       between the lanes and the engine, so the next load's buffer-0 Gram
+       job rewrote the Gram matrix that the vector then used.
+     - high
+     - The drain also waits for lanes_empty (no record open in the lanes
+       or waiting for the engine).
+     - Bench runs selection and reset_stream (verification, "Reset and
+       early-end cases").
+   * - R11-2
+     - A core reset cleared the selection words at the edge that dropped
+       the offer, while the stream side could still act on the request
+       for two of its edges, so it kept a selection never offered.
+     - high
+     - The selection words have no reset; they change only at a header.
+       The crossing waiver and hold cut give that reason.
+     - Bench run reset_core; crossing checks of ``make sim``.
+   * - R11-3
+     - A core reset lowered the register done level for about three core
+       cycles, which the register side could miss, and the core rewrote
+       the read word under the done level the register side still saw.
+     - high
+     - Done stays high through a core reset while the request stands, and
+       the core performs nothing in reset.
+     - Bench run reset_phase; crossing checks of ``make sim``.
+   * - R11-4
+     - After a core reset in a started slot, the resent load of that slot
+       read as kept and waited for a marker that the reset had lost, and
+       the block hung.
+     - high
+     - A region hold marks the last slot started as lost, and an offer
+       for it reads as not kept, so the core discards the load.
+     - Bench run reset_core.
+   * - R11-5
+     - A core reset that dropped a first beat held for its selection lost
+       the next slot as well.
+     - high
+     - The dropped beat counts as its slot's start, so its resent load is
+       discarded and the next slot runs.
+     - Bench run load_framing.
+   * - R11-6
+     - After a stream reset in mid-packet, the packet's remaining beats
+       were read as a new packet and could start a slot.
+     - medium
+     - The framing is kept across a stream reset and the rest of a cut
+       packet is dropped up to its beam_tlast. It starts afresh when the
+       core is held in reset too, as at power-up.
+     - Bench run reset_stream.
 
 The same review left outcomes open that the interface now states: the
 ``BLOCKS_IN_USE`` value taken with a load's header, register writes during
