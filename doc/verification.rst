@@ -685,6 +685,7 @@ c950a35 (sign-off run 2)                   26 of 30       17 of 20
 258b909                                    27 of 30       18 of 20
 run status without other writes, RTL 1.3   26 of 30       18 of 20
 release 1.3 bench, RTL of aa866cf          27 of 30       18 of 20
+release 1.4 bench (2ca52ea)                26 of 30       18 of 20
 =========================================  =============  ================
 
 The rows draw the same mutants. The one gained at fab4e6d is the register
@@ -779,6 +780,19 @@ set. The same check on the RTL of aa866cf then caught mutant 3 with run
 status and left 0, 10, 30, 100 and 107, which are mutants 0, 9, 30, 100
 and 107 above under new numbers. Its twelve runs took 24.3 s of CPU time.
 
+The mends of release 1.4 moved the draw again. Sign-off run 9 (commit
+2ca52ea, the bench with the reset and early-end cases) left 0, 10, 29 and
+30 of all mutants and 100 and 107 of the control mutants, and so did
+sign-off run 8, on the same RTL with the bench of release 1.3. Mutants 0, 10,
+29, 100 and 107 are mutants 0, 9, 30, 100 and 107 above under new
+numbers. Mutant 30 is new: with ``tracked_symbol`` held at 1 the sequencer
+marks the tracked subcarriers of symbol 13 as well, whose entries no
+tracker job reads, since a job is queued only for symbols 0 to 12. The
+twelve bench runs showed no difference. The control unit test fails on it
+in every test at 4 and at 8 lanes (``tracked flag wrong``, and the
+sequencer's assertion that a slot starts with no tracker pair in use),
+which the mutant check does not run.
+
 Coverage
 --------
 
@@ -795,6 +809,7 @@ bench                    lines                    branches
 fab4e6d                  1828 of 1844 (99.1%)     749 of 759 (98.7%)
 83103af                  1836 of 1852 (99.1%)     753 of 763 (98.7%)
 aa866cf (release 1.3)    1843 of 1859 (99.1%)     757 of 767 (98.7%)
+2ca52ea (release 1.4)    1845 of 1861 (99.1%)     760 of 770 (98.7%)
 =======================  =======================  =======================
 
 These points are not reached:

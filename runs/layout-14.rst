@@ -13,7 +13,7 @@ after the route repair, at SS for setup and at FF for hold.
 run                         commit      setup SS   hold FF    outcome
 ==========================  ==========  =========  =========  ==================================
 layout 14 (base)            a8c15c6     +10.4 ps   +10.1 ps   93 north pins moved up to 0.096 um
-strip layout 11             a8c15c6     +19.3 ps   +10.1 ps   from layout 14, not kept
+strip layout 11             a8c15c6     +19.3 ps   +10.0 ps   from layout 14, not kept
 layout 15 (base)            c4e904a     +14.0 ps   +10.0 ps   pins of release 1.3, kept
 strip layout 12, seed 1     c4e904a     -87.9 ps   +10.2 ps   79 endpoints fail, not kept
 strip layout 13, seed 2     d506b27     +3.1 ps    +10.1 ps   kept
@@ -38,7 +38,8 @@ The strip at seed 1
 
 Strip layout 12, from layout 15, met setup after the global route's
 repair only at -36.9 ps (21 endpoints), read -234.6 ps after detailed
-routing, and stopped at -87.9 ps after six rounds of the route repair::
+routing, and stopped at -87.9 ps after six rounds of the route repair,
+with -30.2 ps at FF on one endpoint::
 
    extracted: ss setup WNS -87.9 ps TNS -1847.1 ps (79 ends), hold WNS 21.0 ps
    u_tracker.u_trk_dec.u_macro -> u_chan_store.u_chan2.u_macro      -87.92

@@ -57,3 +57,10 @@ release-4-bsdet,0206101,signoff,0.002,0.000,0.008,0,0,51974
 release-4-bsdet_strip,0206101,signoff,0.004,0.000,0.007,0,0,52083
 release-5-bsdet,41fe8a5,signoff,0.002,0.000,0.008,0,0,51974
 release-5-bsdet_strip,41fe8a5,signoff,0.004,0.000,0.007,0,0,52083
+layout-14,a8c15c6,route,0.010,0.000,0.010,0,0,51913
+strip-layout-11,a8c15c6,route,0.019,0.000,0.010,0,0,51943
+layout-15,c4e904a,route,0.014,0.000,0.010,0,0,51933
+strip-layout-12,c4e904a,route,-0.088,-1.847,0.010,0,0,52044
+strip-layout-13,d506b27,route,0.003,0.000,0.010,0,0,52027
+signoff-8,7f47521+,signoff,0.015,0.000,0.008,0,0,51933
+signoff-9,2ca52ea,signoff,0.015,0.000,0.008,0,0,51933
