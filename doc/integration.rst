@@ -11,11 +11,13 @@ sizes), the west, east and south pins, the macro places and the port
 budgets. Their ports and behaviour are given in "Beamspace detector slice:
 interface".
 
-Unless a table says otherwise, the base's figures come from layout run 13
-(layout scripts of ea116a1), signed off by sign-off run 6, and the strip's
-from strip layout run 10 (the same scripts), signed off by strip sign-off
-run 4. The views are those of ``make views`` on these layouts,
-committed in handoff/. The README lists what is still open in its section
+The layouts of release 1.4 are layout run 15 and strip layout run 13,
+signed off by sign-off run 9 and strip sign-off run 6, and the views in
+handoff/ are those of ``make views`` on them. Unless a table says
+otherwise, the figures below come from the layouts of release 1.2 (layout
+run 13 and strip layout run 10), which share the floorplan, pins, clock
+trunk and supply grid of release 1.4; the README gives the signed-off
+figures of release 1.4. The README lists what is still open in its section
 "What is closed and what is open".
 
 Outline

@@ -1,47 +1,31 @@
-Beamspace detector slice: release 1.3
+Beamspace detector slice: release 1.4
 =====================================
 
-Release 1.3 hands over both revisions of the block, the base ``bsdet``
+Release 1.4 hands over both revisions of the block, the base ``bsdet``
 and ``bsdet_strip``, which cedes a band of 10.53 um along the north edge
-to the channel estimator, with the register map changed in three
-behaviours ("Beamspace detector slice: interface", "Register port"):
+to the channel estimator. It keeps the ports, the register map and the
+data path of release 1.3 and mends six faults at a reset of one domain
+and at an early slot end ("Beamspace detector slice: interface",
+"Resets"; design review, R11-1 to R11-6):
 
-- SEARCH resets to 0x00000038, a tabu tenure of 3;
-- FIFO_PEAK is cleared only by a write with bit 0 at 1;
-- STATUS[3] is DROP_SEEN, set after a slot is dropped at its start and
-  cleared by a write with bit 3 at 1 or a core reset.
+- an early end drains the vectors between the lanes and the engine
+  before it frees the slot's blocks;
+- the selection words and the register read word hold through a core
+  reset, so the stream side and the register side never take a word
+  while it changes;
+- after a core reset, a load for a slot whose first beat came before the
+  reset is discarded (``BAD_LOADS``) and the next header is taken, with no
+  hang and no other slot lost;
+- after a stream reset in mid-packet, the rest of the packet is dropped up
+  to its beam_tlast.
 
-Both revisions gave SIGNOFF PASS on a whole run in the working copy
-(sign-off run 7, strip sign-off run 5), and with ``--release`` from a
-fresh clone of commit 41fe8a5, which is release 1.3 (release run 5).
-
-Release 1.2's base layers stand. Each revision is its routed database of
-release 1.2 (commit 118db07, checked against the sums below) with the
-change made in metal alone on twelve of its spare cells
-("Beamspace detector slice: specification", "Metal-only change 1"; ECO
-run 1). The outline, the pins, every cell and its place, the clock trunk
-and the supply grid are those of release 1.2.
-
-Masks. Seven masks change: M1, V1, M2, V2, M3, V3 and M4. V4 to V8, M5 to
-M9 and every base layer are those of release 1.2, which each sign-off's
-frozen check holds against the archived database.
-
-Spares. Each revision uses twelve spares and leaves 1,908 free: one
-SDFHx1 flop on clk_core (DROP_SEEN, joined to a core scan chain), three
-AO22x1, five NOR2x1, one NAND2x1 and two INVx2, all LVT; no SLVT spare
-and no XOR2 is used. In the base they stand in islands 002, 004, 008, 018
-and 113, in the strip in islands 005, 006, 010, 019 and 103. After the
-change every register and macro pin keeps a free spare of each kind within
-60 um, and all but 65 registers and 151 pins of the first channel bank
-(base) and 2 registers (strip) within 30 um.
-
-Scan. DROP_SEEN lengthens chain 1 of the base to 1,631 flops and chain 2
-of the strip to 1,632, and inverts every flop after it on its chain once
-more. Scan patterns of release 1.2 must be regenerated.
-
-The flow from synthesis (``make gds``, ``make strip``) builds the changed
-RTL as a new layout, which is not released; a later base-layer revision
-starts from it.
+Both revisions are new layouts from synthesis (``make gds``, ``make
+strip``; layout run 15 and strip layout run 13), with the floorplan, the
+clock trunk and the supply grid of release 1.3, and every pin in its
+place of release 1.3. Both gave SIGNOFF PASS on a whole run from a fresh
+clone (sign-off run 9 at commit 2ca52ea, strip sign-off run 6 at commit
+ebff10d). The scan chains are stitched anew, so scan patterns must be
+regenerated from the hand-off netlist.
 
 What is handed over
 -------------------
@@ -80,58 +64,30 @@ the views leave out, for both revisions.
 Built files of the release run
 ------------------------------
 
-The release run's clean clone built these files (build/views/ and
-build/bsdet_strip/views/) at commit bf8ec3e, whose stages and scripts are
-those of the release commit. The netlists and SPEF files came out byte for
-byte equal to those of the working build, so their checksums hold for any
-rebuild at the same commit and thread counts. A GDS file carries its build
-time in its header, so its checksum names this build only, and its
-content is held by the sign-off's drc and lvs checks instead.
+The fresh clone of the sign-off runs built these files (build/views/ and
+build/bsdet_strip/views/). A GDS file carries its build time in its
+header, so its checksum names this build only, and its content is held by
+the sign-off's drc and lvs checks instead.
 
 =================  =================  ===========  ================================================================
 revision           file               bytes        SHA-256
 =================  =================  ===========  ================================================================
-``bsdet``          bsdet.gds          168,813,504  7e5084b5132e4ef61da3174463c70c1e64b1b60bd337d23a57e6ab99de9dff9d
-``bsdet``          bsdet.v             14,553,833  50fb5257fae49e3fb6c1df78c98eb94466fc5dc336ce58a78874a8a171ceae5c
-``bsdet``          bsdet_ss.spef      212,137,993  149de4c9298e0c504bcdcebea527b3d07c035b8bc2115b33f77ca434b423411b
-``bsdet``          bsdet_tt.spef      212,138,153  bbe9868632d7efed4c74a69f7bae6a09af0d7cf8ca2863895cc9c542833c5904
-``bsdet``          bsdet_ff.spef      212,138,200  5e88faa2af90ed0584e257164d4bcc4ba3c05d0eeaf8ce85891aff8344cd6681
-``bsdet_strip``    bsdet.gds          170,978,524  155352646c782a8c3d68d216828df7455c8a38c8b93b834df24a8888c48ac52f
-``bsdet_strip``    bsdet.v             14,723,083  6d835fe6e67eb6e5a70c380f5f2e0f20f34f22e4b3d75dd382673006ab991efe
-``bsdet_strip``    bsdet_ss.spef      209,000,447  82c0c2ca03b3fe4d288753d54b39eb5ff4136f5b99725caf55758f6057881f43
-``bsdet_strip``    bsdet_tt.spef      209,000,491  d5d42ba3f4a4c09abf2e32a1a25a2d8f4918a7621eed32ec44ac30b28171f5ac
-``bsdet_strip``    bsdet_ff.spef      209,000,625  397d4237b934ba983b8a7ec20758e4f1524cb864f758682cec552672dc42099e
+``bsdet``          bsdet.gds          168,376,938  70d7342e4c1695ab3cf528b1455ff5e1583a1fe295f247c2d1d530d4667e92cd
+``bsdet``          bsdet.v             14,473,266  53ae058e0333851d33a4dc10faf2801c486c5e62d7e1556dc3a8817befb1ae8a
+``bsdet``          bsdet_ss.spef      206,432,219  04d3daa300d25c9c1ee6189a7bc36a86f595eb0650951e5a5258d277c530254c
+``bsdet``          bsdet_tt.spef      206,432,360  73b1aec72a6dd5a46e3ab21ede2c0df7b1699b0e586ea14eda7ecfa5b249891a
+``bsdet``          bsdet_ff.spef      206,432,407  8ffc2e14b0ff8e7bdc3f9ddee4915fb3e1c114d6a0e343345094348094e2566b
+``bsdet_strip``    bsdet.gds          172,204,118  710e2c1157adb4d0c4463e134629c67c77aa11642d031c6f7b7e1d68eee1ec6f
+``bsdet_strip``    bsdet.v             14,633,477  7ed4c2d22021b0c2f9f01fbb0df5dd6157f2ec5bbd6f483db2fdeeaa32aa36ed
+``bsdet_strip``    bsdet_ss.spef      213,365,772  c4189baed77f1179b9e196a3a89475c999a1923ac1900ab8c8f4331e58c65d23
+``bsdet_strip``    bsdet_tt.spef      213,365,828  6c9df620cbb32d339b916d6bd90eccdc5dec41f3b5a1ec874ccd7cbfdcc56dd1
+``bsdet_strip``    bsdet_ff.spef      213,366,024  77a1a4125753c1fc0f789a2e3f529280d35b861983d279d45cb62daf060d8196
 =================  =================  ===========  ================================================================
-
-Routed databases of release 1.2
--------------------------------
-
-Release 1.3 takes its change in metal alone on the routed databases of
-release 1.2, exactly as released. The release run's clean clone built
-these at commit 118db07, and a build of that commit in a clean folder
-gives the same bytes. ``make eco`` builds that commit again and stops
-unless its databases match this table.
-
-=================  ==========  ===========  ================================================================
-revision           file        bytes        SHA-256
-=================  ==========  ===========  ================================================================
-``bsdet``          final.def   151,072,841  b90b8a5919782f21e9e1afe3295153036e9b34f85fe717358c4b2001225fa006
-``bsdet``          final.odb   274,010,934  b75f4c237ebe2665d8a3ece21f922115ffd5bb8f594c2e484f32c9f4cf28b484
-``bsdet_strip``    final.def   151,694,754  c2072019964f928280379e4126c400ce15fd336ac97ccb4d4ca1f96fb2349565
-``bsdet_strip``    final.odb   272,577,457  f5e8dacbe3dc5a1e021237c24a8245fb75b03b916ca7334fb71487f26aff123c
-=================  ==========  ===========  ================================================================
 
 Known limits
 ------------
 
 Every figure through an SRAM rests on the kit's typical-only views. DRC
 was sampled, and LVS traced metal and vias with the macros as black
-boxes. The setup margins are +1.6 ps (base) and +3.7 ps (strip), as in
-release 1.2; the shift mode's worst setup is now the changed read path of
-STATUS bit 3. The strip's core skew at SS is 47.5 ps against the 45 ps
-aim (limit 60 ps). DROP_SEEN's set-over-clear priority is checked by the
-register unit's bench only, since the testbench's sweep at the ports
-cannot tell which event wins within one core cycle. Near the register port of the base, 65
-registers and 151 pins of the first channel bank have no free NOR2 or
-AO22 within 30 um after the change (all within 45.5 um). The README lists
-every open item and weakness.
+boxes. The setup margins are +14.9 ps (base) and +2.4 ps (strip), and the hold margins +8.2 ps and +7.5 ps. Release 1.4 was not run with
+``--release``. The README lists every open item and weakness.
