@@ -350,10 +350,11 @@ rst_reg_n          The register side returns to its reset state and reg_ack goes
                    counters, which live in the core domain, are kept.
 =================  ==========================================================================
 
-During a core reset a register access waits, and completes once the core
-is out of reset. An access that the core performed before the reset is
-not performed again: it completes with the word read before the reset,
-and the reset undoes a write. After rst_reg_n alone during an access, the
+During a core reset a register access that the core has not yet
+performed waits, and completes once the core is out of reset. One that
+it performed before the reset is not performed again: it completes,
+during the reset or after it, with the word read before the reset, and
+the reset undoes a write. After rst_reg_n alone during an access, the
 core may or may not have performed it.
 
 A core reset in the middle of a vector on the output stream cuts it: the
