@@ -24,7 +24,8 @@ strip``; layout run 15 and strip layout run 13), with the floorplan, the
 clock trunk and the supply grid of release 1.3, and every pin in its
 place of release 1.3. Both gave SIGNOFF PASS on a whole run from a fresh
 clone (sign-off run 9 at commit 2ca52ea, strip sign-off run 6 at commit
-ebff10d). The scan chains are stitched anew, so scan patterns must be
+ebff10d), and again with ``--release`` in release run 6 at commit c42f551,
+which rebuilt both layouts from synthesis with the same figures. The scan chains are stitched anew, so scan patterns must be
 regenerated from the hand-off netlist.
 
 What is handed over
@@ -65,7 +66,8 @@ Built files of the release run
 ------------------------------
 
 The fresh clone of the sign-off runs built these files (build/views/ and
-build/bsdet_strip/views/). A GDS file carries its build time in its
+build/bsdet_strip/views/), and the fresh clone of release run 6 built the
+netlists and SPEF files again with the same checksums. A GDS file carries its build time in its
 header, so its checksum names this build only, and its content is held by
 the sign-off's drc and lvs checks instead.
 
@@ -89,5 +91,6 @@ Known limits
 
 Every figure through an SRAM rests on the kit's typical-only views. DRC
 was sampled, and LVS traced metal and vias with the macros as black
-boxes. The setup margins are +14.9 ps (base) and +2.4 ps (strip), and the hold margins +8.2 ps and +7.5 ps. Release 1.4 was not run with
-``--release``. The README lists every open item and weakness.
+boxes. The setup margins are +14.9 ps (base) and +2.4 ps (strip), and
+the hold margins +8.2 ps and +7.5 ps. The README lists every open item
+and weakness.

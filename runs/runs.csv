@@ -65,3 +65,5 @@ strip-layout-13,d506b27,route,0.003,0.000,0.010,0,0,52027
 signoff-8,7f47521+,signoff,0.015,0.000,0.008,0,0,51933
 signoff-9,2ca52ea,signoff,0.015,0.000,0.008,0,0,51933
 strip-signoff-6,ebff10d,signoff,0.002,0.000,0.008,0,0,52027
+release-6-bsdet,c42f551,signoff,0.015,0.000,0.008,0,0,51933
+release-6-bsdet_strip,c42f551,signoff,0.002,0.000,0.008,0,0,52027

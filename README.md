@@ -42,7 +42,9 @@ The base's figures come from sign-off run 9 (runs/signoff-9.rst) and the
 strip's from strip sign-off run 6 (runs/strip-signoff-6.rst), both run by
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, at commit 2ca52ea
 (base) and ebff10d (strip), which hold the same RTL and stage scripts and
-differ in the strip's committed hand-off views. The layouts are layout run
+differ in the strip's committed hand-off views. Release run 6
+(runs/release-6.rst), `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of commit c42f551, rebuilt both layouts and gave the same figures. The layouts are layout run
 15 and strip layout run 13 (runs/layout-14.rst). Slack is at the slow
 corner (SS, 0.63 V, 100 C) for setup and at FF for hold, with the 5%
 derates and 10% on the typical-only SRAM views, so every figure through
@@ -82,8 +84,11 @@ Closed:
   synthesis, with SIGNOFF PASS on a whole run each from a fresh clone
   (sign-off run 9, strip sign-off run 6) and signoff/pending empty. The
   strip's logic and pin order are held to the base's by its frozen check.
-  .ci/run passed from a fresh clone of b16147e, whose build inputs are
-  those of the sign-off runs, in 27 minutes.
+- Release 1.4 passed the release bars: release run 6, with `--release`
+  from a fresh clone of c42f551, gave SIGNOFF PASS on both revisions, the
+  record check held every main figure to runs/signoff.csv, and the built
+  netlists and SPEF files have the checksums of the release notes. .ci/run
+  passed from a fresh clone of c42f551 in 31 minutes.
 - Each of the six faults (R11-1 to R11-6) has a case in the testbench that
   failed on release 1.3's RTL and passes on the mended RTL at 4 and 8
   lanes (doc/verification.rst, "Reset and early-end cases"). Crossing
@@ -110,18 +115,15 @@ Open and known weaknesses:
   column away from their loads (runs/layout-14.rst). Seed 2 meets it, but
   no script places those drivers, so a later change of the base can tip
   the strip again.
-- Release 1.4 was not run with `--release`: its figures had to be written
-  to runs/signoff.csv first, by the runs above, and a release run did not
-  fit after them.
 - The crossing checks reach inside the design, which the sign-off's bench
   does not allow, so they run in the simulator's runs only; the
   sign-off's Verilator runs judge the read values alone. The stream-reset
   variant of the early-end case passes on release 1.3 too, because the
   ports cannot place the reset where the fault shows, and the stall case
   fails there only for the longer cut slots (doc/verification.rst).
-- The bench's twelve runs take 43 s in the sign-off's bench check,
-  over the 40 s at which it notes that the gate-level and mutant checks
-  slow down.
+- The bench's twelve runs took 46 s (base) and 42 s (strip) in the
+  sign-off's bench check of release run 6, over the 40 s at which it
+  notes that the gate-level and mutant checks slow down.
 - The packet framing starts afresh only when the core's reset overlaps a
   stream reset by 8 stream cycles, so the power-up reset must hold both
   (integration notes, "Resets"), and a stream reset overlapped by a core
