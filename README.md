@@ -114,10 +114,13 @@ Open and known weaknesses:
   channel store's write muxes and the lanes' operand drivers placed a
   column away from their loads (runs/layout-14.rst). Seed 2 meets it, but
   no script places those drivers, so a later change of the base can tip
-  the strip again. Moving every macro input driver beside its pin after
-  global placement was tried at seeds 1 and 2 and made global route
-  overflow (runs/strip-placement-1.rst); a register beside the banks,
-  an RTL change, would remove the cause.
+  the strip again. Three trials moved drivers beside their loads after
+  global placement (runs/strip-placement-1.rst): two overflowed the
+  route, and the one that moved only the channel banks' drivers mended
+  seed 1 (-15.4 ps) but lost margin at seeds 2 and 3. The flow's strip
+  at seed 3 met setup with +24.7 ps at the route repair, but has had no
+  sign-off. A register beside the banks, an RTL change, would remove the
+  cause.
 - The crossing checks reach inside the design, which the sign-off's bench
   does not allow, so they run in the simulator's runs only; the
   sign-off's Verilator runs judge the read values alone. The stream-reset
